@@ -1,0 +1,345 @@
+Barbados-RSSE interface
+=======================
+
+This note gives what is seen at the ports of ``rsse_top`` and ``rsse_tile`` and
+in the register ring. The function behind them is in ``doc/specification.rst``.
+Widths are for ``FB_TAPS = L = 4``; the formulas hold for 3 to 6.
+
+Block ports (``rsse_top``)
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - core clock, 137.5 MHz (7.27 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - reset, active low, asynchronous assertion
+   * - ``in_valid``
+     - in
+     - 1
+     - south
+     - slot carries a symbol (0: null slot)
+   * - ``in_pol``
+     - in
+     - 1
+     - south
+     - polarization of the slot (0: X, 1: Y)
+   * - ``in_sof``
+     - in
+     - 1
+     - south
+     - first symbol of a frame of this polarization
+   * - ``in_pilot``
+     - in
+     - 1
+     - south
+     - pilot symbol
+   * - ``in_i``, ``in_q``
+     - in
+     - 10 each
+     - south
+     - sample, two's complement
+   * - ``out_valid``
+     - out
+     - 1
+     - south
+     - result of a symbol (0: null slot or not filled)
+   * - ``out_pol``
+     - out
+     - 1
+     - south
+     - polarization of the result
+   * - ``out_sof``, ``out_pilot``
+     - out
+     - 1 each
+     - south
+     - the symbol's flags
+   * - ``out_dec``
+     - out
+     - 6
+     - south
+     - decision ``{iI[2:0], iQ[2:0]}``
+   * - ``out_i``, ``out_q``
+     - out
+     - 10 each
+     - south
+     - sample with the ISI of the final decisions removed
+   * - ``ring_clk``
+     - in
+     - 1
+     - west
+     - register ring clock, 25 MHz, asynchronous to ``clk``
+   * - ``ring_in``
+     - in
+     - 1
+     - west
+     - ring serial input
+   * - ``ring_upd``
+     - in
+     - 1
+     - west
+     - ring update request
+   * - ``ring_out``
+     - out
+     - 1
+     - west
+     - ring serial output
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - west
+     - test mode: reset synchronisers bypassed
+   * - ``scan_in``
+     - in
+     - 8
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - west
+     - scan chain outputs
+
+Inputs are sampled on the rising edge of ``clk``. Outputs change after the
+rising edge of ``clk`` and come from registers. Every result leaves 224 cycles
+after its slot entered.
+
+Scan chains: ``scan_in[3:0]`` and ``scan_out[3:0]`` are the chains of tiles
+``u_tile0`` to ``u_tile3``; ``[6:4]`` are the top's ``clk`` chains; ``[7]`` is the
+``ring_clk`` chain. In the RTL the scan outputs are tied to 0 and the chains are
+inserted by the flow.
+
+South pin order
+~~~~~~~~~~~~~~~
+
+The pins of the south edge follow the neighbours' port order, from west to
+east. The soft demapper takes the results and the cross-polar canceller gives
+the samples; both port lists start with the handshake, then the flags, then the
+data from I to Q, LSB first. ``flow/pins/rsse_top.south`` holds the order that
+the floorplan reads.
+
+Register ring
+-------------
+
+The ring is a shift chain of ``N = C + S`` bits in the ``ring_clk`` domain:
+a configuration field of ``C = 107 + 64*(L+1)`` bits (427) and a status field
+of ``S = 18 + 64*(L+1)`` bits (338), so ``N = 765`` at ``L = 4``.
+
+Transfer
+~~~~~~~~
+
+All events are on rising edges of ``ring_clk``.
+
+* Shift: at each edge with ``ring_upd = 0`` outside the hold window,
+  ``chain[i] <- chain[i+1]`` and ``chain[N-1] <- ring_in``. ``ring_out`` is
+  ``chain[0]``.
+* Update: an edge with ``ring_upd = 1`` outside the hold window copies
+  ``chain[C-1:0]`` into the shadow register, sends a request to the core, and
+  starts the hold window. The chain does not shift at that edge.
+* Hold window: the four edges after the update edge. The chain does not shift,
+  and ``ring_upd`` is ignored. At the fourth edge the chain loads the shadow
+  into ``chain[C-1:0]`` (read-back) and the status snapshot into
+  ``chain[N-1:C]``.
+* A read and write cycle: the master pulses ``ring_upd`` at edge 0, reads bit
+  ``i`` of the chain on ``ring_out`` after edge ``4 + i``, and shifts the next
+  configuration in, bit 0 first, at edges 5 to ``N + 4``. Its next
+  ``ring_upd`` (edge ``N + 5`` or later) applies that configuration.
+* After reset the chain is 0 and the shadow holds the reset configuration.
+
+The core takes the shadow into its pending register when the request arrives
+(two-stage synchroniser), applies it at the next frame-start slot of
+polarization X, and takes the status snapshot at the same arrival. The request
+and its acknowledgement are toggles; the chain loads only when the
+acknowledgement of the current request has arrived, which the clock ratio
+guarantees within the hold window.
+
+Configuration field
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - reset
+     - meaning
+   * - 0
+     - ``tap_load``
+     - 0
+     - load the preset taps of both polarizations when applied
+   * - 1
+     - ``lms_enable``
+     - 1
+     - LMS updates enabled
+   * - 6:2
+     - ``mu``
+     - 8
+     - step size 2^-mu; values outside 4 to 15 are clamped to that range
+   * - 31:7
+     - ``seed_u_x``
+     - ``25'h0000001``
+     - X, first m-sequence, ``seed[i] = u[i]``
+   * - 56:32
+     - ``seed_v_x``
+     - ``25'h1FFFFFF``
+     - X, second m-sequence
+   * - 81:57
+     - ``seed_u_y``
+     - ``25'h0000003``
+     - Y, first m-sequence
+   * - 106:82
+     - ``seed_v_y``
+     - ``25'h1FFFFFE``
+     - Y, second m-sequence
+   * - 107 + 32*k + 15 : 107 + 32*k
+     - ``preset_x[k].i``
+     - 0
+     - X preset tap ``k`` (``k = 0 .. L``), I part, 16 bits
+   * - 107 + 32*k + 31 : 107 + 32*k + 16
+     - ``preset_x[k].q``
+     - 0
+     - X preset tap ``k``, Q part
+   * - 107 + 32*(L+1) + 32*k + 31 : ...
+     - ``preset_y[k]``
+     - 0
+     - Y preset tap ``k``, I then Q, as for X
+
+Status field
+~~~~~~~~~~~~
+
+Offsets from bit ``C``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - meaning
+   * - 15:0
+     - ``relock_count``
+     - parity re-locks since reset, saturating
+   * - 16
+     - ``ref_valid_x``
+     - X reference-valid flag
+   * - 17
+     - ``ref_valid_y``
+     - Y reference-valid flag
+   * - 18 + 32*k + 31 : 18 + 32*k
+     - ``tap_x[k]``
+     - X tap ``k`` in force, I in the low 16 bits, Q in the high 16 bits
+   * - 18 + 32*(L+1) + 32*k + 31 : ...
+     - ``tap_y[k]``
+     - Y tap ``k`` in force, as for X
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+* A ``ring_upd`` inside the hold window is ignored.
+* A request that arrives before the pending configuration has been applied
+  replaces it. The earlier one is never applied.
+* A pending configuration and a re-lock in one slot: the re-lock takes effect
+  and the configuration waits for the next frame-start slot of X.
+* A request that reaches the core in the cycle of a frame-start slot of X is
+  applied at that slot or at the next one. The testbench keeps requests at
+  least 16 cycles away from frame starts, where the slot is exact.
+
+State tile ports (``rsse_tile``)
+--------------------------------
+
+The tile is drawn for the north-west position. ``W = 6*L + 30`` (54) is the
+width of a shipped state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - core clock; reset from the top's synchroniser
+   * - ``tile_id``
+     - in
+     - 2
+     - static tile number ``t`` (0 NW, 1 NE, 2 SW, 3 SE)
+   * - ``bc_start``
+     - in
+     - 1
+     - this step is the stream start of its polarization
+   * - ``bc_null``
+     - in
+     - 1
+     - the step's symbol is a null slot
+   * - ``bc_r_i``, ``bc_r_q``
+     - in
+     - 10 each
+     - sample of the next symbol ``r_{n+1}``
+   * - ``bc_tap_i``, ``bc_tap_q``
+     - in
+     - ``12*L`` each
+     - broadcast taps ``b_1 .. b_L`` for symbol ``n+1``, tap ``k`` at bits ``[12k-1 : 12(k-1)]``
+   * - ``sv_rec``
+     - out
+     - 24
+     - decision records of states ``4t + x``, ``{pred, pt}`` at bits ``[6x+5 : 6x]``
+   * - ``pm_out``
+     - out
+     - 56
+     - path metrics of states ``4t + x`` at bits ``[14x+13 : 14x]``
+   * - ``sto_h``, ``sto_v``, ``sto_d``
+     - out
+     - W each
+     - new state ``(t XOR 1, t)``, ``(t XOR 2, t)``, ``(t XOR 3, t)`` to the horizontal, vertical and diagonal neighbour
+   * - ``sti_h``, ``sti_v``, ``sti_d``
+     - in
+     - W each
+     - new state ``(t, t XOR 1)``, ``(t, t XOR 2)``, ``(t, t XOR 3)`` from those neighbours
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 1 each
+     - the tile's scan chain (``scan_out`` tied to 0 in the RTL)
+
+A shipped state is ``{pred[1:0], hist[6(L-1)-1:0], z_q[9:0], z_i[9:0], pm[13:0]}``
+with history symbol ``a_{n-1}`` (the newest) in the low six bits, each symbol
+``{sub[1:0], pt[3:0]}``.
+
+Tile timing
+~~~~~~~~~~~
+
+For the recursion step of symbol ``n`` of one polarization, whose slot entered
+the block at edge ``c_n``:
+
+* the top presents the broadcast word of step ``n`` (``bc_*``) so that the tile
+  samples it at edge ``c_n + 5``. The word for the virtual step before symbol 0
+  has ``bc_start = 1``, ``bc_null = 1``, ``bc_r = r_0`` and all taps 0, and is
+  sampled at edge ``c_0 + 3``;
+* ``sto_*`` leave stage 2 of step ``n`` without a register, and ``sti_*`` are
+  captured in the receiving tile's state register at edge ``c_n + 8``;
+* ``sv_rec`` and ``pm_out`` of step ``n`` (the new states after symbol ``n``)
+  are registered at the tile edge and valid after edge ``c_n + 9``.
+
+The two polarizations use alternate cycles. Every step takes exactly two
+cycles from state register to state register.

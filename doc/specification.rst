@@ -1,0 +1,505 @@
+Barbados-RSSE specification
+===================================
+
+Barbados-RSSE is the reduced-state sequence estimation (RSSE) equalizer of a
+dual-polarization 64-QAM demodulator. It takes two interleaved polarization
+streams of 10-bit I/Q samples, one sample per cycle, removes post-cursor
+intersymbol interference (ISI) with a 16-state trellis and per-survivor
+decision feedback, and delivers for each symbol a 6-bit decision and a 10-bit
+I/Q sample with the ISI of the final decisions removed, at a constant latency.
+A delayed LMS estimator trains the channel taps on pilot blocks against a
+Gold-sequence reference.
+
+This document defines the function bit by bit. The reference model
+(``model/rsse_model.py``) and the RTL (``rtl/``) both follow it, and results are
+bit-exact between them. Ports, the register ring and the integration rules are
+in ``doc/interface.rst``.
+
+Notation
+--------
+
+* ``L`` is the parameter ``FB_TAPS``, the number of feedback taps per survivor.
+  It is 4 unless stated, and 3 to 6 are supported. Every width below that
+  depends on ``L`` gives its formula.
+* ``>>>`` is an arithmetic right shift that truncates toward minus infinity.
+* ``satN(x)`` clamps the integer ``x`` to the signed N-bit range
+  ``[-2^(N-1), 2^(N-1)-1]``.
+* Complex values are pairs (I, Q) of integers. A complex product ``h * a`` is
+  ``(hI*aI - hQ*aQ, hI*aQ + hQ*aI)`` and ``conj(a) = (aI, -aQ)``.
+* Every multi-term sum is computed exactly at full width and saturated once at
+  its output, so that any adder order or carry-save form gives the same bits.
+  Path metrics are the only sums that wrap (modulo 2^14).
+* Polarization X is ``in_pol = 0`` and Y is ``in_pol = 1``.
+
+Cycles, slots and the stream
+----------------------------
+
+One sample slot is presented per cycle of ``clk``. The slot presented at the
+input pins and sampled by rising edge ``c`` of ``clk`` is called slot ``c``.
+Cycle numbers count rising edges.
+
+* After reset the block waits for the first slot with ``in_valid = 1``. That
+  slot locks the slot parity to its ``in_pol`` and is stream slot 0. Slots
+  before it are ignored and produce no output.
+* From stream slot 0 on, every cycle is a stream slot, and the polarizations
+  strictly alternate: stream slot ``k`` belongs to polarization
+  ``pol0 XOR (k mod 2)``, where ``pol0`` is the ``in_pol`` of stream slot 0.
+* A stream slot with ``in_valid = 1`` carries a symbol. Its ``in_pol`` must
+  equal the locked parity.
+* A stream slot with ``in_valid = 0`` is a null slot. Its ``in_i``, ``in_q``,
+  ``in_sof`` and ``in_pilot`` are don't-care: the input stage forces the sample
+  to 0 and both flags to 0 before any other use (broadcast, LMS, delay memory,
+  recompute). A null slot is still a symbol of its polarization for the
+  trellis, the memories and the latency.
+* Symbol ``n`` of polarization ``p`` is the ``n``-th stream slot of ``p``,
+  counted from 0 at the stream start. Null slots count.
+* The pilot flag of a slot is ``in_valid AND in_pilot``. Its frame-start flag
+  is ``in_valid AND in_sof``.
+
+Parity re-lock
+~~~~~~~~~~~~~~
+
+A slot with ``in_valid = 1`` whose ``in_pol`` differs from the locked parity
+re-locks the block. That slot becomes stream slot 0 of a new stream with
+``pol0 = in_pol``. At the re-lock:
+
+* The recursion, path metrics, survivor histories, symbol counters, traceback,
+  decision reorder, recompute history and output fill of both polarizations
+  restart from their reset state.
+* Every LMS error computed from a slot before the re-lock is discarded, and the
+  reference-valid flags of both polarizations are cleared.
+* Configuration and taps are kept.
+* The re-lock counter in status increments (16 bits, saturating).
+* Outputs of slots before the re-lock that have not left the block are lost:
+  ``out_valid`` stays 0 until the new stream's first output (see Output fill).
+
+Constellation and set partition
+-------------------------------
+
+A 64-QAM point has coordinate indices ``(iI, iQ)``, each 0 to 7. Its
+coordinates are ``aI = 2*iI - 7`` and ``aQ = 2*iQ - 7`` in coordinate units
+(odd values -7 to +7). One coordinate unit is 32 sample LSB, so the outer points
+lie at +-224 of the 10-bit sample range.
+
+* Subset: ``sub = {iI[0], iQ[0]}`` (2 bits, ``iI[0]`` the high bit).
+* Point within the subset: ``pt = {iI[2:1], iQ[2:1]}`` (4 bits, ``iI[2:1]`` high).
+  Each subset holds 16 points on a 4 x 4 grid, 128 LSB apart per dimension.
+* Decision output: ``out_dec = {iI[2:0], iQ[2:0]}``.
+
+Slicer
+~~~~~~
+
+For a complex value ``z`` (10-bit I and Q) and subset ``j = {bI, bQ}``, the
+nearest point of subset ``j`` is found per dimension. For a dimension with
+subset bit ``b`` and value ``x``:
+
+* ``o = 32*(2*b - 7)`` (the subset's lowest coordinate in LSB: -224 or -160);
+* ``k = clamp((x - o + 64) >>> 7, 0, 3)``;
+* index ``i = b + 2*k``, point value ``v = o + 128*k``, distance ``d = x - v``.
+
+A value exactly half-way between two points of the subset goes to the upper
+point. The slicer gives ``pt = {kI, kQ}`` and the distances ``dI``, ``dQ``.
+
+Branch metric
+~~~~~~~~~~~~~
+
+``BM = min(511, (dI >>> 2)^2 + (dQ >>> 2)^2)``, 9 bits unsigned. Inside the
+range the distance is at most 64 LSB per dimension. For a null slot all four
+branch metrics of every state are 0.
+
+Trellis and feedback
+--------------------
+
+State
+~~~~~
+
+A state is ``s = (c1, c2)``, the subsets of the last and the second-last
+symbols, with index ``s = 4*c1 + c2``. Each polarization has its own 16 states.
+Each state ``s`` holds:
+
+* ``PM(s)``: 14-bit path metric, modulo 2^14;
+* ``z(s)``: the feedback-corrected sample of the next symbol (complex, 10 bits
+  per dimension);
+* the survivor history: the last ``L-1`` decided symbols of its survivor,
+  ``a_{n-1} .. a_{n-L+1}``, each 6 bits ``{sub, pt}``.
+
+Feedback taps
+~~~~~~~~~~~~~
+
+The tiles use the broadcast taps ``b_k = h_k >>> 4`` (12 bits signed, value
+``b_k / 2^10``) for ``k = 1 .. L``, where ``h_k`` is the 16-bit LMS tap (value
+``h_k / 2^14``). For symbol ``n`` (counted from the stream start), ``b_k`` is
+replaced by 0 for every ``k > n``: positions before the stream start add no ISI.
+
+The tap set used for the symbol of slot ``c`` is the set in force at slot
+``c`` (see Tap timing).
+
+Feedback-corrected sample
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For symbol ``n`` with sample ``r_n`` and survivor symbols ``a_{n-k}``
+(coordinates in units):
+
+``S = sum over k = 1 .. L of b_k * a_{n-k}`` (complex, exact)
+
+``z_n = sat10((32*r_n - S) >>> 5)`` per dimension.
+
+``S`` needs 18 bits signed per dimension for ``L <= 4`` and 19 bits for
+``L = 5, 6`` (``|S| <= L * 2 * 2048 * 7``). The full sum ``32*r - S`` needs one
+bit more.
+
+Recursion step
+~~~~~~~~~~~~~~
+
+For symbol ``n`` of one polarization, from the state set at ``n``:
+
+1. For each state ``P = (t, x)`` and each subset ``j``: slice ``z(P)`` to subset
+   ``j``, giving point ``pt_j(P)`` and ``BM_j(P)`` (0 in a null slot). The
+   branch symbol is ``a^j(P) = {j, pt_j(P)}``.
+2. For each new state ``(j, t)`` the four predecessors are ``(t, x)``,
+   ``x = 0 .. 3``. Candidate metric ``M_x = (PM(t, x) + BM_j(t, x)) mod 2^14``.
+3. Add-compare-select, with modulo comparison ``A < B`` if and only if
+   ``(A - B) mod 2^14 >= 2^13``:
+
+   * ``w01 = 1`` if ``M_1 < M_0`` else ``0`` (winner index ``0`` or ``1``);
+   * ``w23 = 3`` if ``M_3 < M_2`` else ``2``;
+   * ``x* = w23`` if ``M_w23 < M_w01`` else ``w01``.
+
+   So ties go to the lower predecessor index. Within the metric spread bound
+   below this is the true minimum.
+4. New state ``(j, t)``:
+
+   * ``PM = M_{x*}``;
+   * history = ``a^j(t, x*)`` followed by the first ``L-2`` symbols of the
+     history of ``(t, x*)``;
+   * ``z = sat10((32*r_{n+1} - S') >>> 5)`` with
+     ``S' = b_1 * a^j(t, x*) + sum over k = 2 .. L of b_k * a_{n+1-k}``, where
+     ``a_{n+1-k}`` for ``k >= 2`` is symbol ``k - 2`` of the history of
+     ``(t, x*)`` and the taps are those for symbol ``n+1``.
+
+5. The decision record of new state ``(j, t)`` for symbol ``n`` is
+   ``pred = x*`` (2 bits, the absolute index ``c2`` of the predecessor) and
+   ``pt = pt_j(t, x*)`` (4 bits).
+
+Stream start
+~~~~~~~~~~~~
+
+At the stream start (reset or re-lock) all 16 states of each polarization have
+``PM = 0``, ``z = r_0`` (the sample of symbol 0, 0 for a null slot) and an
+empty history (all its taps are 0 by the rule above).
+
+Metric spread
+~~~~~~~~~~~~~
+
+Branch metrics are at most 511 and every state reaches every other in two
+steps, so the true spread of the 16 path metrics stays below ``2 * 511 < 2^13``
+after every step. The testbench asserts this bound on the tiles' metric outputs.
+
+Survivor memory and traceback
+-----------------------------
+
+Row layout
+~~~~~~~~~~
+
+Each polarization writes one 96-bit row per symbol, at address ``n mod 256``,
+into three 256 x 32 macros:
+
+* macro 0, bits ``[2s+1:2s]``: ``pred`` of new state ``s``, ``s = 0 .. 15``;
+* macro 1, bits ``[4s+3:4s]``: ``pt`` of new state ``s``, ``s = 0 .. 7``;
+* macro 2, bits ``[4(s-8)+3:4(s-8)]``: ``pt`` of new state ``s``, ``s = 8 .. 15``.
+
+Block traceback
+~~~~~~~~~~~~~~~
+
+Symbols form blocks of 32 per polarization (block ``b`` holds symbols
+``32b .. 32b+31``). When block ``b+1`` has been written:
+
+1. Best state: ``s*`` is the index of the smallest of the 16 path metrics
+   after the step of symbol ``32b+63``, with modulo comparison and ties to the
+   lower index. The search is a tree: pairs ``(0,1), (2,3), ...`` compare first
+   as in the ACS rule, the lower index winning ties, then winners pairwise in
+   the same way.
+2. From ``s_N = s*`` at row ``N = 32b+63``, each row ``m`` gives the decision of
+   symbol ``m``, ``{sub = s_m[3:2], pt = pt_m(s_m)}``, and the state at the row
+   before, ``s_{m-1} = {s_m[1:0], pred_m(s_m)}``.
+3. Rows ``32b+63 .. 32b+32`` are the merge depth (32 steps). Rows
+   ``32b+31 .. 32b`` give the final decisions of block ``b``, newest first.
+4. A reorder buffer of 2 x 32 entries per polarization returns the decisions to
+   symbol order.
+
+The port A of each macro writes, the port B reads. No cycle reads and writes
+one address on the two ports. Macro contents are never used before they are
+written after the stream start.
+
+Soft-sample recompute
+---------------------
+
+For each symbol ``n`` with final decisions ``â``, the output sample is
+
+``out = sat10((32*r_n - sum over k = 1 .. L of b_k * â_{n-k}) >>> 5)``
+
+per dimension, with the same masking of ``b_k`` for ``k > n`` and the tap set
+in force at slot ``c + 216``, where ``c`` is the slot of symbol ``n``. The
+decision history of the recompute holds every symbol's final decision, null
+slots included, and restarts empty at the stream start.
+
+Output
+------
+
+Latency
+~~~~~~~
+
+The result of slot ``c`` is driven on ``out_*`` from rising edge ``c + 224``
+(so it is sampled by the next block at edge ``c + 225``). The latency is 224
+cycles for every slot, against the limit of 340.
+
+Output word
+~~~~~~~~~~~
+
+For the stream slot ``c`` of polarization ``p``, once the output is filled:
+
+* ``out_pol = p``;
+* ``out_valid`` = the slot's ``in_valid``;
+* for a symbol: ``out_sof`` and ``out_pilot`` as the slot's flags,
+  ``out_dec`` the final decision, ``out_i`` and ``out_q`` the recomputed sample;
+* for a null slot: ``out_sof``, ``out_pilot``, ``out_dec``, ``out_i`` and
+  ``out_q`` are 0.
+
+Output fill
+~~~~~~~~~~~
+
+After reset and after each re-lock, every ``out_*`` pin is 0 until the result
+of the new stream slot 0 leaves, 224 cycles after it entered. So out_valid,
+out_sof, out_pilot, out_pol, out_dec, out_i and out_q never depend on unwritten
+memory. A reset-cleared fill counter holds them at 0.
+
+Gold reference
+--------------
+
+Each polarization has two binary m-sequences ``u`` and ``v`` of degree 25, with
+the polynomials of the Gold code in *Low-power LFSR Kernel Architecture in
+Mobile Transmitter and Receiver Protocols and Software Defined Radios*
+(section III, Table II):
+
+* ``u[m] = u[m-3] XOR u[m-25]``  (``f1(x) = 1 + x^3 + x^25``);
+* ``v[m] = v[m-1] XOR v[m-2] XOR v[m-3] XOR v[m-25]``  (``f2(x) = 1 + x + x^2 + x^3 + x^25``).
+
+The Gold sequence is ``g[m] = u[m] XOR v[m]``.
+
+Look-ahead form
+~~~~~~~~~~~~~~~
+
+Two bits are produced per pilot symbol. Each generator runs the term-preserving
+square of its polynomial, as in *Design of Efficient Linear Feedback Shift
+Register for BCH Encoder* (section "Term Preserving Look Ahead
+Transformation"): ``f(x)^2 = f(x^2)``, so
+
+* ``u[m] = u[m-6] XOR u[m-50]``;
+* ``v[m] = v[m-2] XOR v[m-4] XOR v[m-6] XOR v[m-50]``.
+
+The lowest tap is 2 or more, so both bits of a step come from the 50-bit
+register with no feedback inside the step. A 50-bit register must hold 50
+consecutive bits of the degree-25 sequence; a sequence that satisfies only the
+squared recurrence is wrong.
+
+Seeds and reload
+~~~~~~~~~~~~~~~~
+
+* A seed is 25 bits: ``seed[i] = u[i]`` (or ``v[i]``) for ``i = 0 .. 24``.
+* At a frame-start slot of polarization ``p`` the generators of ``p`` reload
+  from the seeds in force. A fixed XOR network expands each seed to
+  ``u[0 .. 49]`` with the degree-25 recurrence.
+* Pilot symbol ``q`` of the frame (``q = 0, 1, ...``, counting the pilot slots
+  of ``p`` from the frame start, the frame-start slot included when it is a
+  pilot) uses ``g[2q]`` and ``g[2q+1]``. The frame-start slot's bits come from
+  the seeds directly.
+* Reference symbol: ``aI = g[2q] ? -7 : +7``, ``aQ = g[2q+1] ? -7 : +7``
+  (QPSK on the outer corners).
+
+Reference-valid flag
+~~~~~~~~~~~~~~~~~~~~
+
+Each polarization has a reference-valid flag, cleared by reset and by a
+re-lock, and set by that polarization's frame-start slot. No LMS error is
+computed while it is clear.
+
+LMS estimator
+-------------
+
+Taps
+~~~~
+
+Each polarization holds ``L+1`` complex taps ``h_0 .. h_L``, 16 bits per
+dimension, value ``h / 2^14``. ``h_0`` is the cursor and enters only the error
+and the status. At reset ``h_0 = (16384, 0)`` and the other taps are 0. A
+re-lock keeps the taps.
+
+Pilot blocks
+~~~~~~~~~~~~
+
+A pilot block of polarization ``p`` is a run of consecutive symbols of ``p``
+that are all pilots. A frame-start slot, a non-pilot symbol, a null slot, the
+stream start and a re-lock end the run; a frame-start pilot starts a new one.
+``run(n)`` counts the pilots of the current block up to and including symbol
+``n``.
+
+Error
+~~~~~
+
+The error of the pilot symbol ``n`` of ``p`` (in slot ``c``) is computed when
+all of these hold: ``run(n) >= L+1``; the reference-valid flag of ``p`` is set;
+``lms_enable`` is 1 at slot ``c``. Then, with the Gold symbols ``a_{n-k}`` of
+the block and the taps ``h_k`` in force at slot ``c``:
+
+``E = 512*r_n - sum over k = 0 .. L of h_k * a_{n-k}`` (complex, exact)
+
+``e = sat16(E >>> 5)`` per dimension (units of 1/16 LSB).
+
+A pilot block shorter than ``L+1`` symbols trains nothing.
+
+Update
+~~~~~~
+
+For ``k = 0 .. L``: ``g_k = e * conj(a_{n-k})`` (exact) and
+``h_k <- sat16(h_k + (g_k >>> mu))`` per dimension, where ``mu`` is the value in
+force at slot ``c``, clamped to 4 .. 15.
+
+Tap timing
+~~~~~~~~~~
+
+This is the delayed LMS, with delay ``D = 3`` symbols of the same polarization.
+
+* The tap set in force at slot ``c`` is the set that the symbol of slot ``c``
+  uses in the tiles and in its LMS error.
+* The update from the error of slot ``c`` is in force from slot ``c + 6`` on,
+  and not before. Updates of one polarization land on its own slots, so two
+  never meet.
+* A tap preset applied at slot ``c_a`` (see Configuration) is in force from
+  ``c_a`` on. Every error of a slot before ``c_a`` is then discarded.
+* A re-lock at slot ``c_r`` discards every error of a slot before ``c_r``.
+* The recompute of slot ``c`` uses the set in force at slot ``c + 216``.
+
+Configuration and status
+------------------------
+
+The register ring (``doc/interface.rst``) writes a shadow register in the
+``ring_clk`` domain. The core takes the shadow into a pending register on the
+synchronised request, and applies the pending configuration at the next
+frame-start slot of polarization X (``in_valid = 1``, ``in_sof = 1``,
+``in_pol = 0``, no re-lock). The whole configuration is in force from that
+slot ``c_a`` on, for both polarizations:
+
+* ``mu`` and ``lms_enable`` for errors of slots ``>= c_a``;
+* the seeds for frame starts at slots ``>= c_a`` (X reloads at ``c_a`` itself);
+* when ``tap_load`` is 1, the preset taps of both polarizations are in force
+  from ``c_a`` (and the LMS errors of earlier slots are discarded).
+
+A second request before the pending configuration is applied replaces it.
+
+On the same synchronised request the core takes a status snapshot: the
+re-lock counter, both reference-valid flags and both tap sets in force at the
+slot in the input stage at that cycle. The snapshot is held until the next
+request. The ring loads it into the chain a fixed 4 ``ring_clk`` cycles after
+the ``ring_upd`` edge, by which time the snapshot is stable.
+
+Reset
+-----
+
+``rst_n`` is active low, asserted asynchronously, and released through a
+two-stage synchroniser in each clock domain (``clk`` and ``ring_clk``). Both
+domains share the pin, so neither is reset alone.
+
+* Minimum assertion: 80 ns (two ``ring_clk`` periods, eleven ``clk`` periods).
+* Let E1 be the first rising edge of ``clk`` after ``rst_n`` rises. The core
+  leaves reset after E2, and the first slot that it accepts is the one sampled
+  at E3. Slots sampled earlier are ignored.
+* The ring accepts ``ring_upd`` from the third rising edge of ``ring_clk``
+  after ``rst_n`` rises. The ring master waits 4 ``ring_clk`` cycles after
+  reset before its first transfer.
+* Reset values: configuration as in the ring map, taps as above, path metrics
+  and histories 0, every flag, counter and toggle 0, outputs 0.
+* A reset in mid-stream drops every slot in flight. SRAM contents are not
+  cleared and are never read before they are written.
+* With ``test_mode = 1`` the synchronisers are bypassed: ``rst_n`` drives the
+  internal resets directly.
+
+DFT
+---
+
+* Every flop is a scan flop. Chains are per clock domain and stitched by
+  location. Each tile has one chain of its own (``scan_in``/``scan_out`` of the
+  tile). The top has three ``clk`` chains and one ``ring_clk`` chain. No chain
+  ends on the first stage of a synchroniser.
+* Clock gates are ``sg13g2_slgcp_1``, with ``SCE = scan_en``. Every enabled
+  register bank is gated (taps, LMS pipeline, Gold generators, ring shadow and
+  chain hold, pending and applied configuration, status snapshot, reorder
+  buffers, tile tap registers).
+* ``scan_en = 1`` holds every SRAM memory enable (``A_MEN``, ``B_MEN``) at 0, so
+  shift never reads or writes a macro.
+* ``test_mode = 1`` bypasses the reset synchronisers.
+* Modes: ``func`` (``scan_en = 0``, ``test_mode = 0``) and ``shift``
+  (``scan_en = 1``, ``test_mode = 1``, every clock at 40 ns).
+
+Top units and pipeline timing
+-----------------------------
+
+The top is built from these units, one module per file. Cycle ``c`` is the
+edge that samples slot ``c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``rsse_top``
+     - integration, tile instances and the shuffle wiring, tie-offs
+   * - ``rsse_input``
+     - input register, null forcing, parity lock and re-lock, stream counters
+   * - ``rsse_gold``
+     - Gold generators and reference-valid flags of both polarizations
+   * - ``rsse_lms``
+     - tap registers, presets, time-shared delayed LMS datapath
+   * - ``rsse_broadcast``
+     - broadcast word of each step, tap masking, broadcast register
+   * - ``rsse_ring``
+     - ``ring_clk`` domain: chain, shadow, request toggle, hold window
+   * - ``rsse_config``
+     - ``clk`` domain: pending and applied configuration, status snapshot
+   * - ``rsse_survivor``
+     - one polarization: row write, three macros, block traceback
+   * - ``rsse_best_state``
+     - pipelined 16-way modulo minimum
+   * - ``rsse_reorder``
+     - 2 x 32 decision reorder buffer of one polarization
+   * - ``rsse_sample_delay``
+     - one polarization's sample delay macro
+   * - ``rsse_recompute``
+     - decision history, ISI sum and saturation, time-shared
+   * - ``rsse_output``
+     - output fill counter and output register
+   * - ``rsse_sram``
+     - wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``: BIST tie-offs, ``A_DLY`` and ``B_DLY`` at 1, enables gated by ``scan_en``
+   * - ``rsse_clock_gate``
+     - wrapper of ``sg13g2_slgcp_1``
+   * - ``rsse_sync``
+     - two-stage synchroniser
+   * - ``rsse_reset_sync``
+     - reset synchroniser with ``test_mode`` bypass
+
+Timing contract between the units:
+
+* ``rsse_input`` holds slot ``c`` in its output register after edge ``c``.
+* The tap set in force at slot ``c`` is the content of the tap registers in
+  the cycle after edge ``c + 1``. An update from the error of slot ``c`` is
+  written at edge ``c + 6`` at the latest and first seen after it (in force at
+  slot ``c + 6``). A preset applied at slot ``c_a`` is written at edge
+  ``c_a + 1``.
+* ``rsse_broadcast`` registers the broadcast word of step ``n`` at edge
+  ``c_n + 4``, built from slot ``c_{n+1} = c_n + 2`` and the taps in force for
+  it; the tile samples it at edge ``c_n + 5``.
+* Tile results of step ``n`` are valid after edge ``c_n + 9``; the top registers
+  them at edge ``c_n + 10`` and writes row ``n`` with that edge's address and
+  data at edge ``c_n + 11``.
+* The recompute of slot ``c`` uses the tap registers' content in the cycle after
+  edge ``c + 217`` (the set in force at slot ``c + 216``).
+* The output register is loaded at edge ``c + 224``.
