@@ -491,9 +491,8 @@ Timing contract between the units:
 * ``rsse_input`` holds slot ``c`` in its output register after edge ``c``.
 * The tap set in force at slot ``c`` is the content of the tap registers in
   the cycle after edge ``c + 1``. An update from the error of slot ``c`` is
-  written at edge ``c + 6`` at the latest and first seen after it (in force at
-  slot ``c + 6``). A preset applied at slot ``c_a`` is written at edge
-  ``c_a + 1``.
+  written at edge ``c + 7``, so that it is first in force at slot ``c + 6``.
+  A preset applied at slot ``c_a`` is written at edge ``c_a + 1``.
 * ``rsse_broadcast`` registers the broadcast word of step ``n`` at edge
   ``c_n + 4``, built from slot ``c_{n+1} = c_n + 2`` and the taps in force for
   it; the tile samples it at edge ``c_n + 5``.
