@@ -1,0 +1,39 @@
+// Sizes and field widths shared by the tile and the top.
+`ifndef RSSE_FB_TAPS
+`define RSSE_FB_TAPS 4
+`endif
+
+package rsse_pkg;
+
+  // SIZE PARAMETER
+  localparam int FB_TAPS = `RSSE_FB_TAPS;  // feedback taps per survivor (L), 3 to 6
+
+  // SAMPLES AND SYMBOLS
+  localparam int SAMPLE_WIDTH = 10;
+  localparam int SYMBOL_WIDTH = 6;         // {subset[1:0], point[3:0]}
+  localparam int METRIC_WIDTH = 14;        // modulo path metric
+  localparam int BRANCH_WIDTH = 9;         // branch metric, saturated at 511
+
+  // TAPS
+  localparam int TAP_WIDTH = 16;           // LMS tap, value / 2^14
+  localparam int BROADCAST_WIDTH = 12;     // tap >>> 4, value / 2^10
+  localparam int TAP_COUNT = FB_TAPS + 1;  // h_0 .. h_L
+
+  // FEEDBACK SUM
+  localparam int ISI_WIDTH = (FB_TAPS <= 4) ? 18 : 19;
+
+  // SHIPPED STATE: {pred, history, z_q, z_i, metric}
+  localparam int HISTORY_WIDTH = SYMBOL_WIDTH * (FB_TAPS - 1);
+  localparam int STATE_WIDTH = 2 + HISTORY_WIDTH + 2 * SAMPLE_WIDTH + METRIC_WIDTH;
+
+  // REGISTER RING
+  localparam int CONFIG_BITS = 107 + 64 * TAP_COUNT;
+  localparam int STATUS_BITS = 18 + 64 * TAP_COUNT;
+  localparam int RING_BITS = CONFIG_BITS + STATUS_BITS;
+
+  // TIMING CONTRACT
+  localparam int LATENCY = 224;            // slot to output register, cycles
+  localparam int RECOMPUTE_TAP_SLOT = 216; // recompute uses taps in force at slot c + 216
+  localparam int LMS_DELAY = 3;            // symbols of one polarization
+
+endpackage
