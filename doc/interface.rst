@@ -194,19 +194,19 @@ Configuration field
      - step size 2^-mu; values outside 4 to 15 are clamped to that range
    * - 31:7
      - ``seed_u_x``
-     - ``25'h0000001``
+     - ``25'h0F3A5C1``
      - X, first m-sequence, ``seed[i] = u[i]``
    * - 56:32
      - ``seed_v_x``
-     - ``25'h1FFFFFF``
+     - ``25'h1C6B2E9``
      - X, second m-sequence
    * - 81:57
      - ``seed_u_y``
-     - ``25'h0000003``
+     - ``25'h12D4B87``
      - Y, first m-sequence
    * - 106:82
      - ``seed_v_y``
-     - ``25'h1FFFFFE``
+     - ``25'h0A93F56``
      - Y, second m-sequence
    * - 107 + 32*k + 15 : 107 + 32*k
      - ``preset_x[k].i``

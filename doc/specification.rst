@@ -70,8 +70,12 @@ re-locks the block. That slot becomes stream slot 0 of a new stream with
   reference-valid flags of both polarizations are cleared.
 * Configuration and taps are kept.
 * The re-lock counter in status increments (16 bits, saturating).
-* Outputs of slots before the re-lock that have not left the block are lost:
-  ``out_valid`` stays 0 until the new stream's first output (see Output fill).
+* Outputs of slots before the re-lock that have not left the block are lost.
+  The output after edge ``c_r`` still carries the result of slot ``c_r - 224``;
+  from edge ``c_r + 1`` every ``out_*`` pin is 0 until the result of the new
+  stream slot 0 leaves at edge ``c_r + 224`` (see Output fill).
+* A re-lock slot that is also a frame start clears the reference-valid flags
+  and then sets the flag of its own polarization.
 
 Constellation and set partition
 -------------------------------
@@ -192,8 +196,9 @@ Metric spread
 ~~~~~~~~~~~~~
 
 Branch metrics are at most 511 and every state reaches every other in two
-steps, so the true spread of the 16 path metrics stays below ``2 * 511 < 2^13``
-after every step. The testbench asserts this bound on the tiles' metric outputs.
+steps, so the true spread of the 16 path metrics is at most ``2 * 511 = 1022``
+after every step, far below ``2^13``. The bound is reached (the ``ring`` run
+reaches 1022). An assertion in the RTL checks it on the tiles' metric outputs.
 
 Survivor memory and traceback
 -----------------------------
@@ -418,7 +423,8 @@ domains share the pin, so neither is reset alone.
   reset before its first transfer.
 * Reset values: configuration as in the ring map, taps as above, path metrics
   and histories 0, every flag, counter and toggle 0, outputs 0.
-* A reset in mid-stream drops every slot in flight. SRAM contents are not
+* A reset in mid-stream drops every slot in flight. Outputs go to 0 as soon as
+  ``rst_n`` falls, without waiting for a clock edge. SRAM contents are not
   cleared and are never read before they are written.
 * With ``test_mode = 1`` the synchronisers are bypassed: ``rst_n`` drives the
   internal resets directly.

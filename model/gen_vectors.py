@@ -1,0 +1,403 @@
+import argparse
+import dataclasses
+import math
+import random
+from pathlib import Path
+
+import rsse_model as model
+
+ROOT = Path(__file__).resolve().parents[1]
+
+# CHANNEL
+CHANNEL = {
+    0: [1, 0.25 + 0.1j, -0.12 + 0.05j, 0.06, -0.03],
+    1: [1, -0.2 + 0.15j, 0.1 - 0.08j, -0.05 + 0.02j, 0.02],
+}
+SYMBOL_ENERGY = 42.0        # mean |a|^2 of 64-QAM, coordinate units
+SAMPLE_SCALE = 32           # sample LSB per coordinate unit
+
+# RING TIMING
+CLOCK_PERIOD = 7.27
+RING_PERIOD = 40.0
+STATUS_WORDS = 13
+QUIET_BEFORE = 4
+QUIET_AFTER = 24
+
+
+def channel_taps(polarization, fb_taps):
+    taps = CHANNEL[polarization][: fb_taps + 1]
+    return taps + [0] * (fb_taps + 1 - len(taps))
+
+
+def preset_taps(taps):
+    return [(round(tap.real * 16384), round(tap.imag * 16384)) for tap in taps]
+
+
+def ring_spacing(fb_taps):
+    # reset wait, N shifts, update edge and hold window, with 8 ring_clk cycles and 50 clk cycles of margin
+    ring_cycles = 4 + model.configuration_bits(fb_taps) + model.status_bits(fb_taps) + 5 + 8
+    return math.ceil(ring_cycles * RING_PERIOD / CLOCK_PERIOD) + 50
+
+
+def configuration(fb_taps, **fields):
+    return dataclasses.replace(model.Configuration.default(fb_taps), **fields)
+
+
+@dataclasses.dataclass
+class Frame:
+    length: int
+    blocks: list            # (first symbol, count) of each pilot block
+    position: int = 0       # frame position of the next symbol
+
+    def take(self):
+        position = self.position % self.length
+        self.position += 1
+        pilot = any(first <= position < first + count for first, count in self.blocks)
+        return position == 0, pilot
+
+    def slots_to_start(self):
+        return (-self.position) % self.length
+
+
+# SCENARIO
+class Scenario:
+    def __init__(self, fb_taps, seed, frames, es_n0=25.0, full_scale=False):
+        self.fb_taps = fb_taps
+        self.random = random.Random(seed)
+        self.frames = frames
+        self.noise = math.sqrt(SYMBOL_ENERGY / 2 / 10 ** (es_n0 / 10))
+        self.full_scale = full_scale
+        self.channel = {p: channel_taps(p, fb_taps) for p in (0, 1)}
+        self.history = {0: [], 1: []}
+        self.lines = []
+        self.events = []
+        self.frame_starts = []
+        self.quiet_breaks = []
+        self.releases = []
+        self.next_polarization = 0
+        self.locked = False
+        self.slipped = False
+        self.in_force = model.Configuration.default(fb_taps)
+        self.pending = None
+        self.gold = [model.GoldReference(*self.in_force.seeds(p)) for p in (0, 1)]
+
+    @property
+    def cycle(self):
+        return len(self.lines)
+
+    def junk(self, rst_n, valid=None):
+        if valid is None:
+            valid = self.random.getrandbits(1)
+        sample_i = self.random.randrange(-512, 512)
+        sample_q = self.random.randrange(-512, 512)
+        return (rst_n, valid, self.random.getrandbits(1), self.random.getrandbits(1), self.random.getrandbits(1), sample_i, sample_q)
+
+    # RESET
+    def unknown(self, count):
+        for _ in range(count):
+            self.lines.append(self.junk(1))
+
+    def reset(self, length):
+        self.quiet_breaks.append(self.cycle)
+        for _ in range(length):
+            self.lines.append(self.junk(0))
+        self.releases.append(self.cycle)
+
+        # E1 and E2 slots carry valid junk that the block must ignore
+        for _ in range(2):
+            self.lines.append(self.junk(1, valid=1))
+        self.locked = False
+        self.slipped = False
+        self.in_force = model.Configuration.default(self.fb_taps)
+        self.pending = None
+
+    # STREAM
+    def symbol(self, polarization):
+        frame_start, pilot = self.frames[polarization].take()
+        if frame_start:
+            self.gold[polarization].load(*self.in_force.seeds(polarization))
+        if pilot:
+            reference = self.gold[polarization].next_symbol()
+            point = complex(*reference)
+        else:
+            point = complex(2 * self.random.randrange(8) - 7, 2 * self.random.randrange(8) - 7)
+        history = self.history[polarization]
+        history.insert(0, point)
+        del history[self.fb_taps + 1 :]
+        received = sum(tap * value for tap, value in zip(self.channel[polarization], history))
+        received += complex(self.random.gauss(0, self.noise), self.random.gauss(0, self.noise))
+        if self.full_scale:
+            sample = (self.random.choice((-512, -511, 511)), self.random.choice((-512, -511, 511)))
+        else:
+            sample = tuple(model.saturate(math.floor(SAMPLE_SCALE * part + 0.5), 10) for part in (received.real, received.imag))
+        return frame_start, pilot, sample
+
+    def slot(self, valid=True):
+        polarization = self.next_polarization
+        self.next_polarization ^= 1
+        if not valid:
+            self.lines.append(self.junk(1, valid=0))
+            return
+        relock = self.locked and self.slipped
+        self.locked = True
+        self.slipped = False
+        if relock:
+            self.quiet_breaks.append(self.cycle)
+        frame_start = self.frames[polarization].slots_to_start() == 0
+        assert not (relock and frame_start), "re-lock slot on a frame start"
+        if frame_start and polarization == 0 and not relock and self.pending is not None:
+            self.in_force = self.pending
+            self.pending = None
+        frame_start, pilot, sample = self.symbol(polarization)
+        if frame_start:
+            self.frame_starts.append(self.cycle)
+        self.lines.append((1, 1, polarization, int(frame_start), int(pilot)) + sample)
+
+    def slots(self, count, null_rate=0.0):
+        for _ in range(count):
+            self.slot(valid=self.random.random() >= null_rate)
+
+    def slots_to(self, cycle, null_rate=0.0):
+        self.slots(cycle - self.cycle, null_rate)
+
+    def slots_to_position(self, polarization, position):
+        while not (self.next_polarization == polarization and self.frames[polarization].position % self.frames[polarization].length == position):
+            self.slot()
+
+    def gap(self, count):
+        for _ in range(count):
+            self.slot(valid=False)
+
+    def drop(self):
+        # the source loses one slot, so the next valid slot re-locks
+        self.symbol(self.next_polarization)
+        self.next_polarization ^= 1
+        self.slipped = self.locked
+
+    # RING
+    def quiet(self):
+        now = self.cycle
+        if any(now - QUIET_BEFORE <= cycle for cycle in self.frame_starts + self.quiet_breaks):
+            return False
+        for polarization in (0, 1):
+            offset = 0 if self.next_polarization == polarization else 1
+            if offset + 2 * self.frames[polarization].slots_to_start() <= QUIET_AFTER:
+                return False
+        return True
+
+    def ring(self, configuration):
+        while not self.quiet():
+            self.slot()
+        request = self.cycle
+        spacing = ring_spacing(self.fb_taps)
+        assert request - self.releases[-1] >= spacing, "ring request too close to reset"
+        assert not self.events or request - self.events[-1][0] >= spacing, "ring requests too close"
+        self.events.append((request, configuration))
+        self.pending = configuration
+
+    def check(self):
+        for request, _ in self.events:
+            for cycle in self.frame_starts + self.quiet_breaks:
+                assert not request - QUIET_BEFORE <= cycle <= request + QUIET_AFTER, (request, cycle)
+
+
+# RUNS
+def frames(x_length, x_blocks, y_length, y_blocks, x_position=0, y_position=0):
+    return {0: Frame(x_length, x_blocks, x_position), 1: Frame(y_length, y_blocks, y_position)}
+
+
+def workload(fb_taps):
+    scenario = Scenario(fb_taps, 101, frames(640, [(0, 32), (320, 16)], 640, [(0, 32), (320, 16)], 0, 500))
+    scenario.unknown(2)
+    scenario.reset(12)
+    scenario.slots(ring_spacing(fb_taps))
+    scenario.ring(configuration(fb_taps, mu=7))
+    scenario.slots_to(max(6000, scenario.cycle + 1500))
+    return scenario
+
+
+def reset_run(fb_taps):
+    scenario = Scenario(fb_taps, 102, frames(200, [(0, 16), (100, 8)], 200, [(0, 16), (100, 8)], 0, 60))
+    scenario.unknown(2)
+    scenario.reset(12)
+    scenario.slots(500)
+
+    # minimum length, first accepted slot valid
+    scenario.reset(11)
+    scenario.slots(300)
+
+    # from mid-frame, lock waits over null slots
+    scenario.slots_to_position(0, 100 + 60)
+    scenario.reset(11)
+    scenario.gap(3)
+    scenario.slots(120)
+
+    # while the output fills
+    scenario.reset(11)
+    scenario.slots(520)
+    return scenario
+
+
+def gaps(fb_taps):
+    scenario = Scenario(fb_taps, 103, frames(200, [(0, 20), (100, 12)], 200, [(0, 20), (100, 12)], 0, 37))
+    scenario.unknown(2)
+    scenario.reset(12)
+    scenario.slots(500, null_rate=0.05)
+
+    # mid-frame gap
+    scenario.slots_to_position(0, 60)
+    scenario.gap(7)
+    scenario.slots(200, null_rate=0.05)
+
+    # gap inside a pilot block
+    scenario.slots_to_position(0, 6)
+    scenario.gap(3)
+    scenario.slots(700, null_rate=0.05)
+    return scenario
+
+
+def slip(fb_taps):
+    scenario = Scenario(fb_taps, 104, frames(200, [(0, 20), (100, 12)], 200, [(0, 20), (100, 12)], 0, 37))
+    scenario.unknown(2)
+    scenario.reset(12)
+    scenario.slots(600)
+
+    # mid-frame slip, then a clean stretch
+    scenario.slots_to_position(0, 50)
+    scenario.drop()
+    scenario.slots(600)
+
+    # slip inside a pilot block, training waits for the next frame start
+    scenario.slots_to_position(0, 104)
+    scenario.drop()
+    scenario.slots(800)
+    return scenario
+
+
+def ring(fb_taps):
+    scenario = Scenario(fb_taps, 105, frames(700, [(0, 32), (350, 40)], 700, [(0, 32), (350, 40)], 0, 420))
+    spacing = ring_spacing(fb_taps)
+
+    def seeds():
+        return {name: scenario.random.randrange(1, 1 << 25) for name in ("seed_u_x", "seed_v_x", "seed_u_y", "seed_v_y")}
+
+    scenario.unknown(2)
+    scenario.reset(12)
+    scenario.slots(1000)
+    scenario.drop()
+    scenario.slots_to(scenario.releases[-1] + spacing)
+
+    # status read during an X mid-frame pilot block
+    scenario.slots_to_position(0, 350 + 14)
+    scenario.ring(configuration(fb_taps, mu=0, **seeds()))
+    scenario.slots_to(scenario.events[-1][0] + spacing)
+
+    presets = {"preset_x": preset_taps(channel_taps(0, fb_taps)), "preset_y": preset_taps(channel_taps(1, fb_taps))}
+    scenario.ring(configuration(fb_taps, mu=31, tap_load=1, **presets, **seeds()))
+    scenario.slots_to(scenario.events[-1][0] + spacing)
+
+    # status read during a Y mid-frame pilot block
+    scenario.slots_to_position(1, 350 + 20)
+    scenario.ring(configuration(fb_taps, mu=6, **seeds()))
+    scenario.slots_to(scenario.events[-1][0] + spacing)
+    scenario.ring(configuration(fb_taps, mu=9, lms_enable=0))
+    scenario.slots_to_position(0, 0)
+    scenario.slots(600)
+    return scenario
+
+
+def fullscale(fb_taps):
+    scenario = Scenario(fb_taps, 106, frames(300, [(0, 24)], 300, [(0, 24)], 0, 150), full_scale=True)
+    scenario.unknown(2)
+    scenario.reset(12)
+    scenario.slots(ring_spacing(fb_taps))
+    feedback = [(32767, 32767)] * (fb_taps - 1) + [(-32768, -32768)]
+    taps = [(-32768, 32767)] + feedback
+    scenario.ring(configuration(fb_taps, tap_load=1, mu=4, preset_x=taps, preset_y=list(taps)))
+    scenario.slots(1400)
+    return scenario
+
+
+def training(fb_taps):
+    x_blocks = [(0, 12), (30, 4), (50, 5), (70, 8), (100, 6), (117, 3)]
+    y_blocks = [(3, 10), (40, 4), (60, 7), (90, 9)]
+    scenario = Scenario(fb_taps, 107, frames(120, x_blocks, 120, y_blocks, 0, 55))
+    scenario.unknown(2)
+    scenario.reset(12)
+    scenario.slots(2400)
+    return scenario
+
+
+def refvalid(fb_taps):
+    blocks = [(0, 24), (100, 16), (200, 16)]
+    scenario = Scenario(fb_taps, 108, frames(300, blocks, 300, blocks, 90, 150))
+    scenario.unknown(2)
+    scenario.reset(12)
+    scenario.slots(1400)
+    return scenario
+
+
+RUNS = {
+    "workload": workload,
+    "reset": reset_run,
+    "gaps": gaps,
+    "slip": slip,
+    "ring": ring,
+    "fullscale": fullscale,
+    "training": training,
+    "refvalid": refvalid,
+}
+VARIANT_RUNS = ("workload", "fullscale")
+
+
+# FILES
+def input_word(pins):
+    rst_n, valid, polarization, frame_start, pilot, sample_i, sample_q = pins
+    word = (rst_n << 24) | (valid << 23) | (polarization << 22) | (frame_start << 21) | (pilot << 20)
+    return word | (model.to_unsigned(sample_i, 10) << 10) | model.to_unsigned(sample_q, 10)
+
+
+def write_run(folder, name, scenario):
+    scenario.check()
+    fb_taps = scenario.fb_taps
+    outputs, statuses = model.run(fb_taps, scenario.lines, scenario.events)
+    configuration_digits = (model.configuration_bits(fb_taps) + 3) // 4
+    status_digits = (model.status_bits(fb_taps) + 3) // 4
+    files = {
+        "len": [f"{len(scenario.lines):08x}"],
+        "in": [f"{input_word(pins):07x}" for pins in scenario.lines],
+        "out": ["xxxxxxxx" if word is None else f"{word:08x}" for word in outputs],
+        "ringcyc": [f"{request:08x}" for request, _ in scenario.events],
+        "ringcfg": [f"{settings.pack():0{configuration_digits}x}" for _, settings in scenario.events],
+        "status": [
+            f"{statuses[request + offset]:0{status_digits}x}"
+            for request, _ in scenario.events
+            for offset in range(STATUS_WORDS)
+        ],
+    }
+    for kind, lines in files.items():
+        (folder / f"{name}.{kind}.hex").write_text("".join(line + "\n" for line in lines))
+    return outputs
+
+
+def write_folder(folder, fb_taps, names, command):
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "README").write_text(f"These vectors (FB_TAPS = {fb_taps}) are written by `{command}` from the repository root.\n")
+    for name in names:
+        outputs = write_run(folder, name, RUNS[name](fb_taps))
+        valid = sum(1 for word in outputs if word and word >> 29)
+        print(f"{folder.name}/{name}: {len(outputs)} cycles, {valid} valid outputs")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--variants", action="store_true", help="also write the FB_TAPS = 3 and 6 folders")
+    arguments = parser.parse_args()
+    write_folder(ROOT / "tests/cases/vectors", 4, list(RUNS), "python3 model/gen_vectors.py")
+    if arguments.variants:
+        for fb_taps in (3, 6):
+            write_folder(ROOT / f"tests/cases/vectors_L{fb_taps}", fb_taps, VARIANT_RUNS, "python3 model/gen_vectors.py --variants")
+
+
+if __name__ == "__main__":
+    main()

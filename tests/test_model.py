@@ -1,0 +1,193 @@
+import itertools
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
+
+import rsse_model as model  # noqa: E402
+
+FRAME_PILOTS = 2048
+SQUARED_U = (6, 50)         # u[m] = u[m-6] ^ u[m-50]
+SQUARED_V = (2, 4, 6, 50)   # v[m] = v[m-2] ^ v[m-4] ^ v[m-6] ^ v[m-50]
+
+
+# GOLD LOOK-AHEAD FORM
+def expand_seed(seed, taps):
+    bits = [(seed >> index) & 1 for index in range(25)]
+    for position in range(25, 50):
+        bit = 0
+        for tap in taps:
+            bit ^= bits[position - tap]
+        bits.append(bit)
+    return bits
+
+
+def zero_expansion(seed, taps):
+    return [(seed >> index) & 1 for index in range(25)] + [0] * 25
+
+
+def look_ahead_step(register, taps):
+    # lowest tap is 2, so both new bits come from the 50-bit register
+    new_bits = []
+    for offset in (0, 1):
+        bit = 0
+        for tap in taps:
+            bit ^= register[50 + offset - tap]
+        new_bits.append(bit)
+    return register[2:] + new_bits
+
+
+def look_ahead_frame(seed_u, seed_v, pilots, expand):
+    register_u = expand(seed_u, model.U_TAPS)
+    register_v = expand(seed_v, model.V_TAPS)
+    symbols = []
+    for _ in range(pilots):
+        symbols.append(tuple(-7 if register_u[bit] ^ register_v[bit] else 7 for bit in (0, 1)))
+        register_u = look_ahead_step(register_u, SQUARED_U)
+        register_v = look_ahead_step(register_v, SQUARED_V)
+    return symbols
+
+
+def first_gold_mismatch(expand, seed):
+    generator = random.Random(seed)
+    plain = model.GoldReference(0, 0)
+    for frame in range(2):
+        seed_u = generator.randrange(1, 1 << 25)
+        seed_v = generator.randrange(1, 1 << 25)
+        plain.load(seed_u, seed_v)
+        expected = [plain.next_symbol() for _ in range(FRAME_PILOTS)]
+        found = look_ahead_frame(seed_u, seed_v, FRAME_PILOTS, expand)
+        for pilot, (wanted, got) in enumerate(zip(expected, found)):
+            if wanted != got:
+                return frame, pilot
+    return None
+
+
+def test_look_ahead_gold_equals_plain_lfsr():
+    for seed in range(8):
+        assert first_gold_mismatch(expand_seed, seed) is None
+
+
+def test_gold_check_fails_on_zero_seed_expansion():
+    for seed in range(8):
+        assert first_gold_mismatch(zero_expansion, seed) is not None
+
+
+def test_plain_lfsr_recurrences():
+    bits = model.m_sequence(0x1234567 & 0x1FFFFFF, model.U_TAPS, 200)
+    assert all(bits[m] == bits[m - 3] ^ bits[m - 25] for m in range(25, 200))
+    bits = model.m_sequence(0x0ABCDEF, model.V_TAPS, 200)
+    assert all(bits[m] == bits[m - 1] ^ bits[m - 2] ^ bits[m - 3] ^ bits[m - 25] for m in range(25, 200))
+
+
+# SLICER
+def test_slicer_ties_go_to_upper_point():
+    for subset_bit in (0, 1):
+        points = [32 * (2 * (subset_bit + 2 * step) - 7) for step in range(4)]
+        for step in range(3):
+            middle = (points[step] + points[step + 1]) // 2
+            assert model.slice_dimension(middle, subset_bit) == (step + 1, middle - points[step + 1])
+            assert model.slice_dimension(middle - 1, subset_bit)[0] == step
+
+
+def test_slicer_nearest_point_over_range():
+    for subset_bit in (0, 1):
+        points = [32 * (2 * (subset_bit + 2 * step) - 7) for step in range(4)]
+        for value in range(-512, 512):
+            step, distance = model.slice_dimension(value, subset_bit)
+            best = min(abs(value - point) for point in points)
+            assert abs(distance) == best
+            assert value - distance == points[step]
+
+
+def test_branch_metric_limit():
+    assert model.branch_metric(64, 64) == 511
+    assert model.branch_metric(-64, -64) == 511
+    assert model.branch_metric(-64, 63) == 481
+    assert model.branch_metric(-1, 0) == 1       # -1 >>> 2 is -1
+    assert model.branch_metric(3, 3) == 0
+
+
+# ACS AND MODULO METRICS
+def test_modulo_compare():
+    assert model.modulo_less(16383, 2)
+    assert not model.modulo_less(2, 16383)
+    assert model.modulo_less(100, 1000)
+    assert not model.modulo_less(1000, 100)
+    assert not model.modulo_less(77, 77)
+
+
+def test_acs_tie_rule():
+    assert model.select_predecessor([5, 5, 5, 5]) == 0
+    assert model.select_predecessor([7, 5, 5, 9]) == 1
+    assert model.select_predecessor([9, 9, 5, 5]) == 2
+    assert model.select_predecessor([9, 9, 9, 5]) == 3
+
+
+def test_acs_is_lowest_index_minimum_across_wrap():
+    for base in (0, 16380, 8190):
+        for offsets in itertools.product(range(4), repeat=4):
+            metrics = [(base + offset) % model.METRIC_MODULUS for offset in offsets]
+            assert model.select_predecessor(metrics) == offsets.index(min(offsets))
+
+
+def test_best_state_tree_ties():
+    assert model.best_state([40] * 16) == 0
+    metrics = [900] * 16
+    metrics[5] = metrics[9] = 16380
+    assert model.best_state(metrics) == 5
+
+
+# ISI WIDTHS
+def test_isi_width_full_scale_l6():
+    symbol = model.symbol_from_indices(7, 0)               # (+7, -7)
+    assert model.COORDINATES[symbol] == (7, -7)
+    assert model.isi_sum([(2047, 2047)], [symbol]) == (28658, 0)
+
+    taps = [(-2048, -2048)] * 6
+    total_i, total_q = model.isi_sum(taps, [symbol] * 6)
+    assert total_i == -172032
+    assert -(1 << 18) <= total_i < 1 << 18                 # fits 19 bits
+    assert total_i < -(1 << 17)                            # an 18-bit sum would wrap
+    assert -(1 << 19) <= 32 * 511 - total_i < 1 << 19      # full sum in 20 bits
+    assert model.corrected_sample((511, 0), taps, [symbol] * 6) == (511, 0)
+    wrapped = model.to_signed(total_i, 18)
+    assert model.saturate((32 * 0 - wrapped) >> 5, 10) == -512
+
+
+# MODEL
+def stream_pins(symbols, first_frame_start=True):
+    pins = [(0, 0, 0, 0, 0, 0, 0)] * 12
+    pins += [(1, 1, 1, 1, 1, 100, 100), (1, 1, 1, 0, 0, -100, 50)]   # E1 and E2, ignored
+    for index, symbol in enumerate(symbols):
+        coordinate_i, coordinate_q = model.COORDINATES[symbol]
+        pins.append((1, 1, index & 1, int(first_frame_start and index == 0), 0, 32 * coordinate_i, 32 * coordinate_q))
+    return pins
+
+
+def test_latency_fill_and_clean_decisions():
+    generator = random.Random(5)
+    symbols = [generator.randrange(64) for _ in range(1200)]
+    outputs, _ = model.run(4, stream_pins(symbols))
+    first = 14
+    assert all(word == 0 for word in outputs[: first + model.LATENCY])
+    for line in range(first + model.LATENCY, len(outputs)):
+        word = outputs[line]
+        index = line - model.LATENCY - first
+        assert word >> 29 == 1
+        assert (word >> 28) & 1 == index & 1
+        assert (word >> 20) & 63 == model.decision_word(symbols[index])
+        coordinate_i, coordinate_q = model.COORDINATES[symbols[index]]
+        assert model.to_signed(word >> 10, 10) == 32 * coordinate_i
+        assert model.to_signed(word, 10) == 32 * coordinate_q
+
+
+def test_configuration_round_trip():
+    settings = model.Configuration.default(4)
+    settings.mu = 31
+    settings.tap_load = 1
+    settings.preset_y = [(-32768, 32767), (1, -1), (0, 0), (-2, 3), (100, -100)]
+    word = settings.pack()
+    assert word < 1 << model.configuration_bits(4)
+    assert model.Configuration.unpack(word, 4) == settings
