@@ -31,6 +31,22 @@ package rsse_pkg;
   localparam int STATUS_BITS = 18 + 64 * TAP_COUNT;
   localparam int RING_BITS = CONFIG_BITS + STATUS_BITS;
 
+  // RESET CONFIGURATION: presets, seeds, mu, lms_enable, tap_load
+  localparam logic [24:0] RESET_SEED_U_X = 25'h0F3A5C1;
+  localparam logic [24:0] RESET_SEED_V_X = 25'h1C6B2E9;
+  localparam logic [24:0] RESET_SEED_U_Y = 25'h12D4B87;
+  localparam logic [24:0] RESET_SEED_V_Y = 25'h0A93F56;
+  localparam logic [CONFIG_BITS-1:0] RESET_CONFIG = {
+    {(64 * TAP_COUNT){1'b0}},
+    RESET_SEED_V_Y,
+    RESET_SEED_U_Y,
+    RESET_SEED_V_X,
+    RESET_SEED_U_X,
+    5'd8,
+    1'b1,
+    1'b0
+  };
+
   // TIMING CONTRACT
   localparam int LATENCY = 224;            // slot to output register, cycles
   localparam int RECOMPUTE_TAP_SLOT = 216; // recompute uses taps in force at slot c + 216

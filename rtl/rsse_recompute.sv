@@ -1,0 +1,361 @@
+// Soft-sample recompute from the final decisions, shared by both polarizations.
+module rsse_recompute
+  import rsse_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+  input  logic                             slot_pol,
+  input  logic                             slot_start,
+  input  logic [TAP_WIDTH*2*TAP_COUNT-1:0] tap_x,            // tap k at [32k+31:32k], {Q, I}
+  input  logic [TAP_WIDTH*2*TAP_COUNT-1:0] tap_y,
+  output logic [1:0]                       read_enable,      // to the reorder buffers, per polarization
+  output logic                             read_first,
+  input  logic [SYMBOL_WIDTH-1:0]          decision_x,       // {iI, iQ}
+  input  logic [SYMBOL_WIDTH-1:0]          decision_y,
+  input  logic                             sample_valid_x,
+  input  logic                             sample_sof_x,
+  input  logic                             sample_pilot_x,
+  input  logic [SAMPLE_WIDTH-1:0]          sample_i_x,
+  input  logic [SAMPLE_WIDTH-1:0]          sample_q_x,
+  input  logic                             sample_valid_y,
+  input  logic                             sample_sof_y,
+  input  logic                             sample_pilot_y,
+  input  logic [SAMPLE_WIDTH-1:0]          sample_i_y,
+  input  logic [SAMPLE_WIDTH-1:0]          sample_q_y,
+  output logic                             result_valid,     // slot c, registered at edge c + 223
+  output logic                             result_pol,
+  output logic                             result_sof,
+  output logic                             result_pilot,
+  output logic [SYMBOL_WIDTH-1:0]          result_decision,
+  output logic [SAMPLE_WIDTH-1:0]          result_i,
+  output logic [SAMPLE_WIDTH-1:0]          result_q
+);
+
+  localparam int L = FB_TAPS;
+  localparam int PRODUCT_WIDTH = 15;           // |b * a| <= 2048 * 7
+  localparam int TERM_WIDTH = 16;              // |b * a| + |b * a| <= 2 * 2048 * 7
+  localparam int SUM_WIDTH = ISI_WIDTH + 1;
+  localparam int TAP_EDGE = RECOMPUTE_TAP_SLOT + 2;
+  localparam int RESULT_EDGE = TAP_EDGE + 3;
+  localparam int ALIGN_STAGES = LATENCY - 1 - RESULT_EDGE;
+
+  // STREAM AGE
+  // Slot c is taken in the cycle after edge c + 217, when the input register
+  // holds slot c + 217 of the other polarization.
+  localparam int TAKE_AGE = TAP_EDGE - 1;
+
+  logic [7:0] age;
+  logic       take;
+  logic       take_first;
+  logic       take_pol;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age <= '0;
+    end else if (slot_start) begin
+      age <= 8'd1;
+    end else if ((age != 8'd0) && (age != 8'(TAKE_AGE + 2))) begin
+      age <= age + 8'd1;
+    end
+  end
+
+  assign take = (age >= 8'(TAKE_AGE));
+  assign take_first = (age == 8'(TAKE_AGE)) | (age == 8'(TAKE_AGE + 1));
+  assign take_pol = ~slot_pol;
+
+  assign read_enable = {take & take_pol, take & ~take_pol};
+  assign read_first = take_first;
+
+  // TAP REGISTER
+  // Loaded at edge c + 218 with the set in force at slot c + 216, together
+  // with the history of the slot's polarization up to symbol n - 1.
+  logic signed [BROADCAST_WIDTH-1:0] tap_i [1:L];
+  logic signed [BROADCAST_WIDTH-1:0] tap_q [1:L];
+  logic [SYMBOL_WIDTH-1:0]           tap_history [1:L];
+  logic [L:1]                        tap_used;
+  logic                              tap_valid;
+  logic                              tap_first;
+  logic                              tap_pol;
+
+  // SELECTED POLARIZATION
+  logic [SYMBOL_WIDTH-1:0] decision;
+  logic                    sample_valid;
+  logic                    sample_sof;
+  logic                    sample_pilot;
+  logic [SAMPLE_WIDTH-1:0] sample_i;
+  logic [SAMPLE_WIDTH-1:0] sample_q;
+
+  assign decision = tap_pol ? decision_y : decision_x;
+  assign sample_valid = tap_pol ? sample_valid_y : sample_valid_x;
+  assign sample_sof = tap_pol ? sample_sof_y : sample_sof_x;
+  assign sample_pilot = tap_pol ? sample_pilot_y : sample_pilot_x;
+  assign sample_i = tap_pol ? sample_i_y : sample_i_x;
+  assign sample_q = tap_pol ? sample_q_y : sample_q_x;
+
+  // DECISION HISTORY
+  // Entry 0 is the newest. A stream starts empty: no entry is marked used.
+  logic [SYMBOL_WIDTH-1:0] history [2][L];
+  logic [L-1:0]            history_used [2];
+
+  for (genvar p = 0; p < 2; p++) begin : gen_history
+    logic                    history_clk;
+    logic [SYMBOL_WIDTH-1:0] symbols [L];
+    logic [L-1:0]            used;
+
+    rsse_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (tap_valid & (tap_pol == 1'(p))),
+      .scan_en (scan_en),
+      .gclk    (history_clk)
+    );
+
+    always_ff @(posedge history_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int k = 0; k < L; k++) begin
+          symbols[k] <= '0;
+        end
+        used <= '0;
+      end else begin
+        symbols[0] <= decision;
+        for (int k = 1; k < L; k++) begin
+          symbols[k] <= symbols[k-1];
+        end
+        used <= tap_first ? L'(1) : {used[L-2:0], 1'b1};
+      end
+    end
+
+    assign history[p] = symbols;
+    assign history_used[p] = used;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 1; k <= L; k++) begin
+        tap_i[k] <= '0;
+        tap_q[k] <= '0;
+        tap_history[k] <= '0;
+      end
+      tap_used <= '0;
+      tap_valid <= 1'b0;
+      tap_first <= 1'b0;
+      tap_pol <= 1'b0;
+    end else begin
+      for (int k = 1; k <= L; k++) begin
+        if (take_pol) begin
+          tap_i[k] <= tap_y[32*k+4 +: BROADCAST_WIDTH];
+          tap_q[k] <= tap_y[32*k+20 +: BROADCAST_WIDTH];
+        end else begin
+          tap_i[k] <= tap_x[32*k+4 +: BROADCAST_WIDTH];
+          tap_q[k] <= tap_x[32*k+20 +: BROADCAST_WIDTH];
+        end
+        tap_history[k] <= history[take_pol][k-1];
+      end
+      tap_used <= take_first ? '0 : history_used[take_pol];
+      tap_valid <= take;
+      tap_first <= take_first;
+      tap_pol <= take_pol;
+    end
+  end
+
+  // TAP PRODUCTS
+  // The four real products of b_k * a_{n-k}; an unused entry adds nothing.
+  logic signed [PRODUCT_WIDTH-1:0] product_ii [1:L];
+  logic signed [PRODUCT_WIDTH-1:0] product_qq [1:L];
+  logic signed [PRODUCT_WIDTH-1:0] product_iq [1:L];
+  logic signed [PRODUCT_WIDTH-1:0] product_qi [1:L];
+
+  always_comb begin
+    logic signed [3:0] coordinate_i;
+    logic signed [3:0] coordinate_q;
+    for (int k = 1; k <= L; k++) begin
+      coordinate_i = $signed({~tap_history[k][5], tap_history[k][4:3], 1'b1});   // 2 * iI - 7
+      coordinate_q = $signed({~tap_history[k][2], tap_history[k][1:0], 1'b1});
+      if (tap_used[k]) begin
+        product_ii[k] = PRODUCT_WIDTH'(tap_i[k] * coordinate_i);
+        product_qq[k] = PRODUCT_WIDTH'(tap_q[k] * coordinate_q);
+        product_iq[k] = PRODUCT_WIDTH'(tap_i[k] * coordinate_q);
+        product_qi[k] = PRODUCT_WIDTH'(tap_q[k] * coordinate_i);
+      end else begin
+        product_ii[k] = '0;
+        product_qq[k] = '0;
+        product_iq[k] = '0;
+        product_qi[k] = '0;
+      end
+    end
+  end
+
+  // PRODUCT REGISTER
+  logic signed [PRODUCT_WIDTH-1:0] part_ii [1:L];
+  logic signed [PRODUCT_WIDTH-1:0] part_qq [1:L];
+  logic signed [PRODUCT_WIDTH-1:0] part_iq [1:L];
+  logic signed [PRODUCT_WIDTH-1:0] part_qi [1:L];
+  logic                            part_valid;
+  logic                            part_pol;
+  logic                            part_sof;
+  logic                            part_pilot;
+  logic [SYMBOL_WIDTH-1:0]         part_decision;
+  logic [SAMPLE_WIDTH-1:0]         part_sample_i;
+  logic [SAMPLE_WIDTH-1:0]         part_sample_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 1; k <= L; k++) begin
+        part_ii[k] <= '0;
+        part_qq[k] <= '0;
+        part_iq[k] <= '0;
+        part_qi[k] <= '0;
+      end
+      part_valid <= 1'b0;
+      part_pol <= 1'b0;
+      part_sof <= 1'b0;
+      part_pilot <= 1'b0;
+      part_decision <= '0;
+      part_sample_i <= '0;
+      part_sample_q <= '0;
+    end else begin
+      for (int k = 1; k <= L; k++) begin
+        part_ii[k] <= product_ii[k];
+        part_qq[k] <= product_qq[k];
+        part_iq[k] <= product_iq[k];
+        part_qi[k] <= product_qi[k];
+      end
+      part_valid <= sample_valid;
+      part_pol <= tap_pol;
+      part_sof <= sample_sof;
+      part_pilot <= sample_pilot;
+      part_decision <= decision;
+      part_sample_i <= sample_i;
+      part_sample_q <= sample_q;
+    end
+  end
+
+  // TERM REGISTER
+  // Complex product per tap: (bI aI - bQ aQ, bI aQ + bQ aI).
+  logic signed [TERM_WIDTH-1:0] term_i [1:L];
+  logic signed [TERM_WIDTH-1:0] term_q [1:L];
+  logic                         term_valid;
+  logic                         term_pol;
+  logic                         term_sof;
+  logic                         term_pilot;
+  logic [SYMBOL_WIDTH-1:0]      term_decision;
+  logic [SAMPLE_WIDTH-1:0]      term_sample_i;
+  logic [SAMPLE_WIDTH-1:0]      term_sample_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 1; k <= L; k++) begin
+        term_i[k] <= '0;
+        term_q[k] <= '0;
+      end
+      term_valid <= 1'b0;
+      term_pol <= 1'b0;
+      term_sof <= 1'b0;
+      term_pilot <= 1'b0;
+      term_decision <= '0;
+      term_sample_i <= '0;
+      term_sample_q <= '0;
+    end else begin
+      for (int k = 1; k <= L; k++) begin
+        term_i[k] <= TERM_WIDTH'(part_ii[k]) - TERM_WIDTH'(part_qq[k]);
+        term_q[k] <= TERM_WIDTH'(part_iq[k]) + TERM_WIDTH'(part_qi[k]);
+      end
+      term_valid <= part_valid;
+      term_pol <= part_pol;
+      term_sof <= part_sof;
+      term_pilot <= part_pilot;
+      term_decision <= part_decision;
+      term_sample_i <= part_sample_i;
+      term_sample_q <= part_sample_q;
+    end
+  end
+
+  // ISI REMOVAL
+  // One exact sum per dimension, shifted and saturated once.
+  localparam int SHIFTED_WIDTH = SUM_WIDTH - 5;
+
+  function automatic logic [SAMPLE_WIDTH-1:0] saturate(input logic [SHIFTED_WIDTH-1:0] value);
+    logic [SHIFTED_WIDTH-SAMPLE_WIDTH:0] top;
+    top = value[SHIFTED_WIDTH-1:SAMPLE_WIDTH-1];
+    if ((top == '0) || (top == '1)) begin
+      return value[SAMPLE_WIDTH-1:0];
+    end else begin
+      return {value[SHIFTED_WIDTH-1], {(SAMPLE_WIDTH-1){~value[SHIFTED_WIDTH-1]}}};
+    end
+  endfunction
+
+  logic signed [SUM_WIDTH-1:0] total_i;
+  logic signed [SUM_WIDTH-1:0] total_q;
+
+  always_comb begin
+    total_i = SUM_WIDTH'($signed(term_sample_i)) <<< 5;
+    total_q = SUM_WIDTH'($signed(term_sample_q)) <<< 5;
+    for (int k = 1; k <= L; k++) begin
+      total_i = total_i - SUM_WIDTH'(term_i[k]);
+      total_q = total_q - SUM_WIDTH'(term_q[k]);
+    end
+  end
+
+  // RESULT REGISTER
+  // A null slot leaves every field but the polarization at 0.
+  logic                    align_valid [ALIGN_STAGES+1];
+  logic                    align_pol [ALIGN_STAGES+1];
+  logic                    align_sof [ALIGN_STAGES+1];
+  logic                    align_pilot [ALIGN_STAGES+1];
+  logic [SYMBOL_WIDTH-1:0] align_decision [ALIGN_STAGES+1];
+  logic [SAMPLE_WIDTH-1:0] align_i [ALIGN_STAGES+1];
+  logic [SAMPLE_WIDTH-1:0] align_q [ALIGN_STAGES+1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      align_valid[0] <= 1'b0;
+      align_pol[0] <= 1'b0;
+      align_sof[0] <= 1'b0;
+      align_pilot[0] <= 1'b0;
+      align_decision[0] <= '0;
+      align_i[0] <= '0;
+      align_q[0] <= '0;
+    end else begin
+      align_valid[0] <= term_valid;
+      align_pol[0] <= term_pol;
+      align_sof[0] <= term_sof;
+      align_pilot[0] <= term_pilot;
+      align_decision[0] <= term_valid ? term_decision : '0;
+      align_i[0] <= term_valid ? saturate(total_i[SUM_WIDTH-1:5]) : '0;
+      align_q[0] <= term_valid ? saturate(total_q[SUM_WIDTH-1:5]) : '0;
+    end
+  end
+
+  // LATENCY ALIGNMENT
+  // The result is ready at edge c + 221; plain stages bring it to c + 223.
+  for (genvar stage = 1; stage <= ALIGN_STAGES; stage++) begin : gen_align
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        align_valid[stage] <= 1'b0;
+        align_pol[stage] <= 1'b0;
+        align_sof[stage] <= 1'b0;
+        align_pilot[stage] <= 1'b0;
+        align_decision[stage] <= '0;
+        align_i[stage] <= '0;
+        align_q[stage] <= '0;
+      end else begin
+        align_valid[stage] <= align_valid[stage-1];
+        align_pol[stage] <= align_pol[stage-1];
+        align_sof[stage] <= align_sof[stage-1];
+        align_pilot[stage] <= align_pilot[stage-1];
+        align_decision[stage] <= align_decision[stage-1];
+        align_i[stage] <= align_i[stage-1];
+        align_q[stage] <= align_q[stage-1];
+      end
+    end
+  end
+
+  assign result_valid = align_valid[ALIGN_STAGES];
+  assign result_pol = align_pol[ALIGN_STAGES];
+  assign result_sof = align_sof[ALIGN_STAGES];
+  assign result_pilot = align_pilot[ALIGN_STAGES];
+  assign result_decision = align_decision[ALIGN_STAGES];
+  assign result_i = align_i[ALIGN_STAGES];
+  assign result_q = align_q[ALIGN_STAGES];
+
+endmodule
