@@ -3,7 +3,7 @@ Barbados-RSSE interface
 
 This note gives what is seen at the ports of ``rsse_top`` and ``rsse_tile`` and
 in the register ring. The function behind them is in ``doc/specification.rst``.
-Widths are for ``FB_TAPS = L = 4``; the formulas hold for 3 to 6.
+Widths are for ``FB_TAPS = L = 3``; the formulas hold for 3 to 6.
 
 Block ports (``rsse_top``)
 --------------------------
@@ -139,8 +139,8 @@ Register ring
 -------------
 
 The ring is a shift chain of ``N = C + S`` bits in the ``ring_clk`` domain:
-a configuration field of ``C = 107 + 64*(L+1)`` bits (427) and a status field
-of ``S = 18 + 64*(L+1)`` bits (338), so ``N = 765`` at ``L = 4``.
+a configuration field of ``C = 107 + 64*(L+1)`` bits (363) and a status field
+of ``S = 18 + 64*(L+1)`` bits (274), so ``N = 637`` at ``L = 3``.
 
 Transfer
 ~~~~~~~~
@@ -263,7 +263,7 @@ Requests that meet
 State tile ports (``rsse_tile``)
 --------------------------------
 
-The tile is drawn for the north-west position. ``W = 6*L + 30`` (54) is the
+The tile is drawn for the north-west position. ``W = 6*L + 30`` (48) is the
 width of a shipped state.
 
 .. list-table::

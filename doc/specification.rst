@@ -19,7 +19,7 @@ Notation
 --------
 
 * ``L`` is the parameter ``FB_TAPS``, the number of feedback taps per survivor.
-  It is 4 unless stated, and 3 to 6 are supported. Every width below that
+  It is 3 (chosen from the first synthesis counts), and 3 to 6 are supported. Every width below that
   depends on ``L`` gives its formula.
 * ``>>>`` is an arithmetic right shift that truncates toward minus infinity.
 * ``satN(x)`` clamps the integer ``x`` to the signed N-bit range

@@ -7,7 +7,7 @@ import gen_vectors as vectors
 import rsse_model as model
 
 ROOT = Path(__file__).resolve().parents[1]
-FB_TAPS = 4
+FB_TAPS = 3
 BINS = ((0, 0), (1, 31), (32, 63), (64, 127), (128, 255), (256, 510), (511, 511))
 REPORT_EDGE = 64            # symbols left out at each end of the comparison
 

@@ -391,11 +391,11 @@ def write_folder(folder, fb_taps, names, command):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--variants", action="store_true", help="also write the FB_TAPS = 3 and 6 folders")
+    parser.add_argument("--variants", action="store_true", help="also write the FB_TAPS = 4 and 6 folders")
     arguments = parser.parse_args()
-    write_folder(ROOT / "tests/cases/vectors", 4, list(RUNS), "python3 model/gen_vectors.py")
+    write_folder(ROOT / "tests/cases/vectors", 3, list(RUNS), "python3 model/gen_vectors.py")
     if arguments.variants:
-        for fb_taps in (3, 6):
+        for fb_taps in (4, 6):
             write_folder(ROOT / f"tests/cases/vectors_L{fb_taps}", fb_taps, VARIANT_RUNS, "python3 model/gen_vectors.py --variants")
 
 

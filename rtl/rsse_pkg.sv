@@ -1,6 +1,6 @@
 // Sizes and field widths shared by the tile and the top.
 `ifndef RSSE_FB_TAPS
-`define RSSE_FB_TAPS 4
+`define RSSE_FB_TAPS 3
 `endif
 
 package rsse_pkg;

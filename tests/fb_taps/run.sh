@@ -17,7 +17,7 @@ models=(
 
 for taps in 3 4 6; do
   case $taps in
-    4) vectors=tests/cases/vectors ;;
+    3) vectors=tests/cases/vectors ;;
     *) vectors=tests/cases/vectors_L$taps ;;
   esac
   build=build/fb_taps/L$taps

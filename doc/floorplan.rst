@@ -1,0 +1,174 @@
+Barbados-RSSE floorplan
+=======================
+
+The block is a 2 x 2 cluster of ``rsse_tile`` partitions beside the top's own
+logic. Every tile is the same hardened layout, drawn for the north-west
+position and placed as NW R0, NE MY, SW MX and SE R180, so that each tile's
+local south-east corner lies at the cluster centre. This note covers the tile
+and the budgets at its ports.
+
+State tile
+----------
+
+Outline
+~~~~~~~
+
+The tile is square at 58% starting utilization. We size it from the
+synthesised netlist with every flip-flop counted at the area of its scan twin.
+Synthesis buffers are left out, because the floorplan removes them.
+``flow/scripts/tile_outline.py`` writes the die and core boxes after each
+synthesis.
+
+* The die side is a multiple of 3.36 um, the least common multiple of the
+  0.48 um vertical and 0.42 um horizontal track pitches. A mirrored tile then
+  keeps its pins on the top's tracks.
+* The core margin is 7.68 um (16 sites) across and 7.56 um (2 rows) along.
+* The outline is frozen with the RTL. Until then it follows each synthesis.
+
+First synthesis at ``FB_TAPS`` = 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - logic cells, buffers and ties aside
+     - 33,624
+   * - flip-flops
+     - 1,540
+   * - clock gates
+     - 2
+   * - synthesis buffers (removed at the floorplan)
+     - 10,485
+   * - cell area with scan flip-flops
+     - 387,890 um2
+   * - die
+     - 833.28 um x 833.28 um
+   * - core
+     - 817.92 um x 818.16 um
+
+This is 1.9 times the plan's 18,000 cells and 120 um wider than its
+660 to 715 um tile.
+
+Pins
+~~~~
+
+``flow/rsse_tile/floorplan.tcl`` finds the ports by name and places them in
+ordered groups. Pins lie 4 tracks apart: 1.68 um on the west and east edges
+(Metal3), 1.92 um on the south edge (Metal2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - from
+     - ports, in order
+   * - south
+     - south-east corner, westward
+     - ``clk`` 2 um from the corner, ``sti_d``, then ``sto_v`` and ``sti_v`` bit by bit
+   * - east
+     - south-east corner, northward
+     - ``sto_d``, then ``sto_h`` and ``sti_h`` bit by bit
+   * - west
+     - south end, northward
+     - ``tile_id``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``, then ``bc_*``, then ``pm_out`` and ``sv_rec``
+
+Each output to the horizontal or vertical neighbour lies beside the input of
+the same bit. In the mirrored neighbour that input sits one pitch away, so
+those wires cross the 20 um channel with one jog.
+
+The diagonal bits need more. Every diagonal wire moves at least 20 um in
+both directions, and the channel arms carry 108 of them each (``sto_d`` of two
+tiles on the vertical arms, ``sti_d`` of two tiles on the horizontal arms). A
+20 um arm holds 82 vertical tracks (Metal2, Metal4) or 94 horizontal tracks
+(Metal3, Metal5). So the top must take part of the diagonal traffic onto
+Metal5 over the tile corners.
+
+Power grid
+~~~~~~~~~~
+
+* Metal1 followpins, 0.44 um wide, on every row.
+* TopMetal1 straps, 2.2 um wide at a 75.6 um pitch. They are the tile's
+  supply pins, and the top joins them from its TopMetal2 straps.
+* Via stacks join Metal1 to TopMetal1. Metal2 to Metal5 carry only their
+  landings, so Metal5 above the tile stays free for the top's signals.
+* No ring: the tile abuts the top's channels.
+
+A followpin is at most 37.8 um from a strap. At 0.1 mA a row, the Metal1
+drop is under 1 mV, and the tile's share of the 3% limit goes to the via
+stacks and the top's straps.
+
+Routing
+~~~~~~~
+
+Signals route on Metal2 to Metal4. Metal5 is the top's.
+
+Scan
+~~~~
+
+* Every flip-flop is swapped for its scan twin (``sg13g2_sdfrbpq_1`` or
+  ``sg13g2_sdfrbp_1``) after the floorplan, before the power grid, with SCE on
+  ``scan_en``.
+* One chain runs from ``scan_in`` to ``scan_out`` through all 1,540
+  registers, stitched after the first global placement. It is ordered by
+  place, in 40 um bands that alternate direction.
+* The tap banks' clock gates are ``sg13g2_slgcp_1`` with SCE on
+  ``scan_en``, from the RTL.
+
+Tile port budgets
+-----------------
+
+A path that crosses the tile boundary is one flat path: sender logic, top
+wire, receiver logic. With the 7.27 ns period and 0.22 ns setup uncertainty,
+the three share 7.05 ns. Each tile port carries the other side's share:
+
+* input delay = sender's share + top wire;
+* output delay = top wire + receiver's share.
+
+Budgets count from the mean clock arrival at the tile's registers. Every
+minimum delay is 0 ns, so each side keeps its own 0.05 ns hold margin.
+
+Shuffle
+~~~~~~~
+
+The shuffle leaves the sender's stage 2 with no register (``sto_*``) and
+enters the receiver's state register directly (``sti_*``).
+
+* Receiver, 1.05 ns: input buffer, the wire to the state register and the
+  scan flip-flop's setup (0.50 ns at slow). Placement measured 1.00 ns.
+* Top wire, 0.20 ns: up to 300 um of wire around the cluster centre (about
+  10 ps of RC), driver load beyond the 20 fF of the budget, and up to 0.10 ns
+  of clock arrival difference between the four tile clock pins, which the top
+  balances from the centre.
+* Sender, 7.05 - 0.20 - 1.05 = 5.80 ns: clock-to-output of the stage 2
+  register, compare, select and the output buffer.
+
+So ``sti_*`` take a 6.00 ns input delay and ``sto_*`` a 1.25 ns output
+delay.
+
+Broadcast and results
+~~~~~~~~~~~~~~~~~~~~~
+
+The top registers the broadcast word in its own column and drives it across
+up to two tiles on Metal5, unbuffered over the tiles. For NE and SE that is
+about 1,450 um: 0.99 kohm and 124 fF at the flow's Metal5 values, about
+0.12 ns of wire delay, with register, repeaters and skew on top.
+
+* ``bc_*``: 4.50 ns input delay. The tile keeps 2.55 ns for the input
+  buffer, the wire to its edge register and setup.
+* ``sv_rec``, ``pm_out``: 4.50 ns output delay. The tile keeps 2.55 ns for
+  clock-to-output of its result register and the output buffer.
+
+Reset, tile number, scan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``rst_n``: 3.50 ns input delay from the top's synchroniser. The tile keeps
+  3.55 ns for a reset tree to 1,540 registers (fanout 8, four levels) and
+  recovery.
+* ``tile_id``: 0.50 ns, tied in the top.
+* ``scan_in``, ``scan_out``: half the period (3.60 ns) in functional mode.
+  In shift mode every port has 20 ns at the 40 ns clock.
+* ``scan_en`` and ``test_mode`` are held by case analysis in the sign-off
+  modes. The flow leaves them free at 3.60 ns, so that shift paths get hold
+  repair.
