@@ -19,22 +19,22 @@ samples, taps and squared-distance metrics.
    * - block SER
      - 0.05179 (1223)
    * - floating-point RSSE SER
-     - 0.04654 (1099)
+     - 0.04671 (1103)
    * - decisions that differ
-     - 0.01897 (448)
+     - 0.01986 (469)
    * - correct subset BM at 511
      - 0.000 %
    * - other subsets BM at 511
-     - 5.851 %
+     - 5.829 %
 
-The block loses 0.53 percentage points of SER against the unquantised
+The block loses 0.51 percentage points of SER against the unquantised
 reference. The correct subset's metric reaches 511 on 0.000 % of branches, so correct
 branches do not tie with wrong ones at the limit.
 
 Branch metric histogram (percent of branches, true state of each step, 9-bit BM bins):
 
 * bins: 0 | 1-31 | 32-63 | 64-127 | 128-255 | 256-510 | 511
-* correct subset: 1.27 | 66.47 | 21.59 | 9.64 | 1.02 | 0.01 | 0.00
-* other subsets: 0.00 | 0.16 | 0.80 | 8.89 | 43.08 | 41.23 | 5.85
+* correct subset: 1.23 | 66.50 | 21.59 | 9.64 | 1.03 | 0.01 | 0.00
+* other subsets: 0.00 | 0.16 | 0.81 | 8.89 | 43.10 | 41.21 | 5.83
 
 Command: ``python3 model/branch_metric_run.py --symbols 12000 --seed 3 --es-n0 20`` (seed 3, 12000 symbols per polarization).
