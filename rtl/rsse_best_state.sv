@@ -27,7 +27,8 @@ module rsse_best_state
   // six compares start from the register, so a level costs one subtraction.
   // The final pick is written as AND-OR terms: a case here lets synthesis
   // share one subtractor behind an operand mux, which doubles the depth.
-  function automatic logic [1:0] quad_select(input metric_t metric [4]);
+  // The four metrics come packed, state 4q + m at [14m+13:14m].
+  function automatic logic [1:0] quad_select(input logic [4*METRIC_WIDTH-1:0] metric);
     logic less_10;
     logic less_32;
     logic less_20;
@@ -35,12 +36,12 @@ module rsse_best_state
     logic less_30;
     logic less_31;
     logic high_wins;
-    less_10 = less(metric[1], metric[0]);
-    less_32 = less(metric[3], metric[2]);
-    less_20 = less(metric[2], metric[0]);
-    less_21 = less(metric[2], metric[1]);
-    less_30 = less(metric[3], metric[0]);
-    less_31 = less(metric[3], metric[1]);
+    less_10 = less(metric[METRIC_WIDTH*1 +: METRIC_WIDTH], metric[METRIC_WIDTH*0 +: METRIC_WIDTH]);
+    less_32 = less(metric[METRIC_WIDTH*3 +: METRIC_WIDTH], metric[METRIC_WIDTH*2 +: METRIC_WIDTH]);
+    less_20 = less(metric[METRIC_WIDTH*2 +: METRIC_WIDTH], metric[METRIC_WIDTH*0 +: METRIC_WIDTH]);
+    less_21 = less(metric[METRIC_WIDTH*2 +: METRIC_WIDTH], metric[METRIC_WIDTH*1 +: METRIC_WIDTH]);
+    less_30 = less(metric[METRIC_WIDTH*3 +: METRIC_WIDTH], metric[METRIC_WIDTH*0 +: METRIC_WIDTH]);
+    less_31 = less(metric[METRIC_WIDTH*3 +: METRIC_WIDTH], metric[METRIC_WIDTH*1 +: METRIC_WIDTH]);
     high_wins = (~less_32 & ~less_10 & less_20)
               | (~less_32 & less_10 & less_21)
               | (less_32 & ~less_10 & less_30)
@@ -88,13 +89,13 @@ module rsse_best_state
   logic [1:0] quad_index [4];
 
   always_comb begin
-    metric_t group [4];
+    logic [4*METRIC_WIDTH-1:0] group;
     for (int quad = 0; quad < 4; quad++) begin
       for (int member = 0; member < 4; member++) begin
-        group[member] = input_metric[4*quad + member];
+        group[METRIC_WIDTH*member +: METRIC_WIDTH] = input_metric[4*quad + member];
       end
       quad_index[quad] = quad_select(group);
-      quad_metric[quad] = group[quad_index[quad]];
+      quad_metric[quad] = group[METRIC_WIDTH*quad_index[quad] +: METRIC_WIDTH];
     end
   end
 
@@ -137,10 +138,12 @@ module rsse_best_state
   end
 
   // LEVELS 3 AND 4
-  logic [1:0] final_quad;
-  logic [3:0] final_index;
+  logic [4*METRIC_WIDTH-1:0] final_group;
+  logic [1:0]                final_quad;
+  logic [3:0]                final_index;
 
-  assign final_quad = quad_select(middle_metric);
+  assign final_group = {middle_metric[3], middle_metric[2], middle_metric[1], middle_metric[0]};
+  assign final_quad = quad_select(final_group);
   assign final_index = {final_quad, middle_index[final_quad]};
 
   // RESULT REGISTER

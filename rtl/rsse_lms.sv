@@ -317,10 +317,8 @@ module rsse_lms
     end
   end
 
-  // The polarization's taps are final after edge c + 5: the write at c + 6 goes to the other polarization or is a preset that drops this update.
   logic                        p6_valid;
   logic                        p6_pol;
-  logic [TAP_BITS-1:0]         p6_base;
   logic signed [TAP_WIDTH-1:0] p6_step_i [TAP_COUNT];
   logic signed [TAP_WIDTH-1:0] p6_step_q [TAP_COUNT];
   logic                        p6_clk;
@@ -335,14 +333,12 @@ module rsse_lms
   always_ff @(posedge p6_clk or negedge rst_n) begin
     if (!rst_n) begin
       p6_pol <= 1'b0;
-      p6_base <= '0;
       for (int k = 0; k < TAP_COUNT; k++) begin
         p6_step_i[k] <= '0;
         p6_step_q[k] <= '0;
       end
     end else begin
       p6_pol <= p5_pol;
-      p6_base <= p5_pol ? tap_y : tap_x;
       for (int k = 0; k < TAP_COUNT; k++) begin
         p6_step_i[k] <= step_i[k];
         p6_step_q[k] <= step_q[k];
@@ -368,14 +364,20 @@ module rsse_lms
   end
 
   // TAP UPDATE
+  // The base is read from the tap registers in the write cycle itself. The
+  // edge before it wrote the other polarization or applied a preset, and a
+  // preset has already dropped this update.
+  logic [TAP_BITS-1:0] base;
   logic [TAP_BITS-1:0] updated;
+
+  assign base = p6_pol ? tap_y : tap_x;
 
   always_comb begin
     for (int k = 0; k < TAP_COUNT; k++) begin
       logic signed [FULL_WIDTH-1:0] sum_i_k;
       logic signed [FULL_WIDTH-1:0] sum_q_k;
-      sum_i_k = FULL_WIDTH'($signed(p6_base[32*k +: 16])) + FULL_WIDTH'(p6_step_i[k]);
-      sum_q_k = FULL_WIDTH'($signed(p6_base[32*k+16 +: 16])) + FULL_WIDTH'(p6_step_q[k]);
+      sum_i_k = FULL_WIDTH'($signed(base[32*k +: 16])) + FULL_WIDTH'(p6_step_i[k]);
+      sum_q_k = FULL_WIDTH'($signed(base[32*k+16 +: 16])) + FULL_WIDTH'(p6_step_q[k]);
       updated[32*k +: 16] = saturate(sum_i_k);
       updated[32*k+16 +: 16] = saturate(sum_q_k);
     end

@@ -33,8 +33,8 @@ module rsse_recompute
 );
 
   localparam int L = FB_TAPS;
-  localparam int PRODUCT_WIDTH = 15;           // |b * a| <= 2048 * 7
-  localparam int TERM_WIDTH = 16;              // |b * a| + |b * a| <= 2 * 2048 * 7
+  localparam int MULTIPLE_WIDTH = BROADCAST_WIDTH + 3;  // 7 * b
+  localparam int PRODUCTS = 2 * L;                      // real products per dimension
   localparam int SUM_WIDTH = ISI_WIDTH + 1;
   localparam int TAP_EDGE = RECOMPUTE_TAP_SLOT + 2;
   localparam int RESULT_EDGE = TAP_EDGE + 3;
@@ -73,7 +73,6 @@ module rsse_recompute
   logic signed [BROADCAST_WIDTH-1:0] tap_i [1:L];
   logic signed [BROADCAST_WIDTH-1:0] tap_q [1:L];
   logic [SYMBOL_WIDTH-1:0]           tap_history [1:L];
-  logic [L:1]                        tap_used;
   logic                              tap_valid;
   logic                              tap_first;
   logic                              tap_pol;
@@ -94,14 +93,15 @@ module rsse_recompute
   assign sample_q = tap_pol ? sample_q_y : sample_q_x;
 
   // DECISION HISTORY
-  // Entry 0 is the newest. A stream starts empty: no entry is marked used.
-  logic [SYMBOL_WIDTH-1:0] history [2][L];
-  logic [L-1:0]            history_used [2];
+  // Symbol k at [6k+5:6k], symbol 0 the newest. A stream starts empty: no
+  // entry is marked used.
+  logic [SYMBOL_WIDTH*L-1:0] history [2];
+  logic [L-1:0]              history_used [2];
 
   for (genvar p = 0; p < 2; p++) begin : gen_history
-    logic                    history_clk;
-    logic [SYMBOL_WIDTH-1:0] symbols [L];
-    logic [L-1:0]            used;
+    logic                      history_clk;
+    logic [SYMBOL_WIDTH*L-1:0] symbols;
+    logic [L-1:0]              used;
 
     rsse_clock_gate u_gate (
       .clk     (clk),
@@ -112,15 +112,10 @@ module rsse_recompute
 
     always_ff @(posedge history_clk or negedge rst_n) begin
       if (!rst_n) begin
-        for (int k = 0; k < L; k++) begin
-          symbols[k] <= '0;
-        end
+        symbols <= '0;
         used <= '0;
       end else begin
-        symbols[0] <= decision;
-        for (int k = 1; k < L; k++) begin
-          symbols[k] <= symbols[k-1];
-        end
+        symbols <= {symbols[SYMBOL_WIDTH*(L-1)-1:0], decision};
         used <= tap_first ? L'(1) : {used[L-2:0], 1'b1};
       end
     end
@@ -129,6 +124,11 @@ module rsse_recompute
     assign history_used[p] = used;
   end
 
+  // An unused entry loads a zero tap, so its products add nothing.
+  logic [L-1:0] used_next;
+
+  assign used_next = take_first ? '0 : history_used[take_pol];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 1; k <= L; k++) begin
@@ -136,22 +136,23 @@ module rsse_recompute
         tap_q[k] <= '0;
         tap_history[k] <= '0;
       end
-      tap_used <= '0;
       tap_valid <= 1'b0;
       tap_first <= 1'b0;
       tap_pol <= 1'b0;
     end else begin
       for (int k = 1; k <= L; k++) begin
-        if (take_pol) begin
+        if (!used_next[k-1]) begin
+          tap_i[k] <= '0;
+          tap_q[k] <= '0;
+        end else if (take_pol) begin
           tap_i[k] <= tap_y[32*k+4 +: BROADCAST_WIDTH];
           tap_q[k] <= tap_y[32*k+20 +: BROADCAST_WIDTH];
         end else begin
           tap_i[k] <= tap_x[32*k+4 +: BROADCAST_WIDTH];
           tap_q[k] <= tap_x[32*k+20 +: BROADCAST_WIDTH];
         end
-        tap_history[k] <= history[take_pol][k-1];
+        tap_history[k] <= history[take_pol][SYMBOL_WIDTH*(k-1) +: SYMBOL_WIDTH];
       end
-      tap_used <= take_first ? '0 : history_used[take_pol];
       tap_valid <= take;
       tap_first <= take_first;
       tap_pol <= take_pol;
@@ -159,53 +160,98 @@ module rsse_recompute
   end
 
   // TAP PRODUCTS
-  // The four real products of b_k * a_{n-k}; an unused entry adds nothing.
-  logic signed [PRODUCT_WIDTH-1:0] product_ii [1:L];
-  logic signed [PRODUCT_WIDTH-1:0] product_qq [1:L];
-  logic signed [PRODUCT_WIDTH-1:0] product_iq [1:L];
-  logic signed [PRODUCT_WIDTH-1:0] product_qi [1:L];
+  // Shift-add multiples of each tap and a select per product. An inverted
+  // row owes a one, which the sample row collects in its five zero bits.
+  logic [PRODUCTS-1:0][MULTIPLE_WIDTH-1:0] row_i;
+  logic [PRODUCTS-1:0][MULTIPLE_WIDTH-1:0] row_q;
+  logic [PRODUCTS-1:0]                     negation_i;
+  logic [PRODUCTS-1:0]                     negation_q;
+
+  for (genvar k = 1; k <= L; k++) begin : gen_tap
+    logic [3:0][MULTIPLE_WIDTH-1:0] multiple_i;
+    logic [3:0][MULTIPLE_WIDTH-1:0] multiple_q;
+    logic [2:0]                     index_i;
+    logic [2:0]                     index_q;
+
+    assign index_i = tap_history[k][5:3];
+    assign index_q = tap_history[k][2:0];
+
+    rsse_tap_multiples u_multiples_i (
+      .tap      (tap_i[k]),
+      .multiple (multiple_i)
+    );
+
+    rsse_tap_multiples u_multiples_q (
+      .tap      (tap_q[k]),
+      .multiple (multiple_q)
+    );
+
+    // I: - bI aI + bQ aQ
+    rsse_tap_product #(.WIDTH(MULTIPLE_WIDTH)) u_ii (
+      .multiple (multiple_i),
+      .index    (index_i),
+      .subtract (1'b1),
+      .row      (row_i[2*k-2]),
+      .negation (negation_i[2*k-2])
+    );
+
+    rsse_tap_product #(.WIDTH(MULTIPLE_WIDTH)) u_qq (
+      .multiple (multiple_q),
+      .index    (index_q),
+      .subtract (1'b0),
+      .row      (row_i[2*k-1]),
+      .negation (negation_i[2*k-1])
+    );
+
+    // Q: - bI aQ - bQ aI
+    rsse_tap_product #(.WIDTH(MULTIPLE_WIDTH)) u_iq (
+      .multiple (multiple_i),
+      .index    (index_q),
+      .subtract (1'b1),
+      .row      (row_q[2*k-2]),
+      .negation (negation_q[2*k-2])
+    );
+
+    rsse_tap_product #(.WIDTH(MULTIPLE_WIDTH)) u_qi (
+      .multiple (multiple_q),
+      .index    (index_i),
+      .subtract (1'b1),
+      .row      (row_q[2*k-1]),
+      .negation (negation_q[2*k-1])
+    );
+  end
+
+  logic [4:0] owed_i;
+  logic [4:0] owed_q;
 
   always_comb begin
-    logic signed [3:0] coordinate_i;
-    logic signed [3:0] coordinate_q;
-    for (int k = 1; k <= L; k++) begin
-      coordinate_i = $signed({~tap_history[k][5], tap_history[k][4:3], 1'b1});   // 2 * iI - 7
-      coordinate_q = $signed({~tap_history[k][2], tap_history[k][1:0], 1'b1});
-      if (tap_used[k]) begin
-        product_ii[k] = PRODUCT_WIDTH'(tap_i[k] * coordinate_i);
-        product_qq[k] = PRODUCT_WIDTH'(tap_q[k] * coordinate_q);
-        product_iq[k] = PRODUCT_WIDTH'(tap_i[k] * coordinate_q);
-        product_qi[k] = PRODUCT_WIDTH'(tap_q[k] * coordinate_i);
-      end else begin
-        product_ii[k] = '0;
-        product_qq[k] = '0;
-        product_iq[k] = '0;
-        product_qi[k] = '0;
-      end
+    owed_i = '0;
+    owed_q = '0;
+    for (int product = 0; product < PRODUCTS; product++) begin
+      owed_i = owed_i + 5'(negation_i[product]);
+      owed_q = owed_q + 5'(negation_q[product]);
     end
   end
 
   // PRODUCT REGISTER
-  logic signed [PRODUCT_WIDTH-1:0] part_ii [1:L];
-  logic signed [PRODUCT_WIDTH-1:0] part_qq [1:L];
-  logic signed [PRODUCT_WIDTH-1:0] part_iq [1:L];
-  logic signed [PRODUCT_WIDTH-1:0] part_qi [1:L];
-  logic                            part_valid;
-  logic                            part_pol;
-  logic                            part_sof;
-  logic                            part_pilot;
-  logic [SYMBOL_WIDTH-1:0]         part_decision;
-  logic [SAMPLE_WIDTH-1:0]         part_sample_i;
-  logic [SAMPLE_WIDTH-1:0]         part_sample_q;
+  logic [PRODUCTS-1:0][MULTIPLE_WIDTH-1:0] part_row_i;
+  logic [PRODUCTS-1:0][MULTIPLE_WIDTH-1:0] part_row_q;
+  logic [4:0]                              part_owed_i;
+  logic [4:0]                              part_owed_q;
+  logic                                    part_valid;
+  logic                                    part_pol;
+  logic                                    part_sof;
+  logic                                    part_pilot;
+  logic [SYMBOL_WIDTH-1:0]                 part_decision;
+  logic [SAMPLE_WIDTH-1:0]                 part_sample_i;
+  logic [SAMPLE_WIDTH-1:0]                 part_sample_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 1; k <= L; k++) begin
-        part_ii[k] <= '0;
-        part_qq[k] <= '0;
-        part_iq[k] <= '0;
-        part_qi[k] <= '0;
-      end
+      part_row_i <= '0;
+      part_row_q <= '0;
+      part_owed_i <= '0;
+      part_owed_q <= '0;
       part_valid <= 1'b0;
       part_pol <= 1'b0;
       part_sof <= 1'b0;
@@ -214,12 +260,10 @@ module rsse_recompute
       part_sample_i <= '0;
       part_sample_q <= '0;
     end else begin
-      for (int k = 1; k <= L; k++) begin
-        part_ii[k] <= product_ii[k];
-        part_qq[k] <= product_qq[k];
-        part_iq[k] <= product_iq[k];
-        part_qi[k] <= product_qi[k];
-      end
+      part_row_i <= row_i;
+      part_row_q <= row_q;
+      part_owed_i <= owed_i;
+      part_owed_q <= owed_q;
       part_valid <= sample_valid;
       part_pol <= tap_pol;
       part_sof <= sample_sof;
@@ -230,48 +274,61 @@ module rsse_recompute
     end
   end
 
-  // TERM REGISTER
-  // Complex product per tap: (bI aI - bQ aQ, bI aQ + bQ aI).
-  logic signed [TERM_WIDTH-1:0] term_i [1:L];
-  logic signed [TERM_WIDTH-1:0] term_q [1:L];
-  logic                         term_valid;
-  logic                         term_pol;
-  logic                         term_sof;
-  logic                         term_pilot;
-  logic [SYMBOL_WIDTH-1:0]      term_decision;
-  logic [SAMPLE_WIDTH-1:0]      term_sample_i;
-  logic [SAMPLE_WIDTH-1:0]      term_sample_q;
+  // CARRY-SAVE SUMS
+  // 32 * r - S exactly, modulo 2^SUM_WIDTH, which holds every value.
+  logic [PRODUCTS:0][SUM_WIDTH-1:0] terms_i;
+  logic [PRODUCTS:0][SUM_WIDTH-1:0] terms_q;
+  logic [SUM_WIDTH-1:0]             sum_i;
+  logic [SUM_WIDTH-1:0]             sum_q;
+
+  for (genvar product = 0; product < PRODUCTS; product++) begin : gen_term
+    assign terms_i[product] = SUM_WIDTH'(signed'(part_row_i[product]));
+    assign terms_q[product] = SUM_WIDTH'(signed'(part_row_q[product]));
+  end
+
+  assign terms_i[PRODUCTS] = {(SUM_WIDTH-5)'(signed'(part_sample_i)), part_owed_i};
+  assign terms_q[PRODUCTS] = {(SUM_WIDTH-5)'(signed'(part_sample_q)), part_owed_q};
+
+  rsse_carry_save #(.TERMS(PRODUCTS + 1), .WIDTH(SUM_WIDTH)) u_sum_i (
+    .terms (terms_i),
+    .sum   (sum_i)
+  );
+
+  rsse_carry_save #(.TERMS(PRODUCTS + 1), .WIDTH(SUM_WIDTH)) u_sum_q (
+    .terms (terms_q),
+    .sum   (sum_q)
+  );
+
+  // TOTAL REGISTER
+  logic signed [SUM_WIDTH-1:0] total_i;
+  logic signed [SUM_WIDTH-1:0] total_q;
+  logic                        term_valid;
+  logic                        term_pol;
+  logic                        term_sof;
+  logic                        term_pilot;
+  logic [SYMBOL_WIDTH-1:0]     term_decision;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 1; k <= L; k++) begin
-        term_i[k] <= '0;
-        term_q[k] <= '0;
-      end
+      total_i <= '0;
+      total_q <= '0;
       term_valid <= 1'b0;
       term_pol <= 1'b0;
       term_sof <= 1'b0;
       term_pilot <= 1'b0;
       term_decision <= '0;
-      term_sample_i <= '0;
-      term_sample_q <= '0;
     end else begin
-      for (int k = 1; k <= L; k++) begin
-        term_i[k] <= TERM_WIDTH'(part_ii[k]) - TERM_WIDTH'(part_qq[k]);
-        term_q[k] <= TERM_WIDTH'(part_iq[k]) + TERM_WIDTH'(part_qi[k]);
-      end
+      total_i <= sum_i;
+      total_q <= sum_q;
       term_valid <= part_valid;
       term_pol <= part_pol;
       term_sof <= part_sof;
       term_pilot <= part_pilot;
       term_decision <= part_decision;
-      term_sample_i <= part_sample_i;
-      term_sample_q <= part_sample_q;
     end
   end
 
-  // ISI REMOVAL
-  // One exact sum per dimension, shifted and saturated once.
+  // SATURATION
   localparam int SHIFTED_WIDTH = SUM_WIDTH - 5;
 
   function automatic logic [SAMPLE_WIDTH-1:0] saturate(input logic [SHIFTED_WIDTH-1:0] value);
@@ -283,18 +340,6 @@ module rsse_recompute
       return {value[SHIFTED_WIDTH-1], {(SAMPLE_WIDTH-1){~value[SHIFTED_WIDTH-1]}}};
     end
   endfunction
-
-  logic signed [SUM_WIDTH-1:0] total_i;
-  logic signed [SUM_WIDTH-1:0] total_q;
-
-  always_comb begin
-    total_i = SUM_WIDTH'($signed(term_sample_i)) <<< 5;
-    total_q = SUM_WIDTH'($signed(term_sample_q)) <<< 5;
-    for (int k = 1; k <= L; k++) begin
-      total_i = total_i - SUM_WIDTH'(term_i[k]);
-      total_q = total_q - SUM_WIDTH'(term_q[k]);
-    end
-  end
 
   // RESULT REGISTER
   // A null slot leaves every field but the polarization at 0.

@@ -40,19 +40,42 @@ module rsse_reorder
     assign entry[index] = stored;
   end
 
-  // READ POINTER
-  logic [5:0] read_index;
-  logic [5:0] read_next;
-
-  assign read_index = read_first ? 6'd0 : read_next;
+  // PREFETCH REGISTER
+  // The 64-way select runs a cycle ahead from the registered pointer, so no
+  // read control reaches it. Reads of one polarization come every other
+  // cycle, which leaves that cycle between a pointer update and its use.
+  // An entry is written at least 12 cycles before its read.
+  logic [5:0]              read_next;
+  logic [SYMBOL_WIDTH-1:0] prefetch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      prefetch <= '0;
+    end else begin
+      prefetch <= entry[read_next];
+    end
+  end
+
+  // READ REGISTER
+  logic read_clk;
+
+  rsse_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_enable),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_next <= '0;
       read_decision <= '0;
-    end else if (read_enable) begin
-      read_next <= read_index + 6'd1;
-      read_decision <= entry[read_index];
+    end else if (read_first) begin
+      read_next <= 6'd1;
+      read_decision <= entry[0];
+    end else begin
+      read_next <= read_next + 6'd1;
+      read_decision <= prefetch;
     end
   end
 

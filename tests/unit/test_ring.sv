@@ -255,8 +255,8 @@ module test_ring;
     rst_n = 1'b1;
     repeat (4) ring_edge();
 
-    if (!(mu == 4'd8 && lms_enable && seed_u_x == 25'h1 && seed_v_x == 25'h1FFFFFF
-          && seed_u_y == 25'h3 && seed_v_y == 25'h1FFFFFE)) begin
+    if (!(mu == 4'd8 && lms_enable && seed_u_x == 25'h0F3A5C1 && seed_v_x == 25'h1C6B2E9
+          && seed_u_y == 25'h12D4B87 && seed_v_y == 25'h0A93F56)) begin
       fail("reset configuration wrong");
     end
 

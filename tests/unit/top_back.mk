@@ -29,7 +29,8 @@ recompute:
 	mkdir -p $(BUILD)
 	python3 tests/unit/recompute_vectors.py 1 2000 $(FB_TAPS) $(BUILD)/recompute.stimulus $(BUILD)/recompute.expected
 	$(VERILATOR) --Mdir $(BUILD)/recompute -o test_recompute --top-module test_recompute \
-	  $(PACKAGE) $(MACRO) rtl/rsse_sram.sv rtl/rsse_sample_delay.sv rtl/rsse_reorder.sv rtl/rsse_recompute.sv \
+	  $(PACKAGE) $(MACRO) rtl/rsse_sram.sv rtl/rsse_sample_delay.sv rtl/rsse_reorder.sv rtl/rsse_tap_multiples.sv \
+	  rtl/rsse_tap_product.sv rtl/rsse_carry_save.sv rtl/rsse_recompute.sv \
 	  rtl/rsse_output.sv tests/unit/test_recompute.sv
 	$(BUILD)/recompute/test_recompute +stimulus=$(BUILD)/recompute.stimulus +expected=$(BUILD)/recompute.expected | tee $(BUILD)/recompute.log
 	grep -q '^PASS' $(BUILD)/recompute.log

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# usage: tests/xcheck/run.sh [RTL_DIR]
+set -u
+cd "$(dirname "$0")/../.."
+
+rtl=${1:-rtl}
+build=build/xcheck
+mkdir -p "$build"
+passed=0
+failed=0
+
+# kit models: cells with their primitives, the SRAM wrapper and its core
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+models=(
+  $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
+  $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+)
+sources=($rtl/rsse_pkg.sv $(ls $rtl/*.sv | grep -v '/rsse_pkg.sv$'))
+
+# BUILD
+# Icarus skips the cell models' timing checks with a warning each, so only
+# errors are kept.
+if ! iverilog -g2012 -o $build/xcheck.vvp -s xcheck_tb \
+     "${sources[@]}" tests/xcheck/xcheck_tb.sv "${models[@]}" > $build/build.log 2>&1; then
+  grep -i error $build/build.log | head -n 20
+  echo "FAIL build, see $build/build.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# RUNS
+# reset from an unknown start; a second reset in mid-stream; reset synchronisers bypassed
+cases=(
+  "start|"
+  "mid_reset|+mid_reset=300"
+  "test_mode|+test_mode=1"
+)
+
+for entry in "${cases[@]}"; do
+  name=${entry%%|*}
+  arguments=${entry#*|}
+  log=$build/$name.log
+  timeout 600 vvp -n $build/xcheck.vvp +cycles=600 $arguments > $log 2>&1
+  status=$?
+  if [ $status -eq 0 ] && grep -q '^PASS' $log; then
+    echo "PASS $name: $(grep '^PASS' $log | cut -d' ' -f2-)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (exit $status): $(grep '^FAIL' $log | cut -d' ' -f2-); first: $(grep -m 1 unknown $log)"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
