@@ -1,0 +1,69 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = rsse_top
+export DESIGN_NICKNAME = rsse_top
+export NUM_CORES = 4
+
+# SYNTHESIS
+# The tile is a hard macro here, a black box to synthesis, so the netlist
+# needs no tile views.
+export VERILOG_FILES ?= $(shell $(PYTHON_EXE) flow/scripts/rtl_files.py rsse_top rtl/*.sv)
+export SDC_FILE = constraints/rsse_top.sdc
+export LEVEL_SDC = $(SDC_FILE)
+export SIGNOFF_MODE = flow
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 7270
+# The default ABC script gives slow logic on this kit; the area script maps for delay.
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_BLACKBOXES = rsse_tile
+export SYNTH_CANONICALIZE_TCL = flow/rsse_top/synth.tcl
+
+# MACRO VIEWS
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export TILE_VIEWS ?= build/rsse_top/tile_views
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef $(TILE_VIEWS)/rsse_tile.lef
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE_VIEWS)/rsse_tile_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_VIEWS)/rsse_tile_fast.lib
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 0.05
+
+# FLOORPLAN
+# The 3:2 outline comes from the synthesised area and the tile's size
+# (flow/rsse_top/outline.py).
+-include $(WORK_HOME)/outline.mk
+export MAKE_TRACKS = flow/lib/tracks.tcl
+export FASTROUTE_TCL = flow/rsse_top/route.tcl
+export POST_FLOORPLAN_TCL = flow/rsse_top/floorplan.tcl
+export PDN_TCL = flow/rsse_top/pdn.tcl
+export POST_PDN_TCL = flow/rsse_top/pdn_post.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.75
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/rsse_top/scan.tcl
+export PRE_IO_PLACEMENT_TCL = flow/rsse_top/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/rsse_top/crossing.tcl
+export POST_GLOBAL_PLACE_TCL = flow/rsse_top/placed.tcl
+export POST_DETAIL_PLACE_TCL = flow/rsse_top/repair.tcl
+# A cell that global placement leaves over a tile or in a channel can be
+# 850 um from the nearest row.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 1000}
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/rsse_top/clock.tcl
+
+# ROUTING
+# Metal5 is the top's signal layer and the only one above the tiles.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,201 @@
+source flow/lib/scan.tcl
+
+# SCAN FLOPS
+# Swapped before the power grid: the swap crashes on IHP once the grid is built.
+# The SRAM's Liberty makes its master sequential, and the swap would take it
+# for a flop without a scan twin, so blocks are marked combinational meanwhile.
+set blocks {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isBlock] && [$master isSequential]} {
+      $master setSequential 0
+      lappend blocks $master
+    }
+  }
+}
+scan_replace_flops scan_en
+foreach master $blocks {
+  $master setSequential 1
+}
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# GRID
+# Block origins sit on the Metal2/Metal4 track pitch in x and on the row
+# height in y, so mirrored copies keep their pins on the top's tracks.
+set grid_x [expr {round(0.48 * $dbu)}]
+set grid_y [expr {round(3.78 * $dbu)}]
+set track_y [expr {round(0.42 * $dbu)}]
+
+proc snap {value grid origin} {
+  return [expr {$origin + int(floor(double($value - $origin) / $grid)) * $grid}]
+}
+
+# TILE CLUSTER
+set tiles [dict create]
+set srams {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "rsse_tile"} {
+    dict set tiles [$inst getName] $inst
+  } elseif {$master eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+    lappend srams $inst
+  }
+}
+if {[dict size $tiles] != 4 || [llength $srams] != 8} {
+  utl::error FLW 101 "expected 4 tiles and 8 SRAMs, found [dict size $tiles] and [llength $srams]"
+}
+
+set tile_master [[lindex [dict values $tiles] 0] getMaster]
+set tile_width [$tile_master getWidth]
+set tile_height [$tile_master getHeight]
+if {$tile_width % $grid_x != 0 || $tile_height % $track_y != 0} {
+  utl::warn FLW 102 "tile size [expr {$tile_width / double($dbu)}] x [expr {$tile_height / double($dbu)}] um is off the track grid"
+}
+
+# Channels are the widest whole number of tracks within the 20 um limit.
+set channel_x [expr {int(20.0 * $dbu / $grid_x) * $grid_x}]
+set channel_y [expr {int(20.0 * $dbu / $track_y) * $track_y}]
+
+# The east, north and south margins give the router room to reach the pins
+# on the outer edges of the NE and SE tiles.
+set margin [expr {round(20.0 * $dbu)}]
+set cluster_width [expr {2 * $tile_width + $channel_x}]
+set cluster_height [expr {2 * $tile_height + $channel_y}]
+set cluster_x [snap [expr {[$core xMax] - $margin - $cluster_width}] $grid_x [$core xMin]]
+set cluster_y [snap [expr {([$core yMin] + [$core yMax] - $cluster_height) / 2}] $grid_y [$core yMin]]
+if {$cluster_y - [$core yMin] < $margin} {
+  utl::error FLW 103 "core height leaves less than 20 um around the tile cluster"
+}
+set east_x [expr {$cluster_x + $tile_width + $channel_x}]
+set north_y [expr {$cluster_y + $tile_height + $channel_y}]
+
+# Each tile's local SE corner faces the cluster centre.
+foreach {name orient x y} [list \
+    u_tile0 R0 $cluster_x $north_y \
+    u_tile1 MY $east_x $north_y \
+    u_tile2 MX $cluster_x $cluster_y \
+    u_tile3 R180 $east_x $cluster_y] {
+  set tile [dict get $tiles $name]
+  $tile setOrient $orient
+  $tile setLocation $x $y
+  $tile setPlacementStatus FIRM
+}
+
+# CHANNELS
+# Wires only between the tiles.
+odb::dbBlockage_create $block [expr {$cluster_x + $tile_width}] $cluster_y \
+    $east_x [expr {$cluster_y + $cluster_height}]
+odb::dbBlockage_create $block $cluster_x [expr {$cluster_y + $tile_height}] \
+    [expr {$cluster_x + $cluster_width}] $north_y
+
+# The top's cells stay in the west column, beside their registers. Left
+# open, the strips around the cluster drew the capture registers of the NE
+# and SE results to the far edge, 1.7 mm from the logic that reads them.
+odb::dbBlockage_create $block $cluster_x [expr {$cluster_y + $cluster_height}] [$core xMax] [$core yMax]
+odb::dbBlockage_create $block $cluster_x [$core yMin] [$core xMax] $cluster_y
+odb::dbBlockage_create $block [expr {$cluster_x + $cluster_width}] $cluster_y [$core xMax] [expr {$cluster_y + $cluster_height}]
+
+# Top signals cross a tile on Metal5 only. The obstructions stop short of the
+# tile's deepest pin so that every pin stays reachable from its edge.
+set pin_depth 0
+foreach mterm [$tile_master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set depth [expr {min([$box xMax], [$box yMax], $tile_width - [$box xMin], $tile_height - [$box yMin])}]
+      set pin_depth [expr {max($pin_depth, $depth)}]
+    }
+  }
+}
+set inset [expr {$pin_depth + round(1.0 * $dbu)}]
+foreach tile [dict values $tiles] {
+  set box [$tile getBBox]
+  foreach layer {Metal1 Metal2 Metal3 Metal4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+        [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+  }
+}
+
+# SRAM COLUMN
+# Bottom to top: four back-to-back pairs (R0 below, MX above), so every
+# macro's pin edge faces one of five logic channels. Each traceback reads its
+# pred macro every cycle: X's faces the second channel, Y's the fourth. Both
+# delay macros face the middle channel, where the recompute sits.
+proc sram_role {name} {
+  if {[regexp {survivor_([xy])[./]u_(pred|point_low|point_high)[./]} $name -> pol part]} {
+    return "survivor_${pol}_${part}"
+  }
+  if {[regexp {sample_delay_([xy])[./]} $name -> pol]} {
+    return "delay_${pol}"
+  }
+  utl::error FLW 104 "cannot tell the role of SRAM $name"
+}
+
+set order {
+  survivor_x_point_high survivor_x_pred
+  survivor_x_point_low delay_x
+  delay_y survivor_y_point_low
+  survivor_y_pred survivor_y_point_high
+}
+set roles [dict create]
+foreach sram $srams {
+  dict set roles [sram_role [$sram getName]] $sram
+}
+foreach role $order {
+  if {![dict exists $roles $role]} {
+    utl::error FLW 105 "no SRAM for $role"
+  }
+}
+
+set sram_master [[lindex $srams 0] getMaster]
+set sram_width [$sram_master getWidth]
+set sram_height [$sram_master getHeight]
+
+# Five logic channels of equal height share what the macros leave. The two
+# macros of a pair stand one row apart: their edge shapes come within 0.03 um
+# of the outline.
+set pair_gap $grid_y
+set pair_height [expr {2 * $sram_height + $pair_gap}]
+set gap [expr {([$core dy] - 4 * $pair_height) / 5}]
+if {$gap < round(60.0 * $dbu)} {
+  utl::error FLW 106 "logic channels of [expr {$gap / double($dbu)}] um between SRAM pairs are below 60 um"
+}
+set sram_x [snap [$core xMin] $grid_x [$core xMin]]
+if {$sram_x + $sram_width + $margin > $cluster_x} {
+  utl::error FLW 107 "the SRAM column overlaps the tile cluster"
+}
+
+set halo [expr {round(10.0 * $dbu)}]
+for {set pair 0} {$pair < 4} {incr pair} {
+  set y [snap [expr {[$core yMin] + ($pair + 1) * $gap + $pair * $pair_height}] $grid_y [$core yMin]]
+  set lower [dict get $roles [lindex $order [expr {2 * $pair}]]]
+  set upper [dict get $roles [lindex $order [expr {2 * $pair + 1}]]]
+  $lower setOrient R0
+  $lower setLocation $sram_x $y
+  $upper setOrient MX
+  $upper setLocation $sram_x [expr {$y + $sram_height + $pair_gap}]
+  foreach sram [list $lower $upper] {
+    $sram setPlacementStatus FIRM
+  }
+
+  # Keep cells off the pin edges and the east side of each pair.
+  set top [expr {$y + $pair_height}]
+  set east [expr {$sram_x + $sram_width}]
+  odb::dbBlockage_create $block [$core xMin] [expr {$y - $halo}] [expr {$east + $halo}] $y
+  odb::dbBlockage_create $block [$core xMin] $top [expr {$east + $halo}] [expr {$top + $halo}]
+  odb::dbBlockage_create $block $east $y [expr {$east + $halo}] $top
+  odb::dbBlockage_create $block [$core xMin] [expr {$y + $sram_height}] $east [expr {$y + $sram_height + $pair_gap}]
+}
+
+foreach inst [concat [dict values $tiles] $srams] {
+  set box [$inst getBBox]
+  utl::info FLW 108 [format "%-40s %-5s %9.2f %9.2f" [$inst getName] [$inst getOrient] \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}

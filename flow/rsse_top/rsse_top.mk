@@ -1,0 +1,91 @@
+TOP_WORK ?= build/rsse_top
+TOP_RTL ?= $(shell $(PYTHON) flow/scripts/rtl_files.py rsse_top rtl/*.sv)
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/rsse_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/rsse_top/base
+TOP_KEYS = $(TOP_WORK)/keys
+TILE_VIEWS ?= $(TOP_WORK)/tile_views
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/rsse_top/config.mk WORK_HOME=$(TOP_WORK) \
+    VERILOG_FILES="$(TOP_RTL)" TILE_VIEWS=$(TILE_VIEWS)
+SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+$(TOP_KEYS)/netlist.key: $(TILE_KEYS)/tools.txt $(TOP_RTL) constraints/rsse_top.sdc flow/rsse_top/config.mk \
+    flow/rsse_top/synth.tcl flow/scripts/rtl_files.py FORCE
+	$(content_key)
+
+$(TOP_KEYS)/floorplan.key: $(TOP_KEYS)/netlist.key flow/rsse_top/outline.py flow/rsse_top/floorplan.tcl \
+    flow/rsse_top/pdn.tcl flow/rsse_top/pdn_post.tcl flow/rsse_top/route.tcl flow/lib/scan.tcl \
+    flow/lib/tracks.tcl FORCE
+	$(content_key)
+
+$(TOP_KEYS)/place.key: $(TOP_KEYS)/floorplan.key flow/rsse_top/scan.tcl flow/rsse_top/pins.tcl flow/rsse_top/crossing.tcl \
+    flow/pins/rsse_top.south flow/rsse_top/placed.tcl flow/rsse_top/repair.tcl flow/lib/checks.tcl FORCE
+	$(content_key)
+
+# TILE VIEWS
+# From the tile's placed database, one session for each corner.
+$(TILE_VIEWS)/views.done: $(TILE_WORK)/place.done flow/rsse_top/tile_views.tcl constraints/rsse_tile.sdc
+	@mkdir -p $(TILE_VIEWS)
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) TILE_ODB=$(TILE_RESULTS)/3_place.odb \
+	    openroad -no_splash -exit -threads 4 flow/rsse_top/tile_views.tcl > $(TILE_VIEWS)/$$corner.log 2>&1 \
+	    || { tail -20 $(TILE_VIEWS)/$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+# SYNTHESIS
+# The netlist needs no tile views; the database and the outline do.
+$(TOP_WORK)/netlist.done: $(TOP_KEYS)/netlist.key
+	@echo "=== rsse_top synthesis: $(TOP_RTL)"
+	$(TOP_FLOW) do-yosys-canonicalize do-yosys
+	$(PYTHON) flow/scripts/cell_count.py $(TOP_RESULTS)/1_2_yosys.v $(SLOW_LIBERTY) | tee $(TOP_REPORTS)/cell_count.txt
+	touch $@
+
+$(TOP_WORK)/synth.done: $(TOP_WORK)/netlist.done $(TOP_KEYS)/floorplan.key $(TILE_VIEWS)/views.done
+	$(TOP_FLOW) do-1_synth
+	$(PYTHON) flow/rsse_top/outline.py $(TOP_RESULTS)/1_2_yosys.v $(SLOW_LIBERTY) \
+	  $(TILE_VIEWS)/rsse_tile.lef $(SRAM_LEF) > $(TOP_WORK)/outline.mk
+	cat $(TOP_WORK)/outline.mk
+	touch $@
+
+$(TOP_WORK)/floorplan.done: $(TOP_WORK)/synth.done
+	$(TOP_FLOW) do-floorplan
+	touch $@
+
+$(TOP_WORK)/global_place.done: $(TOP_KEYS)/place.key $(TOP_WORK)/floorplan.done
+	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(TOP_WORK)/place.done: $(TOP_WORK)/global_place.done
+	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+.PHONY: top-views top-netlist top-synth top-floorplan top-global-place top-place top-timing top-check
+top-views: $(TILE_VIEWS)/views.done
+top-netlist: $(TOP_WORK)/netlist.done
+top-synth: $(TOP_WORK)/synth.done
+top-floorplan: $(TOP_WORK)/floorplan.done
+top-global-place: $(TOP_WORK)/global_place.done
+top-place: $(TOP_WORK)/place.done
+
+top-timing: $(TOP_WORK)/place.done
+	TIMING_ODB=$(TOP_RESULTS)/3_place.odb TILE_VIEWS=$(TILE_VIEWS) SIGNOFF_MODE=func \
+	  openroad -no_splash -exit -threads 4 flow/rsse_top/timing.tcl 2>&1 | tee $(TOP_REPORTS)/placed_timing.txt
+
+top-check: $(TOP_WORK)/place.done
+	openroad -python -no_splash -exit flow/scripts/check_floorplan.py rsse_top $(TOP_RESULTS)/3_place.odb
+
+# Stages after placement are not written yet: each target fails.
+.PHONY: top-cts top-route top-final
+top-cts top-route top-final:
+	@echo "$@: not implemented; the top flow ends at placement" >&2
+	@exit 1
+
+# CI
+# The top is not placed in CI: its constraints are held to the limits on the netlist.
+CI_TARGETS += ci-top
+
+.PHONY: ci-top
+ci-top:
+	$(SIGNOFF) run signoff/rsse_top.toml --only lock,design,bench
+	$(MAKE) top-netlist
+	$(SIGNOFF) run signoff/rsse_top.toml --early $(TOP_RESULTS)/1_2_yosys.v

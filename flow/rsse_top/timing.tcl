@@ -1,0 +1,53 @@
+# DESIGN
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow ${sram}_slow_1p08V_125C.lib
+read_liberty -corner slow $::env(TILE_VIEWS)/rsse_tile_slow.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
+read_liberty -corner fast $::env(TILE_VIEWS)/rsse_tile_fast.lib
+read_db $::env(TIMING_ODB)
+read_sdc constraints/rsse_top.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# SUMMARY
+foreach corner {slow fast} {
+  set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
+  set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
+  set total [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]
+  puts [format "TIMING %s setup WNS %.3f ns TNS %.3f ns hold WNS %.3f ns" $corner \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $total] [sta::time_sta_ui $hold]]
+}
+
+# NAMED PATHS
+proc worst_path {title from to} {
+  puts "\n$title"
+  if {![llength $from] || ![llength $to]} {
+    puts "no such cells"
+    return
+  }
+  report_checks -path_delay max -scenes slow -from $from -to $to -fields {fanout cap slew} -digits 3
+}
+
+set tiles [get_cells u_tile*]
+set macros [get_cells *.u_macro]
+worst_path "BROADCAST: broadcast register to the tiles" [get_cells u_broadcast.*] $tiles
+worst_path "SHUFFLE: tile to tile across the top" $tiles $tiles
+worst_path "TILE RESULTS: tiles to the top's registers" $tiles [get_cells -quiet {u_survivor_* u_best_state.*}]
+worst_path "BEST STATE: 16-way search" [get_cells u_best_state.*] [get_cells u_best_state.*]
+worst_path "BEST STATE: search to traceback" [get_cells u_best_state.*] [get_cells u_survivor_*]
+worst_path "TRACEBACK: row register to trace state" [get_cells {u_survivor_*.row_* u_survivor_*.trace_*}] [get_cells u_survivor_*.trace_*]
+worst_path "SRAM READ: macro to registers" $macros [get_cells -quiet *]
+worst_path "SRAM WRITE: registers to macro" [get_cells -quiet *] $macros
+worst_path "LMS: inside the estimator" [get_cells u_lms.*] [get_cells u_lms.*]
+worst_path "LMS: taps to the broadcast" [get_cells u_lms.*] [get_cells u_broadcast.*]
+worst_path "RECOMPUTE" [get_cells u_recompute.*] [get_cells {u_recompute.* u_output.*}]
+
+# WORST PATHS
+puts "\nWORST SETUP PATHS, SLOW"
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 3
+puts "\nWORST HOLD PATHS, FAST"
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 3
