@@ -5,13 +5,13 @@
     "rtl/rsse_acs.sv",
     "rtl/rsse_branch_metric.sv",
     "rtl/rsse_carry_save.sv",
+    "rtl/rsse_compare.sv",
     "rtl/rsse_clock_gate.sv",
     "rtl/rsse_corrected_sample.sv",
     "rtl/rsse_feedback_sum.sv",
     "rtl/rsse_slicer.sv",
     "rtl/rsse_tap_multiples.sv",
     "rtl/rsse_tap_product.sv",
-    "rtl/rsse_tap_table.sv",
     "rtl/rsse_tile.sv"
   ],
   "inc": [],

@@ -7,6 +7,7 @@
     "rtl/rsse_branch_metric.sv",
     "rtl/rsse_broadcast.sv",
     "rtl/rsse_carry_save.sv",
+    "rtl/rsse_compare.sv",
     "rtl/rsse_clock_gate.sv",
     "rtl/rsse_config.sv",
     "rtl/rsse_corrected_sample.sv",
@@ -26,7 +27,6 @@
     "rtl/rsse_sync.sv",
     "rtl/rsse_tap_multiples.sv",
     "rtl/rsse_tap_product.sv",
-    "rtl/rsse_tap_table.sv",
     "rtl/rsse_tile.sv",
     "rtl/rsse_top.sv"
   ],

@@ -1,21 +1,17 @@
-// Four-way modulo add-compare-select of one new state, with its sample and history.
+// Select of one new state from its four candidates, with the compares done in stage 1.
 module rsse_acs
   import rsse_pkg::*;
 #(
   parameter int WIDTH = ISI_WIDTH + 1
 ) (
-  input  logic [1:0]                               subset,             // j of new state (j, t)
-  input  logic [3:0][METRIC_WIDTH-1:0]             path_metric,        // per predecessor (t, x)
-  input  logic [5:0][METRIC_WIDTH-1:0]             metric_difference,  // PM_a - PM_b, pairs as below
+  input  logic [1:0]                               subset,      // j of new state (j, t)
+  input  logic [5:0]                               less,        // compares in the pair order of rsse_compare
+  input  logic [3:0][METRIC_WIDTH-1:0]             path_metric, // per predecessor (t, x)
   input  logic [3:0][BRANCH_WIDTH-1:0]             branch_metric,
   input  logic [3:0][3:0]                          point,
-  input  logic [3:0][WIDTH-1:0]                    partial_i,
-  input  logic [3:0][WIDTH-1:0]                    partial_q,
-  input  logic [3:0][BROADCAST_WIDTH+2:0]          product_ii,         // tap 1 terms of the branch
-  input  logic [3:0][BROADCAST_WIDTH+2:0]          product_qq,
-  input  logic [3:0][BROADCAST_WIDTH+2:0]          product_iq,
-  input  logic [3:0][BROADCAST_WIDTH+2:0]          product_qi,
-  input  logic [3:0][SYMBOL_WIDTH*(FB_TAPS-2)-1:0] history,            // newest L-2 symbols
+  input  logic [3:0][WIDTH-6:0]                    scaled_i,    // corrected samples before saturation
+  input  logic [3:0][WIDTH-6:0]                    scaled_q,
+  input  logic [3:0][SYMBOL_WIDTH*(FB_TAPS-2)-1:0] history,     // newest L-2 symbols
   output logic [STATE_WIDTH-1:0]                   state
 );
 
@@ -24,55 +20,6 @@ module rsse_acs
 
   for (genvar x = 0; x < 4; x++) begin : gen_candidate
     assign candidate[x] = path_metric[x] + METRIC_WIDTH'(branch_metric[x]);
-  end
-
-  // MODULO COMPARES
-  // M_a < M_b is bit 13 of (PM_a - PM_b) + BM_a - BM_b, so that all six
-  // compares start at the register instead of after the candidate adders.
-  localparam int PAIRS = 6;
-
-  // Pairs (1, 0) and (3, 2) pick w01 and w23; the other four compare the winners.
-  function automatic int first_of(input int pair);
-    case (pair)
-      0: return 1;
-      1: return 3;
-      2: return 2;
-      3: return 2;
-      default: return 3;
-    endcase
-  endfunction
-
-  function automatic int second_of(input int pair);
-    case (pair)
-      0: return 0;
-      1: return 2;
-      2: return 0;
-      3: return 1;
-      4: return 0;
-      default: return 1;
-    endcase
-  endfunction
-
-  logic [PAIRS-1:0] less;
-
-  for (genvar pair = 0; pair < PAIRS; pair++) begin : gen_compare
-    localparam int FIRST = first_of(pair);
-    localparam int SECOND = second_of(pair);
-
-    logic [3:0][METRIC_WIDTH-1:0] rows;
-    logic [METRIC_WIDTH-1:0]      difference;
-
-    assign rows[0] = metric_difference[pair];
-    assign rows[1] = METRIC_WIDTH'(branch_metric[FIRST]);
-    assign rows[2] = ~METRIC_WIDTH'(branch_metric[SECOND]);
-    assign rows[3] = METRIC_WIDTH'(1);
-
-    rsse_carry_save #(.TERMS(4), .WIDTH(METRIC_WIDTH)) u_difference (
-      .terms(rows),
-      .sum(difference)
-    );
-
-    assign less[pair] = difference[METRIC_WIDTH-1];
   end
 
   // SELECT
@@ -96,24 +43,27 @@ module rsse_acs
 
   assign survivor = high_wins ? winner_high : winner_low;
 
-  // CANDIDATE SAMPLES
+  // SATURATE
+  // Done on every candidate, so that it runs beside the select.
+  localparam logic signed [WIDTH-6:0] HIGHEST = 511;
+  localparam logic signed [WIDTH-6:0] LOWEST = -512;
+
+  function automatic logic [SAMPLE_WIDTH-1:0] saturate(input logic signed [WIDTH-6:0] value);
+    if (value > HIGHEST) begin
+      return 10'h1FF;
+    end else if (value < LOWEST) begin
+      return 10'h200;
+    end else begin
+      return value[SAMPLE_WIDTH-1:0];
+    end
+  endfunction
+
   logic [3:0][SAMPLE_WIDTH-1:0] sample_i;
   logic [3:0][SAMPLE_WIDTH-1:0] sample_q;
 
   for (genvar x = 0; x < 4; x++) begin : gen_sample
-    rsse_corrected_sample #(.WIDTH(WIDTH)) u_sample_i (
-      .partial(partial_i[x]),
-      .first_product(product_ii[x]),
-      .second_product(product_qq[x]),
-      .sample(sample_i[x])
-    );
-
-    rsse_corrected_sample #(.WIDTH(WIDTH)) u_sample_q (
-      .partial(partial_q[x]),
-      .first_product(product_iq[x]),
-      .second_product(product_qi[x]),
-      .sample(sample_q[x])
-    );
+    assign sample_i[x] = saturate(scaled_i[x]);
+    assign sample_q[x] = saturate(scaled_q[x]);
   end
 
   // NEW STATE

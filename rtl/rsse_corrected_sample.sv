@@ -1,43 +1,52 @@
-// Stage 2 feedback of one branch, scaled and saturated to a 10-bit sample.
+// Feedback-corrected sample of one branch before saturation, scaled by 2^-5.
 module rsse_corrected_sample
   import rsse_pkg::*;
 #(
   parameter int WIDTH = ISI_WIDTH + 1
 ) (
-  input  logic [WIDTH-1:0]            partial,
-  input  logic [BROADCAST_WIDTH+2:0]  first_product,    // signed, already negated where subtracted
-  input  logic [BROADCAST_WIDTH+2:0]  second_product,
-  output logic [SAMPLE_WIDTH-1:0]     sample
+  input  logic [3:0][WIDTH-1:0] partial,          // carry-save feedback of taps 2 to L
+  input  logic [WIDTH-1:0]      first_row,        // tap 1 terms, inverted where negated
+  input  logic                  first_negation,
+  input  logic [WIDTH-1:0]      second_row,
+  input  logic                  second_negation,
+  output logic [WIDTH-6:0]      scaled            // sum >>> 5
 );
 
-  logic [2:0][WIDTH-1:0]   rows;
-  logic signed [WIDTH-1:0] total;
+  // FULL ADDER LEVELS
+  // Bit 0 of a carry row is free and takes the one owed by an inverted row.
+  logic [WIDTH-1:0] first_sum;
+  logic [WIDTH-1:0] first_majority;
+  logic [WIDTH-1:0] second_sum;
+  logic [WIDTH-1:0] second_majority;
+  logic [WIDTH-1:0] third_sum;
+  logic [WIDTH-1:0] third_majority;
+  logic [WIDTH-1:0] fourth_sum;
+  logic [WIDTH-1:0] fourth_majority;
+  logic [WIDTH-1:0] first_carry;
+  logic [WIDTH-1:0] second_carry;
+  logic [WIDTH-1:0] third_carry;
+  logic [WIDTH-1:0] fourth_carry;
 
-  assign rows[0] = partial;
-  assign rows[1] = WIDTH'(signed'(first_product));
-  assign rows[2] = WIDTH'(signed'(second_product));
+  assign first_sum = partial[0] ^ partial[1] ^ first_row;
+  assign first_majority = (partial[0] & partial[1]) | (partial[0] & first_row) | (partial[1] & first_row);
+  assign first_carry = {first_majority[WIDTH-2:0], first_negation};
 
-  rsse_carry_save #(.TERMS(3), .WIDTH(WIDTH)) u_sum (
-    .terms(rows),
-    .sum(total)
-  );
+  assign second_sum = partial[2] ^ partial[3] ^ second_row;
+  assign second_majority = (partial[2] & partial[3]) | (partial[2] & second_row) | (partial[3] & second_row);
+  assign second_carry = {second_majority[WIDTH-2:0], second_negation};
 
-  // SCALE AND SATURATE
-  localparam logic signed [WIDTH-6:0] HIGHEST = 511;
-  localparam logic signed [WIDTH-6:0] LOWEST = -512;
+  assign third_sum = first_sum ^ first_carry ^ second_sum;
+  assign third_majority = (first_sum & first_carry) | (first_sum & second_sum) | (first_carry & second_sum);
+  assign third_carry = {third_majority[WIDTH-2:0], 1'b0};
 
-  logic signed [WIDTH-6:0] scaled;
+  assign fourth_sum = third_sum ^ third_carry ^ second_carry;
+  assign fourth_majority = (third_sum & third_carry) | (third_sum & second_carry) | (third_carry & second_carry);
+  assign fourth_carry = {fourth_majority[WIDTH-2:0], 1'b0};
 
-  assign scaled = (WIDTH-5)'(total >>> 5);
+  // CARRY PROPAGATE
+  logic [WIDTH-1:0] total;
 
-  always_comb begin
-    if (scaled > HIGHEST) begin
-      sample = 10'h1FF;
-    end else if (scaled < LOWEST) begin
-      sample = 10'h200;
-    end else begin
-      sample = scaled[SAMPLE_WIDTH-1:0];
-    end
-  end
+  assign total = fourth_sum + fourth_carry;
+  assign scaled = total[WIDTH-1:5];
 
 endmodule

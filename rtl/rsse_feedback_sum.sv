@@ -1,4 +1,4 @@
-// Stage 1 feedback of one survivor, less the ISI of taps 2 to L.
+// Stage 1 feedback of one survivor, less the ISI of taps 2 to L, in carry-save form.
 module rsse_feedback_sum
   import rsse_pkg::*;
 #(
@@ -9,8 +9,8 @@ module rsse_feedback_sum
   input  logic [FB_TAPS-1:0][3:0][BROADCAST_WIDTH+2:0]     multiple_i,   // [k-1]: tap k
   input  logic [FB_TAPS-1:0][3:0][BROADCAST_WIDTH+2:0]     multiple_q,
   input  logic [HISTORY_WIDTH-1:0]                         history,
-  output logic [WIDTH-1:0]                                 partial_i,
-  output logic [WIDTH-1:0]                                 partial_q
+  output logic [3:0][WIDTH-1:0]                            partial_i,   // four rows
+  output logic [3:0][WIDTH-1:0]                            partial_q
 );
 
   localparam int PRODUCTS = 2 * (FB_TAPS - 1);  // real products per dimension
@@ -86,15 +86,18 @@ module rsse_feedback_sum
   assign rows_i[TERMS-1] = {(WIDTH-5)'(signed'(sample_i)), owed_i};
   assign rows_q[TERMS-1] = {(WIDTH-5)'(signed'(sample_q)), owed_q};
 
-  // CARRY-SAVE SUMS
-  rsse_carry_save #(.TERMS(TERMS), .WIDTH(WIDTH)) u_sum_i (
+  // CARRY-SAVE ROWS
+  // Four rows, so that the tap 1 terms of each branch join two levels earlier.
+  rsse_carry_save #(.TERMS(TERMS), .WIDTH(WIDTH), .ROWS(4)) u_rows_i (
     .terms(rows_i),
-    .sum(partial_i)
+    .rows(partial_i),
+    .sum()
   );
 
-  rsse_carry_save #(.TERMS(TERMS), .WIDTH(WIDTH)) u_sum_q (
+  rsse_carry_save #(.TERMS(TERMS), .WIDTH(WIDTH), .ROWS(4)) u_rows_q (
     .terms(rows_q),
-    .sum(partial_q)
+    .rows(partial_q),
+    .sum()
   );
 
 endmodule

@@ -86,85 +86,37 @@ module rsse_tile
     end
   end
 
-  // TAP BANKS
-  // One bank per cycle phase, so each bank holds the taps of one polarization
-  // and only loads in its own cycles. Stage 1 reads the bank just loaded.
-  logic phase;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= 1'b0;
-    end else begin
-      phase <= ~phase;
-    end
-  end
-
-  logic [1:0]               bank_clock;
-  logic [1:0][TAP_BITS-1:0] bank_tap_i;
-  logic [1:0][TAP_BITS-1:0] bank_tap_q;
-
-  for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
-    logic [TAP_BITS-1:0] tap_i;
-    logic [TAP_BITS-1:0] tap_q;
-
-    rsse_clock_gate u_gate (
-      .clk(clk),
-      .enable(phase ^ bank[0]),
-      .scan_en(scan_en),
-      .gclk(bank_clock[bank])
-    );
-
-    always_ff @(posedge bank_clock[bank] or negedge rst_n) begin
-      if (!rst_n) begin
-        tap_i <= '0;
-        tap_q <= '0;
-      end else begin
-        tap_i <= edge_tap_i;
-        tap_q <= edge_tap_q;
-      end
-    end
-
-    assign bank_tap_i[bank] = tap_i;
-    assign bank_tap_q[bank] = tap_q;
-  end
-
-  logic [TAP_BITS-1:0] step_tap_i;
-  logic [TAP_BITS-1:0] step_tap_q;
-
-  assign step_tap_i = bank_tap_i[phase];
-  assign step_tap_q = bank_tap_q[phase];
-
-  // TAP MULTIPLES
-  // Shared by the four states: odd multiples of every tap, and for tap 1 the
-  // signed products with all eight coordinates.
+  // STEP MULTIPLES
+  // Odd multiples of every tap, formed from the edge register so that stage 1
+  // starts from registered multiples. Loaded every cycle with the step.
   localparam int PRODUCT_WIDTH = BROADCAST_WIDTH + 3;
 
+  logic [FB_TAPS-1:0][3:0][PRODUCT_WIDTH-1:0] edge_multiple_i;
+  logic [FB_TAPS-1:0][3:0][PRODUCT_WIDTH-1:0] edge_multiple_q;
   logic [FB_TAPS-1:0][3:0][PRODUCT_WIDTH-1:0] multiple_i;
   logic [FB_TAPS-1:0][3:0][PRODUCT_WIDTH-1:0] multiple_q;
-  logic [7:0][PRODUCT_WIDTH-1:0]              first_tap_i;
-  logic [7:0][PRODUCT_WIDTH-1:0]              first_tap_q;
 
   for (genvar tap = 0; tap < FB_TAPS; tap++) begin : gen_multiple
     rsse_tap_multiples u_multiples_i (
-      .tap(step_tap_i[BROADCAST_WIDTH*tap +: BROADCAST_WIDTH]),
-      .multiple(multiple_i[tap])
+      .tap(edge_tap_i[BROADCAST_WIDTH*tap +: BROADCAST_WIDTH]),
+      .multiple(edge_multiple_i[tap])
     );
 
     rsse_tap_multiples u_multiples_q (
-      .tap(step_tap_q[BROADCAST_WIDTH*tap +: BROADCAST_WIDTH]),
-      .multiple(multiple_q[tap])
+      .tap(edge_tap_q[BROADCAST_WIDTH*tap +: BROADCAST_WIDTH]),
+      .multiple(edge_multiple_q[tap])
     );
   end
 
-  rsse_tap_table u_table_i (
-    .multiple(multiple_i[0]),
-    .product(first_tap_i)
-  );
-
-  rsse_tap_table u_table_q (
-    .multiple(multiple_q[0]),
-    .product(first_tap_q)
-  );
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiple_i <= '0;
+      multiple_q <= '0;
+    end else begin
+      multiple_i <= edge_multiple_i;
+      multiple_q <= edge_multiple_q;
+    end
+  end
 
   // STATE REGISTER
   // Slot d holds state (t, t ^ d): slot 0 is kept, the others come from the
@@ -184,24 +136,42 @@ module rsse_tile
   end
 
   // STAGE 1
-  // The stream start replaces every state with PM 0, z 0 and an empty history.
-  logic [3:0][STATE_WIDTH-1:0]            current;
+  // The stream start replaces every state with PM 0 and an empty history.
+  // The slicers and the feedback products read the state ungated, because
+  // the start step is a null slot with all taps 0. Only the start step's own
+  // decision records see the old z.
+  localparam int SCALED_WIDTH = WIDTH - 5;
+
+  logic [3:0][METRIC_WIDTH-1:0]           path_metric;
+  logic [3:0][KEEP_WIDTH-1:0]             kept_history;
   logic [3:0][3:0][3:0]                   point;          // [slot][subset]
   logic [3:0][3:0][BRANCH_WIDTH-1:0]      branch_metric;  // [slot][subset]
-  logic [3:0][WIDTH-1:0]                  partial_i;
-  logic [3:0][WIDTH-1:0]                  partial_q;
-  logic [3:0][1:0][PRODUCT_WIDTH-1:0]     product_ii;     // [slot][subset bit]
-  logic [3:0][1:0][PRODUCT_WIDTH-1:0]     product_qq;
-  logic [3:0][1:0][PRODUCT_WIDTH-1:0]     product_iq;
-  logic [3:0][1:0][PRODUCT_WIDTH-1:0]     product_qi;
+  logic [3:0][3:0][SCALED_WIDTH-1:0]      scaled_i;       // [slot][subset]
+  logic [3:0][3:0][SCALED_WIDTH-1:0]      scaled_q;
 
   for (genvar slot = 0; slot < 4; slot++) begin : gen_stage1
-    assign current[slot] = step_start ? '0 : state_register[slot];
+    logic [SAMPLE_WIDTH-1:0]      sample_i;
+    logic [SAMPLE_WIDTH-1:0]      sample_q;
+    logic [3:0][WIDTH-1:0]        partial_i;
+    logic [3:0][WIDTH-1:0]        partial_q;
+    logic [1:0][WIDTH-1:0]        row_ii;                 // [subset bit]
+    logic [1:0][WIDTH-1:0]        row_qq;
+    logic [1:0][WIDTH-1:0]        row_iq;
+    logic [1:0][WIDTH-1:0]        row_qi;
+    logic [1:0]                   negation_ii;
+    logic [1:0]                   negation_qq;
+    logic [1:0]                   negation_iq;
+    logic [1:0]                   negation_qi;
+
+    assign sample_i = state_register[slot][SAMPLE_I_LSB +: SAMPLE_WIDTH];
+    assign sample_q = state_register[slot][SAMPLE_Q_LSB +: SAMPLE_WIDTH];
+    assign path_metric[slot] = step_start ? '0 : state_register[slot][0 +: METRIC_WIDTH];
+    assign kept_history[slot] = step_start ? '0 : state_register[slot][HISTORY_LSB +: KEEP_WIDTH];
 
     for (genvar subset = 0; subset < 4; subset++) begin : gen_subset
       rsse_branch_metric #(.SUBSET(2'(subset))) u_branch_metric (
-        .sample_i(current[slot][SAMPLE_I_LSB +: SAMPLE_WIDTH]),
-        .sample_q(current[slot][SAMPLE_Q_LSB +: SAMPLE_WIDTH]),
+        .sample_i(sample_i),
+        .sample_q(sample_q),
         .null_slot(step_null),
         .point(point[slot][subset]),
         .metric(branch_metric[slot][subset])
@@ -213,9 +183,9 @@ module rsse_tile
       .sample_q(step_sample_q),
       .multiple_i(multiple_i),
       .multiple_q(multiple_q),
-      .history(current[slot][HISTORY_LSB +: HISTORY_WIDTH]),
-      .partial_i(partial_i[slot]),
-      .partial_q(partial_q[slot])
+      .history(state_register[slot][HISTORY_LSB +: HISTORY_WIDTH]),
+      .partial_i(partial_i),
+      .partial_q(partial_q)
     );
 
     // Tap 1 terms of a_n for each subset bit. The I coordinate of a branch
@@ -227,67 +197,81 @@ module rsse_tile
       assign index_i = {point[slot][2*bit_value][3:2], 1'(bit_value)};
       assign index_q = {point[slot][bit_value][1:0], 1'(bit_value)};
 
-      // z_I gains - b_I * a_I + b_Q * a_Q, z_Q gains - b_I * a_Q - b_Q * a_I;
-      // an inverted index negates the coordinate.
-      assign product_ii[slot][bit_value] = first_tap_i[~index_i];
-      assign product_qq[slot][bit_value] = first_tap_q[index_q];
-      assign product_iq[slot][bit_value] = first_tap_i[~index_q];
-      assign product_qi[slot][bit_value] = first_tap_q[~index_i];
+      // z_I gains - b_I * a_I + b_Q * a_Q, z_Q gains - b_I * a_Q - b_Q * a_I.
+      rsse_tap_product #(.WIDTH(WIDTH)) u_ii (
+        .multiple(multiple_i[0]),
+        .index(index_i),
+        .subtract(1'b1),
+        .row(row_ii[bit_value]),
+        .negation(negation_ii[bit_value])
+      );
+
+      rsse_tap_product #(.WIDTH(WIDTH)) u_qq (
+        .multiple(multiple_q[0]),
+        .index(index_q),
+        .subtract(1'b0),
+        .row(row_qq[bit_value]),
+        .negation(negation_qq[bit_value])
+      );
+
+      rsse_tap_product #(.WIDTH(WIDTH)) u_iq (
+        .multiple(multiple_i[0]),
+        .index(index_q),
+        .subtract(1'b1),
+        .row(row_iq[bit_value]),
+        .negation(negation_iq[bit_value])
+      );
+
+      rsse_tap_product #(.WIDTH(WIDTH)) u_qi (
+        .multiple(multiple_q[0]),
+        .index(index_i),
+        .subtract(1'b1),
+        .row(row_qi[bit_value]),
+        .negation(negation_qi[bit_value])
+      );
+    end
+
+    // Corrected sample of every branch of the slot.
+    for (genvar subset = 0; subset < 4; subset++) begin : gen_branch
+      rsse_corrected_sample #(.WIDTH(WIDTH)) u_sample_i (
+        .partial(partial_i),
+        .first_row(row_ii[subset / 2]),
+        .first_negation(negation_ii[subset / 2]),
+        .second_row(row_qq[subset % 2]),
+        .second_negation(negation_qq[subset % 2]),
+        .scaled(scaled_i[slot][subset])
+      );
+
+      rsse_corrected_sample #(.WIDTH(WIDTH)) u_sample_q (
+        .partial(partial_q),
+        .first_row(row_iq[subset % 2]),
+        .first_negation(negation_iq[subset % 2]),
+        .second_row(row_qi[subset / 2]),
+        .second_negation(negation_qi[subset / 2]),
+        .scaled(scaled_q[slot][subset])
+      );
     end
   end
 
-  // STAGE 2 REGISTER
-  // Reordered from local slots to predecessor index x, and from subset j to
-  // the destination of new state (j, t): kept, horizontal, vertical, diagonal.
+  // COMPARES
+  // Only the compares are reordered in stage 1, from local slots to
+  // predecessor index x and from subset j to the destination of new state
+  // (j, t): kept, horizontal, vertical, diagonal. Stage 2 reorders the rest
+  // beside the select.
   logic [3:0][METRIC_WIDTH-1:0]           order_path_metric;    // [x]
   logic [5:0][METRIC_WIDTH-1:0]           order_difference;
-  logic [3:0][WIDTH-1:0]                  order_partial_i;
-  logic [3:0][WIDTH-1:0]                  order_partial_q;
-  logic [3:0][KEEP_WIDTH-1:0]             order_history;
   logic [3:0][3:0][BRANCH_WIDTH-1:0]      order_branch_metric;  // [destination][x]
-  logic [3:0][3:0][3:0]                   order_point;
-  logic [3:0][3:0][PRODUCT_WIDTH-1:0]     order_product_ii;
-  logic [3:0][3:0][PRODUCT_WIDTH-1:0]     order_product_qq;
-  logic [3:0][3:0][PRODUCT_WIDTH-1:0]     order_product_iq;
-  logic [3:0][3:0][PRODUCT_WIDTH-1:0]     order_product_qi;
+  logic [3:0][5:0]                        less;                 // [destination]
 
   for (genvar x = 0; x < 4; x++) begin : gen_order
-    logic [STATE_WIDTH-1:0]            source;
-    logic [3:0][BRANCH_WIDTH-1:0]      source_metric;
-    logic [3:0][3:0]                   source_point;
-    logic [1:0][PRODUCT_WIDTH-1:0]     source_ii;
-    logic [1:0][PRODUCT_WIDTH-1:0]     source_qq;
-    logic [1:0][PRODUCT_WIDTH-1:0]     source_iq;
-    logic [1:0][PRODUCT_WIDTH-1:0]     source_qi;
-
-    assign source = current[2'(x) ^ tile_id];
-    assign source_metric = branch_metric[2'(x) ^ tile_id];
-    assign source_point = point[2'(x) ^ tile_id];
-    assign source_ii = product_ii[2'(x) ^ tile_id];
-    assign source_qq = product_qq[2'(x) ^ tile_id];
-    assign source_iq = product_iq[2'(x) ^ tile_id];
-    assign source_qi = product_qi[2'(x) ^ tile_id];
-
-    assign order_path_metric[x] = source[0 +: METRIC_WIDTH];
-    assign order_history[x] = source[HISTORY_LSB +: KEEP_WIDTH];
-    assign order_partial_i[x] = partial_i[2'(x) ^ tile_id];
-    assign order_partial_q[x] = partial_q[2'(x) ^ tile_id];
+    assign order_path_metric[x] = path_metric[2'(x) ^ tile_id];
 
     for (genvar destination = 0; destination < 4; destination++) begin : gen_destination
-      logic [1:0] subset;
-
-      assign subset = 2'(destination) ^ tile_id;
-      assign order_branch_metric[destination][x] = source_metric[subset];
-      assign order_point[destination][x] = source_point[subset];
-      assign order_product_ii[destination][x] = source_ii[subset[1]];
-      assign order_product_qq[destination][x] = source_qq[subset[0]];
-      assign order_product_iq[destination][x] = source_iq[subset[0]];
-      assign order_product_qi[destination][x] = source_qi[subset[1]];
+      assign order_branch_metric[destination][x] = branch_metric[2'(x) ^ tile_id][2'(destination) ^ tile_id];
     end
   end
 
-  // Metric differences in the compare order of the ACS:
-  // (1, 0), (3, 2), (2, 0), (2, 1), (3, 0), (3, 1).
+  // Metric differences in the compare order: (1, 0), (3, 2), (2, 0), (2, 1), (3, 0), (3, 1).
   assign order_difference[0] = order_path_metric[1] - order_path_metric[0];
   assign order_difference[1] = order_path_metric[3] - order_path_metric[2];
   assign order_difference[2] = order_path_metric[2] - order_path_metric[0];
@@ -295,61 +279,68 @@ module rsse_tile
   assign order_difference[4] = order_path_metric[3] - order_path_metric[0];
   assign order_difference[5] = order_path_metric[3] - order_path_metric[1];
 
-  logic [3:0][METRIC_WIDTH-1:0]           stage2_path_metric;
-  logic [5:0][METRIC_WIDTH-1:0]           stage2_difference;
-  logic [3:0][WIDTH-1:0]                  stage2_partial_i;
-  logic [3:0][WIDTH-1:0]                  stage2_partial_q;
-  logic [3:0][KEEP_WIDTH-1:0]             stage2_history;
-  logic [3:0][3:0][BRANCH_WIDTH-1:0]      stage2_branch_metric;
+  for (genvar destination = 0; destination < 4; destination++) begin : gen_compare
+    rsse_compare u_compare (
+      .metric_difference(order_difference),
+      .branch_metric(order_branch_metric[destination]),
+      .less(less[destination])
+    );
+  end
+
+  // STAGE 2 REGISTER
+  // Samples, points and histories stay in slot and subset order. The
+  // candidate metrics are added in stage 2, beside the select.
+  logic [3:0][METRIC_WIDTH-1:0]           stage2_path_metric;    // [x]
+  logic [3:0][3:0][BRANCH_WIDTH-1:0]      stage2_branch_metric;  // [destination][x]
+  logic [3:0][5:0]                        stage2_less;
+  logic [3:0][3:0][SCALED_WIDTH-1:0]      stage2_scaled_i;
+  logic [3:0][3:0][SCALED_WIDTH-1:0]      stage2_scaled_q;
   logic [3:0][3:0][3:0]                   stage2_point;
-  logic [3:0][3:0][PRODUCT_WIDTH-1:0]     stage2_product_ii;
-  logic [3:0][3:0][PRODUCT_WIDTH-1:0]     stage2_product_qq;
-  logic [3:0][3:0][PRODUCT_WIDTH-1:0]     stage2_product_iq;
-  logic [3:0][3:0][PRODUCT_WIDTH-1:0]     stage2_product_qi;
+  logic [3:0][KEEP_WIDTH-1:0]             stage2_history;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_path_metric <= '0;
-      stage2_difference <= '0;
-      stage2_partial_i <= '0;
-      stage2_partial_q <= '0;
-      stage2_history <= '0;
       stage2_branch_metric <= '0;
+      stage2_less <= '0;
+      stage2_scaled_i <= '0;
+      stage2_scaled_q <= '0;
       stage2_point <= '0;
-      stage2_product_ii <= '0;
-      stage2_product_qq <= '0;
-      stage2_product_iq <= '0;
-      stage2_product_qi <= '0;
+      stage2_history <= '0;
     end else begin
       stage2_path_metric <= order_path_metric;
-      stage2_difference <= order_difference;
-      stage2_partial_i <= order_partial_i;
-      stage2_partial_q <= order_partial_q;
-      stage2_history <= order_history;
       stage2_branch_metric <= order_branch_metric;
-      stage2_point <= order_point;
-      stage2_product_ii <= order_product_ii;
-      stage2_product_qq <= order_product_qq;
-      stage2_product_iq <= order_product_iq;
-      stage2_product_qi <= order_product_qi;
+      stage2_less <= less;
+      stage2_scaled_i <= scaled_i;
+      stage2_scaled_q <= scaled_q;
+      stage2_point <= point;
+      stage2_history <= kept_history;
     end
   end
 
   // STAGE 2
   for (genvar destination = 0; destination < 4; destination++) begin : gen_stage2
+    logic [3:0][3:0]              source_point;    // [x]
+    logic [3:0][SCALED_WIDTH-1:0] source_scaled_i;
+    logic [3:0][SCALED_WIDTH-1:0] source_scaled_q;
+    logic [3:0][KEEP_WIDTH-1:0]   source_history;
+
+    for (genvar x = 0; x < 4; x++) begin : gen_source
+      assign source_point[x] = stage2_point[2'(x) ^ tile_id][2'(destination) ^ tile_id];
+      assign source_scaled_i[x] = stage2_scaled_i[2'(x) ^ tile_id][2'(destination) ^ tile_id];
+      assign source_scaled_q[x] = stage2_scaled_q[2'(x) ^ tile_id][2'(destination) ^ tile_id];
+      assign source_history[x] = stage2_history[2'(x) ^ tile_id];
+    end
+
     rsse_acs #(.WIDTH(WIDTH)) u_acs (
       .subset(2'(destination) ^ tile_id),
+      .less(stage2_less[destination]),
       .path_metric(stage2_path_metric),
-      .metric_difference(stage2_difference),
       .branch_metric(stage2_branch_metric[destination]),
-      .point(stage2_point[destination]),
-      .partial_i(stage2_partial_i),
-      .partial_q(stage2_partial_q),
-      .product_ii(stage2_product_ii[destination]),
-      .product_qq(stage2_product_qq[destination]),
-      .product_iq(stage2_product_iq[destination]),
-      .product_qi(stage2_product_qi[destination]),
-      .history(stage2_history),
+      .point(source_point),
+      .scaled_i(source_scaled_i),
+      .scaled_q(source_scaled_q),
+      .history(source_history),
       .state(new_state[destination])
     );
   end
