@@ -25,30 +25,44 @@ synthesis.
 * The core margin is 7.68 um (16 sites) across and 7.56 um (2 rows) along.
 * The outline is frozen with the RTL. Until then it follows each synthesis.
 
-First synthesis at ``FB_TAPS`` = 4:
+Synthesis counts, buffers and ties aside. The first count set ``FB_TAPS``;
+the current RTL computes the corrected sample in stage 1 and only selects in
+stage 2.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
-   * - logic cells, buffers and ties aside
+     - current, ``FB_TAPS`` = 3
+     - first, ``FB_TAPS`` = 3
+     - first, ``FB_TAPS`` = 4
+   * - logic cells
+     - 32,951
+     - 28,693
      - 33,624
    * - flip-flops
+     - 1,356
+     - 1,420
      - 1,540
    * - clock gates
+     - 0
+     - 2
      - 2
    * - synthesis buffers (removed at the floorplan)
+     - 10,243
+     - 8,852
      - 10,485
    * - cell area with scan flip-flops
+     - 370,873 um2
+     - 335,846 um2
      - 387,890 um2
    * - die
+     - 816.48 um x 816.48 um
+     - 779.52 um x 779.52 um
      - 833.28 um x 833.28 um
-   * - core
-     - 817.92 um x 818.16 um
 
-This is 1.9 times the plan's 18,000 cells and 120 um wider than its
-660 to 715 um tile.
+The current tile is 1.8 times the plan's 18,000 cells and about 100 um wider
+than its 660 to 715 um tile. Its core is 801.12 um x 801.36 um.
 
 Pins
 ~~~~
@@ -79,8 +93,9 @@ the same bit. In the mirrored neighbour that input sits one pitch away, so
 those wires cross the 20 um channel with one jog.
 
 The diagonal bits need more. Every diagonal wire moves at least 20 um in
-both directions, and the channel arms carry 108 of them each (``sto_d`` of two
-tiles on the vertical arms, ``sti_d`` of two tiles on the horizontal arms). A
+both directions, and each channel arm carries 96 of them at ``FB_TAPS`` = 3
+(``sto_d`` of two tiles on the vertical arms, ``sti_d`` of two tiles on the
+horizontal arms). A
 20 um arm holds 82 vertical tracks (Metal2, Metal4) or 94 horizontal tracks
 (Metal3, Metal5). So the top must take part of the diagonal traffic onto
 Metal5 over the tile corners.
@@ -110,11 +125,11 @@ Scan
 * Every flip-flop is swapped for its scan twin (``sg13g2_sdfrbpq_1`` or
   ``sg13g2_sdfrbp_1``) after the floorplan, before the power grid, with SCE on
   ``scan_en``.
-* One chain runs from ``scan_in`` to ``scan_out`` through all 1,540
+* One chain runs from ``scan_in`` to ``scan_out`` through all 1,356
   registers, stitched after the first global placement. It is ordered by
   place, in 40 um bands that alternate direction.
-* The tap banks' clock gates are ``sg13g2_slgcp_1`` with SCE on
-  ``scan_en``, from the RTL.
+* Clock gates come from the RTL as ``sg13g2_slgcp_1`` with SCE on
+  ``scan_en``. The current tile RTL instantiates none.
 
 Tile port budgets
 -----------------
@@ -136,7 +151,7 @@ The shuffle leaves the sender's stage 2 with no register (``sto_*``) and
 enters the receiver's state register directly (``sti_*``).
 
 * Receiver, 1.05 ns: input buffer, the wire to the state register and the
-  scan flip-flop's setup (0.50 ns at slow). Placement measured 1.00 ns.
+  scan flip-flop's setup (0.50 ns at slow). Placement measured 1.0 ns.
 * Top wire, 0.20 ns: up to 300 um of wire around the cluster centre (about
   10 ps of RC), driver load beyond the 20 fF of the budget, and up to 0.10 ns
   of clock arrival difference between the four tile clock pins, which the top
@@ -164,7 +179,7 @@ Reset, tile number, scan
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 * ``rst_n``: 3.50 ns input delay from the top's synchroniser. The tile keeps
-  3.55 ns for a reset tree to 1,540 registers (fanout 8, four levels) and
+  3.55 ns for a reset tree to 1,356 registers (fanout 8, four levels) and
   recovery.
 * ``tile_id``: 0.50 ns, tied in the top.
 * ``scan_in``, ``scan_out``: half the period (3.60 ns) in functional mode.
@@ -172,3 +187,103 @@ Reset, tile number, scan
 * ``scan_en`` and ``test_mode`` are held by case analysis in the sign-off
   modes. The flow leaves them free at 3.60 ns, so that shift paths get hold
   repair.
+
+Tile after placement
+--------------------
+
+Placement is timing driven. ``repair_timing`` runs once after detailed
+placement and once after the clock tree. It strings buffers one after another
+on side paths, each with a single load, and on the earlier RTL these chains
+added up to 4 ns to the shuffle outputs. After each repair the flow removes
+every such chain and repairs again with sizing, pin swaps and cloning only
+(``flow/lib/repair.tcl``).
+
+The clock tree uses clusters of 8 sinks and buffers at most 100 um apart,
+since the kit's fanout limit of 8 holds on clocks too. After the tree the
+flow reads the SDC again, so that port budgets count from the tree's mean
+arrival, and repairs against them.
+
+Measured on the current RTL, with scan flip-flops, 5% derates, 0.22 ns
+setup uncertainty and placement parasitics. Clocks are ideal after placement
+and propagated after the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - placed
+     - after the tree
+   * - outline
+     - square
+     - 816.48 um x 816.48 um
+     -
+   * - starting utilization
+     - 58%
+     - 57.8%
+     -
+   * - utilization
+     -
+     - 75.7%
+     -
+   * - setup WNS, slow
+     - -0.36 ns or better after placement
+     - -0.349 ns
+     - -0.795 ns
+   * - setup TNS, slow
+     -
+     - -5.05 ns
+     - -25.9 ns
+   * - setup WNS, fast
+     -
+     - 0.545 ns
+     - 0.492 ns
+   * - hold WNS, slow
+     -
+     - 0.285 ns
+     - 0.136 ns
+   * - hold WNS, fast
+     -
+     - 0.087 ns
+     - 0.002 ns
+
+Worst path of each recursion section after placement, slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - start
+     - end
+     - slack
+   * - stage 1, R1 to R2
+     - ``state_register[134]``
+     - ``stage2_scaled_i[139]``
+     - -0.349 ns
+   * - stage 2, R2 to R1 in the tile
+     - ``stage2_path_metric[15]``
+     - ``state_register[13]``
+     - 2.012 ns
+   * - stage 2, R2 to the shuffle output
+     - ``stage2_path_metric[15]``
+     - ``sto_h[13]``
+     - 0.739 ns
+   * - shuffle input to R1
+     - ``sti_d[37]``
+     - ``state_register[181]``
+     - 0.045 ns
+
+Stage 1 now binds. Stage 2 leaves 0.74 ns of its 5.80 ns unused, and the
+receiver uses all of its 1.05 ns.
+
+On the earlier RTL we tried two synthesis settings:
+
+* ABC's area script ignores the clock period: with a 5.0 ns target it gave
+  the same 28,693 cells.
+* ABC's speed script gave 26,795 cells but a 809.76 um die, and -3.35 ns
+  against -1.03 ns with the area script, both after the first timing repair.
+
+The flow keeps the area script.
+
+Run times on 4 threads: synthesis 31 s, floorplan 10 s, global placement
+104 s, repair and detailed placement 323 s, clock tree with its repair 598 s.

@@ -439,7 +439,8 @@ DFT
 * Clock gates are ``sg13g2_slgcp_1``, with ``SCE = scan_en``. Every enabled
   register bank is gated (taps, LMS pipeline, Gold generators, ring shadow and
   chain hold, pending and applied configuration, status snapshot, reorder
-  buffers, tile tap registers).
+  buffers). The tile has no enabled bank: its tap multiples load every cycle,
+  since X and Y alternate, so it has no clock gate.
 * ``scan_en = 1`` holds every SRAM memory enable (``A_MEN``, ``B_MEN``) at 0, so
   shift never reads or writes a macro.
 * ``test_mode = 1`` bypasses the reset synchronisers.

@@ -1,0 +1,133 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+SIGNOFF ?= signoff
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+
+# Command-line settings and tool versions enter every stage's key.
+OVERRIDES := $(foreach name,$(sort $(.VARIABLES)),$(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
+
+# Stage keys: a key file changes only when the content of its inputs does,
+# so a stage reruns only then.
+define content_key
+	@mkdir -p $(@D)
+	@{ echo '$(OVERRIDES)'; echo $(filter-out FORCE,$^); cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE help
+FORCE:
+
+help:
+	@echo "make tile-synth | tile-floorplan | tile-global-place | tile-place | tile-timing | tile-cts-timing"
+	@echo "make tile-cts | tile-route | tile-final | tile-abstract"
+	@echo "make ci | signoff"
+
+# TILE
+TILE_WORK ?= build/rsse_tile
+TILE_RTL ?= $(shell $(PYTHON) flow/scripts/rtl_files.py rsse_tile rtl/*.sv)
+TILE_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/rsse_tile/base
+TILE_REPORTS = $(TILE_WORK)/reports/ihp-sg13g2/rsse_tile/base
+TILE_KEYS = $(TILE_WORK)/keys
+TILE_FLOW = $(ORFS) DESIGN_CONFIG=flow/rsse_tile/config.mk WORK_HOME=$(TILE_WORK) VERILOG_FILES="$(TILE_RTL)"
+
+$(TILE_KEYS)/tools.txt: FORCE
+	@mkdir -p $(@D)
+	@{ openroad -version; yosys -V; } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TILE_KEYS)/synth.key: $(TILE_KEYS)/tools.txt $(TILE_RTL) constraints/rsse_tile.sdc flow/rsse_tile/config.mk \
+    flow/scripts/rtl_files.py flow/scripts/cell_count.py flow/scripts/tile_outline.py FORCE
+	$(content_key)
+
+$(TILE_KEYS)/floorplan.key: $(TILE_KEYS)/synth.key flow/rsse_tile/floorplan.tcl flow/rsse_tile/pdn.tcl \
+    flow/rsse_tile/route.tcl flow/lib/scan.tcl flow/lib/pins.tcl flow/lib/tracks.tcl FORCE
+	$(content_key)
+
+$(TILE_KEYS)/place.key: $(TILE_KEYS)/floorplan.key flow/rsse_tile/scan.tcl flow/rsse_tile/placed.tcl \
+    flow/rsse_tile/repaired.tcl flow/lib/checks.tcl flow/lib/repair.tcl FORCE
+	$(content_key)
+
+$(TILE_WORK)/synth.done: $(TILE_KEYS)/synth.key
+	@echo "=== rsse_tile synthesis: $(TILE_RTL)"
+	$(TILE_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+	$(PYTHON) flow/scripts/cell_count.py $(TILE_RESULTS)/1_2_yosys.v $(SLOW_LIBERTY) | tee $(TILE_REPORTS)/cell_count.txt
+	$(PYTHON) flow/scripts/tile_outline.py $(TILE_RESULTS)/1_2_yosys.v $(SLOW_LIBERTY) > $(TILE_WORK)/outline.mk
+	cat $(TILE_WORK)/outline.mk
+	touch $@
+
+$(TILE_WORK)/floorplan.done: $(TILE_KEYS)/floorplan.key $(TILE_WORK)/synth.done
+	$(TILE_FLOW) do-floorplan
+	touch $@
+
+$(TILE_WORK)/global_place.done: $(TILE_KEYS)/place.key $(TILE_WORK)/floorplan.done
+	$(TILE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# Timing is repaired once after detailed placement; 3_place.odb is the repaired database.
+$(TILE_WORK)/place.done: $(TILE_WORK)/global_place.done
+	$(TILE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(TILE_RESULTS)/3_6_place_repair_timing.odb $(TILE_RESULTS)/3_place.odb
+	touch $@
+
+$(TILE_KEYS)/cts.key: $(TILE_KEYS)/place.key flow/rsse_tile/clock.tcl FORCE
+	$(content_key)
+
+$(TILE_WORK)/cts.done: $(TILE_KEYS)/cts.key $(TILE_WORK)/place.done
+	$(TILE_FLOW) do-cts
+	touch $@
+
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-timing tile-cts-timing tile-check
+tile-synth: $(TILE_WORK)/synth.done
+tile-floorplan: $(TILE_WORK)/floorplan.done
+tile-global-place: $(TILE_WORK)/global_place.done
+tile-place: $(TILE_WORK)/place.done
+tile-cts: $(TILE_WORK)/cts.done
+
+tile-timing: $(TILE_WORK)/place.done
+	TIMING_ODB=$(TILE_RESULTS)/3_place.odb SIGNOFF_MODE=func \
+	  openroad -no_splash -exit -threads 4 flow/rsse_tile/timing.tcl 2>&1 | tee $(TILE_REPORTS)/placed_timing.txt
+
+tile-cts-timing: $(TILE_WORK)/cts.done
+	TIMING_ODB=$(TILE_RESULTS)/4_cts.odb TIMING_PROPAGATED=1 SIGNOFF_MODE=func \
+	  openroad -no_splash -exit -threads 4 flow/rsse_tile/timing.tcl 2>&1 | tee $(TILE_REPORTS)/cts_timing.txt
+
+tile-check: $(TILE_WORK)/global_place.done
+	openroad -python -no_splash -exit flow/scripts/check_floorplan.py rsse_tile $(TILE_RESULTS)/3_3_place_gp.odb \
+	  --floorplan $(TILE_RESULTS)/2_floorplan.odb
+
+# Stages after the clock tree are not written yet: each target fails.
+.PHONY: tile-route tile-final tile-abstract
+tile-route tile-final tile-abstract:
+	@echo "$@: not implemented; the tile flow ends at the clock tree" >&2
+	@exit 1
+
+# TOP
+-include flow/rsse_top/rsse_top.mk
+
+# CI AND SIGN-OFF
+# Each level's makefile adds its own steps to CI_TARGETS and SIGNOFF_TARGETS.
+CI_TARGETS += ci-tile
+SIGNOFF_TARGETS += signoff-tile
+
+.PHONY: ci ci-tile signoff signoff-tile
+ci-tile:
+	$(SIGNOFF) run signoff/rsse_tile.toml --only lock,design,bench
+	$(MAKE) tile-global-place
+	$(SIGNOFF) run signoff/rsse_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb
+	$(MAKE) tile-check
+
+ci:
+	$(MAKE) $(CI_TARGETS)
+
+signoff-tile: tile-final tile-abstract
+	$(SIGNOFF) run signoff/rsse_tile.toml
+
+signoff:
+	$(MAKE) $(SIGNOFF_TARGETS)

@@ -1,0 +1,90 @@
+source /opt/signoff/sdc.tcl
+
+# MODE
+# Sign-off sets func or shift. The flow sets flow: func timing with scan_en and
+# test_mode left free, so that the shift paths get hold repair too.
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift flow}} {
+  error "rsse_tile.sdc: unknown mode $mode"
+}
+
+# CLOCK
+set period 7.27
+if {$mode eq "shift"} {
+  set period 40.0
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# CASE ANALYSIS
+# Functional mode holds the scan enable and the test mode at 0.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+# Shift mode holds both at 1.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+set outside [at_mean_arrival clk]
+set data_inputs [all_inputs -no_clocks]
+
+# SHIFT MODE PORTS
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max 20.0 $data_inputs
+  set_input_delay {*}$outside -min 0.0 $data_inputs
+  set_output_delay {*}$outside -max 20.0 [all_outputs]
+  set_output_delay {*}$outside -min 0.0 [all_outputs]
+  return
+}
+
+# SHUFFLE
+# Budgets from the floorplan document, section on tile port budgets.
+set shuffle_in [get_ports {sti_h* sti_v* sti_d*}]
+set shuffle_out [get_ports {sto_h* sto_v* sto_d*}]
+set_input_delay {*}$outside -max 6.00 $shuffle_in
+set_input_delay {*}$outside -min 0.0 $shuffle_in
+set_output_delay {*}$outside -max 1.25 $shuffle_out
+set_output_delay {*}$outside -min 0.0 $shuffle_out
+
+# BROADCAST AND RESULTS
+set broadcast [get_ports bc_*]
+set results [get_ports {sv_rec* pm_out*}]
+set_input_delay {*}$outside -max 4.50 $broadcast
+set_input_delay {*}$outside -min 0.0 $broadcast
+set_output_delay {*}$outside -max 4.50 $results
+set_output_delay {*}$outside -min 0.0 $results
+
+# RESET AND TILE NUMBER
+set_input_delay {*}$outside -max 3.50 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+set_input_delay {*}$outside -max 0.50 [get_ports tile_id*]
+set_input_delay {*}$outside -min 0.0 [get_ports tile_id*]
+
+# SCAN AND TEST
+set scan_inputs [get_ports scan_in]
+if {$mode eq "flow"} {
+  set scan_inputs [get_ports {scan_in scan_en test_mode}]
+}
+set_input_delay {*}$outside -max 3.60 $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max 3.60 [get_ports scan_out]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out]

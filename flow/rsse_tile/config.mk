@@ -1,0 +1,47 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = rsse_tile
+export DESIGN_NICKNAME = rsse_tile
+export NUM_CORES = 4
+
+# SYNTHESIS
+export VERILOG_FILES ?= $(shell $(PYTHON_EXE) flow/scripts/rtl_files.py rsse_tile rtl/*.sv)
+export SDC_FILE = constraints/rsse_tile.sdc
+export LEVEL_SDC = $(SDC_FILE)
+export SIGNOFF_MODE = flow
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 7270
+# The default ABC script gives slow logic on this kit; the area script maps for delay.
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# CORNERS
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+export HOLD_SLACK_MARGIN = 0.05
+
+# FLOORPLAN
+# The square outline comes from the synthesised area (flow/scripts/tile_outline.py).
+-include $(WORK_HOME)/outline.mk
+export MAKE_TRACKS = flow/lib/tracks.tcl
+export FASTROUTE_TCL = flow/rsse_tile/route.tcl
+export POST_FLOORPLAN_TCL = flow/rsse_tile/floorplan.tcl
+export PDN_TCL = flow/rsse_tile/pdn.tcl
+export PIN_TRACKS = 4
+export PLACE_PINS_ARGS = -min_distance $(PIN_TRACKS) -min_distance_in_tracks
+
+# PLACEMENT
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/rsse_tile/scan.tcl
+export POST_GLOBAL_PLACE_TCL = flow/rsse_tile/placed.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/rsse_tile/repaired.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/rsse_tile/clock.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal4

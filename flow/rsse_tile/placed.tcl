@@ -1,0 +1,3 @@
+source flow/lib/checks.tcl
+
+check_placed_design $::env(LEVEL_SDC)

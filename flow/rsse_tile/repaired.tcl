@@ -1,0 +1,4 @@
+source flow/lib/repair.tcl
+
+# BUFFER CHAINS
+remove_buffer_chains

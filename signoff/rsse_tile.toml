@@ -1,0 +1,92 @@
+include = "signoff/rsse_tile.limits.toml"
+design = "designs/rsse_tile.json"
+
+[files]
+synth = "build/rsse_tile/results/ihp-sg13g2/rsse_tile/base/1_2_yosys.v"
+odb = "build/rsse_tile/results/ihp-sg13g2/rsse_tile/base/6_final.odb"
+gds = "build/rsse_tile/results/ihp-sg13g2/rsse_tile/base/6_final.gds"
+
+# The tile is tested where it stands, in the top's bench, which holds the SRAMs.
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rsse_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsse_tile.sdc"]
+
+# PORT BUDGETS
+# Derived in the floorplan document, section on tile port budgets.
+[[timing.port]]                # shuffle in: sender's stage 2 and the top wire
+name = ["sti_*"]
+modes = ["func"]
+input_ns = [0.0, 6.00]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]                # shuffle out: top wire and the receiver's capture
+name = ["sto_*"]
+modes = ["func"]
+output_ns = [0.0, 1.25]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]                # broadcast from the top's register, across up to two tiles
+name = ["bc_*"]
+modes = ["func"]
+input_ns = [0.0, 4.50]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]                # decision records and path metrics to the top's registers
+name = ["sv_rec*", "pm_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.50]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]                # reset from the top's synchroniser
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 3.50]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]                # tile number, tied in the top
+name = ["tile_id*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]                # scan chain ends, half the period in functional mode
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 3.60]
+output_ns = [0.0, 3.60]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]                # every other port in functional mode: clock, scan and test pins
+name = ["*"]
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]                # scan shift at 25 MHz: every port
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the flow swaps every flip-flop for its scan twin after the floorplan and stitches the chain after placement"
