@@ -414,7 +414,7 @@ Reset
 two-stage synchroniser in each clock domain (``clk`` and ``ring_clk``). Both
 domains share the pin, so neither is reset alone.
 
-* Minimum assertion: 80 ns (two ``ring_clk`` periods, eleven ``clk`` periods).
+* Minimum assertion: eleven ``clk`` periods (79.97 ns, two ``ring_clk`` periods).
 * Let E1 be the first rising edge of ``clk`` after ``rst_n`` rises. The core
   leaves reset after E2, and the first slot that it accepts is the one sampled
   at E3. Slots sampled earlier are ignored.
@@ -423,6 +423,9 @@ domains share the pin, so neither is reset alone.
   reset before its first transfer.
 * Reset values: configuration as in the ring map, taps as above, path metrics
   and histories 0, every flag, counter and toggle 0, outputs 0.
+* A reset in the middle of a ring transfer aborts it. The chain is 0, the
+  shadow and the core's configuration hold the reset configuration, and the
+  request and acknowledge toggles are 0.
 * A reset in mid-stream drops every slot in flight. Outputs go to 0 as soon as
   ``rst_n`` falls, without waiting for a clock edge. SRAM contents are not
   cleared and are never read before they are written.

@@ -13,20 +13,26 @@ CHANNEL = {
     0: [1, 0.25 + 0.1j, -0.12 + 0.05j, 0.06, -0.03],
     1: [1, -0.2 + 0.15j, 0.1 - 0.08j, -0.05 + 0.02j, 0.02],
 }
+# Y tap 1 with a negative Q part: its odd multiples then set high product bits
+RING_CHANNEL = {0: CHANNEL[0], 1: [1, -0.2 - 0.15j, 0.1 - 0.08j, -0.05 + 0.02j, 0.02]}
 SYMBOL_ENERGY = 42.0        # mean |a|^2 of 64-QAM, coordinate units
 SAMPLE_SCALE = 32           # sample LSB per coordinate unit
 
 # RING TIMING
 CLOCK_PERIOD = 7.27
 RING_PERIOD = 40.0
+DRIVE_DELAY = 1.0           # the bench applies line k this long after clk edge k - 1
+EDGE_MARGIN = 2.0           # keep reset edges this far from ring_clk edges
+SYNC_EDGES = 2              # ring_clk edges of the reset synchroniser
+HOLD_EDGES = 4
 STATUS_WORDS = 13
 QUIET_BEFORE = 4
 QUIET_AFTER = 24
 
-
-def channel_taps(polarization, fb_taps):
-    taps = CHANNEL[polarization][: fb_taps + 1]
-    return taps + [0] * (fb_taps + 1 - len(taps))
+# RING MASTER MODES
+NO_SHIFT = 0x10             # only ring_upd: the chain holds what reset left
+ABORTED = 0x20              # a reset ends the transfer before its read-back
+HOLD_REPEAT = 0x0F          # ring_upd also at hold edges 1 to 4 (bit e - 1)
 
 
 def preset_taps(taps):
@@ -41,6 +47,32 @@ def ring_spacing(fb_taps):
 
 def configuration(fb_taps, **fields):
     return dataclasses.replace(model.Configuration.default(fb_taps), **fields)
+
+
+# Ring edge j rises at phase + 20 ns + 40 ns * j; clk edge k at (k + 1) periods.
+def ring_edge_time(edge, phase):
+    return phase + RING_PERIOD / 2 + RING_PERIOD * edge
+
+
+def line_time(line):
+    return line * CLOCK_PERIOD + DRIVE_DELAY
+
+
+def update_edge(request, phase):
+    # the bench's rule: the first ring edge at or after clk edge U
+    return math.ceil(((request + 1) * CLOCK_PERIOD - ring_edge_time(0, phase)) / RING_PERIOD - 1e-6)
+
+
+def request_cycle(edge, phase):
+    return math.floor(ring_edge_time(edge, phase) / CLOCK_PERIOD) - 1
+
+
+@dataclasses.dataclass
+class Transaction:
+    request: int
+    configuration: model.Configuration
+    mode: int = 0
+    aborted: bool = False
 
 
 @dataclasses.dataclass
@@ -61,17 +93,18 @@ class Frame:
 
 # SCENARIO
 class Scenario:
-    def __init__(self, fb_taps, seed, frames, es_n0=25.0, full_scale=False):
+    def __init__(self, fb_taps, seed, frames, es_n0=25.0, full_scale=False, channel=CHANNEL):
         self.fb_taps = fb_taps
         self.random = random.Random(seed)
         self.frames = frames
         self.noise = math.sqrt(SYMBOL_ENERGY / 2 / 10 ** (es_n0 / 10))
         self.full_scale = full_scale
-        self.channel = {p: channel_taps(p, fb_taps) for p in (0, 1)}
+        self.channel = {p: (channel[p][: fb_taps + 1] + [0] * fb_taps)[: fb_taps + 1] for p in (0, 1)}
         self.history = {0: [], 1: []}
         self.lines = []
-        self.events = []
+        self.transactions = []
         self.frame_starts = []
+        self.avoid = []                 # (first, last) cycles where no frame start may fall
         self.quiet_breaks = []
         self.releases = []
         self.next_polarization = 0
@@ -84,6 +117,11 @@ class Scenario:
     @property
     def cycle(self):
         return len(self.lines)
+
+    @property
+    def events(self):
+        # what the model sees: aborted transactions never reach the core
+        return [(item.request, item.configuration) for item in self.transactions if not item.aborted]
 
     def junk(self, rst_n, valid=None):
         if valid is None:
@@ -138,12 +176,16 @@ class Scenario:
         if not valid:
             self.lines.append(self.junk(1, valid=0))
             return
+        frame_start = self.frames[polarization].slots_to_start() == 0
+        if frame_start and any(first <= self.cycle <= last for first, last in self.avoid):
+            # a null slot moves the frame start out of a ring request's window
+            self.lines.append(self.junk(1, valid=0))
+            return
         relock = self.locked and self.slipped
         self.locked = True
         self.slipped = False
         if relock:
             self.quiet_breaks.append(self.cycle)
-        frame_start = self.frames[polarization].slots_to_start() == 0
         assert not (relock and frame_start), "re-lock slot on a frame start"
         if frame_start and polarization == 0 and not relock and self.pending is not None:
             self.in_force = self.pending
@@ -174,6 +216,13 @@ class Scenario:
         self.next_polarization ^= 1
         self.slipped = self.locked
 
+    def relocks(self, count):
+        # every slot carries the wrong polarization, so each one re-locks
+        assert self.locked and not self.slipped
+        for _ in range(count):
+            self.lines.append(self.junk(1, valid=1)[:2] + (self.next_polarization ^ 1, 0, 0) + self.junk(1)[5:])
+        self.quiet_breaks.append(self.cycle - 1)
+
     # RING
     def quiet(self):
         now = self.cycle
@@ -185,15 +234,50 @@ class Scenario:
                 return False
         return True
 
-    def ring(self, configuration):
+    def ring(self, configuration, mode=0):
         while not self.quiet():
             self.slot()
         request = self.cycle
         spacing = ring_spacing(self.fb_taps)
         assert request - self.releases[-1] >= spacing, "ring request too close to reset"
-        assert not self.events or request - self.events[-1][0] >= spacing, "ring requests too close"
-        self.events.append((request, configuration))
+        assert not self.transactions or request - self.transactions[-1].request >= spacing, "ring requests too close"
+        self.transactions.append(Transaction(request, configuration, mode))
         self.pending = configuration
+
+    # PHASE-EXACT RING TRANSFERS
+    # These runs hold the ring phase at 0, so the generator knows every ring edge.
+    def first_ring_edge(self):
+        # the first edge at which the ring leaves reset, after the last release
+        release = line_time(self.releases[-1])
+        edge = math.ceil((release - ring_edge_time(0, 0)) / RING_PERIOD)
+        assert ring_edge_time(edge, 0) - release >= EDGE_MARGIN, "reset release too close to a ring edge"
+        return edge + SYNC_EDGES
+
+    def ring_at(self, edge, configuration, mode=0, advance=True):
+        # a transfer whose update is ring edge 'edge'; slots run up to its request
+        request = request_cycle(edge, 0)
+        assert update_edge(request, 0) == edge
+        self.avoid.append((request - QUIET_BEFORE, request + QUIET_AFTER))
+        self.transactions.append(Transaction(request, configuration, mode))
+        if advance:
+            self.slots_to(request)
+            self.pending = configuration
+        return edge
+
+    def reset_at(self, time, after):
+        # a minimum-length reset whose rst_n falls just after (or before) 'time'
+        line = math.floor((time - DRIVE_DELAY) / CLOCK_PERIOD) + (1 if after else 0)
+        if after and line_time(line) - time < EDGE_MARGIN:
+            line += 1
+        if not after and time - line_time(line) < EDGE_MARGIN:
+            line -= 1
+        length = 11
+        if abs(math.remainder(line_time(line + length) - ring_edge_time(0, 0), RING_PERIOD)) < EDGE_MARGIN:
+            length += 1
+        self.slots_to(line)
+        self.transactions[-1].aborted = True
+        self.transactions[-1].mode |= ABORTED
+        self.reset(length)
 
     def check(self):
         for request, _ in self.events:
@@ -235,6 +319,52 @@ def reset_run(fb_taps):
     # while the output fills
     scenario.reset(11)
     scenario.slots(520)
+
+    # RESETS ACROSS RING TRANSFERS
+    # Generated for ring phase 0. Each aborted transfer carries a preset that
+    # would show at the outputs if any of it survived the reset.
+    bits = model.configuration_bits(fb_taps) + model.status_bits(fb_taps)
+    window = HOLD_EDGES + 1
+
+    def seeds():
+        return {name: scenario.random.randrange(1, 1 << 25) for name in ("seed_u_x", "seed_v_x", "seed_u_y", "seed_v_y")}
+
+    def stray():
+        taps = [(scenario.random.randrange(-12000, 12000), scenario.random.randrange(-12000, 12000)) for _ in range(2 * fb_taps + 2)]
+        return configuration(fb_taps, tap_load=1, lms_enable=0, mu=4, preset_x=taps[: fb_taps + 1], preset_y=taps[fb_taps + 1 :], **seeds())
+
+    channel = {"preset_x": preset_taps(scenario.channel[0]), "preset_y": preset_taps(scenario.channel[1])}
+    followers = [
+        configuration(fb_taps, mu=5, **seeds()),
+        configuration(fb_taps, tap_load=1, mu=6, **channel),
+        configuration(fb_taps, mu=31, **seeds()),
+        configuration(fb_taps, tap_load=1, lms_enable=0, **channel, **seeds()),
+        configuration(fb_taps, mu=12, **seeds()),
+        configuration(fb_taps, mu=0, tap_load=1, **channel),
+    ]
+    # (ns from the update edge, rst_n falls after that time, idle edges before the shift)
+    # The shift overlaps the read-back of the transfer before, so the reset
+    # inside the shift comes after that read-back ends.
+    phases = [
+        (-RING_PERIOD * (bits // 2), True, bits // 2),  # during the shift
+        (0.0, False, 0),                                # just before the update edge
+        (0.0, True, 0),                                 # just after the update edge
+        (RING_PERIOD * 2.5, True, 0),                   # inside the hold window
+        (RING_PERIOD * HOLD_EDGES, False, 0),           # just before the load edge
+        (RING_PERIOD * HOLD_EDGES, True, 0),            # just after the load edge
+    ]
+
+    # ring_upd in the first accepted ring cycle, with the chain as reset left it
+    scenario.reset(11)
+    scenario.slots(2)
+    edge = scenario.ring_at(scenario.first_ring_edge(), model.Configuration.unpack(0, fb_taps), NO_SHIFT)
+    for (offset, after, idle), follower in zip(phases, followers):
+        edge = scenario.ring_at(edge + window + idle + bits, stray(), advance=False)
+        scenario.reset_at(ring_edge_time(edge, 0) + offset, after)
+
+        # the next transfer shifts from the first accepted ring edge
+        edge = scenario.ring_at(scenario.first_ring_edge() + bits, follower)
+    scenario.slots_to(scenario.cycle + 600)
     return scenario
 
 
@@ -271,11 +401,17 @@ def slip(fb_taps):
     scenario.slots_to_position(0, 104)
     scenario.drop()
     scenario.slots(800)
+
+    # re-lock counter saturation, read in status
+    scenario.relocks(model.RELOCK_LIMIT + 40)
+    scenario.slots(60)
+    scenario.ring(configuration(fb_taps, mu=7))
+    scenario.slots(600)
     return scenario
 
 
 def ring(fb_taps):
-    scenario = Scenario(fb_taps, 105, frames(700, [(0, 32), (350, 40)], 700, [(0, 32), (350, 40)], 0, 420))
+    scenario = Scenario(fb_taps, 105, frames(700, [(0, 32), (350, 40)], 700, [(0, 32), (350, 40)], 0, 420), channel=RING_CHANNEL)
     spacing = ring_spacing(fb_taps)
 
     def seeds():
@@ -292,14 +428,20 @@ def ring(fb_taps):
     scenario.ring(configuration(fb_taps, mu=0, **seeds()))
     scenario.slots_to(scenario.events[-1][0] + spacing)
 
-    presets = {"preset_x": preset_taps(channel_taps(0, fb_taps)), "preset_y": preset_taps(channel_taps(1, fb_taps))}
-    scenario.ring(configuration(fb_taps, mu=31, tap_load=1, **presets, **seeds()))
+    # ring_upd held high through the hold window, which must ignore it
+    presets = {"preset_x": preset_taps(scenario.channel[0]), "preset_y": preset_taps(scenario.channel[1])}
+    scenario.ring(configuration(fb_taps, mu=31, tap_load=1, **presets, **seeds()), HOLD_REPEAT)
     scenario.slots_to(scenario.events[-1][0] + spacing)
 
-    # status read during a Y mid-frame pilot block
+    # status read during a Y mid-frame pilot block, a second ring_upd at hold edge 3
     scenario.slots_to_position(1, 350 + 20)
-    scenario.ring(configuration(fb_taps, mu=6, **seeds()))
+    scenario.ring(configuration(fb_taps, mu=6, **seeds()), 0x04)
     scenario.slots_to(scenario.events[-1][0] + spacing)
+
+    # status read after a re-lock and an X frame start, before the Y frame start
+    scenario.slots_to_position(0, 600)
+    scenario.drop()
+    scenario.slots_to_position(0, 60)
     scenario.ring(configuration(fb_taps, mu=9, lms_enable=0))
     scenario.slots_to_position(0, 0)
     scenario.slots(600)
@@ -367,11 +509,12 @@ def write_run(folder, name, scenario):
         "len": [f"{len(scenario.lines):08x}"],
         "in": [f"{input_word(pins):07x}" for pins in scenario.lines],
         "out": ["xxxxxxxx" if word is None else f"{word:08x}" for word in outputs],
-        "ringcyc": [f"{request:08x}" for request, _ in scenario.events],
-        "ringcfg": [f"{settings.pack():0{configuration_digits}x}" for _, settings in scenario.events],
+        "ringcyc": [f"{item.request:08x}" for item in scenario.transactions],
+        "ringcfg": [f"{item.configuration.pack():0{configuration_digits}x}" for item in scenario.transactions],
+        "ringmode": [f"{item.mode:02x}" for item in scenario.transactions],
         "status": [
-            f"{statuses[request + offset]:0{status_digits}x}"
-            for request, _ in scenario.events
+            f"{statuses[min(item.request + offset, len(statuses) - 1)]:0{status_digits}x}"
+            for item in scenario.transactions
             for offset in range(STATUS_WORDS)
         ],
     }

@@ -16,7 +16,10 @@ module rsse_tb;
   localparam real RING_PERIOD_NS = 40.0;
   localparam real DRIVE_NS = 1.0;               // after the clk edge
   localparam real COMPARE_NS = 0.5;             // before the next clk edge
-  localparam int RESET_SETTLE_EDGES = 4;        // ring edges after reset before a transfer
+  localparam int RESET_SYNC_EDGES = 2;          // ring edges still in reset after rst_n rises
+  localparam int HOLD_EDGES = 4;
+  localparam int NO_SHIFT = 8'h10;              // mode: ring_upd only, the chain as reset left it
+  localparam int ABORTED = 8'h20;               // mode: a reset ends the transfer before its read-back
 
   // PORTS
   logic clk = 1'b0;
@@ -75,6 +78,7 @@ module rsse_tb;
   logic [31:0] length_word [0:0];
   logic [31:0] ring_cycles [0:MAX_TRANSACTIONS-1];
   logic [CONFIG_BITS-1:0] ring_configs [0:MAX_TRANSACTIONS-1];
+  logic [7:0] ring_modes [0:MAX_TRANSACTIONS-1];  // [3:0] ring_upd again at hold edges 1 to 4
   logic [STATUS_BITS-1:0] ring_statuses [0:MAX_TRANSACTIONS*CANDIDATES-1];
 
   string test_name;
@@ -169,6 +173,26 @@ module rsse_tb;
   real ring_first_edge_ns;
   real watchdog_ns;
 
+  function automatic int transfer_edges(int transaction);
+    return (ring_modes[transaction] & NO_SHIFT) ? 0 : RING_BITS;
+  endfunction
+
+  function automatic real ring_edge_ns(int ring_edge_index);
+    return ring_first_edge_ns + ring_edge_index * RING_PERIOD_NS;
+  endfunction
+
+  // rst_n low in any line applied between the two times
+  function automatic bit reset_between(real first_ns, real last_ns);
+    for (int k = 0; k < cycle_count; k++) begin
+      real line_ns;
+      line_ns = k * period_ns + DRIVE_NS;
+      if (line_ns >= first_ns && line_ns <= last_ns && in_words[k][24] === 1'b0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic load_vectors(output string error);
     string base;
     error = "";
@@ -225,6 +249,10 @@ module rsse_tb;
       ring_configs[transaction_count-1] = '1;
       ring_statuses[transaction_count*CANDIDATES-1] = '1;
       $readmemh({base, ".ringcfg.hex"}, ring_configs, 0, transaction_count - 1);
+      for (int i = 0; i < MAX_TRANSACTIONS; i++) begin
+        ring_modes[i] = '0;
+      end
+      $readmemh({base, ".ringmode.hex"}, ring_modes, 0, transaction_count - 1);
       $readmemh({base, ".status.hex"}, ring_statuses, 0, transaction_count * CANDIDATES - 1);
       if (ring_configs[transaction_count-1] === '1 || ring_statuses[transaction_count*CANDIDATES-1] === '1) begin
         error = $sformatf("%s: ringcfg.hex or status.hex shorter than %0d transactions", base, transaction_count);
@@ -238,12 +266,15 @@ module rsse_tb;
       real update_ns;
       update_ns = (ring_cycles[i] + 1) * period_ns;
       ring_update_edge[i] = int'($ceil((update_ns - ring_first_edge_ns) / RING_PERIOD_NS - 1.0e-6));
-      if (ring_update_edge[i] < RING_BITS + 1) begin
+      if (ring_update_edge[i] < transfer_edges(i)) begin
         error = $sformatf("ring transaction %0d at cycle %0d leaves no time to shift %0d bits",
                           i, ring_cycles[i], RING_BITS);
         return;
       end
-      if (i > 0 && ring_update_edge[i] - RING_BITS < ring_update_edge[i-1] + 5) begin
+      // a reset between two transfers aborts the first, so they may overlap
+      if (i > 0 && ring_update_edge[i] - transfer_edges(i) < ring_update_edge[i-1] + HOLD_EDGES + 1
+          && !reset_between(ring_edge_ns(ring_update_edge[i-1] - transfer_edges(i-1)),
+                            ring_edge_ns(ring_update_edge[i] - transfer_edges(i)))) begin
         error = $sformatf("ring transaction %0d at cycle %0d overlaps the read-back of %0d",
                           i, ring_cycles[i], i - 1);
         return;
@@ -482,7 +513,8 @@ module rsse_tb;
   int next_transaction = 0;
   int status_transaction = 0;
   int status_count = 0;
-  int busy_transaction = -1;
+  int shift_transaction = -1;                   // shifting in, up to its update edge
+  int read_transaction = -1;                    // from its update edge to the last status bit
   bit ring_model_valid = 1'b0;
   int ring_done = 0;                            // transactions read back or lost
   int shifts_since_load = RING_BITS;
@@ -494,9 +526,20 @@ module rsse_tb;
     end
   endtask
 
+  task automatic abort_transfer(int transaction, string phase);
+    $display("ring transaction %0d aborted by reset %s", transaction, phase);
+    if (!(ring_modes[transaction] & ABORTED)) begin
+      ring_error($sformatf("reset inside ring transaction %0d", transaction));
+    end
+    ring_done++;
+  endtask
+
   task automatic check_status(int transaction);
     int closest;
     int closest_distance;
+    if (ring_modes[transaction] & ABORTED) begin
+      ring_error($sformatf("transaction %0d read back, but its reset should have aborted it", transaction));
+    end
     for (int c = 0; c < CANDIDATES; c++) begin
       if (status_read === ring_statuses[transaction * CANDIDATES + c]) begin
         $display("ring transaction %0d: read-back and status match (slot U+%0d)", transaction, c);
@@ -527,21 +570,30 @@ module rsse_tb;
     edge_ns = $realtime - RING_PERIOD_NS / 2.0;
 
     // model of the edge just passed
+    // A reset aborts the transfer in flight: the chain, shadow and toggles
+    // clear, and the master goes on with the next transaction.
     if (!rst_n || reset_falls != seen_resets) begin
       seen_resets = reset_falls;
-      if (busy_transaction >= 0) begin
-        ring_error($sformatf("reset inside ring transaction %0d", busy_transaction));
-        busy_transaction = -1;
-        ring_done++;
+      if (shift_transaction >= 0) begin
+        abort_transfer(shift_transaction, "before its update");
+        next_transaction = shift_transaction + 1;
+        shift_transaction = -1;
+      end
+      if (read_transaction >= 0) begin
+        abort_transfer(read_transaction, "after its update");
+        read_transaction = -1;
       end
       chain_model = '0;
       chain_unknown = '0;
+      shadow_model = RESET_CONFIG;
       shifts_since_load = RING_BITS;
       hold_count = 0;
-      edges_since_reset = (rst_n && reset_rise_ns < edge_ns) ? 1 : 0;
+      edges_since_reset = 0;
       ring_model_valid = reset_seen;
     end else if (reset_rise_ns >= edge_ns) begin
       edges_since_reset = 0;
+    end else if (edges_since_reset < RESET_SYNC_EDGES) begin
+      edges_since_reset++;
     end else begin
       edges_since_reset++;
       if (hold_count == 0 && ring_upd) begin
@@ -571,7 +623,7 @@ module rsse_tb;
         status_count++;
         if (status_count == STATUS_BITS) begin
           check_status(status_transaction);
-          busy_transaction = -1;
+          read_transaction = -1;
           ring_done++;
         end
       end else if (ring_out !== chain_model[0]) begin
@@ -588,23 +640,32 @@ module rsse_tb;
     next_edge = ring_edge + 1;
     ring_in = 1'b0;
     ring_upd = 1'b0;
+
+    // ring_upd again inside the hold window, which must ignore it
+    if (read_transaction >= 0
+        && next_edge > ring_update_edge[read_transaction]
+        && next_edge <= ring_update_edge[read_transaction] + HOLD_EDGES) begin
+      ring_upd = ring_modes[read_transaction][next_edge - ring_update_edge[read_transaction] - 1];
+    end
     if (loaded && next_transaction < transaction_count) begin
       int update_edge;
       int shift_start;
       update_edge = ring_update_edge[next_transaction];
-      shift_start = update_edge - RING_BITS;
+      shift_start = update_edge - transfer_edges(next_transaction);
       if (next_edge == shift_start) begin
-        if (!rst_n || !reset_seen || edges_since_reset + 1 <= RESET_SETTLE_EDGES) begin
+        if (!rst_n || !reset_seen || edges_since_reset + 1 <= RESET_SYNC_EDGES) begin
           ring_error($sformatf("transaction %0d starts %0d ring edges after reset", next_transaction,
                                edges_since_reset + 1));
         end
-        busy_transaction = next_transaction;
+        shift_transaction = next_transaction;
       end
-      if (next_edge >= shift_start && next_edge < shift_start + CONFIG_BITS) begin
+      if (next_edge >= shift_start && next_edge < shift_start + CONFIG_BITS && next_edge < update_edge) begin
         ring_in = ring_configs[next_transaction][next_edge - shift_start];
       end else if (next_edge == update_edge) begin
         ring_upd = 1'b1;
         status_transaction = next_transaction;
+        read_transaction = next_transaction;
+        shift_transaction = -1;
         next_transaction++;
       end
     end

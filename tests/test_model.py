@@ -191,3 +191,39 @@ def test_configuration_round_trip():
     word = settings.pack()
     assert word < 1 << model.configuration_bits(4)
     assert model.Configuration.unpack(word, 4) == settings
+
+
+# STATUS AND RESET
+def status_fields(word):
+    return word & 0xFFFF, (word >> 16) & 1, (word >> 17) & 1
+
+
+def test_relock_counter_saturates():
+    pins = [(0, 0, 0, 0, 0, 0, 0)] * 12 + [(1, 0, 0, 0, 0, 0, 0)] * 2
+    pins += [(1, 1, 0, 0, 0, 0, 0)] * (model.RELOCK_LIMIT + 10)
+    _, statuses = model.run(3, pins)
+    assert status_fields(statuses[-1])[0] == model.RELOCK_LIMIT
+
+
+def test_one_reference_flag_after_relock():
+    pins = stream_pins([0] * 40)
+    pins.append((1, 1, len(pins) & 1, 0, 0, 0, 0))      # wrong parity: re-lock
+    pins.append((1, 1, ~len(pins) & 1, 1, 0, 0, 0))     # frame start of the other polarization
+    _, statuses = model.run(3, pins)
+    relocks, valid_x, valid_y = status_fields(statuses[-1])
+    assert relocks == 1
+    assert valid_x + valid_y == 1
+
+
+def test_reset_drops_pending_configuration():
+    settings = model.Configuration.default(3)
+    settings.tap_load = 1
+    settings.preset_x = [(100, 0)] * 4
+    stream = stream_pins([0] * 20, first_frame_start=False)
+    frame_start = [(1, 1, 0, 1, 0, 0, 0), (1, 1, 1, 1, 0, 0, 0)]
+    reset = [(0, 0, 0, 0, 0, 0, 0)] * 11 + [(1, 0, 0, 0, 0, 0, 0)] * 2
+    reset_taps = model.RsseModel(3).status() >> 18
+    _, applied = model.run(3, stream + frame_start, [(20, settings)])
+    _, dropped = model.run(3, stream + reset + frame_start, [(20, settings)])
+    assert applied[-1] >> 18 != reset_taps
+    assert dropped[-1] >> 18 == reset_taps
