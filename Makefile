@@ -102,23 +102,63 @@ tile-check: $(TILE_WORK)/global_place.done
 	openroad -python -no_splash -exit flow/scripts/check_floorplan.py rsse_tile $(TILE_RESULTS)/3_3_place_gp.odb \
 	  --floorplan $(TILE_RESULTS)/2_floorplan.odb
 
-# Stages after the clock tree are not written yet: each target fails.
-.PHONY: tile-route tile-final tile-abstract
-tile-route tile-final tile-abstract:
-	@echo "$@: not implemented; the tile flow ends at the clock tree" >&2
-	@exit 1
+# ROUTING AND FINISHING
+TILE_ROUTE_FLOW = $(ORFS) DESIGN_CONFIG=flow/rsse_tile/route.mk WORK_HOME=$(TILE_WORK) VERILOG_FILES="$(TILE_RTL)"
+
+$(TILE_KEYS)/route.key: $(TILE_KEYS)/cts.key flow/rsse_tile/route.mk flow/rsse_tile/global_route.tcl \
+    flow/rsse_tile/global_routed.tcl flow/rsse_tile/detail_route.tcl flow/rsse_tile/routed.tcl FORCE
+	$(content_key)
+
+$(TILE_KEYS)/abstract.key: $(TILE_KEYS)/route.key flow/rsse_tile/abstract.tcl FORCE
+	$(content_key)
+
+# A detailed route that has not ended in two hours does not converge.
+$(TILE_WORK)/route.done: $(TILE_KEYS)/route.key $(TILE_WORK)/cts.done
+	$(TILE_ROUTE_FLOW) do-5_1_grt
+	timeout 7200 $(TILE_ROUTE_FLOW) do-5_2_route
+	$(TILE_ROUTE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TILE_WORK)/final.done: $(TILE_WORK)/route.done
+	$(TILE_ROUTE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+# One session for each corner: with several loaded, every view would get the
+# slow corner's clock-to-output.
+$(TILE_WORK)/abstract.done: $(TILE_KEYS)/abstract.key $(TILE_WORK)/final.done
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(TILE_RESULTS) TILE_RESULTS=$(TILE_RESULTS) \
+	    openroad -no_splash -exit -threads 4 flow/rsse_tile/abstract.tcl > $(TILE_WORK)/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(TILE_WORK)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+.PHONY: tile-route tile-final tile-abstract tile-route-timing
+tile-route: $(TILE_WORK)/route.done
+tile-final: $(TILE_WORK)/final.done
+tile-abstract: $(TILE_WORK)/abstract.done
+
+tile-route-timing: $(TILE_WORK)/final.done
+	TIMING_ODB=$(TILE_RESULTS)/6_final.odb TIMING_SPEF=$(TILE_RESULTS)/6_final.spef TIMING_PROPAGATED=1 SIGNOFF_MODE=func \
+	  openroad -no_splash -exit -threads 4 flow/rsse_tile/timing.tcl 2>&1 | tee $(TILE_REPORTS)/final_timing.txt
 
 # TOP
 -include flow/rsse_top/rsse_top.mk
 
 # CI AND SIGN-OFF
 # Each level's makefile adds its own steps to CI_TARGETS and SIGNOFF_TARGETS.
-CI_TARGETS += ci-tile
+CI_TARGETS += ci-own ci-tile
 SIGNOFF_TARGETS += signoff-tile
 
-.PHONY: ci ci-tile signoff signoff-tile
+.PHONY: ci ci-own ci-tile signoff signoff-tile
+# Own checks: model unit tests, RTL at FB_TAPS 3, 4 and 6, four-state X check.
+ci-own:
+	$(PYTHON) -m pytest -q tests/test_model.py
+	bash tests/fb_taps/run.sh
+	bash tests/xcheck/run.sh
+
 ci-tile:
-	$(SIGNOFF) run signoff/rsse_tile.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/rsse_tile.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) tile-global-place
 	$(SIGNOFF) run signoff/rsse_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb
 	$(MAKE) tile-check

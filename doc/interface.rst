@@ -263,7 +263,7 @@ Requests that meet
 State tile ports (``rsse_tile``)
 --------------------------------
 
-The tile is drawn for the north-west position. ``W = 6*L + 30`` (48) is the
+The tile is drawn for the north-west position. ``W = 6*L + 28`` (46) is the
 width of a shipped state.
 
 .. list-table::
@@ -322,9 +322,10 @@ width of a shipped state.
      - 1 each
      - the tile's scan chain (``scan_out`` tied to 0 in the RTL)
 
-A shipped state is ``{pred[1:0], hist[6(L-1)-1:0], z_q[9:0], z_i[9:0], pm[13:0]}``
-with history symbol ``a_{n-1}`` (the newest) in the low six bits, each symbol
-``{sub[1:0], pt[3:0]}``.
+A shipped state is ``{pred[1:0], hist_old[6(L-2)-1:0], pt_new[3:0], z_q[9:0], z_i[9:0], pm[13:0]}``.
+The history is ``a_{n-1}`` (the newest) then older symbols, each ``{sub[1:0], pt[3:0]}``.
+The subset of ``a_{n-1}`` is not shipped: it is the receiving tile's number
+``t``, and the receiver inserts it.
 
 Tile timing
 ~~~~~~~~~~~

@@ -25,6 +25,7 @@ package rsse_pkg;
   // SHIPPED STATE: {pred, history, z_q, z_i, metric}
   localparam int HISTORY_WIDTH = SYMBOL_WIDTH * (FB_TAPS - 1);
   localparam int STATE_WIDTH = 2 + HISTORY_WIDTH + 2 * SAMPLE_WIDTH + METRIC_WIDTH;
+  localparam int SHIPPED_WIDTH = STATE_WIDTH - 2;  // the newest subset is the receiver's tile number
 
   // REGISTER RING
   localparam int CONFIG_BITS = 107 + 64 * TAP_COUNT;

@@ -13,12 +13,12 @@ module rsse_tile
   input  logic [BROADCAST_WIDTH*FB_TAPS-1:0] bc_tap_q,
   output logic [4*(2+4)-1:0]                 sv_rec,
   output logic [4*METRIC_WIDTH-1:0]          pm_out,
-  output logic [STATE_WIDTH-1:0]             sto_h,
-  output logic [STATE_WIDTH-1:0]             sto_v,
-  output logic [STATE_WIDTH-1:0]             sto_d,
-  input  logic [STATE_WIDTH-1:0]             sti_h,
-  input  logic [STATE_WIDTH-1:0]             sti_v,
-  input  logic [STATE_WIDTH-1:0]             sti_d,
+  output logic [SHIPPED_WIDTH-1:0]           sto_h,
+  output logic [SHIPPED_WIDTH-1:0]           sto_v,
+  output logic [SHIPPED_WIDTH-1:0]           sto_d,
+  input  logic [SHIPPED_WIDTH-1:0]           sti_h,
+  input  logic [SHIPPED_WIDTH-1:0]           sti_v,
+  input  logic [SHIPPED_WIDTH-1:0]           sti_d,
   input  logic                               scan_en,
   input  logic                               test_mode,
   input  logic                               scan_in,
@@ -34,6 +34,7 @@ module rsse_tile
   localparam int SAMPLE_Q_LSB = SAMPLE_I_LSB + SAMPLE_WIDTH;
   localparam int HISTORY_LSB = SAMPLE_Q_LSB + SAMPLE_WIDTH;
   localparam int PRED_LSB = HISTORY_LSB + HISTORY_WIDTH;
+  localparam int SUBSET_LSB = HISTORY_LSB + 4;  // subset of the newest symbol, not shipped
 
   // Chains are inserted by the flow.
   assign scan_out = 1'b0;
@@ -129,9 +130,9 @@ module rsse_tile
       state_register <= '0;
     end else begin
       state_register[0] <= new_state[0];
-      state_register[1] <= sti_h;
-      state_register[2] <= sti_v;
-      state_register[3] <= sti_d;
+      state_register[1] <= {sti_h[SHIPPED_WIDTH-1:SUBSET_LSB], tile_id, sti_h[SUBSET_LSB-1:0]};
+      state_register[2] <= {sti_v[SHIPPED_WIDTH-1:SUBSET_LSB], tile_id, sti_v[SUBSET_LSB-1:0]};
+      state_register[3] <= {sti_d[SHIPPED_WIDTH-1:SUBSET_LSB], tile_id, sti_d[SUBSET_LSB-1:0]};
     end
   end
 
@@ -346,9 +347,9 @@ module rsse_tile
   end
 
   // SHUFFLE
-  assign sto_h = new_state[1];
-  assign sto_v = new_state[2];
-  assign sto_d = new_state[3];
+  assign sto_h = {new_state[1][STATE_WIDTH-1:SUBSET_LSB+2], new_state[1][SUBSET_LSB-1:0]};
+  assign sto_v = {new_state[2][STATE_WIDTH-1:SUBSET_LSB+2], new_state[2][SUBSET_LSB-1:0]};
+  assign sto_d = {new_state[3][STATE_WIDTH-1:SUBSET_LSB+2], new_state[3][SUBSET_LSB-1:0]};
 
   // RESULTS
   // States 4t + x after the step, valid after edge c_n + 9.

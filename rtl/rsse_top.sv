@@ -215,9 +215,9 @@ module rsse_top
 
   // STATE TILES AND SHUFFLE
   // Tile t ships new state (j, t) to tile j: horizontal t^1, vertical t^2, diagonal t^3.
-  logic [STATE_WIDTH-1:0] state_h [4];
-  logic [STATE_WIDTH-1:0] state_v [4];
-  logic [STATE_WIDTH-1:0] state_d [4];
+  logic [SHIPPED_WIDTH-1:0] state_h [4];
+  logic [SHIPPED_WIDTH-1:0] state_v [4];
+  logic [SHIPPED_WIDTH-1:0] state_d [4];
   logic [23:0]            tile_records [4];
   logic [55:0]            tile_metrics [4];
 

@@ -50,7 +50,10 @@ proc check_placed_design {sdc} {
   }
   foreach first $macros {
     foreach second [lrange $macros [expr {[lsearch $macros $first] + 1}] end] {
-      if {[[$first getBBox] overlaps [$second getBBox]]} {
+      set a [$first getBBox]
+      set b [$second getBBox]
+      # Boxes that only touch do not overlap.
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
         lappend failures "macro [$first getName]: overlaps [$second getName]"
       }
     }

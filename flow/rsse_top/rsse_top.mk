@@ -86,6 +86,6 @@ CI_TARGETS += ci-top
 
 .PHONY: ci-top
 ci-top:
-	$(SIGNOFF) run signoff/rsse_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/rsse_top.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) top-netlist
 	$(SIGNOFF) run signoff/rsse_top.toml --early $(TOP_RESULTS)/1_2_yosys.v

@@ -19,6 +19,11 @@ read_sdc constraints/rsse_tile.sdc
 rename set_driving_cell {}
 rename tile_views_driving_cell set_driving_cell
 
+# tile_id is tied to a constant in the top. Its paths through the stage-2
+# select are longer than the clock's, and write_timing_model then keeps only
+# the tile_id arc on those shuffle outputs, so its arcs are cut here.
+set_disable_timing [get_ports tile_id*]
+
 source $platform/setRC.tcl
 estimate_parasitics -placement
 write_timing_model -library_name rsse_tile_$corner $::env(VIEW_DIR)/rsse_tile_$corner.lib

@@ -24,9 +24,9 @@ module tile_quad_tb;
   // TILES AND SHUFFLE
   logic [3:0][23:0]              sv_rec;
   logic [3:0][4*METRIC_WIDTH-1:0] pm_out;
-  logic [3:0][STATE_WIDTH-1:0]   sto_h;
-  logic [3:0][STATE_WIDTH-1:0]   sto_v;
-  logic [3:0][STATE_WIDTH-1:0]   sto_d;
+  logic [3:0][SHIPPED_WIDTH-1:0] sto_h;
+  logic [3:0][SHIPPED_WIDTH-1:0] sto_v;
+  logic [3:0][SHIPPED_WIDTH-1:0] sto_d;
   logic [3:0]                    scan_out;
 
   for (genvar tile = 0; tile < 4; tile++) begin : gen_tile
