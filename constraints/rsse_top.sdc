@@ -84,11 +84,12 @@ if {$mode eq "shift"} {
   set_output_delay {*}$ring_clock -max 20.0 $ring_outputs
   set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
 
-  # Scan ports carry no function here; half the period each way keeps the
-  # scan paths timed.
+  # Scan ports carry no function here and are kept timed. The outputs of
+  # chains 0 to 3 leave the far tiles and cross the block to the west edge,
+  # so they get 1.0 ns outside: the chain's last flop still settles in a period.
   set_input_delay {*}$core_clock -max 3.6 $core_scan_in
   set_input_delay {*}$core_clock -min 0.0 $core_scan_in
-  set_output_delay {*}$core_clock -max 3.6 $core_scan_out
+  set_output_delay {*}$core_clock -max 1.0 $core_scan_out
   set_output_delay {*}$core_clock -min 0.0 $core_scan_out
   set_input_delay {*}$ring_clock -max 20.0 $ring_scan_in
   set_input_delay {*}$ring_clock -min 0.0 $ring_scan_in

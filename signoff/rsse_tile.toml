@@ -1,10 +1,14 @@
 include = "signoff/rsse_tile.limits.toml"
 design = "designs/rsse_tile.json"
 
+# The flow's work folder, as make's TILE_WORK.
+[vars]
+work = "build/rsse_tile"
+
 [files]
-synth = "build/rsse_tile/results/ihp-sg13g2/rsse_tile/base/1_2_yosys.v"
-odb = "build/rsse_tile/results/ihp-sg13g2/rsse_tile/base/6_final.odb"
-gds = "build/rsse_tile/results/ihp-sg13g2/rsse_tile/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/rsse_tile/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/rsse_tile/base/6_final.odb"
+gds = "$work/results/ihp-sg13g2/rsse_tile/base/6_final.gds"
 
 # The tile is tested where it stands, in the top's bench, which holds the SRAMs.
 [[macro]]

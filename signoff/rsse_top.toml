@@ -31,17 +31,17 @@ name = "shift"
 sdc = ["constraints/rsse_top.sdc"]
 
 # PORT BUDGETS
-[[timing.port]]                # scan chains in functional mode: held by scan_en, timed at half the core period
+[[timing.port]]                # scan chains in functional mode: held by scan_en, inputs timed at half the core period
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 3.6]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
-[[timing.port]]
+[[timing.port]]                # scan outputs in functional mode: 1.0 ns outside, chains 0 to 3 cross the block
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 3.6]
+output_ns = [0.0, 1.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 

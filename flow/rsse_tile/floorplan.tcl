@@ -13,7 +13,8 @@ set tracks $::env(PIN_TRACKS)
 
 # CLOCK PIN AT THE SOUTH-EAST CORNER
 # The top's clock reaches all four tile clock pins from the cluster centre.
-place_pin -pin_name clk -layer [dict get $::pin_layers bottom] -location [list [expr {$width - 2.0}] 0.0] -pin_size {0.30 0.60}
+# The location is the pin's centre: at 0.30 um its 0.60 um length starts on the edge.
+place_pin -pin_name clk -layer [dict get $::pin_layers bottom] -location [list [expr {$width - 2.0}] 0.30] -pin_size {0.30 0.60}
 
 # SHUFFLE, EAST EDGE FROM THE CORNER
 # Diagonal out nearest the corner, then each output to the horizontal

@@ -15,7 +15,11 @@ if {[info exists ::env(TIMING_PROPAGATED)]} {
 }
 read_sdc constraints/rsse_tile.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(TIMING_SPEF)]} {
+  read_spef $::env(TIMING_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # SUMMARY
 foreach corner {slow fast} {

@@ -1,0 +1,50 @@
+# LAYER ADJUSTMENTS
+# Metal3 is the tile's only horizontal routing layer, and the west edge's
+# pins all leave on it: it keeps nearly all its tracks. Metal2 carries most
+# pin access. The placer has read its own adjustments from the floorplan, so
+# these bind the router alone.
+set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
+set_global_routing_layer_adjustment Metal2 0.40
+set_global_routing_layer_adjustment Metal3 0.05
+set_global_routing_layer_adjustment Metal4 0.10
+
+# CONGESTION LEFT TO THE DETAILED ROUTER
+# The flow's incremental rounds call global_route without -allow_congestion,
+# and the flag is reset on every call, so each call gets it here.
+if {[info commands tile_global_route] eq ""} {
+  rename global_route tile_global_route
+  proc global_route {args} {
+    tile_global_route -allow_congestion {*}$args
+  }
+}
+
+# STALE REPORT
+file delete $::global_route_congestion_report
+
+# INPUT DIODES
+# The top's abstract of the tile has no antenna values, so the top's wires
+# into the tile are never judged against the gates inside it. Each input
+# gets a diode beside its pin, which protects every wire that the top joins
+# to the pin.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  set name input_diode_[string map {[ _ ] {}} [$bterm getName]]
+  set inst [odb::dbInst_create $block $diode $name]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr diodes
+}
+utl::info FLW 120 "$diodes input diodes"
+
+global_connect
+detailed_placement
+check_placement -verbose
