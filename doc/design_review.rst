@@ -4,8 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Each row gives the failing case, its severity, the
 fix now in the specification, and the test or run that covers it. The state
-column says what has run; "planned" means the test is named but has not passed
-yet.
+column says what has run at the commit of the README.
 
 First review
 ------------
@@ -25,121 +24,121 @@ First review
      - serious
      - Feedback precomputed across the loop: stage 1 slices the shipped z and forms ``32 r_{n+1}`` minus the ``k >= 2`` terms; stage 2 subtracts ``b_1 a`` beside add-compare.
      - placed slow-corner timing of both stages; bench bit-exact
-     - planned
+     - bench passes; tile placed stage 1 at -0.474 ns (target -0.36), stage 2 met
    * - DR-2
      - Undelayed LMS loop (taps, error, update) needs about 13.5 ns against 12.0 ns.
      - serious
      - Delayed LMS, D = 3 symbols, one time-shared datapath.
      - placed timing of the LMS; ``training`` and ``workload`` runs
-     - planned
+     - met at placement (LMS +0.02 ns); runs pass
    * - DR-3
      - Plain squared distance in LSB^2 saturates 511 on 31% of correct-subset metrics at Es/N0 = 20 dB.
      - serious
      - ``BM = min(511, (dI >>> 2)^2 + (dQ >>> 2)^2)``.
      - ``model/branch_metric_run.py`` (``runs/dr3_branch_metric.rst``)
-     - planned
+     - run: correct subset at 511 on 0.000%; SER 0.052 against 0.047 unquantised
    * - DR-4
      - An ordered saturating feedback sum differs from a carry-save one; 18 bits wrap at L = 6.
      - serious
      - Every multi-term sum exact at full width and saturated once; ISI 18 bits at L <= 4, 19 at L = 5, 6.
      - ``fullscale`` run; ``tests/fb_taps/run.sh`` at L = 3, 4, 6
-     - planned
+     - passes (fullscale; L = 3, 4, 6)
    * - DR-5
      - A 25-bit seed loaded into the 50-bit squared register with zeros above breaks the sequence from about pilot 12.
      - serious
      - XOR network expands each seed to 50 consecutive sequence bits; the frame-start slot uses the seed bits.
      - ``ring`` run with random seeds over two frames (the model uses a plain degree-25 LFSR); ``tests/test_model.py``; Gold unit bench
-     - planned
+     - passes
    * - DR-6
      - Delay macros return unwritten rows after power-up and after a reset in mid-traffic.
      - serious
      - Fill counter holds every output at 0 until the first result of the stream leaves; recompute history restarts empty.
      - ``reset`` run; gate-level runs from random starts
-     - planned
+     - reset run passes; gate level not run
    * - DR-7
      - A synchronised configuration lands on an undefined slot; a status read tears.
      - serious
      - Pending register applied at the next X frame start for both polarizations; status snapshot held until the next request.
      - ``ring`` runs at two ring_clk phases, status checked against the model
-     - planned
+     - passes at three phases
    * - DR-8
      - A slipped slot leaves the block on the wrong polarization until reset.
      - serious
      - A disagreeing valid slot re-locks the parity and restarts the stream, keeping configuration and taps; status counts it.
      - ``slip`` run
-     - planned
+     - passes
    * - DR-9
      - The taps of a symbol's recompute are undefined when training runs between entry and recompute.
      - serious
      - The recompute uses the taps in force at slot ``c + 216``.
      - ``training`` run
-     - planned
+     - passes
    * - DR-10
      - In shift, random enables reach both ports of every macro.
      - serious
      - Memory enables gated by ``scan_en``.
      - shift-mode gate-level run; enable gating in ``rsse_sram``
-     - planned
+     - gating in the RTL; shift-mode gate-level run not done
    * - DR-11
      - R1 holds the other polarization during stage 2.
      - rule
      - R2 carries BMs, decisions, y, PMs, histories and b_1.
      - tile unit bench; ``workload`` run
-     - planned
+     - passes
    * - DR-12
      - The predecessor field depends on tile orientation.
      - rule
      - The field is the absolute index x.
      - tile unit bench; traceback in every run
-     - planned
+     - passes
    * - DR-13
      - Broadcast pins are 600 um or more from the recursion.
      - rule
      - Second tap register near the recursion.
      - placed tile timing
-     - planned
+     - in the RTL; tile placed
    * - DR-14
      - NE and SE broadcast and result nets cross about 1,340 um of tile on Metal5 unbuffered.
      - rule
      - Meet slew and capacitance unbuffered, or move the pins to the channel edges.
      - top electrical check after routing
-     - planned
+     - open: needs routing
    * - DR-15
      - SRAM DIN and address hold is about 1.0 ns at slow.
      - rule
      - Hold buffers at the macro inputs.
      - top hold timing at both corners
-     - planned
+     - open: hold repair after the clock tree
    * - DR-16
      - Channels between tiles must stay plain.
      - rule
      - Placement blocked in the channels; the diagonal shuffle on Metal5.
      - floorplan check in CI
-     - planned
+     - floorplan check passes
    * - DR-17
      - IR drop is measured per level, the limit is end to end.
      - rule
      - Own script adds the top's drop at the tile pins to the tile's own.
      - IR sum script after sign-off
-     - planned
+     - open: needs sign-off IR
    * - DR-18
      - A null slot's decision enters the feedback history.
      - rule
      - Stated in the specification; null samples forced to 0 (see R2-2).
      - ``gaps`` run
-     - planned
+     - passes
    * - DR-19
      - mu range and short pilot blocks.
      - rule
      - mu clamped to 4 .. 15; a pilot block shorter than L+1 trains nothing.
      - ``ring`` and ``training`` runs
-     - planned
+     - passes
    * - DR-20
      - Ring start after reset and decision reorder storage.
      - rule
      - Master waits 4 ring_clk cycles; 2 x 32-entry reorder buffer.
      - ``ring`` and ``reset`` runs
-     - planned
+     - passes
 
 Second review
 -------------
@@ -159,16 +158,16 @@ Second review
      - serious
      - Reference-valid flag per polarization, cleared by reset and re-lock, set by that polarization's frame start; no LMS error while it is clear.
      - ``slip`` and ``refvalid`` runs
-     - planned
+     - fixed; passes
    * - R2-2
      - Undefined bus data in a null slot changes the null decision and so later valid results.
      - serious
      - The input stage forces the sample and flags of a null slot to 0 before any use; the bench drives random data in gaps.
      - ``gaps`` run
-     - planned
+     - fixed; passes
    * - R2-3
      - The chain loads status on the ``ring_upd`` edge, before the request has reached the core, so a read returns the previous snapshot.
      - serious
      - The core takes the snapshot on the synchronised request; the chain loads it 4 ring_clk cycles after ``ring_upd``, gated by the acknowledgement.
      - ``ring`` runs (status after re-locks and during training)
-     - planned
+     - fixed; passes

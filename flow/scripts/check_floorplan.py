@@ -220,7 +220,8 @@ def check_keepouts(check, block, targets):
 
 def check_chains(check, block, targets):
     scan = targets["scan"]
-    flops = [inst for inst in block.getInsts() if is_flop(inst)]
+    # Macros and hardened blocks are sequential in their Liberty but carry no scan flop.
+    flops = [inst for inst in block.getInsts() if is_flop(inst) and not inst.getMaster().isBlock()]
     plain = [inst.getName() for inst in flops if not is_scan_flop(inst)]
     check.expect(not plain, f"{len(flops)} registers, {len(plain)} without scan" +
                  (f": {' '.join(plain[:5])}" if plain else ""))

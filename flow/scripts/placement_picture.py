@@ -79,6 +79,8 @@ def main():
 
     # PINS, DRAWN LARGER THAN THEY ARE
     for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
         for bpin in bterm.getBPins():
             for shape in bpin.getBoxes():
                 centre_x = (shape.xMin() + shape.xMax()) // 2
