@@ -7,6 +7,7 @@
     "rtl/rsse_carry_save.sv",
     "rtl/rsse_compare.sv",
     "rtl/rsse_clock_gate.sv",
+    "rtl/rsse_prefix_adder.sv",
     "rtl/rsse_corrected_sample.sv",
     "rtl/rsse_feedback_sum.sv",
     "rtl/rsse_slicer.sv",

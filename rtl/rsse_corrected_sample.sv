@@ -46,7 +46,12 @@ module rsse_corrected_sample
   // CARRY PROPAGATE
   logic [WIDTH-1:0] total;
 
-  assign total = fourth_sum + fourth_carry;
+  rsse_prefix_adder #(.WIDTH(WIDTH)) u_total (
+    .first(fourth_sum),
+    .second(fourth_carry),
+    .sum(total)
+  );
+
   assign scaled = total[WIDTH-1:5];
 
 endmodule
