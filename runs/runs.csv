@@ -1,0 +1,20 @@
+run,level,rtl_commit,fb_taps,stage_reached,wns_slow_ns,tns_slow_ns,hold_slow_ns,hold_fast_ns,overflow,drc,logic_cells,die_um,utilization_pct,note
+tile_first_L4,rsse_tile,1a3dfd5,4,placed,-2.257,-556.260,0.295,0.091,,,33624,833.28 x 833.28,76,first synthesis count at L = 4
+fb_count_L3,rsse_tile,1a3dfd5,3,synthesis,,,,,,,28693,779.52 x 779.52,58,FB_TAPS count
+fb_count_L5,rsse_tile,1a3dfd5,5,synthesis,,,,,,,35213,856.80 x 856.80,58,FB_TAPS count
+fb_count_L6,rsse_tile,1a3dfd5,6,synthesis,,,,,,,41840,910.56 x 910.56,58,FB_TAPS count
+tile2_base,rsse_tile,b3ed361,3,placed,-1.607,-247.322,0.287,0.088,,,28693,779.52 x 779.52,,timing baseline at L = 3
+tile2_run1,rsse_tile,work,3,placed,-2.216,-479.069,0.285,0.087,,,29112,782.88 x 782.88,,new stage split with a multiplier square
+tile2_run2,rsse_tile,work,3,placed,-1.022,-101.103,0.287,0.088,,,29698,786.24 x 786.24,,square table; candidate add in stage 2
+tile2_run3,rsse_tile,3742f38,3,placed,-0.349,-5.050,0.285,0.087,,,32951,816.48 x 816.48,75.7,8-way tap select; 4-row tree
+tile_cts_1,rsse_tile,3742f38,3,clock tree,-0.795,-25.9,0.136,0.002,,,32951,816.48 x 816.48,,no post-tree repair yet
+top_first_L3,rsse_top,2c0722d+work,3,synthesis,,,,,,,21454,,,first top synthesis count at L = 3
+top_scratch_1,rsse_top,2c0722d+work,3,placed,-0.143,-0.701,-0.657,-0.267,,,21454,2653.56 x 1769.04,57,tile views of the tile before 3742f38; hold not repaired before the tree
+tile_place_2,rsse_tile,30dd73a,3,placed,-0.474,-15.223,0.286,0.088,,,33038,823.20 x 823.20,72,shuffle without the constant subset bits
+adder_run1,rsse_tile,06c78d0,3,placed,-0.087,-0.466,0.283,0.087,,,36010,850.08 x 850.08,,Kogge-Stone final adder kept through ABC
+adder_run2,rsse_tile,work,3,placed,-0.249,-3.825,0.284,0.087,,,35684,,,only node outputs kept
+adder_run3,rsse_tile,work,3,placed,-0.468,-8.671,0.284,0.086,,,38612,,,prefix adder in the compares too; reverted
+tile_route_1,rsse_tile,3742f38,3,detailed route iteration 1,-3.551,,0.026,,37,15935,32951,816.48 x 816.48,78,global route estimate; detailed route stopped (not converging)
+top_place_1,rsse_top,38c48a8,3,placed,0.022,0.000,-0.665,-0.270,,,21454,2715.93 x 1810.62,52,tile views from the tile of 30dd73a; hold is repaired after the tree
+tile_place_3,rsse_tile,06c78d0,3,placed,-0.087,-0.466,0.283,0.087,,,36010,850.08 x 850.08,,build/rsse_tile; same figures as adder_run1
+top_place_2,rsse_top,06c78d0,3,placed,-0.066,-0.256,-0.659,-0.267,,,21841,2755.62 x 1837.08,52,tile views from tile_place_3; hold is repaired after the tree
