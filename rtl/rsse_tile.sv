@@ -124,6 +124,7 @@ module rsse_tile
   // horizontal, vertical and diagonal neighbours. Captured at edge c_n + 8.
   logic [3:0][STATE_WIDTH-1:0] new_state;
   logic [3:0][STATE_WIDTH-1:0] state_register;
+  logic [4*STATE_WIDTH-1:0]    state_register_flat;  // flat views take the tile_id selects
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -144,9 +145,11 @@ module rsse_tile
   localparam int SCALED_WIDTH = WIDTH - 5;
 
   logic [3:0][METRIC_WIDTH-1:0]           path_metric;
+  logic [4*METRIC_WIDTH-1:0]              path_metric_flat;
   logic [3:0][KEEP_WIDTH-1:0]             kept_history;
   logic [3:0][3:0][3:0]                   point;          // [slot][subset]
   logic [3:0][3:0][BRANCH_WIDTH-1:0]      branch_metric;  // [slot][subset]
+  logic [16*BRANCH_WIDTH-1:0]             branch_metric_flat;
   logic [3:0][3:0][SCALED_WIDTH-1:0]      scaled_i;       // [slot][subset]
   logic [3:0][3:0][SCALED_WIDTH-1:0]      scaled_q;
 
@@ -264,11 +267,14 @@ module rsse_tile
   logic [3:0][3:0][BRANCH_WIDTH-1:0]      order_branch_metric;  // [destination][x]
   logic [3:0][5:0]                        less;                 // [destination]
 
+  assign path_metric_flat = path_metric;
+  assign branch_metric_flat = branch_metric;
+
   for (genvar x = 0; x < 4; x++) begin : gen_order
-    assign order_path_metric[x] = path_metric[2'(x) ^ tile_id];
+    assign order_path_metric[x] = path_metric_flat[METRIC_WIDTH * (2'(x) ^ tile_id) +: METRIC_WIDTH];
 
     for (genvar destination = 0; destination < 4; destination++) begin : gen_destination
-      assign order_branch_metric[destination][x] = branch_metric[2'(x) ^ tile_id][2'(destination) ^ tile_id];
+      assign order_branch_metric[destination][x] = branch_metric_flat[BRANCH_WIDTH * {2'(x) ^ tile_id, 2'(destination) ^ tile_id} +: BRANCH_WIDTH];
     end
   end
 
@@ -298,6 +304,10 @@ module rsse_tile
   logic [3:0][3:0][SCALED_WIDTH-1:0]      stage2_scaled_q;
   logic [3:0][3:0][3:0]                   stage2_point;
   logic [3:0][KEEP_WIDTH-1:0]             stage2_history;
+  logic [16*SCALED_WIDTH-1:0]             stage2_scaled_i_flat;
+  logic [16*SCALED_WIDTH-1:0]             stage2_scaled_q_flat;
+  logic [63:0]                            stage2_point_flat;
+  logic [4*KEEP_WIDTH-1:0]                stage2_history_flat;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -319,6 +329,11 @@ module rsse_tile
     end
   end
 
+  assign stage2_scaled_i_flat = stage2_scaled_i;
+  assign stage2_scaled_q_flat = stage2_scaled_q;
+  assign stage2_point_flat = stage2_point;
+  assign stage2_history_flat = stage2_history;
+
   // STAGE 2
   for (genvar destination = 0; destination < 4; destination++) begin : gen_stage2
     logic [3:0][3:0]              source_point;    // [x]
@@ -327,10 +342,10 @@ module rsse_tile
     logic [3:0][KEEP_WIDTH-1:0]   source_history;
 
     for (genvar x = 0; x < 4; x++) begin : gen_source
-      assign source_point[x] = stage2_point[2'(x) ^ tile_id][2'(destination) ^ tile_id];
-      assign source_scaled_i[x] = stage2_scaled_i[2'(x) ^ tile_id][2'(destination) ^ tile_id];
-      assign source_scaled_q[x] = stage2_scaled_q[2'(x) ^ tile_id][2'(destination) ^ tile_id];
-      assign source_history[x] = stage2_history[2'(x) ^ tile_id];
+      assign source_point[x] = stage2_point_flat[4 * {2'(x) ^ tile_id, 2'(destination) ^ tile_id} +: 4];
+      assign source_scaled_i[x] = stage2_scaled_i_flat[SCALED_WIDTH * {2'(x) ^ tile_id, 2'(destination) ^ tile_id} +: SCALED_WIDTH];
+      assign source_scaled_q[x] = stage2_scaled_q_flat[SCALED_WIDTH * {2'(x) ^ tile_id, 2'(destination) ^ tile_id} +: SCALED_WIDTH];
+      assign source_history[x] = stage2_history_flat[KEEP_WIDTH * (2'(x) ^ tile_id) +: KEEP_WIDTH];
     end
 
     rsse_acs #(.WIDTH(WIDTH)) u_acs (
@@ -356,10 +371,12 @@ module rsse_tile
   logic [4*(2+4)-1:0]        result_record;
   logic [4*METRIC_WIDTH-1:0] result_metric;
 
+  assign state_register_flat = state_register;
+
   for (genvar x = 0; x < 4; x++) begin : gen_result
     logic [STATE_WIDTH-1:0] source;
 
-    assign source = state_register[2'(x) ^ tile_id];
+    assign source = state_register_flat[STATE_WIDTH * (2'(x) ^ tile_id) +: STATE_WIDTH];
     assign result_record[6*x +: 6] = {source[PRED_LSB +: 2], source[HISTORY_LSB +: 4]};
     assign result_metric[METRIC_WIDTH*x +: METRIC_WIDTH] = source[0 +: METRIC_WIDTH];
   end

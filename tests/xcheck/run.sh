@@ -22,8 +22,12 @@ sources=($rtl/rsse_pkg.sv $(ls $rtl/*.sv | grep -v '/rsse_pkg.sv$'))
 # BUILD
 # Icarus skips the cell models' timing checks with a warning each, so only
 # errors are kept.
-if ! iverilog -g2012 -o $build/xcheck.vvp -s xcheck_tb \
-     "${sources[@]}" tests/xcheck/xcheck_tb.sv "${models[@]}" > $build/build.log 2>&1; then
+# Icarus can exit 0 after elaboration errors, so the log and the output file are read too.
+rm -f $build/xcheck.vvp
+iverilog -g2012 -o $build/xcheck.vvp -s xcheck_tb \
+     "${sources[@]}" tests/xcheck/xcheck_tb.sv "${models[@]}" > $build/build.log 2>&1
+built=$?
+if [ $built -ne 0 ] || [ ! -s $build/xcheck.vvp ] || grep -q "error(s) during elaboration" $build/build.log; then
   grep -i error $build/build.log | head -n 20
   echo "FAIL build, see $build/build.log"
   echo "0 passed, 1 failed"

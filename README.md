@@ -111,3 +111,5 @@ Open (each in `signoff/pending` where sign-off judges it):
 - The metric-spread assertion in `rsse_best_state` has no reset qualifier and fires in RTL simulation from a random start (not in the bench, which starts from zeros).
 - Sizes above the estimates (tile 36,010 logic cells, 2.0 times and just over the limits file's `cells = 36000`, within the size check's 1.5 times that; top 1.5 times); the tile has no clock gate, since no tile bank holds.
 - Outlines and the south pin order are not frozen (RTL freeze not declared).
+- The four-state X check (Icarus) takes about 20 minutes since the tile's select rework; CI takes about 40 minutes in all.
+- The tile's tile_id selects were rewritten on flat vectors for Icarus after 06c78d0 (bench and unit bench pass); the placed figures are from 06c78d0.
