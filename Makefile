@@ -106,7 +106,7 @@ tile-check: $(TILE_WORK)/global_place.done
 TILE_ROUTE_FLOW = $(ORFS) DESIGN_CONFIG=flow/rsse_tile/route.mk WORK_HOME=$(TILE_WORK) VERILOG_FILES="$(TILE_RTL)"
 
 $(TILE_KEYS)/route.key: $(TILE_KEYS)/cts.key flow/rsse_tile/route.mk flow/rsse_tile/global_route.tcl \
-    flow/rsse_tile/global_routed.tcl flow/rsse_tile/detail_route.tcl flow/rsse_tile/routed.tcl FORCE
+    flow/rsse_tile/global_routed.tcl flow/rsse_tile/routed.tcl FORCE
 	$(content_key)
 
 $(TILE_KEYS)/abstract.key: $(TILE_KEYS)/route.key flow/rsse_tile/abstract.tcl FORCE
@@ -144,6 +144,8 @@ tile-route-timing: $(TILE_WORK)/final.done
 
 # TOP
 -include flow/rsse_top/rsse_top.mk
+-include tests/scan/scan.mk
+-include flow/flat/flat.mk
 
 # CI AND SIGN-OFF
 # Each level's makefile adds its own steps to CI_TARGETS and SIGNOFF_TARGETS.

@@ -69,7 +69,8 @@
       "+test=ring +ring_phase_ps=27000",
       "+test=fullscale",
       "+test=training",
-      "+test=refvalid"
+      "+test=refvalid",
+      "+test=noise"
     ]
   },
   "spec": "doc/specification.rst",

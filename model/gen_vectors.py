@@ -479,6 +479,23 @@ def refvalid(fb_taps):
     return scenario
 
 
+def noise(fb_taps):
+    # At 3 dB Es/N0 many decisions sit next to a boundary, so a corrected
+    # sample one LSB off changes some of them. Tap 1 at -16 (broadcast -1)
+    # puts 32 * r - S one below a multiple of 32 wherever a coordinate of the
+    # branch symbol is -1, so one carry more or less in the low bits moves z.
+    first_tap = -16
+    channel = {p: [1, first_tap / 16384] for p in (0, 1)}
+    scenario = Scenario(fb_taps, 110, frames(300, [(0, 24), (150, 16)], 300, [(0, 24), (150, 16)], 0, 150), es_n0=3.0, channel=channel)
+    scenario.unknown(2)
+    scenario.reset(12)
+    scenario.slots(ring_spacing(fb_taps))
+    taps = [(16384, 0), (first_tap, 0)] + [(0, 0)] * (fb_taps - 1)
+    scenario.ring(configuration(fb_taps, tap_load=1, lms_enable=0, preset_x=taps, preset_y=list(taps)))
+    scenario.slots(8000)
+    return scenario
+
+
 RUNS = {
     "workload": workload,
     "reset": reset_run,
@@ -488,8 +505,197 @@ RUNS = {
     "fullscale": fullscale,
     "training": training,
     "refvalid": refvalid,
+    "noise": noise,
 }
 VARIANT_RUNS = ("workload", "fullscale")
+
+
+# TILE RUN
+# One state tile against a 16-state model that follows the tile's ports
+# cycle by cycle: the bench drives the three neighbours' states on sti_* and
+# checks sto_*, sv_rec and pm_out in every cycle, for each tile number.
+TILE_RESET_ROWS = 3
+TILE_JUNK_ROWS = 10
+TILE_STEPS = 160            # steps of each polarization in one reset epoch
+EDGE_SAMPLES = (509, 510, 511, -511, -512)
+HISTORY_LSB = 34            # state word {pred, history, z_q, z_i, pm}
+SUBSET_LSB = HISTORY_LSB + 4
+
+
+@dataclasses.dataclass
+class TileState:
+    metric: int
+    sample: tuple
+    history: list           # newest symbol first, each {sub, pt}
+    predecessor: int = 0
+    point: int = 0
+
+    def pack(self, fb_taps):
+        history = 0
+        for position, symbol in enumerate(self.history):
+            history |= symbol << (6 * position)
+        word = self.metric | (model.to_unsigned(self.sample[0], 10) << 14) | (model.to_unsigned(self.sample[1], 10) << 24)
+        return word | (history << HISTORY_LSB) | (self.predecessor << (HISTORY_LSB + 6 * (fb_taps - 1)))
+
+    def shipped(self, fb_taps):
+        # the newest subset is the receiver's tile number and is not shipped
+        word = self.pack(fb_taps)
+        return ((word >> (SUBSET_LSB + 2)) << SUBSET_LSB) | (word & ((1 << SUBSET_LSB) - 1))
+
+
+@dataclasses.dataclass
+class TileWord:
+    start: int = 0
+    null: int = 0
+    sample: tuple = (0, 0)
+    taps: list = None
+
+
+def tile_step(states, word, fb_taps):
+    # The start step forces PM and the kept history to 0; z, the points and
+    # the feedback history are read from the state register as they are.
+    taps = word.taps or [(0, 0)] * fb_taps
+    branches = []
+    for state in states:
+        row = []
+        for subset in range(4):
+            step_i, term_i = model.SLICE_TABLE[subset >> 1][state.sample[0] + 512]
+            step_q, term_q = model.SLICE_TABLE[subset & 1][state.sample[1] + 512]
+            row.append(((step_i << 2) | step_q, 0 if word.null else min(model.BRANCH_LIMIT, term_i + term_q)))
+        branches.append(row)
+    new_states = [None] * 16
+    for subset in range(4):
+        for last in range(4):
+            origins = [4 * last + x for x in range(4)]
+            candidates = [((0 if word.start else states[s].metric) + branches[s][subset][1]) % model.METRIC_MODULUS for s in origins]
+            winner = model.select_predecessor(candidates)
+            origin = states[origins[winner]]
+            point = branches[origins[winner]][subset][0]
+            symbol = (subset << 4) | point
+            kept = [0] * (fb_taps - 2) if word.start else origin.history[: fb_taps - 2]
+            sample = model.corrected_sample(word.sample, taps, [symbol] + origin.history)
+            new_states[4 * subset + last] = TileState(candidates[winner], sample, [symbol] + kept, winner, point)
+    return new_states
+
+
+def tile_stream_words(generator, fb_taps, count):
+    # spec-like words: a null slot has r = 0, tap k is 0 for symbols before k
+    samples = [tile_sample(generator) for _ in range(count + 1)]
+    nulls = [generator.random() < 0.1 for _ in range(count + 1)]
+    samples = [(0, 0) if null else sample for sample, null in zip(samples, nulls)]
+    words = [TileWord(1, 1, samples[0])]
+    for symbol in range(count):
+        kind = 1.0 if nulls[symbol + 1] else generator.random()
+        sample = samples[symbol + 1]
+        if kind < 0.1:
+            # z equals r at every state: the saturation limits and one inside them
+            taps = [(0, 0)] * fb_taps
+            sample = (generator.choice(EDGE_SAMPLES), generator.choice(EDGE_SAMPLES))
+        elif kind < 0.2:
+            # z is r less one odd coordinate, just inside or outside the limits
+            taps = [(generator.choice((-32, 32)), 0)] + [(0, 0)] * (fb_taps - 1)
+            sample = (generator.choice(EDGE_SAMPLES), generator.choice(EDGE_SAMPLES))
+        else:
+            taps = [tile_tap(generator) if k <= symbol + 1 else (0, 0) for k in range(1, fb_taps + 1)]
+        words.append(TileWord(0, int(nulls[symbol]), sample, taps))
+    return words
+
+
+def tile_sample(generator):
+    if generator.random() < 0.2:
+        return generator.randrange(-512, 512), generator.randrange(-512, 512)
+    return tuple(model.saturate(32 * (2 * generator.randrange(8) - 7) + generator.randint(-48, 48), 10) for _ in range(2))
+
+
+def tile_tap(generator):
+    if generator.random() < 0.125:
+        return generator.choice((-2048, 2047)), generator.choice((-2048, 2047))
+    return generator.randint(-300, 300), generator.randint(-300, 300)
+
+
+def tile_junk(generator, fb_taps):
+    taps = [tile_tap(generator) for _ in range(fb_taps)]
+    return TileWord(0, generator.getrandbits(1), tile_sample(generator), taps)
+
+
+def tile_epoch(generator, fb_taps):
+    # broadcast words after the reset: junk, then both polarizations start on
+    # alternate cycles, and polarization 0 restarts half way
+    words = [tile_junk(generator, fb_taps) for _ in range(TILE_JUNK_ROWS)]
+    restart = TILE_STEPS // 2 + generator.randint(-10, 10)
+    streams = [
+        tile_stream_words(generator, fb_taps, restart) + tile_stream_words(generator, fb_taps, TILE_STEPS - restart),
+        tile_stream_words(generator, fb_taps, TILE_STEPS),
+    ]
+    for first, second in zip(*streams):
+        words += [first, second]
+    return words
+
+
+def tile_run(fb_taps, seed=109):
+    # rows: (stimulus word, expected word); row k of an epoch ends at edge k + 1
+    generator = random.Random(seed)
+    width = 6 * fb_taps + 28
+    rows = []
+    for tile in range(4):
+        for _ in range(TILE_RESET_ROWS):
+            junk = tile_junk(generator, fb_taps)
+            neighbours = [generator.getrandbits(width) for _ in range(3)]
+            rows.append((tile_stimulus(0, tile, junk, neighbours, fb_taps), 1 << (3 * width + 80)))
+
+        # R(e): the state register loaded at edge e; R(1) comes from stage 2 in reset
+        words = tile_epoch(generator, fb_taps)
+        registers = {
+            0: [TileState(0, (0, 0), [0] * (fb_taps - 1)) for _ in range(16)],
+            1: [TileState(0, (0, 0), [(s >> 2) << 4] + [0] * (fb_taps - 2)) for s in range(16)],
+        }
+        for edge in range(2, len(words) + 2):
+            word = words[edge - 4] if edge >= 4 else TileWord()
+            registers[edge] = tile_step(registers[edge - 2], word, fb_taps)
+        for row, word in enumerate(words):
+            now = registers[row + 1]
+            neighbours = [now[4 * tile + (tile ^ d)].shipped(fb_taps) for d in (1, 2, 3)]
+            outgoing = [now[4 * (tile ^ d) + tile].shipped(fb_taps) for d in (1, 2, 3)]
+            records = 0
+            metrics = 0
+            if row >= 1:
+                for x in range(4):
+                    state = registers[row - 1][4 * tile + x]
+                    records |= ((state.predecessor << 4) | state.point) << (6 * x)
+                    metrics |= state.metric << (14 * x)
+            expected = 1 << (3 * width + 80)
+            for position, value in enumerate(outgoing):
+                expected |= value << (80 + width * (2 - position))
+            rows.append((tile_stimulus(1, tile, word, neighbours, fb_taps), expected | (records << 56) | metrics))
+    return rows
+
+
+def tile_stimulus(rst_n, tile, word, neighbours, fb_taps):
+    taps = word.taps or [(0, 0)] * fb_taps
+    tap_i = 0
+    tap_q = 0
+    for k in reversed(range(fb_taps)):
+        tap_i = (tap_i << 12) | model.to_unsigned(taps[k][0], 12)
+        tap_q = (tap_q << 12) | model.to_unsigned(taps[k][1], 12)
+    value = (rst_n << 4) | (tile << 2) | (word.start << 1) | word.null
+    value = (value << 10) | model.to_unsigned(word.sample[0], 10)
+    value = (value << 10) | model.to_unsigned(word.sample[1], 10)
+    value = (value << (12 * fb_taps)) | tap_i
+    value = (value << (12 * fb_taps)) | tap_q
+    for neighbour in neighbours:
+        value = (value << (6 * fb_taps + 28)) | neighbour
+    return value
+
+
+def write_tile_run(folder, fb_taps):
+    rows = tile_run(fb_taps)
+    width = 6 * fb_taps + 28
+    stimulus_digits = (5 + 20 + 24 * fb_taps + 3 * width + 3) // 4
+    expected_digits = (1 + 3 * width + 80 + 3) // 4
+    (folder / "tile.rows.hex").write_text(f"{len(rows):08x}\n")
+    (folder / "tile.stimulus.hex").write_text("".join(f"{stimulus:0{stimulus_digits}x}\n" for stimulus, _ in rows))
+    (folder / "tile.expected.hex").write_text("".join(f"{expected:0{expected_digits}x}\n" for _, expected in rows))
+    print(f"{folder.name}/tile: {len(rows)} cycles, 4 tile numbers")
 
 
 # FILES
@@ -537,6 +743,7 @@ def main():
     parser.add_argument("--variants", action="store_true", help="also write the FB_TAPS = 4 and 6 folders")
     arguments = parser.parse_args()
     write_folder(ROOT / "tests/cases/vectors", 3, list(RUNS), "python3 model/gen_vectors.py")
+    write_tile_run(ROOT / "tests/cases/vectors", 3)
     if arguments.variants:
         for fb_taps in (4, 6):
             write_folder(ROOT / f"tests/cases/vectors_L{fb_taps}", fb_taps, VARIANT_RUNS, "python3 model/gen_vectors.py --variants")

@@ -14,6 +14,12 @@ gds = "$work/results/ihp-sg13g2/rsse_tile/base/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# A bench of the tile alone, whose neighbours come from the model's vectors.
+[[extra_bench]]
+top = "rsse_tile_tb"
+files = ["tests/unit/tile_tb.sv"]
+plusargs = ["+test=tile"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rsse_tile.sdc"]

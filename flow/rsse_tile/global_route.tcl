@@ -1,12 +1,14 @@
 # LAYER ADJUSTMENTS
-# Metal3 is the tile's only horizontal routing layer, and the west edge's
-# pins all leave on it: it keeps nearly all its tracks. Metal2 carries most
-# pin access. The placer has read its own adjustments from the floorplan, so
-# these bind the router alone.
+# Metal2 carries nearly all pin access, so global routing keeps it light and
+# sends vertical wires to Metal4. On the placed tile at 68% utilization, 0.40
+# on Metal2 left Metal2 at 72% and Metal4 at 28% of their derated tracks, and
+# detailed routing then failed on Metal2 shorts. 0.65, 0.15 and 0.15 give 80%,
+# 61% and 50%, with no overflow. The placer has read its own adjustments from
+# the floorplan, so these bind the router alone.
 set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
-set_global_routing_layer_adjustment Metal2 0.40
-set_global_routing_layer_adjustment Metal3 0.05
-set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
 
 # CONGESTION LEFT TO THE DETAILED ROUTER
 # The flow's incremental rounds call global_route without -allow_congestion,

@@ -2,27 +2,30 @@
 # that a change here reruns only routing and what follows.
 include flow/rsse_tile/config.mk
 
+# Detailed routing is most of the run: eight threads, pinned so that runs repeat.
+export NUM_CORES = 8
+
 # GLOBAL ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/rsse_tile/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/rsse_tile/global_routed.tcl
 # Setup repair at global route is slow and judges against pessimistic
 # parasitics: hold alone is repaired there.
 export SKIP_INCREMENTAL_REPAIR = 1
-# A few overflows at the west edge's pins are left to the detailed router.
-# global_route.tcl allows them, global_routed.tcl bounds them.
-export TILE_MAX_OVERFLOW = 100
-# Antenna repair at global route reroutes without allowing congestion and
-# stops (GRT-0232) on the west edge's overflow: antennas are repaired after
-# detailed routing only.
+# Detailed routing starts only from a global route without overflow.
+export TILE_MAX_OVERFLOW = 0
+# Antenna repair at global route reroutes its diodes' nets without allowing
+# congestion and stops there (GRT-0232 after 43 diodes, run tile_route_2):
+# antennas are repaired after detailed routing.
 export SKIP_ANTENNA_REPAIR = 1
 
 # DETAILED ROUTING
-export PRE_DETAIL_ROUTE_TCL = flow/rsse_tile/detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = flow/rsse_tile/routed.tcl
 # A converging run ends well inside 30 iterations. Each antenna round costs a reroute.
 export DETAILED_ROUTE_END_ITERATION = 30
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # FINISHING
+# Fill goes in after routing: placed before it, it left no room for the
+# diodes of the antenna repair (DPL-0036, run tile_route_2).
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export SKIP_REPORT_METRICS = 1

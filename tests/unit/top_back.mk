@@ -6,7 +6,7 @@ MACRO := +define+FUNCTIONAL $(SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM)/RM
 VERILATOR := verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DRSSE_FB_TAPS=$(FB_TAPS)
 PACKAGE := rtl/rsse_pkg.sv rtl/rsse_clock_gate.sv tests/unit/sg13g2_slgcp_1.v
 
-.PHONY: all best_state best_state_spread survivor recompute
+.PHONY: all best_state best_state_spread best_state_reset survivor recompute
 all: best_state best_state_spread survivor recompute
 
 best_state:
@@ -39,3 +39,21 @@ recompute:
 best_state_spread: best_state
 	! $(BUILD)/best_state/test_best_state +vectors=$(BUILD)/best_state.vectors +spread > $(BUILD)/best_state_spread.log 2>&1
 	grep -q 'Assertion failed' $(BUILD)/best_state_spread.log
+
+# Known weakness, kept out of all: the spread assertion has no reset
+# qualifier, so the random start of its inputs trips it while rst_n is low.
+RESET_SEEDS := 1 2 3 4 5 6
+
+best_state_reset:
+	mkdir -p $(BUILD)
+	$(VERILATOR) --Mdir $(BUILD)/best_state_reset -o test_best_state_reset --top-module test_best_state_reset \
+	  $(PACKAGE) rtl/rsse_best_state.sv tests/unit/test_best_state_reset.sv
+	for seed in $(RESET_SEEDS); do \
+	  echo "seed $$seed"; \
+	  $(BUILD)/best_state_reset/test_best_state_reset +verilator+rand+reset+2 +verilator+seed+$$seed 2>&1 || true; \
+	done | tee $(BUILD)/best_state_reset.log
+	@if grep -q 'Assertion failed' $(BUILD)/best_state_reset.log; then \
+	  echo "KNOWN WEAKNESS best_state_reset: the spread assertion in rsse_best_state fired while rst_n was low"; \
+	  exit 1; \
+	fi
+	test "$$(grep -c '^PASS' $(BUILD)/best_state_reset.log)" = "$(words $(RESET_SEEDS))"
