@@ -109,7 +109,11 @@ $(TILE_KEYS)/route.key: $(TILE_KEYS)/cts.key flow/rsse_tile/route.mk flow/rsse_t
     flow/rsse_tile/global_routed.tcl flow/rsse_tile/routed.tcl FORCE
 	$(content_key)
 
-$(TILE_KEYS)/abstract.key: $(TILE_KEYS)/route.key flow/rsse_tile/abstract.tcl FORCE
+$(TILE_KEYS)/eco.key: $(TILE_KEYS)/route.key flow/rsse_tile/eco_extract.tcl flow/rsse_tile/eco.tcl \
+    constraints/rsse_tile_static.sdc FORCE
+	$(content_key)
+
+$(TILE_KEYS)/abstract.key: $(TILE_KEYS)/eco.key flow/rsse_tile/abstract.tcl FORCE
 	$(content_key)
 
 # A detailed route that has not ended in two hours does not converge.
@@ -123,24 +127,51 @@ $(TILE_WORK)/final.done: $(TILE_WORK)/route.done
 	$(TILE_ROUTE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
+# TIMING ECO
+# Repair on the routed tile with parasitics extracted as at sign-off; the
+# result is the flow variant eco, whose 6_final files are the tile's.
+TILE_FINAL = $(TILE_WORK)/results/ihp-sg13g2/rsse_tile/eco
+TILE_ECO_FLOW = $(TILE_ROUTE_FLOW) FLOW_VARIANT=eco
+RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+$(TILE_WORK)/eco.done: $(TILE_KEYS)/eco.key $(TILE_WORK)/final.done
+	mkdir -p $(TILE_FINAL) $(TILE_WORK)/reports/ihp-sg13g2/rsse_tile/eco $(TILE_WORK)/logs/ihp-sg13g2/rsse_tile/eco
+	ECO_INPUT=$(TILE_RESULTS)/6_final.odb RESULTS_DIR=$(TILE_FINAL) RCX_RULES=$(RCX_RULES) \
+	  openroad -no_splash -exit -threads 8 flow/rsse_tile/eco_extract.tcl > $(TILE_WORK)/logs/ihp-sg13g2/rsse_tile/eco/6_0_extract.log 2>&1 \
+	  || { tail -20 $(TILE_WORK)/logs/ihp-sg13g2/rsse_tile/eco/6_0_extract.log; exit 1; }
+	ECO_INPUT=$(TILE_RESULTS)/6_final.odb RESULTS_DIR=$(TILE_FINAL) \
+	  REPORTS_DIR=$(TILE_WORK)/reports/ihp-sg13g2/rsse_tile/eco LEVEL_SDC=constraints/rsse_tile.sdc SIGNOFF_MODE=flow \
+	  DONT_USE_CELLS="$$($(TILE_ROUTE_FLOW) -s print-DONT_USE_CELLS | sed 's/^DONT_USE_CELLS: //')" \
+	  FILL_CELLS="$$($(TILE_ROUTE_FLOW) -s print-FILL_CELLS | sed 's/^FILL_CELLS: //')" RCX_RULES=$(RCX_RULES) \
+	  openroad -no_splash -exit -threads 8 flow/rsse_tile/eco.tcl > $(TILE_WORK)/logs/ihp-sg13g2/rsse_tile/eco/6_0_eco.log 2>&1 \
+	  || { tail -20 $(TILE_WORK)/logs/ihp-sg13g2/rsse_tile/eco/6_0_eco.log; exit 1; }
+	cp $(TILE_FINAL)/6_1_fill.sdc $(TILE_FINAL)/6_final.sdc
+	$(TILE_ECO_FLOW) do-6_report do-gds
+	touch $@
+
 # One session for each corner: with several loaded, every view would get the
 # slow corner's clock-to-output.
-$(TILE_WORK)/abstract.done: $(TILE_KEYS)/abstract.key $(TILE_WORK)/final.done
+$(TILE_WORK)/abstract.done: $(TILE_KEYS)/abstract.key $(TILE_WORK)/eco.done
 	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(TILE_RESULTS) TILE_RESULTS=$(TILE_RESULTS) \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(TILE_FINAL) TILE_RESULTS=$(TILE_FINAL) \
 	    openroad -no_splash -exit -threads 4 flow/rsse_tile/abstract.tcl > $(TILE_WORK)/logs/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(TILE_WORK)/logs/abstract_$$corner.log; exit 1; }; \
 	done
 	touch $@
 
-.PHONY: tile-route tile-final tile-abstract tile-route-timing
+.PHONY: tile-route tile-final tile-eco tile-abstract tile-route-timing tile-eco-timing
 tile-route: $(TILE_WORK)/route.done
 tile-final: $(TILE_WORK)/final.done
+tile-eco: $(TILE_WORK)/eco.done
 tile-abstract: $(TILE_WORK)/abstract.done
 
 tile-route-timing: $(TILE_WORK)/final.done
 	TIMING_ODB=$(TILE_RESULTS)/6_final.odb TIMING_SPEF=$(TILE_RESULTS)/6_final.spef TIMING_PROPAGATED=1 SIGNOFF_MODE=func \
 	  openroad -no_splash -exit -threads 4 flow/rsse_tile/timing.tcl 2>&1 | tee $(TILE_REPORTS)/final_timing.txt
+
+tile-eco-timing: $(TILE_WORK)/eco.done
+	TIMING_ODB=$(TILE_FINAL)/6_final.odb TIMING_SPEF=$(TILE_FINAL)/6_final.spef TIMING_PROPAGATED=1 SIGNOFF_MODE=func \
+	  openroad -no_splash -exit -threads 4 flow/rsse_tile/timing.tcl 2>&1 | tee $(TILE_REPORTS)/eco_timing.txt
 
 # TOP
 -include flow/rsse_top/rsse_top.mk

@@ -181,11 +181,22 @@ module rsse_best_state
     spread = (METRIC_WIDTH+1)'(offset_high) - (METRIC_WIDTH+1)'(offset_low);
   end
 
+  // The bound holds from the first reset on: before it the metrics are arbitrary.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (|step_valid) begin
+    if (reset_seen && rst_n && |step_valid) begin
       assert (spread < (METRIC_WIDTH+1)'(1 << (METRIC_WIDTH-1)))
         else $error("path metric spread %0d reaches 2^13", spread);
     end
   end
+`endif
 
 endmodule

@@ -100,3 +100,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the flow swaps every flip-flop for its scan twin after the floorplan and stitches the chain after placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["sti_h[14]", "sti_h[15]", "sti_h[24]", "sti_h[25]", "sti_v[14]", "sti_v[15]", "sti_v[24]", "sti_v[25]",
+         "sti_d[14]", "sti_d[15]", "sti_d[24]", "sti_d[25]"]
+reason = "bits 1:0 of a received state's corrected samples z_i and z_q reach no output, so synthesis removes their registers; the tile's equivalence with its RTL holds"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no clock gate, the only reader of test_mode; the port keeps the tile's scan interface the same as the top's"

@@ -1,7 +1,7 @@
 # One corner per session: with several loaded, every view would get the slow
 # corner's clock-to-output and hide hold misses at the top.
 set corner $::env(VIEW_CORNER)
-set results $::env(TILE_RESULTS)
+set tile_results $::env(TILE_RESULTS)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set libraries {
   slow sg13g2_stdcell_slow_1p08V_125C
@@ -9,7 +9,7 @@ set libraries {
   fast sg13g2_stdcell_fast_1p32V_m40C
 }
 read_liberty $platform/lib/[dict get $libraries $corner].lib
-read_db $results/6_final.odb
+read_db $tile_results/6_final.odb
 
 # CONSTRAINTS
 # The views carry no port driver: write_timing_model would count the driving
@@ -19,6 +19,7 @@ proc set_driving_cell {args} {}
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc constraints/rsse_tile.sdc
+read_sdc constraints/rsse_tile_static.sdc
 rename set_driving_cell {}
 rename tile_abstract_driving_cell set_driving_cell
 
@@ -28,7 +29,7 @@ rename tile_abstract_driving_cell set_driving_cell
 set_disable_timing [get_ports tile_id*]
 
 # TIMING VIEW
-read_spef $results/6_final.spef
+read_spef $tile_results/6_final.spef
 set_propagated_clock [all_clocks]
 write_timing_model -library_name rsse_tile_$corner $::env(VIEW_DIR)/rsse_tile_$corner.lib
 

@@ -7,7 +7,7 @@ VERILATOR := verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno
 PACKAGE := rtl/rsse_pkg.sv rtl/rsse_clock_gate.sv tests/unit/sg13g2_slgcp_1.v
 
 .PHONY: all best_state best_state_spread best_state_reset survivor recompute
-all: best_state best_state_spread survivor recompute
+all: best_state best_state_spread best_state_reset survivor recompute
 
 best_state:
 	mkdir -p $(BUILD)
@@ -40,8 +40,7 @@ best_state_spread: best_state
 	! $(BUILD)/best_state/test_best_state +vectors=$(BUILD)/best_state.vectors +spread > $(BUILD)/best_state_spread.log 2>&1
 	grep -q 'Assertion failed' $(BUILD)/best_state_spread.log
 
-# Known weakness, kept out of all: the spread assertion has no reset
-# qualifier, so the random start of its inputs trips it while rst_n is low.
+# From a random start with rst_n low, the spread assertion must stay quiet.
 RESET_SEEDS := 1 2 3 4 5 6
 
 best_state_reset:
@@ -53,7 +52,7 @@ best_state_reset:
 	  $(BUILD)/best_state_reset/test_best_state_reset +verilator+rand+reset+2 +verilator+seed+$$seed 2>&1 || true; \
 	done | tee $(BUILD)/best_state_reset.log
 	@if grep -q 'Assertion failed' $(BUILD)/best_state_reset.log; then \
-	  echo "KNOWN WEAKNESS best_state_reset: the spread assertion in rsse_best_state fired while rst_n was low"; \
+	  echo "FAIL best_state_reset: the spread assertion in rsse_best_state fired while rst_n was low"; \
 	  exit 1; \
 	fi
 	test "$$(grep -c '^PASS' $(BUILD)/best_state_reset.log)" = "$(words $(RESET_SEEDS))"

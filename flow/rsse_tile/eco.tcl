@@ -1,0 +1,103 @@
+# DESIGN
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+read_sdc constraints/rsse_tile_static.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS AS AT SIGN-OFF
+# Extracted by eco_extract.tcl in a session of its own: extraction rewrites
+# the database's wires, which the detailed router then rejects (DRT-1010).
+set spef $::env(RESULTS_DIR)/eco_input
+read_spef -corner slow $spef.slow.spef
+read_spef -corner fast $spef.fast.spef
+report_worst_slack -max
+report_worst_slack -min
+
+# CONNECTIVITY BEFORE
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names [$inst getName]/[[$iterm getMTerm] getName]@[[$inst getMaster] getName]@[$inst getLocation]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set before [net_pins $block]
+
+# ROUTING STATE
+set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+remove_fillers
+global_route -start_incremental -allow_congestion
+
+# REPAIR
+# Long routed nets left small drivers with slews over 1 ns: repair_design
+# resizes them first, then setup and hold are repaired on the sign-off view.
+repair_design -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+detailed_placement
+check_placement -verbose
+
+# WIRES OF CHANGED NETS
+# A net whose pins changed or moved loses its wires, so that only those are routed again.
+set after [net_pins $block]
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+    continue
+  }
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+utl::info FLW 124 "$changed nets changed by the ECO"
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -droute_end_iter 30 -verbose 1
+if {[repair_antennas]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -droute_end_iter 30 -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+utl::info FLW 125 "$violations routing violations after the ECO"
+if {$violations > 0} {
+  write_db $::env(RESULTS_DIR)/eco-failed.odb
+  error "ECO detailed route: $violations violations"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
