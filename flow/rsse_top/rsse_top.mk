@@ -74,11 +74,59 @@ top-timing: $(TOP_WORK)/place.done
 top-check: $(TOP_WORK)/place.done
 	openroad -python -no_splash -exit flow/scripts/check_floorplan.py rsse_top $(TOP_RESULTS)/3_place.odb
 
-# Stages after placement are not written yet: each target fails.
-.PHONY: top-cts top-route top-final
-top-cts top-route top-final:
-	@echo "$@: not implemented; the top flow ends at placement" >&2
+# CLOCK TREE, ROUTING AND FINISHING
+# Settings after the tree are in flow/rsse_top/route.mk. The GDS merges the
+# routed tile's layout from TILE_GDS.
+TILE_GDS ?= $(TILE_RESULTS)/6_final.gds
+TOP_ROUTE_FLOW = $(ORFS) DESIGN_CONFIG=flow/rsse_top/route.mk WORK_HOME=$(TOP_WORK) \
+    VERILOG_FILES="$(TOP_RTL)" TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS)
+
+$(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key flow/rsse_top/cts_pre.tcl flow/rsse_top/cts_post.tcl FORCE
+	$(content_key)
+
+$(TOP_KEYS)/route.key: $(TOP_KEYS)/cts.key flow/rsse_top/route.mk flow/rsse_top/global_route.tcl \
+    flow/rsse_top/global_routed.tcl flow/rsse_top/detail_route.tcl flow/rsse_top/routed.tcl FORCE
+	$(content_key)
+
+$(TOP_KEYS)/gds.key: $(TOP_KEYS)/route.key $(TILE_GDS) FORCE
+	$(content_key)
+
+$(TOP_WORK)/cts.done: $(TOP_KEYS)/cts.key $(TOP_WORK)/place.done
+	$(TOP_FLOW) do-cts
+	touch $@
+
+# A detailed route that has not ended in two hours does not converge.
+$(TOP_WORK)/route.done: $(TOP_KEYS)/route.key $(TOP_WORK)/cts.done
+	$(TOP_ROUTE_FLOW) do-5_1_grt
+	timeout 7200 $(TOP_ROUTE_FLOW) do-5_2_route
+	$(TOP_ROUTE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP_WORK)/final.done: $(TOP_WORK)/route.done
+	$(TOP_ROUTE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	touch $@
+
+$(TOP_WORK)/gds.done: $(TOP_KEYS)/gds.key $(TOP_WORK)/final.done
+	$(TOP_ROUTE_FLOW) do-gds
+	touch $@
+
+$(TILE_GDS):
+	@echo "no tile GDS at $@: the top's GDS needs the routed tile's (make tile-final)" >&2
 	@exit 1
+
+.PHONY: top-cts top-route top-final top-cts-timing top-route-timing
+top-cts: $(TOP_WORK)/cts.done
+top-route: $(TOP_WORK)/route.done
+top-final: $(TOP_WORK)/final.done $(TOP_WORK)/gds.done
+
+top-cts-timing: $(TOP_WORK)/cts.done
+	TIMING_ODB=$(TOP_RESULTS)/4_cts.odb TIMING_PROPAGATED=1 TILE_VIEWS=$(TILE_VIEWS) SIGNOFF_MODE=func \
+	  openroad -no_splash -exit -threads 4 flow/rsse_top/timing.tcl 2>&1 | tee $(TOP_REPORTS)/cts_timing.txt
+
+top-route-timing: $(TOP_WORK)/final.done
+	TIMING_ODB=$(TOP_RESULTS)/6_final.odb TIMING_SPEF=$(TOP_RESULTS)/6_final.spef TIMING_PROPAGATED=1 \
+	  TILE_VIEWS=$(TILE_VIEWS) SIGNOFF_MODE=func \
+	  openroad -no_splash -exit -threads 4 flow/rsse_top/timing.tcl 2>&1 | tee $(TOP_REPORTS)/final_timing.txt
 
 # CI
 # The top is not placed in CI: its constraints are held to the limits on the netlist.

@@ -9,17 +9,37 @@ read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
 read_liberty -corner fast $::env(TILE_VIEWS)/rsse_tile_fast.lib
 read_db $::env(TIMING_ODB)
+# After the tree the clocks are propagated and port budgets follow its mean arrival.
+if {[info exists ::env(TIMING_PROPAGATED)]} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/rsse_top.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(TIMING_SPEF)]} {
+  read_spef $::env(TIMING_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # SUMMARY
 foreach corner {slow fast} {
   set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
   set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
   set total [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]
-  puts [format "TIMING %s setup WNS %.3f ns TNS %.3f ns hold WNS %.3f ns" $corner \
-    [sta::time_sta_ui $setup] [sta::time_sta_ui $total] [sta::time_sta_ui $hold]]
+  set hold_total [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] min]
+  puts [format "TIMING %s setup WNS %.3f ns TNS %.3f ns hold WNS %.3f ns TNS %.3f ns" $corner \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $total] [sta::time_sta_ui $hold] [sta::time_sta_ui $hold_total]]
+}
+
+# TILE CLOCK
+# With the tree built, latency includes each tile's own insertion delay from
+# its view, and a path through a tile shows both clock paths.
+if {[info exists ::env(TIMING_PROPAGATED)]} {
+  foreach corner {slow fast} {
+    report_clock_latency -include_internal_latency -scenes $corner -digits 3
+  }
+  puts "\nTILE CLOCK: top register into a tile"
+  report_checks -path_delay max -scenes slow -to [get_cells u_tile*] -format full_clock_expanded -digits 3
 }
 
 # NAMED PATHS

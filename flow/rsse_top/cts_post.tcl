@@ -1,0 +1,211 @@
+# TILE CLOCK BRANCH
+# The four tile clock pins face the cluster centre, where the channels cross.
+# One buffer there drives them over stubs of equal length. Repeaters in the
+# west column feed it from the clk port, which faces the horizontal channel.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set clock_net [[$block findBTerm clk] getNet]
+
+set centre_x 0
+set centre_y 0
+set cluster_x [[$block getCoreArea] xMax]
+foreach iterm $::tile_clock_pins {
+  set box [$iterm getBBox]
+  set centre_x [expr {$centre_x + ([$box xMin] + [$box xMax]) / 8}]
+  set centre_y [expr {$centre_y + ([$box yMin] + [$box yMax]) / 8}]
+  set cluster_x [expr {min($cluster_x, [[[$iterm getInst] getBBox] xMin])}]
+}
+
+# The centre buffer stands in the row through the crossing, on the site grid.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= $centre_y && $centre_y < [$box yMax] && [$box xMin] < $centre_x && $centre_x < [$box xMax]} {
+    set site [[$row getSite] getWidth]
+    set hole_x1 [expr {[$box xMin] + (($centre_x - [$buffer getWidth] / 2 - [$box xMin]) / $site) * $site}]
+    set hole_y1 [$box yMin]
+    break
+  }
+}
+set hole_x2 [expr {$hole_x1 + [$buffer getWidth]}]
+set hole_y2 [expr {$hole_y1 + [$buffer getHeight]}]
+
+# Both channel blockages are cut around the centre buffer's site.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+  if {$x2 <= $hole_x1 || $hole_x2 <= $x1 || $y2 <= $hole_y1 || $hole_y2 <= $y1} {
+    continue
+  }
+  odb::dbBlockage_destroy $blockage
+  foreach {a b c d} [list $x1 $y1 $hole_x1 $y2  $hole_x2 $y1 $x2 $y2 \
+      $hole_x1 $y1 $hole_x2 $hole_y1  $hole_x1 $hole_y2 $hole_x2 $y2] {
+    if {$a < $c && $b < $d} {
+      odb::dbBlockage_create $block [expr {max($a, $x1)}] $b [expr {min($c, $x2)}] $d
+    }
+  }
+}
+
+# Repeaters at most 500 um apart from the port to the cluster's west edge.
+set port_x [[[$block findBTerm clk] getBBox] xMax]
+set mouth_x [expr {$cluster_x - round(15.0 * $dbu)}]
+set repeaters [expr {int(ceil(double($mouth_x - $port_x) / (500 * $dbu)))}]
+set input $clock_net
+for {set index 0} {$index <= $repeaters + 1} {incr index} {
+  set inst [odb::dbInst_create $block $buffer tile_clock_buffer_$index]
+  [$inst findITerm A] connect $input
+  set input [odb::dbNet_create $block tile_clock_$index]
+  $input setSigType CLOCK
+  [$inst findITerm X] connect $input
+  if {$index > $repeaters} {
+    $inst setLocation $hole_x1 $hole_y1
+    $inst setPlacementStatus FIRM
+  } else {
+    $inst setLocation [expr {$port_x + $index * ($mouth_x - $port_x) / $repeaters}] $hole_y1
+    $inst setPlacementStatus PLACED
+  }
+  if {$index == 0} {
+    set branch_input [$inst findITerm A]
+  }
+}
+foreach iterm $::tile_clock_pins {
+  $iterm connect $input
+}
+global_connect
+utl::info FLW 136 "tile clock branch: [expr {$repeaters + 2}] buffers, centre at \
+    [expr {$hole_x1 / double($dbu)}] [expr {$hole_y1 / double($dbu)}] um"
+
+# BALANCE
+# Each tile's registers see the branch's arrival plus the tile's own
+# insertion delay, the mean of its view's clock tree paths at slow. Buffers
+# at the root of the later side bring the two means together.
+set handle [open $::env(TILE_VIEWS)/rsse_tile_slow.lib]
+set view [read $handle]
+close $handle
+if {![regexp {pin\("clk"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);.*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);} \
+    $view -> early late]} {
+  utl::error FLW 137 "no clock tree paths on the tile view's clk pin"
+}
+set insertion [expr {($early + $late) / 2}]
+
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tile_pin [get_pins [[[lindex $::tile_clock_pins 0] getInst] getName]/clk]
+for {set step 0} {$step < 20} {incr step} {
+  set top [mean_clock_arrival clk slow]
+  set tiles [expr {[get_property $tile_pin arrival_max_rise] + $insertion}]
+  utl::info FLW 138 [format "clock means at slow: top registers %.3f ns, tile registers %.3f ns" $top $tiles]
+  if {abs($top - $tiles) < 0.06} {
+    break
+  }
+  set loads {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $branch_input} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set side top
+  if {$top > $tiles} {
+    set side tile
+    set loads [list [get_pins [[$branch_input getInst] getName]/A]]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$clock_net getName]] -load_pins $loads \
+      -location [list [expr {$port_x / double($dbu) + 10}] [expr {$hole_y1 / double($dbu)}]] \
+      -buffer_name ${side}_clock_delay_$step -net_name ${side}_clock_delay_$step
+  if {$top > $tiles} {
+    set branch_input [[[[$branch_input getNet] getFirstOutput] getInst] findITerm A]
+  }
+  estimate_parasitics -placement
+}
+global_connect
+
+# SRAM CLOCK PINS
+# DIN and address hold for about 1.0 ns after the SRAM's clock at slow,
+# and its read path binds while the write side has time to spare. Each
+# SRAM clock pin therefore moves up its branch of the tree until it is
+# clocked about 1.0 ns ahead of the top's registers, which saves most hold
+# buffers at the macro pins.
+set target [expr {[mean_clock_arrival clk slow] - 1.0}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+    continue
+  }
+  foreach pin {A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set up [[[$driver getInst] getFirstInput] getNet]
+      if {[get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise] <= $target || [$up getITermCount] >= 8} {
+        break
+      }
+      set net $up
+    }
+    if {$net ne [$iterm getNet]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    utl::info FLW 139 [format "%s/%s at %.3f ns" [$inst getName] $pin \
+        [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]]
+  }
+}
+estimate_parasitics -placement
+
+# PORT BUDGETS ON THE BUILT TREE
+# The SDC is read again so that at_mean_arrival takes the registers' mean
+# clock arrival as the port reference; the flow's copy still has ideal clocks.
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CLOCK GATES
+# Every gate keeps scan_en, through its port and fanout buffers, on its test enable.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set net [[$inst findITerm SCE] getNet]
+  while {$net ne "NULL" && $net ne $scan_enable} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] getFirstInput] getNet]
+  }
+  if {$net ne $scan_enable} {
+    utl::error FLW 131 "clock gate [$inst getName] lost scan_en on SCE"
+  }
+  incr gates
+}
+utl::info FLW 132 "$gates clock gates with SCE on scan_en"
+
+# TILE CLOCK PINS
+# Latency with the tiles' internal insertion delay included is what must
+# balance with the top's registers.
+foreach corner {slow fast} {
+  report_clock_latency -include_internal_latency -scenes $corner -digits 3
+}
+
+# REPAIR
+# Setup and hold; SRAM inputs need about 1.0 ns of hold at slow, so most
+# hold buffers go in front of the macro pins.
+repair_timing_helper
+# Hold buffers crowd the SRAMs' pin edges, and the channels between the
+# pairs fill up: legalisation may reach past the default window there.
+detailed_placement -max_displacement {1000 1000}
+check_placement -verbose
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  puts [format "TIMING %s setup WNS %.3f ns TNS %.3f ns hold WNS %.3f ns TNS %.3f ns" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] min]]]
+}

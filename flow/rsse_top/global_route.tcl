@@ -1,0 +1,80 @@
+# LAYER ADJUSTMENTS
+# Metal2 carries the pins of the cells and SRAMs and crowds detailed routing
+# most, so it keeps the largest reserve. Metal5 is the only layer over the
+# tiles and carries the long nets between them, so it keeps nearly all its
+# tracks, as does Metal4, which takes the south pins and the channels'
+# vertical runs. The placer read its own adjustments at the floorplan;
+# these bind the router alone.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# STALE REPORT
+file delete $::global_route_congestion_report
+
+# TILE DIODES
+# The tile's abstract has no antenna values, so check_antennas cannot judge
+# a net that crosses its edge. A diode goes beside the top's driver of each
+# net into a tile (one for each net, since it protects the whole net from
+# the driver's side) and beside each of the top's gates that a tile drives.
+# A net between two tiles has no place for a cell; the receiving tile has
+# a diode at each of its inputs.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+proc tile_diode {block diode net x y} {
+  set inst [odb::dbInst_create $block $diode tile_diode_$::tile_diodes]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  # Nets across the cluster are dont_touch (crossing.tcl) and refuse a new pin.
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
+  incr ::tile_diodes
+}
+
+set ::tile_diodes 0
+set driven {}
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne "rsse_tile"} {
+    continue
+  }
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    # The tile clock net is a set of short stubs from the buffer at the
+    # cluster centre, which has no room beside it.
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      if {[dict exists $driven [$net getName]]} {
+        continue
+      }
+      dict set driven [$net getName] 1
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+          lassign [[$other getInst] getLocation] x y
+          tile_diode $block $diode $net $x $y
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        tile_diode $block $diode $net [$box xMin] [$box yMin]
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+          lassign [[$other getInst] getLocation] x y
+          tile_diode $block $diode $net $x $y
+        }
+      }
+    }
+  }
+}
+utl::info FLW 133 "$::tile_diodes diodes at the tiles' nets"
+
+global_connect
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,37 @@
+# OVERFLOW
+# global_route stops on overflow; it writes its report only where some is left.
+if {[file exists $::global_route_congestion_report] && [file size $::global_route_congestion_report] > 0} {
+  error "global route: overflow left, see $::global_route_congestion_report"
+}
+utl::info FLW 134 "global route overflow 0"
+
+# TIMING AT GLOBAL ROUTE
+proc top_timing_summary {} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "TIMING %s setup WNS %.3f ns TNS %.3f ns hold WNS %.3f ns TNS %.3f ns" $corner \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+estimate_parasitics -global_routing
+top_timing_summary
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end -digits 3
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end -digits 3
+
+# HOLD
+# Setup was repaired after the tree. Global-route parasitics read setup
+# worse than extraction does, so only hold is repaired here.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+top_timing_summary
+
+# ANTENNAS
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -1,0 +1,26 @@
+# Settings of the stages after the clock tree. Kept apart from config.mk, so
+# that a change here reruns only routing and what follows.
+include flow/rsse_top/config.mk
+
+# GLOBAL ROUTING
+export PRE_GLOBAL_ROUTE_TCL = flow/rsse_top/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/rsse_top/global_routed.tcl
+# Setup repair at global route is slow and judges against pessimistic
+# parasitics: global_routed.tcl repairs hold alone, then antennas.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+
+# DETAILED ROUTING
+export PRE_DETAIL_ROUTE_TCL = flow/rsse_top/detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = flow/rsse_top/routed.tcl
+export DETAILED_ROUTE_END_ITERATION = 30
+# Fill stands before detailed routing, so no diode fits in after it.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# FINISHING
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export SKIP_REPORT_METRICS = 1
+
+# GDS
+# The tile's layout comes from its own routed run (TILE_GDS, set in rsse_top.mk).
+export ADDITIONAL_GDS += $(TILE_GDS)
