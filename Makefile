@@ -199,8 +199,11 @@ ci-tile:
 ci:
 	$(MAKE) $(CI_TARGETS)
 
-signoff-tile: tile-final tile-abstract
-	$(SIGNOFF) run signoff/rsse_tile.toml
+# The sign-off run writes the final netlist and parasitics that the flat
+# timing reads; the chain flush runs on the same netlist.
+signoff-tile: tile-abstract
+	$(SIGNOFF) run signoff/rsse_tile.toml --record
+	$(MAKE) scan-tile
 
 signoff:
 	$(MAKE) $(SIGNOFF_TARGETS)

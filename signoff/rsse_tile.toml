@@ -7,8 +7,8 @@ work = "build/rsse_tile"
 
 [files]
 synth = "$work/results/ihp-sg13g2/rsse_tile/base/1_2_yosys.v"
-odb = "$work/results/ihp-sg13g2/rsse_tile/base/6_final.odb"
-gds = "$work/results/ihp-sg13g2/rsse_tile/base/6_final.gds"
+odb = "$work/results/ihp-sg13g2/rsse_tile/eco/6_final.odb"
+gds = "$work/results/ihp-sg13g2/rsse_tile/eco/6_final.gds"
 
 # The tile is tested where it stands, in the top's bench, which holds the SRAMs.
 [[macro]]
@@ -22,11 +22,11 @@ plusargs = ["+test=tile"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rsse_tile.sdc"]
+sdc = ["constraints/rsse_tile.sdc", "constraints/rsse_tile_static.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rsse_tile.sdc"]
+sdc = ["constraints/rsse_tile.sdc", "constraints/rsse_tile_static.sdc"]
 
 # PORT BUDGETS
 # Derived in the floorplan document, section on tile port budgets.

@@ -4,7 +4,7 @@ design = "designs/rsse_top.json"
 [vars]
 results = "build/rsse_top/results/ihp-sg13g2/rsse_top/base"
 tile_views = "build/rsse_top/tile_views"
-tile_results = "build/rsse_tile/results/ihp-sg13g2/rsse_tile/base"
+tile_results = "build/rsse_tile/results/ihp-sg13g2/rsse_tile/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"

@@ -39,7 +39,7 @@ write_timing_model -library_name rsse_tile_$corner $::env(VIEW_DIR)/rsse_tile_$c
 # across the tile, which would close Metal5, so its Metal5 obstructions are
 # replaced by the landings themselves.
 if {$corner ne "slow"} {
-  return
+  exit
 }
 set lef $::env(VIEW_DIR)/rsse_tile.lef
 write_abstract_lef $lef

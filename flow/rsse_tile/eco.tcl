@@ -22,50 +22,21 @@ read_spef -corner fast $spef.fast.spef
 report_worst_slack -max
 report_worst_slack -min
 
-# CONNECTIVITY BEFORE
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend names [$inst getName]/[[$iterm getMTerm] getName]@[[$inst getMaster] getName]@[$inst getLocation]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-set before [net_pins $block]
-
-# ROUTING STATE
-set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.15
-remove_fillers
-global_route -start_incremental -allow_congestion
-
 # REPAIR
 # Long routed nets left small drivers with slews over 1 ns: repair_design
 # resizes them first, then setup and hold are repaired on the sign-off view.
+remove_fillers
 repair_design -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 detailed_placement
 check_placement -verbose
 
-# WIRES OF CHANGED NETS
-# A net whose pins changed or moved loses its wires, so that only those are routed again.
-set after [net_pins $block]
-set changed 0
+# GLOBAL ROUTE
+# Every signal net is routed again. An incremental global route on the
+# routed database left congested guides, on which the detailed router
+# stopped after the antenna repair (DRT-0352).
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-    continue
-  }
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
@@ -73,14 +44,19 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr changed
 }
-utl::info FLW 124 "$changed nets changed by the ECO"
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
+# As in the routing stage: Metal3 at 0.15 left overflows once the repairs
+# had upsized cells.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.05
+set_global_routing_layer_adjustment Metal4 0.15
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
 
 # DETAILED ROUTE
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter 30 -verbose 1
+write_db $::env(RESULTS_DIR)/eco_routed.odb
 if {[repair_antennas]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter 30 -verbose 1

@@ -2,12 +2,13 @@
 # Metal2 carries nearly all pin access, so global routing keeps it light and
 # sends vertical wires to Metal4. On the placed tile at 68% utilization, 0.40
 # on Metal2 left Metal2 at 72% and Metal4 at 28% of their derated tracks, and
-# detailed routing then failed on Metal2 shorts. 0.65, 0.15 and 0.15 give 80%,
-# 61% and 50%, with no overflow. The placer has read its own adjustments from
-# the floorplan, so these bind the router alone.
+# detailed routing then failed on Metal2 shorts. 0.65, 0.15 and 0.15 gave 80%,
+# 61% and 50%, with no overflow; after the tree's repair with a setup margin
+# (+1.2% area) Metal3 at 0.15 left 47 overflows and the router asked for 0.05. The placer
+# has read its own adjustments from the floorplan, so these bind the router alone.
 set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4 0.15
 
 # CONGESTION LEFT TO THE DETAILED ROUTER

@@ -1,7 +1,7 @@
 # SCAN CHAIN FLUSH
 # Shift-mode runs on the final netlists. The top runs with the tile's own
 # netlist in each tile position.
-SCAN_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
+SCAN_TILE_NETLIST ?= $(TILE_FINAL)/6_final.v
 SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 
 .PHONY: scan-tile scan-top scan-broken
