@@ -184,11 +184,13 @@ CI_TARGETS += ci-own ci-tile
 SIGNOFF_TARGETS += signoff-tile
 
 .PHONY: ci ci-own ci-tile signoff signoff-tile
-# Own checks: model unit tests, RTL at FB_TAPS 3, 4 and 6, four-state X check.
+# Own checks: model unit tests, RTL at FB_TAPS 3, 4 and 6, four-state X check,
+# the bench from random starts.
 ci-own:
 	$(PYTHON) -m pytest -q tests/test_model.py
 	bash tests/fb_taps/run.sh
 	bash tests/xcheck/run.sh
+	bash tests/random_start/run.sh
 
 ci-tile:
 	$(SIGNOFF) run signoff/rsse_tile.toml --only lock,design,bench,coverage,mutants

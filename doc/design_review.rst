@@ -24,7 +24,7 @@ First review
      - serious
      - Feedback precomputed across the loop: stage 1 slices the shipped z and forms ``32 r_{n+1}`` minus the ``k >= 2`` terms; stage 2 subtracts ``b_1 a`` beside add-compare.
      - placed slow-corner timing of both stages; bench bit-exact
-     - bench passes; tile placed stage 1 at -0.474 ns (target -0.36), stage 2 met
+     - bench passes; tile placed -0.041 ns; routed, sign-off slow setup -0.504 ns on stage 1 (``tile_eco_5``)
    * - DR-2
      - Undelayed LMS loop (taps, error, update) needs about 13.5 ns against 12.0 ns.
      - serious
@@ -54,7 +54,7 @@ First review
      - serious
      - Fill counter holds every output at 0 until the first result of the stream leaves; recompute history restarts empty.
      - ``reset`` run; gate-level runs from random starts
-     - reset run passes; gate level not run
+     - reset run passes from zero; the bench from random starts (seeds 2, 4) fails on the soft outputs, at RTL and gate level: open
    * - DR-7
      - A synchronised configuration lands on an undefined slot; a status read tears.
      - serious
@@ -78,7 +78,7 @@ First review
      - serious
      - Memory enables gated by ``scan_en``.
      - shift-mode gate-level run; enable gating in ``rsse_sram``
-     - gating in the RTL; shift-mode gate-level run not done
+     - ``tests/scan`` shift run passes on placed netlists of both levels (8 macros, no enable in 134,992 macro clock edges); final netlists not run
    * - DR-11
      - R1 holds the other polarization during stage 2.
      - rule
@@ -108,7 +108,7 @@ First review
      - rule
      - Hold buffers at the macro inputs.
      - top hold timing at both corners
-     - open: hold repair after the clock tree
+     - top hold after the tree +0.055 ns slow, +0.026 ns fast (SRAM clocks 1.0 ns early); top not routed: open
    * - DR-16
      - Channels between tiles must stay plain.
      - rule
@@ -120,7 +120,7 @@ First review
      - rule
      - Own script adds the top's drop at the tile pins to the tile's own.
      - IR sum script after sign-off
-     - open: needs sign-off IR
+     - ``flow/scripts/ir_sum.py`` written; tile 0.31% (VDD) alone; top IR not run: open
    * - DR-18
      - A null slot's decision enters the feedback history.
      - rule

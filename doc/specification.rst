@@ -426,6 +426,14 @@ domains share the pin, so neither is reset alone.
 * A reset in the middle of a ring transfer aborts it. The chain is 0, the
   shadow and the core's configuration hold the reset configuration, and the
   request and acknowledge toggles are 0.
+* ``rst_n`` can fall before the first ``ring_clk`` edge. If the ring
+  synchroniser powers up holding its domain in reset, the synchronised reset
+  then never falls. The shadow, the request toggle and the chain are still
+  cleared, at the first ``ring_clk`` edge in reset, because their clock gates
+  are enabled while the ring domain is in reset. ``ring_out`` is gated by the
+  ring reset, so it is 0 before that edge. A two-state simulation from a random
+  start clears a register only on a reset edge or a clock edge, so it needs
+  both. In silicon the asynchronous clear acts on the level.
 * A reset in mid-stream drops every slot in flight. Outputs go to 0 as soon as
   ``rst_n`` falls, without waiting for a clock edge. SRAM contents are not
   cleared and are never read before they are written.

@@ -48,11 +48,17 @@ module rsse_ring
   end
 
   // SHADOW AND REQUEST
+  // The gated banks are also clocked during reset. A two-state simulation
+  // clears them only on a falling edge of rst_n, which it never sees when
+  // the synchroniser powers up in reset before the first ring_clk edge.
+  logic shadow_enable;
   logic shadow_clk;
+
+  assign shadow_enable = update | ~rst_n;
 
   rsse_clock_gate u_shadow_gate (
     .clk     (ring_clk),
-    .enable  (update),
+    .enable  (shadow_enable),
     .scan_en (scan_en),
     .gclk    (shadow_clk)
   );
@@ -71,7 +77,7 @@ module rsse_ring
   logic chain_enable;
   logic chain_clk;
 
-  assign chain_enable = ((hold == 3'd0) & ~ring_upd) | load;
+  assign chain_enable = ((hold == 3'd0) & ~ring_upd) | load | ~rst_n;
 
   rsse_clock_gate u_chain_gate (
     .clk     (ring_clk),
@@ -90,6 +96,7 @@ module rsse_ring
     end
   end
 
-  assign ring_out = chain[0];
+  // Held at 0 in reset without waiting for a ring_clk edge, for the same reason.
+  assign ring_out = chain[0] & rst_n;
 
 endmodule

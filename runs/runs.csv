@@ -18,3 +18,12 @@ tile_route_1,rsse_tile,3742f38,3,detailed route iteration 1,-3.551,,0.026,,37,15
 top_place_1,rsse_top,38c48a8,3,placed,0.022,0.000,-0.665,-0.270,,,21454,2715.93 x 1810.62,52,tile views from the tile of 30dd73a; hold is repaired after the tree
 tile_place_3,rsse_tile,06c78d0,3,placed,-0.087,-0.466,0.283,0.087,,,36010,850.08 x 850.08,,build/rsse_tile; same figures as adder_run1
 top_place_2,rsse_top,06c78d0,3,placed,-0.066,-0.256,-0.659,-0.267,,,21841,2755.62 x 1837.08,52,tile views from tile_place_3; hold is repaired after the tree
+tile_place_4,rsse_tile,664f906,3,placed,-0.041,-0.073,0.283,0.087,,,34304,840.00 x 840.00,68,timing-driven placement keeps 9802 rebuffers (+13% area)
+tile_place_k0,rsse_tile,664f906,3,placed,-0.716,-24.746,0.284,0.087,,,34304,840.00 x 840.00,62,timing-driven buffers not kept (GPL_KEEP_OVERFLOW=0)
+tile_place_ntd,rsse_tile,664f906,3,placed,-1.040,,,,,,34304,840.00 x 840.00,62,not timing-driven
+tile_cts_2,rsse_tile,664f906,3,clock tree,-0.046,-0.105,0.115,-0.012,,,34304,840.00 x 840.00,70,post-tree repair without margin
+tile_route_2,rsse_tile,664f906,3,global route,,,,,0,,34304,840.00 x 840.00,70,adjustments 0.65/0.15/0.15; antenna repair stopped on GRT-0232
+tile_route_3,rsse_tile,664f906,3,detailed route,,,,,0,0,34304,840.00 x 840.00,70,0 violations; antenna diodes found no room beside fill (DPL-0036)
+tile_route_4,rsse_tile,664f906,3,routed,-1.124,,0.142,0.019,0,0,34304,840.00 x 840.00,70.6,sign-off slow setup; recovery -0.388; own nominal extraction -0.667
+tile_eco_5,rsse_tile,664f906,3,routed ECO,-0.504,-21.49,,,0,0,34304,840.00 x 840.00,,sign-off; recovery -0.451; every net routed again; 1 antenna net
+top_cts_1,rsse_top,96a0c38,3,clock tree,-1.524,-101.9,0.055,0.026,,,,2744.28 x 1829.52,,global route stopped at 31739 overflows (SRAM column)

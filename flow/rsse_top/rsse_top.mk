@@ -22,14 +22,12 @@ $(TOP_KEYS)/place.key: $(TOP_KEYS)/floorplan.key flow/rsse_top/scan.tcl flow/rss
 	$(content_key)
 
 # TILE VIEWS
-# From the tile's placed database, one session for each corner.
-$(TILE_VIEWS)/views.done: $(TILE_WORK)/place.done flow/rsse_top/tile_views.tcl constraints/rsse_tile.sdc
+# The routed tile's abstract and its timing views, one written per corner
+# (make tile-abstract).
+$(TILE_VIEWS)/views.done: $(TILE_WORK)/abstract.done
 	@mkdir -p $(TILE_VIEWS)
-	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) TILE_ODB=$(TILE_RESULTS)/3_place.odb \
-	    openroad -no_splash -exit -threads 4 flow/rsse_top/tile_views.tcl > $(TILE_VIEWS)/$$corner.log 2>&1 \
-	    || { tail -20 $(TILE_VIEWS)/$$corner.log; exit 1; }; \
-	done
+	cp $(TILE_FINAL)/rsse_tile.lef $(TILE_FINAL)/rsse_tile_slow.lib $(TILE_FINAL)/rsse_tile_typ.lib \
+	  $(TILE_FINAL)/rsse_tile_fast.lib $(TILE_VIEWS)/
 	touch $@
 
 # SYNTHESIS
@@ -77,7 +75,7 @@ top-check: $(TOP_WORK)/place.done
 # CLOCK TREE, ROUTING AND FINISHING
 # Settings after the tree are in flow/rsse_top/route.mk. The GDS merges the
 # routed tile's layout from TILE_GDS.
-TILE_GDS ?= $(TILE_RESULTS)/6_final.gds
+TILE_GDS ?= $(TILE_FINAL)/6_final.gds
 TOP_ROUTE_FLOW = $(ORFS) DESIGN_CONFIG=flow/rsse_top/route.mk WORK_HOME=$(TOP_WORK) \
     VERILOG_FILES="$(TOP_RTL)" TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS)
 
@@ -137,3 +135,16 @@ ci-top:
 	$(SIGNOFF) run signoff/rsse_top.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) top-netlist
 	$(SIGNOFF) run signoff/rsse_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# SIGN-OFF
+# The sign-off run, then the project's own checks on its outputs: chain
+# flush, flat recursion timing across both levels and the end-to-end IR sum.
+SIGNOFF_TARGETS += signoff-top
+
+.PHONY: signoff-top ir-sum
+signoff-top: top-final
+	$(SIGNOFF) run signoff/rsse_top.toml --record
+	$(MAKE) scan-top flat-timing ir-sum
+
+ir-sum:
+	$(PYTHON) flow/scripts/ir_sum.py
