@@ -287,3 +287,66 @@ The flow keeps the area script.
 
 Run times on 4 threads: synthesis 31 s, floorplan 10 s, global placement
 104 s, repair and detailed placement 323 s, clock tree with its repair 598 s.
+
+Top routing over the macros
+---------------------------
+
+Global routing takes every Metal4 obstruction of a macro as a blockage of
+Metal5 in each routing cell that it touches. The top's own obstructions do
+not have this effect. We measured it on the top's placed database with two
+routing iterations:
+
+* The routed tile's abstract carries the tile's Metal4 wiring across the
+  whole tile, and Metal5 above the four tiles had no capacity: 523,411
+  Metal5 routing resources and 35,400 Metal5 overflows.
+* Without the tile's Metal4 obstructions the figures were 1,347,974 and 115.
+  A 200 um x 200 um Metal4 obstruction in the tile took away the Metal5
+  resources above it and nothing else.
+* An earlier abstract carried Metal2 to Metal4 only as strips under the
+  tile's TopMetal1 straps. Those strips gave walls of Metal5 cells without
+  capacity at the 37.8 um strap pitch.
+
+With 30 iterations on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal4 obstructions seen by global routing
+     - overflow
+     - Metal4
+     - Metal5
+     - global route
+   * - tile and SRAM
+     - 21,030
+     - 5,595
+     - 3,298
+     - 4.6 m
+   * - SRAM only
+     - 4,977
+     - 2,494
+     - 1,118
+     - 4.2 m
+   * - neither (top-level obstructions in their place)
+     - 797
+     - 679
+     - 85
+     - 4.2 m
+
+Of the last 797, 596 lie on vertical routes over the SRAM pairs next to
+their pin edges, and 116 over the tiles.
+
+So the tile's abstract must carry no Metal4 obstructions, and the top
+closes Metal4 over each tile's whole footprint itself
+(``flow/rsse_top/floorplan.tcl``). No tile pin lies on Metal4, so the tile's
+pins stay reachable. The SRAM's Metal4 obstructions close Metal5 above them
+in the same way: in the R0 and MX pairs these are upright strips 1.8 um to
+26 um wide.
+
+We also tried the SRAMs upright (R90 and R270) in four columns with three
+vertical logic channels. Metal5 above an upright SRAM is then closed over its
+whole area by its Metal4 obstructions. With those obstructions replaced by
+top-level ones, the upright columns still left 48,272 overflows after 30
+iterations, 42,744 of them on Metal4, and 10.2 m of global route against
+4.2 m for the pairs. Every vertical route through the SRAM rows had to use
+three 137 um channels, each also packed with logic, so the flow keeps the
+pairs.

@@ -37,7 +37,10 @@ write_timing_model -library_name rsse_tile_$corner $::env(VIEW_DIR)/rsse_tile_$c
 # Metal5 above the tile carries the top's signals between the tile's via
 # landings. write_abstract_lef merges each column of landings into one strip
 # across the tile, which would close Metal5, so its Metal5 obstructions are
-# replaced by the landings themselves.
+# replaced by the landings themselves. Its Metal4 obstructions are left out:
+# global routing takes each macro obstruction on Metal4 as a blockage of
+# Metal5 above it, which closed Metal5 over the tiles. The top closes Metal4
+# over the whole tile on its own (flow/rsse_top/floorplan.tcl).
 if {$corner ne "slow"} {
   exit
 }
@@ -67,13 +70,17 @@ close $handle
 set kept {}
 set obstruction 0
 set metal5 0
+set metal4 0
 foreach line $lines {
   if {[string trim $line] eq "OBS"} {
     set obstruction 1
   }
   if {$obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
     set metal5 [expr {$layer eq "Metal5"}]
-    lappend kept $line
+    set metal4 [expr {$layer eq "Metal4"}]
+    if {!$metal4} {
+      lappend kept $line
+    }
     if {$metal5} {
       lappend kept {*}$landings
     }
@@ -82,8 +89,9 @@ foreach line $lines {
   if {$obstruction && [string trim $line] eq "END"} {
     set obstruction 0
     set metal5 0
+    set metal4 0
   }
-  if {!$metal5} {
+  if {!$metal5 && !$metal4} {
     lappend kept $line
   }
 }

@@ -101,8 +101,10 @@ odb::dbBlockage_create $block [expr {$cluster_x + $cluster_width}] $cluster_y [$
 
 # Top signals cross a tile on Metal5 only. On the tile's pin layers the
 # obstructions stop short of the deepest pin so that every pin stays
-# reachable from its edge; a layer without tile pins is closed over the whole
-# footprint.
+# reachable from its edge. Metal4 carries no tile pin and is closed over the
+# whole footprint here, because the tile's abstract leaves out its Metal4
+# wiring: global routing takes every Metal4 obstruction of a macro as a
+# blockage of Metal5 above it, which closed Metal5 over the tiles.
 set pin_depth 0
 set pin_layers {}
 foreach mterm [$tile_master getMTerms] {
@@ -128,14 +130,11 @@ foreach tile [dict values $tiles] {
   }
 }
 
-# SRAM COLUMNS
-# The macros stand upright, two to a column, in four columns west of the
-# cluster. A macro blocks Metal1 to Metal4, and Metal5 is horizontal, so a
-# vertical wire can never cross one: upright columns leave vertical channels
-# between them, and horizontal wires cross the macros on Metal5. The columns
-# face in pairs (pins east, then pins west), so each polarization's four
-# macros share one logic channel; the third channel lies between the columns
-# and the cluster.
+# SRAM COLUMN
+# Bottom to top: four back-to-back pairs (R0 below, MX above), so every
+# macro's pin edge faces one of five logic channels. Each traceback reads its
+# pred macro every cycle: X's faces the second channel, Y's the fourth. Both
+# delay macros face the middle channel, where the recompute sits.
 proc sram_role {name} {
   if {[regexp {survivor_([xy])[./]u_(pred|point_low|point_high)[./]} $name -> pol part]} {
     return "survivor_${pol}_${part}"
@@ -146,76 +145,60 @@ proc sram_role {name} {
   utl::error FLW 104 "cannot tell the role of SRAM $name"
 }
 
-# West to east, lower macro first. Each traceback reads its pred macro every
-# cycle, so both pred macros sit in the lower row, and both delay macros,
-# which the recompute reads, in the upper row of the two middle columns.
-set columns {
-  R90 {survivor_x_point_high survivor_x_point_low}
-  R270 {survivor_x_pred delay_x}
-  R90 {survivor_y_pred delay_y}
-  R270 {survivor_y_point_high survivor_y_point_low}
+set order {
+  survivor_x_point_high survivor_x_pred
+  survivor_x_point_low delay_x
+  delay_y survivor_y_point_low
+  survivor_y_pred survivor_y_point_high
 }
 set roles [dict create]
 foreach sram $srams {
   dict set roles [sram_role [$sram getName]] $sram
 }
-foreach {orient names} $columns {
-  foreach role $names {
-    if {![dict exists $roles $role]} {
-      utl::error FLW 105 "no SRAM for $role"
-    }
+foreach role $order {
+  if {![dict exists $roles $role]} {
+    utl::error FLW 105 "no SRAM for $role"
   }
 }
 
-# Upright, a macro is as wide as its LEF height and as tall as its width.
 set sram_master [[lindex $srams 0] getMaster]
-set sram_width [$sram_master getHeight]
-set sram_height [$sram_master getWidth]
+set sram_width [$sram_master getWidth]
+set sram_height [$sram_master getHeight]
 
-# Three horizontal bands of equal height (south, between the rows, north)
-# and three vertical logic channels of equal width share what the macros
-# leave. Each macro keeps a 10 um halo, and the backs of the two middle
-# columns stand 3.84 um apart, since the macros' edge shapes come within
-# 0.03 um of their outline.
+# Five logic channels of equal height share what the macros leave. The two
+# macros of a pair stand one row apart: their edge shapes come within 0.03 um
+# of the outline.
+set pair_gap $grid_y
+set pair_height [expr {2 * $sram_height + $pair_gap}]
+set gap [expr {([$core dy] - 4 * $pair_height) / 5}]
+if {$gap < round(60.0 * $dbu)} {
+  utl::error FLW 106 "logic channels of [expr {$gap / double($dbu)}] um between SRAM pairs are below 60 um"
+}
+set sram_x [snap [$core xMin] $grid_x [$core xMin]]
+if {$sram_x + $sram_width + $margin > $cluster_x} {
+  utl::error FLW 107 "the SRAM column overlaps the tile cluster"
+}
+
 set halo [expr {round(10.0 * $dbu)}]
-set back_gap [expr {8 * $grid_x}]
-set band [expr {([$core dy] - 2 * $sram_height) / 3}]
-if {$band < round(60.0 * $dbu)} {
-  utl::error FLW 106 "bands of [expr {$band / double($dbu)}] um between SRAM rows are below 60 um"
-}
-set west_width [expr {$cluster_x - [$core xMin]}]
-set channel [expr {($west_width - 4 * $sram_width - 5 * $halo - $back_gap) / 3}]
-if {$channel < round(60.0 * $dbu)} {
-  utl::error FLW 107 "logic channels of [expr {$channel / double($dbu)}] um between SRAM columns are below 60 um"
-}
-set lower_y [snap [expr {[$core yMin] + $band}] $grid_y [$core yMin]]
-set upper_y [snap [expr {[$core yMin] + 2 * $band + $sram_height}] $grid_y [$core yMin]]
-set column_x [list \
-    [$core xMin] \
-    [expr {[$core xMin] + $sram_width + 2 * $halo + $channel}] \
-    [expr {[$core xMin] + 2 * $sram_width + 2 * $halo + $channel + $back_gap}] \
-    [expr {[$core xMin] + 3 * $sram_width + 4 * $halo + 2 * $channel + $back_gap}]]
-
-foreach {orient names} $columns x $column_x {
-  set x [snap $x $grid_x [$core xMin]]
-  foreach role $names y [list $lower_y $upper_y] {
-    set sram [dict get $roles $role]
-    $sram setOrient $orient
-    $sram setLocation $x $y
+for {set pair 0} {$pair < 4} {incr pair} {
+  set y [snap [expr {[$core yMin] + ($pair + 1) * $gap + $pair * $pair_height}] $grid_y [$core yMin]]
+  set lower [dict get $roles [lindex $order [expr {2 * $pair}]]]
+  set upper [dict get $roles [lindex $order [expr {2 * $pair + 1}]]]
+  $lower setOrient R0
+  $lower setLocation $sram_x $y
+  $upper setOrient MX
+  $upper setLocation $sram_x [expr {$y + $sram_height + $pair_gap}]
+  foreach sram [list $lower $upper] {
     $sram setPlacementStatus FIRM
-    # Keep cells off a ring around each macro. The ring is drawn as four
-    # strips: a blockage over the macro itself would count its area twice
-    # in the macro placer's fit check.
-    set box [$sram getBBox]
-    set x0 [expr {[$box xMin] - $halo}]
-    set y0 [expr {[$box yMin] - $halo}]
-    set x1 [expr {[$box xMax] + $halo}]
-    set y1 [expr {[$box yMax] + $halo}]
-    odb::dbBlockage_create $block $x0 $y0 $x1 [$box yMin]
-    odb::dbBlockage_create $block $x0 [$box yMax] $x1 $y1
-    odb::dbBlockage_create $block $x0 [$box yMin] [$box xMin] [$box yMax]
-    odb::dbBlockage_create $block [$box xMax] [$box yMin] $x1 [$box yMax]
   }
+
+  # Keep cells off the pin edges and the east side of each pair.
+  set top [expr {$y + $pair_height}]
+  set east [expr {$sram_x + $sram_width}]
+  odb::dbBlockage_create $block [$core xMin] [expr {$y - $halo}] [expr {$east + $halo}] $y
+  odb::dbBlockage_create $block [$core xMin] $top [expr {$east + $halo}] [expr {$top + $halo}]
+  odb::dbBlockage_create $block $east $y [expr {$east + $halo}] $top
+  odb::dbBlockage_create $block [$core xMin] [expr {$y + $sram_height}] $east [expr {$y + $sram_height + $pair_gap}]
 }
 
 foreach inst [concat [dict values $tiles] $srams] {

@@ -15,13 +15,11 @@ MARGIN_X = 36 * SITE   # core to die, room for the ring
 MARGIN_Y = 5 * ROW
 CHANNEL = 20.0         # plain channel between tiles, at most
 CLUSTER_MARGIN = 20.0  # tile cluster to the core's edge
-HALO = 10.0            # cell-free ring around each SRAM
-BACK_GAP = 8 * SITE    # between the backs of the two middle SRAM columns
+HALO = 10.0            # cell-free band around each SRAM pair
+PAIR_GAP = ROW         # between the two macros of a pair
 SRAMS = 8
-COLUMNS = 4            # upright SRAMs, two to a column
-ROWS = SRAMS // COLUMNS
-BANDS = ROWS + 1       # horizontal bands south of, between and north of the rows
-CHANNELS = 3           # vertical logic channels beside the columns
+PAIRS = 4
+CHANNELS = PAIRS + 1   # logic channels of the SRAM column
 MIN_CHANNEL = 60.0
 
 
@@ -54,14 +52,12 @@ def main():
     # FIXED AREAS
     cluster_width = 2 * tile_width + CHANNEL
     cluster_height = 2 * tile_height + CHANNEL
-    # Upright, each SRAM is sram_height wide and sram_width tall.
-    halos = SRAMS * ((sram_height + 2 * HALO) * (sram_width + 2 * HALO) - sram_height * sram_width)
+    halos = PAIRS * ((sram_width + HALO) * (2 * HALO + PAIR_GAP) + HALO * 2 * sram_height)
     fixed = SRAMS * sram_width * sram_height + halos
 
     # SMALLEST 3:2 OUTLINE
     # The core height is a whole number of rows; it must hold the tile cluster
-    # and the bands between the SRAM rows, the west part must hold the SRAM
-    # columns and their logic channels, and the free area must hold the cells
+    # and the SRAM column's logic channels, and leave free area for the cells
     # at the placement density.
     rows = math.ceil((cluster_height + 2 * CLUSTER_MARGIN) / ROW)
     while True:
@@ -69,18 +65,16 @@ def main():
         height = core_height + 2 * MARGIN_Y
         width = round(1.5 * height, 2)
         core_width = width - 2 * MARGIN_X
-        # Cells stand only west of the cluster.
+        # Cells stand only in the west column.
         column = core_width - cluster_width - CLUSTER_MARGIN
         free = column * core_height - fixed
-        band = (core_height - ROWS * sram_width) / BANDS
-        channel = (column - COLUMNS * sram_height - (COLUMNS + 1) * HALO - BACK_GAP) / CHANNELS
-        if free * arguments.density / 100.0 >= area and band >= MIN_CHANNEL and channel >= MIN_CHANNEL:
+        gap = (core_height - PAIRS * (2 * sram_height + PAIR_GAP)) / CHANNELS
+        if free * arguments.density / 100.0 >= area and column >= sram_width + HALO and gap >= MIN_CHANNEL:
             break
         rows += 1
 
     print(f"# {area:.0f} um2 of cells with scan flip-flops, {100 * area / free:.1f}% of {free:.0f} um2 free")
-    print(f"# tile {tile_width:.2f} x {tile_height:.2f} um, west part {column:.2f} um, "
-          f"SRAM bands {band:.2f} um, logic channels {channel:.2f} um")
+    print(f"# tile {tile_width:.2f} x {tile_height:.2f} um, SRAM column {column:.2f} um, SRAM channels {gap:.2f} um")
     print(f"export DIE_AREA = 0 0 {width:.2f} {height:.2f}")
     print(f"export CORE_AREA = {MARGIN_X:.2f} {MARGIN_Y:.2f} {width - MARGIN_X:.2f} {height - MARGIN_Y:.2f}")
 

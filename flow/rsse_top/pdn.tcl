@@ -33,16 +33,13 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM GRID
-# The macros stand upright, so their Metal4 supply pins (VDD! near the pin
-# edge, VDDARRAY! beyond it, VSS! across) run east-west. Upright TopMetal1
-# straps cross them with stacked vias and meet the TopMetal2 straps; Metal5
-# stays free for the signals that cross the macros. At a 25.2 um pitch each
-# supply band of a macro gets at least one strap of its net.
+# Metal5 straps cross the upright Metal4 supply pins (VDD! in the lower band,
+# VDDARRAY! in the upper, VSS! full height) and land on the TopMetal1 straps.
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_2P_256x32_c2_bm_bist -voltage_domains CORE \
     -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
-add_pdn_stripe -grid sram -layer TopMetal1 -width 2.2 -pitch 25.2 -offset 3.0
-add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
-add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 12.0 -offset 3.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 # TILE GRID
 # The tile's own TopMetal1 pins meet the top's TopMetal2 straps; nothing else
