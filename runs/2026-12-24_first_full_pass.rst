@@ -2,8 +2,8 @@ First full pass, 2026-12-24
 ===========================
 
 The tile was taken from synthesis to GDS and a whole sign-off run; the top
-reached its clock tree and failed global routing. RTL of 96a0c38 (tile RTL
-unchanged since 664f906). Figures are in ``runs/runs.csv``; excerpts are in
+reached its clock tree and failed global routing. Tile RTL of 664f906 (unchanged
+since), top RTL of 96a0c38. Figures are in ``runs/runs.csv``; excerpts are in
 ``runs/excerpts/``.
 
 Tile placement
@@ -85,10 +85,33 @@ extracted as sign-off extracts them, then routes every signal net again.
   congested guides, and the route after the antenna repair stopped
   (``DRT-0352``). Every signal net is now routed again.
 * ``tile_eco_4``: one Metal3 overflow at an adjustment of 0.15 (``GRT-0116``);
-  0.10 leaves none.
-* The repair itself: 550 resized cells, 353 pin swaps, +0.5% area, -1.124 to
-  -0.110 ns on the sign-off view with a 0.05 ns margin; buffering found no
-  move (``RSZ-0075``).
+  0.10 left none.
+* ``tile_eco_5``: 550 resized cells, 353 pin swaps, +0.5% area; -1.124 to
+  -0.110 ns on the extracted view with a 0.05 ns margin (buffering found no
+  move, ``RSZ-0075``). After routing every net again the whole sign-off run
+  read -0.504 ns (156 endpoints), recovery -0.451 ns, one antenna net
+  (ratio 227 against 200) and one pin at 310 fF. DRC, LVS, routing, grid,
+  IR (0.31%), power (57.8 mW), equivalence and clocks passed. The new routes
+  cost about 0.4 ns against the repaired view.
+
+Second tile pass
+----------------
+
+Two causes were taken into the post-tree repair (``flow/rsse_tile/clock.tcl``):
+
+* Recovery: repair_timing does not time it, and the ``rst_n`` tree had
+  ``sg13g2_buf_1`` cells driving about 190 fF. All 262 buffers of the tree are
+  now ``sg13g2_buf_8``.
+* Setup: the repair keeps 0.40 ns in hand for routing (+1.2% area, 215
+  endpoints still inside the margin).
+
+Global route then overflowed on Metal3 (47 at 0.15) and routes at 0.05 with
+none. Detailed routing ended with 1 violation after 30 iterations
+(``tile_route_5``, 55 minutes), passed on to the ECO, whose own route must end
+clean. The routed tile read -1.57 ns on the extracted view, worse than the
+first pass; the ECO's repair took it to +0.048 ns. The ECO's global route
+left one Metal3 overflow even at 0.05 (``tile_eco_6``), so up to 10 are now
+left to the detailed router (``tile_eco_7``, running at the time of writing).
 
 Top
 ---
@@ -96,14 +119,32 @@ Top
 The top was synthesised, placed and given its clock tree on views of the
 routed tile before the ECO (``top_cts_1``). Slow setup read -1.524 ns after
 the tree, on fanout chains of ``sg13g2_buf_1`` (0.6 to 0.9 ns each) that the
-post-tree repair could not resize, since the flow's repair matches cell
+post-tree repair did not resize, since the flow's repair matches cell
 footprints. Global routing did not converge: after 20 congestion iterations
-31,739 overflows were left, 17,382 of them in gcells of zero capacity over
-the SRAM column, west of the tiles. The run was stopped.
+at least 31,739 overflows were left, 17,382 of the listed gcells of zero
+capacity over the SRAM column. The run was stopped.
+
+* The SRAMs block Metal1 to Metal4 and Metal5 runs east-west, so no vertical
+  route crosses an SRAM pair; about 300 nets cross each pair's row.
+* Global routing takes each Metal4 obstruction of a macro as a blockage of
+  Metal5 in every gcell it touches; the top's own obstructions do not act so.
+  The routed tile's abstract carries its Metal4 wiring, which closed Metal5
+  over the tiles (523,411 Metal5 resources against 1,347,974 without it).
+  The abstract now leaves Metal4 out and the top closes Metal4 over each tile.
+* Probes on the placed top, 30 iterations: 21,030 overflows as built; 4,977
+  with the tile's Metal4 left out; 797 with the SRAMs' Metal4 left out as well
+  (emulated with a copy of the SRAM view and top obstructions over each SRAM;
+  not in the flow). The 797 sit mostly at the pin edges of the SRAM pairs.
+* Upright SRAM columns with vertical channels routed worse: 48,272 overflows
+  (10.2 m of wire). A strip 305 um wide in place of 277 um did not help (1,013
+  with the SRAM change), so the 3:2 outline need not grow for it.
 
 Not run
 -------
 
-Top routing, GDS and sign-off; flat recursion timing (it needs the top's
+Top routing and GDS; the top's layout checks at sign-off (its whole run gave
+SIGNOFF OPEN on the netlist alone); flat recursion timing (it needs the top's
 final netlist and parasitics); the end-to-end IR sum (it needs the top's IR
-analysis).
+analysis). The chain flush passed on the tile's final netlist of
+``tile_eco_5`` (1 chain, 1,344 registers, 5,426 bits) and has not run on a
+top netlist after placement.

@@ -11,34 +11,37 @@ shuffle, the best-state search, traceback over six survivor SRAMs, two sample
 delay SRAMs, the soft-sample recompute, a delayed LMS channel estimator
 trained against a look-ahead Gold reference, and a register ring.
 
-![rsse_top after placement](doc/pictures/rsse_top_placed.png)
+![rsse_tile after routing](doc/pictures/rsse_tile_routed.png)
 
-The design is **not signed off**. Both levels are placed at 7.27 ns within 5%
-of the period. The tile does not route yet, and no GDS or whole sign-off run
-exists. Figures are from commit 06c78d0 unless a run names another.
+The design is **not signed off**. The tile is routed to GDS with no routing,
+DRC or LVS fault, and misses setup at slow. The top reaches its clock tree and
+does not route: its SRAM column leaves no vertical routing across it. The
+RTL is that of 8fe03f2. The tile's layout comes from run `tile_eco_5` (tile
+RTL unchanged since 664f906; flow of 96a0c38 with the ECO stage of 3f94494
+at a Metal3 adjustment of 0.10), the top's from `top_cts_1` (96a0c38).
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.csv`. The RTL is at the commit
-that this README lands with unless a run names another.
+Figures come from the runs named in `runs/runs.csv` and
+`runs/2026-12-24_first_full_pass.rst`.
 
 | target | limit | result | run |
 |---|---|---|---|
 | throughput | 1 symbol per cycle | 100% | bench `workload`, `signoff --only bench` |
-| latency, constant | at most 340 cycles | 224 cycles, every symbol | bench, all 10 runs |
-| bit-exact to the model | every output bit, every cycle | 10 of 10 runs pass | `signoff --only bench` |
-| coverage | 90% lines and branches | 100% lines, 99.7% branches | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` |
-| clock, placed | 7.27 ns at slow, 1.08 V, 125 C; placed WNS at least -0.36 ns | tile -0.087 ns, top -0.066 ns (setup); hold repaired after the tree | `tile_place_3`, `top_place_2` |
-| clock, after the tree | 7.27 ns | tile -0.795 ns before post-tree repair (RTL of 3742f38) | `tile_cts_1` |
-| tile outline | square, 58% starting utilization | 850.08 um x 850.08 um at 58% | `tile_place_3` |
-| block outline | 3:2 | 2,755.62 um x 1,837.08 um (5.06 mm2) | `top_place_2` |
-| channels between tiles | at most 20 um | 20 um | top floorplan |
-| size, tile | 18,000 cells (estimate) | 36,010 logic cells | synthesis of `tile_place_3` |
-| size, top | 15,000 cells (estimate) | 21,841 logic cells | synthesis of `top_place_2` |
-| static IR drop | 3% per rail, end to end | not measured | |
-| routing, DRC, LVS, antennas | clean | tile detailed route stopped at 15,935 violations (iteration 1); top not routed | `tile_route_1` |
-| flat recursion timing | positive slack | not run | |
+| latency, constant | at most 340 cycles | 224 cycles, every symbol | bench, all 11 runs |
+| bit-exact to the model | every output bit, every cycle | 11 of 11 runs pass; 20 of 20 from random starts | `signoff --only bench`, `tests/random_start` |
+| coverage | 90% lines and branches | top 100% lines, 99.7% branches; tile 100%, 100% | `signoff --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; tile 30 of 30 (28 of 30 by the top's bench alone) | `signoff --only mutants` |
+| clock, tile routed | 7.27 ns at slow, 1.08 V, 125 C | setup -0.504 ns, recovery -0.451 ns; hold +0.017 ns at fast | `tile_eco_5` |
+| clock, top | 7.27 ns | -1.524 ns after the tree, not routed | `top_cts_1` |
+| tile outline | square, 58% starting utilization | 840.00 um x 840.00 um (705,600 um2), 58.0% (394,259 um2 of cells with scan flip-flops) | `tile_place_4` |
+| block outline | 3:2 | 2,744.28 um x 1,829.52 um (5.02 mm2) | `top_cts_1` |
+| channels between tiles | at most 20 um | 19.68 um across, 19.74 um along | top floorplan |
+| size, tile | 18,000 cells (estimate) | 34,304 logic cells (1.9 times) | synthesis of `tile_place_4` |
+| size, top | 15,000 cells (estimate) | 21,841 logic cells (1.5 times) | synthesis of `top_cts_1` |
+| static IR drop | 3% per rail, end to end | tile alone 0.31% (VDD, 3.7 mV); top not run | `tile_eco_5` |
+| routing, DRC, LVS, antennas | clean | tile: 0 router violations, DRC and LVS pass, one net over the antenna ratio (227 against 200); top not routed | `tile_eco_5` |
+| flat recursion timing | positive slack | not run: needs the routed top | |
 
 ## FB_TAPS
 
@@ -62,16 +65,26 @@ The test command, which CI runs:
     make ci
 
 It runs the model's unit tests, the RTL at FB_TAPS 3, 4 and 6 against the
-model, the four-state X check, `signoff run --only lock,design,bench,coverage,mutants`
+model, the four-state X check, the bench from ten random starts,
+`signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the tile through global placement with `signoff run --early`
 and the floorplan and scan check, and the top's synthesis with
 `signoff run --early` on its netlist.
 
-Stages, each saving its database under `build/`:
+Stages, each saving its database under `build/` and rerun only when the
+content of its inputs changes:
 
-    make tile-synth tile-floorplan tile-place tile-cts
-    make top-views top-synth top-floorplan top-place
+    make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final
+    make tile-eco tile-abstract
+    make top-views top-synth top-floorplan top-place top-cts top-route top-final
     make signoff
+
+`tile-eco` repairs the routed tile on parasitics extracted as sign-off
+extracts them and routes it again (flow variant `eco`, whose `6_final` files
+are the tile's). `make signoff` builds every level from a clean checkout, runs
+`signoff run --record` at each level, then the chain flush (`tests/scan`), the
+flat recursion timing (`flow/flat`) and the end-to-end IR sum
+(`flow/scripts/ir_sum.py`). It stops today at the top's global route.
 
 Tools the project needs, all on the machine image: the `signoff` command
 (the project's sign-off), OpenROAD and ORFS (`$FLOW_HOME`), Yosys with
@@ -86,30 +99,63 @@ Tools the project needs, all on the machine image: the `signoff` command
 | `rtl/` | SystemVerilog, one module per file; `rsse_pkg.sv` holds FB_TAPS |
 | `model/` | bit-exact reference model, vector generator, DR-3 run |
 | `tb/` | the self-checking testbench |
-| `tests/` | model unit tests, vectors (`tests/cases/`, generated), FB_TAPS test, X check, unit benches |
+| `tests/` | model unit tests, vectors (`tests/cases/`, generated), FB_TAPS test, X check, random-start test, scan chain flush, unit benches and the tile bench |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | Tcl library, per-level setup, floorplan, grid, clock and scan scripts, Python analysis |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `runs/` | run table and run records |
 
+## RTL freeze
+
+- The RTL is frozen at commit 8fe03f2. Later RTL changes need a reason from a
+  report, a review or a failing test.
+- Tile outline, frozen: 840.00 um x 840.00 um (705,600 um2), square, 58.0%
+  starting utilization (394,259 um2 of cells with scan flip-flops, from
+  `flow/scripts/tile_outline.py` on the synthesis of `tile_place_4`).
+- South pin order, frozen: `flow/pins/rsse_top.south` (54 pins, sample inputs
+  then decision and sample outputs).
+- Block outline, not frozen: 2,744.28 um x 1,829.52 um (5.02 mm2, 3:2) from
+  `flow/rsse_top/outline.py` (`top_cts_1`). The top does not route on its
+  present floorplan, and the floorplan rework may change the outline.
+
 ## Closed and open
 
 Closed:
 - Specification, interface and review table (`doc/`).
-- Model and vectors; the bench passes bit-exact in every run.
-- Full RTL at full size, FB_TAPS = 3 chosen from the counts.
-- Coverage and mutant bars.
-- Both levels placed on designed floorplans at 7.27 ns: tile -0.087 ns, top -0.066 ns at slow (`runs/excerpts/`).
-- `signoff run --early` on both placed databases: SIGNOFF PARTIAL with sdc, constrained and exceptions clean.
-- Floorplan and scan targets: 0 missed at both levels (`make tile-check`, `make top-check`).
+- Model and vectors; the bench passes bit-exact in every run, from zero and from random starts.
+- Full RTL at full size, FB_TAPS = 3 chosen from the counts; RTL freeze.
+- Coverage and mutant bars at both levels; no mutant survives.
+- Tile: placed, clock tree, routed with no router violation, timing ECO, GDS,
+  LEF and Liberty for slow, typical and fast (one session each). Whole sign-off
+  run: DRC, LVS, routing, grid, IR, power, equivalence and clocks pass (`tile_eco_5`).
+- Scan chain flush test with the DR-10 macro-enable guard (`tests/scan`),
+  seen to fail on cut and swapped chains and on an enabled macro.
+- Flat recursion timing script (`make flat-timing`) and end-to-end IR sum
+  (`make ir-sum`), each seen to fail on bad inputs.
 
 Open (each in `signoff/pending` where sign-off judges it):
-- Tile routing: 75% utilization after placement (fanout buffering) does not route on Metal2 to Metal4; detailed route stopped at 15,935 violations.
-- Tile clock tree: -0.795 ns at slow before post-tree repair; the top's clock tree is not built, so hold (-0.659 ns before the tree) is not repaired.
-- GDS, views from a routed tile, whole sign-off runs, flat recursion timing, IR sum (DR-17), shift-mode gate-level run (DR-10).
-- Mutant survivors without a better test yet: top 29 (a carry-save bit of the corrected sample), tile 7 (saturation constant bit 1 in `rsse_acs`, likely equivalent as for 511 and 509 the slicer gives the same point and metric), tile 15 (start metric constant, uniform over the states, seen only on the tile's internal `pm_out`).
-- The metric-spread assertion in `rsse_best_state` has no reset qualifier and fires in RTL simulation from a random start (not in the bench, which starts from zeros).
-- Sizes above the estimates (tile 36,010 logic cells, 2.0 times and just over the limits file's `cells = 36000`, within the size check's 1.5 times that; top 1.5 times); the tile has no clock gate, since no tile bank holds.
-- Outlines and the south pin order are not frozen (RTL freeze not declared).
-- The four-state X check (Icarus) takes about 20 minutes since the tile's select rework; CI takes about 40 minutes in all.
-- The tile's tile_id selects were rewritten on flat vectors for Icarus after 06c78d0 (bench and unit bench pass); the placed figures are from 06c78d0.
+- Tile setup at slow: -0.504 ns after the ECO. The ECO's repair sizes cells
+  on the extracted view, but routing every net again moves the paths by up
+  to 0.4 ns. Recovery from `rst_n`: -0.451 ns.
+- Tile, after the ECO's reroute: one net over the antenna ratio (227 against
+  200) and one pin at 310 fF against 300 fF. The gate-level runs from a random
+  start failed at the ring's reset before the RTL fix of 8fe03f2 and have not
+  run again; the `tile_id` findings (crossings, cut inputs) were mended after
+  the run (a two-cycle path) and have not run again.
+- A second tile pass with 0.40 ns of setup margin in the tree's repair is
+  running: its ECO repaired -1.57 to +0.048 ns on the extracted view before
+  routing every net again.
+- Top routing: global route ends with at least 31,739 overflows, most over the
+  SRAM column, which blocks Metal1 to Metal4 while Metal5 runs east-west, so
+  no vertical route crosses an SRAM pair. A floorplan rework is open. Top setup
+  after the tree: -1.524 ns (fanout chains of `sg13g2_buf_1` that the
+  footprint-matched repair does not resize). No top GDS. Global routing also
+  takes each Metal4 obstruction of a macro as a blockage of Metal5 above it:
+  the tile abstract now leaves out Metal4 and the top closes Metal4 over the
+  tiles itself, which took a 30-iteration global route from 21,030 to 4,977
+  overflows (probe on placed data); the same for the SRAMs, emulated, gave 797.
+- Whole sign-off run of the top: it ran on the synthesized netlist only; every
+  layout check is pending on the routed top.
+- Flat recursion timing and the IR sum have not run on routed data, since the top is not routed.
+- The chain flush has run on placed netlists only.
+- Sizes above the estimates (tile 34,304 logic cells, 1.9 times; top 21,841, 1.5 times).
