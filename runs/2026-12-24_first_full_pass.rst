@@ -111,7 +111,9 @@ none. Detailed routing ended with 1 violation after 30 iterations
 clean. The routed tile read -1.57 ns on the extracted view, worse than the
 first pass; the ECO's repair took it to +0.048 ns. The ECO's global route
 left one Metal3 overflow even at 0.05 (``tile_eco_6``), so up to 10 are now
-left to the detailed router (``tile_eco_7``, running at the time of writing).
+left to the detailed router. In ``tile_eco_7`` the detailed route fell from
+13,507 violations to 117 in 8 iterations (35 minutes) and was stopped
+there, unfinished.
 
 Top
 ---

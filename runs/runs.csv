@@ -30,3 +30,4 @@ top_cts_1,rsse_top,96a0c38,3,clock tree,-1.524,-101.9,0.055,0.026,,,,2744.28 x 1
 tile_route_5,rsse_tile,664f906,3,routed,,,,,0,1,34304,840.00 x 840.00,,post-tree repair with 0.40 ns margin and the reset tree on buf_8; Metal3 adjustment 0.05; extracted view -1.57 ns
 tile_eco_6,rsse_tile,664f906,3,ECO global route,,,,,1,,34304,840.00 x 840.00,,repair -1.57 to +0.048 ns on the extracted view; one Metal3 overflow stopped the ECO
 signoff_top_1,rsse_top,8fe03f2,3,synthesis,,,,,,,21841,2744.28 x 1829.52,,whole sign-off run on the netlist: SIGNOFF OPEN; recorded
+tile_eco_7,rsse_tile,664f906,3,ECO detailed route,,,,,1,117,34304,840.00 x 840.00,,stopped after iteration 8 (13507 -> 117 violations)

@@ -142,9 +142,11 @@ Open (each in `signoff/pending` where sign-off judges it):
   start failed at the ring's reset before the RTL fix of 8fe03f2 and have not
   run again; the `tile_id` findings (crossings, cut inputs) were mended after
   the run (a two-cycle path) and have not run again.
-- A second tile pass with 0.40 ns of setup margin in the tree's repair is
-  running: its ECO repaired -1.57 to +0.048 ns on the extracted view before
-  routing every net again.
+- A second tile pass with 0.40 ns of setup margin in the tree's repair
+  (the flow as committed) did not finish: its ECO repaired -1.57 to +0.048 ns
+  on the extracted view, and its detailed route stood at 117 violations after
+  iteration 8 when it was stopped (`tile_eco_7`). The committed flow has not
+  yet produced a routed tile of its own.
 - Top routing: global route ends with at least 31,739 overflows, most over the
   SRAM column, which blocks Metal1 to Metal4 while Metal5 runs east-west, so
   no vertical route crosses an SRAM pair. A floorplan rework is open. Top setup
