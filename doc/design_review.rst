@@ -54,7 +54,7 @@ First review
      - serious
      - Fill counter holds every output at 0 until the first result of the stream leaves; recompute history restarts empty.
      - ``reset`` run; gate-level runs from random starts
-     - reset run passes from zero; the bench from random starts (seeds 2, 4) fails on the soft outputs, at RTL and gate level: open
+     - reset run passes; from random starts 20 of 20 pass at RTL after the ring fix of 8fe03f2 (``tests/random_start``); gate level from random starts not run again
    * - DR-7
      - A synchronised configuration lands on an undefined slot; a status read tears.
      - serious
