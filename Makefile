@@ -113,7 +113,10 @@ $(TILE_KEYS)/eco.key: $(TILE_KEYS)/route.key flow/rsse_tile/eco_extract.tcl flow
     constraints/rsse_tile_static.sdc FORCE
 	$(content_key)
 
-$(TILE_KEYS)/abstract.key: $(TILE_KEYS)/eco.key flow/rsse_tile/abstract.tcl FORCE
+$(TILE_KEYS)/eco_finish.key: $(TILE_KEYS)/eco.key flow/rsse_tile/eco_finish.tcl FORCE
+	$(content_key)
+
+$(TILE_KEYS)/abstract.key: $(TILE_KEYS)/eco_finish.key flow/rsse_tile/abstract.tcl FORCE
 	$(content_key)
 
 # A detailed route that has not ended in two hours does not converge.
@@ -134,7 +137,9 @@ TILE_FINAL = $(TILE_WORK)/results/ihp-sg13g2/rsse_tile/eco
 TILE_ECO_FLOW = $(TILE_ROUTE_FLOW) FLOW_VARIANT=eco
 RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-$(TILE_WORK)/eco.done: $(TILE_KEYS)/eco.key $(TILE_WORK)/final.done
+ECO_ENV = RESULTS_DIR=$(TILE_FINAL) REPORTS_DIR=$(TILE_WORK)/reports/ihp-sg13g2/rsse_tile/eco \
+  LEVEL_SDC=constraints/rsse_tile.sdc SIGNOFF_MODE=flow
+$(TILE_WORK)/eco_route.done: $(TILE_KEYS)/eco.key $(TILE_WORK)/final.done
 	mkdir -p $(TILE_FINAL) $(TILE_WORK)/reports/ihp-sg13g2/rsse_tile/eco $(TILE_WORK)/logs/ihp-sg13g2/rsse_tile/eco
 	ECO_INPUT=$(TILE_RESULTS)/6_final.odb RESULTS_DIR=$(TILE_FINAL) RCX_RULES=$(RCX_RULES) \
 	  openroad -no_splash -exit -threads 8 flow/rsse_tile/eco_extract.tcl > $(TILE_WORK)/logs/ihp-sg13g2/rsse_tile/eco/6_0_extract.log 2>&1 \
@@ -145,6 +150,12 @@ $(TILE_WORK)/eco.done: $(TILE_KEYS)/eco.key $(TILE_WORK)/final.done
 	  FILL_CELLS="$$($(TILE_ROUTE_FLOW) -s print-FILL_CELLS | sed 's/^FILL_CELLS: //')" RCX_RULES=$(RCX_RULES) \
 	  openroad -no_splash -exit -threads 8 flow/rsse_tile/eco.tcl > $(TILE_WORK)/logs/ihp-sg13g2/rsse_tile/eco/6_0_eco.log 2>&1 \
 	  || { tail -20 $(TILE_WORK)/logs/ihp-sg13g2/rsse_tile/eco/6_0_eco.log; exit 1; }
+	touch $@
+
+$(TILE_WORK)/eco.done: $(TILE_KEYS)/eco_finish.key $(TILE_WORK)/eco_route.done
+	$(ECO_ENV) FILL_CELLS="$$($(TILE_ROUTE_FLOW) -s print-FILL_CELLS | sed 's/^FILL_CELLS: //')" \
+	  openroad -no_splash -exit -threads 8 flow/rsse_tile/eco_finish.tcl > $(TILE_WORK)/logs/ihp-sg13g2/rsse_tile/eco/6_0_finish.log 2>&1 \
+	  || { tail -20 $(TILE_WORK)/logs/ihp-sg13g2/rsse_tile/eco/6_0_finish.log; exit 1; }
 	cp $(TILE_FINAL)/6_1_fill.sdc $(TILE_FINAL)/6_final.sdc
 	$(TILE_ECO_FLOW) do-6_report do-gds
 	touch $@

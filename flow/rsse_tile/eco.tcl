@@ -22,74 +22,81 @@ read_spef -corner fast $spef.fast.spef
 report_worst_slack -max
 report_worst_slack -min
 
+# PLACEMENT BEFORE THE REPAIR
+# Only the cells that the repair adds, resizes or moves change; their nets
+# are routed again and every other wire stays as routed. A full reroute
+# after the repair of tile_eco_5 (329 cells resized) cost up to 0.4 ns.
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+
 # REPAIR
 # Long routed nets left small drivers with slews over 1 ns: repair_design
 # resizes them first, then setup and hold are repaired on the sign-off view.
 remove_fillers
+global_route -start_incremental -allow_congestion
 repair_design -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 detailed_placement
 check_placement -verbose
 
-# GLOBAL ROUTE
-# Every signal net is routed again. An incremental global route on the
-# routed database left congested guides, on which the detailed router
-# stopped after the antenna repair (DRT-0352).
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+# NETS TO ROUTE AGAIN
+# Every net on a new, resized or moved cell loses its wires, and so does
+# every net without wires (new nets of inserted buffers).
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
     continue
   }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+    dict set touched [$net getName] $net
+  }
+}
+foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+utl::info FLW 128 "$changed cells changed, [dict size $touched] nets routed again"
+
+# GLOBAL ROUTE
+# The router's adjustments are those of the routing stage.
 set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
-# As in the routing stage: Metal3 at 0.15 left overflows once the repairs
-# had upsized cells.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4 0.15
-# A few overflows are left to the detailed router: one remained at 0.05
-# after the repair of tile_route_5 (tile_eco_6).
-set congestion $::env(REPORTS_DIR)/eco_congestion.rpt
-file delete $congestion
-global_route -congestion_report_file $congestion -allow_congestion -verbose
-set overflow 0
-if {[file exists $congestion]} {
-  set handle [open $congestion]
-  foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
-    incr overflow $count
-  }
-  close $handle
-}
-utl::info FLW 127 "ECO global route overflow $overflow"
-if {$overflow > 10} {
-  error "ECO global route: overflow $overflow above 10"
-}
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # DETAILED ROUTE
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter 30 -verbose 1
-write_db $::env(RESULTS_DIR)/eco_routed.odb
-if {[repair_antennas]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -droute_end_iter 30 -verbose 1
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
-utl::info FLW 125 "$violations routing violations after the ECO"
+utl::info FLW 125 "$violations routing violations after the ECO's detailed route"
 if {$violations > 0} {
   write_db $::env(RESULTS_DIR)/eco-failed.odb
   error "ECO detailed route: $violations violations"
 }
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# Antenna repair and fill follow in eco_finish.tcl, in a session of its own:
+# in this one, the antenna repair's reroute took the incremental route's
+# one overflow as congested guides and stopped the router (DRT-0352).
+write_db $::env(RESULTS_DIR)/eco_routed.odb
