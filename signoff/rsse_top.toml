@@ -5,6 +5,7 @@ design = "designs/rsse_top.json"
 results = "build/rsse_top/results/ihp-sg13g2/rsse_top/base"
 tile_views = "build/rsse_top/tile_views"
 tile_results = "build/rsse_tile/results/ihp-sg13g2/rsse_tile/eco"
+sram_views = "build/rsse_top/sram"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -12,8 +13,9 @@ odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
 # MACROS
-[[macro]]
+[[macro]]                      # the layout's LEF: the kit's, with its Metal4 obstructions made the top's own (flow/scripts/sram_lef.py)
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lef = "$sram_views/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"
 
 [[macro]]
 name = "rsse_tile"

@@ -22,7 +22,10 @@ export SYNTH_CANONICALIZE_TCL = flow/rsse_top/synth.tcl
 SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export TILE_VIEWS ?= build/rsse_top/tile_views
-export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef $(TILE_VIEWS)/rsse_tile.lef
+# The SRAM's LEF is the run-time copy whose Metal4 obstructions the
+# floorplan creates as the top's own (flow/scripts/sram_lef.py).
+export SRAM_VIEW_DIR ?= build/rsse_top/sram
+export ADDITIONAL_LEFS = $(SRAM_VIEW_DIR)/$(SRAM).lef $(TILE_VIEWS)/rsse_tile.lef
 export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds
 export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
 
@@ -34,6 +37,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_VIEWS)/rsse_tile_fast.lib
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 0.05
+# The platform lets repairs swap only cells of one width. At the tree,
+# fanout chains of sg13g2_buf_1 with 0.9 ns slews then stayed as they were
+# (top_cts_1, -1.52 ns): repairs may resize freely, and legalisation follows.
+export MATCH_CELL_FOOTPRINT = 0
 
 # FLOORPLAN
 # The 3:2 outline comes from the synthesised area and the tile's size

@@ -174,7 +174,10 @@ set gap [expr {([$core dy] - 4 * $pair_height) / 5}]
 if {$gap < round(60.0 * $dbu)} {
   utl::error FLW 106 "logic channels of [expr {$gap / double($dbu)}] um between SRAM pairs are below 60 um"
 }
-set sram_x [snap [$core xMin] $grid_x [$core xMin]]
+# The street west of the column carries the wires that cannot cross a pair.
+set street [expr {round($::env(SRAM_STREET) * $dbu)}]
+set sram_x [snap [expr {[$core xMin] + $street}] $grid_x [$core xMin]]
+odb::dbBlockage_create $block [$core xMin] [$core yMin] $sram_x [$core yMax]
 if {$sram_x + $sram_width + $margin > $cluster_x} {
   utl::error FLW 107 "the SRAM column overlaps the tile cluster"
 }
@@ -200,6 +203,33 @@ for {set pair 0} {$pair < 4} {incr pair} {
   odb::dbBlockage_create $block $east $y [expr {$east + $halo}] $top
   odb::dbBlockage_create $block [$core xMin] [expr {$y + $sram_height}] $east [expr {$y + $sram_height + $pair_gap}]
 }
+
+# SRAM METAL4 OBSTRUCTIONS
+# The SRAM's LEF copy has no Metal4 obstructions: global routing took them
+# as blockages of Metal5 too, and Metal5 is the only layer over the column
+# that the SRAMs leave free (a probe on top_cts_1's database: Metal5 tracks
+# 523,411 -> 676,864). The same rectangles, in each macro's orientation,
+# are the top's own Metal4 obstructions.
+source $::env(SRAM_VIEW_DIR)/obstructions.tcl
+set obs_layer [$tech findLayer $::sram_obs_layer]
+set obstructions 0
+foreach sram $srams {
+  set box [$sram getBBox]
+  set orient [$sram getOrient]
+  foreach rect $::sram_obs_rects {
+    lassign [lmap value $rect {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$sram_height - $y2}] [expr {$sram_height - $y1}]] y1 y2
+    }
+    if {$orient in {MY R180}} {
+      lassign [list [expr {$sram_width - $x2}] [expr {$sram_width - $x1}]] x1 x2
+    }
+    odb::dbObstruction_create $block $obs_layer [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}] \
+        [expr {[$box xMin] + $x2}] [expr {[$box yMin] + $y2}]
+    incr obstructions
+  }
+}
+utl::info FLW 110 "$obstructions $::sram_obs_layer obstructions over [llength $srams] SRAMs"
 
 foreach inst [concat [dict values $tiles] $srams] {
   set box [$inst getBBox]

@@ -24,8 +24,9 @@ report_checks -path_delay min -scenes fast -group_path_count 3 -format end -digi
 # HOLD
 # Setup was repaired after the tree. Global-route parasitics read setup
 # worse than extraction does, so only hold is repaired here.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# The incremental router follows the edits from its start, so it starts first.
 global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -21,6 +21,12 @@ SRAMS = 8
 PAIRS = 4
 CHANNELS = PAIRS + 1   # logic channels of the SRAM column
 MIN_CHANNEL = 60.0
+# Routing street between the core's west edge and the SRAM column, free of
+# cells. No wire crosses an SRAM upright: its Metal4 obstructions close every
+# gap between its supply stripes 47 um from the pin edge, and Metal2 and
+# Metal3 are closed over it. About 220 nets cross the busiest pair, and
+# detour round the column's ends (top_route_2).
+STREET = 80.0
 
 
 def lef_size(path, macro):
@@ -67,14 +73,15 @@ def main():
         core_width = width - 2 * MARGIN_X
         # Cells stand only in the west column.
         column = core_width - cluster_width - CLUSTER_MARGIN
-        free = column * core_height - fixed
+        free = (column - STREET) * core_height - fixed
         gap = (core_height - PAIRS * (2 * sram_height + PAIR_GAP)) / CHANNELS
-        if free * arguments.density / 100.0 >= area and column >= sram_width + HALO and gap >= MIN_CHANNEL:
+        if free * arguments.density / 100.0 >= area and column >= STREET + sram_width + HALO and gap >= MIN_CHANNEL:
             break
         rows += 1
 
     print(f"# {area:.0f} um2 of cells with scan flip-flops, {100 * area / free:.1f}% of {free:.0f} um2 free")
     print(f"# tile {tile_width:.2f} x {tile_height:.2f} um, SRAM column {column:.2f} um, SRAM channels {gap:.2f} um")
+    print(f"export SRAM_STREET = {STREET:.2f}")
     print(f"export DIE_AREA = 0 0 {width:.2f} {height:.2f}")
     print(f"export CORE_AREA = {MARGIN_X:.2f} {MARGIN_Y:.2f} {width - MARGIN_X:.2f} {height - MARGIN_Y:.2f}")
 

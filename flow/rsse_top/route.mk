@@ -2,6 +2,9 @@
 # that a change here reruns only routing and what follows.
 include flow/rsse_top/config.mk
 
+# Detailed routing is most of the run: eight threads, pinned so that runs repeat.
+export NUM_CORES = 8
+
 # GLOBAL ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/rsse_top/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/rsse_top/global_routed.tcl

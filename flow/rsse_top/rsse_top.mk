@@ -5,8 +5,16 @@ TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/rsse_top/base
 TOP_KEYS = $(TOP_WORK)/keys
 TILE_VIEWS ?= $(TOP_WORK)/tile_views
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/rsse_top/config.mk WORK_HOME=$(TOP_WORK) \
-    VERILOG_FILES="$(TOP_RTL)" TILE_VIEWS=$(TILE_VIEWS)
+    VERILOG_FILES="$(TOP_RTL)" TILE_VIEWS=$(TILE_VIEWS) SRAM_VIEW_DIR=$(SRAM_VIEW_DIR)
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+# Run-time copy of the SRAM's LEF whose Metal4 obstructions become the top's
+# own (flow/scripts/sram_lef.py); sign-off names the same copy.
+SRAM_VIEW_DIR = $(TOP_WORK)/sram
+SRAM_COPY = $(SRAM_VIEW_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+$(SRAM_COPY): $(SRAM_LEF) flow/scripts/sram_lef.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/scripts/sram_lef.py $(SRAM_LEF) $@ $(SRAM_VIEW_DIR)/obstructions.tcl
 
 $(TOP_KEYS)/netlist.key: $(TILE_KEYS)/tools.txt $(TOP_RTL) constraints/rsse_top.sdc flow/rsse_top/config.mk \
     flow/rsse_top/synth.tcl flow/scripts/rtl_files.py FORCE
@@ -14,7 +22,7 @@ $(TOP_KEYS)/netlist.key: $(TILE_KEYS)/tools.txt $(TOP_RTL) constraints/rsse_top.
 
 $(TOP_KEYS)/floorplan.key: $(TOP_KEYS)/netlist.key flow/rsse_top/outline.py flow/rsse_top/floorplan.tcl \
     flow/rsse_top/pdn.tcl flow/rsse_top/pdn_post.tcl flow/rsse_top/route.tcl flow/lib/scan.tcl \
-    flow/lib/tracks.tcl FORCE
+    flow/lib/tracks.tcl $(SRAM_COPY) FORCE
 	$(content_key)
 
 $(TOP_KEYS)/place.key: $(TOP_KEYS)/floorplan.key flow/rsse_top/scan.tcl flow/rsse_top/pins.tcl flow/rsse_top/crossing.tcl \
@@ -32,7 +40,7 @@ $(TILE_VIEWS)/views.done: $(TILE_WORK)/abstract.done
 
 # SYNTHESIS
 # The netlist needs no tile views; the database and the outline do.
-$(TOP_WORK)/netlist.done: $(TOP_KEYS)/netlist.key
+$(TOP_WORK)/netlist.done: $(TOP_KEYS)/netlist.key | $(SRAM_COPY)
 	@echo "=== rsse_top synthesis: $(TOP_RTL)"
 	$(TOP_FLOW) do-yosys-canonicalize do-yosys
 	$(PYTHON) flow/scripts/cell_count.py $(TOP_RESULTS)/1_2_yosys.v $(SLOW_LIBERTY) | tee $(TOP_REPORTS)/cell_count.txt
@@ -77,7 +85,7 @@ top-check: $(TOP_WORK)/place.done
 # routed tile's layout from TILE_GDS.
 TILE_GDS ?= $(TILE_FINAL)/6_final.gds
 TOP_ROUTE_FLOW = $(ORFS) DESIGN_CONFIG=flow/rsse_top/route.mk WORK_HOME=$(TOP_WORK) \
-    VERILOG_FILES="$(TOP_RTL)" TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_GDS)
+    VERILOG_FILES="$(TOP_RTL)" TILE_VIEWS=$(TILE_VIEWS) SRAM_VIEW_DIR=$(SRAM_VIEW_DIR) TILE_GDS=$(TILE_GDS)
 
 $(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key flow/rsse_top/cts_pre.tcl flow/rsse_top/cts_post.tcl FORCE
 	$(content_key)
@@ -131,7 +139,7 @@ top-route-timing: $(TOP_WORK)/final.done
 CI_TARGETS += ci-top
 
 .PHONY: ci-top
-ci-top:
+ci-top: $(SRAM_COPY)
 	$(SIGNOFF) run signoff/rsse_top.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) top-netlist
 	$(SIGNOFF) run signoff/rsse_top.toml --early $(TOP_RESULTS)/1_2_yosys.v

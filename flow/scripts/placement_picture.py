@@ -1,7 +1,11 @@
 """Draw a placed database as a PNG: macros, blocks, flops, clock cells, logic and pins.
 
-Run as: openroad -python -no_splash -exit flow/scripts/placement_picture.py ODB PNG [WIDTH_PX]
+Run as: openroad -python -no_splash -exit flow/scripts/placement_picture.py ODB PNG [WIDTH_PX] [CONGESTION_RPT]
+
+With a global router's congestion report, each gcell with overflow is drawn
+on top: red for horizontal, blue for vertical congestion.
 """
+import re
 import struct
 import sys
 import zlib
@@ -19,7 +23,11 @@ COLOURS = {
     "logic": (90, 90, 90),
     "pin": (0, 150, 0),
     "outline": (0, 0, 0),
+    "Horizontal": (230, 0, 0),
+    "Vertical": (0, 60, 230),
 }
+MARKER = re.compile(r"violation type: (Horizontal|Vertical) congestion.*?overflow:(\d+).*?"
+                    r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", re.S)
 
 
 def kind_of(instance):
@@ -87,6 +95,20 @@ def main():
                 centre_y = (shape.yMin() + shape.yMax()) // 2
                 half = int(2 / scale)
                 fill(odb.Rect(centre_x - half, centre_y - half, centre_x + half, centre_y + half), COLOURS["pin"])
+
+    # CONGESTION
+    if len(sys.argv) > 4:
+        text = open(sys.argv[4]).read()
+        markers = MARKER.findall(text)
+        if text.count("violation type:") != len(markers):
+            sys.exit(f"placement_picture: {len(markers)} of {text.count('violation type:')} markers parsed")
+        dbu = block.getDbUnitsPerMicron()
+        overflow = {"Horizontal": 0, "Vertical": 0}
+        for direction, count, x0, y0, x1, y1 in markers:
+            overflow[direction] += int(count)
+            box = odb.Rect(*(int(float(v) * dbu) for v in (x0, y0, x1, y1)))
+            fill(box, COLOURS[direction])
+        print(f"placement_picture: {len(markers)} congested gcells, overflow {overflow}")
 
     raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in image)
     chunks = [(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)), (b"IDAT", zlib.compress(raw, 9)), (b"IEND", b"")]
