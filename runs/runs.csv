@@ -31,3 +31,8 @@ tile_route_5,rsse_tile,664f906,3,routed,,,,,0,1,34304,840.00 x 840.00,,post-tree
 tile_eco_6,rsse_tile,664f906,3,ECO global route,,,,,1,,34304,840.00 x 840.00,,repair -1.57 to +0.048 ns on the extracted view; one Metal3 overflow stopped the ECO
 signoff_top_1,rsse_top,8fe03f2,3,synthesis,,,,,,,21841,2744.28 x 1829.52,,whole sign-off run on the netlist: SIGNOFF OPEN; recorded
 tile_eco_7,rsse_tile,664f906,3,ECO detailed route,,,,,1,117,34304,840.00 x 840.00,,stopped after iteration 8 (13507 -> 117 violations)
+tile_eco_8,rsse_tile,34bb6a1,3,routed ECO,-1.563,-73.36,0.035,,1,0,34304,840.00 x 840.00,72.2,incremental ECO: 1400 cells changed and 2710 nets routed again; legalisation moved unchanged cells up to 175 um; whole sign-off (DRC LVS routing antenna gatesim crossings pass)
+tile_eco_9,rsse_tile,34bb6a1+work,3,routed ECO,-9.124,-190.8,,,1,0,34304,840.00 x 840.00,,unchanged cells locked during legalisation: resized cells moved up to 156 um; reverted
+top_cts_2,rsse_top,34bb6a1+work,3,clock tree,-5.701,-997.8,0.107,-0.001,17027,,,2744.28 x 1829.52,,SRAM Metal4 obstructions in the top; free resizing; broadcast register drives 0.8 pF unbuffered; global route stopped after 20 iterations
+top_grt_p1,rsse_top,34bb6a1+work,3,global route probe,,,,,3809,,,2744.28 x 1829.52,,top_cts_2 database with the clock non-default rules off; 30 iterations; overflow at the SRAM pin edges and around the cluster centre
+top_route_3,rsse_top,c5dc6d7,3,global route,-2.920,-1312.6,0.053,-0.003,3606,,,2800.98 x 1867.32,,80 um street west of the SRAM column; clock non-default rules off; 30 iterations; overflow at the SRAM pin edges (wires escaping over the SRAMs through dead-end Metal4 gaps) and round the cluster centre

@@ -39,8 +39,8 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDI
 export HOLD_SLACK_MARGIN = 0.05
 # The platform lets repairs swap only cells of one width. At the tree,
 # fanout chains of sg13g2_buf_1 with 0.9 ns slews then stayed as they were
-# (top_cts_1, -1.52 ns): repairs may resize freely, and legalisation follows.
-export MATCH_CELL_FOOTPRINT = 0
+# (top_cts_1, -1.52 ns). The platform's own setting overrides one made here,
+# so flow/rsse_top/rsse_top.mk passes MATCH_CELL_FOOTPRINT=0 to make.
 
 # FLOORPLAN
 # The 3:2 outline comes from the synthesised area and the tile's size

@@ -62,13 +62,13 @@ set channel_y [expr {int(20.0 * $dbu / $track_y) * $track_y}]
 
 # The east, north and south margins give the router room to reach the pins
 # on the outer edges of the NE and SE tiles.
-set margin [expr {round(20.0 * $dbu)}]
+set margin [expr {round($::env(CLUSTER_MARGIN) * $dbu)}]
 set cluster_width [expr {2 * $tile_width + $channel_x}]
 set cluster_height [expr {2 * $tile_height + $channel_y}]
 set cluster_x [snap [expr {[$core xMax] - $margin - $cluster_width}] $grid_x [$core xMin]]
 set cluster_y [snap [expr {([$core yMin] + [$core yMax] - $cluster_height) / 2}] $grid_y [$core yMin]]
 if {$cluster_y - [$core yMin] < $margin} {
-  utl::error FLW 103 "core height leaves less than 20 um around the tile cluster"
+  utl::error FLW 103 "core height leaves less than $::env(CLUSTER_MARGIN) um around the tile cluster"
 }
 set east_x [expr {$cluster_x + $tile_width + $channel_x}]
 set north_y [expr {$cluster_y + $tile_height + $channel_y}]
@@ -165,10 +165,28 @@ set sram_master [[lindex $srams 0] getMaster]
 set sram_width [$sram_master getWidth]
 set sram_height [$sram_master getHeight]
 
-# Five logic channels of equal height share what the macros leave. The two
-# macros of a pair stand one row apart: their edge shapes come within 0.03 um
-# of the outline.
-set pair_gap $grid_y
+# PIN EDGES ON THE ROUTING GRID
+# Global routing gives a pin the gcell that holds it (7.2 um, 15 Metal2
+# pitches from the die origin). An SRAM pin lies 0.26 um inside the pin edge;
+# where that gcell was mostly macro, it had no Metal2 left and every pin in
+# it overflowed (top_route_3: 1,118 overflows at a pin edge 4.14 um above a
+# gcell boundary, 20 at 6.66). Each pin edge therefore stands 0.8 um inside
+# a gcell that is otherwise channel: a lower macro's bottom edge 0.8 um
+# below a gcell boundary, an upper macro's top edge 0.8 um above one. The
+# gap between the two macros of a pair makes the second hold as well; it is
+# at least one row, since their edge shapes come within 0.03 um of the
+# outline.
+set gcell [expr {15 * round(0.48 * $dbu)}]
+set edge_offset [expr {round(0.8 * $dbu)}]
+proc modulo {value base} {
+  return [expr {(($value % $base) + $base) % $base}]
+}
+set pair_gap [modulo [expr {$edge_offset - (-$edge_offset + 2 * $sram_height)}] $gcell]
+while {$pair_gap < $grid_y} {
+  incr pair_gap $gcell
+}
+
+# Five logic channels of equal height share what the macros leave.
 set pair_height [expr {2 * $sram_height + $pair_gap}]
 set gap [expr {([$core dy] - 4 * $pair_height) / 5}]
 if {$gap < round(60.0 * $dbu)} {
@@ -184,7 +202,8 @@ if {$sram_x + $sram_width + $margin > $cluster_x} {
 
 set halo [expr {round(10.0 * $dbu)}]
 for {set pair 0} {$pair < 4} {incr pair} {
-  set y [snap [expr {[$core yMin] + ($pair + 1) * $gap + $pair * $pair_height}] $grid_y [$core yMin]]
+  set y [expr {[$core yMin] + ($pair + 1) * $gap + $pair * $pair_height}]
+  set y [expr {$y - [modulo [expr {$y + $edge_offset}] $gcell]}]
   set lower [dict get $roles [lindex $order [expr {2 * $pair}]]]
   set upper [dict get $roles [lindex $order [expr {2 * $pair + 1}]]]
   $lower setOrient R0

@@ -3,11 +3,13 @@
 # most, so it keeps the largest reserve. Metal5 is the only layer over the
 # tiles and carries the long nets between them, so it keeps nearly all its
 # tracks, as does Metal4, which takes the south pins and the channels'
-# vertical runs. The placer read its own adjustments at the floorplan;
-# these bind the router alone.
+# vertical runs. Metal3 at 0.5 left the SRAM channels short of horizontal
+# tracks, and their wires escaped over the SRAMs on Metal5 through the
+# dead-end gaps of the macros' Metal4 (top_route_3). The placer read its own
+# adjustments at the floorplan; these bind the router alone.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 

@@ -14,7 +14,10 @@ SITE = 0.48
 MARGIN_X = 36 * SITE   # core to die, room for the ring
 MARGIN_Y = 5 * ROW
 CHANNEL = 20.0         # plain channel between tiles, at most
-CLUSTER_MARGIN = 20.0  # tile cluster to the core's edge
+# Tile cluster to the core's edge. The east tiles' broadcast and result pins
+# face the east margin, and their nets turn there: at 20 um its gcells
+# overflowed (top_route_3).
+CLUSTER_MARGIN = 30.0
 HALO = 10.0            # cell-free band around each SRAM pair
 PAIR_GAP = ROW         # between the two macros of a pair
 SRAMS = 8
@@ -45,8 +48,9 @@ def main():
     parser.add_argument("sram_lef")
     # Global placement finds 7% more cell area than this estimate (a tie
     # cell for each of about 2,000 tied pins) and 2% less free area (rows stop
-    # short of the halos), so 52% here gives 57% there.
-    parser.add_argument("--density", type=float, default=52.0)
+    # short of the halos). At 52% here, the tree and its repairs left the
+    # column at 87% and moved cells up to 230 um (top_cts_3), so 46%.
+    parser.add_argument("--density", type=float, default=46.0)
     arguments = parser.parse_args()
 
     cells = cell_count.read_liberty(arguments.liberty)
@@ -82,6 +86,7 @@ def main():
     print(f"# {area:.0f} um2 of cells with scan flip-flops, {100 * area / free:.1f}% of {free:.0f} um2 free")
     print(f"# tile {tile_width:.2f} x {tile_height:.2f} um, SRAM column {column:.2f} um, SRAM channels {gap:.2f} um")
     print(f"export SRAM_STREET = {STREET:.2f}")
+    print(f"export CLUSTER_MARGIN = {CLUSTER_MARGIN:.2f}")
     print(f"export DIE_AREA = 0 0 {width:.2f} {height:.2f}")
     print(f"export CORE_AREA = {MARGIN_X:.2f} {MARGIN_Y:.2f} {width - MARGIN_X:.2f} {height - MARGIN_Y:.2f}")
 

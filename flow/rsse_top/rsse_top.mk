@@ -4,7 +4,9 @@ TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/rsse_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/rsse_top/base
 TOP_KEYS = $(TOP_WORK)/keys
 TILE_VIEWS ?= $(TOP_WORK)/tile_views
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/rsse_top/config.mk WORK_HOME=$(TOP_WORK) \
+# The platform sets MATCH_CELL_FOOTPRINT itself, so only the command line
+# frees the repairs' sizing (flow/rsse_top/config.mk).
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/rsse_top/config.mk WORK_HOME=$(TOP_WORK) MATCH_CELL_FOOTPRINT=0 \
     VERILOG_FILES="$(TOP_RTL)" TILE_VIEWS=$(TILE_VIEWS) SRAM_VIEW_DIR=$(SRAM_VIEW_DIR)
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 # Run-time copy of the SRAM's LEF whose Metal4 obstructions become the top's
@@ -84,7 +86,7 @@ top-check: $(TOP_WORK)/place.done
 # Settings after the tree are in flow/rsse_top/route.mk. The GDS merges the
 # routed tile's layout from TILE_GDS.
 TILE_GDS ?= $(TILE_FINAL)/6_final.gds
-TOP_ROUTE_FLOW = $(ORFS) DESIGN_CONFIG=flow/rsse_top/route.mk WORK_HOME=$(TOP_WORK) \
+TOP_ROUTE_FLOW = $(ORFS) DESIGN_CONFIG=flow/rsse_top/route.mk WORK_HOME=$(TOP_WORK) MATCH_CELL_FOOTPRINT=0 \
     VERILOG_FILES="$(TOP_RTL)" TILE_VIEWS=$(TILE_VIEWS) SRAM_VIEW_DIR=$(SRAM_VIEW_DIR) TILE_GDS=$(TILE_GDS)
 
 $(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key flow/rsse_top/cts_pre.tcl flow/rsse_top/cts_post.tcl FORCE
