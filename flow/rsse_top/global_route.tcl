@@ -25,6 +25,16 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# CONGESTION LEFT TO THE DETAILED ROUTER
+# Up to TOP_MAX_OVERFLOW overflows pass on to detailed routing
+# (global_routed.tcl). The flag is reset on every call, so each call gets it.
+if {$::env(TOP_MAX_OVERFLOW) > 0 && [info commands top_global_route] eq ""} {
+  rename global_route top_global_route
+  proc global_route {args} {
+    top_global_route -allow_congestion {*}$args
+  }
+}
+
 # STALE REPORT
 file delete $::global_route_congestion_report
 

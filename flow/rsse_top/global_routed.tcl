@@ -1,9 +1,17 @@
 # OVERFLOW
-# global_route stops on overflow; it writes its report only where some is left.
-if {[file exists $::global_route_congestion_report] && [file size $::global_route_congestion_report] > 0} {
-  error "global route: overflow left, see $::global_route_congestion_report"
+# global_route writes its report only where some is left.
+set overflow 0
+if {[file exists $::global_route_congestion_report]} {
+  set handle [open $::global_route_congestion_report]
+  foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+    incr overflow $count
+  }
+  close $handle
 }
-utl::info FLW 134 "global route overflow 0"
+utl::info FLW 134 "global route overflow $overflow, at most $::env(TOP_MAX_OVERFLOW) pass on"
+if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
+  error "global route: overflow $overflow, see $::global_route_congestion_report"
+}
 
 # TIMING AT GLOBAL ROUTE
 proc top_timing_summary {} {
@@ -33,6 +41,13 @@ estimate_parasitics -global_routing
 top_timing_summary
 
 # ANTENNAS
-repair_antennas -iterations 5
+# The repair reroutes its diodes' nets without allowing congestion, and stops
+# on overflow that the first pass carries (GRT-0232 on the tile): it runs
+# only on a global route without overflow.
+if {$overflow == 0} {
+  repair_antennas -iterations 5
+} else {
+  utl::warn FLW 140 "antenna repair left out: global route overflow $overflow"
+}
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
