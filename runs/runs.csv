@@ -36,3 +36,4 @@ tile_eco_9,rsse_tile,34bb6a1+work,3,routed ECO,-9.124,-190.8,,,1,0,34304,840.00 
 top_cts_2,rsse_top,34bb6a1+work,3,clock tree,-5.701,-997.8,0.107,-0.001,17027,,,2744.28 x 1829.52,,SRAM Metal4 obstructions in the top; free resizing; broadcast register drives 0.8 pF unbuffered; global route stopped after 20 iterations
 top_grt_p1,rsse_top,34bb6a1+work,3,global route probe,,,,,3809,,,2744.28 x 1829.52,,top_cts_2 database with the clock non-default rules off; 30 iterations; overflow at the SRAM pin edges and around the cluster centre
 top_route_3,rsse_top,c5dc6d7,3,global route,-2.920,-1312.6,0.053,-0.003,3606,,,2800.98 x 1867.32,,80 um street west of the SRAM column; clock non-default rules off; 30 iterations; overflow at the SRAM pin edges (wires escaping over the SRAMs through dead-end Metal4 gaps) and round the cluster centre
+tile_eco_10,rsse_tile,7079e14,3,routed ECO,-1.563,-73.36,0.035,,1,0,34304,840.00 x 840.00,72.2,the committed ECO run again after tile_eco_9: same figures as tile_eco_8; whole sign-off SIGNOFF OPEN (slack and electrical open; DRC LVS routing antenna gatesim crossings constrained pass); chain flush 1344 registers

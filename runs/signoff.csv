@@ -1,4 +1,20 @@
 name,figure,value
+rsse_tile,bench_cycles,6000
+rsse_tile,bench_latency_cycles,224
+rsse_tile,bench_throughput_pct,100
+rsse_tile,cell_area_um2,490919
+rsse_tile,core_area_um2,679536
+rsse_tile,die_area_um2,705600
+rsse_tile,excepted_endpoints,1656
+rsse_tile,exceptions,6
+rsse_tile,hold_slack_ns,0.034581
+rsse_tile,multicycles,3
+rsse_tile,period_ns,7.27
+rsse_tile,power_mw,58.9602
+rsse_tile,setup_slack_ns,-1.56269
+rsse_tile,synth_cells,45761
+rsse_tile,timed_endpoints,8502
+rsse_tile,wire_length_um,1.93543e+06
 rsse_top,bench_cycles,6000
 rsse_top,bench_latency_cycles,224
 rsse_top,bench_throughput_pct,100
