@@ -18,7 +18,7 @@ export SKIP_ANTENNA_REPAIR = 1
 # DETAILED ROUTING
 export PRE_DETAIL_ROUTE_TCL = flow/rsse_top/detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = flow/rsse_top/routed.tcl
-export DETAILED_ROUTE_END_ITERATION = 12
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # FIRST PASS
 # The SRAM column's channels still overflow after 50 global-route rounds
