@@ -33,12 +33,19 @@ report_checks -path_delay min -scenes fast -group_path_count 3 -format end -digi
 # Setup was repaired after the tree. Global-route parasitics read setup
 # worse than extraction does, so only hold is repaired here.
 # The incremental router follows the edits from its start, so it starts first.
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-top_timing_summary
+# With overflow left, the estimate follows detours that detailed routing will
+# not take (hold -3.25 ns at slow after 50 rounds with 2,010 overflows), and
+# the repair is left out.
+if {$overflow == 0} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  top_timing_summary
+} else {
+  utl::warn FLW 141 "hold repair left out: global route overflow $overflow"
+}
 
 # ANTENNAS
 # The repair reroutes its diodes' nets without allowing congestion, and stops

@@ -7,8 +7,9 @@ export NUM_CORES = 8
 
 # GLOBAL ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/rsse_top/global_route.tcl
-# Overflow was still falling after 30 rounds (top_route_3).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+# Overflow fell from 1,817 to 1,759 between rounds 30 and 50 (probe on the
+# floorplan of bfd9eb1): 30 rounds.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 export POST_GLOBAL_ROUTE_TCL = flow/rsse_top/global_routed.tcl
 # Setup repair at global route is slow and judges against pessimistic
 # parasitics: global_routed.tcl repairs hold alone, then antennas.
