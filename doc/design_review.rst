@@ -54,7 +54,7 @@ First review
      - serious
      - Fill counter holds every output at 0 until the first result of the stream leaves; recompute history restarts empty.
      - ``reset`` run; gate-level runs from random starts
-     - reset run passes; from random starts 20 of 20 pass at RTL after the ring fix of 8fe03f2 (``tests/random_start``); gate level from random starts not run again
+     - reset run passes; from random starts 20 of 20 pass at RTL after the ring fix of 8fe03f2 (``tests/random_start``); the tile's gate-level runs pass (``tile_eco_10``)
    * - DR-7
      - A synchronised configuration lands on an undefined slot; a status read tears.
      - serious
@@ -78,7 +78,7 @@ First review
      - serious
      - Memory enables gated by ``scan_en``.
      - shift-mode gate-level run; enable gating in ``rsse_sram``
-     - ``tests/scan`` shift run passes on placed netlists of both levels (8 macros, no enable in 134,992 macro clock edges); final netlists not run
+     - ``tests/scan`` shift run passes on placed netlists of both levels (8 macros, no enable in 134,992 macro clock edges) and on the tile's final netlist (1,344 registers, ``tile_eco_10``); the top's final netlist not run
    * - DR-11
      - R1 holds the other polarization during stage 2.
      - rule
@@ -120,7 +120,7 @@ First review
      - rule
      - Own script adds the top's drop at the tile pins to the tile's own.
      - IR sum script after sign-off
-     - ``flow/scripts/ir_sum.py`` written; tile 0.31% (VDD) alone; top IR not run: open
+     - ``flow/scripts/ir_sum.py`` written; tile 0.35% (VDD) alone (``tile_eco_10``); top IR not run: open
    * - DR-18
      - A null slot's decision enters the feedback history.
      - rule

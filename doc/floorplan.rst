@@ -350,3 +350,54 @@ iterations, 42,744 of them on Metal4, and 10.2 m of global route against
 4.2 m for the pairs. Every vertical route through the SRAM rows had to use
 three 137 um channels, each also packed with logic, so the flow keeps the
 pairs.
+
+The SRAM's Metal4 obstructions are now the top's own: the flow reads the
+kit's LEF through a run-time copy without them (``flow/scripts/sram_lef.py``)
+and the floorplan creates the same rectangles over each SRAM. The same
+rectangles also show why no wire crosses a pair upright. Every gap between
+the SRAM's Metal4 supply stripes is closed by a Metal4 bar 47.3 um to
+53.2 um from the pin edge, and Metal2 and Metal3 are closed over the whole
+macro. About 220 nets have pins on both sides of the busiest pair, so they
+go round the column's ends. Three changes follow from the congestion maps
+of the second pass (``runs/2026-12-24_second_pass.rst``):
+
+* An 80 um routing street, free of cells, between the core's west edge and
+  the SRAM column. The column stood against the core's edge, and only its
+  east side was open.
+* Each SRAM pin edge stands 0.8 um inside a 7.2 um routing cell that is
+  otherwise channel. A pin lies 0.26 um inside the edge, and where its
+  routing cell was mostly macro, it had no Metal2 left. The pair gap is
+  8.46 um so that both macros of a pair meet this.
+* The clock tree's non-default rules are taken off before global routing.
+  One root net over pair 1 counted 200 tracks in each cell that it crossed.
+
+.. list-table:: Top global route, overflow
+   :header-rows: 1
+
+   * - run
+     - floorplan
+     - rounds
+     - overflow
+   * - ``top_cts_2``
+     - SRAM Metal4 obstructions in the top
+     - 20
+     - 17,027
+   * - ``top_grt_p1``
+     - as ``top_cts_2``, clock rules off
+     - 30
+     - 3,809
+   * - ``top_route_3``
+     - street
+     - 30
+     - 3,606
+   * - ``top_route_4``
+     - street, pin edges on the routing grid, Metal3 adjustment 0.25
+     - 50
+     - 2,010
+
+Of the last 2,010, 1,825 lie round the channel between pairs 0 and 1, which
+holds the logic of survivor memories X pred and X point_low. Its horizontal
+tracks are too few, and wires escape over the macros on Metal5 through the
+dead-end Metal4 gaps. Channels of unequal height (1.5 times the mean for
+that channel, 0.6 for the top one) were tried once and failed detailed
+placement in the top channel (six cells without room).

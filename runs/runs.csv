@@ -37,3 +37,6 @@ top_cts_2,rsse_top,34bb6a1+work,3,clock tree,-5.701,-997.8,0.107,-0.001,17027,,,
 top_grt_p1,rsse_top,34bb6a1+work,3,global route probe,,,,,3809,,,2744.28 x 1829.52,,top_cts_2 database with the clock non-default rules off; 30 iterations; overflow at the SRAM pin edges and around the cluster centre
 top_route_3,rsse_top,c5dc6d7,3,global route,-2.920,-1312.6,0.053,-0.003,3606,,,2800.98 x 1867.32,,80 um street west of the SRAM column; clock non-default rules off; 30 iterations; overflow at the SRAM pin edges (wires escaping over the SRAMs through dead-end Metal4 gaps) and round the cluster centre
 tile_eco_10,rsse_tile,7079e14,3,routed ECO,-1.563,-73.36,0.035,,1,0,34304,840.00 x 840.00,72.2,the committed ECO run again after tile_eco_9: same figures as tile_eco_8; whole sign-off SIGNOFF OPEN (slack and electrical open; DRC LVS routing antenna gatesim crossings constrained pass); chain flush 1344 registers
+top_grt_q,rsse_top,bfd9eb1,3,global route probe,-3.289,-154.8,0.086,-0.014,1759,,,2857.68 x 1905.12,,floorplan of bfd9eb1 with the tile views of tile_eco_9; 50 rounds; 1680 of the overflow round the SRAM column
+top_place_w,rsse_top,bfd9eb1+work,3,detailed placement failed,,,,,,,,2857.68 x 1905.12,,SRAM channels of unequal height (1.0 1.5 1.1 0.8 0.6 of the mean); six cells without room in the top channel
+top_route_4,rsse_top,7079e14,3,global route,-2.067,-157.7,0.139,-0.004,2010,,21915,2857.68 x 1905.12,80,50 rounds; 1825 overflows round the channel between SRAM pairs 0 and 1; hold repair on the congested estimate (-3.25 ns) stopped by hand

@@ -13,17 +13,17 @@ trained against a look-ahead Gold reference, and a register ring.
 
 ![rsse_tile after routing](doc/pictures/rsse_tile_routed.png)
 
-The design is **not signed off**. The tile is routed to GDS with no routing,
-DRC or LVS fault, and misses setup at slow. The top reaches its clock tree and
-does not route: its SRAM column leaves no vertical routing across it. The
-RTL is that of 8fe03f2. The tile's layout comes from run `tile_eco_5` (tile
-RTL unchanged since 664f906; flow of 96a0c38 with the ECO stage of 3f94494
-at a Metal3 adjustment of 0.10), the top's from `top_cts_1` (96a0c38).
+The design is **not signed off**. The tile is routed to GDS, and its whole
+sign-off run is open on setup at slow and five electrical pins; every other
+check passes. The top is in its first routing pass: its global route leaves
+2,010 overflows round one SRAM channel, and the pass carries them to GDS and
+sign-off so that every failure is on record. The RTL is that of 8fe03f2.
+Figures come from the runs named below (`runs/runs.csv`,
+`runs/2026-12-24_first_full_pass.rst`, `runs/2026-12-24_second_pass.rst`);
+the tile's from `tile_eco_10` (flow of 7079e14), the top's from
+`top_route_4` and `top_route_5` (flow of df60ecb and its successor).
 
 ## Targets and results
-
-Figures come from the runs named in `runs/runs.csv` and
-`runs/2026-12-24_first_full_pass.rst`.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -32,16 +32,16 @@ Figures come from the runs named in `runs/runs.csv` and
 | bit-exact to the model | every output bit, every cycle | 11 of 11 runs pass; 20 of 20 from random starts | `signoff --only bench`, `tests/random_start` |
 | coverage | 90% lines and branches | top 100% lines, 99.7% branches; tile 100%, 100% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; tile 30 of 30 (28 of 30 by the top's bench alone) | `signoff --only mutants` |
-| clock, tile routed | 7.27 ns at slow, 1.08 V, 125 C | setup -0.504 ns, recovery -0.451 ns; hold +0.017 ns at fast | `tile_eco_5` |
-| clock, top | 7.27 ns | -1.524 ns after the tree, not routed | `top_cts_1` |
+| clock, tile routed | 7.27 ns at slow, 1.08 V, 125 C | setup -1.563 ns (228 of 2,688 endpoints), recovery met; hold +0.035 ns | `tile_eco_10` |
+| clock, top | 7.27 ns | -2.067 ns after the tree (placement parasitics) | `top_route_4` |
 | tile outline | square, 58% starting utilization | 840.00 um x 840.00 um (705,600 um2), 58.0% (394,259 um2 of cells with scan flip-flops) | `tile_place_4` |
-| block outline | 3:2 | 2,744.28 um x 1,829.52 um (5.02 mm2) | `top_cts_1` |
+| block outline | 3:2 | 2,857.68 um x 1,905.12 um (5.44 mm2) | `top_route_4` |
 | channels between tiles | at most 20 um | 19.68 um across, 19.74 um along | top floorplan |
 | size, tile | 18,000 cells (estimate) | 34,304 logic cells (1.9 times) | synthesis of `tile_place_4` |
-| size, top | 15,000 cells (estimate) | 21,841 logic cells (1.5 times) | synthesis of `top_cts_1` |
-| static IR drop | 3% per rail, end to end | tile alone 0.31% (VDD, 3.7 mV); top not run | `tile_eco_5` |
-| routing, DRC, LVS, antennas | clean | tile: 0 router violations, DRC and LVS pass, one net over the antenna ratio (227 against 200); top not routed | `tile_eco_5` |
-| flat recursion timing | positive slack | not run: needs the routed top | |
+| size, top | 15,000 cells (estimate) | 21,915 logic cells (1.5 times) | synthesis of `top_route_4` |
+| static IR drop | 3% per rail, end to end | tile alone 0.35% (VDD); top: see below | `tile_eco_10` |
+| routing, DRC, LVS, antennas | clean | tile: 0 router violations, 0 antenna nets, DRC and LVS pass; top: see below | `tile_eco_10` |
+| flat recursion timing | positive slack | see below | |
 
 ## FB_TAPS
 
@@ -80,11 +80,16 @@ content of its inputs changes:
     make signoff
 
 `tile-eco` repairs the routed tile on parasitics extracted as sign-off
-extracts them and routes it again (flow variant `eco`, whose `6_final` files
-are the tile's). `make signoff` builds every level from a clean checkout, runs
-`signoff run --record` at each level, then the chain flush (`tests/scan`), the
-flat recursion timing (`flow/flat`) and the end-to-end IR sum
-(`flow/scripts/ir_sum.py`). It stops today at the top's global route.
+extracts them, routes again the nets of the cells it changed, then repairs
+antennas and fills in a session of its own (flow variant `eco`, whose
+`6_final` files are the tile's). `make signoff` builds every level from a
+clean checkout, runs `signoff run --record` at each level, then the chain
+flush (`tests/scan`), the flat recursion timing (`flow/flat`) and the
+end-to-end IR sum (`flow/scripts/ir_sum.py`). The top's route stage is a
+first pass: it carries global-route overflow and routing violations on to
+GDS and sign-off (`TOP_MAX_OVERFLOW`, `TOP_MAX_VIOLATIONS` in
+`flow/rsse_top/route.mk`), and both limits go back to 0 once the floorplan
+routes.
 
 Tools the project needs, all on the machine image: the `signoff` command
 (the project's sign-off), OpenROAD and ORFS (`$FLOW_HOME`), Yosys with
@@ -114,9 +119,11 @@ Tools the project needs, all on the machine image: the `signoff` command
   `flow/scripts/tile_outline.py` on the synthesis of `tile_place_4`).
 - South pin order, frozen: `flow/pins/rsse_top.south` (54 pins, sample inputs
   then decision and sample outputs).
-- Block outline, not frozen: 2,744.28 um x 1,829.52 um (5.02 mm2, 3:2) from
-  `flow/rsse_top/outline.py` (`top_cts_1`). The top does not route on its
-  present floorplan, and the floorplan rework may change the outline.
+- Block outline, frozen: 2,857.68 um x 1,905.12 um (5.44 mm2, 3:2), from
+  `flow/rsse_top/outline.py` on the synthesis of `top_route_4`: the tile
+  cluster's height with 30 um margins sets the height, and the SRAM column
+  with its 80 um routing street and 46% of its free area for cells sets the
+  rest.
 
 ## Closed and open
 
