@@ -1,5 +1,6 @@
 include = "signoff/rsse_top.limits.toml"
 design = "designs/rsse_top.json"
+patience = 3                   # a 5.4 mm2 top with four tiles and eight SRAMs: DRC and extraction take longest
 
 [vars]
 results = "build/rsse_top/results/ihp-sg13g2/rsse_top/base"
