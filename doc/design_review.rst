@@ -102,13 +102,13 @@ First review
      - rule
      - Meet slew and capacitance unbuffered, or move the pins to the channel edges.
      - top electrical check after routing
-     - open: needs routing
+     - broadcast nets driven by an ``sg13g2_buf_16`` each: 0.58 pF, +3.97 ns (``top_cts_3``); the east tiles' result outputs drive about 0.7 pF at 4.1 ns slew from drivers sized for 20 fF (``top_cts_2``): open
    * - DR-15
      - SRAM DIN and address hold is about 1.0 ns at slow.
      - rule
      - Hold buffers at the macro inputs.
      - top hold timing at both corners
-     - top hold after the tree +0.055 ns slow, +0.026 ns fast (SRAM clocks 1.0 ns early); top not routed: open
+     - top hold after the tree +0.139 ns slow, -0.004 ns fast (``top_route_4``); first routing pass -3.49 ns at slow on detoured nets (``top_route_5``): open
    * - DR-16
      - Channels between tiles must stay plain.
      - rule

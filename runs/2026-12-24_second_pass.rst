@@ -70,3 +70,28 @@ Fixes for the next top run:
 - Crossing nets driven from the top through an ``sg13g2_buf_16`` (the
   broadcast register ``bc_r_q[8]`` drove 0.8 pF at 4.9 ns slew; with the
   buffer, +3.97 ns in ``top_cts_3``).
+
+Top first routing pass
+----------------------
+
+``top_route_4`` (7079e14) ended its 50 global-route rounds at 2,010
+overflows, and the hold repair that followed read the congested estimate
+(hold -3.25 ns at slow) and inserted buffers without gain, so it was
+stopped. ``top_route_5`` (923d27d) leaves hold and antenna repair out on a
+global route with overflow, and carries its 1,988 overflows to detailed
+routing::
+
+      [INFO FLW-0134] global route overflow 1988, at most 20000 pass on
+      [INFO FLW-0135] 3186 routing violations, at most 1000000 pass on
+
+Detailed routing went from 32,210 violations to 3,186 in 10 iterations
+(about 6 minutes each on 8 threads). The whole sign-off run gave SIGNOFF
+FAIL only because 15 pending rows no longer failed; those rows are removed.
+Open: routing (1,225 shorts), LVS (15 shorts), DRC (323 markers), antenna
+(155 nets), slack (setup -25.15 ns, hold -3.49 ns at slow), clocks (port
+skew 3.17 ns), electrical (1,286 slew pins). Nearly all lie round the
+channel between SRAM pairs 0 and 1, in the layout picture
+``doc/pictures/rsse_top_routed.png`` (global-route overflow drawn over the
+placement).
+
+Not run in this pass: a second top floorplan with a taller channel 1.

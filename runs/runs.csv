@@ -40,3 +40,4 @@ tile_eco_10,rsse_tile,7079e14,3,routed ECO,-1.563,-73.36,0.035,,1,0,34304,840.00
 top_grt_q,rsse_top,bfd9eb1,3,global route probe,-3.289,-154.8,0.086,-0.014,1759,,,2857.68 x 1905.12,,floorplan of bfd9eb1 with the tile views of tile_eco_9; 50 rounds; 1680 of the overflow round the SRAM column
 top_place_w,rsse_top,bfd9eb1+work,3,detailed placement failed,,,,,,,,2857.68 x 1905.12,,SRAM channels of unequal height (1.0 1.5 1.1 0.8 0.6 of the mean); six cells without room in the top channel
 top_route_4,rsse_top,7079e14,3,global route,-2.067,-157.7,0.139,-0.004,2010,,21915,2857.68 x 1905.12,80,50 rounds; 1825 overflows round the channel between SRAM pairs 0 and 1; hold repair on the congested estimate (-3.25 ns) stopped by hand
+top_route_5,rsse_top,923d27d,3,routed (first pass),-25.154,-2907,-3.491,-1.833,1988,3186,21915,2857.68 x 1905.12,80,global-route overflow and routing violations carried to GDS and sign-off; 10 detailed-route iterations (32210 -> 3186); whole sign-off figures; shorts and spacing with the SRAM supplies round the channel between pairs 0 and 1

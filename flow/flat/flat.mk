@@ -1,7 +1,7 @@
 # FLAT TIMING
 # Both levels' final netlists and the parasitics that sign-off extracted from
 # them, one sta session for each corner. CORNER in a SPEF path stands for the
-# corner's name. A SPEF of none reads no parasitics, and FLAT_CLOCKS=ideal
+# corner's name in sign-off (FLAT_SPEF_slow, FLAT_SPEF_fast). A SPEF of none reads no parasitics, and FLAT_CLOCKS=ideal
 # suits netlists without a clock tree.
 FLAT_WORK ?= build/flat
 FLAT_TILE_NETLIST ?= build/signoff/rsse_tile/layout/final.v
@@ -11,6 +11,8 @@ FLAT_TOP_SPEF ?= build/signoff/rsse_top/parasitics/CORNER.spef
 FLAT_SDC ?= constraints/rsse_top.sdc
 FLAT_CLOCKS ?= propagated
 FLAT_CORNERS ?= slow fast
+FLAT_SPEF_slow = slow_1p08V_125C
+FLAT_SPEF_fast = fast_1p32V_m40C
 # Drivers that may lack parasitics, unannotated or partly annotated together.
 FLAT_UNANNOTATED_LIMIT ?= 10
 
@@ -23,10 +25,11 @@ flat-timing:
 	for corner in $(FLAT_CORNERS); do \
 	  report=$(FLAT_WORK)/flat_recursion_$$corner.txt; \
 	  tile_spef="$(FLAT_TILE_SPEF)"; top_spef="$(FLAT_TOP_SPEF)"; \
+	  case $$corner in slow) name=$(FLAT_SPEF_slow);; fast) name=$(FLAT_SPEF_fast);; *) name=$$corner;; esac; \
 	  echo "=== flat recursion timing, $$corner: $$report"; \
 	  start=$$(date +%s); \
 	  FLAT_CORNER=$$corner TILE_NETLIST=$(FLAT_TILE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-	    TILE_SPEF=$${tile_spef//CORNER/$$corner} TOP_SPEF=$${top_spef//CORNER/$$corner} \
+	    TILE_SPEF=$${tile_spef//CORNER/$$name} TOP_SPEF=$${top_spef//CORNER/$$name} \
 	    FLAT_SDC=$(FLAT_SDC) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
 	    FLOW_HOME=$(FLOW_HOME) \
 	    sta -no_splash -exit -threads 4 flow/flat/flat_timing.tcl > $$report 2>&1 && grep -q '^FLAT RECURSION PASS' $$report \

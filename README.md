@@ -39,9 +39,9 @@ the tile's from `tile_eco_10` (flow of 7079e14), the top's from
 | channels between tiles | at most 20 um | 19.68 um across, 19.74 um along | top floorplan |
 | size, tile | 18,000 cells (estimate) | 34,304 logic cells (1.9 times) | synthesis of `tile_place_4` |
 | size, top | 15,000 cells (estimate) | 21,915 logic cells (1.5 times) | synthesis of `top_route_4` |
-| static IR drop | 3% per rail, end to end | tile alone 0.35% (VDD); top: see below | `tile_eco_10` |
-| routing, DRC, LVS, antennas | clean | tile: 0 router violations, 0 antenna nets, DRC and LVS pass; top: see below | `tile_eco_10` |
-| flat recursion timing | positive slack | see below | |
+| static IR drop | 3% per rail, end to end | 0.524% (VDD, u_tile2: top 2.04 mV + tile 4.25 mV), 0.369% (VSS) | `make ir-sum` on `tile_eco_10` and `top_route_5` |
+| routing, DRC, LVS, antennas | clean | tile: 0 router violations, 0 antenna nets, DRC and LVS pass; top first pass: 3,186 router violations, 323 DRC markers, 15 LVS shorts, 155 antenna nets | `tile_eco_10`, `top_route_5` |
+| flat recursion timing | positive slack | slow setup -2.960 ns (diagonal shuffle NE to SW, 0.590 ns of top wire); fast setup +3.416 ns, hold +0.321 ns | `make flat-timing` on `tile_eco_10` and `top_route_5` (`runs/excerpts/flat_recursion_*.txt`) |
 
 ## FB_TAPS
 
@@ -132,39 +132,40 @@ Closed:
 - Model and vectors; the bench passes bit-exact in every run, from zero and from random starts.
 - Full RTL at full size, FB_TAPS = 3 chosen from the counts; RTL freeze.
 - Coverage and mutant bars at both levels; no mutant survives.
-- Tile: placed, clock tree, routed with no router violation, timing ECO, GDS,
-  LEF and Liberty for slow, typical and fast (one session each). Whole sign-off
-  run: DRC, LVS, routing, grid, IR, power, equivalence and clocks pass (`tile_eco_5`).
-- Scan chain flush test with the DR-10 macro-enable guard (`tests/scan`),
-  seen to fail on cut and swapped chains and on an enabled macro.
+- Tile, synthesis to GDS with the committed flow (`tile_eco_10`): routed with
+  0 router violations, timing ECO, antenna repair, GDS, LEF and Liberty for
+  slow, typical and fast (one session each). Whole sign-off run SIGNOFF OPEN:
+  DRC, LVS, routing, antenna, grid, IR (0.35%), power (59.0 mW),
+  equivalence, gate-level simulation, crossings, clocks and constraints pass.
+- Top, synthesis to GDS in a first routing pass (`top_route_5`), with a whole
+  sign-off run on record (`runs/signoff.csv`, `runs/excerpts/rsse_top_signoff.txt`).
+  Placement, structure, macros, grid, IR, power, equivalence, gate-level
+  simulation, crossings, parasitics, corners and constraints pass.
+- Scan chain flush on the final netlists of both levels (`tests/scan`): tile
+  1,344 registers; top 8 chains, 10,445 registers, 8 SRAM macros.
 - Flat recursion timing script (`make flat-timing`) and end-to-end IR sum
-  (`make ir-sum`), each seen to fail on bad inputs.
+  (`make ir-sum`), each seen to fail on bad inputs. On the routed data the
+  IR sum passes (0.524% worst) and the flat timing passes at fast.
 
-Open (each in `signoff/pending` where sign-off judges it):
-- Tile setup at slow: -0.504 ns after the ECO. The ECO's repair sizes cells
-  on the extracted view, but routing every net again moves the paths by up
-  to 0.4 ns. Recovery from `rst_n`: -0.451 ns.
-- Tile, after the ECO's reroute: one net over the antenna ratio (227 against
-  200) and one pin at 310 fF against 300 fF. The gate-level runs from a random
-  start failed at the ring's reset before the RTL fix of 8fe03f2 and have not
-  run again; the `tile_id` findings (crossings, cut inputs) were mended after
-  the run (a two-cycle path) and have not run again.
-- A second tile pass with 0.40 ns of setup margin in the tree's repair
-  (the flow as committed) did not finish: its ECO repaired -1.57 to +0.048 ns
-  on the extracted view, and its detailed route stood at 117 violations after
-  iteration 8 when it was stopped (`tile_eco_7`). The committed flow has not
-  yet produced a routed tile of its own.
-- Top routing: global route ends with at least 31,739 overflows, most over the
-  SRAM column, which blocks Metal1 to Metal4 while Metal5 runs east-west, so
-  no vertical route crosses an SRAM pair. A floorplan rework is open. Top setup
-  after the tree: -1.524 ns (fanout chains of `sg13g2_buf_1` that the
-  footprint-matched repair does not resize). No top GDS. Global routing also
-  takes each Metal4 obstruction of a macro as a blockage of Metal5 above it:
-  the tile abstract now leaves out Metal4 and the top closes Metal4 over the
-  tiles itself, which took a 30-iteration global route from 21,030 to 4,977
-  overflows (probe on placed data); the same for the SRAMs, emulated, gave 797.
-- Whole sign-off run of the top: it ran on the synthesized netlist only; every
-  layout check is pending on the routed top.
-- Flat recursion timing and the IR sum have not run on routed data, since the top is not routed.
-- The chain flush has run on placed netlists only.
-- Sizes above the estimates (tile 34,304 logic cells, 1.9 times; top 21,841, 1.5 times).
+Open (each in `signoff/pending`):
+- Tile setup at slow: -1.563 ns (228 of 2,688 endpoints, stage 1 of the
+  recursion), and five pins over the capacitance and slew limits. The routed
+  tile misses its post-tree estimate by 1.5 ns. The ECO's repair upsizes
+  438 cells in the densest rows, and legalising them moves cells up to
+  175 um, so their nets grow up to fourfold. Locking the unchanged cells was
+  worse (-9.124 ns, `tile_eco_9`).
+- Top routing: global route leaves 1,988 overflows and detailed routing
+  3,186 violations after 10 iterations, nearly all round the channel between
+  SRAM pairs 0 and 1 (survivor memories X pred and X point_low), whose
+  horizontal tracks are too few. DRC, LVS, routing, antenna, slack, clocks
+  and electrical fail there: shorts with the SRAM supply straps, 155 antenna
+  nets (repair is left out on a congested global route), and detoured long
+  nets (setup -25.15 ns, hold -3.49 ns at slow).
+- The next top pass needs that channel taller. A first try with unequal
+  channels failed detailed placement in the top channel, so the weights must
+  keep the top channel's height.
+- The east tiles' result outputs drive about 0.7 pF across the cluster from
+  drivers sized for the tile SDC's 20 fF load (DR-14).
+- Flat recursion timing at slow: -2.960 ns on the diagonal shuffle, and
+  every stage-1 path at the tile's -1.563 ns.
+- Sizes above the estimates (tile 34,304 logic cells, 1.9 times; top 21,915, 1.5 times).
