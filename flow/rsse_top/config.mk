@@ -53,15 +53,21 @@ export PDN_TCL = flow/rsse_top/pdn.tcl
 export POST_PDN_TCL = flow/rsse_top/pdn_post.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.75
+# The cells fill 51% of the column's free area. At a target density of 0.75
+# (0.80 after timing-driven buffering), the channels between the SRAM pairs
+# held their logic at about 80% and the one between pairs 0 and 1 left 1,988
+# global-route overflows (top_route_5); at 0.60 the logic spreads into the
+# end channels and 14 overflows remain, all at the tile cluster (top_grt_a).
+export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/rsse_top/scan.tcl
 export PRE_IO_PLACEMENT_TCL = flow/rsse_top/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = flow/rsse_top/crossing.tcl
 export POST_GLOBAL_PLACE_TCL = flow/rsse_top/placed.tcl
 export POST_DETAIL_PLACE_TCL = flow/rsse_top/repair.tcl
 # A cell that global placement leaves over a tile or in a channel can be
-# 850 um from the nearest row.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 1000}
+# 850 um from the nearest row, and one in the east margin 1,730 um
+# (top_place_w: six such cells failed detailed placement at 1,000 um).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 2000}
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too. Buffers 300 um apart put

@@ -24,8 +24,9 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # GRID
-# Block origins sit on the Metal2/Metal4 track pitch in x and on the row
-# height in y, so mirrored copies keep their pins on the top's tracks.
+# Block origins sit on the Metal2/Metal4 track pitch in x, and in y on the
+# row height (SRAMs) or the Metal3 track pitch (tiles), so mirrored copies
+# keep their pins on the top's tracks.
 set grid_x [expr {round(0.48 * $dbu)}]
 set grid_y [expr {round(3.78 * $dbu)}]
 set track_y [expr {round(0.42 * $dbu)}]
@@ -66,7 +67,40 @@ set margin [expr {round($::env(CLUSTER_MARGIN) * $dbu)}]
 set cluster_width [expr {2 * $tile_width + $channel_x}]
 set cluster_height [expr {2 * $tile_height + $channel_y}]
 set cluster_x [snap [expr {[$core xMax] - $margin - $cluster_width}] $grid_x [$core xMin]]
-set cluster_y [snap [expr {([$core yMin] + [$core yMax] - $cluster_height) / 2}] $grid_y [$core yMin]]
+
+# PIN EDGES ON THE ROUTING GRID
+# Global routing gives a pin the gcell that holds it (7.2 um, 15 Metal2
+# pitches from the die origin). Where that gcell is mostly macro, the
+# macro's obstructions leave it no capacity (top_route_3, top_grt_a below).
+proc modulo {value base} {
+  return [expr {(($value % $base) + $base) % $base}]
+}
+set gcell [expr {15 * $grid_x}]
+
+# The tiles' edges on the horizontal channel carry the state pins. With the
+# cluster centred on the row grid, the south tiles' edge stood 6.06 um inside
+# a gcell and the north tiles' 3.0 um, and 14 state nets overflowed there
+# (top_grt_a). The cluster moves by whole tracks, at most half a gcell, so
+# that both edges stand as far as they can inside gcells that are otherwise
+# channel.
+set centred [snap [expr {([$core yMin] + [$core yMax] - $cluster_height) / 2}] $track_y 0]
+set best -1
+for {set step -8} {$step <= 9} {incr step} {
+  set y [expr {$centred + $step * $track_y}]
+  set above [modulo [expr {$y + $tile_height}] $gcell]
+  set below [modulo [expr {-($y + $tile_height + $channel_y)}] $gcell]
+  set score [expr {max($above, $below) < $gcell / 2 ? min($above, $below) : -1}]
+  if {$score > $best} {
+    set best $score
+    set cluster_y $y
+  }
+}
+if {$best < 0} {
+  utl::error FLW 112 "no cluster row puts both channel edges inside channel gcells"
+}
+utl::info FLW 113 [format "tile edges %.2f um above and %.2f um below a gcell boundary" \
+    [expr {[modulo [expr {$cluster_y + $tile_height}] $gcell] / double($dbu)}] \
+    [expr {[modulo [expr {-($cluster_y + $tile_height + $channel_y)}] $gcell] / double($dbu)}]]
 if {$cluster_y - [$core yMin] < $margin} {
   utl::error FLW 103 "core height leaves less than $::env(CLUSTER_MARGIN) um around the tile cluster"
 }
@@ -165,32 +199,37 @@ set sram_master [[lindex $srams 0] getMaster]
 set sram_width [$sram_master getWidth]
 set sram_height [$sram_master getHeight]
 
-# PIN EDGES ON THE ROUTING GRID
-# Global routing gives a pin the gcell that holds it (7.2 um, 15 Metal2
-# pitches from the die origin). An SRAM pin lies 0.26 um inside the pin edge;
-# where that gcell was mostly macro, it had no Metal2 left and every pin in
-# it overflowed (top_route_3: 1,118 overflows at a pin edge 4.14 um above a
+# SRAM PIN EDGES
+# An SRAM pin lies 0.26 um inside the pin edge. Where its gcell was mostly
+# macro, it had no Metal2 left and every pin in it overflowed (top_route_3: 1,118 overflows at a pin edge 4.14 um above a
 # gcell boundary, 20 at 6.66). Each pin edge therefore stands 0.8 um inside
 # a gcell that is otherwise channel: a lower macro's bottom edge 0.8 um
 # below a gcell boundary, an upper macro's top edge 0.8 um above one. The
 # gap between the two macros of a pair makes the second hold as well; it is
 # at least one row, since their edge shapes come within 0.03 um of the
 # outline.
-set gcell [expr {15 * round(0.48 * $dbu)}]
 set edge_offset [expr {round(0.8 * $dbu)}]
-proc modulo {value base} {
-  return [expr {(($value % $base) + $base) % $base}]
-}
 set pair_gap [modulo [expr {$edge_offset - (-$edge_offset + 2 * $sram_height)}] $gcell]
 while {$pair_gap < $grid_y} {
   incr pair_gap $gcell
 }
 
-# Five logic channels of equal height share what the macros leave.
+# Five logic channels share what the macros leave, in proportion to
+# SRAM_CHANNELS (five weights, bottom to top, summing to 5; equal if unset).
 set pair_height [expr {2 * $sram_height + $pair_gap}]
-set gap [expr {([$core dy] - 4 * $pair_height) / 5}]
-if {$gap < round(60.0 * $dbu)} {
-  utl::error FLW 106 "logic channels of [expr {$gap / double($dbu)}] um between SRAM pairs are below 60 um"
+set mean [expr {([$core dy] - 4 * $pair_height) / 5.0}]
+set weights {1 1 1 1 1}
+if {[info exists ::env(SRAM_CHANNELS)] && $::env(SRAM_CHANNELS) ne ""} {
+  set weights $::env(SRAM_CHANNELS)
+}
+if {[llength $weights] != 5 || abs([tcl::mathop::+ {*}$weights] - 5.0) > 1e-6} {
+  utl::error FLW 111 "SRAM_CHANNELS needs five weights summing to 5, not $weights"
+}
+set gaps [lmap weight $weights {expr {round($weight * $mean)}}]
+foreach gap $gaps {
+  if {$gap < round(60.0 * $dbu)} {
+    utl::error FLW 106 "a logic channel of [expr {$gap / double($dbu)}] um between SRAM pairs is below 60 um"
+  }
 }
 # The street west of the column carries the wires that cannot cross a pair.
 set street [expr {round($::env(SRAM_STREET) * $dbu)}]
@@ -202,7 +241,7 @@ if {$sram_x + $sram_width + $margin > $cluster_x} {
 
 set halo [expr {round(10.0 * $dbu)}]
 for {set pair 0} {$pair < 4} {incr pair} {
-  set y [expr {[$core yMin] + ($pair + 1) * $gap + $pair * $pair_height}]
+  set y [expr {[$core yMin] + [tcl::mathop::+ {*}[lrange $gaps 0 $pair]] + $pair * $pair_height}]
   set y [expr {$y - [modulo [expr {$y + $edge_offset}] $gcell]}]
   set lower [dict get $roles [lindex $order [expr {2 * $pair}]]]
   set upper [dict get $roles [lindex $order [expr {2 * $pair + 1}]]]

@@ -19,15 +19,15 @@ export SKIP_ANTENNA_REPAIR = 1
 # DETAILED ROUTING
 export PRE_DETAIL_ROUTE_TCL = flow/rsse_top/detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = flow/rsse_top/routed.tcl
-export DETAILED_ROUTE_END_ITERATION = 10
+# With a global route free of overflow, 30 iterations; the 2-hour limit in
+# rsse_top.mk stops a run that does not converge.
+export DETAILED_ROUTE_END_ITERATION = 30
 
-# FIRST PASS
-# The SRAM column's channels still overflow after 50 global-route rounds
-# (about 2,000 in the probes on the floorplan of bfd9eb1). This pass carries
-# the overflow and the violations that it leaves to GDS and sign-off, which
-# judge them; both limits go back to 0 once the floorplan routes.
-export TOP_MAX_OVERFLOW = 20000
-export TOP_MAX_VIOLATIONS = 1000000
+# LIMITS
+# No global-route overflow and no routing violation pass on. The first pass
+# (top_route_5) carried 1,988 overflows and 3,186 violations to sign-off.
+export TOP_MAX_OVERFLOW = 0
+export TOP_MAX_VIOLATIONS = 0
 # Fill stands before detailed routing, so no diode fits in after it.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 

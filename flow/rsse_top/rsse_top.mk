@@ -103,9 +103,13 @@ $(TOP_WORK)/cts.done: $(TOP_KEYS)/cts.key $(TOP_WORK)/place.done
 	$(TOP_FLOW) do-cts
 	touch $@
 
-# A detailed route that has not ended in two hours does not converge.
-$(TOP_WORK)/route.done: $(TOP_KEYS)/route.key $(TOP_WORK)/cts.done
+# Floorplan and placement changes are judged at global route (top-grt).
+$(TOP_WORK)/grt.done: $(TOP_KEYS)/route.key $(TOP_WORK)/cts.done
 	$(TOP_ROUTE_FLOW) do-5_1_grt
+	touch $@
+
+# A detailed route that has not ended in two hours does not converge.
+$(TOP_WORK)/route.done: $(TOP_WORK)/grt.done
 	timeout 7200 $(TOP_ROUTE_FLOW) do-5_2_route
 	$(TOP_ROUTE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
@@ -122,8 +126,9 @@ $(TILE_GDS):
 	@echo "no tile GDS at $@: the top's GDS needs the routed tile's (make tile-final)" >&2
 	@exit 1
 
-.PHONY: top-cts top-route top-final top-cts-timing top-route-timing
+.PHONY: top-cts top-grt top-route top-final top-cts-timing top-route-timing
 top-cts: $(TOP_WORK)/cts.done
+top-grt: $(TOP_WORK)/grt.done
 top-route: $(TOP_WORK)/route.done
 top-final: $(TOP_WORK)/final.done $(TOP_WORK)/gds.done
 
