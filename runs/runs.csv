@@ -38,6 +38,10 @@ top_grt_p1,rsse_top,34bb6a1+work,3,global route probe,,,,,3809,,,2744.28 x 1829.
 top_route_3,rsse_top,c5dc6d7,3,global route,-2.920,-1312.6,0.053,-0.003,3606,,,2800.98 x 1867.32,,80 um street west of the SRAM column; clock non-default rules off; 30 iterations; overflow at the SRAM pin edges (wires escaping over the SRAMs through dead-end Metal4 gaps) and round the cluster centre
 tile_eco_10,rsse_tile,7079e14,3,routed ECO,-1.563,-73.36,0.035,,1,0,34304,840.00 x 840.00,72.2,the committed ECO run again after tile_eco_9: same figures as tile_eco_8; whole sign-off SIGNOFF OPEN (slack and electrical open; DRC LVS routing antenna gatesim crossings constrained pass); chain flush 1344 registers
 top_grt_q,rsse_top,bfd9eb1,3,global route probe,-3.289,-154.8,0.086,-0.014,1759,,,2857.68 x 1905.12,,floorplan of bfd9eb1 with the tile views of tile_eco_9; 50 rounds; 1680 of the overflow round the SRAM column
-top_place_w,rsse_top,bfd9eb1+work,3,detailed placement failed,,,,,,,,2857.68 x 1905.12,,SRAM channels of unequal height (1.0 1.5 1.1 0.8 0.6 of the mean); six cells without room in the top channel
+top_place_w,rsse_top,bfd9eb1+work,3,detailed placement failed,,,,,,,,2857.68 x 1905.12,,SRAM channels of unequal height (1.0 1.5 1.1 0.8 0.6 of the mean); six cells failed; five of them stood in the tile cluster's horizontal channel and east margin; 1200 to 1730 um from the nearest row; beyond the 1000 um limit (record corrected in top_route_6)
 top_route_4,rsse_top,7079e14,3,global route,-2.067,-157.7,0.139,-0.004,2010,,21915,2857.68 x 1905.12,80,50 rounds; 1825 overflows round the channel between SRAM pairs 0 and 1; hold repair on the congested estimate (-3.25 ns) stopped by hand
 top_route_5,rsse_top,923d27d,3,routed (first pass),-25.154,-2907,-3.491,-1.833,1988,3186,21915,2857.68 x 1905.12,80,global-route overflow and routing violations carried to GDS and sign-off; 10 detailed-route iterations (32210 -> 3186); whole sign-off figures; shorts and spacing with the SRAM supplies round the channel between pairs 0 and 1
+top_grt_a,rsse_top,d9af78e+work,3,global route probe,-2.178,-275.5,-0.994,-0.627,14,,21915,2857.68 x 1905.12,,placement density 0.60 (0.64 after timing-driven buffering) with equal SRAM channels; clock tree setup -0.251 ns; 14 overflows all on the state nets at the tile cluster
+top_grt_b,rsse_top,d9af78e+work,3,global route probe,-1.896,-157.4,-0.990,-0.604,15,,21915,2857.68 x 1905.12,,placement density 0.60 and SRAM channels 0.6 1.3 1.2 1.3 0.6 of the mean; clock tree setup -0.547 ns
+top_grt_c,rsse_top,d9af78e+work,3,global route probe,-10.783,-1571,-1.182,-0.910,549,,21915,2857.68 x 1905.12,,SRAM channels 0.6 1.3 1.2 1.3 0.6 of the mean at placement density 0.75; clock tree setup -7.164 ns
+tile_eco_e2,rsse_tile,d9af78e,3,ECO detailed route probe,,,,,,88,34304,840.00 x 840.00,,second ECO round on tile_eco_10: repair from -1.56 to -0.259 ns on its own estimate; 1492 cells changed; legalisation moved cells up to 184.6 um again; detailed route held at 88 violations after 15 iterations; stopped

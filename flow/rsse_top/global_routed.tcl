@@ -33,10 +33,12 @@ report_checks -path_delay min -scenes fast -group_path_count 3 -format end -digi
 # Setup was repaired after the tree. Global-route parasitics read setup
 # worse than extraction does, so only hold is repaired here.
 # The incremental router follows the edits from its start, so it starts first.
-# With overflow left, the estimate follows detours that detailed routing will
-# not take (hold -3.25 ns at slow after 50 rounds with 2,010 overflows), and
-# the repair is left out.
-if {$overflow == 0} {
+# With many overflows left, the estimate follows detours that detailed
+# routing will not take (hold -3.25 ns at slow after 50 rounds with 2,010
+# overflows), and the repair is left out. The few that TOP_MAX_OVERFLOW lets
+# pass lie on as many nets and leave the estimate as it is.
+set repairs [expr {$overflow <= 100}]
+if {$repairs} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   detailed_placement
@@ -48,13 +50,31 @@ if {$overflow == 0} {
 }
 
 # ANTENNAS
-# The repair reroutes its diodes' nets without allowing congestion, and stops
-# on overflow that the first pass carries (GRT-0232 on the tile): it runs
-# only on a global route without overflow.
-if {$overflow == 0} {
-  repair_antennas -iterations 5
+# The repair reroutes its diodes' nets, and stopped on overflow that the
+# router had not been told to allow (GRT-0232 on the tile). Here the hold
+# repair's last incremental route allows it (global_route.tcl) whenever
+# overflow passes on; with many overflows the repair is left out.
+# Nets across the cluster are dont_touch (crossing.tcl) and refused the
+# repair's first diode (ODB-0373 on records[94], top_route_6): they are
+# released for the repair alone, since a diode leaves a net's wiring as it is.
+if {$repairs} {
+  set kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend kept $net
+    }
+  }
+  # Diodes only: after the repair's 78 jumpers (top_route_6), the saved
+  # database gave global routing no routes back (grt::have_routes false),
+  # and the detailed-route stage stopped.
+  repair_antennas -iterations 5 -diode_only
+  foreach net $kept {
+    $net setDoNotTouch 1
+  }
 } else {
   utl::warn FLW 140 "antenna repair left out: global route overflow $overflow"
 }
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
