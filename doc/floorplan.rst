@@ -399,5 +399,74 @@ Of the last 2,010, 1,825 lie round the channel between pairs 0 and 1, which
 holds the logic of survivor memories X pred and X point_low. Its horizontal
 tracks are too few, and wires escape over the macros on Metal5 through the
 dead-end Metal4 gaps. Channels of unequal height (1.5 times the mean for
-that channel, 0.6 for the top one) were tried once and failed detailed
-placement in the top channel (six cells without room).
+that channel, 0.6 for the top one) were tried once (``top_place_w``).
+Detailed placement failed on six cells. Five of them stood in the tile
+cluster's horizontal channel and east margin, 1,200 um to 1,730 um from the
+nearest row, beyond the 1,000 um displacement limit. The limit is now
+2,000 um.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The channel between pairs 0 and 1 held 69,000 um2 of cells on about
+85,800 um2 of rows, about 80%. The end channels held 10,617 um2 and
+5,899 um2. The cells fill 51% of the column's free area, but the target
+density of 0.75 rose to 0.80 with timing-driven buffering, and the placer
+packed the middle channels to that (``top_route_5``: 1,988 overflows).
+Three global-route probes on the same netlist (``runs/runs.csv``) separate
+the causes:
+
+.. list-table:: Top global route probes, 30 rounds
+   :header-rows: 1
+
+   * - run
+     - target density
+     - SRAM channels
+     - overflow
+     - setup at the tree (ns)
+   * - ``top_grt_c``
+     - 0.75
+     - 0.6 1.3 1.2 1.3 0.6
+     - 549
+     - -7.164
+   * - ``top_grt_b``
+     - 0.60
+     - 0.6 1.3 1.2 1.3 0.6
+     - 15
+     - -0.547
+   * - ``top_grt_a``
+     - 0.60
+     - equal
+     - 14
+     - -0.251
+
+The target density is 0.60 (0.64 after buffering), and the channels stay
+equal. ``SRAM_CHANNELS`` in the floorplan script takes five weights for a
+later change.
+
+Cluster centre
+~~~~~~~~~~~~~~
+
+All overflow left after ``top_grt_a`` lies at the tile cluster, on the
+diagonal shuffle nets. Each channel arm holds 82 vertical tracks for 96
+diagonal nets (see Pins above). The router sends the rest over the tiles on
+Metal5 to the margins, where they can turn. A net that must change Metal5
+rows over a tile jogs on Metal4, which the tile closes, and that is the
+overflow. Detailed routing then draws the jog on Metal5 across the
+neighbouring rows: a probe that carried 7 such overflows (``top_grt_e``)
+held about 130 Metal5 shorts after 15 iterations, all on those nets.
+
+* The cluster moves by whole tracks so that the tiles' channel edges stand
+  0.96 um and 0.90 um inside routing cells that are otherwise channel
+  (14 to 12 overflows).
+* Metal5 keeps 0.05 of its tracks in reserve, not 0.15. It is 12% used,
+  and its rows beside the channel were full where the tile's supply via
+  stacks take tracks (12 to 7).
+* Global routing runs up to 60 rounds. Overflow was 791, 22 and 9 after
+  rounds 10, 20 and 30 (7 to 3).
+* Metal2 at 0.55 gave 8, and Metal4 at 0.05 gave 4 (``top_grt_f``), so
+  neither is kept.
+
+The remaining 3 overflows follow from the tile's pin plan. Moving
+``sto_d`` off the tile's east edge, or opening Metal4 at the tile's
+south-east corner, needs a new tile layout.

@@ -92,8 +92,11 @@ TOP_ROUTE_FLOW = $(ORFS) DESIGN_CONFIG=flow/rsse_top/route.mk WORK_HOME=$(TOP_WO
 $(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key flow/rsse_top/cts_pre.tcl flow/rsse_top/cts_post.tcl FORCE
 	$(content_key)
 
-$(TOP_KEYS)/route.key: $(TOP_KEYS)/cts.key flow/rsse_top/route.mk flow/rsse_top/global_route.tcl \
-    flow/rsse_top/global_routed.tcl flow/rsse_top/detail_route.tcl flow/rsse_top/routed.tcl FORCE
+$(TOP_KEYS)/grt.key: $(TOP_KEYS)/cts.key flow/rsse_top/route.mk flow/rsse_top/global_route.tcl \
+    flow/rsse_top/global_routed.tcl FORCE
+	$(content_key)
+
+$(TOP_KEYS)/route.key: $(TOP_KEYS)/grt.key flow/rsse_top/detail_route.tcl flow/rsse_top/routed.tcl FORCE
 	$(content_key)
 
 $(TOP_KEYS)/gds.key: $(TOP_KEYS)/route.key $(TILE_GDS) FORCE
@@ -104,12 +107,12 @@ $(TOP_WORK)/cts.done: $(TOP_KEYS)/cts.key $(TOP_WORK)/place.done
 	touch $@
 
 # Floorplan and placement changes are judged at global route (top-grt).
-$(TOP_WORK)/grt.done: $(TOP_KEYS)/route.key $(TOP_WORK)/cts.done
+$(TOP_WORK)/grt.done: $(TOP_KEYS)/grt.key $(TOP_WORK)/cts.done
 	$(TOP_ROUTE_FLOW) do-5_1_grt
 	touch $@
 
 # A detailed route that has not ended in two hours does not converge.
-$(TOP_WORK)/route.done: $(TOP_WORK)/grt.done
+$(TOP_WORK)/route.done: $(TOP_KEYS)/route.key $(TOP_WORK)/grt.done
 	timeout 7200 $(TOP_ROUTE_FLOW) do-5_2_route
 	$(TOP_ROUTE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
