@@ -65,10 +65,13 @@ if {$repairs} {
       lappend kept $net
     }
   }
-  # Diodes only: after the repair's 78 jumpers (top_route_6), the saved
-  # database gave global routing no routes back (grt::have_routes false),
-  # and the detailed-route stage stopped.
-  repair_antennas -iterations 5 -diode_only
+  # The repair's reroute flagged 31,983 guide segments congested, since it
+  # did not allow the overflow that passes on, and detailed routing refused
+  # them (DRT-0352, top_route_6); the route before the repairs had none
+  # flagged (top_grt_e). Diodes only: with jumpers (78) in the first try the
+  # stage failed the same way, and the two were not told apart.
+  set allow [expr {$::env(TOP_MAX_OVERFLOW) > 0 ? "-allow_congestion" : ""}]
+  repair_antennas -iterations 5 -diode_only {*}$allow
   foreach net $kept {
     $net setDoNotTouch 1
   }
