@@ -78,7 +78,7 @@ First review
      - serious
      - Memory enables gated by ``scan_en``.
      - shift-mode gate-level run; enable gating in ``rsse_sram``
-     - ``tests/scan`` shift run passes on placed netlists of both levels (8 macros, no enable in 134,992 macro clock edges) and on the tile's final netlist (1,344 registers, ``tile_eco_10``); the top's final netlist not run
+     - ``tests/scan`` shift run passes on placed netlists of both levels (8 macros, no enable in 134,992 macro clock edges) and on the tile's final netlist (1,344 registers, ``tile_eco_10``) and the top's (8 chains, 10,445 registers, ``top_route_5``)
    * - DR-11
      - R1 holds the other polarization during stage 2.
      - rule
@@ -108,7 +108,7 @@ First review
      - rule
      - Hold buffers at the macro inputs.
      - top hold timing at both corners
-     - top hold after the tree +0.139 ns slow, -0.004 ns fast (``top_route_4``); first routing pass -3.49 ns at slow on detoured nets (``top_route_5``): open
+     - top hold after the tree +0.139 ns slow, -0.004 ns fast (``top_route_4``); first routing pass -3.49 ns at slow on detoured nets (``top_route_5``); third pass at global route -0.523 ns, after hold repair -0.273 ns on one scan input (``top_route_6``): open
    * - DR-16
      - Channels between tiles must stay plain.
      - rule
@@ -120,7 +120,7 @@ First review
      - rule
      - Own script adds the top's drop at the tile pins to the tile's own.
      - IR sum script after sign-off
-     - ``flow/scripts/ir_sum.py`` written; tile 0.35% (VDD) alone (``tile_eco_10``); top IR not run: open
+     - ``make ir-sum`` on ``tile_eco_10`` and ``top_route_5``: 0.524% (VDD, u_tile2), 0.369% (VSS): passes on the first routing pass; the third pass not run
    * - DR-18
      - A null slot's decision enters the feedback history.
      - rule

@@ -15,13 +15,16 @@ trained against a look-ahead Gold reference, and a register ring.
 
 The design is **not signed off**. The tile is routed to GDS, and its whole
 sign-off run is open on setup at slow and five electrical pins; every other
-check passes. The top is in its first routing pass: its global route leaves
-2,010 overflows round one SRAM channel, and the pass carries them to GDS and
-sign-off so that every failure is on record. The RTL is that of 8fe03f2.
+check passes. The top's last whole sign-off run is that of its first routing
+pass (`top_route_5`, 1,988 global-route overflows carried to GDS). Its third
+pass (`top_route_6`, flow of 055e4a3) lowers the placement density and
+reaches global route with 3 overflows; its detailed route did not finish in
+the session, so it has no sign-off run yet. The RTL is that of 8fe03f2.
 Figures come from the runs named below (`runs/runs.csv`,
-`runs/2026-12-24_first_full_pass.rst`, `runs/2026-12-24_second_pass.rst`);
-the tile's from `tile_eco_10` (flow of 7079e14), the top's from
-`top_route_4` and `top_route_5` (flow of df60ecb and its successor).
+`runs/2026-12-24_first_full_pass.rst`, `runs/2026-12-24_second_pass.rst`,
+`runs/2026-12-24_third_pass.rst`); the tile's from `tile_eco_10` (flow of
+7079e14), the top's sign-off figures from `top_route_5` (flow of 923d27d)
+and its routing figures from `top_route_6`.
 
 ## Targets and results
 
@@ -33,14 +36,14 @@ the tile's from `tile_eco_10` (flow of 7079e14), the top's from
 | coverage | 90% lines and branches | top 100% lines, 99.7% branches; tile 100%, 100% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; tile 30 of 30 (28 of 30 by the top's bench alone) | `signoff --only mutants` |
 | clock, tile routed | 7.27 ns at slow, 1.08 V, 125 C | setup -1.563 ns (228 of 2,688 endpoints), recovery met; hold +0.035 ns | `tile_eco_10` |
-| clock, top | 7.27 ns | -2.067 ns after the tree (placement parasitics) | `top_route_4` |
+| clock, top | 7.27 ns | -0.059 ns after the tree (placement parasitics); -2.562 ns at global route, hold -0.273 ns at slow after hold repair (global-route parasitics) | `top_route_6` |
 | tile outline | square, 58% starting utilization | 840.00 um x 840.00 um (705,600 um2), 58.0% (394,259 um2 of cells with scan flip-flops) | `tile_place_4` |
 | block outline | 3:2 | 2,857.68 um x 1,905.12 um (5.44 mm2) | `top_route_4` |
 | channels between tiles | at most 20 um | 19.68 um across, 19.74 um along | top floorplan |
 | size, tile | 18,000 cells (estimate) | 34,304 logic cells (1.9 times) | synthesis of `tile_place_4` |
 | size, top | 15,000 cells (estimate) | 21,915 logic cells (1.5 times) | synthesis of `top_route_4` |
 | static IR drop | 3% per rail, end to end | 0.524% (VDD, u_tile2: top 2.04 mV + tile 4.25 mV), 0.369% (VSS) | `make ir-sum` on `tile_eco_10` and `top_route_5` |
-| routing, DRC, LVS, antennas | clean | tile: 0 router violations, 0 antenna nets, DRC and LVS pass; top first pass: 3,186 router violations, 323 DRC markers, 15 LVS shorts, 155 antenna nets | `tile_eco_10`, `top_route_5` |
+| routing, DRC, LVS, antennas | clean | tile: 0 router violations, 0 antenna nets, DRC and LVS pass; top first pass: 3,186 router violations, 323 DRC markers, 15 LVS shorts, 155 antenna nets; top third pass: 3 global-route overflows, 0 antenna violations at global route, detailed route not finished | `tile_eco_10`, `top_route_5`, `top_route_6` |
 | flat recursion timing | positive slack | slow setup -2.960 ns (diagonal shuffle NE to SW, 0.590 ns of top wire); fast setup +3.416 ns, hold +0.321 ns | `make flat-timing` on `tile_eco_10` and `top_route_5` (`runs/excerpts/flat_recursion_*.txt`) |
 
 ## FB_TAPS
@@ -76,7 +79,7 @@ content of its inputs changes:
 
     make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final
     make tile-eco tile-abstract
-    make top-views top-synth top-floorplan top-place top-cts top-route top-final
+    make top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final
     make signoff
 
 `tile-eco` repairs the routed tile on parasitics extracted as sign-off
@@ -85,11 +88,13 @@ antennas and fills in a session of its own (flow variant `eco`, whose
 `6_final` files are the tile's). `make signoff` builds every level from a
 clean checkout, runs `signoff run --record` at each level, then the chain
 flush (`tests/scan`), the flat recursion timing (`flow/flat`) and the
-end-to-end IR sum (`flow/scripts/ir_sum.py`). The top's route stage is a
-first pass: it carries global-route overflow and routing violations on to
-GDS and sign-off (`TOP_MAX_OVERFLOW`, `TOP_MAX_VIOLATIONS` in
-`flow/rsse_top/route.mk`), and both limits go back to 0 once the floorplan
-routes.
+end-to-end IR sum (`flow/scripts/ir_sum.py`). The top's route stage lets up to 10
+global-route overflows and 300 routing violations pass on to GDS and
+sign-off (`TOP_MAX_OVERFLOW`, `TOP_MAX_VIOLATIONS` in
+`flow/rsse_top/route.mk`): 3 overflows remain on diagonal shuffle nets at
+the cluster centre, where each channel arm has fewer vertical tracks than
+diagonal nets. `top-grt` stops after global route, where floorplan and
+placement changes are judged.
 
 Tools the project needs, all on the machine image: the `signoff` command
 (the project's sign-off), OpenROAD and ORFS (`$FLOW_HOME`), Yosys with
@@ -154,16 +159,26 @@ Open (each in `signoff/pending`):
   438 cells in the densest rows, and legalising them moves cells up to
   175 um, so their nets grow up to fourfold. Locking the unchanged cells was
   worse (-9.124 ns, `tile_eco_9`).
-- Top routing: global route leaves 1,988 overflows and detailed routing
-  3,186 violations after 10 iterations, nearly all round the channel between
-  SRAM pairs 0 and 1 (survivor memories X pred and X point_low), whose
-  horizontal tracks are too few. DRC, LVS, routing, antenna, slack, clocks
-  and electrical fail there: shorts with the SRAM supply straps, 155 antenna
-  nets (repair is left out on a congested global route), and detoured long
-  nets (setup -25.15 ns, hold -3.49 ns at slow).
-- The next top pass needs that channel taller. A first try with unequal
-  channels failed detailed placement in the top channel, so the weights must
-  keep the top channel's height.
+- Top routing. The first pass (`top_route_5`) left 1,988 global-route
+  overflows and 3,186 routing violations round the channel between SRAM
+  pairs 0 and 1, and DRC, LVS, routing, antenna, slack, clocks and
+  electrical fail in its sign-off run. That channel held its logic at about
+  80%: the placement density of 0.75 was the cause, not the channel
+  heights (`top_grt_a`, `top_grt_b`, `top_grt_c`). The third pass
+  (`top_route_6`) places at 0.60 and leaves 3 overflows.
+- Top cluster centre: each channel arm holds 82 vertical tracks for 96
+  diagonal shuffle nets. The rest detour over the tiles on Metal5 to the
+  margins, and 3 nets jog between Metal5 rows on Metal4, which the tiles
+  close. A detailed-route probe with 7 such overflows held 111 Metal5 shorts
+  on those nets (`top_grt_e`). Moving `sto_d` off the tile's east edge, or
+  opening Metal4 at the tile's south-east corner, needs a new tile layout.
+- Top third pass: detailed route, GDS and the whole sign-off run are still
+  to run (`make signoff-top`).
+- Tile placement: global placement raises its target density from 0.68 to
+  0.935, and the ECO's legalisation then moves cells in the full south-west
+  corner by up to 175 um. A cap of 0.85 (`tile_place_p`) lowered that
+  corner's density from 1.04 to 0.73 of the bin area; its routed timing is
+  not known.
 - The east tiles' result outputs drive about 0.7 pF across the cluster from
   drivers sized for the tile SDC's 20 fF load (DR-14).
 - Flat recursion timing at slow: -2.960 ns on the diagonal shuffle, and
