@@ -120,6 +120,16 @@ Three faults in the flow came up on the way to detailed routing:
   ``grt::have_routes`` reads true again, so the own check did not have to
   stand in; it stays in the stage.
 
+The third pass, ``top_route_6`` (flow of 055e4a3), reached detailed
+routing with 3 overflows, hold at slow -0.273 ns on one scan input after the
+hold repair, and 0 antenna violations after the diode repair (global-route
+estimates). Its detailed route went from 16,974 to 111 violations in 17
+iterations, then 274 and 168. At iteration 15, 98 of its 118 violations
+were Metal5 shorts, most of them on diagonal shuffle nets at the cluster
+centre (``state_d[53]``, ``state_d[23]``, ``state_d[67]``, ``state_d[90]``).
+At about 6 minutes an iteration it was stopped at the session's landing, in
+iteration 20 of 30, with no GDS and no sign-off run.
+
 Tile: ECO probes
 ----------------
 

@@ -48,3 +48,4 @@ tile_eco_e2,rsse_tile,d9af78e,3,ECO detailed route probe,,,,,,88,34304,840.00 x 
 top_grt_e,rsse_top,835196a+work,3,detailed route probe,-2.634,-152.4,-0.520,-0.352,7,129,21915,2857.68 x 1905.12,,Metal5 adjustment 0.05 and 30 rounds with 7 overflows passed on; no hold or antenna repair; detailed route 16051 -> 129 violations in 15 iterations; 111 Metal5 shorts on the diagonal nets that jog over a tile; stopped
 top_grt_f,rsse_top,f53a32a+work,3,global route probe,,,,,4,,21915,2857.68 x 1905.12,,Metal4 adjustment 0.05 with Metal5 0.05 and 60 rounds: overflow 564 15 6 4 5 4 after rounds 10 to 60
 tile_place_p,rsse_tile,055e4a3+work,3,detailed route probe,,,,,0,190,34304,840.00 x 840.00,,global placement with -routability_max_density 0.85: target density 0.68 -> 0.779 (not 0.935); 40 um bins over 85% cell area 101 -> 63; south-west corner bins 1.04 and 0.97 -> 0.73 and 0.69; global route 0 overflows; setup at global route -0.782 ns; detailed route at 190 violations after 12 iterations; stopped to give the top's route the cores
+top_route_6,rsse_top,055e4a3,3,detailed route (stopped),-2.562,-170.3,-0.273,-0.162,3,168,21915,2857.68 x 1905.12,64,placement density 0.60; cluster on channel gcells; Metal5 adjustment 0.05; 60 rounds; hold and antenna repair at global route (0 antenna violations); timing figures are global-route estimates after hold repair; detailed route 16974 -> 111 in 17 iterations then 274 and 168; at iteration 15: 118 violations; 98 Metal5 shorts; mostly on diagonal shuffle nets at the cluster centre; stopped at the session's landing in iteration 20 of 30

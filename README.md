@@ -18,8 +18,8 @@ sign-off run is open on setup at slow and five electrical pins; every other
 check passes. The top's last whole sign-off run is that of its first routing
 pass (`top_route_5`, 1,988 global-route overflows carried to GDS). Its third
 pass (`top_route_6`, flow of 055e4a3) lowers the placement density and
-reaches global route with 3 overflows; its detailed route did not finish in
-the session, so it has no sign-off run yet. The RTL is that of 8fe03f2.
+reaches global route with 3 overflows; its detailed route was stopped at
+168 violations in iteration 20 of 30, so it has no GDS or sign-off run yet. The RTL is that of 8fe03f2.
 Figures come from the runs named below (`runs/runs.csv`,
 `runs/2026-12-24_first_full_pass.rst`, `runs/2026-12-24_second_pass.rst`,
 `runs/2026-12-24_third_pass.rst`); the tile's from `tile_eco_10` (flow of
@@ -172,8 +172,10 @@ Open (each in `signoff/pending`):
   close. A detailed-route probe with 7 such overflows held 111 Metal5 shorts
   on those nets (`top_grt_e`). Moving `sto_d` off the tile's east edge, or
   opening Metal4 at the tile's south-east corner, needs a new tile layout.
-- Top third pass: detailed route, GDS and the whole sign-off run are still
-  to run (`make signoff-top`).
+- Top third pass: its detailed route went from 16,974 to 168 violations in
+  19 iterations, most of the last ones Metal5 shorts on diagonal shuffle
+  nets, and was stopped at the session's landing. GDS and the whole
+  sign-off run are still to run (`make signoff-top`).
 - Tile placement: global placement raises its target density from 0.68 to
   0.935, and the ECO's legalisation then moves cells in the full south-west
   corner by up to 175 um. A cap of 0.85 (`tile_place_p`) lowered that
