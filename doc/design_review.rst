@@ -113,8 +113,8 @@ First review
      - Channels between tiles must stay plain.
      - rule
      - Placement blocked in the channels; the diagonal shuffle on Metal5.
-     - floorplan check in CI
-     - floorplan check passes
+     - floorplan check in CI; global route at the cluster centre
+     - floorplan check passes; the centre's four sides hold 352 track crossings for the 384 of the 192 diagonal nets, so at least 16 leave the centre over the tiles (``doc/floorplan.rst``, Cluster centre); 3 global-route overflows remain on such nets (``top_route_6``): open
    * - DR-17
      - IR drop is measured per level, the limit is end to end.
      - rule

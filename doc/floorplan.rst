@@ -467,6 +467,20 @@ held about 130 Metal5 shorts after 15 iterations, all on those nets.
 * Metal2 at 0.55 gave 8, and Metal4 at 0.05 gave 4 (``top_grt_f``), so
   neither is kept.
 
-The remaining 3 overflows follow from the tile's pin plan. Moving
-``sto_d`` off the tile's east edge, or opening Metal4 at the tile's
-south-east corner, needs a new tile layout.
+The remaining overflows follow from the track budget at the centre, which
+no tile pin plan meets:
+
+* The centre square is 19.68 um x 19.74 um. Its four sides hold 82, 82,
+  94 and 94 tracks that enter it: 352.
+* There are 192 diagonal nets (48 for each tile at ``FB_TAPS`` = 3). Each
+  starts on an arm and ends on another, since every tile's shuffle pins face
+  an arm, and a wire over a tile runs on Metal5 alone, which is horizontal.
+  So each diagonal net that stays in the channels enters and leaves the
+  square: 384 crossings.
+* At least 16 diagonal nets must therefore leave the centre, over the tiles
+  on Metal5 to the cluster's margins, or jog between Metal5 rows over a
+  tile's corner. The global router takes the first way; where the jog is
+  left, it lies on Metal4 over a tile and is an overflow.
+* Moving ``sto_d`` to another edge moves the shortage to another arm.
+  Opening Metal4 over a tile's corner breaks the rule that top signals cross
+  tiles on Metal5 only. Channels wider than 20 um break the channel limit.

@@ -7,9 +7,9 @@ export NUM_CORES = 8
 
 # GLOBAL ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/rsse_top/global_route.tcl
-# Overflow was 791, 22 and 9 after rounds 10, 20 and 30, and still falling
-# (top_route_6, Metal5 at 0.05): 60 rounds; the router stops at none.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+# Overflow was 791, 22, 9, 5, 4 and 3 after rounds 10 to 60, and still
+# falling (top_route_6, Metal5 at 0.05): 100 rounds; the router stops at none.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export POST_GLOBAL_ROUTE_TCL = flow/rsse_top/global_routed.tcl
 # Setup repair at global route is slow and judges against pessimistic
 # parasitics: global_routed.tcl repairs hold alone, then antennas.
@@ -19,9 +19,11 @@ export SKIP_ANTENNA_REPAIR = 1
 # DETAILED ROUTING
 export PRE_DETAIL_ROUTE_TCL = flow/rsse_top/detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = flow/rsse_top/routed.tcl
-# With a global route free of overflow, 30 iterations; the 2-hour limit in
-# rsse_top.mk stops a run that does not converge.
-export DETAILED_ROUTE_END_ITERATION = 30
+# top_route_6 reached 111 violations after 17 iterations, then 274 and 168,
+# at up to 15 minutes an iteration, with no gain after iteration 16: 20
+# iterations. The 2-hour limit in rsse_top.mk stops a run that does
+# not converge.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # LIMITS
 # The first pass (top_route_5) carried 1,988 global-route overflows and

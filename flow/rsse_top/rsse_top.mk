@@ -144,6 +144,44 @@ top-route-timing: $(TOP_WORK)/final.done
 	  TILE_VIEWS=$(TILE_VIEWS) SIGNOFF_MODE=func \
 	  openroad -no_splash -exit -threads 4 flow/rsse_top/timing.tcl 2>&1 | tee $(TOP_REPORTS)/final_timing.txt
 
+# TIMING ECO
+# Repair on the routed top with parasitics extracted as at sign-off
+# (flow/rsse_top/eco.tcl); the result is the flow variant eco, whose 6_final
+# files are the top's. The extraction script is the tile's.
+TOP_FINAL = $(TOP_WORK)/results/ihp-sg13g2/rsse_top/eco
+TOP_ECO_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/rsse_top/eco
+TOP_ECO_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/rsse_top/eco
+top_flow_value = $$($(TOP_ROUTE_FLOW) -s print-$(1) | sed 's/^$(1): //')
+
+# It starts from the filled database: the routing stage's final report
+# stops on the centre buffer's supply (PSM-0069, eco.tcl).
+$(TOP_KEYS)/eco.key: $(TOP_KEYS)/gds.key flow/rsse_tile/eco_extract.tcl flow/rsse_top/eco.tcl FORCE
+	$(content_key)
+
+$(TOP_WORK)/eco.done: $(TOP_KEYS)/eco.key $(TOP_WORK)/route.done
+	mkdir -p $(TOP_FINAL) $(TOP_ECO_REPORTS) $(TOP_ECO_LOGS)
+	$(TOP_ROUTE_FLOW) do-6_1_fill do-6_1_fill.sdc
+	ECO_INPUT=$(TOP_RESULTS)/6_1_fill.odb RESULTS_DIR=$(TOP_FINAL) RCX_RULES=$(RCX_RULES) \
+	  openroad -no_splash -exit -threads 8 flow/rsse_tile/eco_extract.tcl > $(TOP_ECO_LOGS)/6_0_extract.log 2>&1 \
+	  || { tail -20 $(TOP_ECO_LOGS)/6_0_extract.log; exit 1; }
+	ECO_INPUT=$(TOP_RESULTS)/6_1_fill.odb RESULTS_DIR=$(TOP_FINAL) REPORTS_DIR=$(TOP_ECO_REPORTS) \
+	  LEVEL_SDC=constraints/rsse_top.sdc SIGNOFF_MODE=flow TILE_VIEWS=$(TILE_VIEWS) \
+	  DONT_USE_CELLS="$(call top_flow_value,DONT_USE_CELLS)" FILL_CELLS="$(call top_flow_value,FILL_CELLS)" \
+	  HOLD_SLACK_MARGIN="$(call top_flow_value,HOLD_SLACK_MARGIN)" \
+	  TOP_MAX_VIOLATIONS="$(call top_flow_value,TOP_MAX_VIOLATIONS)" \
+	  openroad -no_splash -exit -threads 8 flow/rsse_top/eco.tcl > $(TOP_ECO_LOGS)/6_0_eco.log 2>&1 \
+	  || { tail -20 $(TOP_ECO_LOGS)/6_0_eco.log; exit 1; }
+	cp $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.sdc
+	$(TOP_ROUTE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+
+.PHONY: top-eco top-eco-timing
+top-eco: $(TOP_WORK)/eco.done
+top-eco-timing: $(TOP_WORK)/eco.done
+	TIMING_ODB=$(TOP_FINAL)/6_final.odb TIMING_SPEF=$(TOP_FINAL)/6_final.spef TIMING_PROPAGATED=1 \
+	  TILE_VIEWS=$(TILE_VIEWS) SIGNOFF_MODE=func \
+	  openroad -no_splash -exit -threads 4 flow/rsse_top/timing.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/eco_timing.txt
+
 # CI
 # The top is not placed in CI: its constraints are held to the limits on the netlist.
 CI_TARGETS += ci-top
@@ -160,7 +198,7 @@ ci-top: $(SRAM_COPY)
 SIGNOFF_TARGETS += signoff-top
 
 .PHONY: signoff-top ir-sum
-signoff-top: top-final
+signoff-top: top-eco
 	$(SIGNOFF) run signoff/rsse_top.toml --record
 	$(MAKE) scan-top flat-timing ir-sum
 

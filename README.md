@@ -79,21 +79,23 @@ content of its inputs changes:
 
     make tile-synth tile-floorplan tile-place tile-cts tile-route tile-final
     make tile-eco tile-abstract
-    make top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final
+    make top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco
     make signoff
 
 `tile-eco` repairs the routed tile on parasitics extracted as sign-off
 extracts them, routes again the nets of the cells it changed, then repairs
 antennas and fills in a session of its own (flow variant `eco`, whose
-`6_final` files are the tile's). `make signoff` builds every level from a
+`6_final` files are the tile's). `top-eco` does the same for the top from
+its filled database, and first flips any cell whose orientation differs
+from its row's (`flow/rsse_top/eco.tcl`); sign-off reads its `eco`
+variant. `make signoff` builds every level from a
 clean checkout, runs `signoff run --record` at each level, then the chain
 flush (`tests/scan`), the flat recursion timing (`flow/flat`) and the
 end-to-end IR sum (`flow/scripts/ir_sum.py`). The top's route stage lets up to 10
 global-route overflows and 300 routing violations pass on to GDS and
 sign-off (`TOP_MAX_OVERFLOW`, `TOP_MAX_VIOLATIONS` in
-`flow/rsse_top/route.mk`): 3 overflows remain on diagonal shuffle nets at
-the cluster centre, where each channel arm has fewer vertical tracks than
-diagonal nets. `top-grt` stops after global route, where floorplan and
+`flow/rsse_top/route.mk`): the cluster centre holds fewer track crossings
+than the diagonal shuffle needs (`doc/floorplan.rst`). `top-grt` stops after global route, where floorplan and
 placement changes are judged.
 
 Tools the project needs, all on the machine image: the `signoff` command
