@@ -64,8 +64,12 @@ foreach inst [$block getInsts] {
   if {[$inst getOrient] ni [list $orient $mirrored]} {
     set x [$box xMin]
     set y [$box yMin]
+    # A FIRM cell refuses a new orientation (ODB-0360): freed, then held again.
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
     $inst setOrient $orient
     $inst setLocation $x $y
+    $inst setPlacementStatus $status
     incr flipped
     utl::info FLW 146 "[$inst getName] flipped to $orient, its row's orientation"
   }
