@@ -129,11 +129,12 @@ global_route -end_incremental -allow_congestion -verbose \
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-# The routing stage's violations stood between 100 and 140 from iteration
-# 15 on and ended at 105 (top_route_7), so the ECO's route runs 10
-# iterations, for the repaired nets.
+# The router takes every net again from its guides (track assignment of all
+# 105,585 vertical wires, 16,358 violations after the first iteration in
+# top_route_7), so the ECO's route runs as many iterations as the routing
+# stage's.
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter 10 -verbose 1
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $report]]
 close $report

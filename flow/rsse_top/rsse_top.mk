@@ -168,6 +168,7 @@ $(TOP_WORK)/eco.done: $(TOP_KEYS)/eco.key $(TOP_WORK)/route.done
 	  LEVEL_SDC=constraints/rsse_top.sdc SIGNOFF_MODE=flow TILE_VIEWS=$(TILE_VIEWS) \
 	  DONT_USE_CELLS="$(call top_flow_value,DONT_USE_CELLS)" FILL_CELLS="$(call top_flow_value,FILL_CELLS)" \
 	  HOLD_SLACK_MARGIN="$(call top_flow_value,HOLD_SLACK_MARGIN)" \
+	  DETAILED_ROUTE_END_ITERATION="$(call top_flow_value,DETAILED_ROUTE_END_ITERATION)" \
 	  TOP_MAX_VIOLATIONS="$(call top_flow_value,TOP_MAX_VIOLATIONS)" \
 	  openroad -no_splash -exit -threads 8 flow/rsse_top/eco.tcl > $(TOP_ECO_LOGS)/6_0_eco.log 2>&1 \
 	  || { tail -20 $(TOP_ECO_LOGS)/6_0_eco.log; exit 1; }
