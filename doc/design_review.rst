@@ -78,7 +78,7 @@ First review
      - serious
      - Memory enables gated by ``scan_en``.
      - shift-mode gate-level run; enable gating in ``rsse_sram``
-     - ``tests/scan`` shift run passes on placed netlists of both levels (8 macros, no enable in 134,992 macro clock edges) and on the tile's final netlist (1,344 registers, ``tile_eco_10``) and the top's (8 chains, 10,445 registers, ``top_route_5``)
+     - ``tests/scan`` shift run passes on placed netlists of both levels (8 macros, no enable in 134,992 macro clock edges) and on the tile's final netlist (1,344 registers, ``tile_eco_10``) and the top's (8 chains, 10,445 registers, ``top_route_5`` and ``top_eco_7``)
    * - DR-11
      - R1 holds the other polarization during stage 2.
      - rule
@@ -102,25 +102,25 @@ First review
      - rule
      - Meet slew and capacitance unbuffered, or move the pins to the channel edges.
      - top electrical check after routing
-     - broadcast nets driven by an ``sg13g2_buf_16`` each: 0.58 pF, +3.97 ns (``top_cts_3``); the east tiles' result outputs drive about 0.7 pF at 4.1 ns slew from drivers sized for 20 fF (``top_cts_2``): open
+     - broadcast nets driven by an ``sg13g2_buf_16`` each: 0.58 pF, +3.97 ns (``top_cts_3``); the east tiles' result outputs drive about 0.7 pF at 4.1 ns slew from drivers sized for 20 fF (``top_cts_2``); after routing, ``u_tile3/sv_rec[14]`` drives ``records[86]``, 9,042 um to both survivors' record registers (north and south), 2.183 pF at 13.7 ns slew, setup -7.07 ns at slow (``top_route_7``); with 0.5 pF on the tile's result outputs the tile drives them with ``sg13g2_buf_8`` and ``sg13g2_buf_4`` for 27 ps of setup after its tree (``tile_load_p``): open
    * - DR-15
      - SRAM DIN and address hold is about 1.0 ns at slow.
      - rule
      - Hold buffers at the macro inputs.
      - top hold timing at both corners
-     - top hold after the tree +0.139 ns slow, -0.004 ns fast (``top_route_4``); first routing pass -3.49 ns at slow on detoured nets (``top_route_5``); third pass at global route -0.523 ns, after hold repair -0.273 ns on one scan input (``top_route_6``): open
+     - top hold after the tree +0.139 ns slow, -0.004 ns fast (``top_route_4``); first routing pass -3.49 ns at slow on detoured nets (``top_route_5``); third pass at global route -0.523 ns, after hold repair -0.273 ns on one scan input (``top_route_6``); fourth pass at sign-off -0.063 ns at slow (1 endpoint), -0.055 ns at fast (4) after the ECO's 511 hold buffers (``top_eco_7``): open
    * - DR-16
      - Channels between tiles must stay plain.
      - rule
      - Placement blocked in the channels; the diagonal shuffle on Metal5.
      - floorplan check in CI; global route at the cluster centre
-     - floorplan check passes; the centre's four sides hold 352 track crossings for the 384 of the 192 diagonal nets, so at least 16 leave the centre over the tiles (``doc/floorplan.rst``, Cluster centre); 3 global-route overflows remain on such nets (``top_route_6``): open
+     - floorplan check passes; the centre's four sides hold 352 track crossings for the 384 of the 192 diagonal nets, so at least 16 leave the centre over the tiles (``doc/floorplan.rst``, Cluster centre); 3 global-route overflows on such nets (``top_route_6``), 0 after 100 rounds, and 105 routing violations, most of them Metal5 jogs of those nets over the south tiles (``top_route_7``): open
    * - DR-17
      - IR drop is measured per level, the limit is end to end.
      - rule
      - Own script adds the top's drop at the tile pins to the tile's own.
      - IR sum script after sign-off
-     - ``make ir-sum`` on ``tile_eco_10`` and ``top_route_5``: 0.524% (VDD, u_tile2), 0.369% (VSS): passes on the first routing pass; the third pass not run
+     - ``make ir-sum`` on ``tile_eco_10`` and ``top_eco_7``: 0.524% (VDD, u_tile2 and u_tile3), 0.368% (VSS): passes
    * - DR-18
      - A null slot's decision enters the feedback history.
      - rule

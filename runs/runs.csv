@@ -49,3 +49,7 @@ top_grt_e,rsse_top,835196a+work,3,detailed route probe,-2.634,-152.4,-0.520,-0.3
 top_grt_f,rsse_top,f53a32a+work,3,global route probe,,,,,4,,21915,2857.68 x 1905.12,,Metal4 adjustment 0.05 with Metal5 0.05 and 60 rounds: overflow 564 15 6 4 5 4 after rounds 10 to 60
 tile_place_p,rsse_tile,055e4a3+work,3,detailed route probe,,,,,0,190,34304,840.00 x 840.00,,global placement with -routability_max_density 0.85: target density 0.68 -> 0.779 (not 0.935); 40 um bins over 85% cell area 101 -> 63; south-west corner bins 1.04 and 0.97 -> 0.73 and 0.69; global route 0 overflows; setup at global route -0.782 ns; detailed route at 190 violations after 12 iterations; stopped to give the top's route the cores
 top_route_6,rsse_top,055e4a3,3,detailed route (stopped),-2.562,-170.3,-0.273,-0.162,3,168,21915,2857.68 x 1905.12,64,placement density 0.60; cluster on channel gcells; Metal5 adjustment 0.05; 60 rounds; hold and antenna repair at global route (0 antenna violations); timing figures are global-route estimates after hold repair; detailed route 16974 -> 111 in 17 iterations then 274 and 168; at iteration 15: 118 violations; 98 Metal5 shorts; mostly on diagonal shuffle nets at the cluster centre; stopped at the session's landing in iteration 20 of 30
+top_route_7,rsse_top,07b448f,3,detailed route,-4.535,-220.6,-0.188,-0.105,0,105,21915,2857.68 x 1905.12,64,top_route_6's tree with 100 global-route rounds: overflow 3 after rounds 60 and 70; 2 after 80; 0 after 86; timing figures are global-route estimates (hold after 8 hold buffers); 522 tile diodes; 0 antenna nets; detailed route 20 iterations in 60.6 min: 15683 -> 105; final report stopped on the centre clock buffer's supply (PSM-0069: R0 in an MX row)
+tile_place_p_route,rsse_tile,055e4a3+work,3,detailed route (2-hour limit),,,,,0,71,34304,840.00 x 840.00,,tile_place_p continued from its tree: the 2-hour limit stopped detailed routing in iteration 16 at 71 violations; not adopted
+tile_load_p,rsse_tile,d4c739d+work,3,routed; ECO stopped,-0.738,-19.60,0.178,0.033,0,0,,840.00 x 840.00,,set_load 0.5 pF on sv_rec* and pm_out* (DR-14): output drivers 60 buf_8 and 20 buf_4 (tile_eco_10: 68 buf_1 and 12 buf_2); setup after the tree -0.018 ns against +0.009 ns for tile_eco_10's tree; routed (flow parasitics; same timing script) -0.738 ns TNS -19.6 against -1.069 ns TNS -13.2 for tile_eco_10's route; detailed route 0 violations; sign-off-style extraction in the ECO -1.21 ns; the ECO's setup repair stopped on RSZ-0074 (no tree from global routes for net20229)
+top_eco_7,rsse_top,d4c739d,3,GDS and whole sign-off,-11.214,-1341,-0.063,-0.055,0,217,21915,2857.68 x 1905.12,,timing ECO on top_route_7's filled database: centre clock buffer flipped R0 -> MX; 2202 cells changed (511 hold buffers); the incremental global route in a fresh session saw no other net's wires and its 2489 nets took detours (signal wire 3636582 -> 3878704 um); detailed route 20 iterations: 16358 -> 217; SIGNOFF OPEN (routing 211 markers; DRC 14; LVS 9 shorts; antenna 24 nets; recovery -10.72 ns; 712 slew pins at slow); 22 checks pass; chain flush 8 chains 10445 registers; IR sum 0.524%; flat recursion slow -3.442 ns

@@ -18,16 +18,16 @@ rsse_tile,wire_length_um,1.93543e+06
 rsse_top,bench_cycles,6000
 rsse_top,bench_latency_cycles,224
 rsse_top,bench_throughput_pct,100
-rsse_top,cell_area_um2,643611
+rsse_top,cell_area_um2,652349
 rsse_top,core_area_um2,5.27122e+06
 rsse_top,die_area_um2,5.44422e+06
-rsse_top,excepted_endpoints,4588
+rsse_top,excepted_endpoints,4590
 rsse_top,exceptions,10
-rsse_top,hold_slack_ns,-3.49091
+rsse_top,hold_slack_ns,-0.06274
 rsse_top,max_delays_ns,51.27
 rsse_top,period_ns,7.27
-rsse_top,power_mw,345.865
-rsse_top,setup_slack_ns,-25.1536
+rsse_top,power_mw,337.705
+rsse_top,setup_slack_ns,-11.2137
 rsse_top,synth_cells,23652
-rsse_top,timed_endpoints,32953
-rsse_top,wire_length_um,5.02278e+06
+rsse_top,timed_endpoints,32954
+rsse_top,wire_length_um,3.86184e+06

@@ -1,8 +1,8 @@
 # SCAN CHAIN FLUSH
-# Shift-mode runs on the final netlists. The top runs with the tile's own
+# Shift-mode runs on the final netlists (the top's after its timing ECO). The top runs with the tile's own
 # netlist in each tile position.
 SCAN_TILE_NETLIST ?= $(TILE_FINAL)/6_final.v
-SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
 
 .PHONY: scan-tile scan-top scan-broken
 scan-tile:

@@ -15,16 +15,15 @@ trained against a look-ahead Gold reference, and a register ring.
 
 The design is **not signed off**. The tile is routed to GDS, and its whole
 sign-off run is open on setup at slow and five electrical pins; every other
-check passes. The top's last whole sign-off run is that of its first routing
-pass (`top_route_5`, 1,988 global-route overflows carried to GDS). Its third
-pass (`top_route_6`, flow of 055e4a3) lowers the placement density and
-reaches global route with 3 overflows; its detailed route was stopped at
-168 violations in iteration 20 of 30, so it has no GDS or sign-off run yet. The RTL is that of 8fe03f2.
-Figures come from the runs named below (`runs/runs.csv`,
-`runs/2026-12-24_first_full_pass.rst`, `runs/2026-12-24_second_pass.rst`,
-`runs/2026-12-24_third_pass.rst`); the tile's from `tile_eco_10` (flow of
-7079e14), the top's sign-off figures from `top_route_5` (flow of 923d27d)
-and its routing figures from `top_route_6`.
+check passes. The top's fourth pass (`top_route_7`, flow of 07b448f) routes
+with 0 global-route overflows and 105 routing violations; its timing ECO
+(`top_eco_7`, flow of d4c739d) reaches GDS and a whole sign-off run, SIGNOFF
+OPEN, with routing, DRC, LVS, antenna, slack, clocks and electrical open.
+The RTL is that of 8fe03f2. Figures come from the runs named below
+(`runs/runs.csv`, `runs/2026-12-24_first_full_pass.rst`,
+`runs/2026-12-24_second_pass.rst`, `runs/2026-12-24_third_pass.rst`,
+`runs/2026-12-24_fourth_pass.rst`); the tile's from `tile_eco_10` (flow of
+7079e14), the top's from `top_route_7` and `top_eco_7`.
 
 ## Targets and results
 
@@ -36,15 +35,15 @@ and its routing figures from `top_route_6`.
 | coverage | 90% lines and branches | top 100% lines, 99.7% branches; tile 100%, 100% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; tile 30 of 30 (28 of 30 by the top's bench alone) | `signoff --only mutants` |
 | clock, tile routed | 7.27 ns at slow, 1.08 V, 125 C | setup -1.563 ns (228 of 2,688 endpoints), recovery met; hold +0.035 ns | `tile_eco_10` |
-| clock, top | 7.27 ns | -0.059 ns after the tree (placement parasitics); -2.562 ns at global route, hold -0.273 ns at slow after hold repair (global-route parasitics) | `top_route_6` |
+| clock, top | 7.27 ns | sign-off setup at slow -11.21 ns (574 of 11,561 endpoints), recovery -10.72 ns, hold -0.063 ns at slow, -0.055 ns at fast; before the ECO, on the same extraction, setup -7.07 ns, hold -0.31 ns | `top_eco_7`, `top_route_7` |
 | tile outline | square, 58% starting utilization | 840.00 um x 840.00 um (705,600 um2), 58.0% (394,259 um2 of cells with scan flip-flops) | `tile_place_4` |
 | block outline | 3:2 | 2,857.68 um x 1,905.12 um (5.44 mm2) | `top_route_4` |
 | channels between tiles | at most 20 um | 19.68 um across, 19.74 um along | top floorplan |
 | size, tile | 18,000 cells (estimate) | 34,304 logic cells (1.9 times) | synthesis of `tile_place_4` |
 | size, top | 15,000 cells (estimate) | 21,915 logic cells (1.5 times) | synthesis of `top_route_4` |
-| static IR drop | 3% per rail, end to end | 0.524% (VDD, u_tile2: top 2.04 mV + tile 4.25 mV), 0.369% (VSS) | `make ir-sum` on `tile_eco_10` and `top_route_5` |
-| routing, DRC, LVS, antennas | clean | tile: 0 router violations, 0 antenna nets, DRC and LVS pass; top first pass: 3,186 router violations, 323 DRC markers, 15 LVS shorts, 155 antenna nets; top third pass: 3 global-route overflows, 0 antenna violations at global route, detailed route not finished | `tile_eco_10`, `top_route_5`, `top_route_6` |
-| flat recursion timing | positive slack | slow setup -2.960 ns (diagonal shuffle NE to SW, 0.590 ns of top wire); fast setup +3.416 ns, hold +0.321 ns | `make flat-timing` on `tile_eco_10` and `top_route_5` (`runs/excerpts/flat_recursion_*.txt`) |
+| static IR drop | 3% per rail, end to end | 0.524% (VDD, u_tile2 and u_tile3: top 2.04 mV + tile 4.25 mV), 0.368% (VSS) | `make ir-sum` on `tile_eco_10` and `top_eco_7` |
+| routing, DRC, LVS, antennas | clean | tile: 0 router violations, 0 antenna nets, DRC and LVS pass; top: 0 global-route overflows and 105 router violations before the ECO, 217 after it; sign-off 14 DRC markers, 9 LVS shorts, 24 antenna nets (first pass: 3,186, 323, 15 and 155) | `tile_eco_10`, `top_route_7`, `top_eco_7`, `top_route_5` |
+| flat recursion timing | positive slack | slow setup -3.442 ns (diagonal shuffle SE to NW, 0.610 ns of top wire), hold +0.908 ns; fast setup +3.241 ns, hold +0.321 ns | `make flat-timing` on `tile_eco_10` and `top_eco_7` (`runs/excerpts/flat_recursion_*.txt`) |
 
 ## FB_TAPS
 
@@ -144,15 +143,18 @@ Closed:
   slow, typical and fast (one session each). Whole sign-off run SIGNOFF OPEN:
   DRC, LVS, routing, antenna, grid, IR (0.35%), power (59.0 mW),
   equivalence, gate-level simulation, crossings, clocks and constraints pass.
-- Top, synthesis to GDS in a first routing pass (`top_route_5`), with a whole
-  sign-off run on record (`runs/signoff.csv`, `runs/excerpts/rsse_top_signoff.txt`).
-  Placement, structure, macros, grid, IR, power, equivalence, gate-level
-  simulation, crossings, parasitics, corners and constraints pass.
+- Top, synthesis to GDS with the committed flow (`top_route_7`, then its
+  timing ECO `top_eco_7`), with a whole sign-off run on record
+  (`runs/signoff.csv`, `runs/excerpts/rsse_top_signoff.txt`). Global route
+  ends with 0 overflows. Placement, structure, macros, grid, IR, power,
+  equivalence, gate-level simulation, crossings, parasitics, corners,
+  constraints, SDC and exceptions pass.
 - Scan chain flush on the final netlists of both levels (`tests/scan`): tile
   1,344 registers; top 8 chains, 10,445 registers, 8 SRAM macros.
 - Flat recursion timing script (`make flat-timing`) and end-to-end IR sum
-  (`make ir-sum`), each seen to fail on bad inputs. On the routed data the
-  IR sum passes (0.524% worst) and the flat timing passes at fast.
+  (`make ir-sum`), each seen to fail on bad inputs. On `tile_eco_10` and
+  `top_eco_7` the IR sum passes (0.524% worst) and the flat timing passes at
+  fast.
 
 Open (each in `signoff/pending`):
 - Tile setup at slow: -1.563 ns (228 of 2,688 endpoints, stage 1 of the
@@ -161,30 +163,45 @@ Open (each in `signoff/pending`):
   438 cells in the densest rows, and legalising them moves cells up to
   175 um, so their nets grow up to fourfold. Locking the unchanged cells was
   worse (-9.124 ns, `tile_eco_9`).
-- Top routing. The first pass (`top_route_5`) left 1,988 global-route
-  overflows and 3,186 routing violations round the channel between SRAM
-  pairs 0 and 1, and DRC, LVS, routing, antenna, slack, clocks and
-  electrical fail in its sign-off run. That channel held its logic at about
-  80%: the placement density of 0.75 was the cause, not the channel
-  heights (`top_grt_a`, `top_grt_b`, `top_grt_c`). The third pass
-  (`top_route_6`) places at 0.60 and leaves 3 overflows.
-- Top cluster centre: each channel arm holds 82 vertical tracks for 96
-  diagonal shuffle nets. The rest detour over the tiles on Metal5 to the
-  margins, and 3 nets jog between Metal5 rows on Metal4, which the tiles
-  close. A detailed-route probe with 7 such overflows held 111 Metal5 shorts
-  on those nets (`top_grt_e`). Moving `sto_d` off the tile's east edge, or
-  opening Metal4 at the tile's south-east corner, needs a new tile layout.
-- Top third pass: its detailed route went from 16,974 to 168 violations in
-  19 iterations, most of the last ones Metal5 shorts on diagonal shuffle
-  nets, and was stopped at the session's landing. GDS and the whole
-  sign-off run are still to run (`make signoff-top`).
-- Tile placement: global placement raises its target density from 0.68 to
-  0.935, and the ECO's legalisation then moves cells in the full south-west
-  corner by up to 175 um. A cap of 0.85 (`tile_place_p`) lowered that
-  corner's density from 1.04 to 0.73 of the bin area; its routed timing is
-  not known.
-- The east tiles' result outputs drive about 0.7 pF across the cluster from
-  drivers sized for the tile SDC's 20 fF load (DR-14).
-- Flat recursion timing at slow: -2.960 ns on the diagonal shuffle, and
+- Top timing ECO. It starts its incremental global route in a fresh
+  session, where the router sees no other net's wires, so the 2,489 nets it
+  rerouted took detours: signal wire 3,636,582 -> 3,878,704 um, the core
+  reset net 906 -> 2,848 um. Sign-off then reads setup -11.21 ns and
+  recovery -10.72 ns (3,857 of 5,069 endpoints, the core reset through the
+  buf_1 fanout buffers that the ECO added), against -7.07 ns setup on the
+  same extraction before the ECO. Next: a full global route in the ECO's
+  session before its incremental one.
+- Top routing: 105 violations after the routing stage, 217 after the ECO,
+  mostly Metal5 shorts. The cluster centre holds 352 track crossings for
+  the 384 of the 192 diagonal shuffle nets, so at least 16 must leave it
+  (`doc/floorplan.rst`, Cluster centre). Those nets run over the tiles on
+  Metal5 rows beside the horizontal channel, where the south tiles'
+  broadcast inputs also run, and the router draws their row changes as
+  upright Metal5 jogs that cross them. The channel limit (20 um) and the
+  rule that top signals cross tiles on Metal5 only leave no pin plan that
+  meets the budget.
+- The east tiles' result outputs: `u_tile3/sv_rec[14]` drives
+  `records[86]` 9,042 um to both survivors' record registers, north and
+  south, at 13.4 ns slew (DR-14; 712 pins over the slew limit at slow).
+  Loading the tile's result outputs with 0.5 pF gives them `sg13g2_buf_8`
+  and `sg13g2_buf_4` for 27 ps of setup after the tile's tree, and its route
+  reads -0.738 ns before any ECO (`tile_load_p`, a probe of the constraints
+  alone; its ECO stopped on RSZ-0074). Repeaters at the cluster's west edge
+  would shorten what the tile drives.
+- Tile setup at slow: -1.563 ns (228 of 2,688 endpoints, stage 1 of the
+  recursion), and five pins over the capacitance and slew limits. The routed
+  tile misses its post-tree estimate by 1.5 ns. The ECO's repair upsizes
+  438 cells in the densest rows, and legalising them moves cells up to
+  175 um, so their nets grow up to fourfold. Locking the unchanged cells was
+  worse (-9.124 ns, `tile_eco_9`). A placement density cap of 0.85
+  (`tile_place_p`) lowered the densest corner from 1.04 to 0.73 of the bin
+  area, but its detailed route reached only 71 violations in the 2-hour
+  limit.
+- `flow/rsse_top/cts_post.tcl` places the centre clock buffer in R0 whatever
+  its row's orientation; the ECO flips it (`top_route_7`'s final report had
+  stopped on its supply, PSM-0069).
+- Flat recursion timing at slow: -3.442 ns on the diagonal shuffle, and
   every stage-1 path at the tile's -1.563 ns.
+- `flow/rsse_top/eco.tcl` repeats 40 lines of `flow/rsse_tile/eco.tcl` (the
+  nets to route again), as `duplicates` reports.
 - Sizes above the estimates (tile 34,304 logic cells, 1.9 times; top 21,915, 1.5 times).
