@@ -183,7 +183,20 @@ In a fresh session, ``global_route -start_incremental`` knows no net's
 usage: a probe on ``top_route_5``'s routed database read 0 demand on every
 layer after it. The incremental route then plans the changed nets on an
 empty grid, and the detailed router takes them round the real congestion.
-The next ECO runs a full global route in its own session first.
+A probe (``top_eco_p``, outside the repository) ran a full
+``global_route`` in the ECO's session ahead of the incremental one. It
+routed nothing::
+
+    [INFO GRT-0001] Minimum degree: 2147483647
+    [INFO GRT-0002] Maximum degree: 1
+    [INFO GRT-0018] Total wirelength: 0 um
+    [INFO GRT-0014] Routed nets: 0
+
+The global router leaves out every net that has wires, and counts none of
+their usage. Since the detailed router takes every net again from its
+guides anyway, the next ECO destroys every signal net's wires after the
+repair and runs a full global route (about 32 minutes at 100 rounds in
+``top_route_7``) before the detailed route. The probe was stopped.
 
 Own checks on ``top_eco_7`` with ``tile_eco_10``:
 

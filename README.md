@@ -169,8 +169,11 @@ Open (each in `signoff/pending`):
   reset net 906 -> 2,848 um. Sign-off then reads setup -11.21 ns and
   recovery -10.72 ns (3,857 of 5,069 endpoints, the core reset through the
   buf_1 fanout buffers that the ECO added), against -7.07 ns setup on the
-  same extraction before the ECO. Next: a full global route in the ECO's
-  session before its incremental one.
+  same extraction before the ECO. The global router leaves out, and counts
+  no usage of, every net that has wires (a full global route in the ECO's
+  session routed 0 nets). Next: destroy every signal wire after the repair
+  and route globally from scratch, since the detailed router takes every
+  net again from its guides anyway.
 - Top routing: 105 violations after the routing stage, 217 after the ECO,
   mostly Metal5 shorts. The cluster centre holds 352 track crossings for
   the 384 of the 192 diagonal shuffle nets, so at least 16 must leave it
