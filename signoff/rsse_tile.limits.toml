@@ -22,3 +22,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+[[goal]]                       # tile outline, frozen at RTL freeze: square, 840.00 x 840.00 um at 58% starting utilization
+figure = "die_area_um2"
+min = 705599.0
+max = 705601.0

@@ -72,3 +72,8 @@ min = 100.0
 [[goal]]                       # constant sample-to-output latency, at most 340 cycles
 figure = "bench_latency_cycles"
 max = 340.0
+
+[[goal]]                       # block outline, frozen at RTL freeze: 3:2, 2,857.68 x 1,905.12 um
+figure = "die_area_um2"
+min = 5444222.0
+max = 5444225.0
