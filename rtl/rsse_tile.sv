@@ -19,6 +19,8 @@ module rsse_tile
   input  logic [SHIPPED_WIDTH-1:0]           sti_h,
   input  logic [SHIPPED_WIDTH-1:0]           sti_v,
   input  logic [SHIPPED_WIDTH-1:0]           sti_d,
+  input  logic [SHIPPED_WIDTH-1:0]           fti_d,          // diagonal state passing through
+  output logic [SHIPPED_WIDTH-1:0]           fto_d,
   input  logic                               scan_en,
   input  logic                               test_mode,
   input  logic                               scan_in,
@@ -365,6 +367,11 @@ module rsse_tile
   assign sto_h = {new_state[1][STATE_WIDTH-1:SUBSET_LSB+2], new_state[1][SUBSET_LSB-1:0]};
   assign sto_v = {new_state[2][STATE_WIDTH-1:SUBSET_LSB+2], new_state[2][SUBSET_LSB-1:0]};
   assign sto_d = {new_state[3][STATE_WIDTH-1:SUBSET_LSB+2], new_state[3][SUBSET_LSB-1:0]};
+
+  // FEEDTHROUGH
+  // A diagonal state crosses this tile from the east edge to the south edge,
+  // wire and buffers only.
+  assign fto_d = fti_d;
 
   // RESULTS
   // States 4t + x after the step, valid after edge c_n + 9.

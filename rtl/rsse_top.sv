@@ -215,9 +215,12 @@ module rsse_top
 
   // STATE TILES AND SHUFFLE
   // Tile t ships new state (j, t) to tile j: horizontal t^1, vertical t^2, diagonal t^3.
+  // A diagonal state passes through the horizontal neighbour's feedthrough,
+  // so that no shuffle wire crosses the cluster centre.
   logic [SHIPPED_WIDTH-1:0] state_h [4];
   logic [SHIPPED_WIDTH-1:0] state_v [4];
-  logic [SHIPPED_WIDTH-1:0] state_d [4];
+  logic [SHIPPED_WIDTH-1:0] state_d [4];  // sto_d of tile t, to fti_d of tile t^1
+  logic [SHIPPED_WIDTH-1:0] state_f [4];  // fto_d of tile t, to sti_d of tile t^2
   logic [23:0]            tile_records [4];
   logic [55:0]            tile_metrics [4];
 
@@ -238,7 +241,9 @@ module rsse_top
     .sto_d     (state_d[0]),
     .sti_h     (state_h[1]),
     .sti_v     (state_v[2]),
-    .sti_d     (state_d[3]),
+    .sti_d     (state_f[2]),
+    .fti_d     (state_d[1]),
+    .fto_d     (state_f[0]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_in[0]),
@@ -262,7 +267,9 @@ module rsse_top
     .sto_d     (state_d[1]),
     .sti_h     (state_h[0]),
     .sti_v     (state_v[3]),
-    .sti_d     (state_d[2]),
+    .sti_d     (state_f[3]),
+    .fti_d     (state_d[0]),
+    .fto_d     (state_f[1]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_in[1]),
@@ -286,7 +293,9 @@ module rsse_top
     .sto_d     (state_d[2]),
     .sti_h     (state_h[3]),
     .sti_v     (state_v[0]),
-    .sti_d     (state_d[1]),
+    .sti_d     (state_f[0]),
+    .fti_d     (state_d[3]),
+    .fto_d     (state_f[2]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_in[2]),
@@ -310,7 +319,9 @@ module rsse_top
     .sto_d     (state_d[3]),
     .sti_h     (state_h[2]),
     .sti_v     (state_v[1]),
-    .sti_d     (state_d[0]),
+    .sti_d     (state_f[1]),
+    .fti_d     (state_d[2]),
+    .fto_d     (state_f[3]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_in[3]),
