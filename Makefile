@@ -35,6 +35,8 @@ TILE_RTL ?= $(shell $(PYTHON) flow/scripts/rtl_files.py rsse_tile rtl/*.sv)
 TILE_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/rsse_tile/base
 TILE_REPORTS = $(TILE_WORK)/reports/ihp-sg13g2/rsse_tile/base
 TILE_KEYS = $(TILE_WORK)/keys
+# Tile side in um, frozen with the RTL (doc/floorplan.rst, Outline).
+TILE_SIDE = 840.00
 TILE_FLOW = $(ORFS) DESIGN_CONFIG=flow/rsse_tile/config.mk WORK_HOME=$(TILE_WORK) VERILOG_FILES="$(TILE_RTL)"
 
 $(TILE_KEYS)/tools.txt: FORCE
@@ -47,7 +49,7 @@ $(TILE_KEYS)/synth.key: $(TILE_KEYS)/tools.txt $(TILE_RTL) constraints/rsse_tile
 	$(content_key)
 
 $(TILE_KEYS)/floorplan.key: $(TILE_KEYS)/synth.key flow/rsse_tile/floorplan.tcl flow/rsse_tile/pdn.tcl \
-    flow/rsse_tile/route.tcl flow/lib/scan.tcl flow/lib/pins.tcl flow/lib/tracks.tcl FORCE
+    flow/rsse_tile/route.tcl flow/lib/scan.tcl flow/lib/pins.tcl flow/lib/tracks.tcl flow/lib/rc.tcl FORCE
 	$(content_key)
 
 $(TILE_KEYS)/place.key: $(TILE_KEYS)/floorplan.key flow/rsse_tile/scan.tcl flow/rsse_tile/placed.tcl \
@@ -58,7 +60,7 @@ $(TILE_WORK)/synth.done: $(TILE_KEYS)/synth.key
 	@echo "=== rsse_tile synthesis: $(TILE_RTL)"
 	$(TILE_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 	$(PYTHON) flow/scripts/cell_count.py $(TILE_RESULTS)/1_2_yosys.v $(SLOW_LIBERTY) | tee $(TILE_REPORTS)/cell_count.txt
-	$(PYTHON) flow/scripts/tile_outline.py $(TILE_RESULTS)/1_2_yosys.v $(SLOW_LIBERTY) > $(TILE_WORK)/outline.mk
+	$(PYTHON) flow/scripts/tile_outline.py $(TILE_RESULTS)/1_2_yosys.v $(SLOW_LIBERTY) --side $(TILE_SIDE) > $(TILE_WORK)/outline.mk
 	cat $(TILE_WORK)/outline.mk
 	touch $@
 
@@ -100,6 +102,8 @@ tile-cts-timing: $(TILE_WORK)/cts.done
 
 tile-check: $(TILE_WORK)/global_place.done
 	openroad -python -no_splash -exit flow/scripts/check_floorplan.py rsse_tile $(TILE_RESULTS)/3_3_place_gp.odb \
+	  --floorplan $(TILE_RESULTS)/2_floorplan.odb
+	openroad -python -no_splash -exit tests/floorplan/wrong_edge.py rsse_tile $(TILE_RESULTS)/3_3_place_gp.odb rst_n \
 	  --floorplan $(TILE_RESULTS)/2_floorplan.odb
 
 # ROUTING AND FINISHING
@@ -169,6 +173,22 @@ $(TILE_WORK)/abstract.done: $(TILE_KEYS)/abstract.key $(TILE_WORK)/eco.done
 	    || { tail -20 $(TILE_WORK)/logs/abstract_$$corner.log; exit 1; }; \
 	done
 	touch $@
+
+# Views of the tile after its clock tree, with placement parasitics, so that
+# the top can be placed and routed globally while the tile routes. Estimates.
+TILE_EARLY_VIEWS ?= $(TILE_WORK)/early_views
+$(TILE_EARLY_VIEWS)/views.done: $(TILE_WORK)/cts.done flow/rsse_tile/abstract.tcl flow/lib/rc.tcl
+	@mkdir -p $(@D)
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(@D) TILE_RESULTS=$(TILE_RESULTS) TILE_ODB=$(TILE_RESULTS)/4_cts.odb \
+	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit -threads 4 flow/rsse_tile/abstract.tcl \
+	    > $(TILE_WORK)/logs/early_abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(TILE_WORK)/logs/early_abstract_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+.PHONY: tile-early-views
+tile-early-views: $(TILE_EARLY_VIEWS)/views.done
 
 .PHONY: tile-route tile-final tile-eco tile-abstract tile-route-timing tile-eco-timing
 tile-route: $(TILE_WORK)/route.done

@@ -41,8 +41,19 @@ if {$mode eq "shift"} {
 }
 
 # DRIVERS AND LOADS
+# Each port group is driven and loaded as the top drives and loads it
+# (floorplan document, tile port loads). A shuffle or feedthrough port sees
+# one hop across a channel and the neighbour's input buffer. A port that the
+# top's column feeds or reads sees about 0.9 mm of Metal5 over the west tile.
+set shuffle_in [get_ports {sti_h* sti_v* sti_d* fti_d*}]
+set shuffle_out [get_ports {sto_h* sto_v* sto_d* fto_d*}]
+set column_in [get_ports {bc_* rst_n scan_in}]
+set column_out [get_ports {sv_rec* pm_out* scan_out}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.020 [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $shuffle_in
+set_driving_cell -lib_cell sg13g2_buf_1 -pin X $column_in
+set_load 0.015 $shuffle_out
+set_load 0.280 $column_out
 
 set outside [at_mean_arrival clk]
 set data_inputs [all_inputs -no_clocks]
@@ -57,13 +68,22 @@ if {$mode eq "shift"} {
 }
 
 # SHUFFLE
-# Budgets from the floorplan document, section on tile port budgets.
-set shuffle_in [get_ports {sti_h* sti_v* sti_d*}]
-set shuffle_out [get_ports {sto_h* sto_v* sto_d*}]
-set_input_delay {*}$outside -max 6.00 $shuffle_in
-set_input_delay {*}$outside -min 0.0 $shuffle_in
-set_output_delay {*}$outside -max 1.25 $shuffle_out
-set_output_delay {*}$outside -min 0.0 $shuffle_out
+# Budgets from the floorplan document, section on tile port budgets. A
+# diagonal state leaves sto_d earlier than the other shipped states, because
+# it crosses the east neighbour's feedthrough (fti_d to fto_d, 0.35 ns) on
+# its way to the receiver's sti_d.
+set_input_delay {*}$outside -max 6.00 [get_ports {sti_h* sti_v* sti_d*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {sti_h* sti_v* sti_d*}]
+set_output_delay {*}$outside -max 1.25 [get_ports {sto_h* sto_v*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {sto_h* sto_v*}]
+set_output_delay {*}$outside -max 1.80 [get_ports sto_d*]
+set_output_delay {*}$outside -min 0.0 [get_ports sto_d*]
+
+# FEEDTHROUGH
+set_input_delay {*}$outside -max 5.45 [get_ports fti_d*]
+set_input_delay {*}$outside -min 0.0 [get_ports fti_d*]
+set_output_delay {*}$outside -max 1.25 [get_ports fto_d*]
+set_output_delay {*}$outside -min 0.0 [get_ports fto_d*]
 
 # BROADCAST AND RESULTS
 set broadcast [get_ports bc_*]

@@ -68,8 +68,9 @@ Pins
 ~~~~
 
 ``flow/rsse_tile/floorplan.tcl`` finds the ports by name and places them in
-ordered groups. Pins lie 4 tracks apart: 1.68 um on the west and east edges
-(Metal3), 1.92 um on the south edge (Metal2).
+ordered groups. Every pin faces a channel: the local east edge faces the
+vertical channel and the local south edge the horizontal one, in all four
+orientations. The west and north edges hold no pins.
 
 .. list-table::
    :header-rows: 1
@@ -79,26 +80,28 @@ ordered groups. Pins lie 4 tracks apart: 1.68 um on the west and east edges
      - ports, in order
    * - south
      - south-east corner, westward
-     - ``clk`` 2 um from the corner, ``sti_d``, then ``sto_v`` and ``sti_v`` bit by bit
+     - ``clk`` 2 um from the corner, ``fto_d`` and ``sti_d`` bit by bit,
+       then ``sto_v`` and ``sti_v`` bit by bit
    * - east
      - south-east corner, northward
-     - ``sto_d``, then ``sto_h`` and ``sti_h`` bit by bit
-   * - west
-     - south end, northward
-     - ``tile_id``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``, then ``bc_*``, then ``pm_out`` and ``sv_rec``
+     - ``fti_d`` and ``sto_d`` bit by bit, then ``sto_h`` and ``sti_h`` bit
+       by bit, then ``bc_*``, ``sv_rec`` and ``pm_out``, ``rst_n``,
+       ``tile_id``, scan and test
 
-Each output to the horizontal or vertical neighbour lies beside the input of
-the same bit. In the mirrored neighbour that input sits one pitch away, so
-those wires cross the 20 um channel with one jog.
+The diagonal pairs take every second track (0.84 um on Metal3, 0.96 um on
+Metal2) and are placed pin by pin. The other groups lie 4 tracks apart (1.68
+um and 1.92 um). At ``FB_TAPS`` = 3 the east edge holds 365 pins over about
+600 um and the south edge 185 over about 290 um.
 
-The diagonal bits need more. Every diagonal wire moves at least 20 um in
-both directions, and each channel arm carries 96 of them at ``FB_TAPS`` = 3
-(``sto_d`` of two tiles on the vertical arms, ``sti_d`` of two tiles on the
-horizontal arms). A
-20 um arm holds 82 vertical tracks (Metal2, Metal4) or 94 horizontal tracks
-(Metal3, Metal5). So the top must take part of the diagonal traffic onto
-Metal5 over the tile corners.
+Each output lies beside the input of the same bit. In the mirrored neighbour
+that input sits one pitch away, so every shuffle and feedthrough wire crosses
+its 20 um channel with one jog. No signal enters the centre square, which
+holds only the clock stub.
+
+The feedthrough bit ``k`` enters ``fti_d`` at ``4 + 1.68 k`` um up the east
+edge and leaves ``fto_d`` at ``6 + 1.92 k`` um along the south edge, so the
+longest bit runs about 170 um inside the tile. ``floorplan.tcl`` places both
+pairs nearest the corner for that reason.
 
 Power grid
 ~~~~~~~~~~
@@ -152,23 +155,92 @@ enters the receiver's state register directly (``sti_*``).
 
 * Receiver, 1.05 ns: input buffer, the wire to the state register and the
   scan flip-flop's setup (0.50 ns at slow). Placement measured 1.0 ns.
-* Top wire, 0.20 ns: up to 300 um of wire around the cluster centre (about
-  10 ps of RC), driver load beyond the 20 fF of the budget, and up to 0.10 ns
-  of clock arrival difference between the four tile clock pins, which the top
-  balances from the centre.
+* Top wire, 0.20 ns: one hop across a 20 um channel (a few ps of RC), and up
+  to 0.10 ns of clock arrival difference between the four tile clock pins,
+  which the top balances from the centre.
 * Sender, 7.05 - 0.20 - 1.05 = 5.80 ns: clock-to-output of the stage 2
-  register, compare, select and the output buffer.
+  register, select and the output buffer.
 
-So ``sti_*`` take a 6.00 ns input delay and ``sto_*`` a 1.25 ns output
-delay.
+So ``sti_*`` take a 6.00 ns input delay and ``sto_h``, ``sto_v`` a 1.25 ns
+output delay.
+
+Feedthrough
+~~~~~~~~~~~
+
+A diagonal state takes two hops and the east neighbour's feedthrough: sender
+stage 2, hop, ``fti_d`` to ``fto_d``, hop, receiver. The feedthrough gets
+0.35 ns, two buffers (the first one strong) and up to 170 um of wire. That
+share comes out of the diagonal sender's, since stage 2 left 0.74 ns unused
+at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - budget
+     - derivation
+   * - ``sto_d``
+     - output delay 1.80 ns
+     - hop 0.20 + feedthrough 0.35 + hop and receiver 1.25
+   * - ``fti_d``
+     - input delay 5.45 ns
+     - diagonal sender 5.25 + hop 0.20
+   * - ``fto_d``
+     - output delay 1.25 ns
+     - hop 0.20 + receiver 1.05
+   * - ``sti_d``
+     - input delay 6.00 ns
+     - 5.45 + feedthrough 0.35 + hop 0.20
+
+The arc ``fti_d`` to ``fto_d`` thus has 7.05 - 5.45 - 1.25 = 0.35 ns, and the
+diagonal sender keeps 7.05 - 1.80 = 5.25 ns.
+
+Port loads and drivers
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's constraints drive and load every port as the top does, with the
+top's extraction of ``top_eco_7`` as the source of the per-length figures.
+There, ``records[86]`` carried 2.183 pF over 9,042 um of routed wire at the
+slow corner, 0.241 fF/um with coupling and the 1.12 scaling. We take that
+figure for Metal5 over a tile, where the broadcast and result nets run in
+dense parallel rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - what the top connects
+     - load or driver
+   * - ``sto_*``, ``fto_d``
+     - one channel hop (about 25 um of Metal2 or Metal3) and the
+       neighbour's input buffer
+     - 15 fF (6 fF wire, 5 fF pin, margin)
+   * - ``sv_rec``, ``pm_out``, ``scan_out``
+     - the vertical channel, 840 um of Metal5 over the west tile and a
+       repeater at the cluster's west edge, about 890 um
+     - 280 fF (215 fF wire, 10 fF pin, 25% margin)
+   * - ``sti_*``, ``fti_d``
+     - the neighbour's output buffer over one hop
+     - ``sg13g2_buf_2``
+   * - ``bc_*``, ``rst_n``, ``scan_in``
+     - a strong repeater at the cluster's west edge over about 890 um of
+       Metal5: 0.68 kohm/mm and 215 fF give a far-end transition of about
+       0.2 ns at slow
+     - ``sg13g2_buf_1``, weaker than the repeater, so the tile's input
+       buffer is sized for a slow edge
+   * - ``clk``, ``scan_en``, ``test_mode``, ``tile_id``
+     - the top's clock tree, test pins and ties
+     - ``sg13g2_buf_4``, 15 fF
 
 Broadcast and results
 ~~~~~~~~~~~~~~~~~~~~~
 
-The top registers the broadcast word in its own column and drives it across
-up to two tiles on Metal5, unbuffered over the tiles. For NE and SE that is
-about 1,450 um: 0.99 kohm and 124 fF at the flow's Metal5 values, about
-0.12 ns of wire delay, with register, repeaters and skew on top.
+The top registers the broadcast word at its column's east edge and drives it
+east over the west tile on Metal5, unbuffered over the tile, into the
+vertical channel, where it lands on the pins of both tiles of a row at one
+height. That is about 890 um from the repeater at the cluster's west edge:
+0.61 kohm and 215 fF, about 0.07 ns of wire delay, with register, repeaters
+and skew on top.
 
 * ``bc_*``: 4.50 ns input delay. The tile keeps 2.55 ns for the input
   buffer, the wire to its edge register and setup.

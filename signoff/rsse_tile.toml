@@ -29,70 +29,113 @@ name = "shift"
 sdc = ["constraints/rsse_tile.sdc", "constraints/rsse_tile_static.sdc"]
 
 # PORT BUDGETS
-# Derived in the floorplan document, section on tile port budgets.
-[[timing.port]]                # shuffle in: sender's stage 2 and the top wire
+# Derived in the floorplan document, sections on tile port budgets and port
+# loads. Drivers and loads are those of the top's wires and cells.
+[[timing.port]]                # shuffle in: sender's stage 2 and one hop
 name = ["sti_*"]
 modes = ["func"]
 input_ns = [0.0, 6.00]
-driver = "sg13g2_buf_4"
-load_ff = 20.0
+driver = "sg13g2_buf_2"
+load_ff = 15.0
 
-[[timing.port]]                # shuffle out: top wire and the receiver's capture
-name = ["sto_*"]
+[[timing.port]]                # feedthrough in: diagonal sender's stage 2 and one hop
+name = ["fti_d*"]
+modes = ["func"]
+input_ns = [0.0, 5.45]
+driver = "sg13g2_buf_2"
+load_ff = 15.0
+
+[[timing.port]]                # shuffle out to the horizontal and vertical neighbours
+name = ["sto_h*", "sto_v*"]
 modes = ["func"]
 output_ns = [0.0, 1.25]
 driver = "sg13g2_buf_4"
-load_ff = 20.0
+load_ff = 15.0
 
-[[timing.port]]                # broadcast from the top's register, across up to two tiles
+[[timing.port]]                # diagonal out: two hops and the neighbour's feedthrough
+name = ["sto_d*"]
+modes = ["func"]
+output_ns = [0.0, 1.80]
+driver = "sg13g2_buf_4"
+load_ff = 15.0
+
+[[timing.port]]                # feedthrough out: one hop and the receiver's capture
+name = ["fto_d*"]
+modes = ["func"]
+output_ns = [0.0, 1.25]
+driver = "sg13g2_buf_4"
+load_ff = 15.0
+
+[[timing.port]]                # broadcast from the top's register, over the west tile
 name = ["bc_*"]
 modes = ["func"]
 input_ns = [0.0, 4.50]
-driver = "sg13g2_buf_4"
-load_ff = 20.0
+driver = "sg13g2_buf_1"
+load_ff = 15.0
 
 [[timing.port]]                # decision records and path metrics to the top's registers
 name = ["sv_rec*", "pm_out*"]
 modes = ["func"]
 output_ns = [0.0, 4.50]
 driver = "sg13g2_buf_4"
-load_ff = 20.0
+load_ff = 280.0
 
-[[timing.port]]                # reset from the top's synchroniser
+[[timing.port]]                # reset from the top's reset tree
 name = ["rst_n"]
 modes = ["func"]
 input_ns = [0.0, 3.50]
-driver = "sg13g2_buf_4"
-load_ff = 20.0
+driver = "sg13g2_buf_1"
+load_ff = 15.0
 
 [[timing.port]]                # tile number, tied in the top
 name = ["tile_id*"]
 modes = ["func"]
 input_ns = [0.0, 0.50]
 driver = "sg13g2_buf_4"
-load_ff = 20.0
+load_ff = 15.0
 
 [[timing.port]]                # scan chain ends, half the period in functional mode
 name = ["scan_in", "scan_out"]
 modes = ["func"]
 input_ns = [0.0, 3.60]
 output_ns = [0.0, 3.60]
-driver = "sg13g2_buf_4"
-load_ff = 20.0
+driver = "sg13g2_buf_1"
+load_ff = 280.0
 
-[[timing.port]]                # every other port in functional mode: clock, scan and test pins
+[[timing.port]]                # every other port in functional mode: clock, scan enable and test mode
 name = ["*"]
 modes = ["func"]
 driver = "sg13g2_buf_4"
-load_ff = 20.0
+load_ff = 15.0
 
-[[timing.port]]                # scan shift at 25 MHz: every port
+[[timing.port]]                # scan shift at 25 MHz: shuffle and feedthrough inputs
+name = ["sti_*", "fti_d*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_2"
+load_ff = 15.0
+
+[[timing.port]]                # scan shift at 25 MHz: inputs from the top's column
+name = ["bc_*", "rst_n", "scan_in"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_1"
+load_ff = 15.0
+
+[[timing.port]]                # scan shift at 25 MHz: outputs to the top's column
+name = ["sv_rec*", "pm_out*", "scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 280.0
+
+[[timing.port]]                # scan shift at 25 MHz: every other port
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
-load_ff = 20.0
+load_ff = 15.0
 
 # SCAN
 [[inserted]]

@@ -9,7 +9,13 @@ set libraries {
   fast sg13g2_stdcell_fast_1p32V_m40C
 }
 read_liberty $platform/lib/[dict get $libraries $corner].lib
-read_db $tile_results/6_final.odb
+# Views of an earlier stage, for the top's floorplan and placement before the
+# tile is routed, take its database and placement parasitics.
+set database $tile_results/6_final.odb
+if {[info exists ::env(TILE_ODB)]} {
+  set database $::env(TILE_ODB)
+}
+read_db $database
 
 # CONSTRAINTS
 # The views carry no port driver: write_timing_model would count the driving
@@ -29,7 +35,12 @@ rename tile_abstract_driving_cell set_driving_cell
 set_disable_timing [get_ports tile_id*]
 
 # TIMING VIEW
-read_spef $tile_results/6_final.spef
+if {$database eq "$tile_results/6_final.odb"} {
+  read_spef $tile_results/6_final.spef
+} else {
+  source flow/lib/rc.tcl
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 write_timing_model -library_name rsse_tile_$corner $::env(VIEW_DIR)/rsse_tile_$corner.lib
 

@@ -19,6 +19,10 @@ export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 export HOLD_SLACK_MARGIN = 0.05
 
+# PARASITICS
+# Estimates at sign-off's corner scaling (flow/lib/rc.tcl).
+export LAYER_PARASITICS_FILE = flow/lib/rc.tcl
+
 # FLOORPLAN
 # The square outline comes from the synthesised area (flow/scripts/tile_outline.py).
 -include $(WORK_HOME)/outline.mk
@@ -36,9 +40,12 @@ export POST_GLOBAL_PLACE_TCL = flow/rsse_tile/placed.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/rsse_tile/repaired.tcl
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the tree too.
+# The kit's fanout limit of 8 binds the tree too. A cross-tile path shares
+# none of the tile's tree, and 5% OCV on each side costs a tenth of its
+# insertion delay: buffers 300 um apart keep the tree shallow (nine levels
+# and 1.5 ns at slow with 100 um, tile_eco_10).
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/rsse_tile/clock.tcl
 

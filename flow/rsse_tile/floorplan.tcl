@@ -16,19 +16,43 @@ set tracks $::env(PIN_TRACKS)
 # The location is the pin's centre: at 0.30 um its 0.60 um length starts on the edge.
 place_pin -pin_name clk -layer [dict get $::pin_layers bottom] -location [list [expr {$width - 2.0}] 0.30] -pin_size {0.30 0.60}
 
-# SHUFFLE, EAST EDGE FROM THE CORNER
-# Diagonal out nearest the corner, then each output to the horizontal
-# neighbour beside its input, so that the mirrored neighbour's pin lies one
-# pitch away across the channel.
-set east [pins_group right 4.0 1 [pins_matching sto_d*] $tracks]
-pins_group right $east 1 [pins_interleave [pins_matching sto_h*] [pins_matching sti_h*]] $tracks
+# DIAGONAL PAIRS AT THE CORNER
+# A diagonal state enters fti_d on the east edge and leaves fto_d on the
+# south edge. Both pairs take every second track from the corner, so the
+# longest feedthrough bit runs about 170 um. Each output lies one pitch from
+# the mirrored neighbour's input of the same bit.
+proc place_pair_pins {edge first second start direction} {
+  set layer [dict get $::pin_layers $edge]
+  set pitch [pins_pitch $edge 2]
+  set position $start
+  foreach a [pins_matching $first] b [pins_matching $second] {
+    foreach name [list $a $b] {
+      if {$edge eq "right"} {
+        set location [list [expr {$::tile_width - 0.30}] $position]
+        set size {0.60 0.30}
+      } else {
+        set location [list $position 0.30]
+        set size {0.30 0.60}
+      }
+      place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+      set position [expr {$position + $direction * $pitch}]
+    }
+  }
+  return $position
+}
+set ::tile_width $width
+set east [place_pair_pins right fti_d* sto_d* 4.0 1]
+set south [place_pair_pins bottom fto_d* sti_d* [expr {$width - 6.0}] -1]
 
-# SHUFFLE, SOUTH EDGE FROM THE CORNER
-set south [pins_group bottom [expr {$width - 4.0}] -1 [pins_matching sti_d*] $tracks]
-pins_group bottom $south -1 [pins_interleave [pins_matching sto_v*] [pins_matching sti_v*]] $tracks
+# SHUFFLE PAIRS
+# Each output to a neighbour lies beside its input, so that the mirrored
+# neighbour's pin lies one pitch away across the channel.
+set east [pins_group right [expr {$east + 2.0}] 1 [pins_interleave [pins_matching sto_h*] [pins_matching sti_h*]] $tracks]
+pins_group bottom [expr {$south - 2.0}] -1 [pins_interleave [pins_matching sto_v*] [pins_matching sti_v*]] $tracks
 
-# WEST EDGE FROM THE SOUTH
-# Control pins nearest the cluster's centre line, then broadcast, then results.
-set west [pins_group left 8.0 1 [pins_matching {tile_id* rst_n scan_en test_mode scan_in scan_out}] $tracks]
-set west [pins_group left $west 1 [pins_matching {bc_start bc_null bc_r_i* bc_r_q* bc_tap_i* bc_tap_q*}] $tracks]
-pins_group left $west 1 [pins_matching {pm_out* sv_rec*}] $tracks
+# EAST EDGE AFTER THE SHUFFLE
+# Every pin that the top's column feeds faces the vertical channel, where a
+# net over the west tile drops to both tiles of a row at one height.
+set east [pins_group right $east 1 [pins_matching {bc_start bc_null bc_r_i* bc_r_q* bc_tap_i* bc_tap_q*}] $tracks]
+set east [pins_group right $east 1 [pins_matching {sv_rec* pm_out*}] $tracks]
+pins_group right $east 1 [pins_matching {rst_n tile_id* scan_en test_mode scan_in scan_out}] $tracks

@@ -166,7 +166,12 @@ def check_pins(check, block, targets):
     height = microns(block, die.dy())
     corners = {"south-west": (0.0, 0.0), "south-east": (width, 0.0),
                "north-west": (0.0, height), "north-east": (width, height)}
-    names = [bterm.getName() for bterm in block.getBTerms()]
+    names = [bterm.getName() for bterm in block.getBTerms() if bterm.getSigType() not in SUPPLY]
+    listed = [name for name in names
+              if any(fnmatch.fnmatchcase(name, pattern) for group in targets["pins"] for pattern in group["names"])]
+    unlisted = sorted(set(names) - set(listed))
+    check.expect(not unlisted, f"pins: every port has an edge in the targets" +
+                 (f", not: {' '.join(unlisted[:5])}" if unlisted else ""))
     for group in targets["pins"]:
         members = [name for name in names if any(fnmatch.fnmatchcase(name, pattern) for pattern in group["names"])]
         check.expect(bool(members), f"pins {' '.join(group['names'])}: {len(members)} ports")

@@ -30,12 +30,15 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("liberty")
     parser.add_argument("--utilization", type=float, default=58.0)
+    parser.add_argument("--side", type=float, help="frozen die side in um; the utilization then follows")
     arguments = parser.parse_args()
 
     cells = cell_count.read_liberty(arguments.liberty)
     area = scan_area(cell_count.read_netlist(arguments.netlist, cells), cells)
     core = math.sqrt(area / (arguments.utilization / 100.0))
     die = math.ceil((core + 2 * MARGIN_X) / GRID) * GRID
+    if arguments.side:
+        die = arguments.side
     core_area = (die - 2 * MARGIN_X) * (die - 2 * MARGIN_Y)
 
     print(f"# {area:.0f} um2 of cells with scan flip-flops, {100 * area / core_area:.1f}% of the core")
