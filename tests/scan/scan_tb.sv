@@ -91,11 +91,13 @@ module scan_tb;
   logic [SHIPPED_WIDTH-1:0]  sti_h;
   logic [SHIPPED_WIDTH-1:0]  sti_v;
   logic [SHIPPED_WIDTH-1:0]  sti_d;
+  logic [SHIPPED_WIDTH-1:0]  fti_d;
   logic [4*(2+4)-1:0]        sv_rec;
   logic [4*METRIC_WIDTH-1:0] pm_out;
   logic [SHIPPED_WIDTH-1:0]  sto_h;
   logic [SHIPPED_WIDTH-1:0]  sto_v;
   logic [SHIPPED_WIDTH-1:0]  sto_d;
+  logic [SHIPPED_WIDTH-1:0]  fto_d;
 
   rsse_tile u_dut (
     .clk       (clk),
@@ -115,6 +117,8 @@ module scan_tb;
     .sti_h     (sti_h),
     .sti_v     (sti_v),
     .sti_d     (sti_d),
+    .fti_d     (fti_d),
+    .fto_d     (fto_d),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_in[0]),
@@ -138,6 +142,7 @@ module scan_tb;
     sti_h = SHIPPED_WIDTH'(random_word());
     sti_v = SHIPPED_WIDTH'(random_word());
     sti_d = SHIPPED_WIDTH'(random_word());
+    fti_d = SHIPPED_WIDTH'(random_word());
   end
 `endif
 

@@ -22,11 +22,14 @@ module tile_quad_tb;
   logic [TAP_BITS-1:0]           bc_tap_q;
 
   // TILES AND SHUFFLE
+  // As in the top: a diagonal state goes from sto_d through the horizontal
+  // neighbour's feedthrough (fti_d to fto_d) into sti_d of the tile across the diagonal.
   logic [3:0][23:0]              sv_rec;
   logic [3:0][4*METRIC_WIDTH-1:0] pm_out;
   logic [3:0][SHIPPED_WIDTH-1:0] sto_h;
   logic [3:0][SHIPPED_WIDTH-1:0] sto_v;
   logic [3:0][SHIPPED_WIDTH-1:0] sto_d;
+  logic [3:0][SHIPPED_WIDTH-1:0] fto_d;
   logic [3:0]                    scan_out;
 
   for (genvar tile = 0; tile < 4; tile++) begin : gen_tile
@@ -47,7 +50,9 @@ module tile_quad_tb;
       .sto_d(sto_d[tile]),
       .sti_h(sto_h[tile^1]),
       .sti_v(sto_v[tile^2]),
-      .sti_d(sto_d[tile^3]),
+      .sti_d(fto_d[tile^2]),
+      .fti_d(sto_d[tile^1]),
+      .fto_d(fto_d[tile]),
       .scan_en(1'b0),
       .test_mode(1'b0),
       .scan_in(1'b0),

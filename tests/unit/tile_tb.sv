@@ -33,6 +33,8 @@ module rsse_tile_tb;
   logic [SHIPPED_WIDTH-1:0]   sti_h = '0;
   logic [SHIPPED_WIDTH-1:0]   sti_v = '0;
   logic [SHIPPED_WIDTH-1:0]   sti_d = '0;
+  logic [SHIPPED_WIDTH-1:0]   fti_d = '0;
+  logic [SHIPPED_WIDTH-1:0]   fto_d;
   logic                       scan_out;
 
   rsse_tile dut (
@@ -53,6 +55,8 @@ module rsse_tile_tb;
     .sti_h(sti_h),
     .sti_v(sti_v),
     .sti_d(sti_d),
+    .fti_d(fti_d),
+    .fto_d(fto_d),
     .scan_en(1'b0),
     .test_mode(1'b0),
     .scan_in(1'b0),
@@ -82,9 +86,25 @@ module rsse_tile_tb;
     end
   end
 
+  // FEEDTHROUGH PATTERN
+  // fti_d is not in the vectors: a walking one, a walking zero, then random
+  // words, so that a stuck, inverted or swapped bit of fto_d shows.
+  function automatic logic [SHIPPED_WIDTH-1:0] through_word(int k);
+    logic [SHIPPED_WIDTH-1:0] one;
+    one = SHIPPED_WIDTH'(1);
+    if (k < SHIPPED_WIDTH) begin
+      return one << k;
+    end
+    if (k < 2 * SHIPPED_WIDTH) begin
+      return ~(one << (k - SHIPPED_WIDTH));
+    end
+    return SHIPPED_WIDTH'({$urandom, $urandom});
+  endfunction
+
   // RESULTS
   int errors = 0;
   int checked = 0;
+  int through_checked = 0;
   bit finished = 1'b0;
 
   task automatic finish_run(string reason);
@@ -105,11 +125,22 @@ module rsse_tile_tb;
 
   task automatic apply_row(int k);
     {rst_n, tile_id, bc_start, bc_null, bc_r_i, bc_r_q, bc_tap_i, bc_tap_q, sti_h, sti_v, sti_d} = stimulus[k];
+    fti_d = through_word(k);
   endtask
 
   task automatic check_row(int k);
     logic [RESULT_BITS-1:0] actual;
     actual = {sto_h, sto_v, sto_d, sv_rec, pm_out};
+
+    // The feedthrough is checked in every row, in reset too.
+    through_checked++;
+    if (fto_d !== fti_d) begin
+      errors++;
+      if (errors <= MAX_ERRORS) begin
+        $display("ERROR row %0d tile %0d: fto_d %h, fti_d %h", k, tile_id, fto_d, fti_d);
+      end
+    end
+
     if (!expected[k][RESULT_BITS]) begin
       return;
     end
@@ -178,9 +209,9 @@ module rsse_tile_tb;
         apply_row(k + 1);
       end
     end
-    $display("%0d of %0d rows checked", checked, row_count);
-    if (checked == 0) begin
-      finish_run("no row checked");
+    $display("%0d of %0d rows checked, feedthrough in %0d", checked, row_count, through_checked);
+    if (checked == 0 || through_checked != row_count) begin
+      finish_run("no row checked, or a row without its feedthrough check");
     end
     finish_run("");
   end

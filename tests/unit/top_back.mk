@@ -6,8 +6,8 @@ MACRO := +define+FUNCTIONAL $(SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM)/RM
 VERILATOR := verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DRSSE_FB_TAPS=$(FB_TAPS)
 PACKAGE := rtl/rsse_pkg.sv rtl/rsse_clock_gate.sv tests/unit/sg13g2_slgcp_1.v
 
-.PHONY: all best_state best_state_spread best_state_reset survivor recompute
-all: best_state best_state_spread best_state_reset survivor recompute
+.PHONY: all best_state best_state_spread best_state_reset survivor recompute tile_quad
+all: best_state best_state_spread best_state_reset survivor recompute tile_quad
 
 best_state:
 	mkdir -p $(BUILD)
@@ -34,6 +34,18 @@ recompute:
 	  rtl/rsse_output.sv tests/unit/test_recompute.sv
 	$(BUILD)/recompute/test_recompute +stimulus=$(BUILD)/recompute.stimulus +expected=$(BUILD)/recompute.expected | tee $(BUILD)/recompute.log
 	grep -q '^PASS' $(BUILD)/recompute.log
+
+TILE := rtl/rsse_acs.sv rtl/rsse_branch_metric.sv rtl/rsse_carry_save.sv rtl/rsse_compare.sv rtl/rsse_prefix_adder.sv \
+  rtl/rsse_corrected_sample.sv rtl/rsse_feedback_sum.sv rtl/rsse_slicer.sv rtl/rsse_tap_multiples.sv \
+  rtl/rsse_tap_product.sv rtl/rsse_tile.sv
+
+tile_quad:
+	mkdir -p $(BUILD)
+	python3 tests/unit/tile_quad_vectors.py --out $(BUILD)/tile_quad --taps $(FB_TAPS)
+	$(VERILATOR) --Mdir $(BUILD)/tile_quad_model -o tile_quad_tb --top-module tile_quad_tb \
+	  $(PACKAGE) $(TILE) tests/unit/tile_quad_tb.sv
+	$(BUILD)/tile_quad_model/tile_quad_tb +vectors=$(BUILD)/tile_quad | tee $(BUILD)/tile_quad.log
+	grep -q '^PASS' $(BUILD)/tile_quad.log
 
 # A spread of 2^13 must trip the assertion.
 best_state_spread: best_state
