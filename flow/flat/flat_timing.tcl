@@ -178,7 +178,9 @@ if {$clocks eq "propagated"} {
 # R1 is the state register and R2 the stage 2 register of each tile.
 # Synthesis names the sample fields of R1 after the slicer inputs. Paths end
 # at D: the scan chain's hops into SCD are no part of the recursion.
-# Tile t ships new state (j, t) to tile j on sto_h, sto_v and sto_d.
+# Tile t ships new state (j, t) to tile j on sto_h, sto_v and sto_d. A
+# diagonal state crosses the sender's horizontal neighbour t^1 from fti_d to
+# fto_d and enters tile t^3 on sti_d, so its path spans three tiles.
 set position {u_tile0 NW u_tile1 NE u_tile2 SW u_tile3 SE}
 foreach tile $tiles {
   set state($tile) [get_cells -quiet [list $tile/state_register* $tile/gen_stage1*sample_*]]
@@ -192,30 +194,75 @@ foreach tile $tiles {
   }
 }
 
-# A group is {name from through to shuffle}.
+proc port_pins {tile port} {
+  set pins [get_pins -quiet $tile/$port*]
+  if {![llength $pins]} {
+    stop "$tile has no pins $port"
+  }
+  return $pins
+}
+
+# A group is {name from throughs to shuffle middle}. Throughs holds one pin
+# list for each -through, in path order. Middle is the tile that a diagonal
+# state passes through.
 set groups {}
 foreach tile $tiles {
-  lappend groups [list "stage 1, R1 to R2 in $tile" $state($tile) {} $stage_d($tile) 0]
+  lappend groups [list "stage 1, R1 to R2 in $tile" $state($tile) {} $stage_d($tile) 0 {}]
 }
 foreach tile $tiles {
-  lappend groups [list "loop-back, R2 to R1 in $tile" $stage($tile) {} $state_d($tile) 0]
+  lappend groups [list "loop-back, R2 to R1 in $tile" $stage($tile) {} $state_d($tile) 0 {}]
 }
-foreach {link offset} {h 1 v 2 d 3} {
+foreach {link offset} {h 1 v 2} {
   foreach source $tiles {
     set target u_tile[expr {[string index $source end] ^ $offset}]
-    set through [get_pins $source/sto_$link*]
+    set throughs [list [port_pins $source sto_$link]]
     lappend groups [list "shuffle sto_$link, $source ([dict get $position $source]) to $target ([dict get $position $target])" \
-      $stage($source) $through $state_d($target) 1]
+      $stage($source) $throughs $state_d($target) 1 {}]
   }
 }
 
-proc group_paths {group delay count} {
-  lassign $group name from through to
-  set options [list -from $from -to $to -path_delay $delay -group_path_count $count]
-  if {[llength $through]} {
-    lappend options -through $through
+# DIAGONAL WIRING
+# Buffer removal at the floorplan can leave the feedthrough a bare net from
+# fti_d to fto_d, which the netlist writes as an assign. sta then sees no
+# hierarchical pin of the middle tile on the path, so a diagonal group is
+# timed from sto_d to sti_d, and the top's wiring through the middle tile is
+# checked here bit by bit.
+proc net_pins {pin} {
+  set names {}
+  foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+    lappend names [get_full_name $other]
   }
-  return [find_timing_paths {*}$options -endpoint_path_count 1]
+  return $names
+}
+
+foreach source $tiles {
+  set middle u_tile[expr {[string index $source end] ^ 1}]
+  set target u_tile[expr {[string index $source end] ^ 3}]
+  foreach {tile port other} [list $source sto_d fti_d $target sti_d fto_d] {
+    foreach pin [port_pins $tile $port] {
+      set name [get_full_name $pin]
+      regexp {\[(\d+)\]$} $name -> bit
+      if {"$middle/$other\[$bit\]" ni [net_pins $pin]} {
+        stop "$name is not wired to $middle/$other\[$bit\]"
+      }
+    }
+  }
+  set throughs [list [port_pins $source sto_d] [port_pins $target sti_d]]
+  lappend groups [list "shuffle sto_d, $source ([dict get $position $source]) via $middle ([dict get $position $middle]) to $target ([dict get $position $target])" \
+    $stage($source) $throughs $state_d($target) 1 $middle]
+}
+
+proc path_options {group delay} {
+  lassign $group name from throughs to
+  set options [list -from $from]
+  foreach pins $throughs {
+    lappend options -through $pins
+  }
+  return [concat $options [list -to $to -path_delay $delay]]
+}
+
+proc group_paths {group delay count} {
+  return [find_timing_paths {*}[path_options $group $delay] -group_path_count $count -endpoint_path_count 1]
 }
 
 # SLACK OF EACH GROUP
@@ -223,7 +270,7 @@ set failures {}
 set worst_all {}
 set worst_shuffle {}
 puts "\nRECURSION GROUPS"
-puts [format "%-50s %-6s %9s %10s  %s" group check endpoints "slack ns" "worst endpoint"]
+puts [format "%-62s %-6s %9s %10s  %s" group check endpoints "slack ns" "worst endpoint"]
 foreach delay {max min} {
   set check [expr {$delay eq "max" ? "setup" : "hold"}]
   foreach group $groups {
@@ -234,21 +281,30 @@ foreach delay {max min} {
       dict set endpoints [get_full_name [$end pin]] 1
     }
     if {![llength $ends]} {
-      puts [format "%-50s %-6s %9d %10s  %s" $name $check 0 - "no path"]
+      puts [format "%-62s %-6s %9d %10s  %s" $name $check 0 - "no path"]
       lappend failures "$name: no $check path"
       continue
     }
     set slack [get_property [lindex $ends 0] slack]
     set endpoint [get_full_name [[lindex $ends 0] pin]]
-    puts [format "%-50s %-6s %9d %10.3f  %s" $name $check [dict size $endpoints] $slack $endpoint]
+    puts [format "%-62s %-6s %9d %10.3f  %s" $name $check [dict size $endpoints] $slack $endpoint]
     if {$slack < 0} {
       lappend failures [format "%s: %s slack %.3f ns" $name $check $slack]
     }
     if {![dict exists $worst_all $delay] || $slack < [lindex [dict get $worst_all $delay] 0]} {
       dict set worst_all $delay [list $slack $name]
     }
-    if {[lindex $group 4] && (![dict exists $worst_shuffle $delay] || $slack < [lindex [dict get $worst_shuffle $delay] 0])} {
-      dict set worst_shuffle $delay [list $slack $group]
+    set kinds {}
+    if {[lindex $group 4]} {
+      lappend kinds shuffle
+    }
+    if {[lindex $group 5] ne ""} {
+      lappend kinds diagonal
+    }
+    foreach kind $kinds {
+      if {![dict exists $worst_shuffle $kind $delay] || $slack < [lindex [dict get $worst_shuffle $kind $delay] 0]} {
+        dict set worst_shuffle $kind $delay [list $slack $group]
+      }
     }
   }
 }
@@ -302,14 +358,13 @@ proc level {pin} {
   return top
 }
 
+# Returns the path's top-level wire delay and, for a diagonal path, the delay
+# from the first to the last cell pin inside the middle tile (empty when the
+# feedthrough there has no cell).
 proc report_top_nets {group delay} {
-  lassign $group name from through to
-  set options [list -from $from -to $to -path_delay $delay -format json]
-  if {[llength $through]} {
-    lappend options -through $through
-  }
+  set middle [lindex $group 5]
   sta::redirect_string_begin
-  report_checks {*}$options
+  report_checks {*}[path_options $group $delay] -format json
   set pins [path_pins [sta::redirect_string_end]]
   set total 0.0
   set count 0
@@ -330,23 +385,60 @@ proc report_top_nets {group delay} {
     stop "the worst shuffle path crosses no top-level net"
   }
   puts [format "top-level wire delay of the path: %.4f ns on %d net(s)" $total $count]
-  return $total
+
+  if {$middle eq ""} {
+    return [list $total {}]
+  }
+
+  # FEEDTHROUGH
+  set inside {}
+  foreach pin $pins {
+    if {[level [dict get $pin pin]] eq $middle} {
+      lappend inside $pin
+    }
+  }
+  set feedthrough {}
+  if {[llength $inside]} {
+    set feedthrough [expr {([dict get [lindex $inside end] arrival] - [dict get [lindex $inside 0] arrival]) * 1e9}]
+    puts [format "feedthrough in %s: %.4f ns from %s to %s, %d cell pin(s)" $middle $feedthrough \
+      [dict get [lindex $inside 0] pin] [dict get [lindex $inside end] pin] [llength $inside]]
+  } else {
+    puts "feedthrough in $middle: no cell, the net runs through the tile"
+  }
+  return [list $total $feedthrough]
 }
 
 # WORST SHUFFLE PATHS
 # The net delay runs from the sending tile's driver to the receiving tile's
-# load, so it takes in the short port wires inside both tiles.
+# load, so it takes in the short port wires inside both tiles. The worst
+# diagonal path is reported as well, unless it is the worst shuffle path.
 foreach delay {max min} {
   set check [expr {$delay eq "max" ? "setup" : "hold"}]
-  if {![dict exists $worst_shuffle $delay]} continue
-  lassign [dict get $worst_shuffle $delay] slack group
-  lassign $group name from through to
-  puts "\nWORST SHUFFLE PATH, $check at $corner: $name"
-  report_checks -from $from -through $through -to $to -path_delay $delay -digits 4 \
-    -fields {input_pin net hier_pins fanout cap slew}
-  set wire [report_top_nets $group $delay]
-  puts [format "SUMMARY %s %s: worst recursion slack %.3f ns (%s), worst shuffle slack %.3f ns, its top-level wire delay %.4f ns" \
-    $corner $check {*}[dict get $worst_all $delay] $slack $wire]
+  set reported {}
+  foreach kind {shuffle diagonal} {
+    if {![dict exists $worst_shuffle $kind $delay]} continue
+    lassign [dict get $worst_shuffle $kind $delay] slack group
+    set name [lindex $group 0]
+    if {[dict exists $reported $name]} {
+      puts "\nWORST [string toupper $kind] PATH, $check at $corner: the worst shuffle path above"
+      lassign [dict get $reported $name] wire feedthrough
+    } else {
+      puts "\nWORST [string toupper $kind] PATH, $check at $corner: $name"
+      report_checks {*}[path_options $group $delay] -digits 4 -fields {input_pin net hier_pins fanout cap slew}
+      lassign [report_top_nets $group $delay] wire feedthrough
+      dict set reported $name [list $wire $feedthrough]
+    }
+    if {$kind eq "shuffle"} {
+      puts [format "SUMMARY %s %s: worst recursion slack %.3f ns (%s), worst shuffle slack %.3f ns, its top-level wire delay %.4f ns" \
+        $corner $check {*}[dict get $worst_all $delay] $slack $wire]
+    } elseif {$feedthrough eq ""} {
+      puts [format "SUMMARY %s %s diagonal: worst slack %.3f ns (%s), its top-level wire delay %.4f ns, no cell inside %s" \
+        $corner $check $slack $name $wire [lindex $group 5]]
+    } else {
+      puts [format "SUMMARY %s %s diagonal: worst slack %.3f ns (%s), its top-level wire delay %.4f ns, %.4f ns inside %s" \
+        $corner $check $slack $name $wire $feedthrough [lindex $group 5]]
+    }
+  }
 }
 
 # VERDICT
