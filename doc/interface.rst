@@ -266,61 +266,146 @@ State tile ports (``rsse_tile``)
 The tile is drawn for the north-west position. ``W = 6*L + 28`` (46) is the
 width of a shipped state.
 
+Edges are the tile's own. The top mirrors the tile into the other positions
+(NE ``MY``, SW ``MX``, SE ``R180``), so the local east edge always faces the
+horizontal neighbour and the local south edge the vertical one. On the east
+edge the port groups run from the south-east corner in the order of the table; on
+the south edge ``clk`` comes first from that corner, then ``sti_d`` and
+``fto_d``, then ``sto_v`` and ``sti_v``.
+
+A budget is the maximum input or output delay in functional mode, counted
+from the mean clock arrival at the tile's registers. Every minimum delay is
+0 ns. The budgets are derived in the floorplan note, section Tile port
+budgets.
+
 .. list-table::
    :header-rows: 1
 
    * - port
      - dir
      - width
+     - edge
+     - budget (ns)
      - meaning
-   * - ``clk``, ``rst_n``
+   * - ``sto_d``
+     - out
+     - W
+     - east
+     - 1.80
+     - new state ``(t XOR 3, t)`` for the diagonal neighbour, to ``fti_d`` of the horizontal neighbour
+   * - ``fti_d``
      - in
-     - 1 each
-     - core clock; reset from the top's synchroniser
-   * - ``tile_id``
+     - W
+     - east
+     - 5.45
+     - diagonal state that the horizontal neighbour ships, passing through
+   * - ``sto_h``
+     - out
+     - W
+     - east
+     - 1.25
+     - new state ``(t XOR 1, t)`` for the horizontal neighbour
+   * - ``sti_h``
      - in
-     - 2
-     - static tile number ``t`` (0 NW, 1 NE, 2 SW, 3 SE)
+     - W
+     - east
+     - 6.00
+     - new state ``(t, t XOR 1)`` from the horizontal neighbour
    * - ``bc_start``
      - in
      - 1
+     - east
+     - 4.50
      - this step is the stream start of its polarization
    * - ``bc_null``
      - in
      - 1
+     - east
+     - 4.50
      - the step's symbol is a null slot
    * - ``bc_r_i``, ``bc_r_q``
      - in
      - 10 each
+     - east
+     - 4.50
      - sample of the next symbol ``r_{n+1}``
    * - ``bc_tap_i``, ``bc_tap_q``
      - in
      - ``12*L`` each
+     - east
+     - 4.50
      - broadcast taps ``b_1 .. b_L`` for symbol ``n+1``, tap ``k`` at bits ``[12k-1 : 12(k-1)]``
    * - ``sv_rec``
      - out
      - 24
+     - east
+     - 4.50
      - decision records of states ``4t + x``, ``{pred, pt}`` at bits ``[6x+5 : 6x]``
    * - ``pm_out``
      - out
      - 56
+     - east
+     - 4.50
      - path metrics of states ``4t + x`` at bits ``[14x+13 : 14x]``
-   * - ``sto_h``, ``sto_v``, ``sto_d``
-     - out
-     - W each
-     - new state ``(t XOR 1, t)``, ``(t XOR 2, t)``, ``(t XOR 3, t)`` to the horizontal, vertical and diagonal neighbour
-   * - ``sti_h``, ``sti_v``, ``sti_d``
+   * - ``rst_n``
      - in
-     - W each
-     - new state ``(t, t XOR 1)``, ``(t, t XOR 2)``, ``(t, t XOR 3)`` from those neighbours
-   * - ``scan_en``, ``test_mode``
+     - 1
+     - east
+     - 3.50
+     - reset from the top's synchroniser
+   * - ``tile_id``
      - in
-     - 1 each
-     - as at the top
+     - 2
+     - east
+     - 0.50
+     - static tile number ``t`` (0 NW, 1 NE, 2 SW, 3 SE)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 1 each
+     - east
+     - 3.60
      - the tile's scan chain (``scan_out`` tied to 0 in the RTL)
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - east
+     - held at 0
+     - as at the top
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - clock
+     - core clock
+   * - ``sti_d``
+     - in
+     - W
+     - south
+     - 6.00
+     - new state ``(t, t XOR 3)`` from the diagonal neighbour, from ``fto_d`` of the vertical neighbour
+   * - ``fto_d``
+     - out
+     - W
+     - south
+     - 1.25
+     - ``fti_d`` passed through, to ``sti_d`` of the vertical neighbour
+   * - ``sto_v``
+     - out
+     - W
+     - south
+     - 1.25
+     - new state ``(t XOR 2, t)`` for the vertical neighbour
+   * - ``sti_v``
+     - in
+     - W
+     - south
+     - 6.00
+     - new state ``(t, t XOR 2)`` from the vertical neighbour
+
+``fto_d`` equals ``fti_d`` at all times. The path between them holds wire and
+buffers only, with no register, and does not depend on ``rst_n``, ``scan_en``
+or ``test_mode``. It has 0.35 ns of the cycle: 7.27 ns less 0.22 ns of setup
+uncertainty, 5.45 ns before ``fti_d`` and 1.25 ns after ``fto_d``.
 
 A shipped state is ``{pred[1:0], hist_old[6(L-2)-1:0], pt_new[3:0], z_q[9:0], z_i[9:0], pm[13:0]}``.
 The history is ``a_{n-1}`` (the newest) then older symbols, each ``{sub[1:0], pt[3:0]}``.

@@ -185,6 +185,43 @@ For symbol ``n`` of one polarization, from the state set at ``n``:
    ``pred = x*`` (2 bits, the absolute index ``c2`` of the predecessor) and
    ``pt = pt_j(t, x*)`` (4 bits).
 
+Shuffle
+~~~~~~~
+
+Tile ``t`` (0 NW, 1 NE, 2 SW, 3 SE) holds the states ``(t, x)``, ``x = 0 .. 3``,
+of both polarizations. It computes the new states ``(j, t)`` and ships each to
+tile ``j``, which holds it. The tile keeps ``(t, t)`` and ships ``(t XOR 1, t)``
+to its horizontal neighbour, ``(t XOR 2, t)`` to its vertical neighbour and
+``(t XOR 3, t)`` to the diagonal one.
+
+The diagonal state does not cross the centre of the tile cluster. It leaves
+the sender on ``sto_d``, passes through the sender's horizontal neighbour
+``t XOR 1`` from ``fti_d`` to ``fto_d`` on wire and buffers only, and enters
+tile ``t XOR 3`` on ``sti_d``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sender
+     - passes through
+     - receiver
+   * - NW (0)
+     - NE (1)
+     - SE (3)
+   * - NE (1)
+     - NW (0)
+     - SW (2)
+   * - SW (2)
+     - SE (3)
+     - NE (1)
+   * - SE (3)
+     - SW (2)
+     - NW (0)
+
+Every shipped state leaves stage 2 of its sender without a register and is
+captured in the receiver's state register in the same cycle, whichever way it
+travels. The route adds no cycle and changes no result.
+
 Stream start
 ~~~~~~~~~~~~
 
