@@ -188,6 +188,7 @@ tile-eco-timing: $(TILE_WORK)/eco.done
 -include flow/rsse_top/rsse_top.mk
 -include tests/scan/scan.mk
 -include flow/flat/flat.mk
+-include flow/handoff/handoff.mk
 
 # CI AND SIGN-OFF
 # Each level's makefile adds its own steps to CI_TARGETS and SIGNOFF_TARGETS.
