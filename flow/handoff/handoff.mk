@@ -37,6 +37,7 @@ handoff: $(HANDOFF_FLOW)
 handoff-views: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-check
 	$(PYTHON) flow/scripts/handoff_manifest.py --handoff $(HANDOFF) --commit $(HANDOFF_COMMIT) --run "$(RUN)" \
+	  --rtl-commit $(HANDOFF_RTL_COMMIT) \
 	  --database rsse_tile $(TILE_FINAL)/6_final.odb "$(TILE_RUN)" $(TILE_COMMIT) \
 	  --database rsse_top $(TOP_FINAL)/6_final.odb "$(TOP_RUN)" $(TOP_COMMIT) \
 	  --signoff build/signoff > $(HANDOFF)/MANIFEST.txt
@@ -75,10 +76,13 @@ $(HANDOFF)/pins/rsse_top.south: flow/pins/rsse_top.south
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The RTL and the model exactly as committed.
-$(HANDOFF)/rtl/rsse_rtl.tar.gz: $(wildcard rtl/*.sv model/*.py)
+# The RTL and the model that the top's database was built from, as
+# committed at that commit.
+HANDOFF_RTL_COMMIT = $(patsubst %-dirty,%,$(TOP_COMMIT))
+$(HANDOFF)/rtl/rsse_rtl.tar.gz: FORCE
 	@mkdir -p $(@D)
-	git archive --format=tar.gz --prefix=rsse/ -o $@ HEAD rtl model
+	git archive --format=tar.gz --prefix=rsse/ -o $@.new $(HANDOFF_RTL_COMMIT) rtl model
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ABSTRACTS
 # The tile's abstract is the one that the top was built with (make tile-abstract).

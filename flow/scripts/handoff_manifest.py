@@ -24,7 +24,7 @@ VIEWS = (
     + [(f"sdc/{level}_{mode}.sdc", level, mode, "flow/handoff/mode_sdc.tcl at slow", False)
        for level in LEVELS for mode in MODES]
     + [("pins/rsse_top.south", "rsse_top", "", "copy of flow/pins/rsse_top.south", False),
-       ("rtl/rsse_rtl.tar.gz", "both", "", "git archive of rtl/ and model/ at the commit", False)]
+       ("rtl/rsse_rtl.tar.gz", "both", "", "git archive of rtl/ and model/ at the top database's commit", False)]
 )
 
 NOTES = [
@@ -90,6 +90,7 @@ def main():
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--run", default="")
+    parser.add_argument("--rtl-commit", required=True)
     parser.add_argument("--database", nargs=4, action="append", metavar=("LEVEL", "ODB", "RUN", "COMMIT"),
                         required=True)
     parser.add_argument("--signoff", default="build/signoff")
@@ -121,13 +122,12 @@ def main():
     print("\nVIEWS")
     header = ("file", "level", "corner", "made by", "run", "commit", "sha256")
     rows = []
-    head = arguments.commit.removesuffix("-dirty")
     for name, level, corner, made_by, copied in VIEWS:
         path = handoff / name
         if copied:
             view_run, view_commit = databases.get(level, ("unknown", "unknown"))
         elif name.startswith("rtl/"):
-            view_run, view_commit = run, head
+            view_run, view_commit = run, arguments.rtl_commit
         else:
             view_run, view_commit = run, arguments.commit
         if not path.is_file():
