@@ -80,6 +80,7 @@ content of its inputs changes:
     make tile-eco tile-abstract
     make top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco
     make signoff
+    make handoff RUN=name
 
 `tile-eco` repairs the routed tile on parasitics extracted as sign-off
 extracts them, routes again the nets of the cells it changed, then repairs
@@ -97,6 +98,14 @@ sign-off (`TOP_MAX_OVERFLOW`, `TOP_MAX_VIOLATIONS` in
 than the diagonal shuffle needs (`doc/floorplan.rst`). `top-grt` stops after global route, where floorplan and
 placement changes are judged.
 
+`make handoff` writes the views for chip integration into `build/handoff`
+from both levels' final databases: GDS, LEF, Liberty and SPEF at slow,
+typical and fast, netlists, SDC of both modes, the south pin order and the
+RTL with its model. It checks that the block's LEF, Liberty, netlist and pin
+order agree (`flow/scripts/check_pins.py`) and writes `MANIFEST.txt` with
+the run and commit behind each view. `doc/integration.rst` describes the
+views and what the chip must provide.
+
 Tools the project needs, all on the machine image: the `signoff` command
 (the project's sign-off), OpenROAD and ORFS (`$FLOW_HOME`), Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit
@@ -106,7 +115,7 @@ Tools the project needs, all on the machine image: the `signoff` command
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, floorplan and budgets, design review table |
+| `doc/` | specification, interface, floorplan and budgets, design review table, integration notes |
 | `rtl/` | SystemVerilog, one module per file; `rsse_pkg.sv` holds FB_TAPS |
 | `model/` | bit-exact reference model, vector generator, DR-3 run |
 | `tb/` | the self-checking testbench |
