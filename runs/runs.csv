@@ -54,3 +54,4 @@ tile_place_p_route,rsse_tile,055e4a3+work,3,detailed route (2-hour limit),,,,,0,
 tile_load_p,rsse_tile,d4c739d+work,3,routed; ECO stopped,-0.738,-19.60,0.178,0.033,0,0,,840.00 x 840.00,,set_load 0.5 pF on sv_rec* and pm_out* (DR-14): output drivers 60 buf_8 and 20 buf_4 (tile_eco_10: 68 buf_1 and 12 buf_2); setup after the tree -0.018 ns against +0.009 ns for tile_eco_10's tree; routed (flow parasitics; same timing script) -0.738 ns TNS -19.6 against -1.069 ns TNS -13.2 for tile_eco_10's route; detailed route 0 violations; sign-off-style extraction in the ECO -1.21 ns; the ECO's setup repair stopped on RSZ-0074 (no tree from global routes for net20229)
 top_eco_7,rsse_top,d4c739d,3,GDS and whole sign-off,-11.214,-1341,-0.063,-0.055,0,217,21915,2857.68 x 1905.12,,timing ECO on top_route_7's filled database: centre clock buffer flipped R0 -> MX; 2202 cells changed (511 hold buffers); the incremental global route in a fresh session saw no other net's wires and its 2489 nets took detours (signal wire 3636582 -> 3878704 um); detailed route 20 iterations: 16358 -> 217; SIGNOFF OPEN (routing 211 markers; DRC 14; LVS 9 shorts; antenna 24 nets; recovery -10.72 ns; 712 slew pins at slow); 22 checks pass; chain flush 8 chains 10445 registers; IR sum 0.524%; flat recursion slow -3.442 ns
 top_eco_p,rsse_top,2f13afc+work,3,ECO probe (stopped),,,,,,,21915,2857.68 x 1905.12,,top_eco_7's ECO with a full global_route (30 rounds) in its session before the incremental one: the router routed 0 nets (minimum degree 2147483647; wirelength 0 um) since every net had wires; stopped after the repair
+handoff_1,rsse_top,8fe03f2,3,hand-off views,,,,,,,21915,2857.68 x 1905.12,,make handoff (flow of 86e1570) on the databases of tile_eco_10 and top_eco_7: pin check passes and fails on a copy with in_valid and in_pol swapped; supply ports as pg_pin in every Liberty view; fast SPEF at 0.88 of nominal (the scaling of eco_extract.tcl gives 0.786); SDC reference pins as sign-off; south port probe at slow: in_valid -5.759 ns and in_q -1.696 ns
