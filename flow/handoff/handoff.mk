@@ -28,12 +28,12 @@ HANDOFF_VIEWS = \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/rsse_tile_$(mode).sdc $(HANDOFF)/sdc/rsse_top_$(mode).sdc) \
   $(HANDOFF)/pins/rsse_top.south $(HANDOFF)/rtl/rsse_rtl.tar.gz
 
+# Two make passes, so that the views' rules see the databases that the flow
+# has just written.
 .PHONY: handoff handoff-views handoff-check
 handoff: $(HANDOFF_FLOW)
 	$(MAKE) --no-print-directory handoff-views
 
-# Two make passes, so that the views' rules see the databases that the flow
-# has just written.
 handoff-views: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-check
 	$(PYTHON) flow/scripts/handoff_manifest.py --handoff $(HANDOFF) --commit $(HANDOFF_COMMIT) --run "$(RUN)" \
