@@ -358,6 +358,9 @@ and 0.88 at fast, as sign-off scales them.
 * The SDC views are the project's constraints as read at slow, with drivers
   and loads. Port delays refer to the register clock pin nearest the mean
   arrival.
+* ``lef/rsse_tile.lef`` is the abstract that the top was built with. It
+  leaves out the tile's Metal4 obstructions, which the top's floorplan
+  closes itself, so it serves only inside ``rsse_top``.
 * The GDS and netlists are copies of the final databases. The RTL archive is
   the RTL and model at the commit that the top's database was built from.
 
