@@ -11,6 +11,34 @@ set die [$block getDieArea]
 set width [$block dbuToMicrons [$die dx]]
 set tracks $::env(PIN_TRACKS)
 
+# FEEDTHROUGH BUFFERS
+# Removing the synthesis buffers leaves each fti_d bit on one net with its
+# fto_d bit, which would join two of the top's nets inside the tile. A buffer
+# held with dont_touch keeps each pin on a net of its own, and the port
+# buffers of global placement complete the chain.
+set feedthrough_master [[ord::get_db] findMaster sg13g2_buf_4]
+set feedthroughs 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match fto_d* $name]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set suffix [string map {[ _ ] {}} $name]
+  set output [odb::dbNet_create $block feedthrough_$suffix]
+  $bterm disconnect
+  $bterm connect $output
+  set buffer [odb::dbInst_create $block $feedthrough_master feedthrough_buffer_$suffix]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setDoNotTouch 1
+  incr feedthroughs
+}
+if {$feedthroughs != [llength [pins_matching fti_d*]]} {
+  error "floorplan: $feedthroughs feedthrough buffers for [llength [pins_matching fti_d*]] fti_d bits"
+}
+utl::info FLW 130 "$feedthroughs feedthrough buffers"
+
 # CLOCK PIN AT THE SOUTH-EAST CORNER
 # The top's clock reaches all four tile clock pins from the cluster centre.
 # The location is the pin's centre: at 0.30 um its 0.60 um length starts on the edge.
