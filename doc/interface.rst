@@ -139,8 +139,11 @@ Register ring
 -------------
 
 The ring is a shift chain of ``N = C + S`` bits in the ``ring_clk`` domain:
-a configuration field of ``C = 107 + 64*(L+1)`` bits (363) and a status field
-of ``S = 18 + 64*(L+1)`` bits (274), so ``N = 637`` at ``L = 3``.
+a configuration field of ``C = 107 + 64*T`` bits (427) and a status field of
+``S = 18 + 64*T`` bits (338), so ``N = 765`` at ``L = 3``. ``T = max(5, L+1)``
+is the number of LMS taps per polarization (5 at ``L = 3``), and every one of
+them has a preset and a status word, including ``h_4`` at ``L = 3``, which the
+tiles do not use.
 
 Transfer
 ~~~~~~~~
@@ -211,12 +214,12 @@ Configuration field
    * - 107 + 32*k + 15 : 107 + 32*k
      - ``preset_x[k].i``
      - 0
-     - X preset tap ``k`` (``k = 0 .. L``), I part, 16 bits
+     - X preset tap ``k`` (``k = 0 .. T-1``), I part, 16 bits
    * - 107 + 32*k + 31 : 107 + 32*k + 16
      - ``preset_x[k].q``
      - 0
      - X preset tap ``k``, Q part
-   * - 107 + 32*(L+1) + 32*k + 31 : ...
+   * - 107 + 32*T + 32*k + 31 : ...
      - ``preset_y[k]``
      - 0
      - Y preset tap ``k``, I then Q, as for X
@@ -243,8 +246,8 @@ Offsets from bit ``C``.
      - Y reference-valid flag
    * - 18 + 32*k + 31 : 18 + 32*k
      - ``tap_x[k]``
-     - X tap ``k`` in force, I in the low 16 bits, Q in the high 16 bits
-   * - 18 + 32*(L+1) + 32*k + 31 : ...
+     - X tap ``k`` (``k = 0 .. T-1``) in force, I in the low 16 bits, Q in the high 16 bits
+   * - 18 + 32*T + 32*k + 31 : ...
      - ``tap_y[k]``
      - Y tap ``k`` in force, as for X
 

@@ -21,6 +21,8 @@ Notation
 * ``L`` is the parameter ``FB_TAPS``, the number of feedback taps per survivor.
   It is 3 (chosen from the first synthesis counts), and 3 to 6 are supported. Every width below that
   depends on ``L`` gives its formula.
+* ``T = max(5, L+1)`` is the number of LMS taps per polarization: 5 at
+  ``L = 3`` and 4, ``L+1`` at ``L = 5`` and 6.
 * ``>>>`` is an arithmetic right shift that truncates toward minus infinity.
 * ``satN(x)`` clamps the integer ``x`` to the signed N-bit range
   ``[-2^(N-1), 2^(N-1)-1]``.
@@ -241,12 +243,16 @@ Soft-sample recompute
 
 For each symbol ``n`` with final decisions ``â``, the output sample is
 
-``out = sat10((32*r_n - sum over k = 1 .. L of b_k * â_{n-k}) >>> 5)``
+``out = sat10((32*r_n - sum over k = 1 .. T-1 of b_k * â_{n-k}) >>> 5)``
 
-per dimension, with the same masking of ``b_k`` for ``k > n`` and the tap set
-in force at slot ``c + 216``, where ``c`` is the slot of symbol ``n``. The
-decision history of the recompute holds every symbol's final decision, null
-slots included, and restarts empty at the stream start.
+per dimension, with ``b_k = h_k >>> 4`` for every post-cursor tap, the same
+masking of ``b_k`` for ``k > n``, and the tap set in force at slot ``c + 216``,
+where ``c`` is the slot of symbol ``n``. The sum runs to ``T-1``, not ``L``: at
+``L = 3`` the recompute also removes ``h_4``, which the tiles do not use. The
+sum needs 18 bits per dimension for ``T-1 <= 4`` and 19 bits for ``T-1 = 5, 6``,
+as ``S`` does. The decision history of the recompute holds the last ``T-1``
+final decisions of each polarization, null slots included, and restarts empty
+at the stream start.
 
 Output
 ------
@@ -334,10 +340,33 @@ LMS estimator
 Taps
 ~~~~
 
-Each polarization holds ``L+1`` complex taps ``h_0 .. h_L``, 16 bits per
-dimension, value ``h / 2^14``. ``h_0`` is the cursor and enters only the error
-and the status. At reset ``h_0 = (16384, 0)`` and the other taps are 0. A
-re-lock keeps the taps.
+Each polarization holds ``T = max(5, L+1)`` complex taps ``h_0 .. h_{T-1}``,
+16 bits per dimension, value ``h / 2^14``. At ``L = 3`` these are five taps,
+one more than the tiles use. Every tap is trained, presettable and read in
+status. Where each tap enters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - taps
+     - LMS error
+     - tiles (broadcast ``b_k``)
+     - recompute
+   * - ``h_0`` (cursor)
+     - yes
+     - no
+     - no
+   * - ``h_1 .. h_L``
+     - yes
+     - yes
+     - yes
+   * - ``h_{L+1} .. h_{T-1}`` (``h_4`` at ``L = 3``, none at ``L >= 4``)
+     - yes
+     - no
+     - yes
+
+At reset ``h_0 = (16384, 0)`` and the other taps are 0. A re-lock keeps the
+taps.
 
 Pilot blocks
 ~~~~~~~~~~~~
@@ -352,20 +381,20 @@ Error
 ~~~~~
 
 The error of the pilot symbol ``n`` of ``p`` (in slot ``c``) is computed when
-all of these hold: ``run(n) >= L+1``; the reference-valid flag of ``p`` is set;
+all of these hold: ``run(n) >= T``; the reference-valid flag of ``p`` is set;
 ``lms_enable`` is 1 at slot ``c``. Then, with the Gold symbols ``a_{n-k}`` of
 the block and the taps ``h_k`` in force at slot ``c``:
 
-``E = 512*r_n - sum over k = 0 .. L of h_k * a_{n-k}`` (complex, exact)
+``E = 512*r_n - sum over k = 0 .. T-1 of h_k * a_{n-k}`` (complex, exact)
 
 ``e = sat16(E >>> 5)`` per dimension (units of 1/16 LSB).
 
-A pilot block shorter than ``L+1`` symbols trains nothing.
+A pilot block shorter than ``T`` symbols (five at ``L = 3``) trains nothing.
 
 Update
 ~~~~~~
 
-For ``k = 0 .. L``: ``g_k = e * conj(a_{n-k})`` (exact) and
+For ``k = 0 .. T-1``: ``g_k = e * conj(a_{n-k})`` (exact) and
 ``h_k <- sat16(h_k + (g_k >>> mu))`` per dimension, where ``mu`` is the value in
 force at slot ``c``, clamped to 4 .. 15.
 
@@ -374,15 +403,17 @@ Tap timing
 
 This is the delayed LMS, with delay ``D = 3`` symbols of the same polarization.
 
-* The tap set in force at slot ``c`` is the set that the symbol of slot ``c``
-  uses in the tiles and in its LMS error.
-* The update from the error of slot ``c`` is in force from slot ``c + 6`` on,
-  and not before. Updates of one polarization land on its own slots, so two
-  never meet.
+* A tap set is the ``T`` taps of one polarization. The set in force at slot
+  ``c`` is the set that the symbol of slot ``c`` uses in the tiles
+  (``h_1 .. h_L``) and in its LMS error (``h_0 .. h_{T-1}``).
+* The update from the error of slot ``c`` changes all ``T`` taps at once. It is
+  in force from slot ``c + 6`` on, and not before. Updates of one polarization
+  land on its own slots, so two never meet.
 * A tap preset applied at slot ``c_a`` (see Configuration) is in force from
   ``c_a`` on. Every error of a slot before ``c_a`` is then discarded.
 * A re-lock at slot ``c_r`` discards every error of a slot before ``c_r``.
-* The recompute of slot ``c`` uses the set in force at slot ``c + 216``.
+* The recompute of slot ``c`` uses ``h_1 .. h_{T-1}`` of the set in force at
+  slot ``c + 216``.
 
 Configuration and status
 ------------------------
@@ -520,3 +551,8 @@ Timing contract between the units:
 * The recompute of slot ``c`` uses the tap registers' content in the cycle after
   edge ``c + 217`` (the set in force at slot ``c + 216``).
 * The output register is loaded at edge ``c + 224``.
+
+The contract is the same at every ``L``. At ``L = 3`` the fifth tap gives the
+LMS error sum three pair sums in place of two, and the recompute's carry-save
+sum nine terms per dimension in place of seven, as at ``L = 4``. Neither adds a
+pipeline stage.
