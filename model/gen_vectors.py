@@ -15,6 +15,11 @@ CHANNEL = {
 }
 # Y tap 1 with a negative Q part: its odd multiples then set high product bits
 RING_CHANNEL = {0: CHANNEL[0], 1: [1, -0.2 - 0.15j, 0.1 - 0.08j, -0.05 + 0.02j, 0.02]}
+# A fourth post-cursor well above the noise: the LMS learns h_4 and the recompute removes it.
+TRAINING_CHANNEL = {
+    0: [1, 0.25 + 0.1j, -0.12 + 0.05j, 0.06, -0.09 + 0.06j],
+    1: [1, -0.2 + 0.15j, 0.1 - 0.08j, -0.05 + 0.02j, 0.07 - 0.05j],
+}
 SYMBOL_ENERGY = 42.0        # mean |a|^2 of 64-QAM, coordinate units
 SAMPLE_SCALE = 32           # sample LSB per coordinate unit
 
@@ -95,11 +100,12 @@ class Frame:
 class Scenario:
     def __init__(self, fb_taps, seed, frames, es_n0=25.0, full_scale=False, channel=CHANNEL):
         self.fb_taps = fb_taps
+        self.tap_count = model.tap_count(fb_taps)
         self.random = random.Random(seed)
         self.frames = frames
         self.noise = math.sqrt(SYMBOL_ENERGY / 2 / 10 ** (es_n0 / 10))
         self.full_scale = full_scale
-        self.channel = {p: (channel[p][: fb_taps + 1] + [0] * fb_taps)[: fb_taps + 1] for p in (0, 1)}
+        self.channel = {p: (channel[p] + [0] * self.tap_count)[: self.tap_count] for p in (0, 1)}
         self.history = {0: [], 1: []}
         self.lines = []
         self.transactions = []
@@ -161,7 +167,7 @@ class Scenario:
             point = complex(2 * self.random.randrange(8) - 7, 2 * self.random.randrange(8) - 7)
         history = self.history[polarization]
         history.insert(0, point)
-        del history[self.fb_taps + 1 :]
+        del history[self.tap_count :]
         received = sum(tap * value for tap, value in zip(self.channel[polarization], history))
         received += complex(self.random.gauss(0, self.noise), self.random.gauss(0, self.noise))
         if self.full_scale:
@@ -330,8 +336,9 @@ def reset_run(fb_taps):
         return {name: scenario.random.randrange(1, 1 << 25) for name in ("seed_u_x", "seed_v_x", "seed_u_y", "seed_v_y")}
 
     def stray():
-        taps = [(scenario.random.randrange(-12000, 12000), scenario.random.randrange(-12000, 12000)) for _ in range(2 * fb_taps + 2)]
-        return configuration(fb_taps, tap_load=1, lms_enable=0, mu=4, preset_x=taps[: fb_taps + 1], preset_y=taps[fb_taps + 1 :], **seeds())
+        count = scenario.tap_count
+        taps = [(scenario.random.randrange(-12000, 12000), scenario.random.randrange(-12000, 12000)) for _ in range(2 * count)]
+        return configuration(fb_taps, tap_load=1, lms_enable=0, mu=4, preset_x=taps[:count], preset_y=taps[count:], **seeds())
 
     channel = {"preset_x": preset_taps(scenario.channel[0]), "preset_y": preset_taps(scenario.channel[1])}
     followers = [
@@ -453,7 +460,7 @@ def fullscale(fb_taps):
     scenario.unknown(2)
     scenario.reset(12)
     scenario.slots(ring_spacing(fb_taps))
-    feedback = [(32767, 32767)] * (fb_taps - 1) + [(-32768, -32768)]
+    feedback = [(32767, 32767)] * (scenario.tap_count - 2) + [(-32768, -32768)]
     taps = [(-32768, 32767)] + feedback
     scenario.ring(configuration(fb_taps, tap_load=1, mu=4, preset_x=taps, preset_y=list(taps)))
     scenario.slots(1400)
@@ -463,7 +470,7 @@ def fullscale(fb_taps):
 def training(fb_taps):
     x_blocks = [(0, 12), (30, 4), (50, 5), (70, 8), (100, 6), (117, 3)]
     y_blocks = [(3, 10), (40, 4), (60, 7), (90, 9)]
-    scenario = Scenario(fb_taps, 107, frames(120, x_blocks, 120, y_blocks, 0, 55))
+    scenario = Scenario(fb_taps, 107, frames(120, x_blocks, 120, y_blocks, 0, 55), channel=TRAINING_CHANNEL)
     scenario.unknown(2)
     scenario.reset(12)
     scenario.slots(2400)
@@ -490,7 +497,7 @@ def noise(fb_taps):
     scenario.unknown(2)
     scenario.reset(12)
     scenario.slots(ring_spacing(fb_taps))
-    taps = [(16384, 0), (first_tap, 0)] + [(0, 0)] * (fb_taps - 1)
+    taps = [(16384, 0), (first_tap, 0)] + [(0, 0)] * (scenario.tap_count - 2)
     scenario.ring(configuration(fb_taps, tap_load=1, lms_enable=0, preset_x=taps, preset_y=list(taps)))
     scenario.slots(8000)
     return scenario

@@ -13,6 +13,7 @@ METRIC_HALF = 1 << 13
 BRANCH_LIMIT = 511
 RELOCK_LIMIT = 0xFFFF
 CURSOR_RESET = (16384, 0)
+LMS_TAPS = 5                # LMS taps h_0 .. h_4 at any L up to 4
 
 # GOLD POLYNOMIALS
 U_TAPS = (3, 25)            # u[m] = u[m-3] ^ u[m-25]
@@ -101,10 +102,14 @@ def best_state(metrics):
 
 
 # FEEDBACK
-def broadcast_taps(taps, symbol_index, fb_taps):
+def tap_count(fb_taps):
+    return max(LMS_TAPS, fb_taps + 1)
+
+
+def broadcast_taps(taps, symbol_index, count):
     return [
         (taps[k][0] >> 4, taps[k][1] >> 4) if k <= symbol_index else (0, 0)
-        for k in range(1, fb_taps + 1)
+        for k in range(1, count + 1)
     ]
 
 
@@ -178,7 +183,8 @@ class Configuration:
 
     @classmethod
     def default(cls, fb_taps):
-        return cls(preset_x=[(0, 0)] * (fb_taps + 1), preset_y=[(0, 0)] * (fb_taps + 1))
+        count = tap_count(fb_taps)
+        return cls(preset_x=[(0, 0)] * count, preset_y=[(0, 0)] * count)
 
     def seeds(self, polarization):
         if polarization == 0:
@@ -192,10 +198,11 @@ class Configuration:
 
     @classmethod
     def unpack(cls, word, fb_taps):
-        taps = unpack_taps(word >> 107, 2 * (fb_taps + 1))
+        count = tap_count(fb_taps)
+        taps = unpack_taps(word >> 107, 2 * count)
         return cls(
-            preset_x=taps[: fb_taps + 1],
-            preset_y=taps[fb_taps + 1 :],
+            preset_x=taps[:count],
+            preset_y=taps[count:],
             tap_load=word & 1,
             lms_enable=(word >> 1) & 1,
             mu=(word >> 2) & 31,
@@ -221,11 +228,11 @@ def unpack_taps(word, count):
 
 
 def configuration_bits(fb_taps):
-    return 107 + 64 * (fb_taps + 1)
+    return 107 + 64 * tap_count(fb_taps)
 
 
 def status_bits(fb_taps):
-    return 18 + 64 * (fb_taps + 1)
+    return 18 + 64 * tap_count(fb_taps)
 
 
 def pack_output(valid, polarization, frame_start, pilot, decision, sample):
@@ -246,6 +253,7 @@ class Polarization:
     def __init__(self, polarization, fb_taps, observer=None):
         self.polarization = polarization
         self.fb_taps = fb_taps
+        self.tap_count = tap_count(fb_taps)
         self.symbol_count = 0
         self.metrics = [0] * 16
         self.samples = [(0, 0)] * 16
@@ -320,11 +328,13 @@ class Polarization:
 
     def recompute(self, symbol_index, taps):
         record = self.records.pop(symbol_index)
-        self.final.pop(symbol_index - self.fb_taps - 1, None)
+        # every post-cursor h_1 .. h_(T-1), also those beyond L
+        post_cursors = self.tap_count - 1
+        self.final.pop(symbol_index - post_cursors - 1, None)
         if not record.valid:
             return pack_output(0, self.polarization, 0, 0, 0, (0, 0))
-        history = [self.final.get(symbol_index - k, 0) for k in range(1, self.fb_taps + 1)]
-        sample = corrected_sample(record.sample, broadcast_taps(taps, symbol_index, self.fb_taps), history)
+        history = [self.final.get(symbol_index - k, 0) for k in range(1, post_cursors + 1)]
+        sample = corrected_sample(record.sample, broadcast_taps(taps, symbol_index, post_cursors), history)
         decision = decision_word(self.final[symbol_index])
         return pack_output(1, self.polarization, record.frame_start, record.pilot, decision, sample)
 
@@ -334,6 +344,7 @@ class RsseModel:
     def __init__(self, fb_taps=4, observer=None):
         assert 3 <= fb_taps <= 6
         self.fb_taps = fb_taps
+        self.tap_count = tap_count(fb_taps)
         self.observer = observer  # called with each step's branch metrics
         self.cycle = 0
         self.reset()
@@ -353,7 +364,7 @@ class RsseModel:
         self.outputs = {}
 
     def reset_taps(self):
-        return [CURSOR_RESET] + [(0, 0)] * self.fb_taps
+        return [CURSOR_RESET] + [(0, 0)] * (self.tap_count - 1)
 
     def ring_request(self, configuration):
         self.pending = configuration
@@ -425,12 +436,12 @@ class RsseModel:
             stream.pilot_block = []
         if pilot:
             stream.pilot_block.append(self.gold[polarization].next_symbol())
-            del stream.pilot_block[: -(self.fb_taps + 1)]
+            del stream.pilot_block[: -self.tap_count]
 
         # LMS ERROR
         if (
             pilot
-            and len(stream.pilot_block) == self.fb_taps + 1
+            and len(stream.pilot_block) == self.tap_count
             and self.reference_valid[polarization]
             and self.configuration.lms_enable
         ):

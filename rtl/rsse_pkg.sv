@@ -17,10 +17,12 @@ package rsse_pkg;
   // TAPS
   localparam int TAP_WIDTH = 16;           // LMS tap, value / 2^14
   localparam int BROADCAST_WIDTH = 12;     // tap >>> 4, value / 2^10
-  localparam int TAP_COUNT = FB_TAPS + 1;  // h_0 .. h_L
+  localparam int TAP_COUNT = (FB_TAPS < 4) ? 5 : FB_TAPS + 1;  // max(5, L+1): h_0 .. h_(T-1)
+  localparam int POST_TAPS = TAP_COUNT - 1;                      // h_1 .. h_(T-1), every one recomputed
 
   // FEEDBACK SUM
   localparam int ISI_WIDTH = (FB_TAPS <= 4) ? 18 : 19;
+  localparam int RECOMPUTE_ISI_WIDTH = (POST_TAPS <= 4) ? 18 : 19;
 
   // SHIPPED STATE: {pred, history, z_q, z_i, metric}
   localparam int HISTORY_WIDTH = SYMBOL_WIDTH * (FB_TAPS - 1);

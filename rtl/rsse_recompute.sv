@@ -32,10 +32,9 @@ module rsse_recompute
   output logic [SAMPLE_WIDTH-1:0]          result_q
 );
 
-  localparam int L = FB_TAPS;
   localparam int MULTIPLE_WIDTH = BROADCAST_WIDTH + 3;  // 7 * b
-  localparam int PRODUCTS = 2 * L;                      // real products per dimension
-  localparam int SUM_WIDTH = ISI_WIDTH + 1;
+  localparam int PRODUCTS = 2 * POST_TAPS;              // real products per dimension
+  localparam int SUM_WIDTH = RECOMPUTE_ISI_WIDTH + 1;
   localparam int TAP_EDGE = RECOMPUTE_TAP_SLOT + 2;
   localparam int RESULT_EDGE = TAP_EDGE + 3;
   localparam int ALIGN_STAGES = LATENCY - 1 - RESULT_EDGE;
@@ -70,9 +69,9 @@ module rsse_recompute
   // TAP REGISTER
   // Loaded at edge c + 218 with the set in force at slot c + 216, together
   // with the history of the slot's polarization up to symbol n - 1.
-  logic signed [BROADCAST_WIDTH-1:0] tap_i [1:L];
-  logic signed [BROADCAST_WIDTH-1:0] tap_q [1:L];
-  logic [SYMBOL_WIDTH-1:0]           tap_history [1:L];
+  logic signed [BROADCAST_WIDTH-1:0] tap_i [1:POST_TAPS];
+  logic signed [BROADCAST_WIDTH-1:0] tap_q [1:POST_TAPS];
+  logic [SYMBOL_WIDTH-1:0]           tap_history [1:POST_TAPS];
   logic                              tap_valid;
   logic                              tap_first;
   logic                              tap_pol;
@@ -95,13 +94,13 @@ module rsse_recompute
   // DECISION HISTORY
   // Symbol k at [6k+5:6k], symbol 0 the newest. A stream starts empty: no
   // entry is marked used.
-  logic [SYMBOL_WIDTH*L-1:0] history [2];
-  logic [L-1:0]              history_used [2];
+  logic [SYMBOL_WIDTH*POST_TAPS-1:0] history [2];
+  logic [POST_TAPS-1:0]              history_used [2];
 
   for (genvar p = 0; p < 2; p++) begin : gen_history
-    logic                      history_clk;
-    logic [SYMBOL_WIDTH*L-1:0] symbols;
-    logic [L-1:0]              used;
+    logic                              history_clk;
+    logic [SYMBOL_WIDTH*POST_TAPS-1:0] symbols;
+    logic [POST_TAPS-1:0]              used;
 
     rsse_clock_gate u_gate (
       .clk     (clk),
@@ -115,8 +114,8 @@ module rsse_recompute
         symbols <= '0;
         used <= '0;
       end else begin
-        symbols <= {symbols[SYMBOL_WIDTH*(L-1)-1:0], decision};
-        used <= tap_first ? L'(1) : {used[L-2:0], 1'b1};
+        symbols <= {symbols[SYMBOL_WIDTH*(POST_TAPS-1)-1:0], decision};
+        used <= tap_first ? POST_TAPS'(1) : {used[POST_TAPS-2:0], 1'b1};
       end
     end
 
@@ -125,13 +124,13 @@ module rsse_recompute
   end
 
   // An unused entry loads a zero tap, so its products add nothing.
-  logic [L-1:0] used_next;
+  logic [POST_TAPS-1:0] used_next;
 
   assign used_next = take_first ? '0 : history_used[take_pol];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 1; k <= L; k++) begin
+      for (int k = 1; k <= POST_TAPS; k++) begin
         tap_i[k] <= '0;
         tap_q[k] <= '0;
         tap_history[k] <= '0;
@@ -140,7 +139,7 @@ module rsse_recompute
       tap_first <= 1'b0;
       tap_pol <= 1'b0;
     end else begin
-      for (int k = 1; k <= L; k++) begin
+      for (int k = 1; k <= POST_TAPS; k++) begin
         if (!used_next[k-1]) begin
           tap_i[k] <= '0;
           tap_q[k] <= '0;
@@ -167,7 +166,7 @@ module rsse_recompute
   logic [PRODUCTS-1:0]                     negation_i;
   logic [PRODUCTS-1:0]                     negation_q;
 
-  for (genvar k = 1; k <= L; k++) begin : gen_tap
+  for (genvar k = 1; k <= POST_TAPS; k++) begin : gen_tap
     logic [3:0][MULTIPLE_WIDTH-1:0] multiple_i;
     logic [3:0][MULTIPLE_WIDTH-1:0] multiple_q;
     logic [2:0]                     index_i;

@@ -218,7 +218,7 @@ def test_one_reference_flag_after_relock():
 def test_reset_drops_pending_configuration():
     settings = model.Configuration.default(3)
     settings.tap_load = 1
-    settings.preset_x = [(100, 0)] * 4
+    settings.preset_x = [(100, 0)] * model.tap_count(3)
     stream = stream_pins([0] * 20, first_frame_start=False)
     frame_start = [(1, 1, 0, 1, 0, 0, 0), (1, 1, 1, 1, 0, 0, 0)]
     reset = [(0, 0, 0, 0, 0, 0, 0)] * 11 + [(1, 0, 0, 0, 0, 0, 0)] * 2
@@ -227,3 +227,77 @@ def test_reset_drops_pending_configuration():
     _, dropped = model.run(3, stream + reset + frame_start, [(20, settings)])
     assert applied[-1] >> 18 != reset_taps
     assert dropped[-1] >> 18 == reset_taps
+
+
+# LMS TAPS
+def test_tap_count():
+    assert [model.tap_count(fb_taps) for fb_taps in (3, 4, 5, 6)] == [5, 5, 6, 7]
+    assert model.configuration_bits(3) == 107 + 64 * 5
+    assert model.status_bits(3) == 18 + 64 * 5
+    assert len(model.RsseModel(3).reset_taps()) == 5
+
+
+def channel_pins(symbols, taps):
+    # noise-free samples through the channel h_0 .. h_4 (values / 2^14); the
+    # polarizations alternate, so symbol n - k of a slot is 2k slots back
+    pins = stream_pins(symbols)
+    for index in range(len(symbols)):
+        total_i = 0
+        total_q = 0
+        for k, (tap_i, tap_q) in enumerate(taps):
+            if index >= 2 * k:
+                coordinate_i, coordinate_q = model.COORDINATES[symbols[index - 2 * k]]
+                total_i += tap_i * coordinate_i - tap_q * coordinate_q
+                total_q += tap_i * coordinate_q + tap_q * coordinate_i
+        line = list(pins[14 + index])
+        line[5] = total_i // 512
+        line[6] = total_q // 512
+        pins[14 + index] = tuple(line)
+    return pins
+
+
+def test_fifth_tap_enters_recompute_at_l3():
+    # h_4 = (1024, -512) puts (2a - a', a + 2a') LSB of ISI on each sample, less
+    # than half the point spacing, so the decisions stay right; the tiles
+    # (h_1 .. h_3) leave it in, the recompute takes it out exactly.
+    generator = random.Random(7)
+    symbols = [generator.randrange(64) for _ in range(800)]
+    taps = [(16384, 0), (0, 0), (0, 0), (0, 0), (1024, -512)]
+    settings = model.Configuration.default(3)
+    settings.tap_load = 1
+    settings.lms_enable = 0
+    settings.preset_x = list(taps)
+    settings.preset_y = list(taps)
+    pins = channel_pins(symbols, taps)
+    assert any(pins[14 + index][5] != 32 * model.COORDINATES[symbols[index]][0] for index in range(16, 40))
+    outputs, _ = model.run(3, pins, [(12, settings)])
+    first = 14
+    for line in range(first + model.LATENCY, len(outputs)):
+        index = line - model.LATENCY - first
+        word = outputs[line]
+        coordinate_i, coordinate_q = model.COORDINATES[symbols[index]]
+        assert (word >> 20) & 63 == model.decision_word(symbols[index])
+        assert model.to_signed(word >> 10, 10) == 32 * coordinate_i
+        assert model.to_signed(word, 10) == 32 * coordinate_q
+
+
+def pilot_pins(block):
+    # X frame start, then a pilot block of the given length on X; Y idle symbols
+    pins = [(0, 0, 0, 0, 0, 0, 0)] * 12 + [(1, 0, 0, 0, 0, 0, 0)] * 2
+    for index in range(40):
+        polarization = index & 1
+        symbol = index >> 1
+        pilot = int(polarization == 0 and 1 <= symbol <= block)
+        frame_start = int(polarization == 0 and symbol == 0)
+        pins.append((1, 1, polarization, frame_start, pilot, 100, -60))
+    return pins
+
+
+def test_pilot_block_trains_from_five_symbols_at_l3():
+    reset_taps = model.RsseModel(3).status() >> 18
+    _, short = model.run(3, pilot_pins(4))
+    _, long = model.run(3, pilot_pins(5))
+    assert short[-1] >> 18 == reset_taps
+    trained = model.unpack_taps(long[-1] >> 18, 10)
+    assert trained[4] != (0, 0)
+    assert trained[5:] == [(16384, 0)] + [(0, 0)] * 4
