@@ -2,7 +2,8 @@
 import random
 import sys
 
-TAP_COUNT = int(sys.argv[2]) + 1 if len(sys.argv) > 2 else 5
+FB_TAPS = int(sys.argv[2]) if len(sys.argv) > 2 else 3
+TAP_COUNT = max(5, FB_TAPS + 1)
 SLOTS = 4000
 DELAY = 6  # an update is in force 6 slots after its error's slot
 

@@ -33,7 +33,7 @@ def random_tap(generator):
 def main():
     seed = int(sys.argv[1])
     cycles = int(sys.argv[2])
-    taps_per_polarization = int(sys.argv[3]) + 1
+    taps_per_polarization = max(5, int(sys.argv[3]) + 1)
     stimulus_path = sys.argv[4]
     expected_path = sys.argv[5]
     generator = random.Random(seed)

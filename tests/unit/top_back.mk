@@ -1,4 +1,4 @@
-FB_TAPS ?= 4
+FB_TAPS ?= 3
 BUILD ?= build/unit
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 # FUNCTIONAL selects the macro model without timing checks, which Verilator cannot run.

@@ -1,4 +1,4 @@
-FB_TAPS ?= 4
+FB_TAPS ?= 3
 BUILD ?= build/unit
 CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 LIBRARY := $(CELLS)/sg13g2_udp.v $(CELLS)/sg13g2_stdcell.v
