@@ -123,9 +123,13 @@ $(TILE_KEYS)/eco_finish.key: $(TILE_KEYS)/eco.key flow/rsse_tile/eco_finish.tcl 
 $(TILE_KEYS)/abstract.key: $(TILE_KEYS)/eco_finish.key flow/rsse_tile/abstract.tcl FORCE
 	$(content_key)
 
-# A detailed route that has not ended in two hours does not converge.
-$(TILE_WORK)/route.done: $(TILE_KEYS)/route.key $(TILE_WORK)/cts.done
+# Placement and tree changes are judged at global route (tile-grt).
+$(TILE_WORK)/grt.done: $(TILE_KEYS)/route.key $(TILE_WORK)/cts.done
 	$(TILE_ROUTE_FLOW) do-5_1_grt
+	touch $@
+
+# A detailed route that has not ended in two hours does not converge.
+$(TILE_WORK)/route.done: $(TILE_WORK)/grt.done
 	timeout 7200 $(TILE_ROUTE_FLOW) do-5_2_route
 	$(TILE_ROUTE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
@@ -190,7 +194,8 @@ $(TILE_EARLY_VIEWS)/views.done: $(TILE_WORK)/cts.done flow/rsse_tile/abstract.tc
 .PHONY: tile-early-views
 tile-early-views: $(TILE_EARLY_VIEWS)/views.done
 
-.PHONY: tile-route tile-final tile-eco tile-abstract tile-route-timing tile-eco-timing
+.PHONY: tile-grt tile-route tile-final tile-eco tile-abstract tile-route-timing tile-eco-timing
+tile-grt: $(TILE_WORK)/grt.done
 tile-route: $(TILE_WORK)/route.done
 tile-final: $(TILE_WORK)/final.done
 tile-eco: $(TILE_WORK)/eco.done

@@ -14,7 +14,8 @@ if {[info exists ::env(TIMING_PROPAGATED)]} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/rsse_tile.sdc
-source $platform/setRC.tcl
+set ::env(PLATFORM_DIR) $platform
+source flow/lib/rc.tcl
 if {[info exists ::env(TIMING_SPEF)]} {
   read_spef $::env(TIMING_SPEF)
 } else {
