@@ -220,3 +220,6 @@ signoff-tile: tile-abstract
 
 signoff:
 	$(MAKE) $(SIGNOFF_TARGETS)
+
+# Included last, so that the levels sign off before these tests run.
+-include tests/resets/resets.mk
