@@ -119,7 +119,9 @@ Block ports (``rsse_top``)
 
 Inputs are sampled on the rising edge of ``clk``. Outputs change after the
 rising edge of ``clk`` and come from registers. Every result leaves 224 cycles
-after its slot entered.
+after its slot entered. The specification's Reset section gives the minimum
+reset length and the first slot and ring edge that the block takes after a
+reset.
 
 Scan chains: ``scan_in[3:0]`` and ``scan_out[3:0]`` are the chains of tiles
 ``u_tile0`` to ``u_tile3``; ``[6:4]`` are the top's ``clk`` chains; ``[7]`` is the
@@ -156,19 +158,36 @@ All events are on rising edges of ``ring_clk``.
 * Hold window: the four edges after the update edge. The chain does not shift,
   and ``ring_upd`` is ignored. At the fourth edge the chain loads the shadow
   into ``chain[C-1:0]`` (read-back) and the status snapshot into
-  ``chain[N-1:C]``.
+  ``chain[N-1:C]``, once the acknowledgement has come (Crossing to the core).
 * A read and write cycle: the master pulses ``ring_upd`` at edge 0, reads bit
   ``i`` of the chain on ``ring_out`` after edge ``4 + i``, and shifts the next
   configuration in, bit 0 first, at edges 5 to ``N + 4``. Its next
   ``ring_upd`` (edge ``N + 5`` or later) applies that configuration.
 * After reset the chain is 0 and the shadow holds the reset configuration.
 
-The core takes the shadow into its pending register when the request arrives
-(two-stage synchroniser), applies it at the next frame-start slot of
-polarization X, and takes the status snapshot at the same arrival. The request
-and its acknowledgement are toggles; the chain loads only when the
-acknowledgement of the current request has arrived, which the clock ratio
-guarantees within the hold window.
+Crossing to the core
+~~~~~~~~~~~~~~~~~~~~
+
+The request and its acknowledgement are toggles, each through a two-stage
+synchroniser. For an update at ring edge U, let A1 be the first rising edge of
+``clk`` after U:
+
+* The core samples the request at A1 and A2. In the cycle after A2, the
+  arrival, the input register holds slot A2.
+* The shadow enters the pending register at A3. The first frame-start slot of
+  X at or after A3 that does not re-lock applies it, for both polarizations
+  from that slot on.
+* The status snapshot is written at A4 with the state at slot A2. It holds the
+  re-lock counter and reference-valid flags after every slot up to A2, and
+  both tap sets in force at slot A2 (the tap registers after A3).
+* The acknowledgement toggles at A4, at most 29.1 ns after U. The ring samples
+  it at U+1 and U+2, so the chain loads at U+4 with two edges to spare. A chain
+  whose acknowledgement has not come by U+4 is not loaded. That happens only
+  while ``clk`` is stopped with the core in reset (specification, Reset).
+
+In silicon a toggle that changes within the setup time of the first
+synchroniser flop can miss A1, and every core edge above is then one later.
+The simulations always take A1.
 
 Configuration field
 ~~~~~~~~~~~~~~~~~~~
@@ -251,14 +270,64 @@ Offsets from bit ``C``.
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-* A ``ring_upd`` inside the hold window is ignored.
-* A request that arrives before the pending configuration has been applied
-  replaces it. The earlier one is never applied.
-* A pending configuration and a re-lock in one slot: the re-lock takes effect
-  and the configuration waits for the next frame-start slot of X.
-* A request that reaches the core in the cycle of a frame-start slot of X is
-  applied at that slot or at the next one. The testbench keeps requests at
-  least 16 cycles away from frame starts, where the slot is exact.
+Where two requests can meet on one register, memory or unit, the outcome is
+as follows. Edges are named as in Crossing to the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+     - run
+   * - ``ring_upd`` inside the hold window (U+1 to U+4)
+     - ignored
+     - main bench ``ring``, and ``reset_tb`` at random in every hold window
+   * - a second configuration before the first is applied
+     - the second is pending from its A3 and replaces the first, which is never applied
+     - ``frame_start``, variant 1, offsets 0 to 3
+   * - a configuration and a frame-start slot of X
+     - a frame start at A3 or later applies it. A frame start at A2 or earlier applies the configuration pending before, if there is one, and the new one waits for the next frame start of X
+     - ``frame_start``, frame start at A3 - 4 to A3 + 3, with and without an older one pending
+   * - a pending configuration and a frame-start slot of X that re-locks
+     - the re-lock takes effect, nothing is applied, and the configuration waits for the next frame start of X
+     - ``frame_start``, variant 2
+   * - a status request and a parity re-lock
+     - a re-lock at slot A2 or earlier is counted and has cleared both reference-valid flags. A later one is not in the snapshot
+     - ``relock``, re-lock at A2 - 3 to A2 + 3
+   * - a status request during training
+     - both tap sets as the tap registers hold them after A3. An update written at A3 is in the snapshot, one written at A4 is not. Each polarization's set is written whole at one edge, so a set is never mixed
+     - ``training``, 8 reads, each beside a tap write
+   * - a tap preset and an LMS update in one cycle
+     - the preset is written and the update is dropped, since its error came from a slot before the preset
+     - not forced by a test. A preset drops every error in the LMS pipeline, the update of that cycle included
+   * - ``ring_upd`` or ``ring_in`` during a reset
+     - ignored while ``rst_n`` is low and at R1 and R2. Both domains share ``rst_n``, so while ``clk`` runs a core reset is always a ring reset too and the core leaves reset first
+     - ``reset_tb``: ``ring_upd`` at random in reset and at R2, first shift at R3
+   * - a reset and a ring transfer in flight
+     - the transfer is aborted on both sides, in every cycle of the crossing (specification, Reset)
+     - ``reset_tb``, ``transfer_*``
+   * - a read and a write of one row of a survivor or delay macro
+     - never in one cycle, as below
+     - checker bound into every ``rsse_sram`` in ``tests/resets``
+
+The two polarizations never meet on the shared LMS datapath, best-state search
+or recompute: each serves the polarization of the slot in hand, and the slots
+alternate.
+
+Port A of each macro writes and port B reads, and no cycle reads and writes
+one row:
+
+* A survivor macro is read during a traceback, which starts at the edge that
+  writes row ``32b+63`` and reads rows ``32b+63`` down to ``32b``, one per
+  cycle. Its polarization writes every second cycle, upward from ``32b+64``.
+  A read cycle ``k`` (1 to 64) that also writes has the written row
+  ``3k/2 - 1`` rows above the one read, 2 to 95 rows, never 0 modulo 256. A stream restart stops the
+  traceback before row 0 of the new stream is written.
+* A delay macro reads, in every cycle that writes, the row 108 below the one
+  written (modulo 256). 108 is ``RECOMPUTE_TAP_SLOT / 2``.
+
+In ``transfer_a`` the checker saw 1,523,304 cycles with both ports of one macro
+enabled and none on one row.
 
 State tile ports (``rsse_tile``)
 --------------------------------

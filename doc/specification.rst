@@ -410,35 +410,213 @@ the ``ring_upd`` edge, by which time the snapshot is stable.
 Reset
 -----
 
-``rst_n`` is active low, asserted asynchronously, and released through a
-two-stage synchroniser in each clock domain (``clk`` and ``ring_clk``). Both
-domains share the pin, so neither is reset alone.
+``rst_n`` is the only reset pin. It is active low, asserted asynchronously and
+released through a two-stage synchroniser in each clock domain:
+``u_reset_core`` gives ``core_rst_n`` on ``clk`` and ``u_reset_ring`` gives
+``ring_rst_n`` on ``ring_clk``. Both domains share the pin, so the block has
+no reset of one domain alone. Every assertion resets both domains at once, and
+only their releases differ.
 
-* Minimum assertion: eleven ``clk`` periods (79.97 ns, two ``ring_clk`` periods).
-* Let E1 be the first rising edge of ``clk`` after ``rst_n`` rises. The core
-  leaves reset after E2, and the first slot that it accepts is the one sampled
-  at E3. Slots sampled earlier are ignored.
-* The ring accepts ``ring_upd`` from the third rising edge of ``ring_clk``
-  after ``rst_n`` rises. The ring master waits 4 ``ring_clk`` cycles after
-  reset before its first transfer.
-* Reset values: configuration as in the ring map, taps as above, path metrics
-  and histories 0, every flag, counter and toggle 0, outputs 0.
-* A reset in the middle of a ring transfer aborts it. The chain is 0, the
-  shadow and the core's configuration hold the reset configuration, and the
-  request and acknowledge toggles are 0.
-* ``rst_n`` can fall before the first ``ring_clk`` edge. If the ring
-  synchroniser powers up holding its domain in reset, the synchronised reset
-  then never falls. The shadow, the request toggle and the chain are still
-  cleared, at the first ``ring_clk`` edge in reset, because their clock gates
-  are enabled while the ring domain is in reset. ``ring_out`` is gated by the
-  ring reset, so it is 0 before that edge. A two-state simulation from a random
-  start clears a register only on a reset edge or a clock edge, so it needs
-  both. In silicon the asynchronous clear acts on the level.
-* A reset in mid-stream drops every slot in flight. Outputs go to 0 as soon as
-  ``rst_n`` falls, without waiting for a clock edge. SRAM contents are not
-  cleared and are never read before they are written.
-* With ``test_mode = 1`` the synchronisers are bypassed: ``rst_n`` drives the
-  internal resets directly.
+Assertion
+~~~~~~~~~
+
+Every register of both domains has an asynchronous clear, so the whole block is
+in its reset state while ``rst_n`` is low, with no clock edge needed. This
+covers the core and tile pipelines, the ring, both synchronisers and the
+request and acknowledge toggles of the ring handshake. ``out_*`` and
+``ring_out`` go to 0 as soon as ``rst_n`` falls. Two kinds of state have no
+clear:
+
+* the SRAM arrays, which are never read before they are written after the
+  stream start,
+* the latches of the clock gates, which follow their enables while the clock
+  is low. In reset every core gate is disabled and both ring gates are enabled.
+
+Reset values: configuration as in the ring map, taps as above, path metrics
+and histories 0, every flag, counter and toggle 0, outputs 0. A reset in
+mid-stream drops every slot in flight. A reset in the middle of a ring transfer
+aborts it: the chain is 0, the shadow and the core's configuration hold the
+reset configuration, and both toggles are 0.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+``rst_n`` must stay low for at least 6 ``clk`` periods (43.62 ns, 1.09
+``ring_clk`` periods).
+
+* The block itself needs little. ``rst_n`` reaches only the four flops of the
+  two synchronisers, whose clear needs a pulse of 0.17 to 4.14 ns at the slow
+  corner (``RESET_B`` minimum pulse width of ``sg13g2_dfrbp_1`` and
+  ``sg13g2_sdfrbp_1``, 0.02 to 2.5 ns of slew). The synchronisers then hold
+  ``core_rst_n`` low until E2 and ``ring_rst_n`` until R2 (see Release), so
+  each internal reset lasts at least one period of its own clock, whatever the
+  pulse at the pin. The synchroniser depth sets when each domain leaves reset,
+  not the minimum length.
+* The ring transfer sets the length. A reset clears the chain, the shadow and
+  both toggles, and the ring master must see it to drop its transfer and start
+  again. The master samples ``rst_n`` on ``ring_clk``, so the pulse must cover
+  one rising edge of ``ring_clk`` with the setup and hold of the master's
+  sampling register. Six ``clk`` periods leave 3.62 ns for them beyond the
+  40 ns period. A pulse of five periods (36.35 ns) can fall between two
+  ``ring_clk`` edges, and the master then shifts on into a chain that was
+  cleared.
+* The sample ports need no length of their own, because the core takes the
+  first valid slot after the release as stream slot 0.
+
+Release
+~~~~~~~
+
+Let E1 be the first rising edge of ``clk`` after ``rst_n`` rises, and R1 the
+first rising edge of ``ring_clk``. ``core_rst_n`` rises after E2 and
+``ring_rst_n`` after R2. No port accepts a transfer while the logic behind it
+is in reset:
+
+* Slots sampled while ``rst_n`` is low and at E1 and E2 are ignored. The slot
+  sampled at E3 is the first that the core can take.
+* ``ring_in`` and ``ring_upd`` are ignored while ``rst_n`` is low and at R1 and
+  R2. R3 is the first edge that shifts the chain or takes an update.
+* ``out_*`` stay 0 until the first result of the stream leaves (Output fill),
+  and ``ring_out`` shows the chain, which is 0 after reset.
+
+Every unit of the core is cleared by ``core_rst_n`` and leaves reset after E2.
+With a valid slot at E3 (stream slot 0, ``c0 = E3``) the units take it at the
+edges of the timing contract:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - leaves reset
+     - first edge with stream slot 0
+   * - ``rsse_input``
+     - after E2
+     - ``c0``: input register
+   * - ``rsse_gold``, ``rsse_lms``
+     - after E2
+     - ``c0 + 1``: flags, generators and LMS stage 1
+   * - ``rsse_broadcast``
+     - after E2
+     - ``c0 + 1``: slot pipeline; ``c0 + 2``: start word
+   * - ``rsse_tile``
+     - after E2
+     - ``c0 + 3``: broadcast edge register; results of step 0 after ``c0 + 9``
+   * - ``rsse_survivor``
+     - after E2
+     - ``c0 + 11``: row 0 written
+   * - ``rsse_sample_delay``
+     - after E2
+     - ``c0 + 1``: slot ``c0`` written
+   * - ``rsse_recompute``
+     - after E2
+     - ``c0 + 1``: stream age; ``c0 + 218``: slot ``c0`` taken
+   * - ``rsse_output``
+     - after E2
+     - ``c0 + 1``: fill counter; ``c0 + 224``: first result
+   * - ``rsse_config``
+     - after E2
+     - E3: the request synchroniser's first sample
+   * - ``rsse_ring``
+     - after R2
+     - R3: first shift or update
+
+In silicon E1 and R1 can each move one edge later when ``rst_n`` rises within
+the recovery time of a synchroniser's first flop (up to 0.8 ns at slow). The
+first slot taken is then E4, and the first ring edge R4, so the ring master
+starts its first transfer 4 ``ring_clk`` cycles or more after ``rst_n`` rises.
+
+When both clocks run, the core leaves reset first: E2 comes 7.27 to 14.54 ns
+after ``rst_n`` rises and R2 40 to 80 ns after it. In between, the core runs
+while the ring is held. The request toggle and the shadow keep their reset
+values, so the core sees no request and keeps the reset configuration.
+
+The ring leaves reset first only when ``clk`` is stopped during the release.
+The ring then takes a transfer from R3, but its request waits in the core's
+synchroniser, which the core reset holds at 0. No acknowledgement comes, so
+the chain does not load at hold edge 4, and the read-back returns the
+configuration followed by the bits that the master shifted in after it instead
+of the status. When ``clk`` runs, the core leaves reset after its own E2, its
+synchroniser takes the toggle at E3 and E4, and the configuration is pending
+from E5 and applied at the next frame-start slot of X. The ring master must
+not start a transfer while ``clk`` is stopped.
+
+With ``test_mode = 1`` the synchronisers are bypassed, and ``rst_n`` drives the
+internal resets directly.
+
+Simulation from a random start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In silicon the clear acts on the level, so a power-up with ``rst_n`` low clears
+every register. A two-state simulation clears a register only on a falling
+edge of its reset or on a clock edge while the reset is low, and a register
+behind a clock gate then needs its gate open.
+
+* The ring's two gates are enabled while ``ring_rst_n`` is low. The shadow, the
+  request toggle and the chain therefore clear at the next ``ring_clk`` edge,
+  R1 at the latest, whatever state the ring synchroniser starts in. Until then
+  ``ring_out`` is held at 0 by ``ring_rst_n``.
+* The core's gates are disabled in reset. Their banks clear only on a falling
+  edge of ``core_rst_n``, which a simulation sees only if the core
+  synchroniser's output was high before, that is after two ``clk`` edges with
+  ``rst_n`` high. Benches start that way. Started with ``rst_n`` low, 2 of 3
+  random starts keep power-up values in some of the tap registers, the applied
+  configuration, the re-lock counter and the status snapshot. This is a listed
+  miss (``reset-tests`` in ``signoff/pending``). Enabling the core's gates in
+  reset, as the ring's are, would remove it.
+
+Reset tests
+~~~~~~~~~~~
+
+``make reset-tests`` runs ``tests/resets/run.sh``, and ``make signoff`` runs it
+too. Every run starts from a random power-up state
+(``+verilator+rand+reset+2``). The reset bench (``reset_tb``) resets the block
+for the minimum length beside a twin that is reset longer and released in the
+same instant. From the release on, every output and ``ring_out`` must equal the
+twin's. Every output must be 0 in reset and until the first result, and that
+result must be the slot sampled at E3, 224 cycles later. The bench's ring
+master learns of a reset only at ``ring_clk`` edges. It drives ``ring_upd`` at
+random in reset and in every hold window and at R2, starts the next transfer
+at R3, and checks every bit read back, including the status of the first
+transfer after each reset. A checker bound into every ``rsse_sram`` flags a
+cycle that reads and writes one row. ``make reset-broken``
+(``tests/resets/broken.sh``) shows every case failing on a broken copy of the
+RTL or with a reset one period short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - result
+   * - reset with only the core busy (with one reset pin, "alone" means one domain busy)
+     - ``traffic_core_alone``: 41 resets at random points, 10 of them in the pipeline fill and 10 around the first result
+     - passes
+   * - reset with only a ring transfer busy
+     - ``transfer_ring_alone``: 28 resets across a transfer, null slots only
+     - passes
+   * - reset with both busy
+     - ``transfer_a``, ``transfer_b``: 28 resets each, with frames, pilots and re-locks
+     - pass
+   * - access in the first cycle after each reset
+     - every run: a symbol at E3 and its result at E3 + 224; ``transfer_*`` and ``ring_first``: first shift at R3, ``ring_upd`` at R2 ignored
+     - passes
+   * - minimum length in each ``clk`` cycle of a transfer between the clocks
+     - ``transfer_a``, ``transfer_b``: resets from 2 ``clk`` edges before the update edge to 25 after it (the load at hold edge 4 comes about 22 after), two ring phases
+     - pass
+   * - minimum length from a random start
+     - ``power_up_high2_s6`` to ``_s8``: ``rst_n`` high for two ``clk`` edges first
+     - pass
+   * - minimum length from a random start, ``rst_n`` low from the first edge
+     - ``power_up_high0_s1``, ``_s5``, ``_s6``
+     - 2 of 3 fail (listed miss)
+   * - ring released first
+     - ``ring_first``: ``clk`` stopped through the release and one transfer
+     - passes
+   * - reset one ``clk`` period short
+     - ``make reset-broken``, mode ``short``
+     - the ``transfer_*`` runs fail, as they must
+   * - resets of 11 and 12 periods, mid-frame, during the output fill, at six phases of a ring transfer
+     - main bench, run ``reset``
+     - passes
 
 DFT
 ---
@@ -447,16 +625,93 @@ DFT
   location. Each tile has one chain of its own (``scan_in``/``scan_out`` of the
   tile). The top has three ``clk`` chains and one ``ring_clk`` chain. No chain
   ends on the first stage of a synchroniser.
-* Clock gates are ``sg13g2_slgcp_1``, with ``SCE = scan_en``. Every enabled
-  register bank is gated (taps, LMS pipeline, Gold generators, ring shadow and
-  chain hold, pending and applied configuration, status snapshot, reorder
-  buffers). The tile has no enabled bank: its tap multiples load every cycle,
-  since X and Y alternate, so it has no clock gate.
+* Clock gates are ``sg13g2_slgcp_1`` behind ``rsse_clock_gate``, with
+  ``SCE = scan_en`` (see Clock gating).
 * ``scan_en = 1`` holds every SRAM memory enable (``A_MEN``, ``B_MEN``) at 0, so
   shift never reads or writes a macro.
 * ``test_mode = 1`` bypasses the reset synchronisers.
 * Modes: ``func`` (``scan_en = 0``, ``test_mode = 0``) and ``shift``
   (``scan_en = 1``, ``test_mode = 1``, every clock at 40 ns).
+
+Clock gating
+------------
+
+Every register bank of the top that loads only on an enable has a clock gate
+of its own, 155 gates in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gated bank
+     - clock enabled when
+   * - ``rsse_input``
+     - re-lock counter
+     - a slot re-locks and the counter is below 65,535
+   * - ``rsse_config``
+     - pending configuration
+     - a request arrives
+   * - ``rsse_config``
+     - applied configuration
+     - a configuration is applied
+   * - ``rsse_config``
+     - status snapshot
+     - a request arrived in the cycle before
+   * - ``rsse_ring``
+     - shadow and request toggle
+     - an update is taken, or ``ring_rst_n`` is low
+   * - ``rsse_ring``
+     - chain
+     - the chain shifts or loads, or ``ring_rst_n`` is low
+   * - ``rsse_lms``
+     - stages 2 to 6, a gate each
+     - the stage before holds a valid error
+   * - ``rsse_lms``
+     - taps of X, taps of Y, a gate each
+     - a preset is applied, or an update of that polarization is written
+   * - ``rsse_gold``
+     - generators of X and of Y, a gate each
+     - the slot is a frame start or pilot of that polarization
+   * - ``rsse_survivor`` (2)
+     - record register
+     - the tiles hold a step of its polarization
+   * - ``rsse_survivor`` (2)
+     - read data register
+     - a macro read is returned
+   * - ``rsse_best_state``
+     - input register
+     - a search starts
+   * - ``rsse_best_state``
+     - middle register
+     - the search's first levels are valid
+   * - ``rsse_reorder`` (2)
+     - each of the 64 entries
+     - that entry is written
+   * - ``rsse_reorder`` (2)
+     - read register
+     - the recompute reads its polarization
+   * - ``rsse_recompute``
+     - decision history of X and of Y, a gate each
+     - the recompute takes a slot of that polarization
+   * - ``rsse_sample_delay`` (2)
+     - read data register
+     - the macro was read in the cycle before
+
+Control registers of up to 16 bits with an enable (stream and fill counters,
+memory pointers, valid flags, the best-state index, the ring's hold counter)
+keep a hold multiplexer instead of a gate. Registers that load every cycle
+(input register, broadcast, LMS stage 1, recompute pipeline, output register)
+have no enable to gate.
+
+The tile has no clock gate, because each of its registers loads every cycle.
+The two polarizations take alternate cycles, so the broadcast edge and step
+registers, the tap multiples, the state register, the stage-2 register and the
+result outputs hold one polarization's step in one cycle and the other's in the
+next. Null slots still step the trellis. No tile register keeps its content
+from one cycle to the next, so a gate could only stop the tiles while no
+stream is locked, which does not happen at one symbol per cycle. It would cost
+a gate cell per bank and an enable net from the top to each tile, for no saving
+in operation.
 
 Top units and pipeline timing
 -----------------------------

@@ -265,7 +265,7 @@ class Scenario:
         return edge
 
     def reset_at(self, time, after):
-        # a minimum-length reset whose rst_n falls just after (or before) 'time'
+        # a reset of 11 or 12 periods whose rst_n falls just after (or before) 'time'
         line = math.floor((time - DRIVE_DELAY) / CLOCK_PERIOD) + (1 if after else 0)
         if after and line_time(line) - time < EDGE_MARGIN:
             line += 1
@@ -306,7 +306,7 @@ def reset_run(fb_taps):
     scenario.reset(12)
     scenario.slots(500)
 
-    # minimum length, first accepted slot valid
+    # 11 periods, first accepted slot valid
     scenario.reset(11)
     scenario.slots(300)
 

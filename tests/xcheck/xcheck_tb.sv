@@ -5,7 +5,7 @@ module xcheck_tb;
 
   localparam real PERIOD_NS = 7.27;
   localparam real RING_PERIOD_NS = 40.0;
-  localparam int  RESET_CYCLES = 12;      // 87 ns, above the 80 ns minimum
+  localparam int  RESET_CYCLES = 12;      // 87 ns, above the 43.62 ns minimum
   localparam int  UNKNOWN_CYCLES = 4;     // flops left unknown before the first reset
   localparam int  MAX_LINES = 1 << 17;
   localparam int  MAX_REPORTS = 8;

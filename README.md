@@ -90,7 +90,8 @@ from its row's (`flow/rsse_top/eco.tcl`); sign-off reads its `eco`
 variant. `make signoff` builds every level from a
 clean checkout, runs `signoff run --record` at each level, then the chain
 flush (`tests/scan`), the flat recursion timing (`flow/flat`) and the
-end-to-end IR sum (`flow/scripts/ir_sum.py`). The top's route stage lets up to 10
+end-to-end IR sum (`flow/scripts/ir_sum.py`), and last the reset and
+request tests (`tests/resets`, `make reset-tests`). The top's route stage lets up to 10
 global-route overflows and 300 routing violations pass on to GDS and
 sign-off (`TOP_MAX_OVERFLOW`, `TOP_MAX_VIOLATIONS` in
 `flow/rsse_top/route.mk`): the cluster centre holds fewer track crossings
@@ -110,7 +111,7 @@ Tools the project needs, all on the machine image: the `signoff` command
 | `rtl/` | SystemVerilog, one module per file; `rsse_pkg.sv` holds FB_TAPS |
 | `model/` | bit-exact reference model, vector generator, DR-3 run |
 | `tb/` | the self-checking testbench |
-| `tests/` | model unit tests, vectors (`tests/cases/`, generated), FB_TAPS test, X check, random-start test, scan chain flush, unit benches and the tile bench |
+| `tests/` | model unit tests, vectors (`tests/cases/`, generated), FB_TAPS test, X check, random-start test, reset and request benches, scan chain flush, unit benches and the tile bench |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | Tcl library, per-level setup, floorplan, grid, clock and scan scripts, Python analysis |
 | `signoff/` | sign-off configurations, locked limits, pending list |
@@ -205,6 +206,9 @@ Open (each in `signoff/pending`):
   stopped on its supply, PSM-0069).
 - Flat recursion timing at slow: -3.442 ns on the diagonal shuffle, and
   every stage-1 path at the tile's -1.563 ns.
+- Reset tests (`tests/resets`): 2 of 17 runs fail. A two-state simulation
+  that starts with `rst_n` low keeps power-up values in the core's clock-gated
+  banks, whose gates are disabled in reset (silicon clears them on the level).
 - `flow/rsse_top/eco.tcl` repeats 40 lines of `flow/rsse_tile/eco.tcl` (the
   nets to route again), as `duplicates` reports.
 - Sizes above the estimates (tile 34,304 logic cells, 1.9 times; top 21,915, 1.5 times).
