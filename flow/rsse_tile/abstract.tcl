@@ -38,6 +38,7 @@ set_disable_timing [get_ports tile_id*]
 if {$database eq "$tile_results/6_final.odb"} {
   read_spef $tile_results/6_final.spef
 } else {
+  set ::rc_single_corner $corner
   source flow/lib/rc.tcl
   estimate_parasitics -placement
 }

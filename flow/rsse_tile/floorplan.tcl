@@ -18,6 +18,18 @@ set tracks $::env(PIN_TRACKS)
 # buffers of global placement complete the chain.
 set feedthrough_master [[ord::get_db] findMaster sg13g2_buf_4]
 set feedthroughs 0
+
+# Global connection skips dont_touch cells, so the buffers take their
+# supplies here.
+foreach {supply type} {VDD POWER VSS GROUND} {
+  set supply_net($supply) [$block findNet $supply]
+  if {$supply_net($supply) eq "NULL"} {
+    set supply_net($supply) [odb::dbNet_create $block $supply]
+    $supply_net($supply) setSigType $type
+    $supply_net($supply) setSpecial
+  }
+}
+
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![string match fto_d* $name]} {
@@ -31,6 +43,8 @@ foreach bterm [$block getBTerms] {
   set buffer [odb::dbInst_create $block $feedthrough_master feedthrough_buffer_$suffix]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
+  [$buffer findITerm VDD] connect $supply_net(VDD)
+  [$buffer findITerm VSS] connect $supply_net(VSS)
   $buffer setDoNotTouch 1
   incr feedthroughs
 }
