@@ -109,7 +109,7 @@ $(TILE_KEYS)/route.key: $(TILE_KEYS)/cts.key flow/rsse_tile/route.mk flow/rsse_t
     flow/rsse_tile/global_routed.tcl flow/rsse_tile/routed.tcl FORCE
 	$(content_key)
 
-$(TILE_KEYS)/eco.key: $(TILE_KEYS)/route.key flow/rsse_tile/eco_extract.tcl flow/rsse_tile/eco.tcl \
+$(TILE_KEYS)/eco.key: $(TILE_KEYS)/route.key flow/rsse_tile/eco_extract.tcl flow/rsse_tile/eco.tcl flow/lib/eco.tcl \
     constraints/rsse_tile_static.sdc FORCE
 	$(content_key)
 

@@ -1,10 +1,11 @@
+source flow/lib/eco.tcl
+
 # DESIGN
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_db $::env(ECO_INPUT)
-set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
@@ -26,13 +27,7 @@ report_worst_slack -min
 # Only the cells that the repair adds, resizes or moves change; their nets
 # are routed again and every other wire stays as routed. A full reroute
 # after the repair of tile_eco_5 (329 cells resized) cost up to 0.4 ns.
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_state $inst]
-}
+set before [cell_states]
 
 # REPAIR
 # Long routed nets left small drivers with slews over 1 ns: repair_design
@@ -46,35 +41,8 @@ detailed_placement
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN
-# Every net on a new, resized or moved cell loses its wires, and so does
-# every net without wires (new nets of inserted buffers).
-set changed 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
-    dict set touched [$net getName] $net
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 128 "$changed cells changed, [dict size $touched] nets routed again"
+lassign [unroute_changed_nets $before] changed unrouted
+utl::info FLW 128 "$changed cells changed, $unrouted nets routed again"
 
 # GLOBAL ROUTE
 # The router's adjustments are those of the routing stage.

@@ -4,6 +4,8 @@
 # that the repair adds, resizes or moves change; their nets are routed again
 # and every other wire stays as routed.
 
+source flow/lib/eco.tcl
+
 # DESIGN
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -31,13 +33,7 @@ report_tns
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 3
 
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_state $inst]
-}
+set before [cell_states]
 
 # ROW ORIENTATION
 # cts_post.tcl places the tile clock's centre buffer FIRM in R0. With the
@@ -89,33 +85,8 @@ detailed_placement
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN
-set changed 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
-    dict set touched [$net getName] $net
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 143 "$changed cells changed, [dict size $touched] nets routed again"
+lassign [unroute_changed_nets $before] changed unrouted
+utl::info FLW 143 "$changed cells changed, $unrouted nets routed again"
 
 # GLOBAL AND DETAILED ROUTE
 # Layers and adjustments as in the routing stage (global_route.tcl).

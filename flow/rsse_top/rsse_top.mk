@@ -155,7 +155,7 @@ top_flow_value = $$($(TOP_ROUTE_FLOW) -s print-$(1) | sed 's/^$(1): //')
 
 # It starts from the filled database: the routing stage's final report
 # stops on the centre buffer's supply (PSM-0069, eco.tcl).
-$(TOP_KEYS)/eco.key: $(TOP_KEYS)/gds.key flow/rsse_tile/eco_extract.tcl flow/rsse_top/eco.tcl FORCE
+$(TOP_KEYS)/eco.key: $(TOP_KEYS)/gds.key flow/rsse_tile/eco_extract.tcl flow/rsse_top/eco.tcl flow/lib/eco.tcl FORCE
 	$(content_key)
 
 $(TOP_WORK)/eco.done: $(TOP_KEYS)/eco.key $(TOP_WORK)/route.done
