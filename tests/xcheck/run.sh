@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# usage: tests/xcheck/run.sh [RTL_DIR]
+# usage: tests/xcheck/run.sh [RTL_DIR] [BUILD_DIR]
 set -u
 cd "$(dirname "$0")/../.."
 
 rtl=${1:-rtl}
-build=build/xcheck
+build=${2:-build/xcheck}
 mkdir -p "$build"
 passed=0
 failed=0
@@ -35,20 +35,31 @@ if [ $built -ne 0 ] || [ ! -s $build/xcheck.vvp ] || grep -q "error(s) during el
 fi
 
 # RUNS
-# reset from an unknown start; a second reset in mid-stream; reset synchronisers bypassed
+# Every control output must stay known through the output fill (224 cycles)
+# and into traffic, so 300 cycles follow each reset. The first case resets
+# from an unknown start and again in mid-stream once results leave; the
+# second bypasses the reset synchronisers. The cases run side by side.
 cases=(
-  "start|"
-  "mid_reset|+mid_reset=300"
-  "test_mode|+test_mode=1"
+  "mid_reset|+cycles=600 +mid_reset=300"
+  "test_mode|+cycles=300 +test_mode=1"
 )
 
 for entry in "${cases[@]}"; do
   name=${entry%%|*}
   arguments=${entry#*|}
+  rm -f $build/$name.status
+  (
+    timeout 600 vvp -n $build/xcheck.vvp $arguments > $build/$name.log 2>&1
+    echo $? > $build/$name.status
+  ) &
+done
+wait
+
+for entry in "${cases[@]}"; do
+  name=${entry%%|*}
   log=$build/$name.log
-  timeout 600 vvp -n $build/xcheck.vvp +cycles=600 $arguments > $log 2>&1
-  status=$?
-  if [ $status -eq 0 ] && grep -q '^PASS' $log; then
+  status=$(cat $build/$name.status)
+  if [ "$status" = 0 ] && grep -q '^PASS' $log; then
     echo "PASS $name: $(grep '^PASS' $log | cut -d' ' -f2-)"
     passed=$((passed + 1))
   else
