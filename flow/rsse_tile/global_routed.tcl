@@ -22,3 +22,21 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
+
+# REPORT AT GLOBAL ROUTE
+# Worst paths on global-route parasitics at sign-off's RC scaling, the
+# figure that the estimate-to-sign-off table compares.
+# The tile number's two-cycle paths are read from sign-off's static file.
+read_sdc constraints/rsse_tile_static.sdc
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+set grt_report $::env(REPORTS_DIR)/5_1_grt_paths.rpt
+file delete $grt_report
+report_checks -path_delay max -from [get_cells state_register*] -to [get_cells stage2_*] \
+  -fields {fanout cap slew} -digits 3 >> $grt_report
+report_checks -path_delay max -from [get_cells stage2_*] -to [get_ports sto_*] \
+  -fields {fanout cap slew} -digits 3 >> $grt_report
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 \
+  >> $::env(REPORTS_DIR)/5_1_grt_paths.rpt
+
