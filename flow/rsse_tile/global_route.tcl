@@ -21,6 +21,11 @@ if {[info commands tile_global_route] eq ""} {
   }
 }
 
+# TILE NUMBER
+# The repair at global route reads the tile number's two-cycle paths from
+# sign-off's static file, so that it does not spend itself on them.
+read_sdc constraints/rsse_tile_static.sdc
+
 # STALE REPORT
 file delete $::global_route_congestion_report
 

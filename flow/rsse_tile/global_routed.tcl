@@ -14,8 +14,7 @@ if {$overflow > $::env(TILE_MAX_OVERFLOW)} {
 }
 
 # HOLD AT GLOBAL ROUTE
-# Setup was repaired after the tree. Global-route parasitics read setup about
-# 0.6 ns worse than extraction does, so only hold is repaired here.
+# Setup was repaired after the tree (route.mk), so only hold is repaired here.
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_route -start_incremental
@@ -26,8 +25,6 @@ check_placement -verbose
 # REPORT AT GLOBAL ROUTE
 # Worst paths on global-route parasitics at sign-off's RC scaling, the
 # figure that the estimate-to-sign-off table compares.
-# The tile number's two-cycle paths are read from sign-off's static file.
-read_sdc constraints/rsse_tile_static.sdc
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns

@@ -8,8 +8,10 @@ export NUM_CORES = 8
 # GLOBAL ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/rsse_tile/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/rsse_tile/global_routed.tcl
-# Setup repair at global route is slow and judges against pessimistic
-# parasitics: hold alone is repaired there.
+# Setup is not repaired at global route. On estimates at sign-off's RC
+# scaling it took the tile from -1.53 to -0.48 ns, but its 494 buffers and
+# 925 resized cells left 72 overflows beside the east edge's pins
+# (tile_grt_r). The timing ECO repairs on the routed database instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 # The diagonal pairs take every second track at the south-east corner, and
 # global route leaves up to 5 single overflows of Metal3 beside them
