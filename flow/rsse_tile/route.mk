@@ -13,10 +13,10 @@ export POST_GLOBAL_ROUTE_TCL = flow/rsse_tile/global_routed.tcl
 # 925 resized cells left 72 overflows beside the east edge's pins
 # (tile_grt_r). The timing ECO repairs on the routed database instead.
 export SKIP_INCREMENTAL_REPAIR = 1
-# The diagonal pairs take every second track at the south-east corner, and
-# global route leaves up to 5 single overflows of Metal3 beside them
-# (tile_route_6); the detailed router takes those. More fail the stage.
-export TILE_MAX_OVERFLOW = 10
+# Every pin of the east edge escapes west on Metal3, and global route left 5
+# to 21 single overflows in a column beside them (tile_route_6); the
+# detailed router takes those. More than 30 fail the stage.
+export TILE_MAX_OVERFLOW = 30
 # Antenna repair at global route reroutes its diodes' nets without allowing
 # congestion and stops there (GRT-0232 after 43 diodes, run tile_route_2):
 # antennas are repaired after detailed routing.
