@@ -130,7 +130,7 @@ First review
    * - DR-19
      - mu range and short pilot blocks.
      - rule
-     - mu clamped to 4 .. 15; a pilot block shorter than L+1 trains nothing.
+     - mu clamped to 4 .. 15; a pilot block shorter than the tap count T = max(5, L+1) trains nothing.
      - ``ring`` and ``training`` runs
      - passes
    * - DR-20
@@ -171,3 +171,46 @@ Second review
      - The core takes the snapshot on the synchronised request; the chain loads it 4 ring_clk cycles after ``ring_upd``, gated by the acknowledgement.
      - ``ring`` runs (status after re-locks and during training)
      - fixed; passes
+
+Third review: cluster wiring
+----------------------------
+
+The floorplan was amended after the first full pass (diagonal shuffle through
+a neighbour's feedthrough, every tile pin facing a channel, port budgets from
+the top's wires, buffered crossing nets, a planned reset distribution, a
+shallow tile tree) and reviewed again against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - R3-1
+     - The amendment put ``rst_n``, ``tile_id``, scan and test on the local south edge. For NE and SE that edge faces the east half of the horizontal channel, closed by the tiles, the centre and the block edge, so 14 nets have no legal route.
+     - serious
+     - Every pin that the top's column feeds stands on the local east edge after ``pm_out``; the local south edge holds only ``clk``, the shuffle and the feedthrough.
+     - floorplan check in CI asserts every port's edge (``tests/floorplan/wrong_edge.py`` fails it with ``rst_n`` moved); top global route with 0 overflow
+     - R3_1_STATE
+   * - R3-2
+     - The LMS held L+1 taps, so four at ``FB_TAPS`` = 3 against the five that the requirements fix.
+     - serious
+     - T = max(5, L+1) taps; the tiles take h_1 .. h_L; every post-cursor enters the LMS error and the recompute.
+     - bench bit-exact at L = 3; ``tests/fb_taps`` at 3, 4, 6; ``training`` run with a fourth post-cursor, which the four-tap RTL fails
+     - fixed; passes
+   * - R3-3
+     - With the horizontal pairs first from the corner, the worst feedthrough bit runs about 404 um (0.45 ns against 0.35 ns).
+     - minor
+     - Diagonal pairs nearest the corner on both edges, every second track, placed pin by pin; a strong first buffer.
+     - tile timing of the ``fti_d`` to ``fto_d`` arc at slow; flat recursion report, diagonal group
+     - R3_3_STATE
+   * - R3-4
+     - The second tap register may have lost its reason once ``bc_*`` lie 100 to 200 um from the recursion.
+     - minor
+     - None required; the register may go if the placed tile closes the ``bc_*`` path without it.
+     - placed tile timing of the broadcast inputs
+     - kept: the register stays in the RTL, which changes only with a report as its reason

@@ -110,15 +110,17 @@ Power grid
 ~~~~~~~~~~
 
 * Metal1 followpins, 0.44 um wide, on every row.
-* TopMetal1 straps, 2.2 um wide at a 75.6 um pitch. They are the tile's
-  supply pins, and the top joins them from its TopMetal2 straps.
+* Ten TopMetal1 straps, 2.2 um wide at a 75.6 um pitch from 13.6 um to
+  694 um. They are the tile's supply pins, and the top joins them from its
+  TopMetal2 straps.
 * Via stacks join Metal1 to TopMetal1. Metal2 to Metal5 carry only their
   landings, so Metal5 above the tile stays free for the top's signals.
 * No ring: the tile abuts the top's channels.
 
-A followpin is at most 37.8 um from a strap. At 0.1 mA a row, the Metal1
-drop is under 1 mV, and the tile's share of the 3% limit goes to the via
-stacks and the top's straps.
+A followpin is at most 37.8 um from a strap, but for the 138 um east of the
+last one. At 0.1 mA a row the Metal1 drop stays under 1 mV in the core and
+about 2 mV at the east edge, and the tile's share of the 3% limit goes to the
+via stacks and the top's straps.
 
 Routing
 ~~~~~~~
