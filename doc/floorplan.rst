@@ -118,9 +118,9 @@ Power grid
 * No ring: the tile abuts the top's channels.
 
 A followpin is at most 37.8 um from a strap, but for the 138 um east of the
-last one. At 0.1 mA a row the Metal1 drop stays under 1 mV in the core and
-about 2 mV at the east edge, and the tile's share of the 3% limit goes to the
-via stacks and the top's straps.
+last one, where a rail end carries its row's current alone; the tile's own
+static drop is measured at sign-off (``ir``) and summed with the top's by
+``make ir-sum``.
 
 Routing
 ~~~~~~~
