@@ -89,12 +89,15 @@ orientations. The west and north edges hold no pins.
        ``tile_id``, scan and test
 
 The diagonal pairs take every second track (0.84 um on Metal3, 0.96 um on
-Metal2) and are placed pin by pin. The other groups lie 5 tracks apart (2.10
-um and 2.40 um). At ``FB_TAPS`` = 3 the east edge holds 365 pins over about
-715 um and the south edge 185 over about 340 um. Every east pin escapes west
-on Metal3, so the TopMetal1 straps stop 138 um short of that edge: at 4
-tracks and with a strap at 769.6 um, global route left 21 single Metal3
-overflows in the strap's column (``tile_route_6``).
+Metal2) and are placed pin by pin. The other groups lie 4 tracks apart (1.68
+um and 1.92 um). At ``FB_TAPS`` = 3 the east edge holds 365 pins over about
+600 um and the south edge 185 over about 290 um. Every east pin escapes west
+on Metal3, so the TopMetal1 straps stop 138 um short of that edge: with a
+strap at 769.6 um, global route left 21 single Metal3 overflows in the
+strap's column (``tile_route_6a``). The south-east corner, where the diagonal
+pairs and the feedthrough meet, is held to half density by a partial
+placement blockage of 130 um x 130 um: filled like the rest, it left 85
+Metal3 overflows (``tile_route_6b``, with pins 5 tracks apart).
 
 Each output lies beside the input of the same bit. In the mirrored neighbour
 that input sits one pitch away, so every shuffle and feedthrough wire crosses

@@ -30,7 +30,7 @@ export MAKE_TRACKS = flow/lib/tracks.tcl
 export FASTROUTE_TCL = flow/rsse_tile/route.tcl
 export POST_FLOORPLAN_TCL = flow/rsse_tile/floorplan.tcl
 export PDN_TCL = flow/rsse_tile/pdn.tcl
-export PIN_TRACKS = 5
+export PIN_TRACKS = 4
 export PLACE_PINS_ARGS = -min_distance $(PIN_TRACKS) -min_distance_in_tracks
 
 # PLACEMENT
