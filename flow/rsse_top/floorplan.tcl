@@ -104,6 +104,30 @@ utl::info FLW 113 [format "tile edges %.2f um above and %.2f um below a gcell bo
 if {$cluster_y - [$core yMin] < $margin} {
   utl::error FLW 103 "core height leaves less than $::env(CLUSTER_MARGIN) um around the tile cluster"
 }
+
+# Every tile pin now faces a channel, and the vertical channel's edges carry
+# the shuffle, broadcast and result pins. The cluster moves west by whole
+# tracks, at most one gcell, so that those edges too stand inside gcells
+# that are otherwise channel. It never moves east, which would cut the east
+# margin.
+set eastmost $cluster_x
+set best -1
+for {set step 0} {$step < 15} {incr step} {
+  set x [expr {$eastmost - $step * $grid_x}]
+  set left [modulo [expr {$x + $tile_width}] $gcell]
+  set right [modulo [expr {-($x + $tile_width + $channel_x)}] $gcell]
+  set score [expr {max($left, $right) < $gcell / 2 ? min($left, $right) : -1}]
+  if {$score > $best} {
+    set best $score
+    set cluster_x $x
+  }
+}
+if {$best < 0} {
+  utl::error FLW 114 "no cluster column puts both channel edges inside channel gcells"
+}
+utl::info FLW 115 [format "tile edges %.2f um east and %.2f um west of a gcell boundary" \
+    [expr {[modulo [expr {$cluster_x + $tile_width}] $gcell] / double($dbu)}] \
+    [expr {[modulo [expr {-($cluster_x + $tile_width + $channel_x)}] $gcell] / double($dbu)}]]
 set east_x [expr {$cluster_x + $tile_width + $channel_x}]
 set north_y [expr {$cluster_y + $tile_height + $channel_y}]
 
