@@ -63,6 +63,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/rsse_top/scan.tcl
 export PRE_IO_PLACEMENT_TCL = flow/rsse_top/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = flow/rsse_top/crossing.tcl
 export POST_GLOBAL_PLACE_TCL = flow/rsse_top/placed.tcl
+export PRE_RESIZE_TCL = flow/rsse_top/reset_tree.tcl
 export POST_DETAIL_PLACE_TCL = flow/rsse_top/repair.tcl
 # A cell that global placement leaves over a tile or in a channel can be
 # 850 um from the nearest row, and one in the east margin 1,730 um
