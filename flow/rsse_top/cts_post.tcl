@@ -1,8 +1,147 @@
+source flow/lib/placement.tcl
+
+# CLOCK NETS
+# The tree builder leaves no buffer on a stretch shorter than
+# CTS_BUF_DISTANCE, so a gated branch's root drove 16 buffers and a level-5
+# buffer drove 1,100 um of wire to seven loads, 394.8 ps at typical
+# (top_eco_7). Each clock net above fanout 8 is split into groups of 8 by
+# place, one buffer for each. A net whose loads see a slew over the limit
+# gets a buffer halfway to its far half. The flow times slow and fast only,
+# so the 150 ps limit at typical is held at slow, which is stricter.
+set block [ord::get_db_block]
+set clock_slew_limit 0.150
+
+proc is_tree_cell {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] || [string match *lgcp* $name]}]
+}
+
+proc clock_nets {block} {
+  set pending {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend pending [$bterm getNet]
+      }
+    }
+  }
+  set found {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net in $found} {
+      continue
+    }
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_tree_cell [$iterm getInst]]} {
+        set output [[$iterm getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Loads other than antenna diodes.
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc sink_slew {net} {
+  set worst 0.0
+  foreach iterm [clock_loads $net] {
+    if {![is_tree_cell [$iterm getInst]]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+set ::clock_splits 0
+proc clock_split {block net loads x y} {
+  set driver [$net getFirstOutput]
+  set master [[$driver getInst] getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} {
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+  }
+  set inst [odb::dbInst_create $block $master clock_split_$::clock_splits]
+  set branch [odb::dbNet_create $block clock_split_$::clock_splits]
+  $branch setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $branch
+  set row [row_at $block $x $y]
+  if {$row ne "NULL"} {
+    place_in_row $inst $row $x PLACED
+  } else {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  incr ::clock_splits
+}
+
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  set split 0
+  foreach net [clock_nets $block] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set loads [lmap iterm [clock_loads $net] {concat [iterm_xy $iterm] [list $iterm]}]
+    if {[llength $loads] > 8} {
+      foreach group [place_groups $loads 8] {
+        set xs [lmap item $group {lindex $item 0}]
+        set ys [lmap item $group {lindex $item 1}]
+        clock_split $block $net [lmap item $group {lindex $item 2}] \
+            [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      }
+      incr split
+    } elseif {[sink_slew $net] > $clock_slew_limit} {
+      lassign [iterm_xy $driver] driver_x driver_y
+      set far {}
+      set distance -1
+      foreach group [place_groups $loads [expr {([llength $loads] + 1) / 2}]] {
+        set xs [lmap item $group {lindex $item 0}]
+        set ys [lmap item $group {lindex $item 1}]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $distance} {
+          set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+          set far [list $group $x $y]
+        }
+      }
+      lassign $far group x y
+      clock_split $block $net [lmap item $group {lindex $item 2}] [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+      incr split
+    }
+  }
+  utl::info FLW 152 "clock nets, pass $pass: $split split"
+  if {!$split} {
+    break
+  }
+}
+global_connect
+
 # TILE CLOCK BRANCH
 # The four tile clock pins face the cluster centre, where the channels cross.
 # One buffer there drives them over stubs of equal length. Repeaters in the
 # west column feed it from the clk port, which faces the horizontal channel.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set clock_net [[$block findBTerm clk] getNet]
@@ -17,16 +156,17 @@ foreach iterm $::tile_clock_pins {
   set cluster_x [expr {min($cluster_x, [[[$iterm getInst] getBBox] xMin])}]
 }
 
-# The centre buffer stands in the row through the crossing, on the site grid.
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] <= $centre_y && $centre_y < [$box yMax] && [$box xMin] < $centre_x && $centre_x < [$box xMax]} {
-    set site [[$row getSite] getWidth]
-    set hole_x1 [expr {[$box xMin] + (($centre_x - [$buffer getWidth] / 2 - [$box xMin]) / $site) * $site}]
-    set hole_y1 [$box yMin]
-    break
-  }
+# The centre buffer stands in the row through the crossing, on the site
+# grid and in the row's orientation: in R0 on an MX row its VDD rail lay on
+# the row's VSS followpin (PSM-0069, top_route_7).
+set centre_row [row_at $block $centre_x $centre_y]
+if {$centre_row eq "NULL"} {
+  utl::error FLW 153 "no row through the cluster centre"
 }
+set box [$centre_row getBBox]
+set site [[$centre_row getSite] getWidth]
+set hole_x1 [expr {[$box xMin] + (($centre_x - [$buffer getWidth] / 2 - [$box xMin]) / $site) * $site}]
+set hole_y1 [$box yMin]
 set hole_x2 [expr {$hole_x1 + [$buffer getWidth]}]
 set hole_y2 [expr {$hole_y1 + [$buffer getHeight]}]
 
@@ -58,11 +198,16 @@ for {set index 0} {$index <= $repeaters + 1} {incr index} {
   $input setSigType CLOCK
   [$inst findITerm X] connect $input
   if {$index > $repeaters} {
-    $inst setLocation $hole_x1 $hole_y1
-    $inst setPlacementStatus FIRM
+    place_in_row $inst $centre_row $hole_x1 FIRM
   } else {
-    $inst setLocation [expr {$port_x + $index * ($mouth_x - $port_x) / $repeaters}] $hole_y1
-    $inst setPlacementStatus PLACED
+    set x [expr {$port_x + $index * ($mouth_x - $port_x) / $repeaters}]
+    set row [row_at $block $x $hole_y1]
+    if {$row ne "NULL"} {
+      place_in_row $inst $row $x PLACED
+    } else {
+      $inst setLocation $x $hole_y1
+      $inst setPlacementStatus PLACED
+    }
   }
   if {$index == 0} {
     set branch_input [$inst findITerm A]
@@ -88,8 +233,6 @@ if {![regexp {pin\("clk"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*v
 }
 set insertion [expr {($early + $late) / 2}]
 
-source /opt/signoff/sdc.tcl
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set tile_pin [get_pins [[[lindex $::tile_clock_pins 0] getInst] getName]/clk]
 for {set step 0} {$step < 20} {incr step} {
@@ -202,10 +345,38 @@ repair_timing_helper
 detailed_placement -max_displacement {1000 1000}
 check_placement -verbose
 estimate_parasitics -placement
+source flow/rsse_top/summary.tcl
+set figures [top_summary]
+
+# CHECKS
+# The tile clock pins within 0.10 ns of each other (late arrivals at slow,
+# early ones at fast), every clock net at fanout 8 or less with its sinks
+# within the slew limit, and every cell in its row's orientation.
+set failures {}
 foreach corner {slow fast} {
-  puts [format "TIMING %s setup WNS %.3f ns TNS %.3f ns hold WNS %.3f ns TNS %.3f ns" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] min]]]
+  if {[dict get $figures tile_clock_spread_$corner] > 0.10} {
+    lappend failures "tile clock pins [dict get $figures tile_clock_spread_$corner] ns apart at $corner"
+  }
+}
+set worst_slew 0.0
+foreach net [clock_nets $block] {
+  set fanout [llength [clock_loads $net]]
+  if {$fanout > 8} {
+    lappend failures "clock net [$net getName] fanout $fanout"
+  }
+  set slew [sink_slew $net]
+  set worst_slew [expr {max($worst_slew, $slew)}]
+  if {$slew > $clock_slew_limit} {
+    lappend failures "clock net [$net getName] sink slew $slew ns"
+  }
+}
+puts [format "CLOCK worst sink slew at slow %.3f ns, limit %.3f ns" $worst_slew $clock_slew_limit]
+foreach name [misoriented_cells $block] {
+  lappend failures "$name not in its row's orientation"
+}
+if {[llength $failures]} {
+  foreach failure [lrange $failures 0 19] {
+    puts "CHECK FAIL $failure"
+  }
+  error "clock tree: [llength $failures] failures"
 }

@@ -14,20 +14,12 @@ if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
 }
 
 # TIMING AT GLOBAL ROUTE
-proc top_timing_summary {} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "TIMING %s setup WNS %.3f ns TNS %.3f ns hold WNS %.3f ns TNS %.3f ns" $corner \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-}
+source flow/rsse_top/summary.tcl
 estimate_parasitics -global_routing
-top_timing_summary
+top_summary
 report_checks -path_delay max -scenes slow -group_path_count 3 -format end -digits 3
 report_checks -path_delay min -scenes fast -group_path_count 3 -format end -digits 3
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
 
 # HOLD
 # Setup was repaired after the tree. Global-route parasitics read setup
@@ -44,7 +36,7 @@ if {$repairs} {
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
-  top_timing_summary
+  top_summary
 } else {
   utl::warn FLW 141 "hold repair left out: global route overflow $overflow"
 }

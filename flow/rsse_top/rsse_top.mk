@@ -90,7 +90,8 @@ TILE_GDS ?= $(TILE_FINAL)/6_final.gds
 TOP_ROUTE_FLOW = $(ORFS) DESIGN_CONFIG=flow/rsse_top/route.mk WORK_HOME=$(TOP_WORK) MATCH_CELL_FOOTPRINT=0 \
     VERILOG_FILES="$(TOP_RTL)" TILE_VIEWS=$(TILE_VIEWS) SRAM_VIEW_DIR=$(SRAM_VIEW_DIR) TILE_GDS=$(TILE_GDS)
 
-$(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key flow/rsse_top/cts_pre.tcl flow/rsse_top/cts_post.tcl FORCE
+$(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key flow/rsse_top/cts_pre.tcl flow/rsse_top/cts_post.tcl \
+    flow/rsse_top/summary.tcl FORCE
 	$(content_key)
 
 $(TOP_KEYS)/grt.key: $(TOP_KEYS)/cts.key flow/rsse_top/route.mk flow/rsse_top/global_route.tcl \

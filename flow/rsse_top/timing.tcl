@@ -22,14 +22,14 @@ if {[info exists ::env(TIMING_SPEF)]} {
 }
 
 # SUMMARY
-foreach corner {slow fast} {
-  set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
-  set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
-  set total [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]
-  set hold_total [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] min]
-  puts [format "TIMING %s setup WNS %.3f ns TNS %.3f ns hold WNS %.3f ns TNS %.3f ns" $corner \
-    [sta::time_sta_ui $setup] [sta::time_sta_ui $total] [sta::time_sta_ui $hold] [sta::time_sta_ui $hold_total]]
-}
+source flow/rsse_top/summary.tcl
+top_summary
+
+# RESET
+# Recovery at slow and removal at fast, into the top's registers and the tiles' rst_n.
+report_checks -path_group asynchronous -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
+report_checks -path_group asynchronous -path_delay min -scenes fast -fields {slew cap fanout} -digits 3
+report_checks -path_delay max -scenes slow -to [get_pins u_tile*/rst_n] -format end -digits 3
 
 # TILE CLOCK
 # With the tree built, latency includes each tile's own insertion delay from
