@@ -1,8 +1,7 @@
 # TIMING ECO ON THE ROUTED TOP
 # Repair on the routed database with parasitics extracted as at sign-off
-# (flow/rsse_tile/eco_extract.tcl, in a session of its own). Only the cells
-# that the repair adds, resizes or moves change; their nets are routed again
-# and every other wire stays as routed.
+# (flow/rsse_tile/eco_extract.tcl, in a session of its own), then a global
+# route of every net from scratch, antenna repair and the detailed route.
 
 # DESIGN
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -31,6 +30,74 @@ report_tns
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 3
 
+# FIGURES BEFORE THE REPAIR
+# Wire length of every signal net and of the core reset tree, found from a
+# tile's rst_n through its row driver up to the first cell that is not a
+# buffer, then down through the tree's buffers.
+source flow/rsse_top/summary.tcl
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc reset_tree {block} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rsse_tile"} {
+      set net [[$inst findITerm rst_n] getNet]
+      break
+    }
+  }
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [is_buffer [$driver getInst]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set nets {}
+  set buffers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        lappend buffers [$iterm getInst]
+        lappend pending [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  return [list $nets $buffers]
+}
+
+# Routed length of every net from the router's own report; dbWire's length
+# reaches Tcl only as a pointer.
+proc wire_figures {block} {
+  set file $::env(REPORTS_DIR)/eco_wire_length.csv
+  report_wire_length -net * -detailed_route -file $file
+  set handle [open $file]
+  set lengths [dict create]
+  foreach line [lrange [split [read $handle] "\n"] 1 end] {
+    if {[llength $line] >= 3} {
+      dict set lengths [lindex $line 1] [lindex $line 2]
+    }
+  }
+  close $handle
+  set signal 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [dict exists $lengths [$net getName]]} {
+      set signal [expr {$signal + [dict get $lengths [$net getName]]}]
+    }
+  }
+  lassign [reset_tree $block] nets buffers
+  set reset 0.0
+  foreach net $nets {
+    if {[dict exists $lengths [$net getName]]} {
+      set reset [expr {$reset + [dict get $lengths [$net getName]]}]
+    }
+  }
+  set root [lindex $nets 0]
+  set root_length [expr {[dict exists $lengths [$root getName]] ? [dict get $lengths [$root getName]] : 0.0}]
+  return [dict create signal_wire $signal reset_wire $reset reset_root_wire $root_length reset_buffers [llength $buffers]]
+}
+
+set figures_before [dict merge [top_summary] [wire_figures $block]]
+
 proc cell_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
@@ -40,11 +107,11 @@ foreach inst [$block getInsts] {
 }
 
 # ROW ORIENTATION
-# cts_post.tcl places the tile clock's centre buffer FIRM in R0. With the
-# cluster 2.10 um higher (top_route_7), its row is MX, so the buffer's VDD
-# rail lay on the row's VSS followpin: the final report's supply check
-# failed on it (PSM-0069). Every standard cell whose orientation differs
-# from its row's is flipped in place; its nets are routed again below.
+# A FIRM cell in R0 on an MX row has its VDD rail on the row's VSS
+# followpin: the tile clock's centre buffer in top_route_7 stopped the final
+# report's supply check (PSM-0069). cts_post.tcl now places it in its row's
+# orientation and checks every cell; a database from before that is
+# mended here, and each flipped cell's nets are routed again below.
 set row_orients [dict create]
 foreach row [$block getRows] {
   dict set row_orients [[$row getBBox] yMin] [$row getOrient]
@@ -78,7 +145,8 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Slew and capacitance first, then setup, then hold with the flow's margin.
 # Nets across the cluster stay dont_touch (crossing.tcl): their channels
-# hold no cells.
+# hold no cells. So does the core reset tree (reset_tree.tcl), which the
+# repair would otherwise extend with sg13g2_buf_1 fanout buffers.
 remove_fillers
 global_route -start_incremental -allow_congestion
 repair_design -verbose
@@ -126,6 +194,70 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.05
 global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# CORE RESET TREE
+# The tree is dont_touch from placement (reset_tree.tcl); a buffer that is
+# not means the repair added to it.
+lassign [reset_tree $block] reset_nets reset_buffers
+set added {}
+foreach inst $reset_buffers {
+  if {![$inst isDoNotTouch]} {
+    lappend added [$inst getName]
+  }
+}
+if {[llength $added]} {
+  error "the repair added [llength $added] buffers to the core reset tree, such as [lrange $added 0 4]"
+}
+
+# EVERY NET FROM SCRATCH
+# In a fresh session the router counts no usage of nets that have wires and
+# leaves them out, so the incremental route planned the changed nets on an
+# empty grid: 2,489 nets detoured in top_eco_7 (signal wire +242,122 um,
+# core_rst_n 906 -> 2,848 um). The detailed router takes every net again
+# from its guides anyway, so every signal wire goes and all nets are routed
+# together, with the routing stage's rounds.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 147 "$destroyed signal nets lose their wires"
+file delete $::env(REPORTS_DIR)/eco_congestion.rpt
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+set overflow 0
+if {[file exists $::env(REPORTS_DIR)/eco_congestion.rpt]} {
+  set handle [open $::env(REPORTS_DIR)/eco_congestion.rpt]
+  foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+    incr overflow $count
+  }
+  close $handle
+}
+utl::info FLW 148 "ECO global route overflow $overflow, at most $::env(TOP_MAX_OVERFLOW) pass on"
+if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
+  write_db $::env(RESULTS_DIR)/eco-failed.odb
+  error "ECO global route: overflow $overflow"
+}
+
+# ANTENNAS ON THE GLOBAL ROUTE
+# Diodes only, with the nets across the cluster released for the repair
+# alone (global_routed.tcl). Fill is out, so the diodes find room.
+set kept {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend kept $net
+  }
+}
+repair_antennas -iterations 5 -diode_only -allow_congestion
+foreach net $kept {
+  $net setDoNotTouch 1
+}
+check_placement -verbose
+
+# DETAILED ROUTE
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
@@ -143,8 +275,74 @@ if {$violations > $::env(TOP_MAX_VIOLATIONS)} {
   write_db $::env(RESULTS_DIR)/eco-failed.odb
   error "ECO detailed route: $violations violations"
 }
-# The repair's new nets are judged here and at sign-off; the tile's edge
-# diodes from the routing stage stay in place.
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# ANTENNAS ON THE DETAILED ROUTE
+# Long rerouted nets can break the rule again. Up to two rounds of diodes,
+# each with the fill out and the repaired nets routed again.
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+  remove_fillers
+  foreach net $kept {
+    $net setDoNotTouch 0
+  }
+  repair_antennas -iterations 3 -diode_only
+  foreach net $kept {
+    $net setDoNotTouch 1
+  }
+  check_placement -verbose
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# FIGURES AFTER THE ROUTE
+# Extracted as eco_extract.tcl does. Extraction rewrites the database's
+# wires, so it follows the last write.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/eco_output
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $spef.slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $spef.fast.spef
+read_spef -corner slow $spef.slow.spef
+read_spef -corner fast $spef.fast.spef
+set figures_after [dict merge [top_summary] [wire_figures $block]]
+
+set handle [open $::env(REPORTS_DIR)/eco_figures.txt w]
+puts $handle [format "%-34s %14s %14s" figure before after]
+foreach {key label} {
+  signal_wire "signal wire (um)"
+  reset_wire "core reset tree wire (um)"
+  reset_root_wire "core reset source net (um)"
+  reset_buffers "core reset tree buffers"
+  setup_slow "setup WNS, slow (ns)"
+  setup_tns_slow "setup TNS, slow (ns)"
+  setup_fast "setup WNS, fast (ns)"
+  hold_slow "hold WNS, slow (ns)"
+  hold_fast "hold WNS, fast (ns)"
+  recovery_slow "recovery WNS, slow (ns)"
+  removal_fast "removal WNS, fast (ns)"
+  slew_pins "pins over the slew limit"
+  capacitance_pins "pins over the capacitance limit"
+  fanout_pins "drivers over the fanout limit"
+} {
+  set values {}
+  foreach figures [list $figures_before $figures_after] {
+    set value [dict get $figures $key]
+    if {[string is double -strict $value] && ![string is integer -strict $value]} {
+      set value [format %.3f $value]
+    }
+    lappend values $value
+  }
+  puts $handle [format "%-34s %14s %14s" $label {*}$values]
+}
+puts $handle [format "%-34s %14s %14s" "antenna nets" "" $antenna_nets]
+puts $handle [format "%-34s %14s %14s" "routing violations" "" $violations]
+close $handle
+set handle [open $::env(REPORTS_DIR)/eco_figures.txt]
+puts [read $handle]
+close $handle

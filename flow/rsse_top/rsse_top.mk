@@ -95,7 +95,7 @@ $(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key flow/rsse_top/cts_pre.tcl flow/rsse_t
 	$(content_key)
 
 $(TOP_KEYS)/grt.key: $(TOP_KEYS)/cts.key flow/rsse_top/route.mk flow/rsse_top/global_route.tcl \
-    flow/rsse_top/global_routed.tcl FORCE
+    flow/rsse_top/global_routed.tcl flow/rsse_top/summary.tcl FORCE
 	$(content_key)
 
 $(TOP_KEYS)/route.key: $(TOP_KEYS)/grt.key flow/rsse_top/detail_route.tcl flow/rsse_top/routed.tcl FORCE
@@ -155,9 +155,10 @@ TOP_ECO_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/rsse_top/eco
 TOP_ECO_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/rsse_top/eco
 top_flow_value = $$($(TOP_ROUTE_FLOW) -s print-$(1) | sed 's/^$(1): //')
 
-# It starts from the filled database: the routing stage's final report
-# stops on the centre buffer's supply (PSM-0069, eco.tcl).
-$(TOP_KEYS)/eco.key: $(TOP_KEYS)/gds.key flow/rsse_tile/eco_extract.tcl flow/rsse_top/eco.tcl FORCE
+# It starts from the filled database; the eco variant writes its own final
+# report.
+$(TOP_KEYS)/eco.key: $(TOP_KEYS)/gds.key flow/rsse_tile/eco_extract.tcl flow/rsse_top/eco.tcl \
+    flow/rsse_top/summary.tcl FORCE
 	$(content_key)
 
 $(TOP_WORK)/eco.done: $(TOP_KEYS)/eco.key $(TOP_WORK)/route.done
@@ -172,6 +173,8 @@ $(TOP_WORK)/eco.done: $(TOP_KEYS)/eco.key $(TOP_WORK)/route.done
 	  HOLD_SLACK_MARGIN="$(call top_flow_value,HOLD_SLACK_MARGIN)" \
 	  DETAILED_ROUTE_END_ITERATION="$(call top_flow_value,DETAILED_ROUTE_END_ITERATION)" \
 	  TOP_MAX_VIOLATIONS="$(call top_flow_value,TOP_MAX_VIOLATIONS)" \
+	  TOP_MAX_OVERFLOW="$(call top_flow_value,TOP_MAX_OVERFLOW)" \
+	  GLOBAL_ROUTE_ARGS="$(call top_flow_value,GLOBAL_ROUTE_ARGS)" RCX_RULES=$(RCX_RULES) \
 	  openroad -no_splash -exit -threads 8 flow/rsse_top/eco.tcl > $(TOP_ECO_LOGS)/6_0_eco.log 2>&1 \
 	  || { tail -20 $(TOP_ECO_LOGS)/6_0_eco.log; exit 1; }
 	cp $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.sdc
