@@ -4,9 +4,12 @@ source flow/lib/placement.tcl
 # Every tile pin faces a channel, and a top net reaches it over the west tile
 # of its row on Metal5, where no cell can stand. Each such span gets one top
 # cell at the cluster's west edge, at the height of the row's pins: a driver
-# for a net into the tiles, a repeater for a tile's result. The span stays
-# unbuffered and dont_touch; the rest of the net lies over the top's own
-# rows and is repaired like any other net. Nets between tiles keep no top
+# for a net into the tiles, a repeater for a tile's result. The span net
+# stays unbuffered and dont_touch; the rest of the net lies over the top's
+# own rows and is repaired like any other net. The cells themselves are
+# not dont_touch: global placement's port buffering and timing repair then
+# refused to buffer scan_en and core_rst_n in front of them (RSZ-0085,
+# RSZ-3006). They are held FIRM through global placement only. Nets between tiles keep no top
 # cell at all. This runs before global placement, after the scan chains are
 # stitched, since a chain connects to register outputs.
 set block [ord::get_db_block]
@@ -85,7 +88,6 @@ proc span_net {block} {
   return $net
 }
 
-set span_cells {}
 set shuffle 0
 set driven 0
 set received 0
@@ -132,7 +134,6 @@ foreach net [$block getNets] {
     [$repeater findITerm A] connect $span
     [$repeater findITerm X] connect $net
     edge_place $repeater [pin_y $driver]
-    lappend span_cells $repeater
     $span setDoNotTouch 1
     incr received
     continue
@@ -164,7 +165,6 @@ foreach net [$block getNets] {
       set cell [odb::dbInst_create $block $driver_master cluster_driver_$driven]
       [$cell findITerm A] connect $net
       [$cell findITerm X] connect $span
-      lappend span_cells $cell
       incr driven
     }
     edge_place $cell [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
@@ -185,8 +185,8 @@ foreach net [$block getNets] {
 # BROADCAST REGISTERS
 # A register that drives the tiles stands at the edge between the two rows,
 # level with the horizontal channel, so that its branches to both rows'
-# drivers are short. It is held only through global placement, which then
-# draws its input logic towards the edge; placed.tcl frees it.
+# drivers are short. Held through global placement, it draws its input
+# logic towards the edge.
 set bottoms [lmap tile $tiles {[$tile getBBox] yMin}]
 set tops [lmap tile $tiles {[$tile getBBox] yMax}]
 set middle_y [expr {([tcl::mathfunc::min {*}$tops] + [tcl::mathfunc::max {*}$bottoms]) / 2}]
@@ -194,10 +194,5 @@ foreach register $broadcast_registers {
   edge_place $register $middle_y
 }
 
-# Span cells are dont_touch, so that no repair sizes or removes them.
-# global_connect skips a dont_touch cell, so it comes first.
 global_connect
-foreach cell $span_cells {
-  $cell setDoNotTouch 1
-}
-utl::info FLW 109 "crossing nets: $shuffle between tiles; $driven drivers, $ties tie cells and $received repeaters at the cluster's west edge; [llength $broadcast_registers] registers held beside them"
+utl::info FLW 109 "crossing nets: $shuffle between tiles; $driven drivers, $ties tie cells and $received repeaters at the cluster's west edge; [llength $broadcast_registers] registers beside them"

@@ -378,5 +378,6 @@ if {[llength $failures]} {
   foreach failure [lrange $failures 0 19] {
     puts "CHECK FAIL $failure"
   }
+  orfs_write_db $::env(RESULTS_DIR)/4_1_cts-failed.odb
   error "clock tree: [llength $failures] failures"
 }

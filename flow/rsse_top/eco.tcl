@@ -196,12 +196,13 @@ global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # CORE RESET TREE
-# The tree is dont_touch from placement (reset_tree.tcl); a buffer that is
-# not means the repair added to it.
+# Every net of the tree is dont_touch from placement (reset_tree.tcl,
+# crossing.tcl); a buffer that drives one that is not was added by the
+# repair.
 lassign [reset_tree $block] reset_nets reset_buffers
 set added {}
 foreach inst $reset_buffers {
-  if {![$inst isDoNotTouch]} {
+  if {![[[$inst findITerm X] getNet] isDoNotTouch]} {
     lappend added [$inst getName]
   }
 }

@@ -37,9 +37,8 @@ utl::info FLW 161 "core reset [$source getName] from [[$driver getInst] getName]
 
 # LOADS
 # Buffers that placement left on the net go; their loads join the source.
-# The rows' drivers into the tiles are dont_touch and stay first in line. A
-# dont_touch cell refuses a new connection (ODB-0369), so it is freed for
-# the move and held again.
+# The rows' drivers into the tiles, which drive dont_touch spans, stay
+# first in line.
 set sinks {}
 set tile_drivers {}
 set removed {}
@@ -51,7 +50,8 @@ while {[llength $pending]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[$inst isDoNotTouch]} {
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] isDoNotTouch]} {
       lappend tile_drivers $iterm
     } elseif {[is_buffer $inst]} {
       lappend pending [[$inst findITerm X] getNet]
@@ -63,11 +63,8 @@ while {[llength $pending]} {
 }
 foreach iterm [concat $sinks $tile_drivers] {
   if {[$iterm getNet] ne $source} {
-    set held [[$iterm getInst] isDoNotTouch]
-    [$iterm getInst] setDoNotTouch 0
     $iterm disconnect
     $iterm connect $source
-    [$iterm getInst] setDoNotTouch $held
   }
 }
 foreach inst $removed {
@@ -131,10 +128,8 @@ foreach item $loads {
   $iterm connect $root_net
 }
 foreach iterm $tile_drivers {
-  [$iterm getInst] setDoNotTouch 0
   $iterm disconnect
   $iterm connect $root_net
-  [$iterm getInst] setDoNotTouch 1
 }
 [$root findITerm X] connect $root_net
 [$root findITerm A] connect $source
