@@ -76,3 +76,19 @@ proc iterm_xy {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# Splits items {x y ...} by place until no group spans more than extent
+# in either direction.
+proc compact_groups {items extent} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] < 2 || max($wide, $tall) <= $extent} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$wide >= $tall ? 0 : 1}] $items]
+  set half [expr {[llength $items] / 2}]
+  return [concat [compact_groups [lrange $sorted 0 [expr {$half - 1}]] $extent] \
+      [compact_groups [lrange $sorted $half end] $extent]]
+}

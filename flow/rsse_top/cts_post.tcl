@@ -5,11 +5,16 @@ source flow/lib/placement.tcl
 # CTS_BUF_DISTANCE, so a gated branch's root drove 16 buffers and a level-5
 # buffer drove 1,100 um of wire to seven loads, 394.8 ps at typical
 # (top_eco_7). Each clock net above fanout 8 is split into groups of 8 by
-# place, one buffer for each. A net whose loads see a slew over the limit
-# gets a buffer halfway to its far half. The flow times slow and fast only,
-# so the 150 ps limit at typical is held at slow, which is stricter.
+# place, one buffer for each. A net whose registers see a slew over the
+# limit is cut into groups no wider than 60 um, and every group that lies
+# further than that from the driver gets a buffer at its centre. With one
+# buffer a pass for the far half of a net, the survivors' gated leaf nets,
+# whose registers stand between the SRAMs and the cluster's west edge,
+# still read up to 0.43 ns after eight passes. The flow times slow and fast
+# only, so the 150 ps limit at typical is held at slow, which is stricter.
 set block [ord::get_db_block]
 set clock_slew_limit 0.150
+set compact [expr {round(60.0 * [$block getDbUnitsPerMicron])}]
 
 proc is_tree_cell {inst} {
   set name [[$inst getMaster] getName]
@@ -56,10 +61,13 @@ proc clock_loads {net} {
   return $loads
 }
 
+# Register and clock gate pins. A tile's clk pin carries 0.15 pF and feeds
+# the tile's own tree, and an SRAM's clock pin stands on a branch of its
+# own; neither is a register's clock pin, which the limit is for.
 proc sink_slew {net} {
   set worst 0.0
   foreach iterm [clock_loads $net] {
-    if {![is_tree_cell [$iterm getInst]]} {
+    if {![is_tree_cell [$iterm getInst]] && ![[[$iterm getInst] getMaster] isBlock]} {
       set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
@@ -95,7 +103,7 @@ proc clock_split {block net loads x y} {
 
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$pass < 8} {incr pass} {
   estimate_parasitics -placement
   set split 0
   foreach net [clock_nets $block] {
@@ -114,21 +122,16 @@ for {set pass 0} {$pass < 4} {incr pass} {
       incr split
     } elseif {[sink_slew $net] > $clock_slew_limit} {
       lassign [iterm_xy $driver] driver_x driver_y
-      set far {}
-      set distance -1
-      foreach group [place_groups $loads [expr {([llength $loads] + 1) / 2}]] {
+      foreach group [compact_groups $loads $compact] {
         set xs [lmap item $group {lindex $item 0}]
         set ys [lmap item $group {lindex $item 1}]
         set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
         set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $distance} {
-          set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-          set far [list $group $x $y]
+        if {max(abs($x - $driver_x), abs($y - $driver_y)) > $compact} {
+          clock_split $block $net [lmap item $group {lindex $item 2}] $x $y
+          incr split
         }
       }
-      lassign $far group x y
-      clock_split $block $net [lmap item $group {lindex $item 2}] [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
-      incr split
     }
   }
   utl::info FLW 152 "clock nets, pass $pass: $split split"
