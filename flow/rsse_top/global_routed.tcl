@@ -9,17 +9,20 @@ if {[file exists $::global_route_congestion_report]} {
   close $handle
 }
 utl::info FLW 134 "global route overflow $overflow, at most $::env(TOP_MAX_OVERFLOW) pass on"
-if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
-  error "global route: overflow $overflow, see $::global_route_congestion_report"
-}
 
 # TIMING AT GLOBAL ROUTE
+# Reported before the overflow limit is applied, so that a failed route
+# still shows its paths; the failed database is kept for diagnosis.
 source flow/rsse_top/summary.tcl
 estimate_parasitics -global_routing
 top_summary
 report_checks -path_delay max -scenes slow -group_path_count 3 -format end -digits 3
 report_checks -path_delay min -scenes fast -group_path_count 3 -format end -digits 3
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
+if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
+  error "global route: overflow $overflow, see $::global_route_congestion_report"
+}
 
 # HOLD
 # Setup was repaired after the tree. Global-route parasitics read setup
