@@ -165,10 +165,13 @@ delay.
 Broadcast and results
 ~~~~~~~~~~~~~~~~~~~~~
 
-The top registers the broadcast word in its own column and drives it across
-up to two tiles on Metal5, unbuffered over the tiles. For NE and SE that is
-about 1,450 um: 0.99 kohm and 124 fF at the flow's Metal5 values, about
-0.12 ns of wire delay, with register, repeaters and skew on top.
+Every tile pin faces a channel, so the broadcast and result pins of both
+tiles of a row stand in the vertical channel at the same heights. The top
+drives each broadcast net into a row from one cell at the cluster's west
+edge, level with the pins, across the west tile on Metal5. That span is
+about 860 um: 0.59 kohm and 74 fF at the flow's Metal5 values, about
+0.04 ns of wire delay, with the register, the edge driver and skew on top.
+A result leaves its tile over the same span to one repeater at the edge.
 
 * ``bc_*``: 4.50 ns input delay. The tile keeps 2.55 ns for the input
   buffer, the wire to its edge register and setup.
@@ -484,3 +487,116 @@ no tile pin plan meets:
 * Moving ``sto_d`` to another edge moves the shortage to another arm.
   Opening Metal4 over a tile's corner breaks the rule that top signals cross
   tiles on Metal5 only. Channels wider than 20 um break the channel limit.
+
+Top cells at the cluster edge
+-----------------------------
+
+Span cells
+~~~~~~~~~~
+
+No top cell can stand over a tile or in a channel, so a net that reaches a
+tile pin is split where the top's own rows end, at the cluster's west edge
+(``flow/rsse_top/crossing.tcl``, before global placement):
+
+* A net into the tiles gets one ``sg13g2_buf_8`` for each tile row.
+* A tile's result output gets one ``sg13g2_buf_4`` repeater, which keeps
+  the load on the tile's own output small.
+* A tied tile input (``tile_id``) gets its own tie cell there.
+* Nets between tiles (``sto_*``, ``sti_*``, ``fti_d``, ``fto_d``) get no
+  top cell.
+
+The span from the edge cell to the tile pins is dont_touch and unbuffered.
+The rest of the net lies over the top's rows and is repaired like any other
+net. The edge cells fill the rows against the edge westward from the row
+nearest their pins, at most 60 um deep. They are held FIRM through global
+placement and released after it, so that the repairs can size them. With
+dont_touch on the cells themselves, port buffering refused to buffer
+``scan_en`` and the scan ports in front of them (RSZ-0085), and the
+placer's timing repair stopped on ``core_rst_n`` (RSZ-3006).
+
+The 94 broadcast registers are held at the edge too, level with the
+horizontal channel, so that each has two short branches, one to each row's
+driver. Global placement then draws their input logic towards the edge.
+
+.. list-table:: Edge cells, ``FB_TAPS`` = 3
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - row drivers (``bc_*``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``)
+     - 198
+   * - result repeaters (``sv_rec``, ``pm_out``, ``scan_out``)
+     - 324
+   * - tie cells (``tile_id``)
+     - 8
+   * - broadcast registers
+     - 94
+   * - nets between tiles, no top cell
+     - 736
+
+The cluster also moves west by whole tracks, at most one routing cell, so
+that the vertical channel's edges stand 0.96 um inside routing cells that
+are otherwise channel, as the horizontal channel's do.
+
+Core reset tree
+~~~~~~~~~~~~~~~
+
+The core reset reaches 4,059 registers of the top and, through the two row
+drivers, the four tiles' ``rst_n``. The repairs built it from
+``sg13g2_buf_1`` fanout buffers, and the fourth pass read recovery
+-10.72 ns through them. The flow now builds the tree once, after global
+placement (``flow/rsse_top/reset_tree.tcl``):
+
+* Buffers that placement left on the net are removed.
+* Leaves take up to 8 registers by place, the kit's fanout limit. Each
+  level above takes 4 buffers, which keeps each net within a quarter of the
+  area below it. With 8 a level, one net across the column carried 0.66 pF
+  of wire.
+* One root buffer beside the synchroniser's output drives the top level
+  and both row drivers, so that the tiles' ``rst_n`` (3.50 ns budget)
+  passes one buffer and its span.
+* Each buffer gets the smallest size whose loads see at most 0.30 ns at
+  slow, level by level from the leaves up.
+* Every net and buffer of the tree is dont_touch, so that no repair, the
+  ECO's included, adds to it. The ECO fails if a buffer on the tree drives
+  a net that is not.
+
+Shift mode uses the same tree: ``test_mode`` selects ``rst_n`` in place of
+the synchroniser, at the root.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder leaves no buffer on a stretch shorter than
+``CTS_BUF_DISTANCE`` (300 um). In the fourth pass four gated branches had a
+root buffer driving 16, and a level-5 buffer drove seven loads over
+1,100 um of wire, 394.8 ps at typical at its registers. After the tree,
+``flow/rsse_top/cts_post.tcl``:
+
+* splits each clock net above fanout 8 into groups of 8 by place, one
+  buffer for each;
+* cuts each clock net whose register pins see more than 150 ps at slow into
+  groups no wider than 60 um, and gives every group further than that from
+  the driver a buffer at its centre (the flow times slow and fast, and slow
+  is the stricter);
+* places the tile clock's centre buffer and its repeaters in their row's
+  orientation;
+* stops the stage when the four tile clock pins are more than 0.10 ns
+  apart at either corner, when a clock net is above fanout 8 or its register
+  pins above 150 ps at slow, or when any cell's orientation is neither its
+  row's nor the mirror of it.
+
+A tile's ``clk`` pin carries 0.15 pF and feeds the tile's own tree, so the
+slew rule covers register and clock gate pins only.
+
+Timing ECO
+~~~~~~~~~~
+
+After its repair the ECO (``flow/rsse_top/eco.tcl``) destroys every signal
+wire and routes all nets globally together, with the routing stage's
+rounds. In a fresh session the incremental route had counted no usage of
+nets that kept their wires, and 2,489 nets detoured in the fourth pass. The
+detailed router takes every net again from its guides anyway. Diodes are
+repaired on the global route and, for up to two rounds, after the detailed
+route. ``eco_figures.txt`` in the ECO's report folder gives signal wire,
+reset tree wire, slack and electrical counts before and after.

@@ -54,3 +54,6 @@ tile_place_p_route,rsse_tile,055e4a3+work,3,detailed route (2-hour limit),,,,,0,
 tile_load_p,rsse_tile,d4c739d+work,3,routed; ECO stopped,-0.738,-19.60,0.178,0.033,0,0,,840.00 x 840.00,,set_load 0.5 pF on sv_rec* and pm_out* (DR-14): output drivers 60 buf_8 and 20 buf_4 (tile_eco_10: 68 buf_1 and 12 buf_2); setup after the tree -0.018 ns against +0.009 ns for tile_eco_10's tree; routed (flow parasitics; same timing script) -0.738 ns TNS -19.6 against -1.069 ns TNS -13.2 for tile_eco_10's route; detailed route 0 violations; sign-off-style extraction in the ECO -1.21 ns; the ECO's setup repair stopped on RSZ-0074 (no tree from global routes for net20229)
 top_eco_7,rsse_top,d4c739d,3,GDS and whole sign-off,-11.214,-1341,-0.063,-0.055,0,217,21915,2857.68 x 1905.12,,timing ECO on top_route_7's filled database: centre clock buffer flipped R0 -> MX; 2202 cells changed (511 hold buffers); the incremental global route in a fresh session saw no other net's wires and its 2489 nets took detours (signal wire 3636582 -> 3878704 um); detailed route 20 iterations: 16358 -> 217; SIGNOFF OPEN (routing 211 markers; DRC 14; LVS 9 shorts; antenna 24 nets; recovery -10.72 ns; 712 slew pins at slow); 22 checks pass; chain flush 8 chains 10445 registers; IR sum 0.524%; flat recursion slow -3.442 ns
 top_eco_p,rsse_top,2f13afc+work,3,ECO probe (stopped),,,,,,,21915,2857.68 x 1905.12,,top_eco_7's ECO with a full global_route (30 rounds) in its session before the incremental one: the router routed 0 nets (minimum degree 2147483647; wirelength 0 um) since every net had wires; stopped after the repair
+top_cts_8a,rsse_top,3120a63+work,3,clock tree check failed,-0.215,-1.346,0.057,0.009,,,21915,2857.68 x 1905.12,,tile views of the new pin plan; edge cells (198 drivers; 324 repeaters; 8 ties; 94 registers); reset tree 678 buffers; one far-half buffer per over-slew clock net and pass: 53 to 22 splits in eight passes; 23 clock nets left with register pins over 150 ps at slow (worst 0.343 ns); stage stopped on its check
+top_cts_p,rsse_top,0d4c8da+work,3,clock tree check failed (probe),-0.280,-2.741,0.060,0.031,,,21915,2857.68 x 1905.12,,top_grt_8's placement with CTS_BUF_DISTANCE 150: 181 clock nets split (179 at 300); top registers' mean latency 3.12 ns (2.58 ns at 300); worst register clock slew 0.151 ns; not adopted
+top_grt_8,rsse_top,dda3117,3,global route,-1.258,-141.2,-0.515,-0.421,8,,21915,2857.68 x 1905.12,,tile views of the new pin plan; cluster 5.28 um west; edge cells as top_cts_8a; 179 clock nets split in one pass (worst register clock slew 0.148 ns; tile clock pins 0.002 ns apart); overflow 198 78 18 19 14 12 10 8 after rounds 10 to 80 then GRT-0230; 8 on Metal4 at the delay_x pin edge; 91 top nets detoured through the cluster (vertical corridor east of the SRAMs full); recovery +0.349 ns; removal +0.090 ns at fast; 96 slew and 53 capacitance pins; figures are global-route estimates after 7 hold buffers (RSZ-0064); not routed
