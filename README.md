@@ -171,9 +171,10 @@ Open (each in `signoff/pending`):
   buf_1 fanout buffers that the ECO added), against -7.07 ns setup on the
   same extraction before the ECO. The global router leaves out, and counts
   no usage of, every net that has wires (a full global route in the ECO's
-  session routed 0 nets). Next: destroy every signal wire after the repair
-  and route globally from scratch, since the detailed router takes every
-  net again from its guides anyway.
+  session routed 0 nets). The ECO now destroys every signal wire after the
+  repair and routes all nets globally from scratch, and the core reset is a
+  dont_touch tree built after placement (`doc/floorplan.rst`, Top cells at
+  the cluster edge); neither has been through an ECO run yet.
 - Top routing: 105 violations after the routing stage, 217 after the ECO,
   mostly Metal5 shorts. The cluster centre holds 352 track crossings for
   the 384 of the 192 diagonal shuffle nets, so at least 16 must leave it
@@ -189,8 +190,9 @@ Open (each in `signoff/pending`):
   Loading the tile's result outputs with 0.5 pF gives them `sg13g2_buf_8`
   and `sg13g2_buf_4` for 27 ps of setup after the tile's tree, and its route
   reads -0.738 ns before any ECO (`tile_load_p`, a probe of the constraints
-  alone; its ECO stopped on RSZ-0074). Repeaters at the cluster's west edge
-  would shorten what the tile drives.
+  alone; its ECO stopped on RSZ-0074). With the new tile pin plan the flow
+  puts one repeater for each result at the cluster's west edge, so the tile
+  drives the span over the west tile alone (`top_grt_8`, global route only).
 - Tile setup at slow: -1.563 ns (228 of 2,688 endpoints, stage 1 of the
   recursion), and five pins over the capacitance and slew limits. The routed
   tile misses its post-tree estimate by 1.5 ns. The ECO's repair upsizes
@@ -200,9 +202,10 @@ Open (each in `signoff/pending`):
   (`tile_place_p`) lowered the densest corner from 1.04 to 0.73 of the bin
   area, but its detailed route reached only 71 violations in the 2-hour
   limit.
-- `flow/rsse_top/cts_post.tcl` places the centre clock buffer in R0 whatever
-  its row's orientation; the ECO flips it (`top_route_7`'s final report had
-  stopped on its supply, PSM-0069).
+- The centre clock buffer stood in R0 on an MX row (`top_route_7`'s final
+  report stopped on its supply, PSM-0069). `flow/rsse_top/cts_post.tcl` now
+  places it in its row's orientation and fails on any cell out of its row's
+  orientation (`top_grt_8`); no routed run has it yet.
 - Flat recursion timing at slow: -3.442 ns on the diagonal shuffle, and
   every stage-1 path at the tile's -1.563 ns.
 - `flow/rsse_top/eco.tcl` repeats 40 lines of `flow/rsse_tile/eco.tcl` (the
