@@ -2,16 +2,13 @@ source flow/lib/placement.tcl
 
 # CLOCK NETS
 # The tree builder leaves no buffer on a stretch shorter than
-# CTS_BUF_DISTANCE, so a gated branch's root drove 16 buffers and a level-5
-# buffer drove 1,100 um of wire to seven loads, 394.8 ps at typical
-# (top_eco_7). Each clock net above fanout 8 is split into groups of 8 by
-# place, one buffer for each. A net whose registers see a slew over the
-# limit is cut into groups no wider than 60 um, and every group that lies
-# further than that from the driver gets a buffer at its centre. With one
-# buffer a pass for the far half of a net, the survivors' gated leaf nets,
-# whose registers stand between the SRAMs and the cluster's west edge,
-# still read up to 0.43 ns after eight passes. The flow times slow and fast
-# only, so the 150 ps limit at typical is held at slow, which is stricter.
+# CTS_BUF_DISTANCE: in top_eco_7 a gated branch's root drove 16 buffers, and
+# a level-5 buffer drove seven loads over 1,100 um at 394.8 ps (typical).
+# Nets above fanout 8 are split into groups of 8 by place. A net whose
+# registers exceed the slew limit is cut into groups no wider than 60 um,
+# each far group with a buffer at its centre; one buffer a pass for the far
+# half still left 0.43 ns after eight passes. The 150 ps limit at typical is
+# held at slow, the stricter of the flow's two corners.
 set block [ord::get_db_block]
 set clock_slew_limit 0.150
 set compact [expr {round(60.0 * [$block getDbUnitsPerMicron])}]

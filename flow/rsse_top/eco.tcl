@@ -266,16 +266,20 @@ check_placement -verbose
 # 105,585 vertical wires, 16,358 violations after the first iteration in
 # top_route_7), so the ECO's route runs as many iterations as the routing
 # stage's.
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-utl::info FLW 144 "$violations routing violations after the ECO's detailed route, at most $::env(TOP_MAX_VIOLATIONS) pass on"
-if {$violations > $::env(TOP_MAX_VIOLATIONS)} {
-  write_db $::env(RESULTS_DIR)/eco-failed.odb
-  error "ECO detailed route: $violations violations"
+proc eco_detailed_route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  utl::info FLW 144 "$violations routing violations after the ECO's detailed route, at most $::env(TOP_MAX_VIOLATIONS) pass on"
+  if {$violations > $::env(TOP_MAX_VIOLATIONS)} {
+    write_db $::env(RESULTS_DIR)/eco-failed.odb
+    error "ECO detailed route: $violations violations"
+  }
+  return $violations
 }
+set violations [eco_detailed_route]
 
 # ANTENNAS ON THE DETAILED ROUTE
 # Long rerouted nets can break the rule again. Up to two rounds of diodes,
@@ -292,8 +296,7 @@ for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
   check_placement -verbose
   filler_placement $::env(FILL_CELLS)
   global_connect
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set violations [eco_detailed_route]
 }
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -301,7 +304,8 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # FIGURES AFTER THE ROUTE
 # Extracted as eco_extract.tcl does. Extraction rewrites the database's
-# wires, so it follows the last write.
+# wires, so it follows the last write and the wire lengths.
+set wires_after [wire_figures $block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/eco_output
@@ -311,7 +315,7 @@ adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
 write_spef $spef.fast.spef
 read_spef -corner slow $spef.slow.spef
 read_spef -corner fast $spef.fast.spef
-set figures_after [dict merge [top_summary] [wire_figures $block]]
+set figures_after [dict merge [top_summary] $wires_after]
 
 set handle [open $::env(REPORTS_DIR)/eco_figures.txt w]
 puts $handle [format "%-34s %14s %14s" figure before after]
