@@ -192,6 +192,10 @@ net had fanout buffers from the repairs, and passed on ``top_grt_8``::
 
     the repair added 678 buffers to the core reset tree, such as place14997 place14989 place14987 place14990 place14996
 
+On the placed database, ``make top-check`` (floorplan and scan targets)
+misses 0 targets, and ``signoff run --early`` gives SIGNOFF PARTIAL with
+lock, sdc, exceptions and constrained passing.
+
 Not run
 -------
 
