@@ -9,25 +9,20 @@ if {[file exists $::global_route_congestion_report]} {
   close $handle
 }
 utl::info FLW 134 "global route overflow $overflow, at most $::env(TOP_MAX_OVERFLOW) pass on"
-if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
-  error "global route: overflow $overflow, see $::global_route_congestion_report"
-}
 
 # TIMING AT GLOBAL ROUTE
-proc top_timing_summary {} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "TIMING %s setup WNS %.3f ns TNS %.3f ns hold WNS %.3f ns TNS %.3f ns" $corner \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-}
+# Reported before the overflow limit is applied, so that a failed route
+# still shows its paths; the failed database is kept for diagnosis.
+source flow/rsse_top/summary.tcl
 estimate_parasitics -global_routing
-top_timing_summary
+top_summary
 report_checks -path_delay max -scenes slow -group_path_count 3 -format end -digits 3
 report_checks -path_delay min -scenes fast -group_path_count 3 -format end -digits 3
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
+if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
+  error "global route: overflow $overflow, see $::global_route_congestion_report"
+}
 
 # HOLD
 # Setup was repaired after the tree. Global-route parasitics read setup
@@ -44,7 +39,7 @@ if {$repairs} {
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
-  top_timing_summary
+  top_summary
 } else {
   utl::warn FLW 141 "hold repair left out: global route overflow $overflow"
 }

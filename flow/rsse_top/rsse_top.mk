@@ -28,7 +28,8 @@ $(TOP_KEYS)/floorplan.key: $(TOP_KEYS)/netlist.key flow/rsse_top/outline.py flow
 	$(content_key)
 
 $(TOP_KEYS)/place.key: $(TOP_KEYS)/floorplan.key flow/rsse_top/scan.tcl flow/rsse_top/pins.tcl flow/rsse_top/crossing.tcl \
-    flow/pins/rsse_top.south flow/rsse_top/placed.tcl flow/rsse_top/repair.tcl flow/lib/checks.tcl FORCE
+    flow/pins/rsse_top.south flow/rsse_top/placed.tcl flow/rsse_top/reset_tree.tcl flow/rsse_top/repair.tcl \
+    flow/lib/checks.tcl flow/lib/placement.tcl FORCE
 	$(content_key)
 
 # TILE VIEWS
@@ -89,11 +90,12 @@ TILE_GDS ?= $(TILE_FINAL)/6_final.gds
 TOP_ROUTE_FLOW = $(ORFS) DESIGN_CONFIG=flow/rsse_top/route.mk WORK_HOME=$(TOP_WORK) MATCH_CELL_FOOTPRINT=0 \
     VERILOG_FILES="$(TOP_RTL)" TILE_VIEWS=$(TILE_VIEWS) SRAM_VIEW_DIR=$(SRAM_VIEW_DIR) TILE_GDS=$(TILE_GDS)
 
-$(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key flow/rsse_top/cts_pre.tcl flow/rsse_top/cts_post.tcl FORCE
+$(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key flow/rsse_top/cts_pre.tcl flow/rsse_top/cts_post.tcl \
+    flow/rsse_top/summary.tcl FORCE
 	$(content_key)
 
 $(TOP_KEYS)/grt.key: $(TOP_KEYS)/cts.key flow/rsse_top/route.mk flow/rsse_top/global_route.tcl \
-    flow/rsse_top/global_routed.tcl FORCE
+    flow/rsse_top/global_routed.tcl flow/rsse_top/summary.tcl FORCE
 	$(content_key)
 
 $(TOP_KEYS)/route.key: $(TOP_KEYS)/grt.key flow/rsse_top/detail_route.tcl flow/rsse_top/routed.tcl FORCE
@@ -153,9 +155,10 @@ TOP_ECO_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/rsse_top/eco
 TOP_ECO_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/rsse_top/eco
 top_flow_value = $$($(TOP_ROUTE_FLOW) -s print-$(1) | sed 's/^$(1): //')
 
-# It starts from the filled database: the routing stage's final report
-# stops on the centre buffer's supply (PSM-0069, eco.tcl).
-$(TOP_KEYS)/eco.key: $(TOP_KEYS)/gds.key flow/rsse_tile/eco_extract.tcl flow/rsse_top/eco.tcl flow/lib/eco.tcl FORCE
+# It starts from the filled database; the eco variant writes its own final
+# report.
+$(TOP_KEYS)/eco.key: $(TOP_KEYS)/gds.key flow/rsse_tile/eco_extract.tcl flow/rsse_top/eco.tcl \
+    flow/rsse_top/summary.tcl flow/lib/eco.tcl FORCE
 	$(content_key)
 
 $(TOP_WORK)/eco.done: $(TOP_KEYS)/eco.key $(TOP_WORK)/route.done
@@ -170,6 +173,8 @@ $(TOP_WORK)/eco.done: $(TOP_KEYS)/eco.key $(TOP_WORK)/route.done
 	  HOLD_SLACK_MARGIN="$(call top_flow_value,HOLD_SLACK_MARGIN)" \
 	  DETAILED_ROUTE_END_ITERATION="$(call top_flow_value,DETAILED_ROUTE_END_ITERATION)" \
 	  TOP_MAX_VIOLATIONS="$(call top_flow_value,TOP_MAX_VIOLATIONS)" \
+	  TOP_MAX_OVERFLOW="$(call top_flow_value,TOP_MAX_OVERFLOW)" \
+	  GLOBAL_ROUTE_ARGS="$(call top_flow_value,GLOBAL_ROUTE_ARGS)" RCX_RULES=$(RCX_RULES) \
 	  openroad -no_splash -exit -threads 8 flow/rsse_top/eco.tcl > $(TOP_ECO_LOGS)/6_0_eco.log 2>&1 \
 	  || { tail -20 $(TOP_ECO_LOGS)/6_0_eco.log; exit 1; }
 	cp $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.sdc
