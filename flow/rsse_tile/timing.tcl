@@ -1,6 +1,7 @@
 # RECURSION REGISTERS
-# R1 holds the states; R2 everything that stage 2 needs.
-set state_registers {state_register*}
+# R1 holds the states; R2 everything that stage 2 needs. Synthesis names the
+# sample bits of R1 after the slot's sample_i and sample_q.
+set state_registers {state_register* gen_stage1*sample_*}
 set stage_registers {stage2_*}
 
 # DESIGN
