@@ -55,3 +55,8 @@ tile_load_p,rsse_tile,d4c739d+work,3,routed; ECO stopped,-0.738,-19.60,0.178,0.0
 top_eco_7,rsse_top,d4c739d,3,GDS and whole sign-off,-11.214,-1341,-0.063,-0.055,0,217,21915,2857.68 x 1905.12,,timing ECO on top_route_7's filled database: centre clock buffer flipped R0 -> MX; 2202 cells changed (511 hold buffers); the incremental global route in a fresh session saw no other net's wires and its 2489 nets took detours (signal wire 3636582 -> 3878704 um); detailed route 20 iterations: 16358 -> 217; SIGNOFF OPEN (routing 211 markers; DRC 14; LVS 9 shorts; antenna 24 nets; recovery -10.72 ns; 712 slew pins at slow); 22 checks pass; chain flush 8 chains 10445 registers; IR sum 0.524%; flat recursion slow -3.442 ns
 top_eco_p,rsse_top,2f13afc+work,3,ECO probe (stopped),,,,,,,21915,2857.68 x 1905.12,,top_eco_7's ECO with a full global_route (30 rounds) in its session before the incremental one: the router routed 0 nets (minimum degree 2147483647; wirelength 0 um) since every net had wires; stopped after the repair
 handoff_1,rsse_top,8fe03f2,3,hand-off views,,,,,,,21915,2857.68 x 1905.12,,make handoff (flow of 86e1570) on the databases of tile_eco_10 and top_eco_7: pin check passes and fails on a copy with in_valid and in_pol swapped; supply ports as pg_pin in every Liberty view; fast SPEF at 0.88 of nominal (the scaling of eco_extract.tcl gives 0.786); SDC reference pins as sign-off; south port probe at slow: in_valid -5.759 ns and in_q -1.696 ns
+stage1_base,rsse_tile,8e3182f,3,clock tree,-0.044,-0.108,0.077,-0.016,,,34278,840.00 x 840.00,73,unchanged RTL again: same figures as before (design area 494094 um2); worst path from state_register[183] (tile_id[1] merged over the four slots) through the tap 2 selects; compare family -0.009 ns; multiples 0.038 ns
+stage1_subset,rsse_tile,8e3182f+work,3,clock tree,-0.070,-0.331,0.076,0.003,,,34640,840.00 x 840.00,73,own subset copy per slot (keep against merging); worst path then from a point bit of the newest symbol through the same selects; compare 0.084 ns; multiples 0.001 ns; reverted
+stage1_halves,rsse_tile,8e3182f+work,3,clock tree,-0.181,-2.495,0.073,0.002,,,33941,840.00 x 840.00,72,subset copy + compare one in the carry row + one-hot kept tap select + kept early halves in the corrected sample; history -0.181 ns; compare 0.184 ns; multiples -0.049 ns; reverted
+stage1_onehot,rsse_tile,8e3182f+work,3,clock tree,-0.133,-0.431,0.074,-0.033,,,33865,840.00 x 840.00,72,subset copy + compare + one-hot kept tap select; select ends in sg13g2_nand4_1 driving 36 fF; compare 0.167 ns; multiples 0.014 ns; reverted
+stage1_compare,rsse_tile,8e3182f+work,3,clock tree,-0.405,-6.993,0.075,-0.001,,,33935,840.00 x 840.00,73,compare change alone; compare family 0.021 ns; history -0.405 ns and multiples -0.372 ns moved by synthesis and placement although untouched; reverted
