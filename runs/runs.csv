@@ -58,3 +58,8 @@ handoff_1,rsse_top,8fe03f2,3,hand-off views,,,,,,,21915,2857.68 x 1905.12,,make 
 top_cts_8a,rsse_top,3120a63+work,3,clock tree check failed,-0.215,-1.346,0.057,0.009,,,21915,2857.68 x 1905.12,,tile views of the new pin plan; edge cells (198 drivers; 324 repeaters; 8 ties; 94 registers); reset tree 678 buffers; one far-half buffer per over-slew clock net and pass: 53 to 22 splits in eight passes; 23 clock nets left with register pins over 150 ps at slow (worst 0.343 ns); stage stopped on its check
 top_cts_p,rsse_top,0d4c8da+work,3,clock tree check failed (probe),-0.280,-2.741,0.060,0.031,,,21915,2857.68 x 1905.12,,top_grt_8's placement with CTS_BUF_DISTANCE 150: 181 clock nets split (179 at 300); top registers' mean latency 3.12 ns (2.58 ns at 300); worst register clock slew 0.151 ns; not adopted
 top_grt_8,rsse_top,dda3117,3,global route,-1.258,-141.2,-0.515,-0.421,8,,21915,2857.68 x 1905.12,,tile views of the new pin plan; cluster 5.28 um west; edge cells as top_cts_8a; 179 clock nets split in one pass (worst register clock slew 0.148 ns; tile clock pins 0.002 ns apart); overflow 198 78 18 19 14 12 10 8 after rounds 10 to 80 then GRT-0230; 8 on Metal4 at the delay_x pin edge; 91 top nets detoured through the cluster (vertical corridor east of the SRAMs full); recovery +0.349 ns; removal +0.090 ns at fast; 96 slew and 53 capacitance pins; figures are global-route estimates after 7 hold buffers (RSZ-0064); not routed
+stage1_base,rsse_tile,8e3182f,3,clock tree,-0.044,-0.108,0.077,-0.016,,,34278,840.00 x 840.00,73,unchanged RTL again: same figures as before (design area 494094 um2); worst path from state_register[183] (tile_id[1] merged over the four slots) through the tap 2 selects; compare family -0.009 ns; multiples 0.038 ns
+stage1_subset,rsse_tile,8e3182f+work,3,clock tree,-0.070,-0.331,0.076,0.003,,,34640,840.00 x 840.00,73,own subset copy per slot (keep against merging); worst path then from a point bit of the newest symbol through the same selects; compare 0.084 ns; multiples 0.001 ns; reverted
+stage1_halves,rsse_tile,8e3182f+work,3,clock tree,-0.181,-2.495,0.073,0.002,,,33941,840.00 x 840.00,72,subset copy + compare one in the carry row + one-hot kept tap select + kept early halves in the corrected sample; history -0.181 ns; compare 0.184 ns; multiples -0.049 ns; reverted
+stage1_onehot,rsse_tile,8e3182f+work,3,clock tree,-0.133,-0.431,0.074,-0.033,,,33865,840.00 x 840.00,72,subset copy + compare + one-hot kept tap select; select ends in sg13g2_nand4_1 driving 36 fF; compare 0.167 ns; multiples 0.014 ns; reverted
+stage1_compare,rsse_tile,8e3182f+work,3,clock tree,-0.405,-6.993,0.075,-0.001,,,33935,840.00 x 840.00,73,compare change alone; compare family 0.021 ns; history -0.405 ns and multiples -0.372 ns moved by synthesis and placement although untouched; reverted
