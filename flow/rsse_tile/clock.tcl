@@ -41,8 +41,5 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.40 -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 estimate_parasitics -placement
-
-# Buffer chains stay after the tree. Removing them and repairing without
-# buffers took the tile from -0.59 to -3.10 ns (413 buffers, tile_cts_7):
-# with every pin on two edges, the chains drive long nets to the corner.
+remove_buffer_chains
 check_placement -verbose

@@ -86,16 +86,6 @@ set ::tile_width $width
 set east [place_pair_pins right fti_d* sto_d* 4.0 1]
 set south [place_pair_pins bottom fto_d* sti_d* [expr {$width - 6.0}] -1]
 
-# CORNER DENSITY
-# The diagonal pairs and the feedthrough meet in the south-east corner, where
-# global route left 85 Metal3 overflows with the corner filled like the rest
-# (tile_route_6b). Cells there are held to half the corner's area.
-set corner_size 130.0
-set corner_blockage [odb::dbBlockage_create $block \
-  [$block micronsToDbu [expr {$width - $corner_size}]] [$block micronsToDbu 7.56] \
-  [$block micronsToDbu [expr {$width - 7.68}]] [$block micronsToDbu [expr {7.56 + $corner_size}]]]
-$corner_blockage setMaxDensity 50.0
-
 # SHUFFLE PAIRS
 # Each output to a neighbour lies beside its input, so that the mirrored
 # neighbour's pin lies one pitch away across the channel.

@@ -10,8 +10,5 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # top's signals, and TopMetal2 is the top's.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-# Ten straps end 138 um short of the east edge: every pin of that edge escapes
-# west on Metal3, and the via stacks of an eleventh strap at 769.6 um took the
-# two tracks that left 21 overflows in that column (tile_route_6a).
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -number_of_straps 10
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
