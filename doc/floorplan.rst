@@ -91,13 +91,21 @@ orientations. The west and north edges hold no pins.
 The diagonal pairs take every second track (0.84 um on Metal3, 0.96 um on
 Metal2) and are placed pin by pin. The other groups lie 4 tracks apart (1.68
 um and 1.92 um). At ``FB_TAPS`` = 3 the east edge holds 365 pins over about
-600 um and the south edge 185 over about 290 um. Every east pin escapes west
-on Metal3, so the TopMetal1 straps stop 138 um short of that edge: with a
-strap at 769.6 um, global route left 21 single Metal3 overflows in the
-strap's column (``tile_route_6a``). The south-east corner, where the diagonal
-pairs and the feedthrough meet, is held to half density by a partial
-placement blockage of 130 um x 130 um: filled like the rest, it left 85
-Metal3 overflows (``tile_route_6b``, with pins 5 tracks apart).
+600 um and the south edge 185 over about 290 um.
+
+Every east pin escapes west on Metal3, and all of the tile's traffic enters
+the south-east quadrant. Global route leaves 5 to 21 single Metal3 overflows
+there (``tile_route_6``, ``tile_route_6a``), which the detailed router is
+left to take. Three changes to spread that traffic each made it worse:
+
+* pins 5 tracks apart with the TopMetal1 straps ending 138 um short of the
+  east edge: 111 overflows, 85 of them Metal3 round the corner
+  (``tile_route_6b``);
+* a partial placement blockage holding the 130 um corner to half density
+  (0.46 against 0.77 elsewhere after global placement): the post-tree
+  repair then lost 3.1 ns when its buffer chains were removed
+  (``tile_cts_7``), and with the chains kept global route left 27,927
+  overflows in the ring round the blockage (``tile_route_6d``).
 
 Each output lies beside the input of the same bit. In the mirrored neighbour
 that input sits one pitch away, so every shuffle and feedthrough wire crosses
@@ -113,17 +121,15 @@ Power grid
 ~~~~~~~~~~
 
 * Metal1 followpins, 0.44 um wide, on every row.
-* Ten TopMetal1 straps, 2.2 um wide at a 75.6 um pitch from 13.6 um to
-  694 um. They are the tile's supply pins, and the top joins them from its
-  TopMetal2 straps.
+* TopMetal1 straps, 2.2 um wide at a 75.6 um pitch. They are the tile's
+  supply pins, and the top joins them from its TopMetal2 straps.
 * Via stacks join Metal1 to TopMetal1. Metal2 to Metal5 carry only their
   landings, so Metal5 above the tile stays free for the top's signals.
 * No ring: the tile abuts the top's channels.
 
-A followpin is at most 37.8 um from a strap, but for the 138 um east of the
-last one, where a rail end carries its row's current alone; the tile's own
-static drop is measured at sign-off (``ir``) and summed with the top's by
-``make ir-sum``.
+A followpin is at most 37.8 um from a strap. At 0.1 mA a row, the Metal1
+drop is under 1 mV, and the tile's share of the 3% limit goes to the via
+stacks and the top's straps.
 
 Routing
 ~~~~~~~
