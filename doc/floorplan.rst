@@ -96,7 +96,7 @@ um and 1.92 um). At ``FB_TAPS`` = 3 the east edge holds 365 pins over about
 Every east pin escapes west on Metal3, and all of the tile's traffic enters
 the south-east quadrant. Global route leaves 5 to 21 single Metal3 overflows
 there (``tile_route_6``, ``tile_route_6a``), which the detailed router is
-left to take. Three changes to spread that traffic each made it worse:
+left to take. Each of these changes to spread that traffic made it worse:
 
 * pins 5 tracks apart with the TopMetal1 straps ending 138 um short of the
   east edge: 111 overflows, 85 of them Metal3 round the corner
