@@ -63,3 +63,10 @@ stage1_subset,rsse_tile,8e3182f+work,3,clock tree,-0.070,-0.331,0.076,0.003,,,34
 stage1_halves,rsse_tile,8e3182f+work,3,clock tree,-0.181,-2.495,0.073,0.002,,,33941,840.00 x 840.00,72,subset copy + compare one in the carry row + one-hot kept tap select + kept early halves in the corrected sample; history -0.181 ns; compare 0.184 ns; multiples -0.049 ns; reverted
 stage1_onehot,rsse_tile,8e3182f+work,3,clock tree,-0.133,-0.431,0.074,-0.033,,,33865,840.00 x 840.00,72,subset copy + compare + one-hot kept tap select; select ends in sg13g2_nand4_1 driving 36 fF; compare 0.167 ns; multiples 0.014 ns; reverted
 stage1_compare,rsse_tile,8e3182f+work,3,clock tree,-0.405,-6.993,0.075,-0.001,,,33935,840.00 x 840.00,73,compare change alone; compare family 0.021 ns; history -0.405 ns and multiples -0.372 ns moved by synthesis and placement although untouched; reverted
+tile_cts_6,rsse_tile,8e3182f,3,clock tree,-0.044,-0.108,0.077,-0.016,,,34278,840.00 x 840.00,,feedthrough RTL; every pin on the east and south edges; port loads from the top's wires; estimates at sign-off's RC scaling (x1.12 slow; nominal reads -0.003 ns); tree buffers 300 um apart: launch insertion 1.198 ns at slow; post-tree repair asked 0.40 ns of margin and stopped at -0.044 ns (stage 1)
+tile_route_6,rsse_tile,8e3182f,3,global route,-0.710,,,,5,,34278,840.00 x 840.00,,tile_cts_6 routed globally without setup repair: 5 single Metal3 overflows beside the east pins; stage 1 -0.710 ns and sto_d -0.556 ns on global-route parasitics at sign-off's scaling; tap multiples -1.533 ns on nets detoured round the east edge; the flow's own worst -1.889 ns was the tile number's one-cycle paths
+tile_grt_r,rsse_tile,f106e2f,3,global route with setup repair (failed),-0.483,-44.9,,,72,,34278,840.00 x 840.00,,setup repair at global route: -1.533 -> -0.483 ns (274 endpoints) with 494 buffers and 925 resized cells (+1.6% area); overflow 72 beside the east pins; not adopted
+tile_route_6a,rsse_tile,f106e2f,3,global route (failed limit),,,,,21,,34278,840.00 x 840.00,,tile_route_6 with the tile number's two-cycle paths read before global route: 21 Metal3 overflows in the column of the TopMetal1 strap at 769.6 um; limit then 10
+tile_route_6b,rsse_tile,f106e2f,3,global route (failed),,,,,111,,34278,840.00 x 840.00,,pins 5 tracks apart and ten TopMetal1 straps ending at 694 um: post-tree -0.426 ns; 111 overflows (85 Metal3) round the south-east corner; reverted
+tile_cts_7,rsse_tile,43796bf,3,clock tree,-3.420,-95.36,0.189,0.002,,,34278,840.00 x 840.00,,partial placement blockage of 130 um at half density in the south-east corner (0.46 against 0.77 after global placement): post-tree repair -0.593 ns, then 413 chained buffers removed and the repair without buffers ended at -3.10 ns
+tile_route_6d,rsse_tile,be6c444,3,global route (failed),,,,,27927,,34278,840.00 x 840.00,,tile_cts_7 with the buffer chains kept: 27927 overflows (20977 Metal3) in the ring round the blockage; reverted to tile_route_6's floorplan and tree
