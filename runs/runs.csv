@@ -67,6 +67,6 @@ tile_cts_6,rsse_tile,8e3182f,3,clock tree,-0.044,-0.108,0.077,-0.016,,,34278,840
 tile_route_6,rsse_tile,8e3182f,3,global route,-0.710,,,,5,,34278,840.00 x 840.00,,tile_cts_6 routed globally without setup repair: 5 single Metal3 overflows beside the east pins; stage 1 -0.710 ns and sto_d -0.556 ns on global-route parasitics at sign-off's scaling; tap multiples -1.533 ns on nets detoured round the east edge; the flow's own worst -1.889 ns was the tile number's one-cycle paths
 tile_grt_r,rsse_tile,f106e2f,3,global route with setup repair (failed),-0.483,-44.9,,,72,,34278,840.00 x 840.00,,setup repair at global route: -1.533 -> -0.483 ns (274 endpoints) with 494 buffers and 925 resized cells (+1.6% area); overflow 72 beside the east pins; not adopted
 tile_route_6a,rsse_tile,f106e2f,3,global route (failed limit),,,,,21,,34278,840.00 x 840.00,,tile_route_6 with the tile number's two-cycle paths read before global route: 21 Metal3 overflows in the column of the TopMetal1 strap at 769.6 um; limit then 10
-tile_route_6b,rsse_tile,f106e2f,3,global route (failed),,,,,111,,34278,840.00 x 840.00,,pins 5 tracks apart and ten TopMetal1 straps ending at 694 um: post-tree -0.426 ns; 111 overflows (85 Metal3) round the south-east corner; reverted
+tile_route_6b,rsse_tile,60e8814,3,global route (failed),,,,,111,,34278,840.00 x 840.00,,pins 5 tracks apart and ten TopMetal1 straps ending at 694 um: post-tree -0.426 ns; 111 overflows (85 Metal3) round the south-east corner; reverted
 tile_cts_7,rsse_tile,43796bf,3,clock tree,-3.420,-95.36,0.189,0.002,,,34278,840.00 x 840.00,,partial placement blockage of 130 um at half density in the south-east corner (0.46 against 0.77 after global placement): post-tree repair -0.593 ns, then 413 chained buffers removed and the repair without buffers ended at -3.10 ns
 tile_route_6d,rsse_tile,be6c444,3,global route (failed),,,,,27927,,34278,840.00 x 840.00,,tile_cts_7 with the buffer chains kept: 27927 overflows (20977 Metal3) in the ring round the blockage; reverted to tile_route_6's floorplan and tree
