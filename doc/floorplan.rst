@@ -377,6 +377,41 @@ The flow keeps the area script.
 Run times on 4 threads: synthesis 31 s, floorplan 10 s, global placement
 104 s, repair and detailed placement 323 s, clock tree with its repair 598 s.
 
+Estimate to sign-off
+--------------------
+
+The flow's parasitic estimates take the platform's per-layer figures with
+sign-off's corner scaling (capacitance times 1.12 at slow, 0.88 at fast,
+``flow/lib/rc.tcl``), so that the figures below compare with sign-off's
+extraction. The tile's worst setup slack at slow, stage by stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - earlier pass (nominal estimates)
+     - feedthrough pass (sign-off scaling)
+   * - after the tree's repair
+     - +0.009 ns (``tile_eco_10``'s tree)
+     - -0.044 ns (``tile_cts_6``; -0.003 ns at nominal)
+   * - global route, stage 1
+     - not recorded
+     - -0.710 ns (``tile_route_6``)
+   * - global route, worst path
+     - not recorded
+     - -1.533 ns, tap multiples detoured round the east pins
+   * - routed, sign-off extraction, before the ECO
+     - -1.124 ns (``tile_route_4``)
+     - not run yet
+   * - sign-off after the ECO
+     - -1.563 ns (``tile_eco_10``)
+     - not run yet
+
+So the loss from the tree to global route is about 0.7 ns on stage 1 and
+1.5 ns on nets that global route detours, and the tree's repair cannot reach
+its 0.40 ns margin: stage 1 is full at the tree already. Setup repair at
+global route recovered 1.05 ns but left 72 overflows (``tile_grt_r``).
+
 Top routing over the macros
 ---------------------------
 
