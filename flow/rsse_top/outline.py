@@ -51,6 +51,7 @@ def main():
     # short of the halos). At 52% here, the tree and its repairs left the
     # column at 87% and moved cells up to 230 um (top_cts_3), so 46%.
     parser.add_argument("--density", type=float, default=46.0)
+    parser.add_argument("--height", type=float, help="frozen die height in um; the width and density follow")
     arguments = parser.parse_args()
 
     cells = cell_count.read_liberty(arguments.liberty)
@@ -70,6 +71,8 @@ def main():
     # and the SRAM column's logic channels, and leave free area for the cells
     # at the placement density.
     rows = math.ceil((cluster_height + 2 * CLUSTER_MARGIN) / ROW)
+    if arguments.height:
+        rows = round((arguments.height - 2 * MARGIN_Y) / ROW)
     while True:
         core_height = rows * ROW
         height = core_height + 2 * MARGIN_Y
@@ -79,6 +82,8 @@ def main():
         column = core_width - cluster_width - CLUSTER_MARGIN
         free = (column - STREET) * core_height - fixed
         gap = (core_height - PAIRS * (2 * sram_height + PAIR_GAP)) / CHANNELS
+        if arguments.height:
+            break
         if free * arguments.density / 100.0 >= area and column >= STREET + sram_width + HALO and gap >= MIN_CHANNEL:
             break
         rows += 1

@@ -3,6 +3,8 @@ TOP_RTL ?= $(shell $(PYTHON) flow/scripts/rtl_files.py rsse_top rtl/*.sv)
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/rsse_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/rsse_top/base
 TOP_KEYS = $(TOP_WORK)/keys
+# Block height in um, frozen with the RTL (2,857.68 x 1,905.12 um, 3:2).
+TOP_HEIGHT = 1905.12
 TILE_VIEWS ?= $(TOP_WORK)/tile_views
 # The platform sets MATCH_CELL_FOOTPRINT itself, so only the command line
 # frees the repairs' sizing (flow/rsse_top/config.mk).
@@ -52,7 +54,7 @@ $(TOP_WORK)/netlist.done: $(TOP_KEYS)/netlist.key | $(SRAM_COPY)
 $(TOP_WORK)/synth.done: $(TOP_WORK)/netlist.done $(TOP_KEYS)/floorplan.key $(TILE_VIEWS)/views.done
 	$(TOP_FLOW) do-1_synth
 	$(PYTHON) flow/rsse_top/outline.py $(TOP_RESULTS)/1_2_yosys.v $(SLOW_LIBERTY) \
-	  $(TILE_VIEWS)/rsse_tile.lef $(SRAM_LEF) > $(TOP_WORK)/outline.mk
+	  $(TILE_VIEWS)/rsse_tile.lef $(SRAM_LEF) --height $(TOP_HEIGHT) > $(TOP_WORK)/outline.mk
 	cat $(TOP_WORK)/outline.mk
 	touch $@
 
