@@ -108,6 +108,11 @@ Top: global route on the tile's early views
 ``top_grt_9`` (flow of 22b6609 with the five-tap LMS) runs the top to global
 route on views of ``tile_cts_6`` written after its tree
 (``make tile-early-views``; estimates, since the tile was not routed).
+Its die came out at 2,908.71 um x 1,939.14 um: the outline script still
+sized the block from the synthesised area, which the five-tap LMS had grown
+to 539,361 um2 (25,367 logic cells). The script now keeps the frozen
+outline, where the cells fill 51.7% of the column's free area, and
+``top_grt_9`` is superseded. Its figures:
 
 - Global route: 0 overflows, 530 diodes at the tiles' nets.
 - Setup at slow -0.986 ns, TNS -187.6 ns after the hold repair; hold
@@ -118,8 +123,8 @@ route on views of ``tile_cts_6`` written after its tree
 - 33 pins over the slew limit (worst an SRAM address pin, 1.195 ns against
   0.595 ns) and 4 over the capacitance limit.
 
-The top's detailed route started from this database; its state at the
-landing is in the README.
+The top was run again at the frozen outline (``top_grt_10``); its state at
+the landing is in the README.
 
 Not run
 -------
