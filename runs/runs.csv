@@ -71,3 +71,4 @@ tile_route_6b,rsse_tile,60e8814,3,global route (failed),,,,,111,,34278,840.00 x 
 tile_cts_7,rsse_tile,43796bf,3,clock tree,-3.420,-95.36,0.189,0.002,,,34278,840.00 x 840.00,,partial placement blockage of 130 um at half density in the south-east corner (0.46 against 0.77 after global placement): post-tree repair -0.593 ns, then 413 chained buffers removed and the repair without buffers ended at -3.10 ns
 tile_route_6d,rsse_tile,be6c444,3,global route (failed),,,,,27927,,34278,840.00 x 840.00,,tile_cts_7 with the buffer chains kept: 27927 overflows (20977 Metal3) in the ring round the blockage; reverted to tile_route_6's floorplan and tree
 top_grt_9,rsse_top,22b6609,3,global route (outline not frozen; superseded),-0.986,-187.6,0.112,0.050,0,,25367,2908.71 x 1939.14,,die from the outline script (not the frozen one); five-tap LMS; tile views of tile_cts_6 after its tree (estimates); edge cells; core reset tree; clock checks; 530 tile diodes; recovery +2.11 ns at slow; removal +0.37 ns at fast; tile clock pins 0.007 ns apart; 33 slew and 4 capacitance pins; figures are global-route estimates after the hold repair
+top_grt_10,rsse_top,dfa7482,3,global route,-1.875,-219.7,0.056,-0.176,0,,25367,2857.68 x 1905.12,,top_grt_9 at the frozen outline (cells 51.7% of the column's free area): 0 overflows; recovery +2.28 ns at slow; removal +0.34 ns at fast; tile clock pins 0.007 ns apart; 55 slew and 27 capacitance pins; figures are global-route estimates after the hold repair; tile views of tile_cts_6 (estimates)
