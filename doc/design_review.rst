@@ -102,19 +102,19 @@ First review
      - rule
      - Meet slew and capacitance unbuffered, or move the pins to the channel edges.
      - top electrical check after routing
-     - broadcast nets driven by an ``sg13g2_buf_16`` each: 0.58 pF, +3.97 ns (``top_cts_3``); the east tiles' result outputs drive about 0.7 pF at 4.1 ns slew from drivers sized for 20 fF (``top_cts_2``); after routing, ``u_tile3/sv_rec[14]`` drives ``records[86]``, 9,042 um to both survivors' record registers (north and south), 2.183 pF at 13.7 ns slew, setup -7.07 ns at slow (``top_route_7``); with 0.5 pF on the tile's result outputs the tile drives them with ``sg13g2_buf_8`` and ``sg13g2_buf_4`` for 27 ps of setup after its tree (``tile_load_p``): open
+     - the fourth pass drove ``records[86]`` 9,042 um at 13.7 ns slew (``top_route_7``). Every tile pin now faces the vertical channel, the tile's result outputs are loaded with 280 fF (``sg13g2_buf_4`` drivers and stronger after repair), and the top puts one ``sg13g2_buf_8`` per broadcast net and tile row and one ``sg13g2_buf_4`` per result at the cluster's west edge, so only the span over the west tile stays unbuffered; at global route 55 pins are over the slew limit and 27 over the capacitance limit (``top_grt_10``, estimates): open
    * - DR-15
      - SRAM DIN and address hold is about 1.0 ns at slow.
      - rule
      - Hold buffers at the macro inputs.
      - top hold timing at both corners
-     - top hold after the tree +0.139 ns slow, -0.004 ns fast (``top_route_4``); first routing pass -3.49 ns at slow on detoured nets (``top_route_5``); third pass at global route -0.523 ns, after hold repair -0.273 ns on one scan input (``top_route_6``); fourth pass at sign-off -0.063 ns at slow (1 endpoint), -0.055 ns at fast (4) after the ECO's 511 hold buffers (``top_eco_7``): open
+     - fourth pass at sign-off -0.063 ns at slow, -0.055 ns at fast (``top_eco_7``); at global route after the hold repair +0.056 ns at slow, -0.176 ns at fast (``top_grt_10``, estimates): open
    * - DR-16
      - Channels between tiles must stay plain.
      - rule
      - Placement blocked in the channels; the diagonal shuffle on Metal5.
      - floorplan check in CI; global route at the cluster centre
-     - floorplan check passes; the centre's four sides hold 352 track crossings for the 384 of the 192 diagonal nets, so at least 16 leave the centre over the tiles (``doc/floorplan.rst``, Cluster centre); 3 global-route overflows on such nets (``top_route_6``), 0 after 100 rounds, and 105 routing violations, most of them Metal5 jogs of those nets over the south tiles (``top_route_7``): open
+     - floorplan check passes; the diagonal shuffle now runs through the east neighbour's feedthrough, so no signal net enters the centre square and each shuffle wire is one hop across a channel; top global route 0 overflows (``top_grt_10``); not routed yet: open
    * - DR-17
      - IR drop is measured per level, the limit is end to end.
      - rule
@@ -195,7 +195,7 @@ shallow tile tree) and reviewed again against the requirements.
      - serious
      - Every pin that the top's column feeds stands on the local east edge after ``pm_out``; the local south edge holds only ``clk``, the shuffle and the feedthrough.
      - floorplan check in CI asserts every port's edge (``tests/floorplan/wrong_edge.py`` fails it with ``rst_n`` moved); top global route with 0 overflow
-     - R3_1_STATE
+     - floorplan check passes on ``tile_cts_6`` and fails with ``rst_n`` moved to the north edge; top global route 0 overflows (``top_grt_10``); top not routed yet: open
    * - R3-2
      - The LMS held L+1 taps, so four at ``FB_TAPS`` = 3 against the five that the requirements fix.
      - serious
@@ -207,7 +207,7 @@ shallow tile tree) and reviewed again against the requirements.
      - minor
      - Diagonal pairs nearest the corner on both edges, every second track, placed pin by pin; a strong first buffer.
      - tile timing of the ``fti_d`` to ``fto_d`` arc at slow; flat recursion report, diagonal group
-     - R3_3_STATE
+     - longest feedthrough bit about 170 um; arc at global route -0.047 ns against its 0.35 ns share, the ``sg13g2_buf_4`` alone 0.25 ns (``tile_route_6``); flat report not run on this pass: open
    * - R3-4
      - The second tap register may have lost its reason once ``bc_*`` lie 100 to 200 um from the recursion.
      - minor
