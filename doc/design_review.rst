@@ -102,7 +102,7 @@ First review
      - rule
      - Meet slew and capacitance unbuffered, or move the pins to the channel edges.
      - top electrical check after routing
-     - the fourth pass drove ``records[86]`` 9,042 um at 13.7 ns slew (``top_route_7``). Every tile pin now faces the vertical channel, the tile's result outputs are loaded with 280 fF (``sg13g2_buf_4`` drivers and stronger after repair), and the top puts one ``sg13g2_buf_8`` per broadcast net and tile row and one ``sg13g2_buf_4`` per result at the cluster's west edge, so only the span over the west tile stays unbuffered; at global route 55 pins are over the slew limit and 27 over the capacitance limit (``top_grt_10``, estimates): open
+     - the fourth pass drove ``records[86]`` 9,042 um at 13.7 ns slew (``top_route_7``). Every tile pin now faces the vertical channel, the tile's result outputs are loaded with 280 fF and driven by ``sg13g2_buf_4`` and ``sg13g2_buf_8`` cells (``tile_cts_6``; ``sg13g2_buf_1`` and ``sg13g2_buf_2`` at 20 fF in ``tile_eco_10``), and the top puts one ``sg13g2_buf_8`` per broadcast net and tile row and one ``sg13g2_buf_4`` per result at the cluster's west edge, so only the span over the west tile stays unbuffered; at global route 55 pins are over the slew limit and 27 over the capacitance limit (``top_grt_10``, estimates): open
    * - DR-15
      - SRAM DIN and address hold is about 1.0 ns at slow.
      - rule
