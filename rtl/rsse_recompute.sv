@@ -277,8 +277,8 @@ module rsse_recompute
   // 32 * r - S exactly, modulo 2^SUM_WIDTH, which holds every value.
   logic [PRODUCTS:0][SUM_WIDTH-1:0] terms_i;
   logic [PRODUCTS:0][SUM_WIDTH-1:0] terms_q;
-  logic [SUM_WIDTH-1:0]             sum_i;
-  logic [SUM_WIDTH-1:0]             sum_q;
+  logic [1:0][SUM_WIDTH-1:0]        rows_i;
+  logic [1:0][SUM_WIDTH-1:0]        rows_q;
 
   for (genvar product = 0; product < PRODUCTS; product++) begin : gen_term
     assign terms_i[product] = SUM_WIDTH'(signed'(part_row_i[product]));
@@ -288,37 +288,41 @@ module rsse_recompute
   assign terms_i[PRODUCTS] = {(SUM_WIDTH-5)'(signed'(part_sample_i)), part_owed_i};
   assign terms_q[PRODUCTS] = {(SUM_WIDTH-5)'(signed'(part_sample_q)), part_owed_q};
 
+  // The tree's own carry-propagate sum is left open: the two rows are
+  // registered and added in the next cycle.
   rsse_carry_save #(.TERMS(PRODUCTS + 1), .WIDTH(SUM_WIDTH)) u_sum_i (
     .terms (terms_i),
-    .sum   (sum_i)
+    .rows  (rows_i),
+    .sum   ()
   );
 
   rsse_carry_save #(.TERMS(PRODUCTS + 1), .WIDTH(SUM_WIDTH)) u_sum_q (
     .terms (terms_q),
-    .sum   (sum_q)
+    .rows  (rows_q),
+    .sum   ()
   );
 
-  // TOTAL REGISTER
-  logic signed [SUM_WIDTH-1:0] total_i;
-  logic signed [SUM_WIDTH-1:0] total_q;
-  logic                        term_valid;
-  logic                        term_pol;
-  logic                        term_sof;
-  logic                        term_pilot;
-  logic [SYMBOL_WIDTH-1:0]     term_decision;
+  // ROW REGISTER
+  logic [1:0][SUM_WIDTH-1:0] term_rows_i;
+  logic [1:0][SUM_WIDTH-1:0] term_rows_q;
+  logic                      term_valid;
+  logic                      term_pol;
+  logic                      term_sof;
+  logic                      term_pilot;
+  logic [SYMBOL_WIDTH-1:0]   term_decision;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      total_i <= '0;
-      total_q <= '0;
+      term_rows_i <= '0;
+      term_rows_q <= '0;
       term_valid <= 1'b0;
       term_pol <= 1'b0;
       term_sof <= 1'b0;
       term_pilot <= 1'b0;
       term_decision <= '0;
     end else begin
-      total_i <= sum_i;
-      total_q <= sum_q;
+      term_rows_i <= rows_i;
+      term_rows_q <= rows_q;
       term_valid <= part_valid;
       term_pol <= part_pol;
       term_sof <= part_sof;
@@ -326,6 +330,13 @@ module rsse_recompute
       term_decision <= part_decision;
     end
   end
+
+  // CARRY PROPAGATE
+  logic [SUM_WIDTH-1:0] total_i;
+  logic [SUM_WIDTH-1:0] total_q;
+
+  assign total_i = term_rows_i[0] + term_rows_i[1];
+  assign total_q = term_rows_q[0] + term_rows_q[1];
 
   // SATURATION
   localparam int SHIFTED_WIDTH = SUM_WIDTH - 5;
