@@ -63,3 +63,8 @@ stage1_subset,rsse_tile,8e3182f+work,3,clock tree,-0.070,-0.331,0.076,0.003,,,34
 stage1_halves,rsse_tile,8e3182f+work,3,clock tree,-0.181,-2.495,0.073,0.002,,,33941,840.00 x 840.00,72,subset copy + compare one in the carry row + one-hot kept tap select + kept early halves in the corrected sample; history -0.181 ns; compare 0.184 ns; multiples -0.049 ns; reverted
 stage1_onehot,rsse_tile,8e3182f+work,3,clock tree,-0.133,-0.431,0.074,-0.033,,,33865,840.00 x 840.00,72,subset copy + compare + one-hot kept tap select; select ends in sg13g2_nand4_1 driving 36 fF; compare 0.167 ns; multiples 0.014 ns; reverted
 stage1_compare,rsse_tile,8e3182f+work,3,clock tree,-0.405,-6.993,0.075,-0.001,,,33935,840.00 x 840.00,73,compare change alone; compare family 0.021 ns; history -0.405 ns and multiples -0.372 ns moved by synthesis and placement although untouched; reverted
+recompute_base,rsse_recompute,dc74b93,3,synthesis,3.257,0,,,,,6408,,,unit alone with ideal wires at slow; worst part_sample_i[0] to total_i[18] 3.602 ns through the tree and the ripple add
+recompute_base_L6,rsse_recompute,dc74b93,6,synthesis,2.990,0,,,,,9702,,,unit alone with ideal wires at slow; worst part_row_i[46] to total_i[16] 3.855 ns
+recompute_rows,rsse_recompute,e3c7303,3,synthesis,4.208,0,,,,,6613,,,tree rows registered and added before the saturation; worst now the product select tap_q[39] to part_row_i[26] 2.621 ns; tree 1.89 ns; add and saturation 2.43 ns
+recompute_rows_L6,rsse_recompute,e3c7303,6,synthesis,4.086,0,,,,,9504,,,as recompute_rows; product select 2.74 ns; tree 2.25 ns; add and saturation 2.69 ns
+recompute_total,rsse_recompute,e3c7303+work,3,synthesis,4.546,0,,,,,6816,,,separate total register in place of one alignment stage; add 2.04 ns; 638 flip-flops against 630; not kept
