@@ -118,8 +118,9 @@ We also built the variant with a separate ``total`` register after the
 add, which takes one alignment stage (``recompute_total``, ``FB_TAPS`` = 3).
 Its add reads 2.04 ns and its saturation 1.34 ns, but it needs 638
 flip-flops and 85,137 um2. The add and the saturation fit in one cycle with
-4.4 ns to spare, so the version with fewer registers was kept. Ending the tree in ``rsse_prefix_adder`` was
-not built, since the register move was possible.
+4.4 ns to spare, so the version with fewer registers was kept. Ending the
+tree in ``rsse_prefix_adder`` was not built, since the register move was
+possible.
 
 Tests
 -----
