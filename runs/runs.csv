@@ -72,3 +72,8 @@ tile_cts_7,rsse_tile,43796bf,3,clock tree,-3.420,-95.36,0.189,0.002,,,34278,840.
 tile_route_6d,rsse_tile,be6c444,3,global route (failed),,,,,27927,,34278,840.00 x 840.00,,tile_cts_7 with the buffer chains kept: 27927 overflows (20977 Metal3) in the ring round the blockage; reverted to tile_route_6's floorplan and tree
 top_grt_9,rsse_top,22b6609,3,global route (outline not frozen; superseded),-0.986,-187.6,0.112,0.050,0,,25367,2908.71 x 1939.14,,die from the outline script (not the frozen one); five-tap LMS; tile views of tile_cts_6 after its tree (estimates); edge cells; core reset tree; clock checks; 530 tile diodes; recovery +2.11 ns at slow; removal +0.37 ns at fast; tile clock pins 0.007 ns apart; 33 slew and 4 capacitance pins; figures are global-route estimates after the hold repair
 top_grt_10,rsse_top,dfa7482,3,global route,-1.875,-219.7,0.056,-0.176,0,,25367,2857.68 x 1905.12,,top_grt_9 at the frozen outline (cells 51.7% of the column's free area): 0 overflows; recovery +2.28 ns at slow; removal +0.34 ns at fast; tile clock pins 0.007 ns apart; 55 slew and 27 capacitance pins; figures are global-route estimates after the hold repair; tile views of tile_cts_6 (estimates)
+recompute_base,rsse_recompute,dc74b93,3,synthesis,3.257,0,,,,,6408,,,unit alone with ideal wires at slow; worst part_sample_i[0] to total_i[18] 3.602 ns through the tree and the ripple add
+recompute_base_L6,rsse_recompute,dc74b93,6,synthesis,2.990,0,,,,,9702,,,unit alone with ideal wires at slow; worst part_row_i[46] to total_i[16] 3.855 ns
+recompute_rows,rsse_recompute,e3c7303,3,synthesis,4.208,0,,,,,6613,,,tree rows registered and added before the saturation; worst now the product select tap_q[39] to part_row_i[26] 2.621 ns; tree 1.89 ns; add and saturation 2.43 ns
+recompute_rows_L6,rsse_recompute,e3c7303,6,synthesis,4.086,0,,,,,9504,,,as recompute_rows; product select 2.74 ns; tree 2.25 ns; add and saturation 2.69 ns
+recompute_total,rsse_recompute,e3c7303+work,3,synthesis,4.546,0,,,,,6816,,,separate total register in place of one alignment stage; add 2.04 ns; 638 flip-flops against 630; not kept
