@@ -102,6 +102,26 @@ paths read before routing), in the column of the TopMetal1 strap at
 The flow is back at ``tile_route_6``'s floorplan and tree, and up to 30
 overflows pass to the detailed router (``TILE_MAX_OVERFLOW``).
 
+Tile: detailed route
+--------------------
+
+``tile_route_6c`` (flow of 5c46421) replays ``tile_route_6a``'s global
+route exactly (21 overflows, the same slack) and routes on 8 threads.
+Violations after each iteration: 8,393, 2,088, 1,188, 943, 841, 789, 677,
+600, 551, 496, 425, 379, 353, 333, 310, 800, 452, 361, 340, 225, 225, 224,
+204, 637, 272, 189, 135, 127, 123, then 46 antenna violations and a new
+round. The fourth pass's tile
+reached 0 in 81 minutes from 14,434; this one falls by about 7% an
+iteration from the 2,088 of its first. After the stage's 30 iterations it
+stood at 123 against the 10 that may pass to the ECO, and its antenna round
+had begun another detailed route; we stopped it there, at the landing. The
+tile of this pass has no routed database.
+
+Excerpts: ``runs/excerpts/tile_cts_6_timing.txt`` (the worst path of each
+recursion section after the tree, from ``flow/rsse_tile/timing.tcl``) and
+``runs/excerpts/tile_route_6c_grt.txt`` (the congestion table and the worst
+paths on global-route parasitics, from the stage's own report).
+
 Top: global route on the tile's early views
 -------------------------------------------
 
@@ -123,8 +143,43 @@ outline, where the cells fill 51.7% of the column's free area, and
 - 33 pins over the slew limit (worst an SRAM address pin, 1.195 ns against
   0.595 ns) and 4 over the capacitance limit.
 
-The top was run again at the frozen outline (``top_grt_10``); its state at
-the landing is in the README.
+``top_grt_10`` runs it again at the frozen outline:
+
+- Global route: 0 overflows (Metal5 at 10.5% of its tracks).
+- Setup at slow -1.875 ns, TNS -219.7 ns; hold +0.056 ns at slow and
+  -0.176 ns at fast after the hold repair.
+- Recovery +2.28 ns at slow, removal +0.34 ns at fast.
+- Tile clock pins 0.007 ns apart at slow.
+- 55 pins over the slew limit (worst the pending configuration's clock
+  gate, 3.78 ns against 2.51 ns) and 27 over the capacitance limit.
+
+So the frozen outline costs about 0.9 ns of setup against ``top_grt_9``.
+Excerpt: ``runs/excerpts/top_grt_10.txt``.
+
+Top: detailed route
+-------------------
+
+``top_route_10`` routes ``top_grt_10`` on 8 threads, 20 iterations.
+Violations after each: 16,690, 3,412, 3,182, 239, 160, 154, 153, 151, 144,
+144, 132, 118, 118, 111, 98, 76, 75, 296, 104, 77, 54. The fourth pass had 509 after its
+third iteration, against 239 here: no shuffle net enters the cluster centre
+now. Of the 54 left, 44 are shorts, 42 of them on Metal4 between top
+signals and VDD or VSS over the SRAM pairs (``u_recompute`` rows and
+multiples, reset tree nets), and 9 are Metal spacing.
+
+The filled database's final report extracts with the flow's nominal rules.
+Read by ``flow/rsse_top/timing.tcl`` on that extraction (nominal, not
+sign-off's 1.12 scaling; the tile still by its early views):
+
+- Setup at slow -2.921 ns, TNS -95.6 ns. The worst endpoints are
+  ``u_input.slot_q`` from the south sample pins (2.9 ns input delay). Hold
+  -0.390 ns at slow and -0.222 ns at fast.
+- Recovery +3.03 ns at slow, removal +0.25 ns at fast.
+- Tile clock pins 0.001 ns apart at slow.
+- 166 pins over the slew limit (worst ``cluster_driver_57/A``, 4.76 ns) and
+  51 over the capacitance limit.
+
+No GDS: the top's GDS merges the routed tile's.
 
 Not run
 -------
@@ -136,3 +191,4 @@ Not run
 - ``make handoff`` ran on the fourth pass's databases only
   (``runs/2026-12-25_handoff.rst``).
 - No release run from a clean clone.
+- CI (``.ci/run``) on a clean clone of a78bdf1 passed in 17.7 minutes.
