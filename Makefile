@@ -8,7 +8,9 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+# The flow's stages of one make call run in order: under -j, its do- targets
+# would run side by side on each other's databases.
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile
 
 # Command-line settings and tool versions enter every stage's key.
 OVERRIDES := $(foreach name,$(sort $(.VARIABLES)),$(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
@@ -152,7 +154,7 @@ $(TILE_WORK)/eco_route.done: $(TILE_KEYS)/eco.key $(TILE_WORK)/final.done
 	ECO_INPUT=$(TILE_RESULTS)/6_final.odb RESULTS_DIR=$(TILE_FINAL) RCX_RULES=$(RCX_RULES) \
 	  openroad -no_splash -exit -threads 8 flow/rsse_tile/eco_extract.tcl > $(TILE_WORK)/logs/ihp-sg13g2/rsse_tile/eco/6_0_extract.log 2>&1 \
 	  || { tail -20 $(TILE_WORK)/logs/ihp-sg13g2/rsse_tile/eco/6_0_extract.log; exit 1; }
-	ECO_INPUT=$(TILE_RESULTS)/6_final.odb RESULTS_DIR=$(TILE_FINAL) \
+	ECO_INPUT=$(TILE_RESULTS)/6_final.odb ROUTE_DRC=$(TILE_REPORTS)/5_route_drc.rpt RESULTS_DIR=$(TILE_FINAL) \
 	  REPORTS_DIR=$(TILE_WORK)/reports/ihp-sg13g2/rsse_tile/eco LEVEL_SDC=constraints/rsse_tile.sdc SIGNOFF_MODE=flow \
 	  DONT_USE_CELLS="$$($(TILE_ROUTE_FLOW) -s print-DONT_USE_CELLS | sed 's/^DONT_USE_CELLS: //')" \
 	  FILL_CELLS="$$($(TILE_ROUTE_FLOW) -s print-FILL_CELLS | sed 's/^FILL_CELLS: //')" RCX_RULES=$(RCX_RULES) \

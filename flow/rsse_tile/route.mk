@@ -24,8 +24,12 @@ export SKIP_ANTENNA_REPAIR = 1
 
 # DETAILED ROUTING
 export POST_DETAIL_ROUTE_TCL = flow/rsse_tile/routed.tcl
-# A converging run ends well inside 30 iterations. Each antenna round costs a reroute.
+# Violations left after 30 iterations pass to the timing ECO (routed.tcl).
 export DETAILED_ROUTE_END_ITERATION = 30
+# Antennas are repaired after the timing ECO (eco_finish.tcl). Each round
+# here starts another detailed route of the whole tile: tile_route_6c's
+# first, on 46 antenna violations, began again at 2,548 violations.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # FINISHING
