@@ -79,3 +79,4 @@ recompute_rows_L6,rsse_recompute,e3c7303,6,synthesis,4.086,0,,,,,9504,,,as recom
 recompute_total,rsse_recompute,e3c7303+work,3,synthesis,4.546,0,,,,,6816,,,separate total register in place of one alignment stage; add 2.04 ns; 638 flip-flops against 630; not kept
 top_route_10,rsse_top,dfa7482,3,routed and filled (no GDS),-2.921,-95.56,-0.390,-0.222,0,54,25367,2857.68 x 1905.12,,top_grt_10 routed in 20 iterations: 16690 -> 54 violations (44 shorts; 42 Metal4 with VDD or VSS over the SRAM pairs); timing on the final report's nominal extraction with the tile's early views: worst u_input.slot_q from the south sample pins; recovery +3.03 ns; tile clock pins 0.001 ns apart; 166 slew and 51 capacitance pins; no ECO; no GDS (needs the routed tile's)
 tile_route_6c,rsse_tile,5c46421,3,detailed route (stopped),,,,,21,123,34278,840.00 x 840.00,,tile_route_6a's global route replayed exactly (21 overflows); detailed route 30 iterations: 8393 -> 123 (not monotonic: 310 then 800; 204 then 637); 46 antenna violations started a new round; stopped at the landing; limit to the ECO 10
+tile_grt_p,rsse_tile,c895e46,3,global route (failed),,,,,1695,,34278,840.00 x 840.00,,tile_route_6 with the 181 east pins after the shuffle pairs placed 7 tracks apart up to 791 um (4 tracks and 591 um before): overflow 1695 (988 Metal3; 230 vertical markers) in the south-east and north-east corners of the east band against 21; global placement pulled the results and control logic into the north-east corner; not adopted (branch pins)
