@@ -48,3 +48,38 @@ proc unroute_changed_nets {before} {
   }
   return [list $changed [dict size $touched]]
 }
+
+# CELLS AT ROUTING VIOLATIONS
+# Gives every movable standard cell within margin_um of a violation in a
+# detailed router's report one site of padding on each side, so that the
+# next legalisation opens room there. Returns the counts of violations and of
+# padded cells.
+proc pad_near_violations {report_file margin_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set report [open $report_file]
+  set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $report]]
+  close $report
+  set margin [expr {round($margin_um * $dbu)}]
+  set near {}
+  foreach {match x1 y1 x2 y2} $boxes {
+    lappend near [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+      [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+  }
+  set padded 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $near {
+      lassign $area x1 y1 x2 y2
+      if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+        dpl::set_padding_inst $inst 1 1
+        incr padded
+        break
+      }
+    }
+  }
+  return [list [llength $near] $padded]
+}

@@ -42,33 +42,8 @@ global_route -start_incremental -allow_congestion
 # they stand; the cells that move have their nets routed again below, with
 # those of the repair. On tile_route_6c's 123 violations, 145 cells were
 # padded, and the legalisation moved cells up to 45 um in that patch.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set report [open $::env(ROUTE_DRC)]
-set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $report]]
-close $report
-set margin [expr {3 * $dbu}]
-set near {}
-foreach {match x1 y1 x2 y2} $boxes {
-  lappend near [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
-    [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
-}
-set padded 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach area $near {
-    lassign $area x1 y1 x2 y2
-    if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
-      dpl::set_padding_inst $inst 1 1
-      incr padded
-      break
-    }
-  }
-}
-utl::info FLW 129 "[llength $near] routing violations passed on; $padded cells near them padded"
+lassign [pad_near_violations $::env(ROUTE_DRC) 3.0] violations padded
+utl::info FLW 129 "$violations routing violations passed on; $padded cells near them padded"
 detailed_placement
 
 repair_design -verbose
@@ -91,15 +66,31 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter 30 -verbose 1
-set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-utl::info FLW 125 "$violations routing violations after the ECO's detailed route"
-if {$violations > 0} {
-  write_db $::env(RESULTS_DIR)/eco-failed.odb
-  error "ECO detailed route: $violations violations"
+# Up to two more rounds follow where violations stay: the cells near them
+# are padded and legalised again, and their nets routed again.
+set drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+for {set round 0} {1} {incr round} {
+  detailed_route -output_drc $drc -droute_end_iter 30 -verbose 1
+  set report [open $drc]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  utl::info FLW 125 "$violations routing violations after the ECO's detailed route, round $round"
+  if {$violations == 0} {
+    break
+  }
+  if {$round == 2} {
+    write_db $::env(RESULTS_DIR)/eco-failed.odb
+    error "ECO detailed route: $violations violations"
+  }
+  set before [cell_states]
+  global_route -start_incremental -allow_congestion
+  lassign [pad_near_violations $drc 3.0] violations padded
+  detailed_placement
+  check_placement -verbose
+  lassign [unroute_changed_nets $before] changed unrouted
+  utl::info FLW 129 "round [expr {$round + 1}]: $padded cells near $violations violations padded; $changed cells moved, $unrouted nets routed again"
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_[expr {$round + 1}].rpt
 }
 # Antenna repair and fill follow in eco_finish.tcl, in a session of its own:
 # in this one, the antenna repair's reroute took the incremental route's
