@@ -105,7 +105,22 @@ left to take. Each of these changes to spread that traffic made it worse:
   (0.46 against 0.77 elsewhere after global placement): the post-tree
   repair then lost 3.1 ns when its buffer chains were removed
   (``tile_cts_7``), and with the chains kept global route left 27,927
-  overflows in the ring round the blockage (``tile_route_6d``).
+  overflows in the ring round the blockage (``tile_route_6d``);
+* the 181 east pins after the shuffle pairs 7 tracks apart, up to 791 um
+  (``tile_grt_p``): global placement drew the result and control logic
+  into the north-east corner, and global route left 1,695 overflows (988
+  on Metal3) in both corners of the east edge.
+
+With the pins as they are, detailed routing of ``tile_route_6c`` stopped at
+123 violations after 30 iterations, all Metal2 to Metal4 shorts and
+spacing in one 40 um x 80 um patch beside the broadcast pins (``bc_r_i``,
+``bc_r_q``, ``bc_tap_i``), 5 um to 17 um east of the last TopMetal1 strap,
+where the pins' escapes meet the first buffers of the broadcast, reset and
+scan-enable trees. The routing stage now passes such violations to the
+timing ECO (``routed.tcl``, at most 200), which gives every cell within
+3 um of one a site of padding on each side and legalises before its repair
+(145 cells on ``tile_route_6c``'s report), and routes the moved cells' nets
+again with its own.
 
 Each output lies beside the input of the same bit. In the mirrored neighbour
 that input sits one pitch away, so every shuffle and feedthrough wire crosses
