@@ -1,0 +1,62 @@
+Sixth pass: routing the tile, and the top on its views
+======================================================
+
+The fifth pass left the tile unrouted: ``tile_route_6c``'s detailed route
+stopped at 123 violations after 30 iterations. This pass finds where they
+lie, tries one change to the pin plan, and passes the last violations to the
+timing ECO. The top's fixes on the tile's early views are in
+``runs/2026-12-25_top_fix.rst``.
+
+Tile: where the violations lie
+------------------------------
+
+``tile_route_6c``'s report after iteration 30 (``5_route_drc.rpt``) holds
+93 shorts and 30 Metal spacing markers, all but two in x 760 um to 800 um,
+y 240 um to 330 um, most of them on Metal2. Read on the placed database
+(``5_1_grt.odb``):
+
+- The east pins there are ``bc_start``, ``bc_null``, ``bc_r_i``,
+  ``bc_r_q`` and ``bc_tap_i``, 1.68 um apart on Metal3.
+- The last TopMetal1 strap stands at x = 769.6 um. Its via stacks block
+  Metal2 to Metal4 at every row, and global route's 21 overflows lie in its
+  column (``congestion.rpt``).
+- Between x 740 um and 840 um, y 240 um to 340 um, the repair's buffers
+  include 29 port buffers and 40 ``sg13g2_buf_8`` and 76 ``sg13g2_buf_1``
+  tree buffers, 37 of them on the ``rst_n`` and ``scan_en`` trees.
+- Cells fill 80% to 100% of the rows in 60 um bins over the east band, and
+  about 75% of the core over the whole tile after the tree (510,000 um2 of
+  679,536 um2).
+
+Tile: east pins over the whole edge (``tile_grt_p``)
+----------------------------------------------------
+
+Branch ``pins`` (c895e46): the 181 pins after the shuffle pairs placed pin by
+pin 7 tracks apart on Metal3 tracks, up to 791 um, against 4 tracks and
+591 um before. Placed and routed globally from the floorplan:
+
+- The first attempt placed pins off the 5 nm grid and stopped the router's
+  pin access (``DRT-0416 Term bc_null contains offgrid pin shape``); the
+  pins now sit on tracks.
+- A second attempt ran ``make -j2``, and the flow's ``3_2_place_iop`` read
+  a stale ``3_1_place_gp_skip_io.odb`` beside ``3_1``. The Makefile now
+  runs the flow's stages of one call in order (``-j1``).
+- Global route: 1,695 overflows (988 on Metal3, 344 Metal2, 363 Metal4)
+  in both corners of the east edge, against 21. Global placement drew the
+  result and control logic into the north-east corner.
+
+Not adopted.
+
+Tile: the last violations to the ECO
+------------------------------------
+
+The routing stage keeps ``tile_route_6c``'s placement and global route and
+now passes up to 200 violations to the timing ECO (``routed.tcl``). The ECO
+(``flow/rsse_tile/eco.tcl`` with ``pad_near_violations`` in
+``flow/lib/eco.tcl``) gives each cell within 3 um of a violation a site of
+padding on each side and legalises before its repair; on
+``tile_route_6c``'s report that pads 145 cells, and legalisation moves cells
+up to 45 um in that patch. The moved cells' nets are routed again with the
+repair's. Where violations stay after the ECO's detailed route, it pads and
+legalises again for up to two more rounds. The routing stage no longer runs
+antenna rounds: each started another whole detailed route, and the ECO's
+finishing step repairs antennas.
