@@ -21,7 +21,7 @@ y 240 um to 330 um, most of them on Metal2. Read on the placed database
   Metal2 to Metal4 at every row, and global route's 21 overflows lie in its
   column (``congestion.rpt``).
 - Between x 740 um and 840 um, y 240 um to 340 um, the repair's buffers
-  include 29 port buffers and 40 ``sg13g2_buf_8`` and 76 ``sg13g2_buf_1``
+  include 30 port buffers and 40 ``sg13g2_buf_8`` and 76 ``sg13g2_buf_1``
   tree buffers, 37 of them on the ``rst_n`` and ``scan_en`` trees.
 - Cells fill 80% to 100% of the rows in 60 um bins over the east band, and
   about 75% of the core over the whole tile after the tree (510,000 um2 of
