@@ -130,9 +130,11 @@ $(TILE_WORK)/grt.done: $(TILE_KEYS)/route.key $(TILE_WORK)/cts.done
 	$(TILE_ROUTE_FLOW) do-5_1_grt
 	touch $@
 
-# A detailed route that has not ended in two hours does not converge.
+# A detailed route that has not ended in three hours does not converge. Its
+# 30 iterations took 113 minutes on an idle machine (tile_route_6c) and more
+# than two hours beside other runs (tile_route_7).
 $(TILE_WORK)/route.done: $(TILE_WORK)/grt.done
-	timeout 7200 $(TILE_ROUTE_FLOW) do-5_2_route
+	timeout 10800 $(TILE_ROUTE_FLOW) do-5_2_route
 	$(TILE_ROUTE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
