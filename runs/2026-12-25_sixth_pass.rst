@@ -60,3 +60,44 @@ repair's. Where violations stay after the ECO's detailed route, it pads and
 legalises again for up to two more rounds. The routing stage no longer runs
 antenna rounds: each started another whole detailed route, and the ECO's
 finishing step repairs antennas.
+
+Tile: detailed route (``tile_route_7``)
+---------------------------------------
+
+The routing stage of 78bc949 on ``tile_route_6``'s placement and tree (flow
+of 5c46421 up to the tree). Global route replays ``tile_route_6a`` exactly
+(21 Metal3 overflows), and so does the detailed route on 8 threads: 17,500
+violations after the first iteration, 8,393 after the third, 123 after the
+30th, at the same places as ``tile_route_6c``::
+
+    [INFO FLW-0121] 123 routing violations, at most 200 pass to the ECO
+
+Beside the top's runs and CI the 30 iterations took 2 h 20 min; the stage's
+two-hour limit would have stopped the router in iteration 27, so its
+``timeout`` was stopped by hand and the stage's last steps (filler cells,
+``5_route``) run by hand on the router's database. The limit is now three
+hours.
+
+Tile: timing ECO (``tile_eco_11``)
+----------------------------------
+
+On the routed tile extracted as sign-off extracts it, setup at slow reads
+-1.95 ns (738 endpoints; worst ``multiple_i[103]``, a tap multiple) and hold
++0.02 ns.
+
+- The first run padded 145 cells near the 123 violations and legalised
+  (cells moved up to 45 um in that patch, and 127.5 um for one input diode
+  at the edge), then stopped in setup repair on the moved cells' stale
+  global routes::
+
+      [ERROR RSZ-0074] Failed to build tree from global routes for pin '_58763_/Y' and net '_13211_' at grid (176400, 298800): found route to 1 pins, expected 2
+
+  The moved cells' nets now get global routes again before the repair.
+- The second run repaired setup to -0.463 ns on the repair's own count with
+  its 0.10 ns margin (101 endpoints, TNS -2.1 ns; worst
+  ``state_register[93]``) by 624 upsized cells and 626 pin swaps. It
+  inserted no buffer: 1,001 of its buffering moves failed
+  (``RSZ-0075 makeBufferedNet failed``). Hold: 14 endpoints inside the
+  0.03 ns margin, worst +0.018 ns.
+- 3,061 cells changed and 5,197 nets were routed again. The ECO's detailed
+  route began at 24,054 violations and 12,259 after its second iteration.
