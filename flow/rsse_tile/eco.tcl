@@ -45,6 +45,11 @@ global_route -start_incremental -allow_congestion
 lassign [pad_near_violations $::env(ROUTE_DRC) 3.0] violations padded
 utl::info FLW 129 "$violations routing violations passed on; $padded cells near them padded"
 detailed_placement
+# The moved cells' nets get global routes again before the repair, which
+# builds its buffer trees from them: on stale routes it stopped with
+# RSZ-0074 (found route to 1 pins, expected 2) in tile_eco_11's first run.
+global_route -end_incremental -allow_congestion
+global_route -start_incremental -allow_congestion
 
 repair_design -verbose
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 -verbose

@@ -188,9 +188,13 @@ Open (each in `signoff/pending` where sign-off judges it):
   extraction setup reads -2.921 ns (south sample inputs), hold -0.390 ns,
   166 slew pins (`top_route_10`, tile by its early views). No ECO, GDS or sign-off of the
   fifth pass: they need the routed tile's views and GDS.
-- Shift mode: `rst_n` to `ring_out` through a ring register's asynchronous
-  clear misses by 3.68 ns at placement (8.78 ns at the fourth pass's
-  sign-off); it has no exception, since none has a proof yet.
+- Shift mode: `rst_n` to `ring_out` misses by 3.68 ns at placement (8.78
+  ns at the fourth pass's sign-off). The path is combinational: the ring
+  gates its output with its reset (`ring_out = chain[0] & rst_n` in
+  `rtl/rsse_ring.sv`), and test mode bypasses the reset synchroniser, so
+  the port's 20 ns input and 20 ns output budgets leave nothing between
+  them. It has no exception, since none has a proof yet; the scan bench
+  drives `rst_n` at random during shifts on purpose (memory enables).
 - Flat recursion timing: not run on the fifth pass (no routed tile); the
   fourth pass read -3.442 ns at slow on the diagonal shuffle.
 - Reset tests (`tests/resets`): 2 of 17 runs fail. A two-state simulation
