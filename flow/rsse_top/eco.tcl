@@ -196,6 +196,8 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 147 "$destroyed signal nets lose their wires"
+source flow/rsse_top/sram_metal4.tcl
+sram_metal4_create
 file delete $::env(REPORTS_DIR)/eco_congestion.rpt
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
@@ -228,6 +230,12 @@ foreach net $kept {
   $net setDoNotTouch 1
 }
 check_placement -verbose
+set crossing [sram_metal4_guides]
+if {[llength $crossing]} {
+  write_db $::env(RESULTS_DIR)/eco-failed.odb
+  error "[llength $crossing] nets have Metal4 guides across an SRAM, such as [lrange $crossing 0 4]"
+}
+sram_metal4_destroy
 
 # DETAILED ROUTE
 filler_placement $::env(FILL_CELLS)
@@ -260,7 +268,9 @@ for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
   foreach net $kept {
     $net setDoNotTouch 0
   }
+  sram_metal4_create
   repair_antennas -iterations 3 -diode_only
+  sram_metal4_destroy
   foreach net $kept {
     $net setDoNotTouch 1
   }

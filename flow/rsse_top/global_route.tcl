@@ -31,6 +31,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# SRAM METAL4
+source flow/rsse_top/sram_metal4.tcl
+sram_metal4_create
+
 # CONGESTION LEFT TO THE DETAILED ROUTER
 # Up to TOP_MAX_OVERFLOW overflows pass on to detailed routing
 # (global_routed.tcl). The flag is reset on every call, so each call gets it.

@@ -76,3 +76,10 @@ if {$repairs} {
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
+# GUIDES OVER THE SRAMS
+set crossing [sram_metal4_guides]
+if {[llength $crossing]} {
+  error "[llength $crossing] nets have Metal4 guides across an SRAM, such as [lrange $crossing 0 4]"
+}
+sram_metal4_destroy
+
