@@ -194,5 +194,7 @@ foreach register $broadcast_registers {
   edge_place $register $middle_y
 }
 
+source flow/rsse_top/south_registers.tcl
+
 global_connect
 utl::info FLW 109 "crossing nets: $shuffle between tiles; $driven drivers, $ties tie cells and $received repeaters at the cluster's west edge; [llength $broadcast_registers] registers beside them"

@@ -2,8 +2,9 @@ source flow/lib/checks.tcl
 
 # HELD CELLS
 # crossing.tcl held the span cells and broadcast registers at the cluster's
-# west edge for global placement. They are free again, so that the repairs
-# can size them and legalisation keep them in place.
+# west edge, and the south input registers beside their pins, for global
+# placement. They are free again, so that the repairs can size them and
+# legalisation keep them in place.
 set released 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
@@ -11,6 +12,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr released
   }
 }
-utl::info FLW 151 "$released cells at the cluster's west edge released"
+utl::info FLW 151 "$released held cells released"
 
 check_placed_design $::env(LEVEL_SDC)

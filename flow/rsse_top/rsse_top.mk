@@ -30,7 +30,7 @@ $(TOP_KEYS)/floorplan.key: $(TOP_KEYS)/netlist.key flow/rsse_top/outline.py flow
 	$(content_key)
 
 $(TOP_KEYS)/place.key: $(TOP_KEYS)/floorplan.key flow/rsse_top/scan.tcl flow/rsse_top/pins.tcl flow/rsse_top/crossing.tcl \
-    flow/pins/rsse_top.south flow/rsse_top/placed.tcl flow/rsse_top/reset_tree.tcl flow/rsse_top/repair.tcl \
+    flow/pins/rsse_top.south flow/rsse_top/south_registers.tcl flow/rsse_top/placed.tcl flow/rsse_top/reset_tree.tcl flow/rsse_top/repair.tcl \
     flow/lib/checks.tcl flow/lib/placement.tcl FORCE
 	$(content_key)
 
