@@ -36,6 +36,10 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_VIEWS)/rsse_tile_fast.lib
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+# Estimates at sign-off's corner scaling (flow/lib/rc.tcl), as in the tile.
+# With the platform's nominal figures the repairs took every wire 12%
+# lighter at slow than sign-off extracts it.
+export LAYER_PARASITICS_FILE = flow/lib/rc.tcl
 export HOLD_SLACK_MARGIN = 0.05
 # The platform lets repairs swap only cells of one width. At the tree,
 # fanout chains of sg13g2_buf_1 with 0.9 ns slews then stayed as they were

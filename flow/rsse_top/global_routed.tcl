@@ -24,9 +24,16 @@ if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
   error "global route: overflow $overflow, see $::global_route_congestion_report"
 }
 
-# HOLD
-# Setup was repaired after the tree. Global-route parasitics read setup
-# worse than extraction does, so only hold is repaired here.
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# The repairs after placement and the tree see Steiner estimates, which
+# cross the SRAM pairs and the tiles as if they were open. Global routing
+# takes those nets round the pairs and through the cluster's channels: in
+# top_grt_10 each broadcast register's two branches to its row drivers,
+# about 650 um apart, ran 4 mm through the vertical channel between the
+# tiles (0.75 pF on an sg13g2_sdfrbpq_1), and routing left 166 pins over the
+# slew limit and 51 over the capacitance limit (top_route_10). Slew,
+# capacitance and setup are therefore repaired here as well, with a margin
+# for the coupling that the per-layer figures leave out, then hold.
 # The incremental router follows the edits from its start, so it starts first.
 # With many overflows left, the estimate follows detours that detailed
 # routing will not take (hold -3.25 ns at slow after 50 rounds with 2,010
@@ -35,13 +42,16 @@ if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
 set repairs [expr {$overflow <= 100}]
 if {$repairs} {
   global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  global_connect
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
   top_summary
 } else {
-  utl::warn FLW 141 "hold repair left out: global route overflow $overflow"
+  utl::warn FLW 141 "repair left out: global route overflow $overflow"
 }
 
 # ANTENNAS
@@ -82,4 +92,3 @@ if {[llength $crossing]} {
   error "[llength $crossing] nets have Metal4 guides across an SRAM, such as [lrange $crossing 0 4]"
 }
 sram_metal4_destroy
-
