@@ -31,9 +31,12 @@ if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
 # top_grt_10 each broadcast register's two branches to its row drivers,
 # about 650 um apart, ran 4 mm through the vertical channel between the
 # tiles (0.75 pF on an sg13g2_sdfrbpq_1), and routing left 166 pins over the
-# slew limit and 51 over the capacitance limit (top_route_10). Slew,
-# capacitance and setup are therefore repaired here as well, with a margin
-# for the coupling that the per-layer figures leave out, then hold.
+# slew limit and 51 over the capacitance limit (top_route_10). Slew and
+# capacitance are therefore repaired here as well, with a margin for the
+# coupling that the per-layer figures leave out, then hold. Setup repair
+# here stayed 300 iterations on one of its 576 endpoints without gain
+# (top_grt_11, 8 minutes), so setup is left to the ECO on extracted
+# parasitics.
 # The incremental router follows the edits from its start, so it starts first.
 # With many overflows left, the estimate follows detours that detailed
 # routing will not take (hold -3.25 ns at slow after 50 rounds with 2,010
@@ -43,7 +46,6 @@ set repairs [expr {$overflow <= 100}]
 if {$repairs} {
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20 -verbose
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   global_connect
   detailed_placement
