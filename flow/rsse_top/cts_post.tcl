@@ -138,6 +138,42 @@ for {set pass 0} {$pass < 8} {incr pass} {
 }
 global_connect
 
+# CLOCK GATE ROOTS
+# Every clock gate is sg13g2_slgcp_1, the kit's only one, and the tree puts
+# a gated branch's root buffer at its registers' centre, up to 550 um from
+# the gate and on the far side of an SRAM pair. In top_route_10
+# u_survivor_x.u_row_gate drove 0.177 pF to its root, 1.08 ns with a
+# 1.12 ns slew, and that branch's late clock made the worst hold paths after
+# routing (-0.390 ns at slow, scan data from other branches). Each gate's
+# root buffer therefore stands beside the gate and drives the long wire
+# itself.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [clock_loads $net]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$root getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set row [row_at $block [$box xMax] [$box yMin]]
+  if {$row eq "NULL"} {
+    continue
+  }
+  place_in_row $root $row [$box xMax] PLACED
+  incr moved
+}
+utl::info FLW 154 "$moved clock gate roots moved beside their gates"
+
 # TILE CLOCK BRANCH
 # The four tile clock pins face the cluster centre, where the channels cross.
 # One buffer there drives them over stubs of equal length. Repeaters in the
