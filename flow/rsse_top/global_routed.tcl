@@ -48,7 +48,10 @@ if {$repairs} {
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   global_connect
-  detailed_placement
+  # The repair buffers a net along its global route, which crosses the
+  # tiles and their channels, and 76 buffers stood beyond the default
+  # window from the nearest row (DPL-0036, top_grt_12).
+  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
   global_route -end_incremental
   estimate_parasitics -global_routing
   top_summary
