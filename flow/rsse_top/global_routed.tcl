@@ -50,8 +50,9 @@ if {$repairs} {
   global_connect
   # The repair buffers a net along its global route, which crosses the
   # tiles and their channels, and 76 buffers stood beyond the default
-  # window from the nearest row (DPL-0036, top_grt_12).
-  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+  # window from the nearest row (DPL-0036, top_grt_12). The window is the
+  # placement stage's (config.mk), whose setting this stage does not get.
+  detailed_placement -max_displacement {2000 2000}
   global_route -end_incremental
   estimate_parasitics -global_routing
   top_summary
