@@ -24,19 +24,14 @@ if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
   error "global route: overflow $overflow, see $::global_route_congestion_report"
 }
 
-# REPAIR ON GLOBAL-ROUTE PARASITICS
-# The repairs after placement and the tree see Steiner estimates, which
-# cross the SRAM pairs and the tiles as if they were open. Global routing
-# takes those nets round the pairs and through the cluster's channels: in
-# top_grt_10 each broadcast register's two branches to its row drivers,
-# about 650 um apart, ran 4 mm through the vertical channel between the
-# tiles (0.75 pF on an sg13g2_sdfrbpq_1), and routing left 166 pins over the
-# slew limit and 51 over the capacitance limit (top_route_10). Slew and
-# capacitance are therefore repaired here as well, with a margin for the
-# coupling that the per-layer figures leave out, then hold. Setup repair
-# here stayed 300 iterations on one of its 576 endpoints without gain
-# (top_grt_11, 8 minutes), so setup is left to the ECO on extracted
-# parasitics.
+# HOLD
+# Setup was repaired after the tree. Slew, capacitance and setup repair
+# here made things worse: repair_design buffers a net along its global
+# route, over the tiles and their channels, legalisation moved those
+# buffers up to 1,851 um to the nearest rows, and setup at slow went from
+# -4.256 ns to -6.627 ns (TNS -417 to -2,453 ns, top_grt_14); setup repair
+# stayed 300 iterations on one endpoint without gain (top_grt_11). So only
+# hold is repaired here.
 # The incremental router follows the edits from its start, so it starts first.
 # With many overflows left, the estimate follows detours that detailed
 # routing will not take (hold -3.25 ns at slow after 50 rounds with 2,010
@@ -45,19 +40,35 @@ if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
 set repairs [expr {$overflow <= 100}]
 if {$repairs} {
   global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  global_connect
-  # The repair buffers a net along its global route, which crosses the
-  # tiles and their channels, and 76 buffers stood beyond the default
-  # window from the nearest row (DPL-0036, top_grt_12). The window is the
-  # placement stage's (config.mk), whose setting this stage does not get.
-  detailed_placement -max_displacement {2000 2000}
+  detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
   top_summary
 } else {
-  utl::warn FLW 141 "repair left out: global route overflow $overflow"
+  utl::warn FLW 141 "hold repair left out: global route overflow $overflow"
+}
+
+# EVERY NET AGAIN
+# An incremental route that may overflow takes gcells without capacity:
+# after top_grt_14's repair, 51 nets had Metal4 guides across the SRAMs
+# with Metal4 closed there. The full route negotiates overflow away (0 in
+# every run of this pass), so every net is routed again after the repairs,
+# and only the antenna repair's few nets are routed incrementally after it.
+file delete $::global_route_congestion_report
+global_route -congestion_report_file $::global_route_congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
+set overflow 0
+if {[file exists $::global_route_congestion_report]} {
+  set handle [open $::global_route_congestion_report]
+  foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+    incr overflow $count
+  }
+  close $handle
+}
+utl::info FLW 182 "global route after the repairs: overflow $overflow, at most $::env(TOP_MAX_OVERFLOW) pass on"
+if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
+  error "global route after the repairs: overflow $overflow"
 }
 
 # ANTENNAS
@@ -98,3 +109,5 @@ if {[llength $crossing]} {
   error "[llength $crossing] nets have Metal4 guides across an SRAM, such as [lrange $crossing 0 4]"
 }
 sram_metal4_destroy
+estimate_parasitics -global_routing
+top_summary
