@@ -1,12 +1,15 @@
 # Metal4 over an SRAM is all obstruction or supply pin (VDD!, VDDARRAY!,
-# VSS!), with 0.26 um gaps where no wire fits. The repairs' incremental
-# global routes took the supply pins for free tracks: in top_route_10 they
-# sent 10 nets upright across the pairs on Metal4, and 53 of the detailed
-# route's 54 violations lay on those nets, 39 of them shorts with the pins.
-# A Metal4 obstruction over each SRAM's outline closes the layer to every
-# global route. It goes in after the power grid, which lands its vias on
-# those pins, and out again once the guides are made, so that no supply
-# shape lies in an obstruction of the routed layout.
+# VSS!), with 0.26 um gaps where no wire fits. In top_route_10 the repairs'
+# incremental global routes, which may overflow, sent 10 nets upright
+# across the pairs on Metal4, and 53 of the detailed route's 54 violations
+# lay on those nets, 39 of them shorts with the pins. A full route kept off
+# the macros. A Metal4 obstruction over each SRAM's outline closes what
+# capacity the global router still counted there (912 of 394,418 Metal4
+# resources), and global_routed.tcl routes every net again after the
+# repairs and checks the guides. The obstruction goes in after the power
+# grid, which lands its vias on those pins, and out again once the guides
+# are made, so that no supply shape lies in an obstruction of the routed
+# layout.
 proc sram_metal4_create {} {
   set block [ord::get_db_block]
   set layer [[[ord::get_db] getTech] findLayer Metal4]
