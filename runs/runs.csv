@@ -79,3 +79,9 @@ recompute_rows_L6,rsse_recompute,e3c7303,6,synthesis,4.086,0,,,,,9504,,,as recom
 recompute_total,rsse_recompute,e3c7303+work,3,synthesis,4.546,0,,,,,6816,,,separate total register in place of one alignment stage; add 2.04 ns; 638 flip-flops against 630; not kept
 top_route_10,rsse_top,dfa7482,3,routed and filled (no GDS),-2.921,-95.56,-0.390,-0.222,0,54,25367,2857.68 x 1905.12,,top_grt_10 routed in 20 iterations: 16690 -> 54 violations (44 shorts; 42 Metal4 with VDD or VSS over the SRAM pairs); timing on the final report's nominal extraction with the tile's early views: worst u_input.slot_q from the south sample pins; recovery +3.03 ns; tile clock pins 0.001 ns apart; 166 slew and 51 capacitance pins; no ECO; no GDS (needs the routed tile's)
 tile_route_6c,rsse_tile,5c46421,3,detailed route (stopped),,,,,21,123,34278,840.00 x 840.00,,tile_route_6a's global route replayed exactly (21 overflows); detailed route 30 iterations: 8393 -> 123 (not monotonic: 310 then 800; 204 then 637); 46 antenna violations started a new round; stopped at the landing; limit to the ECO 10
+top_grt_11,rsse_top,dd50c7b+work,3,global route (stopped in the setup repair),-5.608,-494.3,-0.637,-0.385,0,,25242,2857.68 x 1905.12,,south input registers held beside their pins; Metal4 closed over the SRAMs for global routing; estimates at sign-off's RC scaling; 0 overflows after 43 rounds (11.8 min; 2.7 min in top_grt_10); figures are global-route estimates before the repair; repair_design inserted 244 buffers (setup -1.164 ns after it); setup repair then stayed 300 iterations on u_lms.p2_pair_i[33] in 8 minutes and was stopped; global route with NUM_CORES 4 (local route.mk); tile views of tile_cts_6 (estimates)
+top_grt_12,rsse_top,5ad43ea+work,3,global route failed (legalisation),-4.256,-416.7,-0.662,-0.521,0,,25242,2857.68 x 1905.12,,top_grt_11 without setup repair at global route and with each clock gate's root buffer beside its gate (155 moved); after the tree setup -0.209 ns and hold +0.043 ns at slow and +0.006 ns at fast; 0 overflows; figures are global-route estimates before the repair; repair_design 225 buffers; detailed placement then failed on 76 repair buffers over the tiles and channels (DPL-0036)
+top_grt_13,rsse_top,77eae04+work,3,global route failed (script),-4.256,-416.7,-0.662,-0.521,0,,25242,2857.68 x 1905.12,,top_grt_12 with the repair's legalisation window from DETAIL_PLACEMENT_ARGS; the routing stage does not get that variable and the script stopped on it; figures as top_grt_12
+top_grt_14,rsse_top,3b232d7+work,3,global route failed (guide check),-6.627,-2452.8,0.065,-0.306,0,,25242,2857.68 x 1905.12,,top_grt_12 with the repair's window written out; before the repair as top_grt_12 (setup -4.256 ns; 283 slew and 90 capacitance pins); repair_design on global-route parasitics (225 buffers; 20% margins) and hold repair (10 buffers; RSZ-0064 at -0.306 ns at fast); legalisation moved cells up to 1851 um (total 165122 um); after the repair setup -6.627 ns and 101 slew and 35 capacitance pins (worst wire19203/A 6.196 ns); 353 diodes; the stage then stopped on its own check: 51 nets with Metal4 guides across the SRAMs after the incremental routes
+top_grt_15,rsse_top,288f126+work,3,global route,-4.075,-665.0,-0.140,-0.123,0,,25242,2857.68 x 1905.12,,tree of top_grt_12 (setup -0.209 ns; hold +0.043 ns at slow and +0.006 ns at fast; 155 clock gate roots beside their gates; south input registers beside their pins: in_valid to u_input.slot_pol +0.474 ns after the tree); Metal4 closed over the SRAMs; first route 0 overflows after 43 rounds (15.4 min; 5.05 m); hold repair (4 buffers; -0.306 ns left at fast); every net routed again: 0 overflows (5.21 m); 349 diodes; 1 antenna net left; no Metal4 guide across an SRAM; figures are global-route estimates at sign-off's RC scaling after the antenna repair; recovery +0.34 ns at slow; 362 slew and 105 capacitance pins (worst cluster_driver_5/A 7.325 ns; bc_r_i[1] 0.982 pF); tile clock pins 0.007 ns apart; global route with NUM_CORES 4 (local route.mk)
+top_route_15,rsse_top,288f126+work,3,routed and filled (no GDS),-4.742,-583.5,-0.095,-0.243,0,2,25242,2857.68 x 1905.12,,top_grt_15 routed on 4 threads (local route.mk) in 20 iterations and 25.4 min: 9014 3641 3112 129 43 18 16 16 5 3 2 then 2 to the end; the 2 markers are one Metal4 short of net13105 with a VSS! pin 3.6 um inside u_sample_delay_x's pin edge; 20 antenna nets after routing; timing on the final report's nominal extraction with the tile's early views: in_* to u_input +0.120 ns (hold +0.240 ns); worst u_input.slot_pol to u_sample_delay_x.next_address[0] (0.51 pF on an sg13g2_o21ai_1); out_i[1] -0.901 ns; recovery +2.47 ns; tile clock pins 0.001 ns apart; 484 slew pins (256 broadcast registers and row drivers; 81 SRAM pins) and 126 capacitance pins (74 broadcast registers); no ECO; no GDS (needs the routed tile's)
