@@ -40,7 +40,7 @@ pass's top runs, which have the RTL before it.
 | coverage | 90% lines and branches | top 100% lines, 99.7% branches; tile 100%, 100% | `signoff --only coverage` (CI of this pass) |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; tile 30 of 30 | `signoff --only mutants` (CI of this pass) |
 | clock, tile | 7.27 ns at slow, 1.08 V, 125 C | fifth pass: setup -0.044 ns after the tree, -0.710 ns on stage 1 at global route (estimates at sign-off's RC scaling); fourth pass, routed and signed off: setup -1.563 ns, hold +0.035 ns | `tile_cts_6`, `tile_route_6`, `tile_eco_10` |
-| clock, top | 7.27 ns | fifth pass at global route: setup -1.875 ns, hold +0.056 ns at slow and -0.176 ns at fast, recovery +2.28 ns (estimates on the tile's early views); fourth pass at sign-off: setup -11.21 ns, recovery -10.72 ns | `top_grt_10`, `top_eco_7` |
+| clock, top | 7.27 ns | fifth pass at global route: setup -1.875 ns, hold +0.056 ns at slow and -0.176 ns at fast, recovery +2.28 ns (estimates on the tile's early views); routed after the top fixes, nominal extraction, tile by its early views: setup -4.742 ns (south inputs +0.120 ns), hold -0.095 ns at slow and -0.243 ns at fast; fourth pass at sign-off: setup -11.21 ns, recovery -10.72 ns | `top_grt_10`, `top_route_15`, `top_eco_7` |
 | tile outline | square, 58% starting utilization | 840.00 um x 840.00 um, 58.0% at the freeze; 55.9% with the feedthrough RTL | `tile_place_4`, CI floorplan check |
 | block outline | 3:2 | 2,857.68 um x 1,905.12 um (5.44 mm2) | `top_grt_10` |
 | channels between tiles | at most 20 um | 19.68 um across, 19.74 um along | top floorplan |
@@ -48,7 +48,7 @@ pass's top runs, which have the RTL before it.
 | size, top | 15,000 cells (estimate) | 25,367 logic cells (1.7 times) | synthesis of `top_grt_10` |
 | static IR drop | 3% per rail, end to end | 0.524% (VDD), 0.368% (VSS) | `make ir-sum` on `tile_eco_10` and `top_eco_7` |
 | power | reported | tile 58.96 mW, block 337.7 mW, on the bench's `workload` activity | sign-off `power` of `tile_eco_10` and `top_eco_7` |
-| routing, DRC, LVS, antennas | clean | fifth pass: top global route 0 overflows, detailed route 54 violations after 20 iterations; tile global route 21 overflows, detailed route 123 violations after 30 iterations (stopped); fourth pass at sign-off: tile clean, top 14 DRC markers, 9 LVS shorts, 24 antenna nets | `tile_route_6c`, `top_route_10`, `tile_eco_10`, `top_eco_7` |
+| routing, DRC, LVS, antennas | clean | fifth pass: top global route 0 overflows, detailed route 54 violations after 20 iterations, 2 after the top fixes (one Metal4 short at an SRAM pin edge, `top_route_15`); tile global route 21 overflows, detailed route 123 violations after 30 iterations (stopped); fourth pass at sign-off: tile clean, top 14 DRC markers, 9 LVS shorts, 24 antenna nets | `tile_route_6c`, `top_route_10`, `tile_eco_10`, `top_eco_7` |
 | flat recursion timing | positive slack | fourth pass: slow setup -3.442 ns (diagonal SE to NW, 0.610 ns of top wire); fast passes | `make flat-timing` on `tile_eco_10` and `top_eco_7` |
 
 ## Build and test
@@ -184,9 +184,17 @@ Open (each in `signoff/pending` where sign-off judges it):
   column and the cluster carries all north-south traffic, and global route
   sends some top nets through the cluster's channels (`top_grt_8`).
 - Top routing: 54 violations after 20 iterations, 42 of them Metal4 shorts
-  with the supplies over the SRAM pairs; on the final report's nominal
-  extraction setup reads -2.921 ns (south sample inputs), hold -0.390 ns,
-  166 slew pins (`top_route_10`, tile by its early views). No ECO, GDS or sign-off of the
+  with the supplies over the SRAM pairs (`top_route_10`). The repairs'
+  incremental global routes had sent 10 nets across the SRAMs; the stage now
+  routes every net again after its repairs and fails on a Metal4 guide
+  across an SRAM, and `top_route_15` ended at 2 violations, one short at
+  an SRAM pin edge. The south input registers stand beside their pins
+  (-2.921 to +0.120 ns), and each clock gate's root buffer beside its gate
+  (hold at slow -0.390 to -0.095 ns). Open: setup -4.742 ns, 484 slew and
+  126 capacitance pins on nets that global route detours after placement
+  (broadcast registers and two-pin nets across a pair), and the output
+  ports at -0.901 ns (`runs/2026-12-25_top_fix.rst`, nominal extraction,
+  tile by its early views). No ECO, GDS or sign-off of the
   fifth pass: they need the routed tile's views and GDS.
 - Shift mode: `rst_n` to `ring_out` through a ring register's asynchronous
   clear misses by 3.68 ns at placement (8.78 ns at the fourth pass's
