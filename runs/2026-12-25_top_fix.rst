@@ -351,7 +351,9 @@ Open
   first route took 15 minutes, and the second route, the repairs and the
   antennas another 27 (``top_grt_10``: 3 and 3).
 
-Not run: no ECO, GDS or sign-off run (they need the routed tile), no
-``make ci`` and no ``signoff run --early`` on these changes, and no flat
-recursion report. The CI floorplan and scan check passed on
-``top_grt_12``'s placement (``check_floorplan.py``: 0 targets missed).
+Not run: no ECO, GDS or sign-off run (they need the routed tile), so the
+ECO's use of the obstruction and the guide check is untested; no
+``make ci``; no flat recursion report. The CI floorplan and scan check
+passed on ``top_grt_12``'s placement (``check_floorplan.py``: 0 targets
+missed), and ``signoff run --early`` on the top's netlist of these runs
+gave SIGNOFF PARTIAL with lock, constrained, exceptions and sdc passed.
