@@ -25,8 +25,13 @@ if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
 }
 
 # HOLD
-# Setup was repaired after the tree. Global-route parasitics read setup
-# worse than extraction does, so only hold is repaired here.
+# Setup was repaired after the tree. Slew, capacitance and setup repair
+# here made things worse: repair_design buffers a net along its global
+# route, over the tiles and their channels, legalisation moved those
+# buffers up to 1,851 um to the nearest rows, and setup at slow went from
+# -4.256 ns to -6.627 ns (TNS -417 to -2,453 ns, top_grt_14); setup repair
+# stayed 300 iterations on one endpoint without gain (top_grt_11). So only
+# hold is repaired here.
 # The incremental router follows the edits from its start, so it starts first.
 # With many overflows left, the estimate follows detours that detailed
 # routing will not take (hold -3.25 ns at slow after 50 rounds with 2,010
@@ -42,6 +47,28 @@ if {$repairs} {
   top_summary
 } else {
   utl::warn FLW 141 "hold repair left out: global route overflow $overflow"
+}
+
+# EVERY NET AGAIN
+# An incremental route that may overflow takes gcells without capacity:
+# after top_grt_14's repair, 51 nets had Metal4 guides across the SRAMs
+# with Metal4 closed there. The full route negotiates overflow away (0 in
+# every run of this pass), so every net is routed again after the repairs,
+# and only the antenna repair's few nets are routed incrementally after it.
+file delete $::global_route_congestion_report
+global_route -congestion_report_file $::global_route_congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
+set overflow 0
+if {[file exists $::global_route_congestion_report]} {
+  set handle [open $::global_route_congestion_report]
+  foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+    incr overflow $count
+  }
+  close $handle
+}
+utl::info FLW 182 "global route after the repairs: overflow $overflow, at most $::env(TOP_MAX_OVERFLOW) pass on"
+if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
+  error "global route after the repairs: overflow $overflow"
 }
 
 # ANTENNAS
@@ -76,3 +103,11 @@ if {$repairs} {
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
+# GUIDES OVER THE SRAMS
+set crossing [sram_metal4_guides]
+if {[llength $crossing]} {
+  error "[llength $crossing] nets have Metal4 guides across an SRAM, such as [lrange $crossing 0 4]"
+}
+sram_metal4_destroy
+estimate_parasitics -global_routing
+top_summary
