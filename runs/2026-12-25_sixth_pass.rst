@@ -101,3 +101,36 @@ On the routed tile extracted as sign-off extracts it, setup at slow reads
   0.03 ns margin, worst +0.018 ns.
 - 3,061 cells changed and 5,197 nets were routed again. The ECO's detailed
   route began at 24,054 violations and 12,259 after its second iteration.
+- Detailed route: 24,054, 12,259, 11,115, 8,653 and 8,344 violations after
+  five iterations in 77 minutes. The iterations took 12, 10, 8, 27 and 20
+  minutes, on about two of the eight threads (CPU time 60 min in 27 min
+  elapsed). The routing stage's own route of the same tile stood at 2,088
+  after its fourth iteration. At that rate 30 iterations do not end in the
+  session, so the run was stopped.
+
+So the tile of this pass has a routed database (``tile_route_7``, 123
+violations) and no timing ECO, GDS, views or sign-off run. The ECO's
+repair changes too much for an incremental route: 3,061 cells and 5,197
+nets, 12% of them, most in the dense east half.
+
+What the next run needs, from these figures:
+
+- Clear the 123 violations as a stage of their own after detailed routing,
+  before any timing repair, so that the ECO starts from a clean database and
+  its route has only its own nets.
+- An ECO that changes fewer cells: its setup repair stood at -1.95 ns
+  against the 0.6 ns that a global-route figure may lose (``signoff help
+  closing``), so the repair must come before detailed routing, at global
+  route, where ``tile_grt_r`` took -1.53 ns to -0.48 ns but left 72
+  overflows beside the east pins.
+- Tap multiples first: the worst path before the ECO was ``multiple_i[103]``,
+  the edge register to the registered multiples, whose nets global route
+  detours round the east pins (``tile_route_6``).
+
+Figures of this pass's top (``top_route_15``, on the tile's early views) are
+in ``runs/2026-12-25_top_fix.rst``.
+
+Pictures: ``doc/pictures/rsse_tile_route_7.png`` (the tile's placement at
+global route with its 17 overflowing gcells) and
+``doc/pictures/rsse_top_grt_15.png`` (the top at global route), drawn by
+``flow/scripts/placement_picture.py``.
