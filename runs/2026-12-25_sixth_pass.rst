@@ -118,11 +118,11 @@ What the next run needs, from these figures:
 - Clear the 123 violations as a stage of their own after detailed routing,
   before any timing repair, so that the ECO starts from a clean database and
   its route has only its own nets.
-- An ECO that changes fewer cells: its setup repair stood at -1.95 ns
-  against the 0.6 ns that a global-route figure may lose (``signoff help
-  closing``), so the repair must come before detailed routing, at global
-  route, where ``tile_grt_r`` took -1.53 ns to -0.48 ns but left 72
-  overflows beside the east pins.
+- An ECO that changes fewer cells: on sign-off's extraction the routed
+  tile reads -1.95 ns, worse than the -1.53 ns of the global-route
+  estimates (``tile_route_6``), so most of the repair must come before
+  detailed routing, at global route, where ``tile_grt_r`` took -1.53 ns to
+  -0.48 ns but left 72 overflows beside the east pins.
 - Tap multiples first: the worst path before the ECO was ``multiple_i[103]``,
   the edge register to the registered multiples, whose nets global route
   detours round the east pins (``tile_route_6``).
