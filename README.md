@@ -12,23 +12,30 @@ delay SRAMs, the soft-sample recompute, a delayed LMS channel estimator with
 five taps per polarization trained against a look-ahead Gold reference, and
 a register ring.
 
-![rsse_top at global route: SRAM column, top logic and the 2 x 2 tile cluster](doc/pictures/rsse_top_grt.png)
+![rsse_top at global route: SRAM column, top logic and the 2 x 2 tile cluster](doc/pictures/rsse_top_grt_15.png)
 
-`rsse_top` at global route (`top_grt_10`): the SRAM column on the west, the
-top's logic, the edge cells at the cluster's west edge, and the four tiles
-with their 20 um channels.
+`rsse_top` at global route (`top_grt_15`, on the tile's early views): the
+SRAM column on the west, the top's logic, the edge cells at the cluster's
+west edge, and the four tiles with their 20 um channels. Drawn by
+`flow/scripts/placement_picture.py`.
 
-The design is **not signed off**. The fifth pass brings the cluster wiring
+The design is **not signed off**. The fifth pass brought the cluster wiring
 of the amended plan: a feedthrough in each tile for the diagonal shuffle, every
 tile pin on a channel edge, tile ports loaded and driven as the top drives
 them, five LMS taps, parasitic estimates at sign-off's RC scaling, and the
-top's edge cells, reset tree and clock checks. Neither level of this pass
-has a whole sign-off run yet. The last whole runs are those of the fourth
-pass (RTL of 8fe03f2): `tile_eco_10` and `top_eco_7`, both SIGNOFF OPEN.
-Figures name their runs, and `runs/runs.csv` gives the commit of each
-(`runs/2026-12-25_fifth_pass.rst` and the earlier records in `runs/`). The
+top's edge cells, reset tree and clock checks. The sixth pass routed the
+tile to 123 violations (`tile_route_7`); its timing ECO read -1.95 ns on
+sign-off's extraction and its detailed route did not converge
+(`tile_eco_11`, stopped). The top, on the tile's early views, routed to 2
+violations (`top_route_15`). Neither level of these passes has a whole
+sign-off run. The last whole runs are those of the fourth pass (RTL of
+8fe03f2): `tile_eco_10` and `top_eco_7`, both SIGNOFF OPEN. Figures name
+their runs, and `runs/runs.csv` gives the commit of each
+(`runs/2026-12-25_sixth_pass.rst`, `runs/2026-12-25_top_fix.rst`,
+`runs/2026-12-25_fifth_pass.rst` and the earlier records in `runs/`). The
 recompute change (`runs/2026-12-25_recompute.rst`) came after the fifth
-pass's top runs, which have the RTL before it.
+pass's top runs; `top_route_15` has it. The tile's RTL is that of 8e3182f
+in every run of both passes.
 
 ## Targets and results
 
@@ -39,7 +46,7 @@ pass's top runs, which have the RTL before it.
 | bit-exact to the model | every output bit, every cycle | 11 of 11 runs; 20 of 20 from random starts | `signoff --only bench`, `tests/random_start` (CI of this pass) |
 | coverage | 90% lines and branches | top 100% lines, 99.7% branches; tile 100%, 100% | `signoff --only coverage` (CI of this pass) |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; tile 30 of 30 | `signoff --only mutants` (CI of this pass) |
-| clock, tile | 7.27 ns at slow, 1.08 V, 125 C | fifth pass: setup -0.044 ns after the tree, -0.710 ns on stage 1 at global route (estimates at sign-off's RC scaling); fourth pass, routed and signed off: setup -1.563 ns, hold +0.035 ns | `tile_cts_6`, `tile_route_6`, `tile_eco_10` |
+| clock, tile | 7.27 ns at slow, 1.08 V, 125 C | setup -0.044 ns after the tree, -0.710 ns on stage 1 at global route (estimates at sign-off's RC scaling); routed, on sign-off's extraction: setup -1.95 ns (tap multiples), hold +0.02 ns; fourth pass, routed and signed off: setup -1.563 ns, hold +0.035 ns | `tile_cts_6`, `tile_route_6`, `tile_eco_11`, `tile_eco_10` |
 | clock, top | 7.27 ns | fifth pass at global route: setup -1.875 ns, hold +0.056 ns at slow and -0.176 ns at fast, recovery +2.28 ns (estimates on the tile's early views); routed after the top fixes, nominal extraction, tile by its early views: setup -4.742 ns (south inputs +0.120 ns), hold -0.095 ns at slow and -0.243 ns at fast; fourth pass at sign-off: setup -11.21 ns, recovery -10.72 ns | `top_grt_10`, `top_route_15`, `top_eco_7` |
 | tile outline | square, 58% starting utilization | 840.00 um x 840.00 um, 58.0% at the freeze; 55.9% with the feedthrough RTL | `tile_place_4`, CI floorplan check |
 | block outline | 3:2 | 2,857.68 um x 1,905.12 um (5.44 mm2) | `top_grt_10` |
@@ -48,7 +55,7 @@ pass's top runs, which have the RTL before it.
 | size, top | 15,000 cells (estimate) | 25,367 logic cells (1.7 times) | synthesis of `top_grt_10` |
 | static IR drop | 3% per rail, end to end | 0.524% (VDD), 0.368% (VSS) | `make ir-sum` on `tile_eco_10` and `top_eco_7` |
 | power | reported | tile 58.96 mW, block 337.7 mW, on the bench's `workload` activity | sign-off `power` of `tile_eco_10` and `top_eco_7` |
-| routing, DRC, LVS, antennas | clean | fifth pass: top global route 0 overflows, detailed route 54 violations after 20 iterations, 2 after the top fixes (one Metal4 short at an SRAM pin edge, `top_route_15`); tile global route 21 overflows, detailed route 123 violations after 30 iterations (stopped); fourth pass at sign-off: tile clean, top 14 DRC markers, 9 LVS shorts, 24 antenna nets | `tile_route_6c`, `top_route_10`, `tile_eco_10`, `top_eco_7` |
+| routing, DRC, LVS, antennas | clean | fifth and sixth passes: top global route 0 overflows, detailed route 54 violations after 20 iterations, 2 after the top fixes (one Metal4 short at an SRAM pin edge, `top_route_15`); tile global route 21 overflows, detailed route 123 violations after 30 iterations, passed to the ECO, whose own detailed route stood at 8,344 after five iterations (stopped); fourth pass at sign-off: tile clean, top 14 DRC markers, 9 LVS shorts, 24 antenna nets | `tile_route_7`, `tile_eco_11`, `top_route_10`, `top_route_15`, `tile_eco_10`, `top_eco_7` |
 | flat recursion timing | positive slack | fourth pass: slow setup -3.442 ns (diagonal SE to NW, 0.610 ns of top wire); fast passes | `make flat-timing` on `tile_eco_10` and `top_eco_7` |
 
 ## Build and test
@@ -63,9 +70,9 @@ model, the four-state X check (300 cycles after each reset), the bench from
 both levels, the tile through global placement with `signoff run --early`
 and the floorplan and scan check (which asserts every port's edge and is
 seen to fail on a moved pin), and the top's synthesis with
-`signoff run --early` on its netlist. `.ci/run` on a clean clone of a78bdf1
-passed in 17.7 minutes on this machine, while two place-and-route runs
-shared it.
+`signoff run --early` on its netlist. `.ci/run` on a clean clone of d6c2da0
+passed in 21.7 minutes on this machine, beside the tile's detailed route
+and the top's global route.
 
 Stages, each saving its database under `build/` and rerun only when the
 content of its inputs changes:
@@ -161,7 +168,9 @@ Closed:
   seen to fail on bad inputs (fourth pass).
 
 Open (each in `signoff/pending` where sign-off judges it):
-- Tile setup at slow. Stage 1 of the recursion is full at the tree: the
+- Tile setup at slow: -1.95 ns on sign-off's extraction of the routed tile
+  (738 endpoints, worst a tap multiple; `tile_eco_11`), before the ECO's
+  repair. Stage 1 of the recursion is full at the tree: the
   post-tree repair asks 0.40 ns of margin and stops at -0.044 ns, global
   route reads -0.710 ns on stage 1 and -1.533 ns on the tap multiples, whose
   nets global route detours round the east pins (`tile_route_6`). Setup
@@ -171,10 +180,17 @@ Open (each in `signoff/pending` where sign-off judges it):
   about 0.4 ns between runs, so a gain must be larger than that to show.
   The fourth pass's routed tile signed off at -1.563 ns (`tile_eco_10`).
 - Tile routing. All of the tile's traffic enters its south-east quadrant,
-  and global route leaves 5 to 21 single Metal3 overflows there; three
-  changes to spread it made it worse (`doc/floorplan.rst`, Pins). The
-  detailed route of `tile_route_6c` fell from 8,393 to 123 violations in its
-  30 iterations, against the 10 that may pass to the ECO, and was stopped.
+  and global route leaves 5 to 21 single Metal3 overflows there; four
+  changes to spread it made it worse, the last the east pins spread over
+  the whole edge (1,695 overflows, `tile_grt_p`; `doc/floorplan.rst`,
+  Pins). Detailed routing ends at 123 violations after 30 iterations, all
+  in one 40 um x 80 um patch beside the broadcast pins (`tile_route_7`).
+  They pass to the timing ECO, which pads the cells near them and routes
+  their nets again; but its repair changed 3,061 cells and routed 5,197
+  nets again, and its detailed route stood at 8,344 violations after five
+  iterations of up to 27 minutes (`tile_eco_11`, stopped). Next: clear the
+  violations in a stage of their own before the timing ECO, and repair most
+  of the setup at global route (`runs/2026-12-25_sixth_pass.rst`).
 - Tile feedthrough arc: -0.047 ns against its 0.35 ns share at global route;
   its one `sg13g2_buf_4` takes 0.25 ns.
 - Top timing at global route on the tile's early views: setup -1.875 ns,
