@@ -115,7 +115,10 @@ $(TILE_KEYS)/route.key: $(TILE_KEYS)/cts.key flow/rsse_tile/route.mk flow/rsse_t
     flow/rsse_tile/global_routed.tcl flow/rsse_tile/routed.tcl FORCE
 	$(content_key)
 
-$(TILE_KEYS)/eco.key: $(TILE_KEYS)/route.key flow/rsse_tile/eco_extract.tcl flow/rsse_tile/eco.tcl flow/lib/eco.tcl \
+$(TILE_KEYS)/route_clean.key: $(TILE_KEYS)/route.key flow/rsse_tile/route_clean.tcl flow/lib/eco.tcl FORCE
+	$(content_key)
+
+$(TILE_KEYS)/eco.key: $(TILE_KEYS)/route_clean.key flow/rsse_tile/eco_extract.tcl flow/rsse_tile/eco.tcl flow/lib/eco.tcl \
     constraints/rsse_tile_static.sdc FORCE
 	$(content_key)
 
@@ -138,7 +141,16 @@ $(TILE_WORK)/route.done: $(TILE_WORK)/grt.done
 	$(TILE_ROUTE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(TILE_WORK)/final.done: $(TILE_WORK)/route.done
+# The router's last violations, cleared in a session of their own; the
+# result replaces 5_route.odb, and 5_3_fillcell.odb stays as routed.
+$(TILE_WORK)/route_clean.done: $(TILE_KEYS)/route_clean.key $(TILE_WORK)/route.done
+	RESULTS_DIR=$(TILE_RESULTS) REPORTS_DIR=$(TILE_REPORTS) \
+	  FILL_CELLS="$$($(TILE_ROUTE_FLOW) -s print-FILL_CELLS | sed 's/^FILL_CELLS: //')" \
+	  openroad -no_splash -exit -threads 8 flow/rsse_tile/route_clean.tcl > $(TILE_WORK)/logs/ihp-sg13g2/rsse_tile/base/5_4_route_clean.log 2>&1 \
+	  || { tail -20 $(TILE_WORK)/logs/ihp-sg13g2/rsse_tile/base/5_4_route_clean.log; exit 1; }
+	touch $@
+
+$(TILE_WORK)/final.done: $(TILE_WORK)/route_clean.done
 	$(TILE_ROUTE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
@@ -156,7 +168,7 @@ $(TILE_WORK)/eco_route.done: $(TILE_KEYS)/eco.key $(TILE_WORK)/final.done
 	ECO_INPUT=$(TILE_RESULTS)/6_final.odb RESULTS_DIR=$(TILE_FINAL) RCX_RULES=$(RCX_RULES) \
 	  openroad -no_splash -exit -threads 8 flow/rsse_tile/eco_extract.tcl > $(TILE_WORK)/logs/ihp-sg13g2/rsse_tile/eco/6_0_extract.log 2>&1 \
 	  || { tail -20 $(TILE_WORK)/logs/ihp-sg13g2/rsse_tile/eco/6_0_extract.log; exit 1; }
-	ECO_INPUT=$(TILE_RESULTS)/6_final.odb ROUTE_DRC=$(TILE_REPORTS)/5_route_drc.rpt RESULTS_DIR=$(TILE_FINAL) \
+	ECO_INPUT=$(TILE_RESULTS)/6_final.odb ROUTE_DRC=$(TILE_REPORTS)/5_4_route_clean_drc.rpt RESULTS_DIR=$(TILE_FINAL) \
 	  REPORTS_DIR=$(TILE_WORK)/reports/ihp-sg13g2/rsse_tile/eco LEVEL_SDC=constraints/rsse_tile.sdc SIGNOFF_MODE=flow \
 	  DONT_USE_CELLS="$$($(TILE_ROUTE_FLOW) -s print-DONT_USE_CELLS | sed 's/^DONT_USE_CELLS: //')" \
 	  FILL_CELLS="$$($(TILE_ROUTE_FLOW) -s print-FILL_CELLS | sed 's/^FILL_CELLS: //')" RCX_RULES=$(RCX_RULES) \

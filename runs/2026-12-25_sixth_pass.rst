@@ -134,3 +134,24 @@ Pictures: ``doc/pictures/rsse_tile_route_7.png`` (the tile's placement at
 global route with its 17 overflowing gcells) and
 ``doc/pictures/rsse_top_grt_15.png`` (the top at global route), drawn by
 ``flow/scripts/placement_picture.py``.
+
+Tile: the violations cleared before the ECO (``tile_route_clean_7``)
+--------------------------------------------------------------------
+
+A stage of its own between routing and finishing
+(``flow/rsse_tile/route_clean.tcl``): it reads ``5_3_fillcell.odb``, pads
+the cells near the routing stage's violations and legalises them, routes
+their nets again, and repeats for up to three rounds before it writes
+``5_route.odb``. The timing ECO then reads its last report, with no
+violation.
+
+- First run: 145 cells padded near the 123 violations, 497 cells moved, 671
+  nets routed again
+  (``FLW-0132 round 1: 145 cells near 123 violations padded; 497 cells moved, 671 nets routed again``).
+  Detailed route: 7,434, 3,361, 3,016, 1,536 and 1,273 violations after
+  five iterations of about 4 minutes. The moved cells land under other
+  nets' wires, which were not routed again. Stopped.
+- Second run: the same, with the routing stage's guides read into the
+  global router first (``read_guides``), so that the nets routed again see
+  the others' usage. Its first detailed iteration left 7,447 violations, as
+  many as the first run's, and it was running at this landing.

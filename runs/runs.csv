@@ -88,3 +88,4 @@ top_grt_15,rsse_top,288f126+work,3,global route,-4.075,-665.0,-0.140,-0.123,0,,2
 top_route_15,rsse_top,288f126+work,3,routed and filled (no GDS),-4.742,-583.5,-0.095,-0.243,0,2,25242,2857.68 x 1905.12,,top_grt_15 routed on 4 threads (local route.mk) in 20 iterations and 25.4 min: 9014 3641 3112 129 43 18 16 16 5 3 2 then 2 to the end; the 2 markers are one Metal4 short of net13105 with a VSS! pin 3.6 um inside u_sample_delay_x's pin edge; 20 antenna nets after routing; timing on the final report's nominal extraction with the tile's early views: in_* to u_input +0.120 ns (hold +0.240 ns); worst u_input.slot_pol to u_sample_delay_x.next_address[0] (0.51 pF on an sg13g2_o21ai_1); out_i[1] -0.901 ns; recovery +2.47 ns; tile clock pins 0.001 ns apart; 484 slew pins (256 broadcast registers and row drivers; 81 SRAM pins) and 126 capacitance pins (74 broadcast registers); no ECO; no GDS (needs the routed tile's)
 tile_route_7,rsse_tile,8e3182f,3,detailed route,,,,,21,123,34278,840.00 x 840.00,,flow of 78bc949 on tile_route_6's placement and tree: global route as tile_route_6a (21 Metal3 overflows); detailed route 8 threads 30 iterations 17500 -> 8393 (3rd) -> 123 at the places of tile_route_6c in 2 h 20 min beside other runs; the stage's 2-hour timeout stopped by hand and its last steps run by hand; 123 violations passed to the ECO
 tile_eco_11,rsse_tile,8e3182f,3,timing ECO (stopped in detailed route),-1.946,,0.018,,,8344,34278,840.00 x 840.00,,tile_route_7 extracted as at sign-off: setup at slow -1.95 ns (738 endpoints; multiple_i[103]) hold +0.02 ns; first run stopped on RSZ-0074 (stale global routes of the cells legalised after padding); second: 145 cells padded near the 123 violations; setup repair to -0.463 ns on the repair's count with its 0.10 ns margin (101 endpoints) by 624 upsized cells and 626 pin swaps, no buffers (1001 RSZ-0075); 3061 cells changed and 5197 nets routed again; detailed route 24054 12259 11115 8653 8344 after 5 iterations in 77 min (up to 27 min an iteration on about 2 cores); stopped
+tile_route_clean_7,rsse_tile,8e3182f,3,route clean-up (stopped),,,,,,1273,34278,840.00 x 840.00,,tile_route_7 with its 123 violations: 145 cells padded; 497 cells moved; 671 nets routed again; detailed route 7434 3361 3016 1536 1273 after five iterations; the moved cells land under other nets wires; stopped; a second run with the routing stage guides read first began at 7447

@@ -70,9 +70,9 @@ model, the four-state X check (300 cycles after each reset), the bench from
 both levels, the tile through global placement with `signoff run --early`
 and the floorplan and scan check (which asserts every port's edge and is
 seen to fail on a moved pin), and the top's synthesis with
-`signoff run --early` on its netlist. `.ci/run` on a clean clone of d6c2da0
-passed in 21.7 minutes on this machine, beside the tile's detailed route
-and the top's global route.
+`signoff run --early` on its netlist. `.ci/run` on a clean clone of 5d7355d
+passed in 18.8 minutes on this machine, beside a detailed route of the tile
+and a global route of the top (21.7 minutes at d6c2da0).
 
 Stages, each saving its database under `build/` and rerun only when the
 content of its inputs changes:
@@ -188,9 +188,16 @@ Open (each in `signoff/pending` where sign-off judges it):
   They pass to the timing ECO, which pads the cells near them and routes
   their nets again; but its repair changed 3,061 cells and routed 5,197
   nets again, and its detailed route stood at 8,344 violations after five
-  iterations of up to 27 minutes (`tile_eco_11`, stopped). Next: clear the
-  violations in a stage of their own before the timing ECO, and repair most
-  of the setup at global route (`runs/2026-12-25_sixth_pass.rst`).
+  iterations of up to 27 minutes (`tile_eco_11`, stopped). The violations
+  are now cleared in a stage of their own before the timing ECO
+  (`flow/rsse_tile/route_clean.tcl`). Its first run moved 497 cells and
+  routed 671 nets again, and its detailed route fell from 7,434 to 1,273
+  violations in five iterations, since the moved cells land under other
+  nets' wires; it was stopped, and a second run, with the routing stage's
+  guides read into the global router, began at 7,447 and was running at
+  this landing (`tile_route_clean_7`). Setup must also be repaired mostly
+  at global route, before detailed routing
+  (`runs/2026-12-25_sixth_pass.rst`).
 - Tile feedthrough arc: -0.047 ns against its 0.35 ns share at global route;
   its one `sg13g2_buf_4` takes 0.25 ns.
 - Top timing at global route on the tile's early views: setup -1.875 ns,
