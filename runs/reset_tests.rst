@@ -69,3 +69,12 @@ enabled in reset (the fault of 8fe03f2) passed ``transfer_a``: the master
 drives ``ring_upd`` at R2, which clocks the shadow while the ring is still in
 reset. That copy is not in the script. Not run: gate-level netlists, and ring
 phases other than the eight in the script.
+
+Both benches now instantiate the block through one wrapper,
+``tests/resets/functional_top.sv`` (scan and test held off, the result ports
+in one word), in place of three copies of the instantiation (sixth pass).
+Run again on the RTL of 5d7355d: 15 of 17 pass, with the same two listed
+misses (``power_up_high0_s1``, ``power_up_high0_s5``), and
+``tests/resets/broken.sh`` still fails every named case on each of its six
+broken copies. The clock generators and edge counters of the two benches
+are still written twice.

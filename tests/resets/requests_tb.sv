@@ -27,32 +27,21 @@ module requests_tb;
   logic                    ring_upd = 1'b0;
   logic                    ring_out;
   logic [29:0]             out_word;
-  logic [7:0]              scan_out;
 
-  rsse_top u_dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (in_valid),
-    .in_pol    (in_pol),
-    .in_sof    (in_sof),
-    .in_pilot  (in_pilot),
-    .in_i      (in_i),
-    .in_q      (in_q),
-    .out_valid (out_word[29]),
-    .out_pol   (out_word[28]),
-    .out_sof   (out_word[27]),
-    .out_pilot (out_word[26]),
-    .out_dec   (out_word[25:20]),
-    .out_i     (out_word[19:10]),
-    .out_q     (out_word[9:0]),
-    .ring_clk  (ring_clk),
-    .ring_in   (ring_in),
-    .ring_upd  (ring_upd),
-    .ring_out  (ring_out),
-    .scan_en   (1'b0),
-    .test_mode (1'b0),
-    .scan_in   (8'd0),
-    .scan_out  (scan_out)
+  rsse_functional_top u_dut (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_valid (in_valid),
+    .in_pol   (in_pol),
+    .in_sof   (in_sof),
+    .in_pilot (in_pilot),
+    .in_i     (in_i),
+    .in_q     (in_q),
+    .out_word (out_word),
+    .ring_clk (ring_clk),
+    .ring_in  (ring_in),
+    .ring_upd (ring_upd),
+    .ring_out (ring_out)
   );
 
   bind rsse_sram sram_check u_sram_check (
@@ -171,12 +160,12 @@ module requests_tb;
   logic [TAP_BITS-1:0] taps_after_y [int];
 
   always @(negedge clk) begin
-    if (rst_n && u_dut.u_config.apply) begin
+    if (rst_n && u_dut.u_top.u_config.apply) begin
       apply_slot.push_back(clk_edges);
-      apply_mu.push_back(int'(u_dut.u_config.pending_mu));
+      apply_mu.push_back(int'(u_dut.u_top.u_config.pending_mu));
     end
-    taps_after_x[clk_edges] = u_dut.tap_x;
-    taps_after_y[clk_edges] = u_dut.tap_y;
+    taps_after_x[clk_edges] = u_dut.u_top.tap_x;
+    taps_after_y[clk_edges] = u_dut.u_top.tap_y;
   end
 
   // RING MASTER

@@ -31,59 +31,37 @@ module reset_tb;
   logic [29:0]             ref_out;
   logic                    dut_ring_out;
   logic                    ref_ring_out;
-  logic [7:0]              dut_scan_out;
-  logic [7:0]              ref_scan_out;
 
-  rsse_top u_dut (
-    .clk       (clk),
-    .rst_n     (dut_rst_n),
-    .in_valid  (in_valid),
-    .in_pol    (in_pol),
-    .in_sof    (in_sof),
-    .in_pilot  (in_pilot),
-    .in_i      (in_i),
-    .in_q      (in_q),
-    .out_valid (dut_out[29]),
-    .out_pol   (dut_out[28]),
-    .out_sof   (dut_out[27]),
-    .out_pilot (dut_out[26]),
-    .out_dec   (dut_out[25:20]),
-    .out_i     (dut_out[19:10]),
-    .out_q     (dut_out[9:0]),
-    .ring_clk  (ring_clk),
-    .ring_in   (ring_in),
-    .ring_upd  (ring_upd),
-    .ring_out  (dut_ring_out),
-    .scan_en   (1'b0),
-    .test_mode (1'b0),
-    .scan_in   (8'd0),
-    .scan_out  (dut_scan_out)
+  rsse_functional_top u_dut (
+    .clk      (clk),
+    .rst_n    (dut_rst_n),
+    .in_valid (in_valid),
+    .in_pol   (in_pol),
+    .in_sof   (in_sof),
+    .in_pilot (in_pilot),
+    .in_i     (in_i),
+    .in_q     (in_q),
+    .out_word (dut_out),
+    .ring_clk (ring_clk),
+    .ring_in  (ring_in),
+    .ring_upd (ring_upd),
+    .ring_out (dut_ring_out)
   );
 
-  rsse_top u_ref (
-    .clk       (clk),
-    .rst_n     (ref_rst_n),
-    .in_valid  (in_valid),
-    .in_pol    (in_pol),
-    .in_sof    (in_sof),
-    .in_pilot  (in_pilot),
-    .in_i      (in_i),
-    .in_q      (in_q),
-    .out_valid (ref_out[29]),
-    .out_pol   (ref_out[28]),
-    .out_sof   (ref_out[27]),
-    .out_pilot (ref_out[26]),
-    .out_dec   (ref_out[25:20]),
-    .out_i     (ref_out[19:10]),
-    .out_q     (ref_out[9:0]),
-    .ring_clk  (ring_clk),
-    .ring_in   (ring_in),
-    .ring_upd  (ring_upd),
-    .ring_out  (ref_ring_out),
-    .scan_en   (1'b0),
-    .test_mode (1'b0),
-    .scan_in   (8'd0),
-    .scan_out  (ref_scan_out)
+  rsse_functional_top u_ref (
+    .clk      (clk),
+    .rst_n    (ref_rst_n),
+    .in_valid (in_valid),
+    .in_pol   (in_pol),
+    .in_sof   (in_sof),
+    .in_pilot (in_pilot),
+    .in_i     (in_i),
+    .in_q     (in_q),
+    .out_word (ref_out),
+    .ring_clk (ring_clk),
+    .ring_in  (ring_in),
+    .ring_upd (ring_upd),
+    .ring_out (ref_ring_out)
   );
 
   bind rsse_sram sram_check u_sram_check (

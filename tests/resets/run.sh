@@ -20,7 +20,7 @@ models=(
   -v $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 )
 sources=($rtl/rsse_pkg.sv $(ls $rtl/*.sv | grep -v '/rsse_pkg.sv$')
-  tests/resets/reset_check_pkg.sv tests/resets/sram_check.sv)
+  tests/resets/reset_check_pkg.sv tests/resets/sram_check.sv tests/resets/functional_top.sv)
 
 # CASES
 # bench|name|seed|arguments. clk edges and every pin change end on 5 ps, and
