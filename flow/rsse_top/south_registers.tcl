@@ -1,14 +1,18 @@
 source flow/lib/placement.tcl
 
-# SOUTH INPUT REGISTERS
-# The sample pins stand on the south edge under the SRAM column, below pair
-# 0. Left to global placement, the registers behind them went beside their
-# loads above the pair, 460 um from the pins, and every port net went round
-# the pair (top_route_10: in_valid to u_input.slot_q[8], -2.921 ns, 0.36 pF
-# on one sg13g2_buf_1). Every register that a south input reaches through
-# logic alone stands in the rows next to the pins instead, held FIRM through
-# global placement like the edge cells, so that the logic between follows
-# it. The registers' own loads have the whole period to reach them.
+# SOUTH PORT REGISTERS
+# The sample and result pins stand on the south edge under the SRAM column,
+# below pair 0. Left to global placement, the registers behind them went
+# beside their loads or their sources above the pairs, up to 1,300 um from
+# the pins, and every port net went round the pairs (top_route_10: in_valid
+# to u_input.slot_q[8], -2.921 ns, 0.36 pF on one sg13g2_buf_1;
+# top_route_15: u_output.out_i[1] at y 892 um to its pin, -0.901 ns, 0.46 pF
+# on the register's own output). Every register that a south input reaches
+# through logic alone, and every register that drives a south output
+# through logic alone, stands in the rows next to the pins instead, held
+# FIRM through global placement like the edge cells, so that the logic
+# between follows it. The registers' other sides have the whole period to
+# reach them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -23,6 +27,12 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
+proc south_pin_x {bterm} {
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  return [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+}
+
+# INPUT SIDE
 # Registers reached from each input through combinational cells, with the
 # pins' x positions that reach them.
 set reached [dict create]
@@ -33,8 +43,7 @@ foreach name $south {
     continue
   }
   incr inputs
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_x [south_pin_x $bterm]
   set front [list [$bterm getNet]]
   set seen [dict create]
   for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
@@ -73,6 +82,58 @@ if {$inputs == 0 || [dict size $reached] == 0} {
 # The input stage holds about 40 registers; many more means the walk left it.
 if {[dict size $reached] > 200} {
   utl::error FLW 171 "[dict size $reached] registers behind the south inputs"
+}
+
+# OUTPUT SIDE
+# Registers that drive each output through combinational cells, found
+# backwards from the port.
+set from_inputs [dict size $reached]
+set outputs 0
+foreach name $south {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  incr outputs
+  set pin_x [south_pin_x $bterm]
+  set front [list [$bterm getNet]]
+  set seen [dict create]
+  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        dict lappend reached [$inst getName] $pin_x
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set front $next
+  }
+}
+set to_outputs [expr {[dict size $reached] - $from_inputs}]
+if {$outputs == 0 || $to_outputs == 0} {
+  utl::error FLW 175 "no register in front of the south outputs"
+}
+# The output register holds one register for each pin.
+if {$to_outputs > 2 * $outputs} {
+  utl::error FLW 176 "$to_outputs registers in front of $outputs south outputs"
 }
 
 # Rows of the channel below the SRAM column, clear of the macros' halo.
@@ -132,4 +193,4 @@ foreach item $order {
   set box [$inst getBBox]
   lset fill $chosen [$box xMax]
 }
-utl::info FLW 174 "[dict size $reached] registers behind $inputs south inputs held beside their pins"
+utl::info FLW 174 "$from_inputs registers behind $inputs south inputs and $to_outputs in front of $outputs south outputs held beside their pins"
