@@ -24,20 +24,128 @@ if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
   error "global route: overflow $overflow, see $::global_route_congestion_report"
 }
 
-# HOLD
-# Setup was repaired after the tree. Slew, capacitance and setup repair
-# here made things worse: repair_design buffers a net along its global
-# route, over the tiles and their channels, legalisation moved those
-# buffers up to 1,851 um to the nearest rows, and setup at slow went from
-# -4.256 ns to -6.627 ns (TNS -417 to -2,453 ns, top_grt_14); setup repair
-# stayed 300 iterations on one endpoint without gain (top_grt_11). So only
-# hold is repaired here.
-# The incremental router follows the edits from its start, so it starts first.
+# NETS ACROSS THE CLUSTER
+# Nets with a guide on a whole gcell (7.2 um) inside the cluster's outline,
+# the tiles and the channels between them, where the top has no rows.
+proc cluster_nets {} {
+  set block [ord::get_db_block]
+  set gcell [expr {15 * round(0.48 * [$block getDbUnitsPerMicron])}]
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rsse_tile"} {
+      lappend tiles [$inst getBBox]
+    }
+  }
+  set xmin [tcl::mathfunc::min {*}[lmap box $tiles {$box xMin}]]
+  set ymin [tcl::mathfunc::min {*}[lmap box $tiles {$box yMin}]]
+  set xmax [tcl::mathfunc::max {*}[lmap box $tiles {$box xMax}]]
+  set ymax [tcl::mathfunc::max {*}[lmap box $tiles {$box yMax}]]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set width [expr {min([$box xMax], $xmax) - max([$box xMin], $xmin)}]
+      set height [expr {min([$box yMax], $ymax) - max([$box yMin], $ymin)}]
+      if {$width >= $gcell && $height >= $gcell} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# SLEW AND CAPACITANCE ON THE ROUTED NETS
+# The repairs after placement and the tree see Steiner estimates that cross
+# the SRAM pairs as if they were open, and global routing takes those nets
+# round the pairs (top_route_15: 484 slew and 126 capacitance pins, 0.51 pF
+# on an sg13g2_o21ai_1 from u_input.slot_pol across pair 0). They are
+# repaired here on the routed parasitics. The repair buffers a net along
+# its route, and on a net across the cluster that puts buffers over the
+# tiles, 850 um to 1,850 um from the nearest row (top_grt_14: setup -4.256
+# to -6.627 ns after legalisation). So the nets across the cluster are
+# dont_touch for the repair, and each such net whose loads see more than
+# 1.0 ns gets an sg13g2_buf_8 beside its driver instead, or its driving
+# buffer becomes one. These are the broadcast registers' branches to their
+# row drivers, which the router takes through the vertical channel between
+# the tiles since the edge strip's vertical tracks are full.
 # With many overflows left, the estimate follows detours that detailed
 # routing will not take (hold -3.25 ns at slow after 50 rounds with 2,010
-# overflows), and the repair is left out. The few that TOP_MAX_OVERFLOW lets
-# pass lie on as many nets and leave the estimate as it is.
+# overflows), and the repairs are left out. The few that TOP_MAX_OVERFLOW
+# lets pass lie on as many nets and leave the estimate as it is.
 set repairs [expr {$overflow <= 100}]
+if {$repairs} {
+  set held [cluster_nets]
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inserted 0
+  set swapped 0
+  foreach net $held {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getBTermCount] > 0} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || $master in {sg13g2_buf_8 sg13g2_buf_16}} {
+      continue
+    }
+    if {[worst_load_slew $net] <= 1.0} {
+      continue
+    }
+    if {[string match sg13g2_buf_* $master]} {
+      replace_cell [get_cells [$inst getName]] sg13g2_buf_8
+      incr swapped
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name cluster_net_buffer_$inserted -net_name cluster_net_driver_$inserted
+    incr inserted
+  }
+  utl::info FLW 183 "[llength $held] nets across the cluster kept out of the repair: $inserted buffers beside their drivers, $swapped drivers sized to sg13g2_buf_8"
+
+  global_connect
+  # The placement stage's window (config.mk), which this stage does not get.
+  detailed_placement -max_displacement {2000 2000}
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  top_summary
+}
+
+# HOLD
+# Setup was repaired after the tree. Setup repair here stayed 300
+# iterations on one endpoint without gain (top_grt_11).
+# The incremental router follows the edits from its start, so it starts first.
 if {$repairs} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
