@@ -86,3 +86,4 @@ top_grt_13,rsse_top,77eae04+work,3,global route failed (script),-4.256,-416.7,-0
 top_grt_14,rsse_top,3b232d7+work,3,global route failed (guide check),-6.627,-2452.8,0.065,-0.306,0,,25242,2857.68 x 1905.12,,top_grt_12 with the repair's window written out; before the repair as top_grt_12 (setup -4.256 ns; 283 slew and 90 capacitance pins); repair_design on global-route parasitics (225 buffers; 20% margins) and hold repair (10 buffers; RSZ-0064 at -0.306 ns at fast); legalisation moved cells up to 1851 um (total 165122 um); after the repair setup -6.627 ns and 101 slew and 35 capacitance pins (worst wire19203/A 6.196 ns); 353 diodes; the stage then stopped on its own check: 51 nets with Metal4 guides across the SRAMs after the incremental routes
 top_grt_15,rsse_top,288f126+work,3,global route,-4.075,-665.0,-0.140,-0.123,0,,25242,2857.68 x 1905.12,,tree of top_grt_12 (setup -0.209 ns; hold +0.043 ns at slow and +0.006 ns at fast; 155 clock gate roots beside their gates; south input registers beside their pins: in_valid to u_input.slot_pol +0.474 ns after the tree); Metal4 closed over the SRAMs; first route 0 overflows after 43 rounds (15.4 min; 5.05 m); hold repair (4 buffers; -0.306 ns left at fast); every net routed again: 0 overflows (5.21 m); 349 diodes; 1 antenna net left; no Metal4 guide across an SRAM; figures are global-route estimates at sign-off's RC scaling after the antenna repair; recovery +0.34 ns at slow; 362 slew and 105 capacitance pins (worst cluster_driver_5/A 7.325 ns; bc_r_i[1] 0.982 pF); tile clock pins 0.007 ns apart; global route with NUM_CORES 4 (local route.mk)
 top_route_15,rsse_top,288f126+work,3,routed and filled (no GDS),-4.742,-583.5,-0.095,-0.243,0,2,25242,2857.68 x 1905.12,,top_grt_15 routed on 4 threads (local route.mk) in 20 iterations and 25.4 min: 9014 3641 3112 129 43 18 16 16 5 3 2 then 2 to the end; the 2 markers are one Metal4 short of net13105 with a VSS! pin 3.6 um inside u_sample_delay_x's pin edge; 20 antenna nets after routing; timing on the final report's nominal extraction with the tile's early views: in_* to u_input +0.120 ns (hold +0.240 ns); worst u_input.slot_pol to u_sample_delay_x.next_address[0] (0.51 pF on an sg13g2_o21ai_1); out_i[1] -0.901 ns; recovery +2.47 ns; tile clock pins 0.001 ns apart; 484 slew pins (256 broadcast registers and row drivers; 81 SRAM pins) and 126 capacitance pins (74 broadcast registers); no ECO; no GDS (needs the routed tile's)
+top_grt_16,rsse_top,d397cab+work,3,global route,-2.501,-461.6,-0.180,-0.159,1,,25242,2857.68 x 1905.12,,south output registers held beside their pins with the input registers (30 and 31); after the tree setup -0.346 ns and hold +0.043 ns at slow and +0.011 ns at fast (top registers' mean clock 3.108 ns; 2.849 ns in top_grt_15); first route 0 overflows (5.12 m; setup -5.535 ns; 285 slew and 86 capacitance pins); 104 nets with guides across the cluster held out of repair_design on global-route parasitics (144 buffers in 142 nets; 13 resized) and given an sg13g2_buf_8 beside their driver (72; 63 of them broadcast registers) or as their driving buffer (7); legalisation at most 246.7 um (1851 um in top_grt_14); after it setup -2.504 ns (TNS -1331 ns) and 45 slew and 9 capacitance pins; hold repair 12 buffers; second route 1 overflow passed on (5.26 m); 339 diodes; 0 antenna nets; no Metal4 guide across an SRAM; figures are global-route estimates at sign-off's RC scaling after the antenna repair; recovery +0.84 ns at slow; 127 slew and 45 capacitance pins (worst cluster_driver_182/A 7.930 ns; u_broadcast.bc_tap_q[7] 1.024 pF); 57.5 min for the stage (39.9 min after the first route); global route with NUM_CORES 4 (local route.mk); tile views of tile_cts_6 (estimates)

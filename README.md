@@ -40,7 +40,7 @@ pass's top runs, which have the RTL before it.
 | coverage | 90% lines and branches | top 100% lines, 99.7% branches; tile 100%, 100% | `signoff --only coverage` (CI of this pass) |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; tile 30 of 30 | `signoff --only mutants` (CI of this pass) |
 | clock, tile | 7.27 ns at slow, 1.08 V, 125 C | fifth pass: setup -0.044 ns after the tree, -0.710 ns on stage 1 at global route (estimates at sign-off's RC scaling); fourth pass, routed and signed off: setup -1.563 ns, hold +0.035 ns | `tile_cts_6`, `tile_route_6`, `tile_eco_10` |
-| clock, top | 7.27 ns | fifth pass at global route: setup -1.875 ns, hold +0.056 ns at slow and -0.176 ns at fast, recovery +2.28 ns (estimates on the tile's early views); routed after the top fixes, nominal extraction, tile by its early views: setup -4.742 ns (south inputs +0.120 ns), hold -0.095 ns at slow and -0.243 ns at fast; fourth pass at sign-off: setup -11.21 ns, recovery -10.72 ns | `top_grt_10`, `top_route_15`, `top_eco_7` |
+| clock, top | 7.27 ns | fifth pass at global route: setup -1.875 ns, hold +0.056 ns at slow and -0.176 ns at fast, recovery +2.28 ns (estimates on the tile's early views); routed after the top fixes, nominal extraction, tile by its early views: setup -4.742 ns (south inputs +0.120 ns), hold -0.095 ns at slow and -0.243 ns at fast; at global route with the output registers beside their pins and the repair on routed nets: setup -2.501 ns, hold -0.180 ns at slow and -0.159 ns at fast; fourth pass at sign-off: setup -11.21 ns, recovery -10.72 ns | `top_grt_10`, `top_route_15`, `top_grt_16`, `top_eco_7` |
 | tile outline | square, 58% starting utilization | 840.00 um x 840.00 um, 58.0% at the freeze; 55.9% with the feedthrough RTL | `tile_place_4`, CI floorplan check |
 | block outline | 3:2 | 2,857.68 um x 1,905.12 um (5.44 mm2) | `top_grt_10` |
 | channels between tiles | at most 20 um | 19.68 um across, 19.74 um along | top floorplan |
@@ -190,12 +190,21 @@ Open (each in `signoff/pending` where sign-off judges it):
   across an SRAM, and `top_route_15` ended at 2 violations, one short at
   an SRAM pin edge. The south input registers stand beside their pins
   (-2.921 to +0.120 ns), and each clock gate's root buffer beside its gate
-  (hold at slow -0.390 to -0.095 ns). Open: setup -4.742 ns, 484 slew and
-  126 capacitance pins on nets that global route detours after placement
-  (broadcast registers and two-pin nets across a pair), and the output
-  ports at -0.901 ns (`runs/2026-12-25_top_fix.rst`, nominal extraction,
-  tile by its early views). No ECO, GDS or sign-off of the
-  fifth pass: they need the routed tile's views and GDS.
+  (hold at slow -0.390 to -0.095 ns). Routed, `top_route_15` read setup
+  -4.742 ns, 484 slew and 126 capacitance pins on nets that global route
+  detours after placement, and the output ports at -0.901 ns
+  (`runs/2026-12-25_top_fix.rst`, nominal extraction, tile by its early
+  views). The output registers now stand beside their pins too, and slew
+  and capacitance are repaired on global-route parasitics with the nets
+  across the cluster held out and given a strong driver. At global route
+  (`top_grt_16`) that gives setup -2.501 ns against -4.075 ns, 127 slew and
+  45 capacitance pins against 362 and 105, and the output ports +1.573 ns
+  on placement estimates; hold is -0.180 ns at slow and -0.159 ns at fast,
+  and the input paths -0.024 ns (`runs/2026-12-25_top_out.rst`). Open:
+  broadcast branches that the second route detours through the cluster
+  (1.024 pF on `u_broadcast.bc_tap_q[7]`), and no detailed route of this
+  flow yet. No ECO, GDS or sign-off of the fifth pass: they need the
+  routed tile's views and GDS.
 - Shift mode: `rst_n` to `ring_out` misses by 3.68 ns at placement (8.78
   ns at the fourth pass's sign-off). The path is combinational: the ring
   gates its output with its reset (`ring_out = chain[0] & rst_n` in
