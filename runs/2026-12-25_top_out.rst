@@ -202,6 +202,11 @@ Open
 * Hold at global route is 0.04 ns worse at both corners than in
   ``top_grt_15`` (-0.180 ns at slow, -0.159 ns at fast).
 
+The stage prints no path list after its last route, so the end figures
+above have no worst-path breakdown. A fresh global route of the saved
+database in a separate session, to read them, was stopped unfinished
+after 28 minutes.
+
 Not run: detailed routing, the final report and extraction of
 ``top_grt_16`` (so no routed figure of either fault), any ECO, GDS or
 sign-off run, and ``make ci``. The CI floorplan and scan check passed on
