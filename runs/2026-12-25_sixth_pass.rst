@@ -154,4 +154,8 @@ violation.
 - Second run: the same, with the routing stage's guides read into the
   global router first (``read_guides``), so that the nets routed again see
   the others' usage. Its first detailed iteration left 7,447 violations, as
-  many as the first run's, and it was running at this landing.
+  many as the first run's; then 3,256, 2,975, 1,546, 1,230, 1,151, 876,
+  784, 739, 694, 536, 441, 382, 358, 332, 309 and 274 after 17
+  iterations (about 3 to 4 minutes each), against 310 after 17 in the
+  routing stage's own route. It was still running at this landing; the
+  session's end stops it.

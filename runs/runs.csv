@@ -88,5 +88,5 @@ top_grt_15,rsse_top,288f126+work,3,global route,-4.075,-665.0,-0.140,-0.123,0,,2
 top_route_15,rsse_top,288f126+work,3,routed and filled (no GDS),-4.742,-583.5,-0.095,-0.243,0,2,25242,2857.68 x 1905.12,,top_grt_15 routed on 4 threads (local route.mk) in 20 iterations and 25.4 min: 9014 3641 3112 129 43 18 16 16 5 3 2 then 2 to the end; the 2 markers are one Metal4 short of net13105 with a VSS! pin 3.6 um inside u_sample_delay_x's pin edge; 20 antenna nets after routing; timing on the final report's nominal extraction with the tile's early views: in_* to u_input +0.120 ns (hold +0.240 ns); worst u_input.slot_pol to u_sample_delay_x.next_address[0] (0.51 pF on an sg13g2_o21ai_1); out_i[1] -0.901 ns; recovery +2.47 ns; tile clock pins 0.001 ns apart; 484 slew pins (256 broadcast registers and row drivers; 81 SRAM pins) and 126 capacitance pins (74 broadcast registers); no ECO; no GDS (needs the routed tile's)
 tile_route_7,rsse_tile,8e3182f,3,detailed route,,,,,21,123,34278,840.00 x 840.00,,flow of 78bc949 on tile_route_6's placement and tree: global route as tile_route_6a (21 Metal3 overflows); detailed route 8 threads 30 iterations 17500 -> 8393 (3rd) -> 123 at the places of tile_route_6c in 2 h 20 min beside other runs; the stage's 2-hour timeout stopped by hand and its last steps run by hand; 123 violations passed to the ECO
 tile_eco_11,rsse_tile,8e3182f,3,timing ECO (stopped in detailed route),-1.946,,0.018,,,8344,34278,840.00 x 840.00,,tile_route_7 extracted as at sign-off: setup at slow -1.95 ns (738 endpoints; multiple_i[103]) hold +0.02 ns; first run stopped on RSZ-0074 (stale global routes of the cells legalised after padding); second: 145 cells padded near the 123 violations; setup repair to -0.463 ns on the repair's count with its 0.10 ns margin (101 endpoints) by 624 upsized cells and 626 pin swaps, no buffers (1001 RSZ-0075); 3061 cells changed and 5197 nets routed again; detailed route 24054 12259 11115 8653 8344 after 5 iterations in 77 min (up to 27 min an iteration on about 2 cores); stopped
-tile_route_clean_7,rsse_tile,8e3182f,3,route clean-up (stopped),,,,,,1273,34278,840.00 x 840.00,,tile_route_7 with its 123 violations: 145 cells padded; 497 cells moved; 671 nets routed again; detailed route 7434 3361 3016 1536 1273 after five iterations; the moved cells land under other nets wires; stopped; a second run with the routing stage guides read first began at 7447
+tile_route_clean_7,rsse_tile,8e3182f,3,route clean-up (stopped),,,,,,1273,34278,840.00 x 840.00,,tile_route_7 with its 123 violations: 145 cells padded; 497 cells moved; 671 nets routed again; detailed route 7434 3361 3016 1536 1273 after five iterations; the moved cells land under other nets wires; stopped; a second run with the routing stage guides read first: 7447 -> 274 after 17 iterations, still running at the landing
 top_grt_16,rsse_top,d397cab+work,3,global route,-2.501,-461.6,-0.180,-0.159,1,,25242,2857.68 x 1905.12,,south output registers held beside their pins with the input registers (30 and 31); after the tree setup -0.346 ns and hold +0.043 ns at slow and +0.011 ns at fast (top registers' mean clock 3.108 ns; 2.849 ns in top_grt_15); first route 0 overflows (5.12 m; setup -5.535 ns; 285 slew and 86 capacitance pins); 104 nets with guides across the cluster held out of repair_design on global-route parasitics (144 buffers in 142 nets; 13 resized) and given an sg13g2_buf_8 beside their driver (72; 63 of them broadcast registers) or as their driving buffer (7); legalisation at most 246.7 um (1851 um in top_grt_14); after it setup -2.504 ns (TNS -1331 ns) and 45 slew and 9 capacitance pins; hold repair 12 buffers; second route 1 overflow passed on (5.26 m); 339 diodes; 0 antenna nets; no Metal4 guide across an SRAM; figures are global-route estimates at sign-off's RC scaling after the antenna repair; recovery +0.84 ns at slow; 127 slew and 45 capacitance pins (worst cluster_driver_182/A 7.930 ns; u_broadcast.bc_tap_q[7] 1.024 pF); 57.5 min for the stage (39.9 min after the first route); global route with NUM_CORES 4 (local route.mk); tile views of tile_cts_6 (estimates)

@@ -70,9 +70,9 @@ model, the four-state X check (300 cycles after each reset), the bench from
 both levels, the tile through global placement with `signoff run --early`
 and the floorplan and scan check (which asserts every port's edge and is
 seen to fail on a moved pin), and the top's synthesis with
-`signoff run --early` on its netlist. `.ci/run` on a clean clone of 5d7355d
-passed in 18.8 minutes on this machine, beside a detailed route of the tile
-and a global route of the top (21.7 minutes at d6c2da0).
+`signoff run --early` on its netlist. `.ci/run` on a clean clone of 77145ff
+passed in 18.2 minutes on this machine, beside a detailed route of the tile
+(18.8 minutes at 5d7355d, 21.7 at d6c2da0).
 
 Stages, each saving its database under `build/` and rerun only when the
 content of its inputs changes:
@@ -194,8 +194,9 @@ Open (each in `signoff/pending` where sign-off judges it):
   routed 671 nets again, and its detailed route fell from 7,434 to 1,273
   violations in five iterations, since the moved cells land under other
   nets' wires; it was stopped, and a second run, with the routing stage's
-  guides read into the global router, began at 7,447 and was running at
-  this landing (`tile_route_clean_7`). Setup must also be repaired mostly
+  guides read into the global router, fell from 7,447 to 274 violations in
+  17 iterations and was still running at this landing
+  (`tile_route_clean_7`; the routing stage stood at 310 after as many). Setup must also be repaired mostly
   at global route, before detailed routing
   (`runs/2026-12-25_sixth_pass.rst`).
 - Tile feedthrough arc: -0.047 ns against its 0.35 ns share at global route;
