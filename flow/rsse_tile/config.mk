@@ -35,6 +35,12 @@ export PLACE_PINS_ARGS = -min_distance $(PIN_TRACKS) -min_distance_in_tracks
 
 # PLACEMENT
 export PLACE_DENSITY = 0.68
+# Global placement raises its target density for the timing-driven buffers
+# and again for routability: 0.68 -> 0.818 -> 0.880 in tile_route_7, whose
+# bins of 20 um in the east band then held 91% to 99% cell area after the
+# tree and every routing violation. Capped at 0.85, the target stayed at
+# 0.779 and global route had no overflow (tile_place_p).
+export GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.85
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/rsse_tile/scan.tcl
 export POST_GLOBAL_PLACE_TCL = flow/rsse_tile/placed.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/rsse_tile/repaired.tcl

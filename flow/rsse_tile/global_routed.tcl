@@ -1,8 +1,13 @@
 # OVERFLOW
-# The router writes its report only where overflow is left.
+# The router writes its report only where overflow is left; after the
+# repair at global route, the last route's report is the one that counts.
 set overflow 0
-if {[file exists $::global_route_congestion_report]} {
-  set report [open $::global_route_congestion_report]
+set congestion $::global_route_congestion_report
+if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
+  set congestion $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
+}
+if {[file exists $congestion]} {
+  set report [open $congestion]
   foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $report]] {
     incr overflow $count
   }
@@ -14,7 +19,8 @@ if {$overflow > $::env(TILE_MAX_OVERFLOW)} {
 }
 
 # HOLD AT GLOBAL ROUTE
-# Setup was repaired after the tree (route.mk), so only hold is repaired here.
+# Setup and hold were repaired by the flow after the first route (route.mk);
+# hold is repaired again here on the last route.
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_route -start_incremental

@@ -8,11 +8,13 @@ export NUM_CORES = 8
 # GLOBAL ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/rsse_tile/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/rsse_tile/global_routed.tcl
-# Setup is not repaired at global route. On estimates at sign-off's RC
-# scaling it took the tile from -1.53 to -0.48 ns, but its 494 buffers and
-# 925 resized cells left 72 overflows beside the east edge's pins
-# (tile_grt_r). The timing ECO repairs on the routed database instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Setup is repaired at global route, where a buffer costs no detailed
+# route: on estimates at sign-off's RC scaling it took the tile from -1.53
+# to -0.48 ns (tile_grt_r), while the timing ECO on the routed tile changed
+# 3,061 cells and its detailed route did not converge (tile_eco_11).
+# tile_grt_r's 72 overflows stood in the east band that global placement
+# had packed; its target density is now capped (config.mk).
+export SKIP_INCREMENTAL_REPAIR = 0
 # Every pin of the east edge escapes west on Metal3, and global route left 5
 # to 21 single overflows in a column beside them (tile_route_6); the
 # detailed router takes those. More than 30 fail the stage.
