@@ -28,9 +28,6 @@ read_sdc constraints/rsse_tile_static.sdc
 
 # STALE REPORT
 file delete $::global_route_congestion_report
-foreach step {repair_design repair_timing recover_power} {
-  file delete $::env(REPORTS_DIR)/congestion_post_$step.rpt
-}
 
 # INPUT DIODES
 # The top's abstract of the tile has no antenna values, so the top's wires

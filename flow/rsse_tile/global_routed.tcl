@@ -1,11 +1,27 @@
+# HOLD AT GLOBAL ROUTE
+# Setup and hold were repaired by the flow after the first route (route.mk);
+# hold is repaired again here.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# EVERY NET ROUTED AGAIN
+# The repairs' incremental routes detour round what is already routed, and
+# they write no congestion report: the flow's file is the first route's.
+# One route of every net from scratch gives the detailed router its guides
+# and the overflow that counts (2 single overflows in a probe of tile_grt_8,
+# where the incremental routes had reported congestion).
+set congestion $::env(REPORTS_DIR)/congestion_final.rpt
+file delete $congestion
+global_route -congestion_report_file $congestion
+write_guides $::env(RESULTS_DIR)/route.guide
+
 # OVERFLOW
-# The router writes its report only where overflow is left; after the
-# repair at global route, the last route's report is the one that counts.
+# The router writes its report only where overflow is left.
 set overflow 0
-set congestion $::global_route_congestion_report
-if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
-  set congestion $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
-}
 if {[file exists $congestion]} {
   set report [open $congestion]
   foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $report]] {
@@ -17,16 +33,6 @@ utl::info FLW 123 "global route overflow $overflow"
 if {$overflow > $::env(TILE_MAX_OVERFLOW)} {
   error "global route: overflow $overflow above $::env(TILE_MAX_OVERFLOW)"
 }
-
-# HOLD AT GLOBAL ROUTE
-# Setup and hold were repaired by the flow after the first route (route.mk);
-# hold is repaired again here on the last route.
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
 
 # REPORT AT GLOBAL ROUTE
 # Worst paths on global-route parasitics at sign-off's RC scaling, the
