@@ -2,10 +2,12 @@ source flow/lib/eco.tcl
 
 # ROUTING VIOLATIONS, CLEARED BEFORE THE TIMING ECO
 # Detailed routing ends with violations in one patch beside the east edge's
-# broadcast pins (123 after 30 iterations in tile_route_7). The cells near
-# them get a site of padding on each side and are legalised; their nets are
-# routed again, in up to three rounds. The timing ECO then starts from a
-# clean database, and its own route takes only its own nets: with the 123
+# broadcast pins (123 after 30 iterations in tile_route_7). The router goes
+# on first from its own wires, with no cell moved: its last iterations were
+# still falling (135, 127, 123). Violations left after that give the cells
+# near them a site of padding on each side; they are legalised and their
+# nets routed again, in up to three rounds. The timing ECO then starts from
+# a clean database, and its own route takes only its own nets: with the 123
 # passed on, its detailed route stood at 8,344 violations after five
 # iterations (tile_eco_11).
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -21,7 +23,9 @@ set_global_routing_layer_adjustment Metal4 0.15
 read_guides $::env(RESULTS_DIR)/route.guide
 
 remove_fillers
-set drc $::env(REPORTS_DIR)/5_route_drc.rpt
+set drc $::env(REPORTS_DIR)/5_4_route_clean_drc_0.rpt
+detailed_route -output_drc $drc -droute_end_iter 30 -verbose 1
+write_db $::env(RESULTS_DIR)/5_4_route_clean_0.odb
 for {set round 1} {1} {incr round} {
   set before [cell_states]
   global_route -start_incremental -allow_congestion
