@@ -5,17 +5,14 @@ module requests_tb;
   import reset_check_pkg::*;
 
   localparam int  TAP_BITS = TAP_WIDTH * 2 * TAP_COUNT;
-  localparam real PERIOD_NS = 7.27;
-  localparam real RING_PERIOD_NS = 40.0;
-  localparam real CLK_FIRST_NS = PERIOD_NS / 2.0;
   localparam int  HOLD_EDGES = 4;
   localparam int  FRAME_SLOTS = 64;           // from one X frame start to the next
   localparam int  MAX_REPORTS = 12;
   localparam logic [TAP_BITS-1:0] RESET_TAPS = TAP_BITS'(32'h0000_4000);
 
   // PORTS
-  logic                    clk = 1'b0;
-  logic                    ring_clk = 1'b0;
+  logic                    clk;
+  logic                    ring_clk;
   logic                    rst_n = 1'b1;
   logic                    in_valid = 1'b0;
   logic                    in_pol = 1'b0;
@@ -62,37 +59,21 @@ module requests_tb;
   end
 
   // CLOCKS
-  int clk_edges = 0;
-  int ring_edges = 0;
+  int clk_edges;
+  int ring_edges;
 
-  always #(PERIOD_NS / 2.0) clk = ~clk;
-
-  initial begin
-    #0.001;
-    #(ring_phase_ps / 1000.0);
-    forever begin
-      #(RING_PERIOD_NS / 2.0);
-      ring_clk = 1'b1;
-      #(RING_PERIOD_NS / 2.0);
-      ring_clk = 1'b0;
-    end
-  end
-
-  always @(posedge clk) begin
-    clk_edges++;
-  end
-
-  always @(posedge ring_clk) begin
-    ring_edges++;
-  end
-
-  function automatic real ring_edge_ns(int edge_index);
-    return 0.001 + ring_phase_ps / 1000.0 + RING_PERIOD_NS / 2.0 + RING_PERIOD_NS * (edge_index - 1);
-  endfunction
+  bench_clocks u_clocks (
+    .clk_run       (1'b1),
+    .ring_phase_ps (ring_phase_ps),
+    .clk           (clk),
+    .ring_clk      (ring_clk),
+    .clk_edges     (clk_edges),
+    .ring_edges    (ring_edges)
+  );
 
   // A1 of an update: the first clk edge after its ring edge
   function automatic int first_clk_edge(int ring_edge_index);
-    return int'($floor((ring_edge_ns(ring_edge_index) - CLK_FIRST_NS) / PERIOD_NS)) + 2;
+    return u_clocks.clk_edge_after(u_clocks.ring_edge_ns(ring_edge_index));
   endfunction
 
   // ERRORS

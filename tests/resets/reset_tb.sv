@@ -5,9 +5,6 @@ module reset_tb;
   import reset_check_pkg::*;
 
   localparam int  TAP_BITS = TAP_WIDTH * 2 * TAP_COUNT;
-  localparam real PERIOD_NS = 7.27;
-  localparam real RING_PERIOD_NS = 40.0;
-  localparam real CLK_FIRST_NS = PERIOD_NS / 2.0;    // first rising edge of clk
   localparam real RESET_DRIVE_NS = 1.0;              // rst_n changes after a clk edge
   localparam real SAMPLE_DRIVE_NS = 2.0;             // sample pins change after a clk edge
   localparam int  HOLD_EDGES = 4;
@@ -15,8 +12,8 @@ module reset_tb;
   localparam logic [TAP_BITS-1:0] RESET_TAPS = TAP_BITS'(32'h0000_4000);
 
   // PORTS
-  logic                    clk = 1'b0;
-  logic                    ring_clk = 1'b0;
+  logic                    clk;
+  logic                    ring_clk;
   logic                    dut_rst_n = 1'b1;
   logic                    ref_rst_n = 1'b1;
   logic                    in_valid = 1'b0;
@@ -94,43 +91,18 @@ module reset_tb;
   end
 
   // CLOCKS
-  // clk stops low while clk_run is 0.
   bit clk_run = 1'b1;
-  int clk_edges = 0;
-  int ring_edges = 0;
-  bit ring_sampled_rst_n = 1'b1;
+  int clk_edges;
+  int ring_edges;
 
-  initial begin
-    forever begin
-      #(PERIOD_NS / 2.0);
-      clk = clk_run ? ~clk : 1'b0;
-    end
-  end
-
-  // starts after the settings are read
-  initial begin
-    #0.001;
-    #(ring_phase_ps / 1000.0);
-    forever begin
-      #(RING_PERIOD_NS / 2.0);
-      ring_clk = 1'b1;
-      #(RING_PERIOD_NS / 2.0);
-      ring_clk = 1'b0;
-    end
-  end
-
-  always @(posedge clk) begin
-    clk_edges++;
-  end
-
-  function automatic real ring_edge_ns(int edge_index);
-    return 0.001 + ring_phase_ps / 1000.0 + RING_PERIOD_NS / 2.0 + RING_PERIOD_NS * (edge_index - 1);
-  endfunction
-
-  // index of the first clk edge after time_ns, while clk has not stopped
-  function automatic int clk_edge_after(real time_ns);
-    return int'($floor((time_ns - CLK_FIRST_NS) / PERIOD_NS)) + 2;
-  endfunction
+  bench_clocks u_clocks (
+    .clk_run       (clk_run),
+    .ring_phase_ps (ring_phase_ps),
+    .clk           (clk),
+    .ring_clk      (ring_clk),
+    .clk_edges     (clk_edges),
+    .ring_edges    (ring_edges)
+  );
 
   // ERRORS
   int errors = 0;
@@ -413,8 +385,9 @@ module reset_tb;
 
   // The master sees rst_n only at its own clock edges, and drops its
   // transfer at the first edge that samples it low.
+  bit ring_sampled_rst_n = 1'b1;
+
   always @(posedge ring_clk) begin
-    ring_edges++;
     ring_sampled_rst_n = dut_rst_n;
     if (!ring_sampled_rst_n) begin
       master_abort();
@@ -571,7 +544,7 @@ module reset_tb;
   task automatic wait_plan();
     fork
       wait (update_a != 0);
-      #(4 * RING_PERIOD_NS);
+      #(4 * u_clocks.RING_PERIOD_NS);
     join_any
     if (update_a == 0) begin
       fail("no transfer planned after the release: the ring master did not see the reset");
@@ -587,8 +560,8 @@ module reset_tb;
       wait_plan();
       update_edge = update_a;
       update_a = 0;
-      first_after = clk_edge_after(ring_edge_ns(update_edge));
-      reset_at(clk_edge_after(ring_edge_ns(update_edge - 2) + 25.0), first_after + offset);
+      first_after = u_clocks.clk_edge_after(u_clocks.ring_edge_ns(update_edge));
+      reset_at(u_clocks.clk_edge_after(u_clocks.ring_edge_ns(update_edge - 2) + 25.0), first_after + offset);
       offsets_done++;
     end
 
@@ -631,10 +604,10 @@ module reset_tb;
     slips_on = 1'b0;
     clk_stopped_plan = 1'b1;
     clk_run = 1'b0;
-    #(2.0 * PERIOD_NS);
+    #(2.0 * u_clocks.PERIOD_NS);
     dut_fall();
     release_edge = clk_edges;
-    #(min_cycles * PERIOD_NS);
+    #(min_cycles * u_clocks.PERIOD_NS);
     release_both();
 
     // clk returns during the read-back of the transfer that the core missed

@@ -20,12 +20,15 @@ models=(
   -v $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 )
 sources=($rtl/rsse_pkg.sv $(ls $rtl/*.sv | grep -v '/rsse_pkg.sv$')
-  tests/resets/reset_check_pkg.sv tests/resets/sram_check.sv tests/resets/functional_top.sv)
+  tests/resets/reset_check_pkg.sv tests/resets/sram_check.sv tests/resets/functional_top.sv
+  tests/resets/bench_clocks.sv)
 
 # CASES
-# bench|name|seed|arguments. clk edges and every pin change end on 5 ps, and
-# no ring phase here puts a ring edge there. The power_up_high0 runs start
-# with rst_n low: a listed miss (signoff/pending).
+# bench|name|seed|arguments. clk rising edges and the changes of rst_n and
+# the sample pins end on 5 ps, and no ring phase here puts a ring edge or a
+# ring pin change there. Ring edges of phase 11119 end on 0 ps and meet a
+# falling edge of clk every 14.54 us. The power_up_high0 runs start with
+# rst_n low: a listed miss (signoff/pending).
 cases=(
   "reset_tb|transfer_a|1|+case=transfer +ring_phase_ps=13"
   "reset_tb|transfer_b|2|+case=transfer +ring_phase_ps=21397"
