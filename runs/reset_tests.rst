@@ -76,5 +76,14 @@ in one word), in place of three copies of the instantiation (sixth pass).
 Run again on the RTL of 5d7355d: 15 of 17 pass, with the same two listed
 misses (``power_up_high0_s1``, ``power_up_high0_s5``), and
 ``tests/resets/broken.sh`` still fails every named case on each of its six
-broken copies. The clock generators and edge counters of the two benches
-are still written twice.
+broken copies.
+
+The two benches' clock generators, edge counters and edge-time functions now
+stand once, in ``tests/resets/bench_clocks.sv`` (seventh pass, branch
+``benchclk``). Before and after, on the same commit's RTL: ``run.sh`` gives
+15 of 17 with the same two listed misses and the same printed figures per
+case; ``broken.sh`` output is byte-identical; traces of every clock edge
+with its time are identical for ``ring_first``, ``transfer_b``,
+``frame_start_a`` and ``power_up_high0_s5``. The example figures above
+(``transfer_a``, 204,452 compared cycles) are older than the current RTL,
+which prints 245,305.
