@@ -1,15 +1,14 @@
 source flow/lib/eco.tcl
 
 # ROUTING VIOLATIONS, CLEARED BEFORE THE TIMING ECO
-# Detailed routing ends with violations in one patch beside the east edge's
-# broadcast pins (123 after 30 iterations in tile_route_7). The router goes
-# on first from its own wires, with no cell moved: its last iterations were
-# still falling (135, 127, 123). Violations left after that give the cells
-# near them a site of padding on each side; they are legalised and their
-# nets routed again, in up to three rounds. The timing ECO then starts from
-# a clean database, and its own route takes only its own nets: with the 123
-# passed on, its detailed route stood at 8,344 violations after five
-# iterations (tile_eco_11).
+# Detailed routing can end with a few violations (5 after 30 iterations in
+# tile_route_8). The cells near them get a site of padding on each side;
+# they are legalised, and their nets and every net over their new places
+# are routed again (unroute_changed_nets), in up to three rounds. The timing
+# ECO then starts from a clean database. Thirty more iterations of the
+# router on its own wires, with no cell moved, left tile_route_8's 5 as
+# they were and took tile_route_7's 123 only to 96 (tile_route_clean_7b,
+# tile_route_clean_8).
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
@@ -23,9 +22,7 @@ set_global_routing_layer_adjustment Metal4 0.15
 read_guides $::env(RESULTS_DIR)/route.guide
 
 remove_fillers
-set drc $::env(REPORTS_DIR)/5_4_route_clean_drc_0.rpt
-detailed_route -output_drc $drc -droute_end_iter 30 -verbose 1
-write_db $::env(RESULTS_DIR)/5_4_route_clean_0.odb
+set drc $::env(REPORTS_DIR)/5_route_drc.rpt
 for {set round 1} {1} {incr round} {
   set before [cell_states]
   global_route -start_incremental -allow_congestion
