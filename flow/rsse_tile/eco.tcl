@@ -51,9 +51,18 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 global_route -start_incremental -allow_congestion
 
-repair_design -verbose
-repair_timing -setup -setup_margin 0.10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+# Setup is repaired at global route (route.mk). Routed, tile_route_8 reads
+# -0.41 ns (TNS -23.0 ns) on this extraction, hold +0.02 ns, and no slew,
+# capacitance or fanout violation. Each repaired cell moves its neighbours
+# under routed wires: the detailed route after tile_eco_11's 3,061 changed
+# cells did not converge, and 48 cells moved by the route clean-up took its
+# router more than twelve iterations (tile_route_clean_8). In this pass the
+# ECO repairs nothing; ECO_REPAIR 1 runs the repairs below.
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)} {
+  repair_design -verbose
+  repair_timing -setup -setup_margin 0.10 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 0.03 -verbose
+}
 detailed_placement
 check_placement -verbose
 
@@ -74,7 +83,7 @@ global_route -end_incremental -allow_congestion \
 # Up to two more rounds follow where violations stay: the cells near them
 # are padded and legalised again, and their nets routed again.
 set drc $::env(REPORTS_DIR)/eco_route_drc.rpt
-for {set round 0} {1} {incr round} {
+for {set round 0} {$unrouted > 0} {incr round} {
   detailed_route -output_drc $drc -droute_end_iter 30 -verbose 1
   set report [open $drc]
   set violations [regexp -all -line {^\s*violation type:} [read $report]]
