@@ -80,7 +80,9 @@ proc clock_split {block net loads x y} {
     set master [[ord::get_db] findMaster sg13g2_buf_16]
   }
   set inst [odb::dbInst_create $block $master clock_split_$::clock_splits]
-  set branch [odb::dbNet_create $block clock_split_$::clock_splits]
+  # Nets and cells share one name space in Verilog and SPEF: the branch net
+  # is named apart from its buffer.
+  set branch [odb::dbNet_create $block clock_split_net_$::clock_splits]
   $branch setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect

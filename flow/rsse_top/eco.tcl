@@ -138,6 +138,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# NET NAMES
+# A net named as a cell is one name twice in the written netlist and SPEF:
+# sign-off's Yosys refused top_eco_17's netlist (clock_split_0, a buffer and
+# its branch net), and 130 nets read no parasitics. cts_post.tcl and
+# reset_tree.tcl now name them apart; a database from before is mended here.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+utl::info FLW 150 "$renamed nets named apart from their cells"
+
 # REPAIR
 # Slew and capacitance first, then setup, then hold with the flow's margin.
 # Nets across the cluster stay dont_touch (crossing.tcl): their channels

@@ -121,7 +121,8 @@ while {[llength $loads] > $root_limit} {
 
 # ROOT
 set root [odb::dbInst_create $block $start reset_root]
-set root_net [odb::dbNet_create $block reset_root]
+# Named apart from its buffer, as Verilog and SPEF need.
+set root_net [odb::dbNet_create $block reset_root_net]
 foreach item $loads {
   set iterm [lindex $item 2]
   $iterm disconnect
