@@ -90,3 +90,12 @@ tile_route_7,rsse_tile,8e3182f,3,detailed route,,,,,21,123,34278,840.00 x 840.00
 tile_eco_11,rsse_tile,8e3182f,3,timing ECO (stopped in detailed route),-1.946,,0.018,,,8344,34278,840.00 x 840.00,,tile_route_7 extracted as at sign-off: setup at slow -1.95 ns (738 endpoints; multiple_i[103]) hold +0.02 ns; first run stopped on RSZ-0074 (stale global routes of the cells legalised after padding); second: 145 cells padded near the 123 violations; setup repair to -0.463 ns on the repair's count with its 0.10 ns margin (101 endpoints) by 624 upsized cells and 626 pin swaps, no buffers (1001 RSZ-0075); 3061 cells changed and 5197 nets routed again; detailed route 24054 12259 11115 8653 8344 after 5 iterations in 77 min (up to 27 min an iteration on about 2 cores); stopped
 tile_route_clean_7,rsse_tile,8e3182f,3,route clean-up (stopped),,,,,,1273,34278,840.00 x 840.00,,tile_route_7 with its 123 violations: 145 cells padded; 497 cells moved; 671 nets routed again; detailed route 7434 3361 3016 1536 1273 after five iterations; the moved cells land under other nets wires; stopped; a second run with the routing stage guides read first: 7447 -> 274 after 17 iterations, still running at the landing
 top_grt_16,rsse_top,d397cab+work,3,global route,-2.501,-461.6,-0.180,-0.159,1,,25242,2857.68 x 1905.12,,south output registers held beside their pins with the input registers (30 and 31); after the tree setup -0.346 ns and hold +0.043 ns at slow and +0.011 ns at fast (top registers' mean clock 3.108 ns; 2.849 ns in top_grt_15); first route 0 overflows (5.12 m; setup -5.535 ns; 285 slew and 86 capacitance pins); 104 nets with guides across the cluster held out of repair_design on global-route parasitics (144 buffers in 142 nets; 13 resized) and given an sg13g2_buf_8 beside their driver (72; 63 of them broadcast registers) or as their driving buffer (7); legalisation at most 246.7 um (1851 um in top_grt_14); after it setup -2.504 ns (TNS -1331 ns) and 45 slew and 9 capacitance pins; hold repair 12 buffers; second route 1 overflow passed on (5.26 m); 339 diodes; 0 antenna nets; no Metal4 guide across an SRAM; figures are global-route estimates at sign-off's RC scaling after the antenna repair; recovery +0.84 ns at slow; 127 slew and 45 capacitance pins (worst cluster_driver_182/A 7.930 ns; u_broadcast.bc_tap_q[7] 1.024 pF); 57.5 min for the stage (39.9 min after the first route); global route with NUM_CORES 4 (local route.mk); tile views of tile_cts_6 (estimates)
+tile_grt_8,rsse_tile,8e3182f,3,global route with setup repair,-0.770,-90.4,,,2,,34278,840.00 x 840.00,,"branch tileb: global placement capped at routability density 0.85 (target 0.68 -> 0.818, 0.880 refused, 0.808 at the end); first route 0 overflows; setup repaired at global route: 547 buffers, pin swaps on 952 cells, 93 hold endpoints; the stage's overflow check read the first route's report (0), since the repairs' incremental routes write none; a route of every net from scratch on its database gave 2"
+tile_route_8,rsse_tile,8e3182f,3,detailed route,-0.790,-77.7,,,2,5,34278,840.00 x 840.00,,"tile_grt_8 with every net routed again from scratch after the repairs (global_routed.tcl): 2 overflows; detailed route 8 threads 30 iterations 17691 9980 9367 2520 1401 ... 12 5 5 in 1 h 43 min beside other runs; 5 shorts (4 Metal2, 1 Metal4 with VSS); on sign-off's extraction with both corners loaded: setup -0.41 ns TNS -23.0 ns hold +0.02 ns, no slew capacitance or fanout violation"
+tile_route_clean_7b,rsse_tile,8e3182f,3,route clean-up (stopped),,,,,,8705,34278,840.00 x 840.00,,"tile_route_7: 30 more iterations on its own wires with no cell moved 149 -> 96; round 1: 131 cells padded, 511 moved, 698 nets routed again: 15154 and 8705 after two iterations; stopped"
+tile_route_clean_8,rsse_tile,8e3182f,3,route clean-up (stopped),,,,,,153,34278,840.00 x 840.00,,"tile_route_8: 30 more iterations on its own wires 23 -> 5 (5 for the last 27); round 1: 31 cells padded, 51 moved, 126 nets: 1402 779 821 621 303 ... 153 after twelve iterations; stopped"
+tile_route_clean_8b,rsse_tile,8e3182f,3,route clean-up,,,,,,0,34278,840.00 x 840.00,,"nets over the moved cells routed again too (unroute_changed_nets): 29 cells padded, 48 moved, 178 nets: 1581 614 471 310 273 226 141 126 114 111 53 35 35 9 9 9 4 4 4 0 in twenty iterations"
+tile_eco_12,rsse_tile,8e3182f,3,routed ECO (no repair); whole sign-off,-1.314,-140.6,,0.020,2,0,34278,840.00 x 840.00,74.7,"tile_route_clean_8b with the ECO making no repair, then two antenna rounds and fill; sign-off SIGNOFF FAIL: antenna 1 net (sti_v[26], ratio 500 against 200); open slack (-1.314 ns through _54351_ sg13g2_inv_1 on 340.6 fF, a net the route clean-up rerouted; output budgets sto_h[29] -0.169 ns, fti_d to fto_d -0.539 ns in shift) and electrical (2 capacitance pins); DRC LVS routing IR gatesim equiv power pass; power 59.64 mW; chain flush 1344 registers pass"
+tile_eco_12p,rsse_tile,8e3182f,3,ECO probe (branch tileb),,,,,,45,34278,840.00 x 840.00,,"tile_eco_12's database with the worst setup path repaired by sizing on the extracted parasitics (repair_design in that session read none: EST-0027, nothing changed; buffer removal crashed the repair: signal 11 in Resizer::stitchTrees): -1.314 -> -0.681 ns on its own count with 95 resized cells and 231 pin swaps; 386 cells changed, 1771 nets routed again; detailed route 5025 1094 808 265 ... 45 after eleven iterations; not adopted in this pass (the top had been routed on tile_eco_12)"
+top_route_17,rsse_top,e3c7303,3,routed and filled,-2.848,-177.2,-0.195,-0.314,1,2,25242,2857.68 x 1905.12,,"top_grt_16 routed on the tile's early views: 8 threads 20 iterations 19442 3683 3213 100 5 ... 2 (one Metal4 short at u_sample_delay_x's pin edge); flow's extraction: removal at fast -0.051 ns, recovery +1.43 ns, 211 slew and 71 capacitance pins (cluster_driver_121/A 8.07 ns; u_broadcast.bc_tap_q[11] 1.222 pF); tile clock pins within 0.001 ns"
+top_eco_17,rsse_top,e3c7303,3,timing ECO and sign-off on the tile's early routing,-3.497,-703.1,-0.372,-0.594,1,6,25242,2857.68 x 1905.12,,"repair on the early views: 3600 cells changed (685 hold buffers); every net routed again from scratch; first runs stopped on two nets across u_sample_delay_x's north edge (now passed on up to the overflow limit) and on DRT-0352 in the antenna round (its repair now allows the overflow); ECO figures slow setup -3.800 -> -3.497 ns, fast hold -0.276 -> -0.243 ns, slew pins 271 -> 252, capacitance 97 -> 80, 0 antenna nets, 6 routing violations; sign-off with the tile's final views (tile_eco_12): Yosys refused the netlist (clock_split_0 a cell and a net), 130 nets without parasitics, 19 LVS faults where a top wire touches a tile's inner Metal2 at its edge and 42 shorts between pins of u_tile0; the layout was routed on the early abstract, whose Metal2 and Metal3 obstructions differ from the final LEF's (macros check); routing and antenna pass"

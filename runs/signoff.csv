@@ -2,32 +2,31 @@ name,figure,value
 rsse_tile,bench_cycles,6000
 rsse_tile,bench_latency_cycles,224
 rsse_tile,bench_throughput_pct,100
-rsse_tile,cell_area_um2,490919
+rsse_tile,cell_area_um2,507359
 rsse_tile,core_area_um2,679536
 rsse_tile,die_area_um2,705600
 rsse_tile,excepted_endpoints,1656
 rsse_tile,exceptions,6
-rsse_tile,hold_slack_ns,0.034581
+rsse_tile,hold_slack_ns,0.019978
 rsse_tile,multicycles,3
 rsse_tile,period_ns,7.27
-rsse_tile,power_mw,58.9602
-rsse_tile,setup_slack_ns,-1.56269
-rsse_tile,synth_cells,45761
-rsse_tile,timed_endpoints,8502
-rsse_tile,wire_length_um,1.93543e+06
+rsse_tile,power_mw,59.6427
+rsse_tile,setup_slack_ns,-1.31373
+rsse_tile,synth_cells,45723
+rsse_tile,timed_endpoints,8594
+rsse_tile,wire_length_um,1.84861e+06
 rsse_top,bench_cycles,6000
 rsse_top,bench_latency_cycles,224
 rsse_top,bench_throughput_pct,100
-rsse_top,cell_area_um2,652349
+rsse_top,cell_area_um2,770772
 rsse_top,core_area_um2,5.27122e+06
 rsse_top,die_area_um2,5.44422e+06
-rsse_top,excepted_endpoints,4590
+rsse_top,excepted_endpoints,5486
 rsse_top,exceptions,10
-rsse_top,hold_slack_ns,-0.06274
+rsse_top,hold_slack_ns,-0.594459
 rsse_top,max_delays_ns,51.27
 rsse_top,period_ns,7.27
-rsse_top,power_mw,337.705
-rsse_top,setup_slack_ns,-11.2137
-rsse_top,synth_cells,23652
-rsse_top,timed_endpoints,32954
-rsse_top,wire_length_um,3.86184e+06
+rsse_top,setup_slack_ns,-7.47203
+rsse_top,synth_cells,27146
+rsse_top,timed_endpoints,36614
+rsse_top,wire_length_um,4.42763e+06

@@ -1,0 +1,154 @@
+Seventh pass: setup at global route, a routable tile, the top's ECO
+=================================================================
+
+The sixth pass left the tile at 123 routing violations (``tile_route_7``)
+and -1.95 ns on sign-off's extraction, with a timing ECO whose detailed
+route did not converge (``tile_eco_11``). This pass finds why the east band
+was packed, repairs setup at global route on a placement that leaves room
+for it, and routes the top's ECO on the tile's early views.
+
+Tile: why the east band was packed
+----------------------------------
+
+Cell area in 20 um bins (fill and decaps left out), read on
+``tile_route_7``'s databases with an OpenROAD Python probe:
+
+- After detailed placement, the bins from x = 800 um to 820 um held 84% to
+  98% cell area between y = 220 um and 380 um; after the tree, those from
+  760 um to 820 um held 90% to 99%. The tile as a whole holds about 75%.
+- The patch of the 123 violations (x 760 to 800 um, y 240 to 330 um) held
+  92%.
+- Global placement (``3_3_place_gp.log``) kept its timing-driven buffers
+  (2,704 inserted for 809 fanout violations, then 11,352 inserted and 2,778
+  removed: +21.6% area) and raised its target density from 0.68 to 0.818,
+  then to 0.880 for routability.
+
+Tile: density cap and setup repair at global route (``tile_route_8``)
+---------------------------------------------------------------------
+
+Branch ``tileb``, merged: ``-routability_max_density 0.85`` on global
+placement (``config.mk``), setup repaired at global route
+(``SKIP_INCREMENTAL_REPAIR = 0`` in ``route.mk``), and every net routed
+again from scratch after the repairs (``global_routed.tcl``), whose
+congestion report is the one counted.
+
+- Global placement: the routability step stopped at the cap (GPL-0053,
+  target 0.880 above 0.85) and went back to its least congested iteration
+  (0.818); the final target was 0.808. The violation patch of
+  ``tile_route_7`` held 79% cell area after the tree, against 92%; the
+  bins from 800 um to 820 um still held 87% to 97%.
+- First route before the repair: 0 overflows.
+- The repair at global route (``tile_grt_8``): 547 buffers, pin swaps on 952
+  cells, 93 hold endpoints; setup -0.77 ns, TNS -90.4 ns on global-route
+  parasitics at sign-off's RC scaling. Its overflow check had read the
+  first route's report, since the repairs' incremental routes write none:
+  a route of every net from scratch on that database gave 2 single
+  overflows. ``global_routed.tcl`` now makes that route, writes the guides
+  from it and counts its overflow.
+- ``tile_route_8``: 2 overflows; setup -0.79 ns, TNS -77.7 ns on global-route
+  parasitics. The worst path is a stage-1 recursion path through 40 gates
+  (``gen_stage1[2].sample_q[2]`` to ``stage2_less[21]``), launched 0.19 ns
+  later than it is captured.
+- Detailed route, 8 threads, 30 iterations, 1 h 43 min beside other runs:
+  17,691, 9,980, 9,367, 2,520, 1,401, 948, ... 22, 16, 12, 12, 5, 5. The 5
+  are Metal2 shorts at four places and one Metal4 short with VSS, none in
+  ``tile_route_7``'s patch.
+- On sign-off's extraction (``eco_extract.tcl``, x1.12 at slow), read with
+  both corners loaded: setup -0.41 ns, TNS -23.0 ns; hold +0.02 ns; no
+  slew, capacitance or fanout violation (``report_check_types``). The
+  sixth pass's routed tile read -1.95 ns there.
+
+Tile: the last violations
+-------------------------
+
+``route_clean.tcl`` clears the routing stage's last violations before the
+ECO.
+
+- Thirty more iterations on the router's own wires, with no cell moved:
+  ``tile_route_7``'s 123 went to 96 (``tile_route_clean_7b``), and
+  ``tile_route_8``'s 5 stayed at 5 (``tile_route_clean_8``, first run).
+- Padding, first form: 131 cells padded near ``tile_route_7``'s 96
+  violations, 511 moved, 698 nets routed again: 15,154 and 8,705
+  violations after two iterations; stopped. On ``tile_route_8``'s 5: 31
+  padded, 51 moved, 126 nets: 1,402 violations after the first iteration
+  and 153 after the twelfth; stopped.
+- The moved cells' pins lay under other nets' wires. ``unroute_changed_nets``
+  (``flow/lib/eco.tcl``) now also routes again every net with a Metal1 or
+  Metal2 segment or a via over a changed cell's new place (1.5 s for the
+  tile's 567,515 wire shapes). ``tile_route_clean_8b``: 29 padded, 48 moved,
+  178 nets: 1,581, 614, 471, 310, 273, 226, 141, 126, 114, 111, 53, 35, 35,
+  9, 9, 9, 4, 4, 4, 0: no violation left after twenty iterations.
+
+Tile: no timing repair in the ECO
+---------------------------------
+
+The ECO (``eco.tcl``) made no repair in this pass: with setup repaired at
+global route the routed tile read -0.41 ns, and each repaired cell moves
+its neighbours under routed wires. It kept its padding, reroute and the two
+antenna rounds of ``eco_finish.tcl`` (2 then 0 violations after the second
+round), then fill, GDS and the abstract, one corner per session
+(``tile_eco_12``).
+
+Sign-off, ``signoff run signoff/rsse_tile.toml --record``: SIGNOFF FAIL.
+
+- Pass: lock, design, size, placement, structure, bench, grid, crossings,
+  parasitics, corners, equiv, coverage, clocks, constrained, exceptions,
+  sdc, mutants, rtl, gatesim, routing, power (59.64 mW), LVS, IR, DRC,
+  goals.
+- Fail: antenna, 1 net (``sti_v[26]`` on Metal3 at ``input197/A``, ratio
+  500.4 against 200). Now a pending row.
+- Open: slack, -1.314 ns at slow, 294 of 2,688 endpoints, worst
+  ``multiple_q[115]`` to ``stage2_scaled_q[12]``. 1.56 ns of it is
+  ``_54351_`` (``sg13g2_inv_1``) on 340.6 fF: a net whose loads the route
+  clean-up moved and routed again; before the clean-up, no pin was over a
+  limit and setup read -0.41 ns. Output budgets: ``sto_h[29]`` -0.169 ns
+  in ``func``, and ``fti_d`` to ``fto_d`` -0.539 ns in ``shift`` at slow.
+- Open: electrical, the two pins of that kind (``_54351_/Y``,
+  ``_54355_/Y``, 341 fF against 300 fF).
+- Chain flush on its netlist (``tests/scan/run.sh rsse_tile``): 1 chain of
+  1,344 registers, 5,426 bits compared, SCAN PASS.
+
+A probe on branch ``tileb`` (``tile_eco_12p``, not adopted, since the top
+had been routed on ``tile_eco_12``): the ECO repairs the worst path alone by
+sizing on the extracted parasitics. ``repair_design`` in that session read
+no parasitics (EST-0027) and changed nothing, and buffer removal crashed the
+repair (signal 11 in ``Resizer::stitchTrees``), so both are out of it. It
+reached -0.681 ns on its own count with 95 resized cells and 231 pin swaps;
+386 cells changed and 1,771 nets were routed again, and its detailed route
+went 5,025, 1,094, 808, 265, ... 45 in eleven iterations. PROBE_END
+
+Top: detailed route of ``top_grt_16`` (``top_route_17``)
+--------------------------------------------------------
+
+On the tile's early views, 8 threads, 20 iterations: 19,442, 3,683, 3,213,
+100, 5, ..., 2 (one Metal4 short at ``u_sample_delay_x``'s pin edge, as in
+``top_route_15``). The flow's extraction and timing script (nominal RC):
+
+- setup -2.848 ns (TNS -177.2 ns) at slow; hold -0.195 ns at slow and
+  -0.314 ns at fast; removal at fast -0.051 ns; recovery +1.43 ns;
+- 211 slew and 71 capacitance pins, worst ``cluster_driver_121/A`` at
+  8.07 ns and ``u_broadcast.bc_tap_q[11]`` at 1.222 pF;
+- the four tile clock pins within 0.001 ns at both corners.
+
+Top: timing ECO (``top_eco_17``)
+--------------------------------
+
+On the tile's early views. The repair changed 3,600 cells (685 hold
+buffers for 800 hold endpoints at fast) and routed 6,505 nets again; every
+signal net then loses its wires and is routed again from scratch.
+
+- First run: the antenna repair on the global route (113 nets, 179 diodes)
+  rerouted its nets with the overflow allowed, and two of them crossed
+  ``u_sample_delay_x``'s north edge, where Metal4 is closed and the vertical
+  capacity is 0 (``u_recompute.part_row_i[68]``, ``net15844``). Both run
+  from the gap between the delay SRAMs down to the gap between the survivor
+  SRAMs, through two macros. The SRAM guide check stopped the ECO.
+- Second run: every net routed again after the antenna repair. Two nets
+  still crossed there, and 58 antenna nets came back. Not kept.
+- Third run: as many crossing nets as the overflow limit (10) pass on,
+  named in the log. The detailed route ended at 6 violations; the antenna
+  round's repair rerouted without allowing the overflow and the router
+  stopped (DRT-0352).
+- Fourth run: that repair allows the overflow.
+
+RESULT_TOP_ECO
