@@ -115,7 +115,9 @@ no parasitics (EST-0027) and changed nothing, and buffer removal crashed the
 repair (signal 11 in ``Resizer::stitchTrees``), so both are out of it. It
 reached -0.681 ns on its own count with 95 resized cells and 231 pin swaps;
 386 cells changed and 1,771 nets were routed again, and its detailed route
-went 5,025, 1,094, 808, 265, ... 45 in eleven iterations. PROBE_END
+went 5,025, 1,094, 808, 265, ... 45 in eleven iterations.; it then ended at 0 in
+the thirteenth, and the probe went on to its antenna rounds. Its sign-off
+figures are not in this landing.
 
 Top: detailed route of ``top_grt_16`` (``top_route_17``)
 --------------------------------------------------------
@@ -149,6 +151,72 @@ signal net then loses its wires and is routed again from scratch.
   named in the log. The detailed route ended at 6 violations; the antenna
   round's repair rerouted without allowing the overflow and the router
   stopped (DRT-0352).
-- Fourth run: that repair allows the overflow.
+- Fourth run (``top_eco_17``): that repair allows the overflow. Two nets
+  across the SRAM edge passed on; detailed route 18,408, 3,409, 3,182, 161,
+  47, ... 6 after 20 iterations; the antenna rounds left 0 antenna nets.
 
-RESULT_TOP_ECO
+The ECO's own table, on sign-off-style extraction (x1.12 at slow) and the
+tile's early views:
+
+===================================  ==========  ==========
+figure                               before      after
+===================================  ==========  ==========
+signal wire (um)                     3,200,864   3,273,871
+core reset tree wire (um)              118,613     122,176
+setup WNS, slow (ns)                    -3.800      -3.497
+setup TNS, slow (ns)                    -549.2      -703.1
+hold WNS, slow (ns)                     -0.236      +0.045
+hold WNS, fast (ns)                     -0.276      -0.243
+recovery WNS, slow (ns)                 +1.161      +1.082
+removal WNS, fast (ns)                  -0.014      +0.359
+pins over the slew limit                   271         252
+pins over the capacitance limit             97          80
+routing violations                                       6
+antenna nets                                             0
+===================================  ==========  ==========
+
+The worst slew pins are the cluster drivers of the broadcast nets
+(``cluster_driver_151/A``, 8.06 ns), and the worst capacitance is on the
+broadcast registers (``u_broadcast.bc_tap_q[25]``, 1.247 pF): the
+broadcast branches that the top's global route detours, open since
+``top_grt_16``.
+
+Top: sign-off of ``top_eco_17``
+-------------------------------
+
+``signoff run signoff/rsse_top.toml --record``, with the tile's final views
+and GDS (``tile_eco_12``) in ``build/rsse_top/tile_views``: SIGNOFF FAIL.
+
+- The netlist names ``clock_split_0`` twice, as a buffer of the post-tree
+  clock splits and as its branch net (``cts_post.tcl``), and so does
+  ``reset_root`` (``reset_tree.tcl``). Sign-off's Yosys refused it, so rtl,
+  structure, equiv, crossings, power, IR and the final gate simulation
+  ended in ERROR, and 130 nets read no parasitics (parasitics FAIL). The
+  same netlist stopped the chain flush (Verilator: "Instance has the same
+  name as variable"), the flat recursion timing (an unparsed line in the
+  parasitic annotation) and the IR sum (no top voltage file). Both scripts
+  now name the nets apart (``clock_split_net_N``, ``reset_root_net``), and
+  the ECO renames any net named as a cell on a database from before; no
+  run has these changes yet.
+- macros: the tile's LEF differs from the one the layout was made with, on
+  its Metal2 and Metal3 obstructions. The top was placed and routed on the
+  tile's early abstract (``tile-early-views``), and the final abstract
+  obstructs more at the tile's edges. LVS: 19 faults where a top wire
+  touches a tile's inner Metal2 at its edge, and 42 shorts between pins of
+  ``u_tile0``. DRC: 46 Metal2 spacing markers along y = 965 um at the
+  tiles' edge, and 44 Metal3 spacing markers, two of the three named at x = 0.94 um
+  on the block's west edge. The ECO's route from scratch does not mend
+  this: the database holds the tile master it was floorplanned with.
+- routing and antenna: nothing fails under their pending rows (6 routing
+  violations by the ECO's count pass sign-off's routing check; 0 antenna
+  nets), so the rows go.
+- Open: slack at slow -3.497 ns (``u_broadcast.next_pol`` to
+  ``u_lms.p2_pair_i[37]``), hold -0.372 ns at slow and -0.594 ns at fast on
+  ``u_tile2/sv_rec[13]`` to ``u_survivor_y.record[61]`` (the repair ran on
+  the early views), shift ``rst_n`` to ``ring_out`` -7.47 ns, shift removal
+  -0.005 ns; clocks 446 ps slew at typical on 20 pins (``u_lms.tap_x``);
+  electrical 252 slew and 79 capacitance pins at slow.
+
+What the next top run needs, from these: place and route the top on the
+tile's final abstract (or an early abstract with the final one's edge
+obstructions), with the renamed nets, and buffer the broadcast branches.

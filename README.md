@@ -12,30 +12,30 @@ delay SRAMs, the soft-sample recompute, a delayed LMS channel estimator with
 five taps per polarization trained against a look-ahead Gold reference, and
 a register ring.
 
-![rsse_top at global route: SRAM column, top logic and the 2 x 2 tile cluster](doc/pictures/rsse_top_grt_15.png)
+![rsse_top after its timing ECO: SRAM column, top logic and the 2 x 2 tile cluster](doc/pictures/rsse_top_eco_17.png)
 
-`rsse_top` at global route (`top_grt_15`, on the tile's early views): the
-SRAM column on the west, the top's logic, the edge cells at the cluster's
-west edge, and the four tiles with their 20 um channels. Drawn by
+`rsse_top` after its timing ECO (`top_eco_17`): the SRAM column on the
+west, the top's logic, and the four tiles with their channels. Drawn by
 `flow/scripts/placement_picture.py`.
 
-The design is **not signed off**. The fifth pass brought the cluster wiring
-of the amended plan: a feedthrough in each tile for the diagonal shuffle, every
-tile pin on a channel edge, tile ports loaded and driven as the top drives
-them, five LMS taps, parasitic estimates at sign-off's RC scaling, and the
-top's edge cells, reset tree and clock checks. The sixth pass routed the
-tile to 123 violations (`tile_route_7`); its timing ECO read -1.95 ns on
-sign-off's extraction and its detailed route did not converge
-(`tile_eco_11`, stopped). The top, on the tile's early views, routed to 2
-violations (`top_route_15`). Neither level of these passes has a whole
-sign-off run. The last whole runs are those of the fourth pass (RTL of
-8fe03f2): `tile_eco_10` and `top_eco_7`, both SIGNOFF OPEN. Figures name
-their runs, and `runs/runs.csv` gives the commit of each
-(`runs/2026-12-25_sixth_pass.rst`, `runs/2026-12-25_top_fix.rst`,
-`runs/2026-12-25_fifth_pass.rst` and the earlier records in `runs/`). The
-recompute change (`runs/2026-12-25_recompute.rst`) came after the fifth
-pass's top runs; `top_route_15` has it. The tile's RTL is that of 8e3182f
-in every run of both passes.
+The design is **not signed off**. Figures name the runs that made them
+(`runs/runs.csv`, `runs/2026-12-25_seventh_pass.rst` and the earlier
+records in `runs/`). The seventh pass's figures come from the flow of
+ddec0a4: the tile's databases and the top's ECO (`top_eco_17`, flow of its
+parent 6a71d36) were made with it, and both sign-off runs read them. The
+net-name fix of 1e5cd97 has not run. The seventh pass has whole sign-off
+runs at both levels:
+
+- `rsse_tile` (`tile_eco_12`): SIGNOFF FAIL. DRC, LVS, routing, IR, gate
+  simulation, equivalence and power pass. One antenna net fails; setup at
+  slow is -1.314 ns and two pins are over the capacitance limit (open).
+- `rsse_top` (`top_eco_17`, on the tile's early views): SIGNOFF FAIL. The
+  netlist named a clock-split buffer and its net alike, which stopped every
+  check that reads it; the top was routed on the tile's early abstract,
+  whose edge obstructions differ from the final LEF's, which gives LVS
+  faults and DRC markers at the tiles' edges; setup -3.497 ns, hold -0.594
+  ns at fast, 252 slew pins. The net names are fixed in the flow; no run
+  has the fix yet.
 
 ## Targets and results
 
@@ -46,17 +46,17 @@ in every run of both passes.
 | bit-exact to the model | every output bit, every cycle | 11 of 11 runs; 20 of 20 from random starts | `signoff --only bench`, `tests/random_start` (CI of this pass) |
 | coverage | 90% lines and branches | top 100% lines, 99.7% branches; tile 100%, 100% | `signoff --only coverage` (CI of this pass) |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; tile 30 of 30 | `signoff --only mutants` (CI of this pass) |
-| clock, tile | 7.27 ns at slow, 1.08 V, 125 C | setup -0.044 ns after the tree, -0.710 ns on stage 1 at global route (estimates at sign-off's RC scaling); routed, on sign-off's extraction: setup -1.95 ns (tap multiples), hold +0.02 ns; fourth pass, routed and signed off: setup -1.563 ns, hold +0.035 ns | `tile_cts_6`, `tile_route_6`, `tile_eco_11`, `tile_eco_10` |
-| clock, top | 7.27 ns | fifth pass at global route: setup -1.875 ns, hold +0.056 ns at slow and -0.176 ns at fast, recovery +2.28 ns (estimates on the tile's early views); routed after the top fixes, nominal extraction, tile by its early views: setup -4.742 ns (south inputs +0.120 ns), hold -0.095 ns at slow and -0.243 ns at fast; at global route with the output registers beside their pins and the repair on routed nets: setup -2.501 ns, hold -0.180 ns at slow and -0.159 ns at fast; fourth pass at sign-off: setup -11.21 ns, recovery -10.72 ns | `top_grt_10`, `top_route_15`, `top_grt_16`, `top_eco_7` |
+| clock, tile | 7.27 ns at slow, 1.08 V, 125 C | seventh pass, at sign-off: setup -1.314 ns (294 endpoints, 1.56 ns of it one `sg13g2_inv_1` on 340.6 fF after the route clean-up), hold +0.020 ns; routed before the clean-up, on sign-off's extraction: -0.41 ns; at global route with setup repaired there: -0.79 ns (stage 1, 40 gates); fourth pass at sign-off: -1.563 ns | `tile_eco_12`, `tile_route_8`, `tile_eco_10` |
+| clock, top | 7.27 ns | seventh pass at sign-off, repaired on the tile's early views and timed on its final ones: setup -3.497 ns, hold -0.372 ns at slow and -0.594 ns at fast, shift `rst_n` to `ring_out` -7.47 ns; fourth pass at sign-off: setup -11.21 ns, recovery -10.72 ns | `top_eco_17`, `top_eco_7` |
 | tile outline | square, 58% starting utilization | 840.00 um x 840.00 um, 58.0% at the freeze; 55.9% with the feedthrough RTL | `tile_place_4`, CI floorplan check |
 | block outline | 3:2 | 2,857.68 um x 1,905.12 um (5.44 mm2) | `top_grt_10` |
 | channels between tiles | at most 20 um | 19.68 um across, 19.74 um along | top floorplan |
 | size, tile | 18,000 cells (estimate) | 34,278 logic cells (1.9 times) | synthesis of `tile_cts_6` |
 | size, top | 15,000 cells (estimate) | 25,367 logic cells (1.7 times) | synthesis of `top_grt_10` |
-| static IR drop | 3% per rail, end to end | 0.524% (VDD), 0.368% (VSS) | `make ir-sum` on `tile_eco_10` and `top_eco_7` |
-| power | reported | tile 58.96 mW, block 337.7 mW, on the bench's `workload` activity | sign-off `power` of `tile_eco_10` and `top_eco_7` |
-| routing, DRC, LVS, antennas | clean | fifth and sixth passes: top global route 0 overflows, detailed route 54 violations after 20 iterations, 2 after the top fixes (one Metal4 short at an SRAM pin edge, `top_route_15`); tile global route 21 overflows, detailed route 123 violations after 30 iterations, passed to the ECO, whose own detailed route stood at 8,344 after five iterations (stopped); fourth pass at sign-off: tile clean, top 14 DRC markers, 9 LVS shorts, 24 antenna nets | `tile_route_7`, `tile_eco_11`, `top_route_10`, `top_route_15`, `tile_eco_10`, `top_eco_7` |
-| flat recursion timing | positive slack | fourth pass: slow setup -3.442 ns (diagonal SE to NW, 0.610 ns of top wire); fast passes | `make flat-timing` on `tile_eco_10` and `top_eco_7` |
+| static IR drop | 3% per rail, end to end | seventh pass: tile IR check passes; the top's did not run (netlist refused), so no end-to-end sum; fourth pass: 0.524% (VDD), 0.368% (VSS) | `tile_eco_12`, `make ir-sum` on `tile_eco_10` and `top_eco_7` |
+| power | reported | tile 59.64 mW on the bench's `workload` activity (seventh pass); block: the top's power check did not run (netlist refused); fourth pass: block 337.7 mW | sign-off `power` of `tile_eco_12`, `top_eco_7` |
+| routing, DRC, LVS, antennas | clean | seventh pass at sign-off: tile DRC, LVS and routing clean, 1 antenna net; top routing and antennas clean, 90 DRC markers (Metal2 and Metal3 spacing) and 19 LVS faults and 42 shorts at the tiles' edges, since the top was routed on the tile's early abstract | `tile_eco_12`, `top_eco_17` |
+| flat recursion timing | positive slack | seventh pass: no verdict (the top's netlist names a cell and a net alike, and the parasitic annotation stopped the script); fourth pass: slow setup -3.442 ns (diagonal SE to NW) | `make flat-timing` on `tile_eco_12` and `top_eco_17`; `tile_eco_10` and `top_eco_7` |
 
 ## Build and test
 
@@ -85,10 +85,14 @@ content of its inputs changes:
 
 `tile-early-views` writes the tile's abstract and timing views after its
 tree, with placement parasitics, so that the top can be placed and routed
-globally while the tile routes (estimates). `tile-eco` repairs the routed
-tile on parasitics extracted as sign-off extracts them, routes again the
-nets of the cells it changed, then repairs antennas and fills (flow variant
-`eco`, whose `6_final` files are the tile's). `top-eco` repairs the routed
+globally while the tile routes (estimates). The tile's setup is repaired at
+global route, and every net is then routed again from scratch. After
+detailed routing, the route clean-up pads the cells near the router's last
+violations and routes their nets again, with every net over their new
+places. `tile-eco` reads parasitics extracted as sign-off extracts them; in
+this pass it repairs nothing (`ECO_REPAIR=1` runs its repairs), then it
+repairs antennas and fills (flow variant `eco`, whose `6_final` files are
+the tile's). `top-eco` repairs the routed
 top the same way, then destroys every signal wire and routes all nets
 globally from scratch, so that no net detours, with antenna repair and a
 before-and-after table of wire length and slack. `make signoff` builds every
@@ -155,89 +159,66 @@ Closed:
 - Specification, interface (requests that meet, reset lengths and release
   edges, clock gating), integration notes and review table (`doc/`).
 - Model and vectors; the bench passes bit-exact in every run, from zero and
-  from random starts; five LMS taps at L = 3 (the four-tap RTL fails the new
-  `training` vectors).
+  from random starts; five LMS taps at L = 3.
 - Tile feedthrough, tile pins on the channel edges, port loads and drivers
   from the top's wires, with budgets derived in `doc/floorplan.rst`.
 - Coverage and mutant bars at both levels.
+- Tile routing: setup is repaired at global route on a placement whose
+  density is capped, every net is routed again from scratch after the
+  repairs, and the detailed route ends at 5 violations (`tile_route_8`),
+  which the route clean-up clears (`tile_route_clean_8b`). The tile's
+  sign-off DRC, LVS and routing checks pass (`tile_eco_12`).
+- Tile chain flush on `tile_eco_12`'s netlist: 1,344 registers, pass.
 - Reset and request benches (`tests/resets`): 15 of 17 runs pass; each of
-  six broken inputs fails them.
+  six broken inputs fails them. Their clock generators stand once
+  (`tests/resets/bench_clocks.sv`).
 - `make handoff` with its pin check, on the fourth pass's databases
   (`runs/2026-12-25_handoff.rst`).
 - Scan chain flush, flat recursion timing script and IR sum script, each
   seen to fail on bad inputs (fourth pass).
 
 Open (each in `signoff/pending` where sign-off judges it):
-- Tile setup at slow: -1.95 ns on sign-off's extraction of the routed tile
-  (738 endpoints, worst a tap multiple; `tile_eco_11`), before the ECO's
-  repair. Stage 1 of the recursion is full at the tree: the
-  post-tree repair asks 0.40 ns of margin and stops at -0.044 ns, global
-  route reads -0.710 ns on stage 1 and -1.533 ns on the tap multiples, whose
-  nets global route detours round the east pins (`tile_route_6`). Setup
-  repair at global route recovered 1.05 ns but left 72 overflows
-  (`tile_grt_r`). Four RTL restructurings of stage 1 each lost margin
-  (`runs/2026-12-25_stage1.rst`), and the flow moves unrelated paths by
-  about 0.4 ns between runs, so a gain must be larger than that to show.
-  The fourth pass's routed tile signed off at -1.563 ns (`tile_eco_10`).
-- Tile routing. All of the tile's traffic enters its south-east quadrant,
-  and global route leaves 5 to 21 single Metal3 overflows there; four
-  changes to spread it made it worse, the last the east pins spread over
-  the whole edge (1,695 overflows, `tile_grt_p`; `doc/floorplan.rst`,
-  Pins). Detailed routing ends at 123 violations after 30 iterations, all
-  in one 40 um x 80 um patch beside the broadcast pins (`tile_route_7`).
-  They pass to the timing ECO, which pads the cells near them and routes
-  their nets again; but its repair changed 3,061 cells and routed 5,197
-  nets again, and its detailed route stood at 8,344 violations after five
-  iterations of up to 27 minutes (`tile_eco_11`, stopped). The violations
-  are now cleared in a stage of their own before the timing ECO
-  (`flow/rsse_tile/route_clean.tcl`). Its first run moved 497 cells and
-  routed 671 nets again, and its detailed route fell from 7,434 to 1,273
-  violations in five iterations, since the moved cells land under other
-  nets' wires; it was stopped, and a second run, with the routing stage's
-  guides read into the global router, fell from 7,447 to 274 violations in
-  17 iterations and was still running at this landing
-  (`tile_route_clean_7`; the routing stage stood at 310 after as many). Setup must also be repaired mostly
-  at global route, before detailed routing
-  (`runs/2026-12-25_sixth_pass.rst`).
-- Tile feedthrough arc: -0.047 ns against its 0.35 ns share at global route;
-  its one `sg13g2_buf_4` takes 0.25 ns.
-- Top timing at global route on the tile's early views: setup -1.875 ns,
-  hold -0.176 ns at fast, 55 slew and 27 capacitance pins (`top_grt_10`).
-  The outline is frozen and the five-tap LMS fills 51.7% of the column's
-  free area (46% when the outline was set). The strip between the SRAM
-  column and the cluster carries all north-south traffic, and global route
-  sends some top nets through the cluster's channels (`top_grt_8`).
-- Top routing: 54 violations after 20 iterations, 42 of them Metal4 shorts
-  with the supplies over the SRAM pairs (`top_route_10`). The repairs'
-  incremental global routes had sent 10 nets across the SRAMs; the stage now
-  routes every net again after its repairs and fails on a Metal4 guide
-  across an SRAM, and `top_route_15` ended at 2 violations, one short at
-  an SRAM pin edge. The south input registers stand beside their pins
-  (-2.921 to +0.120 ns), and each clock gate's root buffer beside its gate
-  (hold at slow -0.390 to -0.095 ns). Routed, `top_route_15` read setup
-  -4.742 ns, 484 slew and 126 capacitance pins on nets that global route
-  detours after placement, and the output ports at -0.901 ns
-  (`runs/2026-12-25_top_fix.rst`, nominal extraction, tile by its early
-  views). The output registers now stand beside their pins too, and slew
-  and capacitance are repaired on global-route parasitics with the nets
-  across the cluster held out and given a strong driver. At global route
-  (`top_grt_16`) that gives setup -2.501 ns against -4.075 ns, 127 slew and
-  45 capacitance pins against 362 and 105, and the output ports +1.573 ns
-  on placement estimates; hold is -0.180 ns at slow and -0.159 ns at fast,
-  and the input paths -0.024 ns (`runs/2026-12-25_top_out.rst`). Open:
-  broadcast branches that the second route detours through the cluster
-  (1.024 pF on `u_broadcast.bc_tap_q[7]`), and no detailed route of this
-  flow yet. No ECO, GDS or sign-off of the fifth pass: they need the
-  routed tile's views and GDS.
-- Shift mode: `rst_n` to `ring_out` misses by 3.68 ns at placement (8.78
-  ns at the fourth pass's sign-off). The path is combinational: the ring
-  gates its output with its reset (`ring_out = chain[0] & rst_n` in
-  `rtl/rsse_ring.sv`), and test mode bypasses the reset synchroniser, so
-  the port's 20 ns input and 20 ns output budgets leave nothing between
-  them. It has no exception, since none has a proof yet; the scan bench
-  drives `rst_n` at random during shifts on purpose (memory enables).
-- Flat recursion timing: not run on the fifth pass (no routed tile); the
-  fourth pass read -3.442 ns at slow on the diagonal shuffle.
+- Tile setup at slow: -1.314 ns at sign-off (`tile_eco_12`), of which 1.56
+  ns is one `sg13g2_inv_1` (`_54351_`) on a net of 340.6 fF that the route
+  clean-up moved and routed again. Before the clean-up the routed tile read
+  -0.41 ns on the same extraction, with no pin over a limit
+  (`tile_route_8`). The ECO made no repair in this pass; a probe that
+  sizes the worst path alone reached -0.681 ns on its own count and routed
+  clean (`tile_eco_12p`, branch `tileb`), and has no sign-off run. Stage 1
+  of the recursion is the limit: its worst path at global route runs
+  through 40 gates at -0.79 ns. Output budgets: `sto_h[29]` -0.169 ns in
+  `func`; `fti_d` to `fto_d` -0.539 ns in `shift`.
+- Tile capacitance: the two inverters above (341 fF against 300 fF).
+- Tile antennas: 1 net (`sti_v[26]`, ratio 500 against 200) after the two
+  antenna rounds.
+- Top netlist: `clock_split_N` and `reset_root` named a cell and its net,
+  so sign-off's Yosys refused `top_eco_17`'s netlist. Its rtl, structure,
+  equivalence, crossings, power, IR and final gate simulation checks ended
+  in ERROR, 130 nets read no parasitics, and the chain flush, flat
+  recursion timing and IR sum stopped on it. `cts_post.tcl` and
+  `reset_tree.tcl` now name the nets apart and the ECO mends older
+  databases (1e5cd97); no run has that yet.
+- Top on the tile's early abstract: placed and routed on it, the top's
+  wires meet the final tile's Metal2 at the tiles' edges: 19 LVS faults,
+  42 shorts between pins of `u_tile0`, 46 Metal2 and 44 Metal3 spacing
+  markers, and sign-off's macros check finds the LEF changed. The ECO's
+  route from scratch keeps the tile master that the database was
+  floorplanned with. The top must be placed and routed on the final
+  abstract.
+- Top timing (`top_eco_17`): setup -3.497 ns at slow, hold -0.594 ns at
+  fast (the repair read the early views), 252 slew and 79 capacitance pins,
+  worst on the broadcast branches that the global route detours
+  (`cluster_driver_151/A` 8.06 ns, `u_broadcast.bc_tap_q[25]` 1.247 pF),
+  and 20 clock pins at 446 ps slew at typical.
+- Shift mode: `rst_n` to `ring_out` misses by 7.47 ns at sign-off. The path
+  is combinational: the ring gates its output with its reset
+  (`ring_out = chain[0] & rst_n` in `rtl/rsse_ring.sv`), and test mode
+  bypasses the reset synchroniser, so the port's 20 ns input and 20 ns
+  output budgets leave nothing between them. It has no exception, since
+  none has a proof yet; the scan bench drives `rst_n` at random during
+  shifts on purpose (memory enables).
+- Flat recursion timing: no verdict on the seventh pass (the top's netlist
+  above); the fourth pass read -3.442 ns at slow on the diagonal shuffle.
 - Reset tests (`tests/resets`): 2 of 17 runs fail. A two-state simulation
   that starts with `rst_n` low keeps power-up values in the core's
   clock-gated banks, whose gates are disabled in reset.
@@ -248,6 +229,7 @@ Open (each in `signoff/pending` where sign-off judges it):
 
 ## Release
 
-Release 1.0 is not cut: neither level is signed off, and no release run
-from a clean clone has been made. `make signoff` from a clean clone is the
-release run; it has not run on this pass.
+Release 1.0 is not cut: neither level is signed off, the top's sign-off run
+of this pass stopped on its netlist, and no release run from a clean clone
+has been made. `make signoff` from a clean clone is the release run; it has
+not run on this pass.
