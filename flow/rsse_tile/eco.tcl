@@ -56,10 +56,12 @@ global_route -start_incremental -allow_congestion
 # capacitance or fanout violation. Each repaired cell moves its neighbours
 # under routed wires: the detailed route after tile_eco_11's 3,061 changed
 # cells did not converge, and 48 cells moved by the route clean-up took its
-# router more than twelve iterations (tile_route_clean_8). In this pass the
-# ECO repairs nothing; ECO_REPAIR 1 runs the repairs below.
-if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)} {
-  repair_design -verbose
+# router more than twelve iterations (tile_route_clean_8). The route
+# clean-up's reroute left two sg13g2_inv_1 on 340 fF (_54351_, _54355_),
+# and sign-off read -1.31 ns through them (tile_eco_12), so slew and
+# capacitance are repaired; ECO_SETUP_REPAIR 1 repairs setup and hold too.
+repair_design -verbose
+if {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR)} {
   repair_timing -setup -setup_margin 0.10 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
 }
