@@ -58,12 +58,15 @@ global_route -start_incremental -allow_congestion
 # cells did not converge, and 48 cells moved by the route clean-up took its
 # router more than twelve iterations (tile_route_clean_8). The route
 # clean-up's reroute left two sg13g2_inv_1 on 340 fF (_54351_, _54355_),
-# and sign-off read -1.31 ns through them (tile_eco_12), so slew and
-# capacitance are repaired; ECO_SETUP_REPAIR 1 repairs setup and hold too.
-repair_design -verbose
+# and sign-off read -1.31 ns through them (tile_eco_12). The worst path
+# alone is repaired here, by sizing only, on the extracted parasitics
+# (repair_design reads none in this session: EST-0027, and it changed
+# nothing). ECO_SETUP_REPAIR 1 repairs every setup and hold endpoint.
 if {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR)} {
   repair_timing -setup -setup_margin 0.10 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
+} else {
+  repair_timing -setup -setup_margin 0 -repair_tns 0 -skip_buffering -skip_gate_cloning -verbose
 }
 detailed_placement
 check_placement -verbose
