@@ -61,12 +61,15 @@ global_route -start_incremental -allow_congestion
 # and sign-off read -1.31 ns through them (tile_eco_12). The worst path
 # alone is repaired here, by sizing only, on the extracted parasitics
 # (repair_design reads none in this session: EST-0027, and it changed
-# nothing). ECO_SETUP_REPAIR 1 repairs every setup and hold endpoint.
+# nothing). Buffer removal is left out: its slew estimate crashed the
+# repair (signal 11 in Resizer::stitchTrees, tile_eco_12's second run).
+# ECO_SETUP_REPAIR 1 repairs every setup and hold endpoint.
 if {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR)} {
   repair_timing -setup -setup_margin 0.10 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
 } else {
-  repair_timing -setup -setup_margin 0 -repair_tns 0 -skip_buffering -skip_gate_cloning -verbose
+  repair_timing -setup -setup_margin 0 -repair_tns 0 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
 }
 detailed_placement
 check_placement -verbose
