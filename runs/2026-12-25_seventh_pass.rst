@@ -108,16 +108,31 @@ Sign-off, ``signoff run signoff/rsse_tile.toml --record``: SIGNOFF FAIL.
 - Chain flush on its netlist (``tests/scan/run.sh rsse_tile``): 1 chain of
   1,344 registers, 5,426 bits compared, SCAN PASS.
 
-A probe on branch ``tileb`` (``tile_eco_12p``, not adopted, since the top
-had been routed on ``tile_eco_12``): the ECO repairs the worst path alone by
-sizing on the extracted parasitics. ``repair_design`` in that session read
-no parasitics (EST-0027) and changed nothing, and buffer removal crashed the
-repair (signal 11 in ``Resizer::stitchTrees``), so both are out of it. It
-reached -0.681 ns on its own count with 95 resized cells and 231 pin swaps;
-386 cells changed and 1,771 nets were routed again, and its detailed route
-went 5,025, 1,094, 808, 265, ... 45 in eleven iterations.; it then ended at 0 in
-the thirteenth, and the probe went on to its antenna rounds. Its sign-off
-figures are not in this landing.
+Tile: the worst path sized in the ECO (``tile_eco_13``)
+-------------------------------------------------------
+
+Branch ``tileb``, merged after the top's runs: the ECO repairs the worst
+setup path alone, by sizing on the extracted parasitics, from
+``tile_eco_12``'s database. ``repair_design`` in that session read no
+parasitics (EST-0027) and changed nothing, and buffer removal crashed the
+repair (signal 11 in ``Resizer::stitchTrees``), so both are out of it.
+
+- Repair: -1.314 to -0.681 ns on its own count, 95 resized cells and 231
+  pin swaps; 386 cells changed and 1,771 nets routed again (with the nets
+  over the changed cells). Detailed route 5,025, 1,094, 808, 265, ... 45,
+  then 0; the two antenna rounds ended at 0 violations each.
+- Sign-off, ``signoff run signoff/rsse_tile.toml --record``:
+  SIGNOFF OPEN. 27 checks pass, among them DRC, LVS, routing, antenna (0
+  nets), electrical, IR, gatesim, equiv and power (59.77 mW); slack is
+  open: setup at slow -0.854 ns, 251 of 2,688 endpoints, worst
+  ``state_register[182]`` to ``stage2_scaled_i[208]``; ``sto_v[12]``
+  -0.047 ns in ``func``; ``fti_d`` to ``fto_d`` -0.546 ns in ``shift``;
+  hold +0.023 ns.
+- Chain flush on its netlist: 1 chain of 1,344 registers, SCAN PASS.
+- Picture: ``doc/pictures/rsse_tile_eco_13.png``; sign-off excerpts:
+  ``runs/excerpts/rsse_tile_signoff.txt``.
+
+The top's sign-off below read ``tile_eco_12``'s views and GDS, not these.
 
 Top: detailed route of ``top_grt_16`` (``top_route_17``)
 --------------------------------------------------------

@@ -96,6 +96,6 @@ tile_route_clean_7b,rsse_tile,8e3182f,3,route clean-up (stopped),,,,,,8705,34278
 tile_route_clean_8,rsse_tile,8e3182f,3,route clean-up (stopped),,,,,,153,34278,840.00 x 840.00,,"tile_route_8: 30 more iterations on its own wires 23 -> 5 (5 for the last 27); round 1: 31 cells padded, 51 moved, 126 nets: 1402 779 821 621 303 ... 153 after twelve iterations; stopped"
 tile_route_clean_8b,rsse_tile,8e3182f,3,route clean-up,,,,,,0,34278,840.00 x 840.00,,"nets over the moved cells routed again too (unroute_changed_nets): 29 cells padded, 48 moved, 178 nets: 1581 614 471 310 273 226 141 126 114 111 53 35 35 9 9 9 4 4 4 0 in twenty iterations"
 tile_eco_12,rsse_tile,8e3182f,3,routed ECO (no repair); whole sign-off,-1.314,-140.6,,0.020,2,0,34278,840.00 x 840.00,74.7,"tile_route_clean_8b with the ECO making no repair, then two antenna rounds and fill; sign-off SIGNOFF FAIL: antenna 1 net (sti_v[26], ratio 500 against 200); open slack (-1.314 ns through _54351_ sg13g2_inv_1 on 340.6 fF, a net the route clean-up rerouted; output budgets sto_h[29] -0.169 ns, fti_d to fto_d -0.539 ns in shift) and electrical (2 capacitance pins); DRC LVS routing IR gatesim equiv power pass; power 59.64 mW; chain flush 1344 registers pass"
-tile_eco_12p,rsse_tile,8e3182f,3,ECO probe (branch tileb),,,,,,45,34278,840.00 x 840.00,,"tile_eco_12's database with the worst setup path repaired by sizing on the extracted parasitics (repair_design in that session read none: EST-0027, nothing changed; buffer removal crashed the repair: signal 11 in Resizer::stitchTrees): -1.314 -> -0.681 ns on its own count with 95 resized cells and 231 pin swaps; 386 cells changed, 1771 nets routed again; detailed route 5025 1094 808 265 ... 45 after eleven iterations; not adopted in this pass (the top had been routed on tile_eco_12)"
+tile_eco_13,rsse_tile,8e3182f,3,routed ECO (worst path sized); whole sign-off,-0.854,-49.2,,0.023,2,0,34278,840.00 x 840.00,74.7,"branch tileb, merged: tile_eco_12's database with the worst setup path repaired by sizing on the extracted parasitics (repair_design in that session read none: EST-0027, nothing changed; buffer removal crashed the repair: signal 11 in Resizer::stitchTrees): -1.314 -> -0.681 ns on its own count with 95 resized cells and 231 pin swaps; 386 cells changed, 1771 nets routed again; detailed route 5025 1094 808 265 ... 45 ... 0; antenna rounds 0 then 0 violations; sign-off: slack open (-0.854 ns, 251 endpoints; sto_v[12] -0.047 ns; fti_d to fto_d -0.546 ns in shift); antenna, electrical, DRC, LVS, routing, IR, gatesim, equiv pass; power 59.77 mW; chain flush 1344 registers pass"
 top_route_17,rsse_top,e3c7303,3,routed and filled,-2.848,-177.2,-0.195,-0.314,1,2,25242,2857.68 x 1905.12,,"top_grt_16 routed on the tile's early views: 8 threads 20 iterations 19442 3683 3213 100 5 ... 2 (one Metal4 short at u_sample_delay_x's pin edge); flow's extraction: removal at fast -0.051 ns, recovery +1.43 ns, 211 slew and 71 capacitance pins (cluster_driver_121/A 8.07 ns; u_broadcast.bc_tap_q[11] 1.222 pF); tile clock pins within 0.001 ns"
 top_eco_17,rsse_top,e3c7303,3,timing ECO and sign-off on the tile's early routing,-3.497,-703.1,-0.372,-0.594,1,6,25242,2857.68 x 1905.12,,"repair on the early views: 3600 cells changed (685 hold buffers); every net routed again from scratch; first runs stopped on two nets across u_sample_delay_x's north edge (now passed on up to the overflow limit) and on DRT-0352 in the antenna round (its repair now allows the overflow); ECO figures slow setup -3.800 -> -3.497 ns, fast hold -0.276 -> -0.243 ns, slew pins 271 -> 252, capacitance 97 -> 80, 0 antenna nets, 6 routing violations; sign-off with the tile's final views (tile_eco_12): Yosys refused the netlist (clock_split_0 a cell and a net), 130 nets without parasitics, 19 LVS faults where a top wire touches a tile's inner Metal2 at its edge and 42 shorts between pins of u_tile0; the layout was routed on the early abstract, whose Metal2 and Metal3 obstructions differ from the final LEF's (macros check); routing and antenna pass"

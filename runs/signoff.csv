@@ -2,19 +2,19 @@ name,figure,value
 rsse_tile,bench_cycles,6000
 rsse_tile,bench_latency_cycles,224
 rsse_tile,bench_throughput_pct,100
-rsse_tile,cell_area_um2,507359
+rsse_tile,cell_area_um2,507783
 rsse_tile,core_area_um2,679536
 rsse_tile,die_area_um2,705600
 rsse_tile,excepted_endpoints,1656
 rsse_tile,exceptions,6
-rsse_tile,hold_slack_ns,0.019978
+rsse_tile,hold_slack_ns,0.023379
 rsse_tile,multicycles,3
 rsse_tile,period_ns,7.27
-rsse_tile,power_mw,59.6427
-rsse_tile,setup_slack_ns,-1.31373
+rsse_tile,power_mw,59.7662
+rsse_tile,setup_slack_ns,-0.853552
 rsse_tile,synth_cells,45723
 rsse_tile,timed_endpoints,8594
-rsse_tile,wire_length_um,1.84861e+06
+rsse_tile,wire_length_um,1.85809e+06
 rsse_top,bench_cycles,6000
 rsse_top,bench_latency_cycles,224
 rsse_top,bench_throughput_pct,100

@@ -21,14 +21,18 @@ west, the top's logic, and the four tiles with their channels. Drawn by
 The design is **not signed off**. Figures name the runs that made them
 (`runs/runs.csv`, `runs/2026-12-25_seventh_pass.rst` and the earlier
 records in `runs/`). The seventh pass's figures come from the flow of
-ddec0a4: the tile's databases and the top's ECO (`top_eco_17`, flow of its
-parent 6a71d36) were made with it, and both sign-off runs read them. The
-net-name fix of 1e5cd97 has not run. The seventh pass has whole sign-off
+ddec0a4 and the tile ECO of 368a434 (merged in 386efee): the tile's
+databases (`tile_eco_13`) and the top's ECO (`top_eco_17`, flow of
+6a71d36) were made with them. The top's sign-off read the tile's views and
+GDS of `tile_eco_12`, before the tile ECO's sizing. The net-name fix of
+1e5cd97 has not run. The seventh pass has whole sign-off
 runs at both levels:
 
-- `rsse_tile` (`tile_eco_12`): SIGNOFF FAIL. DRC, LVS, routing, IR, gate
-  simulation, equivalence and power pass. One antenna net fails; setup at
-  slow is -1.314 ns and two pins are over the capacitance limit (open).
+- `rsse_tile` (`tile_eco_13`): SIGNOFF OPEN. Setup at slow is -0.854 ns
+  (251 endpoints, stage 1 of the recursion), and it is the one class open;
+  DRC, LVS, routing, antennas, electrical, IR, gate simulation,
+  equivalence and power pass. Layout:
+  `doc/pictures/rsse_tile_eco_13.png`.
 - `rsse_top` (`top_eco_17`, on the tile's early views): SIGNOFF FAIL. The
   netlist named a clock-split buffer and its net alike, which stopped every
   check that reads it; the top was routed on the tile's early abstract,
@@ -46,16 +50,16 @@ runs at both levels:
 | bit-exact to the model | every output bit, every cycle | 11 of 11 runs; 20 of 20 from random starts | `signoff --only bench`, `tests/random_start` (CI of this pass) |
 | coverage | 90% lines and branches | top 100% lines, 99.7% branches; tile 100%, 100% | `signoff --only coverage` (CI of this pass) |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; tile 30 of 30 | `signoff --only mutants` (CI of this pass) |
-| clock, tile | 7.27 ns at slow, 1.08 V, 125 C | seventh pass, at sign-off: setup -1.314 ns (294 endpoints, 1.56 ns of it one `sg13g2_inv_1` on 340.6 fF after the route clean-up), hold +0.020 ns; routed before the clean-up, on sign-off's extraction: -0.41 ns; at global route with setup repaired there: -0.79 ns (stage 1, 40 gates); fourth pass at sign-off: -1.563 ns | `tile_eco_12`, `tile_route_8`, `tile_eco_10` |
+| clock, tile | 7.27 ns at slow, 1.08 V, 125 C | seventh pass, at sign-off: setup -0.854 ns (251 endpoints), hold +0.023 ns, after the ECO sized the worst path; without it -1.314 ns (1.56 ns of it one `sg13g2_inv_1` on 340.6 fF after the route clean-up); routed before the clean-up, on sign-off's extraction: -0.41 ns; at global route with setup repaired there: -0.79 ns (stage 1, 40 gates); fourth pass at sign-off: -1.563 ns | `tile_eco_13`, `tile_eco_12`, `tile_route_8`, `tile_eco_10` |
 | clock, top | 7.27 ns | seventh pass at sign-off, repaired on the tile's early views and timed on its final ones: setup -3.497 ns, hold -0.372 ns at slow and -0.594 ns at fast, shift `rst_n` to `ring_out` -7.47 ns; fourth pass at sign-off: setup -11.21 ns, recovery -10.72 ns | `top_eco_17`, `top_eco_7` |
 | tile outline | square, 58% starting utilization | 840.00 um x 840.00 um, 58.0% at the freeze; 55.9% with the feedthrough RTL | `tile_place_4`, CI floorplan check |
 | block outline | 3:2 | 2,857.68 um x 1,905.12 um (5.44 mm2) | `top_grt_10` |
 | channels between tiles | at most 20 um | 19.68 um across, 19.74 um along | top floorplan |
 | size, tile | 18,000 cells (estimate) | 34,278 logic cells (1.9 times) | synthesis of `tile_cts_6` |
 | size, top | 15,000 cells (estimate) | 25,367 logic cells (1.7 times) | synthesis of `top_grt_10` |
-| static IR drop | 3% per rail, end to end | seventh pass: tile IR check passes; the top's did not run (netlist refused), so no end-to-end sum; fourth pass: 0.524% (VDD), 0.368% (VSS) | `tile_eco_12`, `make ir-sum` on `tile_eco_10` and `top_eco_7` |
-| power | reported | tile 59.64 mW on the bench's `workload` activity (seventh pass); block: the top's power check did not run (netlist refused); fourth pass: block 337.7 mW | sign-off `power` of `tile_eco_12`, `top_eco_7` |
-| routing, DRC, LVS, antennas | clean | seventh pass at sign-off: tile DRC, LVS and routing clean, 1 antenna net; top routing and antennas clean, 90 DRC markers (Metal2 and Metal3 spacing) and 19 LVS faults and 42 shorts at the tiles' edges, since the top was routed on the tile's early abstract | `tile_eco_12`, `top_eco_17` |
+| static IR drop | 3% per rail, end to end | seventh pass: tile IR check passes (`tile_eco_13`); the top's did not run (netlist refused), so no end-to-end sum; fourth pass: 0.524% (VDD), 0.368% (VSS) | `tile_eco_12`, `make ir-sum` on `tile_eco_10` and `top_eco_7` |
+| power | reported | tile 59.77 mW on the bench's `workload` activity (seventh pass, `tile_eco_13`); block: the top's power check did not run (netlist refused); fourth pass: block 337.7 mW | sign-off `power` of `tile_eco_12`, `top_eco_7` |
+| routing, DRC, LVS, antennas | clean | seventh pass at sign-off: tile DRC, LVS, routing and antennas clean (`tile_eco_13`; 1 antenna net in `tile_eco_12`); top routing and antennas clean, 90 DRC markers (Metal2 and Metal3 spacing) and 19 LVS faults and 42 shorts at the tiles' edges, since the top was routed on the tile's early abstract | `tile_eco_12`, `top_eco_17` |
 | flat recursion timing | positive slack | seventh pass: no verdict (the top's netlist names a cell and a net alike, and the parasitic annotation stopped the script); fourth pass: slow setup -3.442 ns (diagonal SE to NW) | `make flat-timing` on `tile_eco_12` and `top_eco_17`; `tile_eco_10` and `top_eco_7` |
 
 ## Build and test
@@ -70,9 +74,11 @@ model, the four-state X check (300 cycles after each reset), the bench from
 both levels, the tile through global placement with `signoff run --early`
 and the floorplan and scan check (which asserts every port's edge and is
 seen to fail on a moved pin), and the top's synthesis with
-`signoff run --early` on its netlist. `.ci/run` on a clean clone of 77145ff
-passed in 18.2 minutes on this machine, beside a detailed route of the tile
-(18.8 minutes at 5d7355d, 21.7 at d6c2da0).
+`signoff run --early` on its netlist. `.ci/run` on a clean clone of dfe9d02
+passed in 16.9 minutes on this machine, beside the sign-off runs of
+this pass (18.2 minutes at 77145ff). The commits after dfe9d02 change the
+records, the README, the pending list and the tile's ECO script, which CI
+does not run.
 
 Stages, each saving its database under `build/` and rerun only when the
 content of its inputs changes:
@@ -167,8 +173,9 @@ Closed:
   density is capped, every net is routed again from scratch after the
   repairs, and the detailed route ends at 5 violations (`tile_route_8`),
   which the route clean-up clears (`tile_route_clean_8b`). The tile's
-  sign-off DRC, LVS and routing checks pass (`tile_eco_12`).
-- Tile chain flush on `tile_eco_12`'s netlist: 1,344 registers, pass.
+  sign-off DRC, LVS, routing, antenna and electrical checks pass
+  (`tile_eco_13`).
+- Tile chain flush on `tile_eco_13`'s netlist: 1,344 registers, pass.
 - Reset and request benches (`tests/resets`): 15 of 17 runs pass; each of
   six broken inputs fails them. Their clock generators stand once
   (`tests/resets/bench_clocks.sv`).
@@ -178,19 +185,14 @@ Closed:
   seen to fail on bad inputs (fourth pass).
 
 Open (each in `signoff/pending` where sign-off judges it):
-- Tile setup at slow: -1.314 ns at sign-off (`tile_eco_12`), of which 1.56
-  ns is one `sg13g2_inv_1` (`_54351_`) on a net of 340.6 fF that the route
-  clean-up moved and routed again. Before the clean-up the routed tile read
-  -0.41 ns on the same extraction, with no pin over a limit
-  (`tile_route_8`). The ECO made no repair in this pass; a probe that
-  sizes the worst path alone reached -0.681 ns on its own count and routed
-  clean (`tile_eco_12p`, branch `tileb`), and has no sign-off run. Stage 1
-  of the recursion is the limit: its worst path at global route runs
-  through 40 gates at -0.79 ns. Output budgets: `sto_h[29]` -0.169 ns in
-  `func`; `fti_d` to `fto_d` -0.539 ns in `shift`.
-- Tile capacitance: the two inverters above (341 fF against 300 fF).
-- Tile antennas: 1 net (`sti_v[26]`, ratio 500 against 200) after the two
-  antenna rounds.
+- Tile setup at slow: -0.854 ns at sign-off, 251 of 2,688 endpoints, worst
+  `state_register[182]` to `stage2_scaled_i[208]` (`tile_eco_13`). Stage 1
+  of the recursion is the limit: at global route, after the repair there,
+  its worst path runs through 40 gates at -0.79 ns (`tile_route_8`). The
+  ECO sizes the worst path alone; its full repair (`ECO_REPAIR=1`) changes
+  thousands of cells under routed wires (`tile_eco_11`). Output budgets:
+  `sto_v[12]` -0.047 ns in `func`; `fti_d` to `fto_d` -0.546 ns in
+  `shift`.
 - Top netlist: `clock_split_N` and `reset_root` named a cell and its net,
   so sign-off's Yosys refused `top_eco_17`'s netlist. Its rtl, structure,
   equivalence, crossings, power, IR and final gate simulation checks ended
