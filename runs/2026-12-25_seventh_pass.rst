@@ -96,7 +96,7 @@ Sign-off, ``signoff run signoff/rsse_tile.toml --record``: SIGNOFF FAIL.
   sdc, mutants, rtl, gatesim, routing, power (59.64 mW), LVS, IR, DRC,
   goals.
 - Fail: antenna, 1 net (``sti_v[26]`` on Metal3 at ``input197/A``, ratio
-  500.4 against 200). Now a pending row.
+  500.4 against 200); none in tile_eco_13 below.
 - Open: slack, -1.314 ns at slow, 294 of 2,688 endpoints, worst
   ``multiple_q[115]`` to ``stage2_scaled_q[12]``. 1.56 ns of it is
   ``_54351_`` (``sg13g2_inv_1``) on 340.6 fF: a net whose loads the route
