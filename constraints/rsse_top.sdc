@@ -64,7 +64,7 @@ set ring_scan_out [get_ports {scan_out[7]}]
 
 if {$mode eq "shift"} {
   # Every port at 20 ns, against its own chain's clock.
-  set core_inputs [concat $samples $core_scan_in [get_ports rst_n]]
+  set core_inputs [concat $samples $core_scan_in]
   set core_outputs [concat $results $core_scan_out]
   set_input_delay {*}$core_clock -max 20.0 $core_inputs
   set_input_delay {*}$core_clock -min 0.0 $core_inputs
@@ -113,6 +113,16 @@ if {$mode ne "shift"} {
   # the bound only keeps its wire short.
   set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n]
   # no hold check on an asynchronous input
+  set_false_path -hold -from [get_ports rst_n]
+} else {
+  # test_mode bypasses both synchronisers, and the tester changes rst_n only
+  # while the clocks are stopped: rst_n is launched by no clock edge, and must
+  # settle at every reset pin and at ring_out within one shift period of
+  # the change. As a clocked input (20 ns against clk) its path through the
+  # ring's output gate to ring_out spent both ports' 20 ns budgets
+  # (top_eco_17: -7.47 ns at slow).
+  set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+  # no hold check on an input that changes with the clocks stopped
   set_false_path -hold -from [get_ports rst_n]
 }
 

@@ -194,7 +194,44 @@ foreach register $broadcast_registers {
   edge_place $register $middle_y
 }
 
+# BROADCAST BRANCHES
+# Each broadcast register's branch to its row drivers gets an sg13g2_buf_8
+# beside the register; the register keeps its other loads. In top_eco_17
+# these branches ran up to 1,311 um (the router takes them through the
+# vertical channel between the tiles), and an sg13g2_sdfrbpq_1 drove them
+# unbuffered: 92 of sign-off's 253 slew pins at slow were on them (worst
+# cluster_driver_151/A 8.06 ns, u_broadcast.bc_tap_q[25] 1.247 pF). The
+# repairs see Steiner estimates of about half that length and leave them.
+set branches 0
+foreach register [lsort -unique $broadcast_registers] {
+  foreach iterm [$register getITerms] {
+    if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    set row_drivers {}
+    foreach load [$net getITerms] {
+      if {[string match cluster_driver_* [[$load getInst] getName]]} {
+        lappend row_drivers $load
+      }
+    }
+    if {![llength $row_drivers]} {
+      continue
+    }
+    set branch [odb::dbNet_create $block cluster_branch_$branches]
+    $branch setSigType SIGNAL
+    set buffer [odb::dbInst_create $block $driver_master cluster_branch_buffer_$branches]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach load $row_drivers {
+      $load disconnect
+      $load connect $branch
+    }
+    edge_place $buffer $middle_y
+    incr branches
+  }
+}
+
 source flow/rsse_top/south_registers.tcl
 
 global_connect
-utl::info FLW 109 "crossing nets: $shuffle between tiles; $driven drivers, $ties tie cells and $received repeaters at the cluster's west edge; [llength $broadcast_registers] registers beside them"
+utl::info FLW 109 "crossing nets: $shuffle between tiles; $driven drivers, $ties tie cells and $received repeaters at the cluster's west edge; [llength $broadcast_registers] registers beside them, $branches of them with a branch buffer"
