@@ -12,8 +12,11 @@ SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # would run side by side on each other's databases.
 ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile
 
-# Command-line settings and tool versions enter every stage's key.
-OVERRIDES := $(foreach name,$(sort $(.VARIABLES)),$(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
+# Command-line settings and tool versions enter every stage's key. The list
+# is stripped: unstripped, it held one space for every variable that make
+# knew, so a shell with one more environment variable changed every key and
+# rebuilt the tile from synthesis.
+OVERRIDES := $(strip $(foreach name,$(sort $(.VARIABLES)),$(if $(filter command line,$(origin $(name))),$(name)=$($(name)))))
 
 # Stage keys: a key file changes only when the content of its inputs does,
 # so a stage reruns only then.

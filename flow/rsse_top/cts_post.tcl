@@ -102,42 +102,49 @@ proc clock_split {block net loads x y} {
 
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
-for {set pass 0} {$pass < 8} {incr pass} {
-  estimate_parasitics -placement
-  set split 0
-  foreach net [clock_nets $block] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
-      continue
-    }
-    set loads [lmap iterm [clock_loads $net] {concat [iterm_xy $iterm] [list $iterm]}]
-    if {[llength $loads] > 8} {
-      foreach group [place_groups $loads 8] {
-        set xs [lmap item $group {lindex $item 0}]
-        set ys [lmap item $group {lindex $item 1}]
-        clock_split $block $net [lmap item $group {lindex $item 2}] \
-            [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+# Each clock net with more than eight loads is split into groups of eight,
+# and each group of a net over the slew limit that lies more than 60 um
+# from its driver gets a buffer of its own, until no net changes.
+proc split_clock_nets {block slew_limit compact} {
+  for {set pass 0} {$pass < 8} {incr pass} {
+    estimate_parasitics -placement
+    set split 0
+    foreach net [clock_nets $block] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+        continue
       }
-      incr split
-    } elseif {[sink_slew $net] > $clock_slew_limit} {
-      lassign [iterm_xy $driver] driver_x driver_y
-      foreach group [compact_groups $loads $compact] {
-        set xs [lmap item $group {lindex $item 0}]
-        set ys [lmap item $group {lindex $item 1}]
-        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        if {max(abs($x - $driver_x), abs($y - $driver_y)) > $compact} {
-          clock_split $block $net [lmap item $group {lindex $item 2}] $x $y
-          incr split
+      set loads [lmap iterm [clock_loads $net] {concat [iterm_xy $iterm] [list $iterm]}]
+      if {[llength $loads] > 8} {
+        foreach group [place_groups $loads 8] {
+          set xs [lmap item $group {lindex $item 0}]
+          set ys [lmap item $group {lindex $item 1}]
+          clock_split $block $net [lmap item $group {lindex $item 2}] \
+              [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        }
+        incr split
+      } elseif {[sink_slew $net] > $slew_limit} {
+        lassign [iterm_xy $driver] driver_x driver_y
+        foreach group [compact_groups $loads $compact] {
+          set xs [lmap item $group {lindex $item 0}]
+          set ys [lmap item $group {lindex $item 1}]
+          set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+          set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+          if {max(abs($x - $driver_x), abs($y - $driver_y)) > $compact} {
+            clock_split $block $net [lmap item $group {lindex $item 2}] $x $y
+            incr split
+          }
         }
       }
     }
-  }
-  utl::info FLW 152 "clock nets, pass $pass: $split split"
-  if {!$split} {
-    break
+    utl::info FLW 152 "clock nets, pass $pass: $split split"
+    if {!$split} {
+      break
+    }
   }
 }
+
+split_clock_nets $block $clock_slew_limit $compact
 global_connect
 
 # CLOCK GATE ROOTS
@@ -381,6 +388,15 @@ repair_timing_helper
 # Hold buffers crowd the SRAMs' pin edges, and the channels between the
 # pairs fill up: legalisation may reach past the default window there.
 detailed_placement -max_displacement {1000 1000}
+check_placement -verbose
+estimate_parasitics -placement
+# Legalisation after the repair can take a leaf buffer far from its
+# registers: in this pass's first run clkbuf_4_12__f_u_survivor_y.row_clk
+# stood 120 to 460 um from its seven registers (0.163 ns sink slew at slow).
+# The split runs again on the legalised tree.
+split_clock_nets $block $clock_slew_limit $compact
+global_connect
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 source flow/rsse_top/summary.tcl
