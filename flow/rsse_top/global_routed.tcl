@@ -87,8 +87,7 @@ proc worst_load_slew {net} {
 # routing will not take (hold -3.25 ns at slow after 50 rounds with 2,010
 # overflows), and the repairs are left out. The few that TOP_MAX_OVERFLOW
 # lets pass lie on as many nets and leave the estimate as it is.
-set repairs [expr {$overflow <= 100}]
-if {$repairs} {
+proc repair_routed_nets {round} {
   set held [cluster_nets]
   foreach net $held {
     $net setDoNotTouch 1
@@ -129,10 +128,11 @@ if {$repairs} {
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $loads \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name cluster_net_buffer_$inserted -net_name cluster_net_driver_$inserted
+        -buffer_name cluster_net_buffer_$::cluster_net_buffers -net_name cluster_net_driver_$::cluster_net_buffers
+    incr ::cluster_net_buffers
     incr inserted
   }
-  utl::info FLW 183 "[llength $held] nets across the cluster kept out of the repair: $inserted buffers beside their drivers, $swapped drivers sized to sg13g2_buf_8"
+  utl::info FLW 183 "$round: [llength $held] nets across the cluster kept out of the repair: $inserted buffers beside their drivers, $swapped drivers sized to sg13g2_buf_8"
 
   global_connect
   # The placement stage's window (config.mk), which this stage does not get.
@@ -140,6 +140,12 @@ if {$repairs} {
   global_route -end_incremental
   estimate_parasitics -global_routing
   top_summary
+}
+
+set ::cluster_net_buffers 0
+set repairs [expr {$overflow <= 100}]
+if {$repairs} {
+  repair_routed_nets "first route"
 }
 
 # HOLD
@@ -177,6 +183,39 @@ utl::info FLW 182 "global route after the repairs: overflow $overflow, at most $
 if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
   orfs_write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
   error "global route after the repairs: overflow $overflow"
+}
+
+# REPAIR ON THE LAST ROUTE
+# The route of every net takes other paths than the first route that the
+# repair saw: in top_grt_18 slew pins went from 17 to 28 and capacitance
+# pins from 7 to 17 across it, and after detailed routing net13301 (an
+# sg13g2_buf_1 to a register 445 um away) ran 2,927 um on guides from
+# x = 58 um to 1,087 um (0.601 pF, -3.53 ns at slow on sign-off's
+# extraction). Slew and capacitance are repaired once more on the routes
+# that detailed routing follows; only the repaired nets are routed again.
+# Its incremental route may take a closed SRAM edge, as top_grt_14's did;
+# every net is then routed again.
+if {$repairs} {
+  estimate_parasitics -global_routing
+  repair_routed_nets "last route"
+  set crossing [sram_metal4_guides]
+  if {[llength $crossing]} {
+    utl::warn FLW 184 "[llength $crossing] nets with Metal4 guides across an SRAM after the last repair: every net is routed again"
+    file delete $::global_route_congestion_report
+    global_route -congestion_report_file $::global_route_congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
+    set overflow 0
+    if {[file exists $::global_route_congestion_report]} {
+      set handle [open $::global_route_congestion_report]
+      foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+        incr overflow $count
+      }
+      close $handle
+    }
+    if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
+      orfs_write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
+      error "global route after the last repair: overflow $overflow"
+    }
+  }
 }
 
 # ANTENNAS
