@@ -32,6 +32,8 @@ report_tns
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 3
 
+source flow/rsse_top/routed_repair.tcl
+
 # FIGURES BEFORE THE REPAIR
 # Wire length of every signal net and of the core reset tree, found from a
 # tile's rst_n through its row driver up to the first cell that is not a
@@ -212,24 +214,50 @@ foreach net [$block getNets] {
 utl::info FLW 147 "$destroyed signal nets lose their wires"
 source flow/rsse_top/sram_metal4.tcl
 sram_metal4_create
+# The overflow counted is the router's final table (GRT-0096), read from its
+# own output. The report file is written whenever overflow is left after
+# the router's iterations: in top_eco_18 it listed 579 gcells (923 in all)
+# while the final table read 0 on every layer, after iteration 70 had left
+# one gcell of capacity 0 at an SRAM edge (eco_congestion-70.rpt). Nets
+# across a closed SRAM edge are counted on their guides further on.
 proc eco_global_route {report} {
   file delete $report
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion -congestion_report_file $report
-  set overflow 0
-  if {[file exists $report]} {
-    set handle [open $report]
-    foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
-      incr overflow $count
-    }
-    close $handle
+  utl::teeStringBegin
+  set failed [catch {global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion -congestion_report_file $report} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    error $message
   }
-  utl::info FLW 148 "ECO global route overflow $overflow, at most $::env(TOP_MAX_OVERFLOW) pass on"
+  set overflow ""
+  foreach {match total} [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $output] {
+    set overflow $total
+  }
+  if {$overflow eq ""} {
+    write_db $::env(RESULTS_DIR)/eco-failed.odb
+    error "ECO global route: no final congestion table in the router's output"
+  }
+  utl::info FLW 148 "ECO global route overflow $overflow (the router's final table), at most $::env(TOP_MAX_OVERFLOW) pass on"
   if {$overflow > $::env(TOP_MAX_OVERFLOW)} {
     write_db $::env(RESULTS_DIR)/eco-failed.odb
     error "ECO global route: overflow $overflow"
   }
 }
 eco_global_route $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# REPAIR ON THE ECO'S ROUTE
+# The repair above timed the nets that it changed on wire load models
+# (EST-0027: a session that read SPEF has no estimated parasitics), and the
+# route of every net from scratch takes other paths again: in top_eco_17
+# the ECO's own count went only from 271 to 252 slew pins. Slew and
+# capacitance are repaired on this route, as at the routing stage
+# (routed_repair.tcl); if its incremental route crosses a closed SRAM edge,
+# every net is routed again.
+estimate_parasitics -global_routing
+repair_routed_nets "ECO route"
+if {[llength [sram_metal4_guides]]} {
+  utl::warn FLW 185 "nets with Metal4 guides across an SRAM after the ECO's repair: every net is routed again"
+  eco_global_route $::env(REPORTS_DIR)/eco_congestion.rpt
+}
 
 # ANTENNAS ON THE GLOBAL ROUTE
 # Diodes only, with the nets across the cluster released for the repair

@@ -159,7 +159,7 @@ top_flow_value = $$($(TOP_ROUTE_FLOW) -s print-$(1) | sed 's/^$(1): //')
 
 # It starts from the filled database; the eco variant writes its own final
 # report.
-$(TOP_KEYS)/eco.key: $(TOP_KEYS)/gds.key flow/rsse_tile/eco_extract.tcl flow/rsse_top/eco.tcl \
+$(TOP_KEYS)/eco.key: $(TOP_KEYS)/gds.key flow/rsse_tile/eco_extract.tcl flow/rsse_top/eco.tcl flow/rsse_top/routed_repair.tcl \
     flow/rsse_top/sram_metal4.tcl flow/rsse_top/summary.tcl flow/lib/eco.tcl FORCE
 	$(content_key)
 
