@@ -97,7 +97,7 @@ $(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key flow/rsse_top/cts_pre.tcl flow/rsse_t
 	$(content_key)
 
 $(TOP_KEYS)/grt.key: $(TOP_KEYS)/cts.key flow/rsse_top/route.mk flow/rsse_top/global_route.tcl \
-    flow/rsse_top/global_routed.tcl flow/rsse_top/sram_metal4.tcl flow/rsse_top/summary.tcl FORCE
+    flow/rsse_top/global_routed.tcl flow/rsse_top/routed_repair.tcl flow/rsse_top/sram_metal4.tcl flow/rsse_top/summary.tcl FORCE
 	$(content_key)
 
 $(TOP_KEYS)/route.key: $(TOP_KEYS)/grt.key flow/rsse_top/detail_route.tcl flow/rsse_top/routed.tcl FORCE
