@@ -155,14 +155,19 @@ foreach net [$block getNets] {
 utl::info FLW 150 "$renamed nets named apart from their cells"
 
 # REPAIR
-# Slew and capacitance first, then setup, then hold with the flow's margin.
-# Nets across the cluster stay dont_touch (crossing.tcl): their channels
-# hold no cells. So does the core reset tree (reset_tree.tcl), which the
-# repair would otherwise extend with sg13g2_buf_1 fanout buffers.
+# Hold with the flow's margin. Nets across the cluster stay dont_touch
+# (crossing.tcl): their channels hold no cells. So does the core reset tree
+# (reset_tree.tcl), which a repair would otherwise extend with sg13g2_buf_1
+# fanout buffers. In this session the repairs time the nets that they
+# change on wire load models (EST-0027: a session that read SPEF has no
+# estimated parasitics). In top_eco_18, repair_design and the setup repair
+# here inserted sg13g2_buf_1 buffers that drove up to 0.926 pF once every
+# net was routed again (wire19671, fanout19672): setup went from -3.532 to
+# -4.511 ns and TNS from -579 to -2,458 ns on the ECO's own extraction.
+# Slew and capacitance are now repaired only on the ECO's route of every net
+# (routed_repair.tcl, below); hold buffers, whose delay is their own, stay.
 remove_fillers
 global_route -start_incremental -allow_congestion
-repair_design -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_connect
 detailed_placement
@@ -245,13 +250,11 @@ proc eco_global_route {report} {
 eco_global_route $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # REPAIR ON THE ECO'S ROUTE
-# The repair above timed the nets that it changed on wire load models
-# (EST-0027: a session that read SPEF has no estimated parasitics), and the
-# route of every net from scratch takes other paths again: in top_eco_17
-# the ECO's own count went only from 271 to 252 slew pins. Slew and
-# capacitance are repaired on this route, as at the routing stage
-# (routed_repair.tcl); if its incremental route crosses a closed SRAM edge,
-# every net is routed again.
+# The route of every net from scratch takes other paths than the routing
+# stage's: in top_eco_17 the ECO's own count went only from 271 to 252 slew
+# pins. Slew and capacitance are repaired on this route, as at the routing
+# stage (routed_repair.tcl); if its incremental route crosses a closed SRAM
+# edge, every net is routed again.
 estimate_parasitics -global_routing
 repair_routed_nets "ECO route"
 if {[llength [sram_metal4_guides]]} {
