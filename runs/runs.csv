@@ -99,3 +99,9 @@ tile_eco_12,rsse_tile,8e3182f,3,routed ECO (no repair); whole sign-off,-1.314,-1
 tile_eco_13,rsse_tile,8e3182f,3,routed ECO (worst path sized); whole sign-off,-0.854,-49.2,,0.023,2,0,34278,840.00 x 840.00,74.7,"branch tileb, merged: tile_eco_12's database with the worst setup path repaired by sizing on the extracted parasitics (repair_design in that session read none: EST-0027, nothing changed; buffer removal crashed the repair: signal 11 in Resizer::stitchTrees): -1.314 -> -0.681 ns on its own count with 95 resized cells and 231 pin swaps; 386 cells changed, 1771 nets routed again; detailed route 5025 1094 808 265 ... 45 ... 0; antenna rounds 0 then 0 violations; sign-off: slack open (-0.854 ns, 251 endpoints; sto_v[12] -0.047 ns; fti_d to fto_d -0.546 ns in shift); antenna, electrical, DRC, LVS, routing, IR, gatesim, equiv pass; power 59.77 mW; chain flush 1344 registers pass"
 top_route_17,rsse_top,e3c7303,3,routed and filled,-2.848,-177.2,-0.195,-0.314,1,2,25242,2857.68 x 1905.12,,"top_grt_16 routed on the tile's early views: 8 threads 20 iterations 19442 3683 3213 100 5 ... 2 (one Metal4 short at u_sample_delay_x's pin edge); flow's extraction: removal at fast -0.051 ns, recovery +1.43 ns, 211 slew and 71 capacitance pins (cluster_driver_121/A 8.07 ns; u_broadcast.bc_tap_q[11] 1.222 pF); tile clock pins within 0.001 ns"
 top_eco_17,rsse_top,e3c7303,3,timing ECO and sign-off on the tile's early routing,-3.497,-703.1,-0.372,-0.594,1,6,25242,2857.68 x 1905.12,,"repair on the early views: 3600 cells changed (685 hold buffers); every net routed again from scratch; first runs stopped on two nets across u_sample_delay_x's north edge (now passed on up to the overflow limit) and on DRT-0352 in the antenna round (its repair now allows the overflow); ECO figures slow setup -3.800 -> -3.497 ns, fast hold -0.276 -> -0.243 ns, slew pins 271 -> 252, capacitance 97 -> 80, 0 antenna nets, 6 routing violations; sign-off with the tile's final views (tile_eco_12): Yosys refused the netlist (clock_split_0 a cell and a net), 130 nets without parasitics, 19 LVS faults where a top wire touches a tile's inner Metal2 at its edge and 42 shorts between pins of u_tile0; the layout was routed on the early abstract, whose Metal2 and Metal3 obstructions differ from the final LEF's (macros check); routing and antenna pass"
+top_grt_18,rsse_top,b699737,3,global route,-1.849,-575.3,-0.284,-0.749,0,,25242,2857.68 x 1905.12,,"from synthesis on tile_eco_13's views (each written in a session of its own); an sg13g2_buf_8 beside each of the 94 broadcast registers drives its branch to the row drivers; clock split again after the tree's repair (3 nets); after the tree hold +0.031 ns at slow and +0.013 ns at fast, tile clock pins within 0.002 ns; first route 0 overflows, setup -1.987 ns, 98 slew and 33 capacitance pins; repair_design 135 buffers (124 held nets: 10 buffers beside drivers, 11 sized); after it -1.704 ns, 17 slew and 7 capacitance pins; hold repair 8 buffers (RSZ-0064); every net routed again: 0 overflows; 253 diodes, 0 antenna violations; end: removal at fast -0.518 ns, 28 slew and 17 capacitance pins; figures are global-route estimates at sign-off's RC scaling; 39.7 min"
+top_route_18,rsse_top,b699737,3,routed and filled,-3.532,-578.9,-0.555,-1.008,0,4,25242,2857.68 x 1905.12,,"top_grt_18 routed on 8 threads in 20 iterations and 27 min: 19040 3629 3379 231 88 21 21 10 ... 4; timing from the ECO's extraction before its repair (sign-off's RC scaling): worst setup through net13301 (sg13g2_buf_1, 2927 um, 0.601 pF); worst hold at fast on u_survivor_y.record[56], clocked 2.866 ns after the edge (its leaf 1400 um away); 182 slew and 56 capacitance pins"
+top_eco_18,rsse_top,f566ed2,3,timing ECO and whole sign-off,-4.512,-306,-0.557,-0.455,0,3,25242,2857.68 x 1905.12,,"first run (b699737) stopped on its overflow check (report 923, router's final table 0); second run: 4137 cells changed (510 hold buffers; design and setup repair on wire load models), every net routed again (0 overflow), 21 buffers on that route, 1 net across an SRAM passed on; ECO table setup -3.532 -> -4.511 ns, hold fast -1.008 -> -0.414 ns, recovery -0.115 -> -1.122 ns, slew pins 182 -> 122, capacitance 56 -> 34, 3 routing violations, 0 antenna nets; sign-off FAIL (23 passed): routing and LVS one Metal5 short, DRC 2 M3.b at the west pins rst_n and ring_in, setup -4.512 ns (369 endpoints), hold -0.557 ns slow / -0.455 ns fast, recovery -1.122 ns, 122 slew and 33 capacitance pins, clock slew 455.6 ps on 25 pins, one port register 0.558 ns off; power 356.47 mW; IR sum 0.417%; scan PASS; flat timing: shuffle +0.413 ns, tiles' stage 1 -0.854 ns"
+top_grt_19,rsse_top,63c87af,3,global route,-1.899,-524.3,-0.283,-0.748,0,,25242,2857.68 x 1905.12,,"top_grt_18 with slew and capacitance repaired again on the last route of every net (25 slew and 30 capacitance violations found; 40 buffers in 45 nets, 7 resized; 5 buffers beside drivers of held nets); after it setup -1.878 ns, 9 slew and 1 capacitance pins; no net across a closed SRAM edge; after the diodes removal at fast -0.519 ns, 28 slew and 3 capacitance pins (top_grt_18: 28 and 17); figures are global-route estimates at sign-off's RC scaling; 42.6 min"
+top_route_19,rsse_top,63c87af,3,routed and filled,-2.616,-409.9,-0.575,-1.016,0,0,25242,2857.68 x 1905.12,,"top_grt_19 routed on 8 threads in 12.4 min: 18818 3590 3190 135 30 4 4 0; timing from the ECO's extraction before its repair: 99 slew and 35 capacitance pins (top_route_18: -3.532 ns, 182 and 56)"
+top_eco_19,rsse_top,4904213,3,timing ECO and whole sign-off,-3.116,-206.3,-0.428,-0.458,0,2,25242,2857.68 x 1905.12,,"hold buffers first (90; 3069 cells changed, 7487 nets routed again), no design or setup repair on wire load models; every net routed again (0 overflow in the router's final table), 29 buffers in 24 nets on that route; 143 diodes; detailed route to 4, antenna rounds to 8 then 12 violations, 0 antenna nets; ECO table setup -2.616 -> -3.116 ns, hold fast -1.016 -> -0.395 ns, recovery -0.193 -> -0.593 ns, slew pins 99 -> 102; sign-off FAIL (23 passed): routing and LVS 2 shorts, DRC 2 M3.b at the west pins, setup -3.116 ns (470 endpoints, TNS as sign-off counts it), hold -0.428/-0.473/-0.458 ns, recovery -0.593 ns, 102 slew and 34 capacitance pins, clock slew 296.4 ps on 12 pins, one port register 0.610 ns off; power 356.79 mW; IR sum 0.417%; scan PASS; flat timing shuffle +0.412 ns, tiles' stage 1 -0.854 ns; hand-off views handoff_2"

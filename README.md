@@ -12,34 +12,34 @@ delay SRAMs, the soft-sample recompute, a delayed LMS channel estimator with
 five taps per polarization trained against a look-ahead Gold reference, and
 a register ring.
 
-![rsse_top after its timing ECO: SRAM column, top logic and the 2 x 2 tile cluster](doc/pictures/rsse_top_eco_17.png)
+![rsse_top after its timing ECO: SRAM column, top logic and the 2 x 2 tile cluster](doc/pictures/rsse_top_eco_19.png)
 
-`rsse_top` after its timing ECO (`top_eco_17`): the SRAM column on the
+`rsse_top` after its timing ECO (`top_eco_19`): the SRAM column on the
 west, the top's logic, and the four tiles with their channels. Drawn by
 `flow/scripts/placement_picture.py`.
 
 The design is **not signed off**. Figures name the runs that made them
-(`runs/runs.csv`, `runs/2026-12-25_seventh_pass.rst` and the earlier
-records in `runs/`). The seventh pass's figures come from the flow of
-ddec0a4 and the tile ECO of 368a434 (merged in 386efee): the tile's
-databases (`tile_eco_13`) and the top's ECO (`top_eco_17`, flow of
-6a71d36) were made with them. The top's sign-off read the tile's views and
-GDS of `tile_eco_12`, before the tile ECO's sizing. The net-name fix of
-1e5cd97 has not run. The seventh pass has whole sign-off
-runs at both levels:
+(`runs/runs.csv`, `runs/2026-12-26_eighth_pass.rst` and the earlier
+records in `runs/`). The eighth pass placed and routed the top again from
+synthesis on the tile's final views (`tile_eco_13`, tile ECO of 368a434):
+its placement and clock tree ran with the flow of b699737, its global and
+detailed route with that of 63c87af (whose routing-stage script main holds
+as `routed_repair.tcl`, unchanged in what it does), and its ECO with that
+of 4904213 (`top_eco_19`). The tile was not
+run again. Both levels have whole sign-off runs:
 
-- `rsse_tile` (`tile_eco_13`): SIGNOFF OPEN. Setup at slow is -0.854 ns
-  (251 endpoints, stage 1 of the recursion), and it is the one class open;
-  DRC, LVS, routing, antennas, electrical, IR, gate simulation,
-  equivalence and power pass. Layout:
-  `doc/pictures/rsse_tile_eco_13.png`.
-- `rsse_top` (`top_eco_17`, on the tile's early views): SIGNOFF FAIL. The
-  netlist named a clock-split buffer and its net alike, which stopped every
-  check that reads it; the top was routed on the tile's early abstract,
-  whose edge obstructions differ from the final LEF's, which gives LVS
-  faults and DRC markers at the tiles' edges; setup -3.497 ns, hold -0.594
-  ns at fast, 252 slew pins. The net names are fixed in the flow; no run
-  has the fix yet.
+- `rsse_tile` (`tile_eco_13`, seventh pass): SIGNOFF OPEN. Setup at slow
+  is -0.854 ns (251 endpoints, stage 1 of the recursion), and it is the one
+  class open; DRC, LVS, routing, antennas, electrical, IR, gate simulation,
+  equivalence and power pass. Layout: `doc/pictures/rsse_tile_eco_13.png`.
+- `rsse_top` (`top_eco_19`): SIGNOFF FAIL, 23 checks passed. Every check
+  that reads the netlist now runs and passes (rtl, structure, equivalence,
+  crossings, gate simulation, power, IR, parasitics), and so do macros and
+  antennas. Routing fails on 2 shorts (a row for them is now on the
+  pending list), which are LVS's only faults; DRC has 2 Metal3 markers at
+  two west-edge pins; setup -3.116 ns, hold -0.458 ns at fast, recovery
+  -0.593 ns, 102 slew and 34 capacitance pins, clock slew 296 ps on 12
+  pins, and the tile's sign-off is open.
 
 ## Targets and results
 
@@ -51,16 +51,16 @@ runs at both levels:
 | coverage | 90% lines and branches | top 100% lines, 99.7% branches; tile 100%, 100% | `signoff --only coverage` (CI of this pass) |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; tile 30 of 30 | `signoff --only mutants` (CI of this pass) |
 | clock, tile | 7.27 ns at slow, 1.08 V, 125 C | seventh pass, at sign-off: setup -0.854 ns (251 endpoints), hold +0.023 ns, after the ECO sized the worst path; without it -1.314 ns (1.56 ns of it one `sg13g2_inv_1` on 340.6 fF after the route clean-up); routed before the clean-up, on sign-off's extraction: -0.41 ns; at global route with setup repaired there: -0.79 ns (stage 1, 40 gates); fourth pass at sign-off: -1.563 ns | `tile_eco_13`, `tile_eco_12`, `tile_route_8`, `tile_eco_10` |
-| clock, top | 7.27 ns | seventh pass at sign-off, repaired on the tile's early views and timed on its final ones: setup -3.497 ns, hold -0.372 ns at slow and -0.594 ns at fast, shift `rst_n` to `ring_out` -7.47 ns; fourth pass at sign-off: setup -11.21 ns, recovery -10.72 ns | `top_eco_17`, `top_eco_7` |
+| clock, top | 7.27 ns | eighth pass at sign-off, on the tile's final views: setup -3.116 ns (470 endpoints), hold -0.428 ns at slow and -0.458 ns at fast, recovery -0.593 ns; before its ECO, on the ECO's extraction: setup -2.616 ns, hold -1.016 ns at fast; seventh pass (early views): setup -3.497 ns | `top_eco_19`, `top_route_19`, `top_eco_17` |
 | tile outline | square, 58% starting utilization | 840.00 um x 840.00 um, 58.0% at the freeze; 55.9% with the feedthrough RTL | `tile_place_4`, CI floorplan check |
 | block outline | 3:2 | 2,857.68 um x 1,905.12 um (5.44 mm2) | `top_grt_10` |
 | channels between tiles | at most 20 um | 19.68 um across, 19.74 um along | top floorplan |
 | size, tile | 18,000 cells (estimate) | 34,278 logic cells (1.9 times) | synthesis of `tile_cts_6` |
 | size, top | 15,000 cells (estimate) | 25,367 logic cells (1.7 times) | synthesis of `top_grt_10` |
-| static IR drop | 3% per rail, end to end | seventh pass: tile IR check passes (`tile_eco_13`); the top's did not run (netlist refused), so no end-to-end sum; fourth pass: 0.524% (VDD), 0.368% (VSS) | `tile_eco_12`, `make ir-sum` on `tile_eco_10` and `top_eco_7` |
-| power | reported | tile 59.77 mW on the bench's `workload` activity (seventh pass, `tile_eco_13`); block: the top's power check did not run (netlist refused); fourth pass: block 337.7 mW | sign-off `power` of `tile_eco_12`, `top_eco_7` |
-| routing, DRC, LVS, antennas | clean | seventh pass at sign-off: tile DRC, LVS, routing and antennas clean (`tile_eco_13`; 1 antenna net in `tile_eco_12`); top routing and antennas clean, 90 DRC markers (Metal2 and Metal3 spacing) and 19 LVS faults and 42 shorts at the tiles' edges, since the top was routed on the tile's early abstract | `tile_eco_12`, `top_eco_17` |
-| flat recursion timing | positive slack | seventh pass: no verdict (the top's netlist names a cell and a net alike, and the parasitic annotation stopped the script); fourth pass: slow setup -3.442 ns (diagonal SE to NW) | `make flat-timing` on `tile_eco_12` and `top_eco_17`; `tile_eco_10` and `top_eco_7` |
+| static IR drop | 3% per rail, end to end | eighth pass: worst 5.00 mV, 0.417% (VSS), 0.384% (VDD); both levels' IR checks pass | `make ir-sum` on `tile_eco_13` and `top_eco_19` |
+| power | reported | block 356.79 mW, with each tile at 59.77 mW, on the bench's `workload` activity | sign-off `power` of `top_eco_19` and `tile_eco_13` |
+| routing, DRC, LVS, antennas | clean | tile clean (`tile_eco_13`); top: antennas clean, 2 routing shorts (LVS's only faults), 2 Metal3 spacing markers at the west pins `rst_n` and `ring_in`; the edge faults of the early abstract are gone | `tile_eco_13`, `top_eco_19` |
+| flat recursion timing | positive slack | eighth pass: slow FAIL on the tiles' own stage 1 (-0.854 ns); the shuffle between tiles +0.412 ns setup (diagonal +0.650 ns) and +1.189 ns hold; fast PASS | `make flat-timing` on `tile_eco_13` and `top_eco_19` |
 
 ## Build and test
 
@@ -179,8 +179,19 @@ Closed:
 - Reset and request benches (`tests/resets`): 15 of 17 runs pass; each of
   six broken inputs fails them. Their clock generators stand once
   (`tests/resets/bench_clocks.sv`).
-- `make handoff` with its pin check, on the fourth pass's databases
-  (`runs/2026-12-25_handoff.rst`).
+- Top on the tile's final abstract, with nets named apart from cells
+  (`top_eco_19`): the edge faults and shorts of the early abstract are
+  gone, every net has parasitics, and sign-off's rtl, structure,
+  equivalence, crossings, gate simulation, power, IR, macros, antenna and
+  grid checks pass. The broadcast branches are buffered at the registers.
+- Shift mode: `rst_n` is bounded by one shift period with no hold check,
+  as the tester changes it only with the clocks stopped
+  (`doc/integration.rst`); the path to `ring_out` no longer fails. The
+  scan bench's phase with `rst_n` at random checks memory enables only.
+- Top chain flush (`make scan-top` on `top_eco_19`): pass. End-to-end IR:
+  0.417% worst, pass.
+- `make handoff` with its pin check, on `tile_eco_13` and `top_eco_19`
+  (`handoff_2`, `runs/2026-12-26_eighth_pass.rst`).
 - Scan chain flush, flat recursion timing script and IR sum script, each
   seen to fail on bad inputs (fourth pass).
 
@@ -192,46 +203,38 @@ Open (each in `signoff/pending` where sign-off judges it):
   ECO sizes the worst path alone; its full repair (`ECO_REPAIR=1`) changes
   thousands of cells under routed wires (`tile_eco_11`). Output budgets:
   `sto_v[12]` -0.047 ns in `func`; `fti_d` to `fto_d` -0.546 ns in
-  `shift`.
-- Top netlist: `clock_split_N` and `reset_root` named a cell and its net,
-  so sign-off's Yosys refused `top_eco_17`'s netlist. Its rtl, structure,
-  equivalence, crossings, power, IR and final gate simulation checks ended
-  in ERROR, 130 nets read no parasitics, and the chain flush, flat
-  recursion timing and IR sum stopped on it. `cts_post.tcl` and
-  `reset_tree.tcl` now name the nets apart and the ECO mends older
-  databases (1e5cd97); no run has that yet.
-- Top on the tile's early abstract: placed and routed on it, the top's
-  wires meet the final tile's Metal2 at the tiles' edges: 19 LVS faults,
-  42 shorts between pins of `u_tile0`, 46 Metal2 and 44 Metal3 spacing
-  markers, and sign-off's macros check finds the LEF changed. The ECO's
-  route from scratch keeps the tile master that the database was
-  floorplanned with. The top must be placed and routed on the final
-  abstract.
-- Top timing (`top_eco_17`): setup -3.497 ns at slow, hold -0.594 ns at
-  fast (the repair read the early views), 252 slew and 79 capacitance pins,
-  worst on the broadcast branches that the global route detours
-  (`cluster_driver_151/A` 8.06 ns, `u_broadcast.bc_tap_q[25]` 1.247 pF),
-  and 20 clock pins at 446 ps slew at typical.
-- Shift mode: `rst_n` to `ring_out` misses by 7.47 ns at sign-off. The path
-  is combinational: the ring gates its output with its reset
-  (`ring_out = chain[0] & rst_n` in `rtl/rsse_ring.sv`), and test mode
-  bypasses the reset synchroniser, so the port's 20 ns input and 20 ns
-  output budgets leave nothing between them. It has no exception, since
-  none has a proof yet; the scan bench drives `rst_n` at random during
-  shifts on purpose (memory enables).
-- Flat recursion timing: no verdict on the seventh pass (the top's netlist
-  above); the fourth pass read -3.442 ns at slow on the diagonal shuffle.
+  `shift`. The flat recursion timing fails on the same paths.
+- Top routing (`top_eco_19`): 2 shorts after the ECO's antenna rounds
+  (VDD with `net13039` on Via4; the broadcast branches `cluster_branch_43`
+  and `cluster_branch_49` on Metal5 over `u_tile1`); they are LVS's only
+  faults. The ECO's first detailed route ended at 4 router violations, and
+  each antenna round's reroute added some (8, then 12).
+- Top DRC: 2 Metal3 spacing markers at x = 0.94 um beside the west-edge
+  pins `rst_n` and `ring_in`, present since `top_eco_17`.
+- Top timing (`top_eco_19`): setup -3.116 ns at slow, hold -0.458 ns at
+  fast and -0.428 ns at slow, recovery -0.593 ns; 102 slew and 34
+  capacitance pins at slow; clock slew 296 ps at typical on 12 pins and one
+  port register 0.610 ns from the mean clock. What limits it, read on the
+  databases (`runs/2026-12-26_eighth_pass.rst`): nets between the logic
+  channels of the SRAM column run round the SRAM pairs (`net13301`: 2,927
+  um for 445 um), and the route of every net in the ECO takes new detours
+  after the repair; and the tree leaves some `u_survivor_y` registers on a
+  leaf 1,400 um away (clock at 2.866 ns at fast against about 1.3 ns),
+  which the hold repair then pays for. Soft blockages over the SRAM
+  channels and a tree fix are the next steps; neither has run.
 - Reset tests (`tests/resets`): 2 of 17 runs fail. A two-state simulation
   that starts with `rst_n` low keeps power-up values in the core's
   clock-gated banks, whose gates are disabled in reset.
-- Hand-off views exist only from the fourth pass's databases, and no release
-  run from a clean clone has been made.
+- No release run from a clean clone has been made: `make signoff` builds
+  both levels from synthesis, about six to seven hours of runs on this
+  machine by this pass's stage times (tile about 3.5 hours, top about 3,
+  then the sign-off runs and tests), which did not fit beside this pass's
+  runs.
 - Sizes above the estimates (tile 34,278 logic cells, 1.9 times; top
   25,367, 1.7 times).
 
 ## Release
 
-Release 1.0 is not cut: neither level is signed off, the top's sign-off run
-of this pass stopped on its netlist, and no release run from a clean clone
-has been made. `make signoff` from a clean clone is the release run; it has
-not run on this pass.
+Release 1.0 is not cut: neither level is signed off, and no release run
+from a clean clone has been made. `make signoff` from a clean clone is the
+release run; it has not run on this pass.
