@@ -183,8 +183,24 @@ $(TOP_WORK)/eco.done: $(TOP_KEYS)/eco.key $(TOP_WORK)/route.done
 	$(TOP_ROUTE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 
-.PHONY: top-eco top-eco-timing
+# LAST ROUTING VIOLATIONS
+# The nets that the ECO's last detailed route left in violation are routed
+# again on their own guides (flow/rsse_top/eco_fix.tcl); the filled
+# database, the final report and the GDS are then the eco variant's again.
+$(TOP_KEYS)/eco_fix.key: $(TOP_KEYS)/eco.key flow/rsse_top/eco_fix.tcl FORCE
+	$(content_key)
+
+$(TOP_WORK)/eco_fix.done: $(TOP_KEYS)/eco_fix.key $(TOP_WORK)/eco.done
+	ECO_DRC=$(TOP_ECO_REPORTS)/eco_route_drc.rpt RESULTS_DIR=$(TOP_FINAL) REPORTS_DIR=$(TOP_ECO_REPORTS) \
+	  DETAILED_ROUTE_END_ITERATION="$(call top_flow_value,DETAILED_ROUTE_END_ITERATION)" \
+	  openroad -no_splash -exit -threads 8 flow/rsse_top/eco_fix.tcl > $(TOP_ECO_LOGS)/6_0_eco_fix.log 2>&1 \
+	  || { tail -20 $(TOP_ECO_LOGS)/6_0_eco_fix.log; exit 1; }
+	$(TOP_ROUTE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+
+.PHONY: top-eco top-eco-fix top-eco-timing
 top-eco: $(TOP_WORK)/eco.done
+top-eco-fix: $(TOP_WORK)/eco_fix.done
 top-eco-timing: $(TOP_WORK)/eco.done
 	TIMING_ODB=$(TOP_FINAL)/6_final.odb TIMING_SPEF=$(TOP_FINAL)/6_final.spef TIMING_PROPAGATED=1 \
 	  TILE_VIEWS=$(TILE_VIEWS) SIGNOFF_MODE=func \
@@ -206,7 +222,7 @@ ci-top: $(SRAM_COPY)
 SIGNOFF_TARGETS += signoff-top
 
 .PHONY: signoff-top ir-sum
-signoff-top: top-eco
+signoff-top: top-eco-fix
 	$(SIGNOFF) run signoff/rsse_top.toml --record
 	$(MAKE) scan-top flat-timing ir-sum
 
