@@ -313,11 +313,45 @@ After it, on ``top_eco_19``:
   checkout with this record uncommitted (``4904213-dirty`` in
   ``MANIFEST.txt``).
 
+Last routing violations by ECO (``top_eco_19_fix``)
+---------------------------------------------------
+
+``flow/rsse_top/eco_fix.tcl`` (``make top-eco-fix``, a stage of its own
+after the ECO) reads the ECO's last router report, takes every signal net
+that it names (here ``net13039``, ``cluster_branch_43``,
+``cluster_branch_49``; VDD is left), destroys their wires and routes them
+again on their own guides with every other net's wiring in place. It stops
+with an error unless the violations fall and no antenna net is left; it
+was seen to stop on a report that names a net not in the database
+(FLW-0187). A probe of the same route on a copy first read 0 violations in
+5 minutes.
+
+- On ``top_eco_19``: 12 violations, 3 nets routed again; detailed route
+  529, 3, 8, 0: no routing violation, 0 antenna nets. The ECO's filled
+  database is kept as ``6_1_fill_eco.odb``; the final report and the GDS
+  were written again from the fixed one.
+- Sign-off, ``signoff run signoff/rsse_top.toml --record -j 14``, with the
+  pending rows of routing and LVS taken off before it: **SIGNOFF OPEN**,
+  25 passed, about 17 minutes. Routing and LVS pass. Open: DRC (the 2
+  west-pin M3.b markers), slack, clocks and electrical with the figures of
+  ``top_eco_19`` above (setup -3.116 ns, hold -0.458 ns at fast, recovery
+  -0.593 ns; 102 slew and 34 capacitance pins), and levels. Excerpts:
+  ``runs/excerpts/rsse_top_signoff.txt``.
+- On this database: ``make scan-top`` SCAN PASS; ``make ir-sum`` 0.417%
+  worst, PASS; ``make flat-timing`` as on ``top_eco_19`` (slow: shuffle
+  +0.412 ns setup and +1.189 ns hold, FAIL on the tiles' stage 1 at -0.854
+  ns; fast PASS).
+- Hand-off views: ``make -j 3 handoff HANDOFF_FLOW= RUN=handoff_3
+  TILE_RUN=tile_eco_13 TOP_RUN=top_eco_19_fix TILE_COMMIT=368a434
+  TOP_COMMIT=58f6a11``: PIN CHECK PASS, SWAP TEST PASS; written from a
+  checkout with this record uncommitted (``58f6a11-dirty``). They replace
+  ``handoff_2``, which was written from ``top_eco_19`` before the fix.
+
 Still open
 ----------
 
 - Tile setup (-0.854 ns, stage 1), not run again in this pass.
-- Top: the 2 routing shorts and the 2 west-pin DRC markers; setup, hold,
-  recovery, electrical and clocks as above; the SRAM-channel detours and
-  the far clock leaves are the causes read so far.
+- Top: the 2 west-pin DRC markers; setup, hold, recovery, electrical and
+  clocks as above; the SRAM-channel detours and the far clock leaves are
+  the causes read so far.
 - No release run from a clean clone.

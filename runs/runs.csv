@@ -105,3 +105,4 @@ top_eco_18,rsse_top,f566ed2,3,timing ECO and whole sign-off,-4.512,-306,-0.557,-
 top_grt_19,rsse_top,63c87af,3,global route,-1.899,-524.3,-0.283,-0.748,0,,25242,2857.68 x 1905.12,,"top_grt_18 with slew and capacitance repaired again on the last route of every net (25 slew and 30 capacitance violations found; 40 buffers in 45 nets, 7 resized; 5 buffers beside drivers of held nets); after it setup -1.878 ns, 9 slew and 1 capacitance pins; no net across a closed SRAM edge; after the diodes removal at fast -0.519 ns, 28 slew and 3 capacitance pins (top_grt_18: 28 and 17); figures are global-route estimates at sign-off's RC scaling; 42.6 min"
 top_route_19,rsse_top,63c87af,3,routed and filled,-2.616,-409.9,-0.575,-1.016,0,0,25242,2857.68 x 1905.12,,"top_grt_19 routed on 8 threads in 12.4 min: 18818 3590 3190 135 30 4 4 0; timing from the ECO's extraction before its repair: 99 slew and 35 capacitance pins (top_route_18: -3.532 ns, 182 and 56)"
 top_eco_19,rsse_top,4904213,3,timing ECO and whole sign-off,-3.116,-206.3,-0.428,-0.458,0,2,25242,2857.68 x 1905.12,,"hold buffers first (90; 3069 cells changed, 7487 nets routed again), no design or setup repair on wire load models; every net routed again (0 overflow in the router's final table), 29 buffers in 24 nets on that route; 143 diodes; detailed route to 4, antenna rounds to 8 then 12 violations, 0 antenna nets; ECO table setup -2.616 -> -3.116 ns, hold fast -1.016 -> -0.395 ns, recovery -0.193 -> -0.593 ns, slew pins 99 -> 102; sign-off FAIL (23 passed): routing and LVS 2 shorts, DRC 2 M3.b at the west pins, setup -3.116 ns (470 endpoints, TNS as sign-off counts it), hold -0.428/-0.473/-0.458 ns, recovery -0.593 ns, 102 slew and 34 capacitance pins, clock slew 296.4 ps on 12 pins, one port register 0.610 ns off; power 356.79 mW; IR sum 0.417%; scan PASS; flat timing shuffle +0.412 ns, tiles' stage 1 -0.854 ns; hand-off views handoff_2"
+top_eco_19_fix,rsse_top,58f6a11,3,routing fix after the ECO and whole sign-off,-3.116,-206.4,-0.428,-0.458,0,0,25242,2857.68 x 1905.12,,"make top-eco-fix on top_eco_19: the 3 signal nets of the ECO's 12 router violations (net13039, cluster_branch_43, cluster_branch_49) lose their wires and are routed again on their own guides: 529 3 8 0, 0 antenna nets; final report and GDS again; sign-off OPEN (25 passed): routing and LVS pass; open DRC 2 M3.b at the west pins rst_n and ring_in, slack (setup -3.116 ns, hold -0.428/-0.473/-0.458 ns, recovery -0.593 ns), electrical (102 slew and 34 capacitance pins), clocks (296.4 ps on 12 pins; one port register 0.610 ns off), levels"

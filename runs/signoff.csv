@@ -23,11 +23,11 @@ rsse_top,core_area_um2,5.27122e+06
 rsse_top,die_area_um2,5.44422e+06
 rsse_top,excepted_endpoints,14496
 rsse_top,exceptions,12
-rsse_top,hold_slack_ns,-0.472583
+rsse_top,hold_slack_ns,-0.472527
 rsse_top,max_delays_ns,51.27
 rsse_top,period_ns,7.27
-rsse_top,power_mw,356.792
+rsse_top,power_mw,356.796
 rsse_top,setup_slack_ns,-3.11634
 rsse_top,synth_cells,27146
 rsse_top,timed_endpoints,36636
-rsse_top,wire_length_um,4.53129e+06
+rsse_top,wire_length_um,4.53143e+06

@@ -25,19 +25,20 @@ synthesis on the tile's final views (`tile_eco_13`, tile ECO of 368a434):
 its placement and clock tree ran with the flow of b699737, its global and
 detailed route with that of 63c87af (whose routing-stage script main holds
 as `routed_repair.tcl`, unchanged in what it does), and its ECO with that
-of 4904213 (`top_eco_19`). The tile was not
-run again. Both levels have whole sign-off runs:
+of 4904213 (`top_eco_19`); its last routing violations were then routed
+again by `top-eco-fix` (58f6a11, `top_eco_19_fix`). The tile was not run again. Both levels
+have whole sign-off runs:
 
 - `rsse_tile` (`tile_eco_13`, seventh pass): SIGNOFF OPEN. Setup at slow
   is -0.854 ns (251 endpoints, stage 1 of the recursion), and it is the one
   class open; DRC, LVS, routing, antennas, electrical, IR, gate simulation,
   equivalence and power pass. Layout: `doc/pictures/rsse_tile_eco_13.png`.
-- `rsse_top` (`top_eco_19`): SIGNOFF FAIL, 23 checks passed. Every check
-  that reads the netlist now runs and passes (rtl, structure, equivalence,
-  crossings, gate simulation, power, IR, parasitics), and so do macros and
-  antennas. Routing fails on 2 shorts (a row for them is now on the
-  pending list), which are LVS's only faults; DRC has 2 Metal3 markers at
-  two west-edge pins; setup -3.116 ns, hold -0.458 ns at fast, recovery
+- `rsse_top` (`top_eco_19` with its routing fix, `top_eco_19_fix`):
+  SIGNOFF OPEN, 25 checks passed. Every
+  check that reads the netlist now runs and passes (rtl, structure,
+  equivalence, crossings, gate simulation, power, IR, parasitics), and so
+  do routing, LVS, macros and antennas. DRC has 2 Metal3 markers at two
+  west-edge pins; setup -3.116 ns, hold -0.458 ns at fast, recovery
   -0.593 ns, 102 slew and 34 capacitance pins, clock slew 296 ps on 12
   pins, and the tile's sign-off is open.
 
@@ -51,7 +52,7 @@ run again. Both levels have whole sign-off runs:
 | coverage | 90% lines and branches | top 100% lines, 99.7% branches; tile 100%, 100% | `signoff --only coverage` (CI of this pass) |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; tile 30 of 30 | `signoff --only mutants` (CI of this pass) |
 | clock, tile | 7.27 ns at slow, 1.08 V, 125 C | seventh pass, at sign-off: setup -0.854 ns (251 endpoints), hold +0.023 ns, after the ECO sized the worst path; without it -1.314 ns (1.56 ns of it one `sg13g2_inv_1` on 340.6 fF after the route clean-up); routed before the clean-up, on sign-off's extraction: -0.41 ns; at global route with setup repaired there: -0.79 ns (stage 1, 40 gates); fourth pass at sign-off: -1.563 ns | `tile_eco_13`, `tile_eco_12`, `tile_route_8`, `tile_eco_10` |
-| clock, top | 7.27 ns | eighth pass at sign-off, on the tile's final views: setup -3.116 ns (470 endpoints), hold -0.428 ns at slow and -0.458 ns at fast, recovery -0.593 ns; before its ECO, on the ECO's extraction: setup -2.616 ns, hold -1.016 ns at fast; seventh pass (early views): setup -3.497 ns | `top_eco_19`, `top_route_19`, `top_eco_17` |
+| clock, top | 7.27 ns | eighth pass at sign-off, on the tile's final views: setup -3.116 ns (470 endpoints), hold -0.428 ns at slow and -0.458 ns at fast, recovery -0.593 ns; before its ECO, on the ECO's extraction: setup -2.616 ns, hold -1.016 ns at fast; seventh pass (early views): setup -3.497 ns | `top_eco_19_fix`, `top_route_19`, `top_eco_17` |
 | tile outline | square, 58% starting utilization | 840.00 um x 840.00 um, 58.0% at the freeze; 55.9% with the feedthrough RTL | `tile_place_4`, CI floorplan check |
 | block outline | 3:2 | 2,857.68 um x 1,905.12 um (5.44 mm2) | `top_grt_10` |
 | channels between tiles | at most 20 um | 19.68 um across, 19.74 um along | top floorplan |
@@ -59,7 +60,7 @@ run again. Both levels have whole sign-off runs:
 | size, top | 15,000 cells (estimate) | 25,367 logic cells (1.7 times) | synthesis of `top_grt_10` |
 | static IR drop | 3% per rail, end to end | eighth pass: worst 5.00 mV, 0.417% (VSS), 0.384% (VDD); both levels' IR checks pass | `make ir-sum` on `tile_eco_13` and `top_eco_19` |
 | power | reported | block 356.79 mW, with each tile at 59.77 mW, on the bench's `workload` activity | sign-off `power` of `top_eco_19` and `tile_eco_13` |
-| routing, DRC, LVS, antennas | clean | tile clean (`tile_eco_13`); top: antennas clean, 2 routing shorts (LVS's only faults), 2 Metal3 spacing markers at the west pins `rst_n` and `ring_in`; the edge faults of the early abstract are gone | `tile_eco_13`, `top_eco_19` |
+| routing, DRC, LVS, antennas | clean | tile clean (`tile_eco_13`); top: routing, LVS and antennas clean after `top-eco-fix` (the ECO had left 2 shorts); 2 Metal3 spacing markers at the west pins `rst_n` and `ring_in` | `tile_eco_13`, `top_eco_19` |
 | flat recursion timing | positive slack | eighth pass: slow FAIL on the tiles' own stage 1 (-0.854 ns); the shuffle between tiles +0.412 ns setup (diagonal +0.650 ns) and +1.189 ns hold; fast PASS | `make flat-timing` on `tile_eco_13` and `top_eco_19` |
 
 ## Build and test
@@ -74,18 +75,17 @@ model, the four-state X check (300 cycles after each reset), the bench from
 both levels, the tile through global placement with `signoff run --early`
 and the floorplan and scan check (which asserts every port's edge and is
 seen to fail on a moved pin), and the top's synthesis with
-`signoff run --early` on its netlist. `.ci/run` on a clean clone of dfe9d02
-passed in 16.9 minutes on this machine, beside the sign-off runs of
-this pass (18.2 minutes at 77145ff). The commits after dfe9d02 change the
-records, the README, the pending list and the tile's ECO script, which CI
-does not run.
+`signoff run --early` on its netlist. `.ci/run` on a clean clone of 453ba2e
+passed in 16.7 minutes on this machine, with an empty HOME. The commits
+after 453ba2e change the records, the README, the pending list and the
+top's ECO stages, which CI does not run.
 
 Stages, each saving its database under `build/` and rerun only when the
 content of its inputs changes:
 
     make tile-synth tile-floorplan tile-place tile-cts tile-early-views tile-grt tile-route tile-final
     make tile-eco tile-abstract
-    make top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco
+    make top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-fix
     make signoff
     make handoff RUN=name
 
@@ -95,13 +95,16 @@ globally while the tile routes (estimates). The tile's setup is repaired at
 global route, and every net is then routed again from scratch. After
 detailed routing, the route clean-up pads the cells near the router's last
 violations and routes their nets again, with every net over their new
-places. `tile-eco` reads parasitics extracted as sign-off extracts them; in
-this pass it repairs nothing (`ECO_REPAIR=1` runs its repairs), then it
+places. `tile-eco` reads parasitics extracted as sign-off extracts them and
+sizes the worst setup path (`ECO_SETUP_REPAIR=1` repairs every setup and hold endpoint), then it
 repairs antennas and fills (flow variant `eco`, whose `6_final` files are
-the tile's). `top-eco` repairs the routed
-top the same way, then destroys every signal wire and routes all nets
-globally from scratch, so that no net detours, with antenna repair and a
-before-and-after table of wire length and slack. `make signoff` builds every
+the tile's). `top-eco` inserts hold buffers on the routed top, then
+destroys every signal wire, routes all nets globally from scratch, repairs
+slew and capacitance on that route (`flow/rsse_top/routed_repair.tcl`, as
+the routing stage does on its last route), repairs antennas and routes in
+detail, with a before-and-after table of wire length and slack.
+`top-eco-fix` routes the nets of the ECO's last routing violations again on
+their own guides. `make signoff` builds every
 level from a clean checkout, runs `signoff run --record` at each level, then
 the chain flush (`tests/scan`), the flat recursion timing (`flow/flat`), the
 end-to-end IR sum (`flow/scripts/ir_sum.py`) and the reset and request tests
@@ -184,14 +187,17 @@ Closed:
   gone, every net has parasitics, and sign-off's rtl, structure,
   equivalence, crossings, gate simulation, power, IR, macros, antenna and
   grid checks pass. The broadcast branches are buffered at the registers.
+- Top routing and LVS: the ECO's last 12 router violations (2 shorts at
+  sign-off) were routed again on their nets' guides (`top-eco-fix`); the
+  sign-off after it passes routing and LVS.
 - Shift mode: `rst_n` is bounded by one shift period with no hold check,
   as the tester changes it only with the clocks stopped
   (`doc/integration.rst`); the path to `ring_out` no longer fails. The
   scan bench's phase with `rst_n` at random checks memory enables only.
 - Top chain flush (`make scan-top` on `top_eco_19`): pass. End-to-end IR:
   0.417% worst, pass.
-- `make handoff` with its pin check, on `tile_eco_13` and `top_eco_19`
-  (`handoff_2`, `runs/2026-12-26_eighth_pass.rst`).
+- `make handoff` with its pin check, on `tile_eco_13` and
+  `top_eco_19_fix` (`handoff_3`, `runs/2026-12-26_eighth_pass.rst`).
 - Scan chain flush, flat recursion timing script and IR sum script, each
   seen to fail on bad inputs (fourth pass).
 
@@ -200,15 +206,10 @@ Open (each in `signoff/pending` where sign-off judges it):
   `state_register[182]` to `stage2_scaled_i[208]` (`tile_eco_13`). Stage 1
   of the recursion is the limit: at global route, after the repair there,
   its worst path runs through 40 gates at -0.79 ns (`tile_route_8`). The
-  ECO sizes the worst path alone; its full repair (`ECO_REPAIR=1`) changes
+  ECO sizes the worst path alone; its full repair (`ECO_SETUP_REPAIR=1`) changes
   thousands of cells under routed wires (`tile_eco_11`). Output budgets:
   `sto_v[12]` -0.047 ns in `func`; `fti_d` to `fto_d` -0.546 ns in
   `shift`. The flat recursion timing fails on the same paths.
-- Top routing (`top_eco_19`): 2 shorts after the ECO's antenna rounds
-  (VDD with `net13039` on Via4; the broadcast branches `cluster_branch_43`
-  and `cluster_branch_49` on Metal5 over `u_tile1`); they are LVS's only
-  faults. The ECO's first detailed route ended at 4 router violations, and
-  each antenna round's reroute added some (8, then 12).
 - Top DRC: 2 Metal3 spacing markers at x = 0.94 um beside the west-edge
   pins `rst_n` and `ring_in`, present since `top_eco_17`.
 - Top timing (`top_eco_19`): setup -3.116 ns at slow, hold -0.458 ns at
