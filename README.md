@@ -58,10 +58,10 @@ have whole sign-off runs:
 | channels between tiles | at most 20 um | 19.68 um across, 19.74 um along | top floorplan |
 | size, tile | 18,000 cells (estimate) | 34,278 logic cells (1.9 times) | synthesis of `tile_cts_6` |
 | size, top | 15,000 cells (estimate) | 25,367 logic cells (1.7 times) | synthesis of `top_grt_10` |
-| static IR drop | 3% per rail, end to end | eighth pass: worst 5.00 mV, 0.417% (VSS), 0.384% (VDD); both levels' IR checks pass | `make ir-sum` on `tile_eco_13` and `top_eco_19` |
-| power | reported | block 356.79 mW, with each tile at 59.77 mW, on the bench's `workload` activity | sign-off `power` of `top_eco_19` and `tile_eco_13` |
-| routing, DRC, LVS, antennas | clean | tile clean (`tile_eco_13`); top: routing, LVS and antennas clean after `top-eco-fix` (the ECO had left 2 shorts); 2 Metal3 spacing markers at the west pins `rst_n` and `ring_in` | `tile_eco_13`, `top_eco_19` |
-| flat recursion timing | positive slack | eighth pass: slow FAIL on the tiles' own stage 1 (-0.854 ns); the shuffle between tiles +0.412 ns setup (diagonal +0.650 ns) and +1.189 ns hold; fast PASS | `make flat-timing` on `tile_eco_13` and `top_eco_19` |
+| static IR drop | 3% per rail, end to end | eighth pass: worst 5.00 mV, 0.417% (VSS), 0.384% (VDD); both levels' IR checks pass | `make ir-sum` on `tile_eco_13` and `top_eco_19_fix` |
+| power | reported | block 356.79 mW, with each tile at 59.77 mW, on the bench's `workload` activity | sign-off `power` of `top_eco_19_fix` and `tile_eco_13` |
+| routing, DRC, LVS, antennas | clean | tile clean (`tile_eco_13`); top: routing, LVS and antennas clean after `top-eco-fix` (the ECO had left 2 shorts); 2 Metal3 spacing markers at the west pins `rst_n` and `ring_in` | `tile_eco_13`, `top_eco_19_fix` |
+| flat recursion timing | positive slack | eighth pass: slow FAIL on the tiles' own stage 1 (-0.854 ns); the shuffle between tiles +0.412 ns setup (diagonal +0.650 ns) and +1.189 ns hold; fast PASS | `make flat-timing` on `tile_eco_13` and `top_eco_19_fix` |
 
 ## Build and test
 
@@ -194,7 +194,7 @@ Closed:
   as the tester changes it only with the clocks stopped
   (`doc/integration.rst`); the path to `ring_out` no longer fails. The
   scan bench's phase with `rst_n` at random checks memory enables only.
-- Top chain flush (`make scan-top` on `top_eco_19`): pass. End-to-end IR:
+- Top chain flush (`make scan-top` on `top_eco_19` and `top_eco_19_fix`): pass. End-to-end IR:
   0.417% worst, pass.
 - `make handoff` with its pin check, on `tile_eco_13` and
   `top_eco_19_fix` (`handoff_3`, `runs/2026-12-26_eighth_pass.rst`).
