@@ -106,3 +106,8 @@ top_grt_19,rsse_top,63c87af,3,global route,-1.899,-524.3,-0.283,-0.748,0,,25242,
 top_route_19,rsse_top,63c87af,3,routed and filled,-2.616,-409.9,-0.575,-1.016,0,0,25242,2857.68 x 1905.12,,"top_grt_19 routed on 8 threads in 12.4 min: 18818 3590 3190 135 30 4 4 0; timing from the ECO's extraction before its repair: 99 slew and 35 capacitance pins (top_route_18: -3.532 ns, 182 and 56)"
 top_eco_19,rsse_top,4904213,3,timing ECO and whole sign-off,-3.116,-206.3,-0.428,-0.458,0,2,25242,2857.68 x 1905.12,,"hold buffers first (90; 3069 cells changed, 7487 nets routed again), no design or setup repair on wire load models; every net routed again (0 overflow in the router's final table), 29 buffers in 24 nets on that route; 143 diodes; detailed route to 4, antenna rounds to 8 then 12 violations, 0 antenna nets; ECO table setup -2.616 -> -3.116 ns, hold fast -1.016 -> -0.395 ns, recovery -0.193 -> -0.593 ns, slew pins 99 -> 102; sign-off FAIL (23 passed): routing and LVS 2 shorts, DRC 2 M3.b at the west pins, setup -3.116 ns (470 endpoints, TNS as sign-off counts it), hold -0.428/-0.473/-0.458 ns, recovery -0.593 ns, 102 slew and 34 capacitance pins, clock slew 296.4 ps on 12 pins, one port register 0.610 ns off; power 356.79 mW; IR sum 0.417%; scan PASS; flat timing shuffle +0.412 ns, tiles' stage 1 -0.854 ns; hand-off views handoff_2"
 top_eco_19_fix,rsse_top,58f6a11,3,routing fix after the ECO and whole sign-off,-3.116,-206.4,-0.428,-0.458,0,0,25242,2857.68 x 1905.12,,"make top-eco-fix on top_eco_19: the 3 signal nets of the ECO's 12 router violations (net13039, cluster_branch_43, cluster_branch_49) lose their wires and are routed again on their own guides: 529 3 8 0, 0 antenna nets; final report and GDS again; sign-off OPEN (25 passed): routing and LVS pass; open DRC 2 M3.b at the west pins rst_n and ring_in, slack (setup -3.116 ns, hold -0.428/-0.473/-0.458 ns, recovery -0.593 ns), electrical (102 slew and 34 capacitance pins), clocks (296.4 ps on 12 pins; one port register 0.610 ns off), levels"
+tile_synth_21a,rsse_tile,a5e4415+work,3,synthesis,,,,,,,34278,840.00 x 840.00,57.0,ABC_CLOCK_PERIOD_IN_PS 5500 in config.mk: abc got -D 5500 and the netlist was byte-identical to 7270 (387581 um2 with scan flip-flops); Yosys puts -D only into {D} of its built-in scripts and the area script has none; reverted
+tile_synth_21b,rsse_tile,a5e4415+probe,3,synthesis,,,,,,,34278,840.00 x 840.00,57.0,copy of the area script outside the repository with map -D 5500 and upsize/dnsize -D 5500: ABC 'Cannot meet the target required times (5500.00)'; map's least delay 10920.95 ps in its own model; netlist byte-identical; ABC's critical path starts at tile_id[1]
+tile_synth_21c,rsse_tile,a5e4415+probe,3,synthesis,,,,,,,34278,840.00 x 840.00,61.2,"area script without dnsize (outside the repository): 416203 um2 with scan flip-flops (+7.4%, over the 3% limit); wire-free stage 1 slack 0.259 ns against 0.575 ns for the flow's netlist; not placed"
+tile_synth_21d,rsse_tile,a5e4415+probe,3,synthesis,,,,,,,66697,840.00 x 840.00,88.3,area script with map -r (no area recovery; outside the repository): 600935 um2 with scan flip-flops (+55%); not placed
+tile_cts_21,rsse_tile,a5e4415+work,3,clock tree,-0.048,-0.128,0.076,-0.000,,,34278,840.00 x 840.00,71,netlist of tile_synth_21a (the flow's own); stage 1 -0.012 ns from state_register[183] (tile_id) to stage2_scaled_q[123]; worst sti_d[39] to state_register[185]; design area 484810 um2; current flow's baseline after the tree; gain below 0.5 ns so no global route
