@@ -79,6 +79,15 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 2000}
 # 0.6 ns less latency into the top's registers than 100 um did.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
+# The tree builder moves a buffer that falls on a macro to the macro's edge.
+# Over the SRAM column that put 346 of the tree's 1,930 buffers in the 50 um
+# strip east of the pairs (x = 800 to 850 um), about twice the next strip,
+# and left level-5 nets from there to their loads up to 1,350 um long and a
+# u_survivor_y leaf 1,380 um from a load (top_cts_19). Without that step the
+# legaliser puts such a buffer in the nearest row, which over a pair is a
+# channel at most 70 um away. CTS_ARGS replaces the flags that the two
+# settings above give, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 -sink_clustering_size 8 -no_obstruction_aware
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/rsse_top/cts_pre.tcl
 export POST_CTS_TCL = flow/rsse_top/cts_post.tcl

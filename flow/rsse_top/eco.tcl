@@ -178,12 +178,8 @@ lassign [unroute_changed_nets $before] changed unrouted
 utl::info FLW 143 "$changed cells changed, $unrouted nets routed again"
 
 # GLOBAL AND DETAILED ROUTE
-# Layers and adjustments as in the routing stage (global_route.tcl).
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.05
+# Layers and adjustments as in the routing stage.
+source flow/rsse_top/route_layers.tcl
 global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 

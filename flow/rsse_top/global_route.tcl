@@ -1,23 +1,5 @@
 # LAYER ADJUSTMENTS
-# Metal2 carries the pins of the cells and SRAMs and crowds detailed routing
-# most, so it keeps the largest reserve. Metal5 is the only layer over the
-# tiles and carries the long nets between them, so it keeps nearly all its
-# tracks, as does Metal4, which takes the south pins and the channels'
-# vertical runs. Metal3 at 0.5 left the SRAM channels short of horizontal
-# tracks, and their wires escaped over the SRAMs on Metal5 through the
-# dead-end gaps of the macros' Metal4 (top_route_3). The placer read its own
-# adjustments at the floorplan; these bind the router alone.
-# At Metal5 0.15, 12 overflows lay over the tiles beside the horizontal
-# channel: the Metal5 rows next to it were full where the tile's supply via
-# stacks take tracks, and nets jogged to the next row on Metal4, which the
-# tile closes (top_route_6, first global route). Metal5 is 12% used and
-# carries no pin, so it keeps 0.05 (7 overflows). Metal2 at 0.55 instead of
-# 0.65 gave 8 (second global route).
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.05
+source flow/rsse_top/route_layers.tcl
 
 # CLOCK NON-DEFAULT RULES
 # The tree's wide-spacing rule on 376 clock nets made one root net over the

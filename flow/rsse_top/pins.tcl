@@ -72,7 +72,10 @@ set groups [list \
     $middle {rst_n clk} \
     [expr {$middle + 1}] {ring_clk ring_upd ring_in ring_out}]
 
-# Six Metal3 tracks between pins, centred in the channel.
+# Six Metal3 tracks between pins, centred in the channel. A pin is one
+# wire wide (0.20 um): at 0.26 um, a wire of the same net on the next track
+# (0.42 um pitch) stood 0.19 um from it, under M3.b's 0.21 um, and sign-off
+# marked rst_n and ring_in so (top_eco_17 to top_eco_19).
 set pitch [expr {6 * round(0.42 * $dbu)}]
 foreach {index names} $groups {
   lassign [lindex $channels $index] low high
@@ -80,7 +83,7 @@ foreach {index names} $groups {
   set y [expr {$y - $y % round(0.42 * $dbu)}]
   foreach name $names {
     place_pin -pin_name $name -layer Metal3 -location [list 0.5 [expr {$y / double($dbu)}]] \
-        -pin_size {1.0 0.26} -force_to_die_boundary
+        -pin_size {1.0 0.20} -force_to_die_boundary
     incr y $pitch
   }
 }

@@ -96,7 +96,7 @@ $(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key flow/rsse_top/cts_pre.tcl flow/rsse_t
     flow/rsse_top/summary.tcl FORCE
 	$(content_key)
 
-$(TOP_KEYS)/grt.key: $(TOP_KEYS)/cts.key flow/rsse_top/route.mk flow/rsse_top/global_route.tcl \
+$(TOP_KEYS)/grt.key: $(TOP_KEYS)/cts.key flow/rsse_top/route.mk flow/rsse_top/global_route.tcl flow/rsse_top/route_layers.tcl \
     flow/rsse_top/global_routed.tcl flow/rsse_top/routed_repair.tcl flow/rsse_top/sram_metal4.tcl flow/rsse_top/summary.tcl FORCE
 	$(content_key)
 
@@ -159,7 +159,7 @@ top_flow_value = $$($(TOP_ROUTE_FLOW) -s print-$(1) | sed 's/^$(1): //')
 
 # It starts from the filled database; the eco variant writes its own final
 # report.
-$(TOP_KEYS)/eco.key: $(TOP_KEYS)/gds.key flow/rsse_tile/eco_extract.tcl flow/rsse_top/eco.tcl flow/rsse_top/routed_repair.tcl \
+$(TOP_KEYS)/eco.key: $(TOP_KEYS)/gds.key flow/rsse_tile/eco_extract.tcl flow/rsse_top/eco.tcl flow/rsse_top/routed_repair.tcl flow/rsse_top/route_layers.tcl \
     flow/rsse_top/sram_metal4.tcl flow/rsse_top/summary.tcl flow/lib/eco.tcl FORCE
 	$(content_key)
 
