@@ -41,6 +41,10 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDI
 # lighter at slow than sign-off extracts it.
 export LAYER_PARASITICS_FILE = flow/lib/rc.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# The repair after the tree sees placement estimates, and setup read 1.19 ns
+# worse at the end of global routing (top_cts_20 -0.088 ns, top_grt_20
+# -1.276 ns, mostly u_lms): the repair keeps that much in hand.
+export SETUP_SLACK_MARGIN = 1.0
 # The platform lets repairs swap only cells of one width. At the tree,
 # fanout chains of sg13g2_buf_1 with 0.9 ns slews then stayed as they were
 # (top_cts_1, -1.52 ns). The platform's own setting overrides one made here,

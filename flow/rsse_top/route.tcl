@@ -1,8 +1,6 @@
 # GLOBAL ROUTING
-# Metal2 carries the cell and SRAM pins, so it keeps the most room; Metal5
-# carries the long nets across the tiles.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# The placer's routability model takes the router's own layers and
+# adjustments. With Metal2 at 0.65 here and 0.45 in the router, the placer
+# inflated cells in the column for congestion that the router no longer
+# meets, and u_lms's cells spread over the column's whole height.
+source flow/rsse_top/route_layers.tcl

@@ -1,13 +1,13 @@
 # LAYER ADJUSTMENTS
-# Shared by the routing stage (global_route.tcl) and the ECO (eco.tcl).
+# Shared by the placer's routability model (route.tcl), the routing stage
+# (global_route.tcl) and the ECO (eco.tcl).
 # Metal2 carries the pins of the cells and SRAMs and crowds detailed routing
 # most, so it keeps the largest reserve. Metal5 is the only layer over the
 # tiles and carries the long nets between them, so it keeps nearly all its
 # tracks, as does Metal4, which takes the south pins and the channels'
 # vertical runs. Metal3 at 0.5 left the SRAM channels short of horizontal
 # tracks, and their wires escaped over the SRAMs on Metal5 through the
-# dead-end gaps of the macros' Metal4 (top_route_3). The placer read its own
-# adjustments at the floorplan; these bind the router alone.
+# dead-end gaps of the macros' Metal4 (top_route_3).
 # At Metal5 0.15, 12 overflows lay over the tiles beside the horizontal
 # channel: the Metal5 rows next to it were full where the tile's supply via
 # stacks take tracks, and nets jogged to the next row on Metal4, which the

@@ -25,7 +25,7 @@ $(TOP_KEYS)/netlist.key: $(TILE_KEYS)/tools.txt $(TOP_RTL) constraints/rsse_top.
 	$(content_key)
 
 $(TOP_KEYS)/floorplan.key: $(TOP_KEYS)/netlist.key flow/rsse_top/outline.py flow/rsse_top/floorplan.tcl \
-    flow/rsse_top/pdn.tcl flow/rsse_top/pdn_post.tcl flow/rsse_top/route.tcl flow/lib/scan.tcl \
+    flow/rsse_top/pdn.tcl flow/rsse_top/pdn_post.tcl flow/rsse_top/route.tcl flow/rsse_top/route_layers.tcl flow/lib/scan.tcl \
     flow/lib/tracks.tcl $(SRAM_COPY) FORCE
 	$(content_key)
 
