@@ -251,8 +251,12 @@ eco_global_route $::env(REPORTS_DIR)/eco_congestion.rpt
 # pins. Slew and capacitance are repaired on this route, as at the routing
 # stage (routed_repair.tcl); if its incremental route crosses a closed SRAM
 # edge, every net is routed again.
+# With 20% margins the detailed route after this repair left 23 slew and 9
+# capacitance pins over the limit at slow on the ECO's extraction (top_eco_20:
+# 6 and 0 on this route's estimates), and one nor2_1 on 0.265 pF gave the
+# worst path (-4.257 ns). The ECO repairs with 50% in hand.
 estimate_parasitics -global_routing
-repair_routed_nets "ECO route"
+repair_routed_nets "ECO route" 50
 if {[llength [sram_metal4_guides]]} {
   utl::warn FLW 185 "nets with Metal4 guides across an SRAM after the ECO's repair: every net is routed again"
   eco_global_route $::env(REPORTS_DIR)/eco_congestion.rpt

@@ -68,13 +68,13 @@ proc worst_load_slew {net} {
 # routing will not take (hold -3.25 ns at slow after 50 rounds with 2,010
 # overflows), and the repairs are left out. The few that TOP_MAX_OVERFLOW
 # lets pass lie on as many nets and leave the estimate as it is.
-proc repair_routed_nets {round} {
+proc repair_routed_nets {round {margin 20}} {
   set held [cluster_nets]
   foreach net $held {
     $net setDoNotTouch 1
   }
   global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  repair_design -slew_margin $margin -cap_margin $margin -verbose
   foreach net $held {
     $net setDoNotTouch 0
   }
