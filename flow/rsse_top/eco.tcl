@@ -168,6 +168,14 @@ utl::info FLW 150 "$renamed nets named apart from their cells"
 # (routed_repair.tcl, below); hold buffers, whose delay is their own, stay.
 remove_fillers
 global_route -start_incremental -allow_congestion
+
+# SETUP BY SIZING
+# Sizes and pin swaps keep every net, so this repair times on the extracted
+# parasitics: a buffer's new nets would fall back to wire load models. After
+# top_eco_21, setup missed by 1.193 ns at slow, mostly on u_lms's chains of
+# sg13g2_nand2_1.
+repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.1 -repair_tns 100 -verbose
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_connect
 detailed_placement
