@@ -111,3 +111,17 @@ tile_synth_21b,rsse_tile,a5e4415+probe,3,synthesis,,,,,,,34278,840.00 x 840.00,5
 tile_synth_21c,rsse_tile,a5e4415+probe,3,synthesis,,,,,,,34278,840.00 x 840.00,61.2,"area script without dnsize (outside the repository): 416203 um2 with scan flip-flops (+7.4%, over the 3% limit); wire-free stage 1 slack 0.259 ns against 0.575 ns for the flow's netlist; not placed"
 tile_synth_21d,rsse_tile,a5e4415+probe,3,synthesis,,,,,,,66697,840.00 x 840.00,88.3,area script with map -r (no area recovery; outside the repository): 600935 um2 with scan flip-flops (+55%); not placed
 tile_cts_21,rsse_tile,a5e4415+work,3,clock tree,-0.048,-0.128,0.076,-0.000,,,34278,840.00 x 840.00,71,netlist of tile_synth_21a (the flow's own); stage 1 -0.012 ns from state_register[183] (tile_id) to stage2_scaled_q[123]; worst sti_d[39] to state_register[185]; design area 484810 um2; current flow's baseline after the tree; gain below 0.5 ns so no global route
+grt_probe_m2_065,rsse_top,a5e4415,3,global route probe (first route only),-1.987,-262.783,-0.22,-0.372,0,,25242,2857.68 x 1905.12,,"first global route on top_cts_19's tree with the flow's layer adjustments (Metal2 0.65): 5315947 um of wire, 15 min; Metal5 demand 228254; 98 slew and 33 capacitance pins; a probe script on the stage's own hook, not committed"
+grt_probe_m2_045,rsse_top,a5e4415,3,global route probe (first route only),-1.275,-254.764,-0.194,-0.212,0,,25242,2857.68 x 1905.12,,"as grt_probe_m2_065 with Metal2 at 0.45: 4533379 um, 45 s, Metal5 demand 144582; 44 slew and 1 capacitance pins; with -critical_nets_percentage 10 as well every figure was the same"
+grt_probe_m2_035,rsse_top,a5e4415,3,global route probe (first route only),-1.043,-261.739,-0.193,-0.15,0,,25242,2857.68 x 1905.12,,"as grt_probe_m2_065 with Metal2 at 0.35: 4498617 um, 26 s; 45 slew and 1 capacitance pins; not taken (one path's WNS, no TNS, less reserve for pin access)"
+top_synth_21,rsse_top,3ec9887,3,synthesis,,,,,,,25242,,,ABC_CLOCK_PERIOD_IN_PS 5000 and then 2500: 1_2_yosys.v byte-identical to the one at 7270 (the area script takes no {D}); config restored
+top_cts_20,rsse_top,3ec9887,3,clock tree,-0.088,-0.206,0.074,0.039,,,25242,2857.68 x 1905.12,,"from placement with the west pins one wire wide and the tree built with -no_obstruction_aware: 22 far groups split (top_cts_19: 178), mean top register clock 2.414 ns at slow (2.862), 150 tree buffers at x 800-850 um (346), longest clock net to a load 996 um (1381); placement estimates"
+top_grt_20,rsse_top,3ec9887,3,global route,-1.276,-258.969,-0.049,-0.259,0,,25242,2857.68 x 1905.12,,Metal2 at 0.45 (route_layers.tcl): stage of 8 min (top_grt_19: 43); first route 4275972 um and -1.188 ns; 9 slew and 0 capacitance pins at the end; 270 hold buffers
+top_route_20,rsse_top,3ec9887,3,routed and filled,-2.898,-124.059,-0.083,-0.19,0,0,25242,2857.68 x 1905.12,,top_grt_20 routed on 8 threads in 12 min: 16660 5527 4836 118 2 0; timing from the ECO's extraction before its repair: 24 slew and 13 capacitance pins (top_route_19: 99 and 35)
+top_eco_20,rsse_top,3ec9887,3,timing ECO and whole sign-off (not recorded),-4.257,-180.0,0.062,-0.009,0,0,25242,2857.68 x 1905.12,,"505 cells changed, 1915 nets routed again; 0 routing violations, 0 antenna nets; ECO table: setup -2.898 -> -4.257 ns, hold fast -0.190 -> -0.014 ns, slew 24 -> 23, capacitance 13 -> 9; sign-off (--out /var/cache/rsse/so_top20): DRC, routing, LVS pass; setup -4.257 ns (321 endpoints; u_input.slot_pol to u_sample_delay_x B_MEN through an sg13g2_nor2_1 on 0.265 pF), hold -0.009 ns at fast (1 endpoint), clock slew 199.9 ps on 8 pins, port skew passes"
+top_cts_21,rsse_top,4b736d2,3,clock tree,-0.347,-5.591,0.087,0.044,,,25242,2857.68 x 1905.12,,as top_cts_20 with the placer's routability model on the router's adjustments (route.tcl sources route_layers.tcl) and SETUP_SLACK_MARGIN 1.0 for the repair after the tree (96 s); placement estimates
+top_grt_21,rsse_top,4b736d2,3,global route,-1.311,-141.377,-0.074,-0.21,0,,25242,2857.68 x 1905.12,,first route 4254768 um and -0.914 ns (TNS -147.7); 7 slew and 0 capacitance pins at the end; 2 hold buffers (RSZ-0064)
+top_route_21,rsse_top,4b736d2,3,routed and filled,-3.619,-93.507,0.023,-0.113,0,0,25242,2857.68 x 1905.12,,top_grt_21 routed on 8 threads in 12 min: 16393 5501 4905 143 13 4 4 0; timing from the ECO's extraction before its repair: 29 slew and 14 capacitance pins
+top_eco_21a,rsse_top,4b736d2,3,timing ECO (stopped at its end),-2.105,-207.627,0.136,-0.009,0,0,25242,2857.68 x 1905.12,,"ECO of top_route_21 with the 20% margins on its route: 401 cells changed, 1523 nets routed again; 9 slew and 14 capacitance pins after; its script was edited while it ran and it stopped with a Tcl error on its last line after writing its database, SPEF and table, which were kept apart (/var/cache/rsse/eco21a); ECO table figures"
+top_eco_21,rsse_top,b40a859,3,timing ECO and whole sign-off,-1.193,-38.6,0.123,-0.002,0,0,25242,2857.68 x 1905.12,,"ECO of top_route_21 with 50% margins on its route: ECO table setup -3.619 -> -1.193 ns, TNS -93.5 -> -59.9 ns, slew 29 -> 0, capacitance 14 -> 2; sign-off SIGNOFF OPEN, 26 passed (DRC, LVS, routing pass): setup -1.193 ns (131 endpoints, u_input.slot_pol to u_recompute.tap_i[5]), hold -0.002 ns at fast (1 endpoint), clock slew 195.9 ps on 5 pins, 2 capacitance pins; hold at slow from the ECO table; superseded by top_eco_22"
+top_eco_23,rsse_top,37d54b4,3,timing ECO (not adopted),-2.172,-103.241,0.005,-0.058,0,0,25242,2857.68 x 1905.12,,"top_eco_22's ECO with the clock nets split again on the extraction (29 split) and hold repaired with 0.10 ns in hand (588 hold buffers against 111): ECO table setup -2.172 ns, TNS -103.2 ns, hold fast -0.058 ns, 0 slew and 1 capacitance pins; worse than top_eco_22 on setup and hold, so branch top23 was not merged"
