@@ -125,3 +125,4 @@ top_route_21,rsse_top,4b736d2,3,routed and filled,-3.619,-93.507,0.023,-0.113,0,
 top_eco_21a,rsse_top,4b736d2,3,timing ECO (stopped at its end),-2.105,-207.627,0.136,-0.009,0,0,25242,2857.68 x 1905.12,,"ECO of top_route_21 with the 20% margins on its route: 401 cells changed, 1523 nets routed again; 9 slew and 14 capacitance pins after; its script was edited while it ran and it stopped with a Tcl error on its last line after writing its database, SPEF and table, which were kept apart (/var/cache/rsse/eco21a); ECO table figures"
 top_eco_21,rsse_top,b40a859,3,timing ECO and whole sign-off,-1.193,-38.6,0.123,-0.002,0,0,25242,2857.68 x 1905.12,,"ECO of top_route_21 with 50% margins on its route: ECO table setup -3.619 -> -1.193 ns, TNS -93.5 -> -59.9 ns, slew 29 -> 0, capacitance 14 -> 2; sign-off SIGNOFF OPEN, 26 passed (DRC, LVS, routing pass): setup -1.193 ns (131 endpoints, u_input.slot_pol to u_recompute.tap_i[5]), hold -0.002 ns at fast (1 endpoint), clock slew 195.9 ps on 5 pins, 2 capacitance pins; hold at slow from the ECO table; superseded by top_eco_22"
 top_eco_23,rsse_top,37d54b4,3,timing ECO (not adopted),-2.172,-103.241,0.005,-0.058,0,0,25242,2857.68 x 1905.12,,"top_eco_22's ECO with the clock nets split again on the extraction (29 split) and hold repaired with 0.10 ns in hand (588 hold buffers against 111): ECO table setup -2.172 ns, TNS -103.2 ns, hold fast -0.058 ns, 0 slew and 1 capacitance pins; worse than top_eco_22 on setup and hold, so branch top23 was not merged"
+top_eco_22,rsse_top,702261e,3,timing ECO and whole sign-off,-0.481,-9.218,0.075963,-0.043,0,0,25242,2857.68 x 1905.12,,"ECO of top_route_21 sizing for setup on the extraction (170 resized, 39 pin swaps; the repair's own WNS -3.619 -> -0.356 ns) before 111 hold buffers; 740 cells changed, 2664 nets routed again, 203 buffers on the route of every net at 50% margins; 0 routing violations, 0 antenna nets; sign-off SIGNOFF OPEN, 26 passed (DRC, LVS, routing pass): setup -0.481 ns (50 endpoints, 45 in u_lms p5 to p6 through a chain of 33 rebuffer cells), hold -0.043 ns at fast (2 SRAM address pins), clock slew 190.9 ps on 8 pins, 3 slew and 1 capacitance pins (an SRAM output); power 342.45 mW; scan-top PASS, ir-sum 0.417%, flat timing FAIL on the tiles' stage 1 only"
