@@ -252,6 +252,10 @@ After it, on ``top_eco_22``:
 - ``make flat-timing``: slow FAIL on the tiles' stage 1 (-0.854 ns in each
   tile); the shuffle +0.413 ns setup (diagonal +0.651 ns) and +1.193 ns
   hold at slow; fast PASS, 20 groups.
+- Hand-off views: ``make -j 3 handoff HANDOFF_FLOW= RUN=handoff_4
+  TILE_RUN=tile_eco_13 TOP_RUN=top_eco_22 TILE_COMMIT=368a434
+  TOP_COMMIT=702261e``, from the checkout of 61895a4: PIN CHECK PASS, SWAP
+  TEST PASS. They replace ``handoff_3``.
 
 Still open
 ----------
