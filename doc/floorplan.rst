@@ -427,6 +427,38 @@ So the loss from the tree to global route is about 0.7 ns on stage 1 and
 its 0.40 ns margin: stage 1 is full at the tree already. Setup repair at
 global route recovered 1.05 ns but left 72 overflows (``tile_grt_r``).
 
+The top's worst setup slack at slow in the ninth pass, with the same
+scaling:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 20
+     - run 21
+   * - after the tree's repair (1.0 ns margin in run 21)
+     - -0.088 ns (``top_cts_20``)
+     - -0.347 ns (``top_cts_21``)
+   * - end of global route
+     - -1.276 ns, TNS -259.0 ns
+     - -1.311 ns, TNS -141.4 ns
+   * - routed, ECO's extraction, before the ECO
+     - -2.898 ns
+     - -3.619 ns
+   * - sign-off after the ECO
+     - -4.257 ns (``top_eco_20``)
+     - -0.481 ns (``top_eco_22``)
+
+The top loses about 1.2 ns from the tree to global route and 1.6 to 2.3 ns
+more to detailed routing, mostly on nets whose drivers the routed load
+overruns (an ``sg13g2_nor2_1`` on 0.265 pF in ``top_route_20``). The ECO
+recovers it by sizing on the extraction and by repairing slew and
+capacitance on its own route with 50% margins
+(``runs/2026-12-26_ninth_pass.rst``). Global routing takes Metal2 at 0.45
+(``flow/rsse_top/route_layers.tcl``): at 0.65 the router had no upright
+room beside the SRAM column and took nets over the tiles to the channel
+between them.
+
 Top routing over the macros
 ---------------------------
 
