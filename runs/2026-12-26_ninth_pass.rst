@@ -4,8 +4,9 @@ Ninth pass: upright routing room, the tree over the SRAMs, the ECO's margins
 The eighth pass left the top (``top_eco_19_fix``) at setup -3.116 ns, hold
 -0.458 ns at fast and recovery -0.593 ns, with 102 slew pins and 2 Metal3
 markers at the west pins. This pass reads the causes on that database, puts
-the fixes into two runs from placement (``top_*_20`` and ``top_*_21``) and
-one more ECO, and signs off the best. The tile is not run again here (its
+the fixes into two runs from placement (``top_*_20`` and ``top_*_21``), two
+more ECOs and a run from the tree (``top_*_24``), and signs off the best,
+``top_eco_22``. The tile is not run again here (its
 synthesis was probed, ``runs/2026-12-26_tile_abc_target.rst``).
 
 Where the wire went
@@ -256,6 +257,34 @@ After it, on ``top_eco_22``:
   TILE_RUN=tile_eco_13 TOP_RUN=top_eco_22 TILE_COMMIT=368a434
   TOP_COMMIT=702261e``, from the checkout of 61895a4: PIN CHECK PASS, SWAP
   TEST PASS. They replace ``handoff_3``.
+
+Run 24: the tree's split target and the rebuffer chains
+-------------------------------------------------------
+
+Flow of 94a1f73 (branch ``top24``, not merged), from the tree on run
+21's placement:
+
+- The clock split aims at 0.120 ns of sink slew at slow, under the
+  tree's check of 0.150 ns, since the routed leaves came out above the
+  limit that the split had held on placement estimates. 60 nets split;
+  worst sink slew 0.119 ns.
+- Every rebuffer cell that drives or is driven by another is taken out
+  after the repair (``remove_buffers`` on their names): 200 removed.
+- ``top_cts_24``: setup -0.200 ns, TNS -0.971 ns on placement estimates.
+  ``top_grt_24``: -0.717 ns, TNS -149.2 ns at the end, hold -0.070 ns at
+  fast. ``top_route_24``: 16,321 ... 0 in 8 iterations; -2.407 ns on the
+  ECO's extraction before its repair.
+- ``top_eco_24``: ECO table setup -0.823 ns (TNS -19.0 ns), hold +0.007 ns
+  at fast, 0 slew and 1 capacitance pins. Sign-off (not recorded, ``--out``
+  of its own): setup -0.823 ns on 36 endpoints (``u_lms.p6_pol`` to
+  ``tap_y[41]``), hold -0.017 ns at fast on one endpoint, clock slew 176.5
+  ps at typical on 4 pins, and the same SRAM output over its capacitance
+  limit.
+
+The same classes stay open as in ``top_eco_22``, with setup 0.34 ns worse,
+so ``top_eco_22`` stays the top. Both changes address what was read on
+``top_eco_22``, and the clock slew and hold misses are smaller with them;
+they are kept on their branch for the next pass.
 
 Still open
 ----------

@@ -126,3 +126,7 @@ top_eco_21a,rsse_top,4b736d2,3,timing ECO (stopped at its end),-2.105,-207.627,0
 top_eco_21,rsse_top,b40a859,3,timing ECO and whole sign-off,-1.193,-38.6,0.123,-0.002,0,0,25242,2857.68 x 1905.12,,"ECO of top_route_21 with 50% margins on its route: ECO table setup -3.619 -> -1.193 ns, TNS -93.5 -> -59.9 ns, slew 29 -> 0, capacitance 14 -> 2; sign-off SIGNOFF OPEN, 26 passed (DRC, LVS, routing pass): setup -1.193 ns (131 endpoints, u_input.slot_pol to u_recompute.tap_i[5]), hold -0.002 ns at fast (1 endpoint), clock slew 195.9 ps on 5 pins, 2 capacitance pins; hold at slow from the ECO table; superseded by top_eco_22"
 top_eco_23,rsse_top,37d54b4,3,timing ECO (not adopted),-2.172,-103.241,0.005,-0.058,0,0,25242,2857.68 x 1905.12,,"top_eco_22's ECO with the clock nets split again on the extraction (29 split) and hold repaired with 0.10 ns in hand (588 hold buffers against 111): ECO table setup -2.172 ns, TNS -103.2 ns, hold fast -0.058 ns, 0 slew and 1 capacitance pins; worse than top_eco_22 on setup and hold, so branch top23 was not merged"
 top_eco_22,rsse_top,702261e,3,timing ECO and whole sign-off,-0.481,-9.218,0.075963,-0.043,0,0,25242,2857.68 x 1905.12,,"ECO of top_route_21 sizing for setup on the extraction (170 resized, 39 pin swaps; the repair's own WNS -3.619 -> -0.356 ns) before 111 hold buffers; 740 cells changed, 2664 nets routed again, 203 buffers on the route of every net at 50% margins; 0 routing violations, 0 antenna nets; sign-off SIGNOFF OPEN, 26 passed (DRC, LVS, routing pass): setup -0.481 ns (50 endpoints, 45 in u_lms p5 to p6 through a chain of 33 rebuffer cells), hold -0.043 ns at fast (2 SRAM address pins), clock slew 190.9 ps on 8 pins, 3 slew and 1 capacitance pins (an SRAM output); power 342.45 mW; scan-top PASS, ir-sum 0.417%, flat timing FAIL on the tiles' stage 1 only"
+top_cts_24,rsse_top,94a1f73,3,clock tree,-0.2,-0.971,0.087,0.044,,,25242,2857.68 x 1905.12,,as top_cts_21 with the clock split aiming at 0.120 ns of sink slew at slow (60 nets split; worst sink slew 0.119 ns) and the repair's chained rebuffer cells taken out again (200 removed); placement estimates
+top_grt_24,rsse_top,94a1f73,3,global route,-0.717,-149.197,0.075,-0.07,0,,25242,2857.68 x 1905.12,,first route 4246128 um and -0.888 ns (TNS -178.1); 7 slew and 0 capacitance pins at the end
+top_route_24,rsse_top,94a1f73,3,routed and filled,-2.407,-79.253,-0.036,-0.184,0,0,25242,2857.68 x 1905.12,,top_grt_24 routed on 8 threads in 12 min: 16321 5222 4992 170 16 2 2 0; timing from the ECO's extraction before its repair: 30 slew and 16 capacitance pins
+top_eco_24,rsse_top,94a1f73,3,timing ECO and sign-off (not recorded; not adopted),-0.823,-18.19,0.127,-0.017,0,0,25242,2857.68 x 1905.12,,"ECO as top_eco_22's: 111 resized, 130 hold buffers, 768 cells changed, 2645 nets routed again, 187 buffers on its route; ECO table setup -2.407 -> -0.823 ns, hold fast -0.184 -> +0.007 ns, slew 30 -> 0, capacitance 16 -> 1; sign-off (--out /var/cache/rsse/so_top24): setup -0.823 ns (36 endpoints, u_lms.p6_pol to tap_y[41]), hold -0.017 ns at fast (1 endpoint, u_tile2/sv_rec[20] to u_survivor_x.record[68]), clock slew 176.5 ps on 4 pins, 1 capacitance pin (the SRAM output of top_eco_22); the same classes open as top_eco_22 with worse setup, so branch top24 was not merged"

@@ -221,7 +221,10 @@ Open (each in `signoff/pending` where sign-off judges it):
   45 of the 50 endpoints lie in one LMS stage (`p5_scaled` to `p6_step`),
   where the repair after the tree strung rebuffer cells in series (33 on
   the worst path); the tree's split holds the clock slew limit on placement
-  estimates only; an SRAM output drives a register 280 um away.
+  estimates only; an SRAM output drives a register 280 um away. A run that
+  takes the chains out and splits the clock nets to 0.120 ns
+  (`top_eco_24`, branch `top24`) had fewer clock slew pins (4) and a
+  smaller hold miss (-0.017 ns) but setup -0.823 ns, so it was not merged.
 - Reset tests (`tests/resets`): 2 of 17 runs fail. A two-state simulation
   that starts with `rst_n` low keeps power-up values in the core's
   clock-gated banks, whose gates are disabled in reset.
