@@ -279,7 +279,9 @@ Flow of 94a1f73 (branch ``top24``, not merged), from the tree on run
   of its own): setup -0.823 ns on 36 endpoints (``u_lms.p6_pol`` to
   ``tap_y[41]``), hold -0.017 ns at fast on one endpoint, clock slew 176.5
   ps at typical on 4 pins, and the same SRAM output over its capacitance
-  limit.
+  limit. DRC, LVS and routing pass; 26 checks passed, and its record check
+  fails only because its figures differ from those recorded for
+  ``top_eco_22``.
 
 The same classes stay open as in ``top_eco_22``, with setup 0.34 ns worse,
 so ``top_eco_22`` stays the top. Both changes address what was read on
