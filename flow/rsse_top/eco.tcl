@@ -169,6 +169,37 @@ utl::info FLW 150 "$renamed nets named apart from their cells"
 remove_fillers
 global_route -start_incremental -allow_congestion
 
+# REBUFFER CHAINS
+# The repair after the tree strings rebuffer cells in series on side paths:
+# the worst path of top_eco_22 ran through 33 of them in a row (3.5 ns, from
+# u_lms.p5_scaled_q[1] to p6_step_q[18]). Every rebuffer cell that drives or
+# is driven by another one is taken out; every net is routed again below.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set linked 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst && [string match rebuffer* [[$other getInst] getName]]} {
+        set linked 1
+      }
+    }
+  }
+  if {$linked} {
+    lappend chained [$inst getName]
+  }
+}
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+utl::info FLW 155 "[llength $chained] chained rebuffer cells removed"
+
 # SETUP BY SIZING
 # Sizes and pin swaps keep every net, so this repair times on the extracted
 # parasitics: a buffer's new nets would fall back to wire load models. After
