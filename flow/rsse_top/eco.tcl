@@ -154,26 +154,13 @@ foreach net [$block getNets] {
 }
 utl::info FLW 150 "$renamed nets named apart from their cells"
 
-# REPAIR
-# Hold with the flow's margin. Nets across the cluster stay dont_touch
-# (crossing.tcl): their channels hold no cells. So does the core reset tree
-# (reset_tree.tcl), which a repair would otherwise extend with sg13g2_buf_1
-# fanout buffers. In this session the repairs time the nets that they
-# change on wire load models (EST-0027: a session that read SPEF has no
-# estimated parasitics). In top_eco_18, repair_design and the setup repair
-# here inserted sg13g2_buf_1 buffers that drove up to 0.926 pF once every
-# net was routed again (wire19671, fanout19672): setup went from -3.532 to
-# -4.511 ns and TNS from -579 to -2,458 ns on the ECO's own extraction.
-# Slew and capacitance are now repaired only on the ECO's route of every net
-# (routed_repair.tcl, below); hold buffers, whose delay is their own, stay.
-remove_fillers
-global_route -start_incremental -allow_congestion
-
 # REBUFFER CHAINS
 # The repair after the tree strings rebuffer cells in series on side paths:
 # the worst path of top_eco_22 ran through 33 of them in a row (3.5 ns, from
 # u_lms.p5_scaled_q[1] to p6_step_q[18]). Every rebuffer cell that drives or
-# is driven by another one is taken out; every net is routed again below.
+# is driven by another one is taken out, ahead of the incremental router,
+# which would look for the removed cells' wires (GRT-0703); every net is
+# routed again below.
 set chained {}
 foreach inst [$block getInsts] {
   if {![string match rebuffer* [$inst getName]]} {
@@ -199,6 +186,21 @@ if {[llength $chained]} {
   remove_buffers {*}$chained
 }
 utl::info FLW 155 "[llength $chained] chained rebuffer cells removed"
+
+# REPAIR
+# Hold with the flow's margin. Nets across the cluster stay dont_touch
+# (crossing.tcl): their channels hold no cells. So does the core reset tree
+# (reset_tree.tcl), which a repair would otherwise extend with sg13g2_buf_1
+# fanout buffers. In this session the repairs time the nets that they
+# change on wire load models (EST-0027: a session that read SPEF has no
+# estimated parasitics). In top_eco_18, repair_design and the setup repair
+# here inserted sg13g2_buf_1 buffers that drove up to 0.926 pF once every
+# net was routed again (wire19671, fanout19672): setup went from -3.532 to
+# -4.511 ns and TNS from -579 to -2,458 ns on the ECO's own extraction.
+# Slew and capacitance are now repaired only on the ECO's route of every net
+# (routed_repair.tcl, below); hold buffers, whose delay is their own, stay.
+remove_fillers
+global_route -start_incremental -allow_congestion
 
 # SETUP BY SIZING
 # Sizes and pin swaps keep every net, so this repair times on the extracted
