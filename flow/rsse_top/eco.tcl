@@ -154,6 +154,39 @@ foreach net [$block getNets] {
 }
 utl::info FLW 150 "$renamed nets named apart from their cells"
 
+# REBUFFER CHAINS
+# The repair after the tree strings rebuffer cells in series on side paths:
+# the worst path of top_eco_22 ran through 33 of them in a row (3.5 ns, from
+# u_lms.p5_scaled_q[1] to p6_step_q[18]). Every rebuffer cell that drives or
+# is driven by another one is taken out, ahead of the incremental router,
+# which would look for the removed cells' wires (GRT-0703); every net is
+# routed again below.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set linked 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst && [string match rebuffer* [[$other getInst] getName]]} {
+        set linked 1
+      }
+    }
+  }
+  if {$linked} {
+    lappend chained [$inst getName]
+  }
+}
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+utl::info FLW 155 "[llength $chained] chained rebuffer cells removed"
+
 # REPAIR
 # Hold with the flow's margin. Nets across the cluster stay dont_touch
 # (crossing.tcl): their channels hold no cells. So does the core reset tree
