@@ -5,8 +5,8 @@ The eighth pass left the top (``top_eco_19_fix``) at setup -3.116 ns, hold
 -0.458 ns at fast and recovery -0.593 ns, with 102 slew pins and 2 Metal3
 markers at the west pins. This pass reads the causes on that database, puts
 the fixes into two runs from placement (``top_*_20`` and ``top_*_21``), two
-more ECOs and a run from the tree (``top_*_24``), and signs off the best,
-``top_eco_22``. The tile is not run again here (its
+more ECOs and a run from the tree (``top_*_24``), and a last ECO
+(``top_eco_25``), and signs off the best, ``top_eco_25``. The tile is not run again here (its
 synthesis was probed, ``runs/2026-12-26_tile_abc_target.rst``).
 
 Where the wire went
@@ -288,11 +288,75 @@ so ``top_eco_22`` stays the top. Both changes address what was read on
 ``top_eco_22``, and the clock slew and hold misses are smaller with them;
 they are kept on their branch for the next pass.
 
+The rebuffer chains in the ECO (``top_eco_25``)
+-----------------------------------------------
+
+The chains can also go in the ECO, on ``top_route_21`` as it stands, since
+the ECO routes every net again from scratch. Flow of 162b1de: the ECO takes
+out every rebuffer cell that drives or is driven by another one before
+its sizing. Its first run stopped at once on ``remove_buffers`` inside the
+incremental router's session::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The removal now comes before the router's session starts. Second run: 212
+chained rebuffer cells removed, 100 cells resized, 111 hold buffers, 609
+cells changed and 2,280 nets routed again, 197 buffers on the route of
+every net, detailed route 16,696 ... 0 in 8 iterations, diodes 115, 3 and
+2 on the global route and 21 after the detailed route, 0 routing
+violations and 0 antenna nets. ECO table: setup -3.619 -> -0.503 ns, TNS
+-93.5 -> -5.9 ns, hold at fast -0.113 -> -0.017 ns, 2 slew and 2
+capacitance pins. ``top_eco_25`` is the top of this pass; ``top_eco_22``'s
+outputs are kept beside the build.
+
+Sign-off of ``top_eco_25``
+--------------------------
+
+``signoff run signoff/rsse_top.toml --record -j 12`` on the build, which
+now holds ``top_eco_25``: **SIGNOFF OPEN**, 26 checks passed, about 20
+minutes. It replaces ``top_eco_22``'s recorded figures. Excerpts:
+``runs/excerpts/rsse_top_signoff.txt``; picture:
+``doc/pictures/rsse_top_eco_25.png``.
+
+- Pass, among them: rtl, structure, equiv, crossings, gatesim, power
+  (342.35 mW), IR, parasitics, macros, antenna, routing, LVS and DRC.
+- Open, slack: setup -0.103 ns at slow on 2 endpoints
+  (``u_recompute.term_rows_q[21]`` to ``align_q[26]``, and
+  ``u_broadcast.next_pol`` to ``u_lms.p2_pair_q[55]`` at -0.009 ns). The
+  u_lms stage that bound ``top_eco_22`` meets timing. Hold -0.035 ns at
+  fast on 3 scan inputs (``u_recompute.tap_i[20]`` to
+  ``u_survivor_x.record[33]``'s ``SCD``). Recovery and removal pass.
+- Open, clocks: clock slew 229.2 ps at typical on 6 pins
+  (``u_best_state.middle_index[4]``). Port skew passes.
+- Open, electrical: 2 slew pins at slow (an SRAM address input,
+  ``u_survivor_x.u_point_high.u_macro/A_ADDR[6]``, 0.644 ns against its
+  0.595 ns, and ``_26065_/A2`` 2.511 ns against 2.507 ns) and 2
+  capacitance pins (``u_recompute.tap_valid`` 346.1 fF, and the SRAM
+  output of ``top_eco_22``, 83.33 fF against 64 fF).
+- Open, levels: the tile's sign-off is OPEN.
+
+The ECO's own table read -0.503 ns for the same database. The ECO times
+the flow's mode (``SIGNOFF_MODE=flow``, with ``scan_en`` free), sign-off
+times ``func`` and ``shift``; the path behind the ECO's figure was not
+read.
+
+After it, on ``top_eco_25``:
+
+- ``make scan-top``: SCAN PASS.
+- ``make ir-sum``: worst VSS 5.00 mV (0.417%), every tile PASS.
+- ``make flat-timing``: slow FAIL on the tiles' stage 1 (-0.854 ns in each
+  tile); the shuffle +0.413 ns setup (diagonal +0.651 ns) and +1.193 ns
+  hold at slow; fast PASS, 20 groups.
+- Hand-off views ``handoff_5``: HANDOFF_5
+
 Still open
 ----------
 
 - Tile setup (-0.854 ns, stage 1); the tile was not run again.
-- Top: setup -0.481 ns (u_lms's p5 to p6 stage and the rebuffer chains),
-  hold -0.043 ns at fast on 2 SRAM address pins, clock slew on 8 pins, 3
-  slew pins and one SRAM output's capacitance.
+- Top: setup -0.103 ns on 2 endpoints, hold -0.035 ns at fast on 3 scan
+  inputs, clock slew on 6 pins (the tree's split holds its limit on
+  placement estimates only), 2 slew and 2 capacitance pins.
+- Run 24's tree changes (split target, chains out after the tree's repair)
+  stand on their branch; with the chains now taken out in the ECO, they are
+  the next step for the clock slew pins.
 - No release run from a clean clone.

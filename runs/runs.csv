@@ -130,3 +130,4 @@ top_cts_24,rsse_top,94a1f73,3,clock tree,-0.2,-0.971,0.087,0.044,,,25242,2857.68
 top_grt_24,rsse_top,94a1f73,3,global route,-0.717,-149.197,0.075,-0.07,0,,25242,2857.68 x 1905.12,,first route 4246128 um and -0.888 ns (TNS -178.1); 7 slew and 0 capacitance pins at the end
 top_route_24,rsse_top,94a1f73,3,routed and filled,-2.407,-79.253,-0.036,-0.184,0,0,25242,2857.68 x 1905.12,,top_grt_24 routed on 8 threads in 12 min: 16321 5222 4992 170 16 2 2 0; timing from the ECO's extraction before its repair: 30 slew and 16 capacitance pins
 top_eco_24,rsse_top,94a1f73,3,timing ECO and sign-off (not recorded; not adopted),-0.823,-18.19,0.127,-0.017,0,0,25242,2857.68 x 1905.12,,"ECO as top_eco_22's: 111 resized, 130 hold buffers, 768 cells changed, 2645 nets routed again, 187 buffers on its route; ECO table setup -2.407 -> -0.823 ns, hold fast -0.184 -> +0.007 ns, slew 30 -> 0, capacitance 16 -> 1; sign-off (--out /var/cache/rsse/so_top24): setup -0.823 ns (36 endpoints, u_lms.p6_pol to tap_y[41]), hold -0.017 ns at fast (1 endpoint, u_tile2/sv_rec[20] to u_survivor_x.record[68]), clock slew 176.5 ps on 4 pins, 1 capacitance pin (the SRAM output of top_eco_22); the same classes open as top_eco_22 with worse setup, so branch top24 was not merged"
+top_eco_25,rsse_top,162b1de,3,timing ECO and whole sign-off,-0.103,-0.112,0.117,-0.035,0,0,25242,2857.68 x 1905.12,,"ECO of top_route_21 that first takes out the 212 rebuffer cells strung in series by the repair after the tree (first run stopped on GRT-0703 with the removal inside the incremental router's session), then sizes for setup on the extraction (100 resized) and inserts 111 hold buffers; 609 cells changed, 2280 nets routed again, 197 buffers on its route; 0 routing violations, 0 antenna nets; ECO table setup -3.619 -> -0.503 ns, TNS -93.5 -> -5.9 ns; sign-off SIGNOFF OPEN, 26 passed (DRC, LVS, routing pass): setup -0.103 ns on 2 endpoints (u_recompute.term_rows_q[21] to align_q[26]; u_broadcast.next_pol to u_lms.p2_pair_q[55] -0.009 ns), hold -0.035 ns at fast on 3 scan inputs, clock slew 229.2 ps on 6 pins, 2 slew and 2 capacitance pins; power 342.35 mW; scan-top PASS, ir-sum 0.417%, flat timing FAIL on the tiles' stage 1 only"

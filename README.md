@@ -12,9 +12,9 @@ delay SRAMs, the soft-sample recompute, a delayed LMS channel estimator with
 five taps per polarization trained against a look-ahead Gold reference, and
 a register ring.
 
-![rsse_top after its timing ECO: SRAM column, top logic and the 2 x 2 tile cluster](doc/pictures/rsse_top_eco_22.png)
+![rsse_top after its timing ECO: SRAM column, top logic and the 2 x 2 tile cluster](doc/pictures/rsse_top_eco_25.png)
 
-`rsse_top` after its timing ECO (`top_eco_22`): the SRAM column on the
+`rsse_top` after its timing ECO (`top_eco_25`): the SRAM column on the
 west, the top's logic, and the four tiles with their channels. Drawn by
 `flow/scripts/placement_picture.py`.
 
@@ -23,8 +23,8 @@ The design is **not signed off**. Figures name the runs that made them
 in `runs/`). The ninth pass placed and routed the top again from placement
 on the tile's final views (`tile_eco_13`, tile ECO of 368a434), with the
 netlist of the eighth pass: placement, tree, global and detailed route with
-the flow of 4b736d2 (`top_route_21`), and its ECO with that of 702261e
-(`top_eco_22`). Main's stage keys for the top's global and detailed routes
+the flow of 4b736d2 (`top_route_21`), and its ECO with that of 162b1de
+(`top_eco_25`). Main's stage keys for the top's global and detailed routes
 predate the ECO's margin argument in `routed_repair.tcl`, which leaves
 those stages' behaviour unchanged, so later top runs in this build hold
 them (`make -o build/rsse_top/keys/grt.key -o build/rsse_top/keys/route.key`).
@@ -34,11 +34,11 @@ The tile was not run again. Both levels have whole sign-off runs:
   is -0.854 ns (251 endpoints, stage 1 of the recursion), and it is the one
   class open; DRC, LVS, routing, antennas, electrical, IR, gate simulation,
   equivalence and power pass. Layout: `doc/pictures/rsse_tile_eco_13.png`.
-- `rsse_top` (`top_eco_22`): SIGNOFF OPEN, 26 checks passed, DRC, LVS,
-  routing and antennas among them. Open: setup -0.481 ns at slow (50
-  endpoints, 45 in one LMS stage), hold -0.043 ns at fast on 2 SRAM address
-  pins, clock slew 190.9 ps on 8 pins, 3 slew pins and one SRAM output's
-  capacitance; the tile's sign-off is open.
+- `rsse_top` (`top_eco_25`): SIGNOFF OPEN, 26 checks passed, DRC, LVS,
+  routing and antennas among them. Open: setup -0.103 ns at slow on 2
+  endpoints, hold -0.035 ns at fast on 3 scan inputs, clock slew 229.2 ps
+  at typical on 6 pins, 2 slew and 2 capacitance pins; the tile's sign-off
+  is open.
 
 ## Targets and results
 
@@ -50,16 +50,16 @@ The tile was not run again. Both levels have whole sign-off runs:
 | coverage | 90% lines and branches | top 100% lines, 99.7% branches; tile 100%, 100% | `signoff --only coverage` (CI of this pass) |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; tile 30 of 30 | `signoff --only mutants` (CI of this pass) |
 | clock, tile | 7.27 ns at slow, 1.08 V, 125 C | seventh pass, at sign-off: setup -0.854 ns (251 endpoints), hold +0.023 ns, after the ECO sized the worst path; without it -1.314 ns (1.56 ns of it one `sg13g2_inv_1` on 340.6 fF after the route clean-up); routed before the clean-up, on sign-off's extraction: -0.41 ns; at global route with setup repaired there: -0.79 ns (stage 1, 40 gates); fourth pass at sign-off: -1.563 ns | `tile_eco_13`, `tile_eco_12`, `tile_route_8`, `tile_eco_10` |
-| clock, top | 7.27 ns | ninth pass at sign-off: setup -0.481 ns (50 endpoints, TNS -9.2 ns), hold -0.043 ns at fast on 2 SRAM address pins, recovery and removal met; before its ECO, on the ECO's extraction: setup -3.619 ns; eighth pass: -3.116 ns | `top_eco_22`, `top_route_21`, `top_eco_19_fix` |
+| clock, top | 7.27 ns | ninth pass at sign-off: setup -0.103 ns (2 endpoints, TNS -0.11 ns), hold -0.035 ns at fast on 3 scan inputs, recovery and removal met; before its ECO, on the ECO's extraction: setup -3.619 ns; eighth pass: -3.116 ns | `top_eco_25`, `top_route_21`, `top_eco_19_fix` |
 | tile outline | square, 58% starting utilization | 840.00 um x 840.00 um, 58.0% at the freeze; 55.9% with the feedthrough RTL | `tile_place_4`, CI floorplan check |
 | block outline | 3:2 | 2,857.68 um x 1,905.12 um (5.44 mm2) | `top_grt_10` |
 | channels between tiles | at most 20 um | 19.68 um across, 19.74 um along | top floorplan |
 | size, tile | 18,000 cells (estimate) | 34,278 logic cells (1.9 times) | synthesis of `tile_cts_6` |
 | size, top | 15,000 cells (estimate) | 25,367 logic cells (1.7 times) | synthesis of `top_grt_10` |
-| static IR drop | 3% per rail, end to end | ninth pass: worst 5.00 mV, 0.417% (VSS), 0.384% (VDD); both levels' IR checks pass | `make ir-sum` on `tile_eco_13` and `top_eco_22` |
-| power | reported | block 342.45 mW, with each tile at 59.77 mW, on the bench's `workload` activity | sign-off `power` of `top_eco_22` and `tile_eco_13` |
-| routing, DRC, LVS, antennas | clean | tile clean (`tile_eco_13`); top clean (`top_eco_22`): the west-pin markers are gone with pins one wire wide | `tile_eco_13`, `top_eco_22` |
-| flat recursion timing | positive slack | ninth pass: slow FAIL on the tiles' own stage 1 (-0.854 ns); the shuffle between tiles +0.413 ns setup (diagonal +0.651 ns) and +1.193 ns hold; fast PASS | `make flat-timing` on `tile_eco_13` and `top_eco_22` |
+| static IR drop | 3% per rail, end to end | ninth pass: worst 5.00 mV, 0.417% (VSS), 0.384% (VDD); both levels' IR checks pass | `make ir-sum` on `tile_eco_13` and `top_eco_25` |
+| power | reported | block 342.35 mW, with each tile at 59.77 mW, on the bench's `workload` activity | sign-off `power` of `top_eco_25` and `tile_eco_13` |
+| routing, DRC, LVS, antennas | clean | tile clean (`tile_eco_13`); top clean (`top_eco_25`): the west-pin markers are gone with pins one wire wide | `tile_eco_13`, `top_eco_25` |
+| flat recursion timing | positive slack | ninth pass: slow FAIL on the tiles' own stage 1 (-0.854 ns); the shuffle between tiles +0.413 ns setup (diagonal +0.651 ns) and +1.193 ns hold; fast PASS | `make flat-timing` on `tile_eco_13` and `top_eco_25` |
 
 ## Build and test
 
@@ -95,8 +95,9 @@ violations and routes their nets again, with every net over their new
 places. `tile-eco` reads parasitics extracted as sign-off extracts them and
 sizes the worst setup path (`ECO_SETUP_REPAIR=1` repairs every setup and hold endpoint), then it
 repairs antennas and fills (flow variant `eco`, whose `6_final` files are
-the tile's). `top-eco` sizes cells and swaps pins for setup on the
-parasitics extracted from the routed top, inserts hold buffers, then
+the tile's). `top-eco` takes out rebuffer cells that the repair after the tree
+strung in series, sizes cells and swaps pins for setup on the parasitics
+extracted from the routed top, inserts hold buffers, then
 destroys every signal wire, routes all nets globally from scratch, repairs
 slew and capacitance on that route with 50% margins
 (`flow/rsse_top/routed_repair.tcl`, which the routing stage runs with 20%
@@ -186,9 +187,9 @@ Closed:
   parasitics, and sign-off's rtl, structure, equivalence, crossings, gate
   simulation, power, IR, macros, antenna and grid checks pass. The
   broadcast branches are buffered at the registers.
-- Top routing, LVS and DRC (`top_eco_22`): clean. The two west-pin Metal3
+- Top routing, LVS and DRC (`top_eco_25`): clean. The two west-pin Metal3
   markers are gone with the west pins one wire wide.
-- Top recovery, removal and port skew (`top_eco_22`): met. The tree is
+- Top recovery, removal and port skew (`top_eco_25`): met. The tree is
   built without the tree builder's moves to the macro edges, which had
   hung `u_survivor_y` registers on leaves 1,400 um away.
 - Top routing room: Metal2 at 0.45 for the placer, the router and the
@@ -198,7 +199,7 @@ Closed:
   as the tester changes it only with the clocks stopped
   (`doc/integration.rst`); the path to `ring_out` no longer fails. The
   scan bench's phase with `rst_n` at random checks memory enables only.
-- Top chain flush (`make scan-top` on `top_eco_22`): pass. End-to-end IR:
+- Top chain flush (`make scan-top` on `top_eco_25`): pass. End-to-end IR:
   0.417% worst, pass.
 - `make handoff` with its pin check, on `tile_eco_13` and `top_eco_22`
   (`handoff_4`, `runs/2026-12-26_ninth_pass.rst`).
@@ -214,17 +215,15 @@ Open (each in `signoff/pending` where sign-off judges it):
   thousands of cells under routed wires (`tile_eco_11`). Output budgets:
   `sto_v[12]` -0.047 ns in `func`; `fti_d` to `fto_d` -0.546 ns in
   `shift`. The flat recursion timing fails on the same paths.
-- Top timing (`top_eco_22`): setup -0.481 ns at slow on 50 endpoints,
-  hold -0.043 ns at fast on 2 SRAM address pins, clock slew 190.9 ps at
-  typical on 8 pins, 3 slew pins at slow and one SRAM output over its
-  capacitance limit. What limits it (`runs/2026-12-26_ninth_pass.rst`):
-  45 of the 50 endpoints lie in one LMS stage (`p5_scaled` to `p6_step`),
-  where the repair after the tree strung rebuffer cells in series (33 on
-  the worst path); the tree's split holds the clock slew limit on placement
-  estimates only; an SRAM output drives a register 280 um away. A run that
-  takes the chains out and splits the clock nets to 0.120 ns
-  (`top_eco_24`, branch `top24`) had fewer clock slew pins (4) and a
-  smaller hold miss (-0.017 ns) but setup -0.823 ns, so it was not merged.
+- Top timing (`top_eco_25`): setup -0.103 ns at slow on 2 endpoints
+  (`u_recompute.term_rows_q[21]` to `align_q[26]`), hold -0.035 ns at fast
+  on 3 scan inputs, clock slew 229.2 ps at typical on 6 pins, 2 slew pins
+  (one an SRAM address input) and 2 capacitance pins (one an SRAM output
+  that drives a register 280 um away). The tree's split holds the clock
+  slew limit on placement estimates only; a run that splits to 0.120 ns
+  (`top_eco_24`, branch `top24`) had 4 clock slew pins, with setup -0.823
+  ns before the ECO took the rebuffer chains out, and was not merged
+  (`runs/2026-12-26_ninth_pass.rst`).
 - Reset tests (`tests/resets`): 2 of 17 runs fail. A two-state simulation
   that starts with `rst_n` low keeps power-up values in the core's
   clock-gated banks, whose gates are disabled in reset.
