@@ -347,7 +347,10 @@ After it, on ``top_eco_25``:
 - ``make flat-timing``: slow FAIL on the tiles' stage 1 (-0.854 ns in each
   tile); the shuffle +0.413 ns setup (diagonal +0.651 ns) and +1.193 ns
   hold at slow; fast PASS, 20 groups.
-- Hand-off views ``handoff_5``: HANDOFF_5
+- Hand-off views: ``make -j 3 handoff HANDOFF_FLOW= RUN=handoff_5
+  TILE_RUN=tile_eco_13 TOP_RUN=top_eco_25 TILE_COMMIT=368a434
+  TOP_COMMIT=162b1de``, from the checkout of 16d7987: PIN CHECK PASS, SWAP
+  TEST PASS. They replace ``handoff_4``.
 
 Still open
 ----------

@@ -201,8 +201,8 @@ Closed:
   scan bench's phase with `rst_n` at random checks memory enables only.
 - Top chain flush (`make scan-top` on `top_eco_25`): pass. End-to-end IR:
   0.417% worst, pass.
-- `make handoff` with its pin check, on `tile_eco_13` and `top_eco_22`
-  (`handoff_4`, `runs/2026-12-26_ninth_pass.rst`).
+- `make handoff` with its pin check, on `tile_eco_13` and `top_eco_25`
+  (`handoff_5`, `runs/2026-12-26_ninth_pass.rst`).
 - Scan chain flush, flat recursion timing script and IR sum script, each
   seen to fail on bad inputs (fourth pass).
 
