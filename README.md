@@ -73,9 +73,9 @@ model, the four-state X check (300 cycles after each reset), the bench from
 both levels, the tile through global placement with `signoff run --early`
 and the floorplan and scan check (which asserts every port's edge and is
 seen to fail on a moved pin), and the top's synthesis with
-`signoff run --early` on its netlist. `.ci/run` on a clean clone of 1c8ea57
-passed in 15.5 minutes on this machine, with an empty HOME (453ba2e: 16.7
-minutes). The commits after 1c8ea57 change only the README.
+`signoff run --early` on its netlist. `.ci/run` on a clean clone of 5a546b5
+passed in 16.2 minutes on this machine, with an empty HOME (61895a4: 16.1
+minutes). The commit after 5a546b5 changes only the README.
 
 Stages, each saving its database under `build/` and rerun only when the
 content of its inputs changes:
