@@ -263,8 +263,19 @@ signoff-tile: tile-abstract
 	$(SIGNOFF) run signoff/rsse_tile.toml --record
 	$(MAKE) scan-tile
 
+# The tile signs off first: the top's flat timing reads its final netlist and
+# parasitics. Every step runs even where one before it fails (a level left
+# SIGNOFF OPEN exits 0, a failed project check does not), and the target fails
+# at the end, naming each failed step. The hand-off views come last.
+SIGNOFF_ORDER = signoff-tile signoff-top $(filter-out signoff-tile signoff-top,$(SIGNOFF_TARGETS)) handoff
 signoff:
-	$(MAKE) $(SIGNOFF_TARGETS)
+	@failed=""; \
+	for target in $(SIGNOFF_ORDER); do \
+	  echo "=== make $$target ($$(date -u +%H:%M:%S))"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	echo "=== make signoff ended ($$(date -u +%H:%M:%S))"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi
 
 # Included last, so that the levels sign off before these tests run.
 -include tests/resets/resets.mk

@@ -224,7 +224,7 @@ SIGNOFF_TARGETS += signoff-top
 .PHONY: signoff-top ir-sum
 signoff-top: top-eco-fix
 	$(SIGNOFF) run signoff/rsse_top.toml --record
-	$(MAKE) scan-top flat-timing ir-sum
+	$(MAKE) -k scan-top flat-timing ir-sum
 
 ir-sum:
 	$(PYTHON) flow/scripts/ir_sum.py
