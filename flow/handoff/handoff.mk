@@ -4,7 +4,7 @@
 # that already holds them from another build can skip that with HANDOFF_FLOW=
 # and name the run with RUN=.
 HANDOFF ?= build/handoff
-HANDOFF_FLOW ?= $(TILE_WORK)/abstract.done $(TOP_WORK)/eco_fix.done
+HANDOFF_FLOW ?= $(TILE_WORK)/abstract.done $(TOP_WORK)/eco_final.done
 RUN ?=
 TILE_RUN ?= $(RUN)
 TOP_RUN ?= $(RUN)

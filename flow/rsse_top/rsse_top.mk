@@ -198,10 +198,56 @@ $(TOP_WORK)/eco_fix.done: $(TOP_KEYS)/eco_fix.key $(TOP_WORK)/eco.done
 	$(TOP_ROUTE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 
-.PHONY: top-eco top-eco-fix top-eco-timing
+# CLOSING ECO
+# Each sign-off miss left after top-eco-fix is fixed at its cell or net
+# (flow/rsse_top/eco_final.tcl), and only the nets of changed cells are
+# routed again. Its input, the database of top-eco-fix, is kept as
+# 6_1_fill_fixed.odb; the result is the eco variant's filled database, final
+# report and GDS again. Each corner is timed in a session of its own, as at
+# sign-off: the fast and typical sessions name the scan inputs and clock pins
+# to fix, and the three sessions after the ECO give its figures
+# (eco_final_output.*.txt beside the logs).
+ECO_FINAL_CORNER = LEVEL_SDC=constraints/rsse_top.sdc TILE_VIEWS=$(TILE_VIEWS) \
+  openroad -no_splash -exit -threads 2 flow/rsse_top/eco_final_corner.tcl
+
+$(TOP_KEYS)/eco_final.key: $(TOP_KEYS)/eco_fix.key flow/rsse_top/eco_final.tcl flow/rsse_top/eco_final_extract.tcl \
+    flow/rsse_top/eco_final_corner.tcl FORCE
+	$(content_key)
+
+$(TOP_WORK)/eco_final.done: $(TOP_KEYS)/eco_final.key $(TOP_WORK)/eco_fix.done
+	if [ ! -f $(TOP_FINAL)/6_1_fill_fixed.odb ] || [ $(TOP_WORK)/eco_fix.done -nt $(TOP_FINAL)/6_1_fill_fixed.odb ]; then \
+	  cp $(TOP_FINAL)/6_1_fill.odb $(TOP_FINAL)/6_1_fill_fixed.odb; fi
+	ECO_INPUT=$(TOP_FINAL)/6_1_fill_fixed.odb ECO_SPEF=$(TOP_FINAL)/eco_final_input RCX_RULES=$(RCX_RULES) \
+	  openroad -no_splash -exit -threads 8 flow/rsse_top/eco_final_extract.tcl > $(TOP_ECO_LOGS)/6_0_final_extract.log 2>&1 \
+	  || { tail -20 $(TOP_ECO_LOGS)/6_0_final_extract.log; exit 1; }
+	for corner in fast typ; do \
+	  ECO_CORNER=$$corner ECO_INPUT=$(TOP_FINAL)/6_1_fill_fixed.odb ECO_SPEF=$(TOP_FINAL)/eco_final_input \
+	    ECO_LIST=$(TOP_ECO_REPORTS)/eco_final_input.$$corner.txt $(ECO_FINAL_CORNER) \
+	    > $(TOP_ECO_LOGS)/6_0_final_input_$$corner.log 2>&1 || { tail -20 $(TOP_ECO_LOGS)/6_0_final_input_$$corner.log; exit 1; }; \
+	done
+	ECO_INPUT=$(TOP_FINAL)/6_1_fill_fixed.odb ECO_SPEF=$(TOP_FINAL)/eco_final_input ECO_LISTS=$(TOP_ECO_REPORTS)/eco_final_input \
+	  RESULTS_DIR=$(TOP_FINAL) REPORTS_DIR=$(TOP_ECO_REPORTS) LEVEL_SDC=constraints/rsse_top.sdc TILE_VIEWS=$(TILE_VIEWS) \
+	  DONT_USE_CELLS="$(call top_flow_value,DONT_USE_CELLS)" FILL_CELLS="$(call top_flow_value,FILL_CELLS)" \
+	  DETAILED_ROUTE_END_ITERATION="$(call top_flow_value,DETAILED_ROUTE_END_ITERATION)" \
+	  openroad -no_splash -exit -threads 8 flow/rsse_top/eco_final.tcl > $(TOP_ECO_LOGS)/6_0_final.log 2>&1 \
+	  || { tail -20 $(TOP_ECO_LOGS)/6_0_final.log; exit 1; }
+	ECO_INPUT=$(TOP_FINAL)/6_1_fill.odb ECO_SPEF=$(TOP_FINAL)/eco_final_output RCX_RULES=$(RCX_RULES) \
+	  openroad -no_splash -exit -threads 8 flow/rsse_top/eco_final_extract.tcl > $(TOP_ECO_LOGS)/6_0_final_output_extract.log 2>&1 \
+	  || { tail -20 $(TOP_ECO_LOGS)/6_0_final_output_extract.log; exit 1; }
+	for corner in slow fast typ; do \
+	  ECO_CORNER=$$corner ECO_INPUT=$(TOP_FINAL)/6_1_fill.odb ECO_SPEF=$(TOP_FINAL)/eco_final_output \
+	    ECO_LIST=$(TOP_ECO_REPORTS)/eco_final_output.$$corner.txt $(ECO_FINAL_CORNER) \
+	    > $(TOP_ECO_LOGS)/6_0_final_output_$$corner.log 2>&1 || { tail -20 $(TOP_ECO_LOGS)/6_0_final_output_$$corner.log; exit 1; }; \
+	done
+	grep -h '^FINAL' $(TOP_ECO_LOGS)/6_0_final_output_*.log
+	$(TOP_ROUTE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+
+.PHONY: top-eco top-eco-fix top-eco-final top-eco-timing
 top-eco: $(TOP_WORK)/eco.done
 top-eco-fix: $(TOP_WORK)/eco_fix.done
-top-eco-timing: $(TOP_WORK)/eco.done
+top-eco-final: $(TOP_WORK)/eco_final.done
+top-eco-timing: $(TOP_WORK)/eco_final.done
 	TIMING_ODB=$(TOP_FINAL)/6_final.odb TIMING_SPEF=$(TOP_FINAL)/6_final.spef TIMING_PROPAGATED=1 \
 	  TILE_VIEWS=$(TILE_VIEWS) SIGNOFF_MODE=func \
 	  openroad -no_splash -exit -threads 4 flow/rsse_top/timing.tcl 2>&1 | tee $(TOP_ECO_REPORTS)/eco_timing.txt
@@ -222,7 +268,7 @@ ci-top: $(SRAM_COPY)
 SIGNOFF_TARGETS += signoff-top
 
 .PHONY: signoff-top ir-sum
-signoff-top: top-eco-fix
+signoff-top: top-eco-final
 	$(SIGNOFF) run signoff/rsse_top.toml --record
 	$(MAKE) -k scan-top flat-timing ir-sum
 

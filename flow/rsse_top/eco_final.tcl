@@ -1,0 +1,406 @@
+# CLOSING ECO ON THE ROUTED TOP
+# Each fix is made at the cell or net that causes a sign-off miss, on the
+# parasitics extracted from the routed top (eco_final_extract.tcl, in a
+# session of its own). Only the nets of changed cells are routed again; every
+# other wire stays.
+
+source flow/lib/eco.tcl
+
+# DESIGN
+# The slow corner alone in the func mode, which is how sign-off times setup
+# and the electrical limits. The hold and clock pins come from the fast and
+# typical sessions (eco_final_corner.tcl).
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty ${sram}_slow_1p08V_125C.lib
+read_liberty $::env(TILE_VIEWS)/rsse_tile_slow.lib
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+read_spef $::env(ECO_SPEF).slow.spef
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc listed {corner kind} {
+  set handle [open $::env(ECO_LISTS).$corner.txt]
+  set pins {}
+  foreach line [split [read $handle] "\n"] {
+    if {[llength $line] == 2 && [lindex $line 0] eq $kind} {
+      lappend pins [lindex $line 1]
+    }
+  }
+  close $handle
+  return $pins
+}
+
+# A pin by the timer's name, whose brackets the database escapes, or by the
+# database's.
+proc find_pin {name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet $name]
+  }
+  if {$pin eq ""} {
+    error "no pin $name"
+  }
+  return $pin
+}
+
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_pin [find_pin $pin]] getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc microns {point} {
+  return [lmap value $point {expr {$value / double($::dbu)}}]
+}
+
+proc pin_net {pin} {
+  return [[sta::sta_to_db_pin [find_pin $pin]] getNet]
+}
+
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# One buffer of the given cell on the net of the first load, driving the
+# loads, at a point in microns; the legaliser below finds its site.
+set ::eco_buffers 0
+proc buffer_loads {cell loads point} {
+  set net [pin_net [lindex $loads 0]]
+  while {[$::block findInst eco_final_buffer_$::eco_buffers] ne "NULL"
+      || [$::block findNet eco_final_net_$::eco_buffers] ne "NULL"} {
+    incr ::eco_buffers
+  }
+  set name eco_final_buffer_$::eco_buffers
+  insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [lmap load $loads {find_pin $load}] \
+      -location [microns $point] -buffer_name $name -net_name eco_final_net_$::eco_buffers
+  incr ::eco_buffers
+  utl::info FLW 201 "$name ($cell) at [microns $point] um drives [llength $loads] pins of [$net getName]"
+  return $name
+}
+
+# The next drive strength of the cell's own family, such as sdfrbpq_1 to
+# sdfrbpq_2.
+proc size_up {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_)(\d+)$} $master -> family strength]} {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells */${family}*] {
+    set name [get_name $cell]
+    if {[regexp "^[string map {. \\.} $family](\\d+)\$" $name -> other] && $other > $strength
+        && ![get_property $cell dont_use] && ($best eq "" || $other < [lindex $best 0])} {
+      set best [list $other $name]
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  replace_cell [get_cells [$inst getName]] [lindex $best 1]
+  utl::info FLW 202 "[$inst getName] $master -> [lindex $best 1]"
+  return [lindex $best 1]
+}
+
+# Routed length of a net in microns, vias aside.
+proc route_points {net} {
+  set points {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $points
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} {
+        continue
+      }
+      lappend points [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $points
+}
+
+proc route_length {net} {
+  set length 0
+  foreach box [route_points $net] {
+    lassign $box x1 y1 x2 y2
+    incr length [expr {max($x2 - $x1, $y2 - $y1) - min($x2 - $x1, $y2 - $y1)}]
+  }
+  return [expr {$length / double($::dbu)}]
+}
+
+# The point of a net's route that lies as far from one pin as from the
+# other, sampled every micron along the wires' centre lines.
+proc route_middle {net from to} {
+  set best ""
+  foreach box [route_points $net] {
+    lassign $box x1 y1 x2 y2
+    set horizontal [expr {$x2 - $x1 > $y2 - $y1}]
+    set steps [expr {max($x2 - $x1, $y2 - $y1) / $::dbu}]
+    for {set step 0} {$step <= $steps} {incr step} {
+      if {$horizontal} {
+        set point [list [expr {$x1 + $step * $::dbu}] [expr {($y1 + $y2) / 2}]]
+      } else {
+        set point [list [expr {($x1 + $x2) / 2}] [expr {$y1 + $step * $::dbu}]]
+      }
+      set balance [expr {abs([distance $point $from] - [distance $point $to])}]
+      if {$best eq "" || $balance < [lindex $best 0]} {
+        set best [list $balance $point]
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc violators {args} {
+  utl::teeStringBegin
+  report_check_types {*}$args -violators -digits 4
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc other_pins {net iterm} {
+  set pins {}
+  foreach other [$net getITerms] {
+    if {$other ne $iterm} {
+      lappend pins [pin_name $other]
+    }
+  }
+  return $pins
+}
+
+proc is_macro {iterm} {
+  return [[[$iterm getInst] getMaster] isBlock]
+}
+
+report_worst_slack -max -digits 4
+report_tns -digits 4
+
+# INCREMENTAL ROUTE
+# Layers and adjustments as in the routing stage, with Metal4 closed over
+# the SRAMs, as in the ECO. Fill is out, so that changed cells find room.
+remove_fillers
+source flow/rsse_top/route_layers.tcl
+source flow/rsse_top/sram_metal4.tcl
+sram_metal4_create
+global_route -start_incremental -allow_congestion
+set before [cell_states]
+
+# SETUP BY SIZING
+# Sizes and pin swaps keep every net and its extracted parasitics, so the
+# repair sees the timing that sign-off sees. The margin covers the
+# endpoints within a few picoseconds of the limit in top_eco_25, whose
+# neighbours' wires change with the nets routed again.
+set setup_margin 0.05
+repair_timing -setup -sequence "sizeup,swap" -setup_margin $setup_margin -repair_tns 100 -verbose
+
+# LONG WIRES ON SETUP PATHS
+# A net with one load whose route detours round the SRAM column gets a buffer
+# at the middle of its route: in top_eco_25 place12786 (sg13g2_buf_8) drove
+# 349 fF over about 1,500 um, east of the column and back, into
+# u_recompute.align_q[26], and the slow edge at the D pin added to its setup
+# time.
+set long_wire 1000
+set long_nets {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $setup_margin] {
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] != 2 || [$net getBTermCount] > 0 || [$net getName] in $long_nets} {
+      continue
+    }
+    set length [route_length $net]
+    if {$length < $long_wire} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {$other ne $iterm} {
+        set load $other
+      }
+    }
+    set from [pin_location [pin_name $iterm]]
+    set to [pin_location [pin_name $load]]
+    utl::info FLW 203 "[$net getName]: [format %.0f $length] um of route from [pin_name $iterm] to [pin_name $load]"
+    buffer_loads sg13g2_buf_8 [list [pin_name $load]] [route_middle $net $from $to]
+    lappend long_nets [$net getName]
+  }
+}
+
+# SLEW AND CAPACITANCE
+# A macro's output drives through a buffer beside its pin, and a macro's
+# input at the far end of a shared net gets a buffer of its own beside it.
+# A cell over its capacitance limit, or driving a pin over its slew limit,
+# takes the next size of its family.
+set handled {}
+foreach pin [violators -max_capacitance] {
+  set iterm [sta::sta_to_db_pin [find_pin $pin]]
+  set net [$iterm getNet]
+  if {[$net getName] in $handled} {
+    continue
+  }
+  lappend handled [$net getName]
+  if {[is_macro $iterm]} {
+    buffer_loads sg13g2_buf_4 [other_pins $net $iterm] [pin_location $pin]
+  } else {
+    size_up [$iterm getInst]
+  }
+}
+foreach pin [violators -max_slew] {
+  set iterm [sta::sta_to_db_pin [find_pin $pin]]
+  set net [$iterm getNet]
+  if {[$net getName] in $handled} {
+    continue
+  }
+  lappend handled [$net getName]
+  set driver [$net getFirstOutput]
+  if {[is_macro $iterm] && [llength [$net getITerms]] > 2} {
+    buffer_loads sg13g2_buf_4 [list $pin] [pin_location $pin]
+  } elseif {[is_macro $driver]} {
+    buffer_loads sg13g2_buf_4 [other_pins $net $driver] [pin_location [pin_name $driver]]
+  } else {
+    size_up [$driver getInst]
+  }
+}
+
+# CLOCK PIN SLEW
+# The leaves of top_eco_25 that broke the typical corner's 150 ps reach
+# single registers 370 to 530 um from their buffer (sg13g2_buf_16), so the
+# wire alone slows the edge. Each group of such pins within 60 um of one
+# another gets an sg13g2_buf_8 at its centre, which adds that buffer's delay
+# to their clock. Antenna diodes stay on the long wire, which now ends at
+# the new buffer's input.
+set groups {}
+foreach pin [listed typ clock] {
+  set placed 0
+  set net [[pin_net $pin] getName]
+  set here [pin_location $pin]
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] group_net pins
+    if {$group_net eq $net && [distance $here [pin_location [lindex $pins 0]]] < 60 * $dbu} {
+      lset groups $index [list $net [concat $pins [list $pin]]]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend groups [list $net [list $pin]]
+  }
+}
+foreach group $groups {
+  lassign $group net pins
+  set xs [lmap pin $pins {lindex [pin_location $pin] 0}]
+  set ys [lmap pin $pins {lindex [pin_location $pin] 1}]
+  set centre [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+  set loads {}
+  foreach iterm [[$block findNet $net] getITerms] {
+    if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]
+        && [distance [pin_location [pin_name $iterm]] $centre] < 60 * $dbu} {
+      lappend loads [pin_name $iterm]
+    }
+  }
+  buffer_loads sg13g2_buf_8 $loads $centre
+}
+
+# HOLD ON SCAN INPUTS
+# A scan input under the margin at fast gets a delay cell beside it, on its
+# own branch, so the functional loads of the same net keep their timing.
+foreach pin [listed fast hold] {
+  buffer_loads sg13g2_dlygate4sd1_1 [list $pin] [pin_location $pin]
+}
+
+# LEGALISATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_connect
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
+    lassign [microns [$inst getLocation]] x y
+    utl::info FLW 204 [format "changed %s %s at (%.2f, %.2f) um" $name [[$inst getMaster] getName] $x $y]
+  }
+}
+
+# NETS TO ROUTE AGAIN
+lassign [unroute_changed_nets $before] changed unrouted
+utl::info FLW 205 "$changed cells changed, $unrouted nets routed again"
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_final_congestion.rpt
+set crossing [sram_metal4_guides]
+if {[llength $crossing]} {
+  utl::warn FLW 206 "[llength $crossing] nets with Metal4 guides across an SRAM: $crossing"
+}
+sram_metal4_destroy
+
+# DETAILED ROUTE
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+proc final_detailed_route {} {
+  set report $::env(REPORTS_DIR)/eco_final_drc.rpt
+  detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set handle [open $report]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  utl::info FLW 207 "$violations routing violations after the closing ECO's detailed route"
+  return $violations
+}
+set violations [final_detailed_route]
+
+# ANTENNAS
+# One round of diodes on the nets that break the rule, with fill out.
+set antenna_nets [check_antennas]
+if {$antenna_nets} {
+  remove_fillers
+  repair_antennas -iterations 3 -diode_only -allow_congestion
+  check_placement -verbose
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  set violations [final_detailed_route]
+  set antenna_nets [check_antennas]
+}
+utl::info FLW 208 "closing ECO: $changed cells changed, $unrouted nets routed again, $violations routing violations, $antenna_nets antenna nets"
+if {$violations > 0 || $antenna_nets > 0} {
+  write_db $::env(RESULTS_DIR)/eco_final-failed.odb
+  error "closing ECO: $violations routing violations, $antenna_nets antenna nets"
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,98 @@
+# ONE CORNER AS SIGN-OFF TIMES IT
+# One corner and the func mode in a session of their own, on the parasitics
+# of eco_final_extract.tcl. With slow and fast in one session, hold at fast
+# read -0.017 ns on top_eco_25, and -0.035 ns in a session with fast alone,
+# as at sign-off. Prints the corner's figures as FINAL lines and writes the
+# pins that the closing ECO (eco_final.tcl) works on to ECO_LIST.
+
+set corner $::env(ECO_CORNER)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+set views {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C slow}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C fast}
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C typ}
+}
+lassign [dict get $views $corner] cells macro tile
+read_liberty $platform/lib/$cells.lib
+read_liberty ${sram}_$macro.lib
+read_liberty $::env(TILE_VIEWS)/rsse_tile_$tile.lib
+read_db $::env(ECO_INPUT)
+read_spef $::env(ECO_SPEF).$corner.spef
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
+set list [open $::env(ECO_LIST) w]
+
+proc worst_and_total {min_max} {
+  set worst [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay $min_max] {get_property $path slack}]]
+  set ends [find_timing_paths -path_delay $min_max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set total 0.0
+  foreach path $ends {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  return [list $worst $total [llength $ends]]
+}
+
+# SETUP
+if {$corner eq "slow"} {
+  puts [format "FINAL slow setup WNS %.4f ns, TNS %.4f ns, %d endpoints" {*}[worst_and_total max]]
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0.05] {
+    puts [format "FINAL slow setup %.4f %s from %s" [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+  }
+}
+
+# HOLD
+# Scan inputs below the margin go to the list.
+set hold_margin 0.01
+if {$corner eq "fast"} {
+  puts [format "FINAL fast hold WNS %.4f ns, TNS %.4f ns, %d endpoints" {*}[worst_and_total min]]
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    puts [format "FINAL fast hold %.4f %s from %s" [get_property $path slack] \
+        [get_full_name $pin] [get_full_name [get_property $path startpoint]]]
+    if {[string match */SCD [get_full_name $pin]]} {
+      puts $list "hold [get_full_name $pin]"
+    }
+  }
+}
+
+# CLOCK PIN SLEW
+# Register clock pins, macros aside, with their slew at this corner. Pins
+# over the threshold go to the list at typical, where sign-off judges them
+# against 150 ps. u_broadcast.next_pol/CLK read 144.1 ps in top_eco_25 and
+# launches the worst u_lms path, which a buffer on its clock would slow.
+set clock_slew 0.145
+set over 0
+set worst 0.0
+foreach pin [all_registers -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > $clock_slew} {
+    incr over
+    puts [format "FINAL %s clock slew %.4f %s" $corner $slew [get_full_name $pin]]
+    if {$corner eq "typ"} {
+      puts $list "clock [get_full_name $pin]"
+    }
+  }
+}
+puts [format "FINAL %s clock pins over %.3f ns: %d, worst %.4f ns" $corner $clock_slew $over $worst]
+
+# SLEW AND CAPACITANCE
+puts "FINAL $corner slew pins [sta::max_slew_violation_count], capacitance pins [sta::max_capacitance_violation_count]"
+report_check_types -max_slew -max_capacitance -violators -digits 4
+
+# TILE CLOCK PINS
+set arrivals [lmap pin [get_pins u_tile*/clk] {get_property $pin arrival_max_rise}]
+puts [format "FINAL %s tile clock pins %s ns, spread %.4f ns" $corner \
+    [join [lmap value $arrivals {format %.4f $value}] " "] \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+
+close $list
