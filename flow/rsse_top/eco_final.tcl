@@ -207,6 +207,23 @@ sram_metal4_create
 global_route -start_incremental -allow_congestion
 set before [cell_states]
 
+# Nets on each cell's pins, by pin name.
+proc pin_nets {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set nets [$inst getName] $pins
+  }
+  return $nets
+}
+set nets_before [pin_nets]
+
 # SETUP BY SIZING
 # Sizes and pin swaps keep every net and its extracted parasitics, so the
 # repair sees the timing that sign-off sees. The margin covers the
@@ -360,6 +377,24 @@ foreach inst [$block getInsts] {
 }
 
 # NETS TO ROUTE AGAIN
+# A pin swap keeps the cell's place and changes the nets on its pins, so
+# every net that left or reached a pin of an unchanged cell loses its wires
+# too.
+set swapped {}
+dict for {name pins} [pin_nets] {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] ne $pins} {
+    foreach {pin net} [concat [dict get $nets_before $name] $pins] {
+      dict set swapped $net 1
+    }
+  }
+}
+foreach name [dict keys $swapped] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 209 "[dict size $swapped] nets on the pins of cells whose connections changed"
 lassign [unroute_changed_nets $before] changed unrouted
 utl::info FLW 205 "$changed cells changed, $unrouted nets routed again"
 global_route -end_incremental -allow_congestion -verbose \
