@@ -26,16 +26,17 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Lines of a corner session's list: the pin, and for hold its slack.
 proc listed {corner kind} {
   set handle [open $::env(ECO_LISTS).$corner.txt]
-  set pins {}
+  set items {}
   foreach line [split [read $handle] "\n"] {
-    if {[llength $line] == 2 && [lindex $line 0] eq $kind} {
-      lappend pins [lindex $line 1]
+    if {[lindex $line 0] eq $kind} {
+      lappend items [lrange $line 1 end]
     }
   }
   close $handle
-  return $pins
+  return $items
 }
 
 # A pin by the timer's name, whose brackets the database escapes, or by the
@@ -144,29 +145,6 @@ proc route_length {net} {
   return [expr {$length / double($::dbu)}]
 }
 
-# The point of a net's route that lies as far from one pin as from the
-# other, sampled every micron along the wires' centre lines.
-proc route_middle {net from to} {
-  set best ""
-  foreach box [route_points $net] {
-    lassign $box x1 y1 x2 y2
-    set horizontal [expr {$x2 - $x1 > $y2 - $y1}]
-    set steps [expr {max($x2 - $x1, $y2 - $y1) / $::dbu}]
-    for {set step 0} {$step <= $steps} {incr step} {
-      if {$horizontal} {
-        set point [list [expr {$x1 + $step * $::dbu}] [expr {($y1 + $y2) / 2}]]
-      } else {
-        set point [list [expr {($x1 + $x2) / 2}] [expr {$y1 + $step * $::dbu}]]
-      }
-      set balance [expr {abs([distance $point $from] - [distance $point $to])}]
-      if {$best eq "" || $balance < [lindex $best 0]} {
-        set best [list $balance $point]
-      }
-    }
-  }
-  return [lindex $best 1]
-}
-
 proc violators {args} {
   utl::teeStringBegin
   report_check_types {*}$args -violators -digits 4
@@ -232,40 +210,123 @@ set nets_before [pin_nets]
 set setup_margin 0.05
 repair_timing -setup -sequence "sizeup,swap" -setup_margin $setup_margin -repair_tns 100 -verbose
 
-# LONG WIRES ON SETUP PATHS
-# A net with one load whose route detours round the SRAM column gets a buffer
-# at the middle of its route: in top_eco_25 place12786 (sg13g2_buf_8) drove
-# 349 fF over about 1,500 um, east of the column and back, into
-# u_recompute.align_q[26], and the slow edge at the D pin added to its setup
-# time.
+# LONG WIRES INTO REGISTERS
+# A register with less than 100 ps of setup slack whose D net has one driver
+# and more than 1,000 um of route moves onto that route, beside a leaf of its own
+# clock tree that has room for one more sink and clocks no earlier. The wire
+# is then shared between D and Q, and the register after it has the whole
+# period. In top_eco_25 u_recompute.align_q[26] stood 800 um south of its
+# logic across the SRAM column: place12786 (sg13g2_buf_8) drove 349 fF over
+# 1,551 um of route east of the column and back, and align_q[28] and
+# align_q[23] lay within 50 ps of the limit in the same way. A buffer at the
+# middle of that route (top_final_26) gained nothing, since its own delay,
+# 0.33 ns with the first half of the wire, took what the shorter wires saved.
 set long_wire 1000
-set long_nets {}
+set long_wire_slack 0.1
+
+# The source of a clock net: up through buffers to a port or a clock gate.
+proc tree_source {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"
+      && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+# Route points of a net every 5 um, in database units.
+proc route_samples {net} {
+  set samples {}
+  foreach box [route_points $net] {
+    lassign $box x1 y1 x2 y2
+    set horizontal [expr {$x2 - $x1 > $y2 - $y1}]
+    set length [expr {max($x2 - $x1, $y2 - $y1)}]
+    for {set at 0} {$at <= $length} {incr at [expr {5 * $::dbu}]} {
+      lappend samples [expr {$horizontal ? [list [expr {$x1 + $at}] [expr {($y1 + $y2) / 2}]] \
+          : [list [expr {($x1 + $x2) / 2}] [expr {$y1 + $at}]]}]
+    }
+  }
+  return $samples
+}
+
+set ends {}
 foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
-    -slack_max $setup_margin] {
-  foreach point [get_property $path points] {
-    set iterm [sta::sta_to_db_pin [get_property $point pin]]
-    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+    -slack_max $long_wire_slack] {
+  lappend ends [get_full_name [get_property $path endpoint]]
+}
+set moved {}
+foreach end $ends {
+  set iterm [sta::sta_to_db_pin [find_pin $end]]
+  set inst [$iterm getInst]
+  set clock [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {[[$iterm getMTerm] getName] ne "D" || $clock eq "NULL" || [$net getBTermCount] > 0
+      || [llength [$net getITerms]] != 2 || [$inst getName] in $moved} {
+    continue
+  }
+  set length [route_length $net]
+  if {$length < $long_wire} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  set from [pin_location [pin_name $driver]]
+  set to [pin_location $end]
+  set source [tree_source [$clock getNet]]
+  set arrival [get_property [find_pin [pin_name $clock]] arrival_max_rise]
+  set samples [route_samples $net]
+  set xs [lmap point $samples {lindex $point 0}]
+  set ys [lmap point $samples {lindex $point 1}]
+  set reach [expr {100 * $dbu}]
+  set box [list [expr {[tcl::mathfunc::min {*}$xs] - $reach}] [expr {[tcl::mathfunc::min {*}$ys] - $reach}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $reach}] [expr {[tcl::mathfunc::max {*}$ys] + $reach}]]
+  set best ""
+  foreach leaf [$block getNets] {
+    set leaf_driver [$leaf getFirstOutput]
+    if {$leaf_driver eq "NULL" || $leaf eq [$clock getNet]
+        || ![string match sg13g2_buf_* [[[$leaf_driver getInst] getMaster] getName]]} {
       continue
     }
-    set net [$iterm getNet]
-    if {[llength [$net getITerms]] != 2 || [$net getBTermCount] > 0 || [$net getName] in $long_nets} {
+    lassign [pin_location [pin_name $leaf_driver]] x y
+    if {$x < [lindex $box 0] || $y < [lindex $box 1] || $x > [lindex $box 2] || $y > [lindex $box 3]} {
       continue
     }
-    set length [route_length $net]
-    if {$length < $long_wire} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {$other ne $iterm} {
-        set load $other
+    set sinks 0
+    set registers 0
+    foreach load [$leaf getITerms] {
+      if {$load ne $leaf_driver && ![string match *antenna* [[[$load getInst] getMaster] getName]]} {
+        incr sinks
+        incr registers [expr {[[$load getMTerm] getName] eq "CLK"}]
       }
     }
-    set from [pin_location [pin_name $iterm]]
-    set to [pin_location [pin_name $load]]
-    utl::info FLW 203 "[$net getName]: [format %.0f $length] um of route from [pin_name $iterm] to [pin_name $load]"
-    buffer_loads sg13g2_buf_8 [list [pin_name $load]] [route_middle $net $from $to]
-    lappend long_nets [$net getName]
+    if {!$registers || $sinks >= 8} {
+      continue
+    }
+    set near ""
+    foreach point $samples {
+      set gap [distance $point [list $x $y]]
+      if {$near eq "" || $gap < [lindex $near 0]} {
+        set near [list $gap $point]
+      }
+    }
+    lassign $near gap point
+    if {$gap > $reach || [tree_source $leaf] ne $source
+        || [get_property [find_pin [pin_name $leaf_driver]] arrival_max_rise] < $arrival - 0.01} {
+      continue
+    }
+    set balance [expr {abs([distance $point $from] - [distance $point $to])}]
+    if {$best eq "" || $balance < [lindex $best 0]} {
+      set best [list $balance $leaf $point]
+    }
   }
+  if {$best eq ""} {
+    utl::warn FLW 210 "[$inst getName]: no leaf of $source within reach of its [format %.0f $length] um D net"
+    continue
+  }
+  lassign $best balance leaf point
+  utl::info FLW 203 "[$inst getName]: [format %.0f $length] um of route from [pin_name $driver], moved to [microns $point] um on [$leaf getName] (was [[$clock getNet] getName])"
+  $clock disconnect
+  $clock connect $leaf
+  $inst setLocation {*}$point
+  lappend moved [$inst getName]
 }
 
 # SLEW AND CAPACITANCE
@@ -312,7 +373,9 @@ foreach pin [violators -max_slew] {
 # to their clock. Antenna diodes stay on the long wire, which now ends at
 # the new buffer's input.
 set groups {}
-foreach pin [listed typ clock] {
+set buffered {}
+foreach item [listed typ clock] {
+  set pin [lindex $item 0]
   set placed 0
   set net [[pin_net $pin] getName]
   set here [pin_location $pin]
@@ -342,13 +405,21 @@ foreach group $groups {
     }
   }
   buffer_loads sg13g2_buf_8 $loads $centre
+  foreach load $loads {
+    lappend buffered [lindex [split [get_full_name [find_pin $load]] /] 0]
+  }
 }
 
 # HOLD ON SCAN INPUTS
-# A scan input under the margin at fast gets a delay cell beside it, on its
-# own branch, so the functional loads of the same net keep their timing.
-foreach pin [listed fast hold] {
-  buffer_loads sg13g2_dlygate4sd1_1 [list $pin] [pin_location $pin]
+# A scan input under 10 ps of hold slack at fast gets a delay cell beside
+# it, on its own branch, so that the functional loads of the same net keep
+# their timing. So does one under 70 ps whose register now takes its clock
+# from a new buffer, which delays that clock by up to 60 ps at fast.
+foreach item [listed fast hold] {
+  lassign $item pin slack
+  if {$slack < 0.01 || ([lindex [split $pin /] 0] in $buffered && $slack < 0.07)} {
+    buffer_loads sg13g2_dlygate4sd1_1 [list $pin] [pin_location $pin]
+  }
 }
 
 # LEGALISATION
@@ -378,13 +449,19 @@ foreach inst [$block getInsts] {
 
 # NETS TO ROUTE AGAIN
 # A pin swap keeps the cell's place and changes the nets on its pins, so
-# every net that left or reached a pin of an unchanged cell loses its wires
-# too.
+# both nets of every pin whose net changed lose their wires too.
 set swapped {}
 dict for {name pins} [pin_nets] {
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] ne $pins} {
-    foreach {pin net} [concat [dict get $nets_before $name] $pins] {
+  if {![dict exists $nets_before $name]} {
+    continue
+  }
+  set old [dict get $nets_before $name]
+  foreach {pin net} $pins {
+    if {![dict exists $old $pin] || [dict get $old $pin] ne $net} {
       dict set swapped $net 1
+      if {[dict exists $old $pin]} {
+        dict set swapped [dict get $old $pin] 1
+      }
     }
   }
 }

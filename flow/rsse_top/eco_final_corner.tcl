@@ -46,17 +46,18 @@ if {$corner eq "slow"} {
 }
 
 # HOLD
-# Scan inputs below the margin go to the list.
-set hold_margin 0.01
+# Scan inputs with less than 70 ps go to the list with their slack; the ECO
+# takes those under 10 ps, and those whose clock it buffers.
 if {$corner eq "fast"} {
   puts [format "FINAL fast hold WNS %.4f ns, TNS %.4f ns, %d endpoints" {*}[worst_and_total min]]
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max $hold_margin] {
-    set pin [get_property $path endpoint]
-    puts [format "FINAL fast hold %.4f %s from %s" [get_property $path slack] \
-        [get_full_name $pin] [get_full_name [get_property $path startpoint]]]
-    if {[string match */SCD [get_full_name $pin]]} {
-      puts $list "hold [get_full_name $pin]"
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.07] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {$slack < 0.02} {
+      puts [format "FINAL fast hold %.4f %s from %s" $slack $pin [get_full_name [get_property $path startpoint]]]
+    }
+    if {[string match */SCD $pin]} {
+      puts $list [format "hold %s %.4f" $pin $slack]
     }
   }
 }
