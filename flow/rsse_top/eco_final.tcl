@@ -202,6 +202,18 @@ proc pin_nets {} {
 }
 set nets_before [pin_nets]
 
+# REGISTERS FAR FROM THEIR LOGIC
+# Endpoints under 100 ps of setup slack, taken on the extracted parasitics
+# before the sizing below, which changes the view of every path that it
+# touches (align_q[28] and align_q[23] of top_final_27 read better there and
+# stayed). They are moved after the sizing, under LONG WIRES INTO REGISTERS.
+set long_wire_slack 0.1
+set ends {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $long_wire_slack] {
+  lappend ends [get_full_name [get_property $path endpoint]]
+}
+
 # SETUP BY SIZING
 # Sizes and pin swaps keep every net and its extracted parasitics, so the
 # repair sees the timing that sign-off sees. The margin covers the
@@ -211,8 +223,8 @@ set setup_margin 0.05
 repair_timing -setup -sequence "sizeup,swap" -setup_margin $setup_margin -repair_tns 100 -verbose
 
 # LONG WIRES INTO REGISTERS
-# A register with less than 100 ps of setup slack whose D net has one driver
-# and more than 1,000 um of route moves onto that route, beside a leaf of its own
+# A register of the endpoints above whose D net has one driver and more
+# than 1,000 um of route moves onto that route, beside a leaf of its own
 # clock tree that has room for one more sink and clocks no earlier. The wire
 # is then shared between D and Q, and the register after it has the whole
 # period. In top_eco_25 u_recompute.align_q[26] stood 800 um south of its
@@ -222,7 +234,6 @@ repair_timing -setup -sequence "sizeup,swap" -setup_margin $setup_margin -repair
 # middle of that route (top_final_26) gained nothing, since its own delay,
 # 0.33 ns with the first half of the wire, took what the shorter wires saved.
 set long_wire 1000
-set long_wire_slack 0.1
 
 # The source of a clock net: up through buffers to a port or a clock gate.
 proc tree_source {net} {
@@ -248,11 +259,6 @@ proc route_samples {net} {
   return $samples
 }
 
-set ends {}
-foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
-    -slack_max $long_wire_slack] {
-  lappend ends [get_full_name [get_property $path endpoint]]
-}
 set moved {}
 foreach end $ends {
   set iterm [sta::sta_to_db_pin [find_pin $end]]

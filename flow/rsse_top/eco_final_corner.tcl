@@ -36,20 +36,20 @@ proc worst_and_total {min_max} {
   return [list $worst $total [llength $ends]]
 }
 
-# SETUP
+# SETUP AND HOLD
+puts [format "FINAL %s setup WNS %.4f ns, TNS %.4f ns, %d endpoints" $corner {*}[worst_and_total max]]
+puts [format "FINAL %s hold WNS %.4f ns, TNS %.4f ns, %d endpoints" $corner {*}[worst_and_total min]]
 if {$corner eq "slow"} {
-  puts [format "FINAL slow setup WNS %.4f ns, TNS %.4f ns, %d endpoints" {*}[worst_and_total max]]
   foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0.05] {
     puts [format "FINAL slow setup %.4f %s from %s" [get_property $path slack] \
         [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
   }
 }
 
-# HOLD
+# SCAN INPUTS NEAR THE HOLD LIMIT
 # Scan inputs with less than 70 ps go to the list with their slack; the ECO
 # takes those under 10 ps, and those whose clock it buffers.
 if {$corner eq "fast"} {
-  puts [format "FINAL fast hold WNS %.4f ns, TNS %.4f ns, %d endpoints" {*}[worst_and_total min]]
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.07] {
     set pin [get_full_name [get_property $path endpoint]]
     set slack [get_property $path slack]
