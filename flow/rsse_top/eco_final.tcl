@@ -504,11 +504,27 @@ proc final_detailed_route {} {
 set violations [final_detailed_route]
 
 # ANTENNAS
-# One round of diodes on the nets that break the rule, with fill out.
-set antenna_nets [check_antennas]
+# One round of diodes on the nets that break the rule, with fill out, as in
+# the ECO: Metal4 is closed over the SRAMs for the repair's own route, and the
+# nets held for the cluster are free for it alone. Without the obstruction,
+# the round of top_final_28 routed net18161 across an SRAM on Metal4, and the
+# detailed route ended at 35 shorts and spacing markers with its supply pins.
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_final_antennas.log]
 if {$antenna_nets} {
   remove_fillers
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  sram_metal4_create
   repair_antennas -iterations 3 -diode_only -allow_congestion
+  sram_metal4_destroy
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
   check_placement -verbose
   filler_placement $::env(FILL_CELLS)
   global_connect
