@@ -3,7 +3,7 @@ design = "designs/rsse_top.json"
 patience = 3                   # a 5.4 mm2 top with four tiles and eight SRAMs: DRC and extraction take longest
 
 [vars]
-results = "build/rsse_top/results/ihp-sg13g2/rsse_top/eco"      # the routed top after its timing ECO (make top-eco)
+results = "build/rsse_top/results/ihp-sg13g2/rsse_top/eco"      # the routed top after its closing ECO (make top-eco-final)
 synthesis = "build/rsse_top/results/ihp-sg13g2/rsse_top/base"
 tile_views = "build/rsse_top/tile_views"
 tile_results = "build/rsse_tile/results/ihp-sg13g2/rsse_tile/eco"

@@ -5,6 +5,7 @@
 # other wire stays.
 
 source flow/lib/eco.tcl
+source flow/rsse_top/limits.tcl
 
 # DESIGN
 # The slow corner alone in the func mode, which is how sign-off times setup
@@ -143,19 +144,6 @@ proc route_length {net} {
     incr length [expr {max($x2 - $x1, $y2 - $y1) - min($x2 - $x1, $y2 - $y1)}]
   }
   return [expr {$length / double($::dbu)}]
-}
-
-proc violators {args} {
-  utl::teeStringBegin
-  report_check_types {*}$args -violators -digits 4
-  set text [utl::teeStringEnd]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
 }
 
 proc other_pins {net iterm} {
@@ -336,12 +324,15 @@ foreach end $ends {
 }
 
 # SLEW AND CAPACITANCE
-# A macro's output drives through a buffer beside its pin, and a macro's
-# input at the far end of a shared net gets a buffer of its own beside it.
-# A cell over its capacitance limit, or driving a pin over its slew limit,
-# takes the next size of its family.
+# Pins above 97% of their limit, so that the nets routed again here keep
+# them under it. A macro's output drives through a buffer beside its pin,
+# and a macro's input at the far end of a shared net gets a buffer of its
+# own beside it. A cell over its capacitance limit, or driving a pin over
+# its slew limit, takes the next size of its family.
+set limit_share 0.97
 set handled {}
-foreach pin [violators -max_capacitance] {
+foreach item [limit_pins max_capacitance $limit_share] {
+  set pin [lindex $item 0]
   set iterm [sta::sta_to_db_pin [find_pin $pin]]
   set net [$iterm getNet]
   if {[$net getName] in $handled} {
@@ -354,7 +345,8 @@ foreach pin [violators -max_capacitance] {
     size_up [$iterm getInst]
   }
 }
-foreach pin [violators -max_slew] {
+foreach item [limit_pins max_slew $limit_share] {
+  set pin [lindex $item 0]
   set iterm [sta::sta_to_db_pin [find_pin $pin]]
   set net [$iterm getNet]
   if {[$net getName] in $handled} {

@@ -87,8 +87,13 @@ foreach pin [all_registers -clock_pins] {
 puts [format "FINAL %s clock pins over %.3f ns: %d, worst %.4f ns" $corner $clock_slew $over $worst]
 
 # SLEW AND CAPACITANCE
-puts "FINAL $corner slew pins [sta::max_slew_violation_count], capacitance pins [sta::max_capacitance_violation_count]"
-report_check_types -max_slew -max_capacitance -violators -digits 4
+source flow/rsse_top/limits.tcl
+set slews [limit_pins max_slew 1.0]
+set capacitances [limit_pins max_capacitance 1.0]
+puts "FINAL $corner slew pins [llength $slews], capacitance pins [llength $capacitances]"
+foreach item [concat $slews $capacitances] {
+  puts [format "FINAL %s over its limit: %s %.5f (limit %.5f)" $corner {*}$item]
+}
 
 # TILE CLOCK PINS
 set arrivals [lmap pin [get_pins u_tile*/clk] {get_property $pin arrival_max_rise}]

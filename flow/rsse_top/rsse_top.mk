@@ -211,7 +211,7 @@ ECO_FINAL_CORNER = LEVEL_SDC=constraints/rsse_top.sdc TILE_VIEWS=$(TILE_VIEWS) \
   openroad -no_splash -exit -threads 2 flow/rsse_top/eco_final_corner.tcl
 
 $(TOP_KEYS)/eco_final.key: $(TOP_KEYS)/eco_fix.key flow/rsse_top/eco_final.tcl flow/rsse_top/eco_final_extract.tcl \
-    flow/rsse_top/eco_final_corner.tcl FORCE
+    flow/rsse_top/eco_final_corner.tcl flow/rsse_top/limits.tcl FORCE
 	$(content_key)
 
 $(TOP_WORK)/eco_final.done: $(TOP_KEYS)/eco_final.key $(TOP_WORK)/eco_fix.done
