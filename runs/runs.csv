@@ -131,3 +131,8 @@ top_grt_24,rsse_top,94a1f73,3,global route,-0.717,-149.197,0.075,-0.07,0,,25242,
 top_route_24,rsse_top,94a1f73,3,routed and filled,-2.407,-79.253,-0.036,-0.184,0,0,25242,2857.68 x 1905.12,,top_grt_24 routed on 8 threads in 12 min: 16321 5222 4992 170 16 2 2 0; timing from the ECO's extraction before its repair: 30 slew and 16 capacitance pins
 top_eco_24,rsse_top,94a1f73,3,timing ECO and sign-off (not recorded; not adopted),-0.823,-18.19,0.127,-0.017,0,0,25242,2857.68 x 1905.12,,"ECO as top_eco_22's: 111 resized, 130 hold buffers, 768 cells changed, 2645 nets routed again, 187 buffers on its route; ECO table setup -2.407 -> -0.823 ns, hold fast -0.184 -> +0.007 ns, slew 30 -> 0, capacitance 16 -> 1; sign-off (--out /var/cache/rsse/so_top24): setup -0.823 ns (36 endpoints, u_lms.p6_pol to tap_y[41]), hold -0.017 ns at fast (1 endpoint, u_tile2/sv_rec[20] to u_survivor_x.record[68]), clock slew 176.5 ps on 4 pins, 1 capacitance pin (the SRAM output of top_eco_22); the same classes open as top_eco_22 with worse setup, so branch top24 was not merged"
 top_eco_25,rsse_top,162b1de,3,timing ECO and whole sign-off,-0.103,-0.112,0.117,-0.035,0,0,25242,2857.68 x 1905.12,,"ECO of top_route_21 that first takes out the 212 rebuffer cells strung in series by the repair after the tree (first run stopped on GRT-0703 with the removal inside the incremental router's session), then sizes for setup on the extraction (100 resized) and inserts 111 hold buffers; 609 cells changed, 2280 nets routed again, 197 buffers on its route; 0 routing violations, 0 antenna nets; ECO table setup -3.619 -> -0.503 ns, TNS -93.5 -> -5.9 ns; sign-off SIGNOFF OPEN, 26 passed (DRC, LVS, routing pass): setup -0.103 ns on 2 endpoints (u_recompute.term_rows_q[21] to align_q[26]; u_broadcast.next_pol to u_lms.p2_pair_q[55] -0.009 ns), hold -0.035 ns at fast on 3 scan inputs, clock slew 229.2 ps on 6 pins, 2 slew and 2 capacitance pins; power 342.35 mW; scan-top PASS, ir-sum 0.417%, flat timing FAIL on the tiles' stage 1 only"
+top_final_26,rsse_top,0df08a5,3,closing ECO (not adopted),-0.2001,-0.2784,,0.005,0,0,25242,2857.68 x 1905.12,,"make top-eco-final on top_eco_25's routed database, each corner timed in a session of its own as sign-off does: 4 resized and 16 pin swaps for setup, a buffer at the middle of the 1551 um route into u_recompute.align_q[26], buffers at an SRAM output and a far SRAM address pin, tap_valid and _26047_ one size up, 6 clock buffers beside far sinks, 6 delay cells on scan inputs (21 cells changed); every net of every cell whose connections changed was taken (530 nets, 848 routed again); 0 routing violations, 0 antenna nets; on its extraction setup -0.200 ns on 4 endpoints (align_q[26]: the mid-route buffer gained nothing, upstream nets came back longer), hold +0.005 ns at fast, clock pins at most 146.0 ps at typical"
+top_final_27,rsse_top,a47d58a,3,closing ECO (not adopted),-0.0528,-0.0556,,0.0182,0,0,25242,2857.68 x 1905.12,,"align_q[26] moved onto its D route beside clknet_leaf_150_clk_regs instead of the mid-route buffer; only the nets of pins whose net changed (63); 22 cells changed, 435 nets routed again, 0 routing violations, 0 antenna nets; on its extraction setup -0.053 ns (align_q[28]) and -0.003 ns (align_q[23]), which the sizing had lifted out of the 100 ps window in its own view; hold +0.018 ns at fast; clock pins at most 141.8 ps at typical"
+top_final_28,rsse_top,aeeda3f,3,closing ECO (stopped),0.0083,0.0,0.1335,0.0189,0,35,25242,2857.68 x 1905.12,,"window of far registers taken before the sizing: align_q[26], [28] and [23] moved (24 cells changed, 456 nets routed again); detailed route 1320 ... 0, then 3 antenna nets and a round of 7 diodes without Metal4 closed over the SRAMs routed net18161 across one: 35 shorts and spacing markers, stage stopped; figures of its database before the round (eco_final-failed.odb), extracted and timed one corner a session"
+top_final_29,rsse_top,a0c55f5,3,closing ECO and whole sign-off (not recorded),0.0048,0.0,0.1348,0.0176,0,0,25242,2857.68 x 1905.12,,"antenna round with Metal4 closed over the SRAMs: 7 diodes, 0 routing violations, 0 antenna nets; sign-off (--out /var/cache/rsse/top26/so_1): setup +0.004813 ns, hold +0.017578 ns at fast, clock pins 141.8 ps at typical, DRC, LVS, routing, IR pass; open electrical: u_survivor_y.u_point_high.u_macro/B_DOUT[10] 64.39 fF against 64 fF, untouched and at the same value in top_eco_25, which the timer's -violators list had left out; slack and clocks failed only on their pending rows; scan-top PASS"
+top_final_30,rsse_top,7fc8658,3,closing ECO and whole sign-off (not recorded),0.000411,0.0,0.131485,0.019741,0,0,25242,2857.68 x 1905.12,,"pins above 97% of their limits from the timer's full report: B_DOUT[10] gets a buffer and _38626_ one size up; 26 cells changed (4 resized and 16 pin swaps for setup, 3 registers moved onto their routes and clock leaves, 3 buffers at SRAM pins, 3 drivers one size up, 6 clock buffers, 7 delay cells) and 9 diodes, 466 nets routed again, 0 routing violations, 0 antenna nets; sign-off (--out /var/cache/rsse/top26/so_2): SIGNOFF OPEN, 30 passed, only levels open (the tile); setup +0.000411 ns at slow (u_lms.p2_pair_q[55]), hold +0.019741 ns at fast, +0.084894 ns at typical, clock pins at most 141.77 ps at typical, port skew 0.195 ns, no slew or capacitance pin over, wire 3565709 um (top_eco_25: 3561041), power 342.38 mW; scan-top PASS (8 chains), ir-sum 0.417% worst, flat timing: shuffle +0.413 ns, tiles' stage 1 -0.854 ns"

@@ -19,12 +19,15 @@ west, the top's logic, and the four tiles with their channels. Drawn by
 `flow/scripts/placement_picture.py`.
 
 The design is **not signed off**. Figures name the runs that made them
-(`runs/runs.csv`, `runs/2026-12-26_ninth_pass.rst` and the earlier records
-in `runs/`). The ninth pass placed and routed the top again from placement
-on the tile's final views (`tile_eco_13`, tile ECO of 368a434), with the
+(`runs/runs.csv`, `runs/2026-12-26_top_final_eco.rst`,
+`runs/2026-12-26_ninth_pass.rst` and the earlier records in `runs/`). The
+ninth pass placed and routed the top again from placement on the tile's
+final views (`tile_eco_13`, tile ECO of 368a434), with the
 netlist of the eighth pass: placement, tree, global and detailed route with
 the flow of 4b736d2 (`top_route_21`), and its ECO with that of 162b1de
-(`top_eco_25`). Main's stage keys for the top's global and detailed routes
+(`top_eco_25`). The closing ECO of the top (`top_final_30`, flow of
+7fc8658) then fixed its last sign-off misses on that routed database. Main's
+stage keys for the top's global and detailed routes
 predate the ECO's margin argument in `routed_repair.tcl`, which leaves
 those stages' behaviour unchanged, so later top runs in this build hold
 them (`make -o build/rsse_top/keys/grt.key -o build/rsse_top/keys/route.key`).
@@ -34,11 +37,10 @@ The tile was not run again. Both levels have whole sign-off runs:
   is -0.854 ns (251 endpoints, stage 1 of the recursion), and it is the one
   class open; DRC, LVS, routing, antennas, electrical, IR, gate simulation,
   equivalence and power pass. Layout: `doc/pictures/rsse_tile_eco_13.png`.
-- `rsse_top` (`top_eco_25`): SIGNOFF OPEN, 26 checks passed, DRC, LVS,
-  routing and antennas among them. Open: setup -0.103 ns at slow on 2
-  endpoints, hold -0.035 ns at fast on 3 scan inputs, clock slew 229.2 ps
-  at typical on 6 pins, 2 slew and 2 capacitance pins; the tile's sign-off
-  is open.
+- `rsse_top` (`top_final_30`): SIGNOFF OPEN, 30 checks passed, slack,
+  clocks, electrical, DRC, LVS, routing and antennas among them (setup
+  +0.0004 ns at slow, hold +0.0197 ns at fast, clock pins 141.8 ps at
+  typical). The one class open is `levels`: the tile's sign-off is open.
 
 ## Targets and results
 
@@ -50,16 +52,16 @@ The tile was not run again. Both levels have whole sign-off runs:
 | coverage | 90% lines and branches | top 100% lines, 99.7% branches; tile 100%, 100% | `signoff --only coverage` (CI of this pass) |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; tile 30 of 30 | `signoff --only mutants` (CI of this pass) |
 | clock, tile | 7.27 ns at slow, 1.08 V, 125 C | seventh pass, at sign-off: setup -0.854 ns (251 endpoints), hold +0.023 ns, after the ECO sized the worst path; without it -1.314 ns (1.56 ns of it one `sg13g2_inv_1` on 340.6 fF after the route clean-up); routed before the clean-up, on sign-off's extraction: -0.41 ns; at global route with setup repaired there: -0.79 ns (stage 1, 40 gates); fourth pass at sign-off: -1.563 ns | `tile_eco_13`, `tile_eco_12`, `tile_route_8`, `tile_eco_10` |
-| clock, top | 7.27 ns | ninth pass at sign-off: setup -0.103 ns (2 endpoints, TNS -0.11 ns), hold -0.035 ns at fast on 3 scan inputs, recovery and removal met; before its ECO, on the ECO's extraction: setup -3.619 ns; eighth pass: -3.116 ns | `top_eco_25`, `top_route_21`, `top_eco_19_fix` |
+| clock, top | 7.27 ns | at sign-off after the closing ECO: setup +0.0004 ns at slow (worst `u_lms.p2_pair_q[55]`), hold +0.0197 ns at fast and +0.0849 ns at typical, recovery and removal met, clock pins at most 141.8 ps at typical; ninth pass before it: setup -0.103 ns, hold -0.035 ns at fast, 229.2 ps; before the ninth pass's ECO, on its extraction: -3.619 ns | `top_final_30`, `top_eco_25`, `top_route_21` |
 | tile outline | square, 58% starting utilization | 840.00 um x 840.00 um, 58.0% at the freeze; 55.9% with the feedthrough RTL | `tile_place_4`, CI floorplan check |
 | block outline | 3:2 | 2,857.68 um x 1,905.12 um (5.44 mm2) | `top_grt_10` |
 | channels between tiles | at most 20 um | 19.68 um across, 19.74 um along | top floorplan |
 | size, tile | 18,000 cells (estimate) | 34,278 logic cells (1.9 times) | synthesis of `tile_cts_6` |
 | size, top | 15,000 cells (estimate) | 25,367 logic cells (1.7 times) | synthesis of `top_grt_10` |
-| static IR drop | 3% per rail, end to end | ninth pass: worst 5.00 mV, 0.417% (VSS), 0.384% (VDD); both levels' IR checks pass | `make ir-sum` on `tile_eco_13` and `top_eco_25` |
-| power | reported | block 342.35 mW, with each tile at 59.77 mW, on the bench's `workload` activity | sign-off `power` of `top_eco_25` and `tile_eco_13` |
-| routing, DRC, LVS, antennas | clean | tile clean (`tile_eco_13`); top clean (`top_eco_25`): the west-pin markers are gone with pins one wire wide | `tile_eco_13`, `top_eco_25` |
-| flat recursion timing | positive slack | ninth pass: slow FAIL on the tiles' own stage 1 (-0.854 ns); the shuffle between tiles +0.413 ns setup (diagonal +0.651 ns) and +1.193 ns hold; fast PASS | `make flat-timing` on `tile_eco_13` and `top_eco_25` |
+| static IR drop | 3% per rail, end to end | worst 5.00 mV, 0.417% (VSS), 0.384% (VDD); both levels' IR checks pass | `flow/scripts/ir_sum.py` on `tile_eco_13` and `top_final_30` |
+| power | reported | block 342.38 mW, with each tile at 59.77 mW, on the bench's `workload` activity | sign-off `power` of `top_final_30` and `tile_eco_13` |
+| routing, DRC, LVS, antennas | clean | tile clean (`tile_eco_13`); top clean (`top_final_30`, and `top_eco_25` before its closing ECO) | `tile_eco_13`, `top_final_30` |
+| flat recursion timing | positive slack | slow FAIL on the tiles' own stage 1 (-0.854 ns); the shuffle between tiles +0.413 ns setup (diagonal +0.651 ns) and +1.193 ns hold; fast PASS | `make flat-timing` on `tile_eco_13` and `top_final_30` |
 
 ## Build and test
 
@@ -82,7 +84,7 @@ content of its inputs changes:
 
     make tile-synth tile-floorplan tile-place tile-cts tile-early-views tile-grt tile-route tile-final
     make tile-eco tile-abstract
-    make top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-fix
+    make top-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-fix top-eco-final
     make signoff
     make handoff RUN=name
 
@@ -104,7 +106,15 @@ slew and capacitance on that route with 50% margins
 on its last route), repairs antennas and routes in detail, with a
 before-and-after table of wire length and slack.
 `top-eco-fix` routes the nets of the ECO's last routing violations again on
-their own guides. `make signoff` builds every
+their own guides. `top-eco-final` fixes what sign-off still finds, each miss
+at its cell or net, on parasitics extracted from that database, and routes
+again only the nets of the cells that it changes
+(`flow/rsse_top/eco_final.tcl`): it sizes for setup, moves a register that
+stands across the SRAM column from its logic onto its route and onto a
+nearby leaf of its own clock tree, buffers SRAM pins and far clock sinks,
+sizes drivers over their limits, and puts delay cells on scan inputs short
+of hold. It times each corner in a session of its own, as sign-off does
+(`eco_final_corner.tcl`). `make signoff` builds every
 level from a clean checkout, runs `signoff run --record` at each level, then
 the chain flush (`tests/scan`), the flat recursion timing (`flow/flat`), the
 end-to-end IR sum (`flow/scripts/ir_sum.py`) and the reset and request tests
@@ -187,8 +197,14 @@ Closed:
   parasitics, and sign-off's rtl, structure, equivalence, crossings, gate
   simulation, power, IR, macros, antenna and grid checks pass. The
   broadcast branches are buffered at the registers.
-- Top routing, LVS and DRC (`top_eco_25`): clean. The two west-pin Metal3
+- Top routing, LVS and DRC (`top_final_30`): clean. The two west-pin Metal3
   markers are gone with the west pins one wire wide.
+- Top timing, clocks and electrical limits at sign-off (`top_final_30`,
+  `runs/2026-12-26_top_final_eco.rst`): setup, hold, recovery and removal
+  met in both modes and at every corner, clock pins under 150 ps at
+  typical, port skew met, no pin over a slew or capacitance limit. Setup
+  stands at +0.0004 ns on `u_lms.p2_pair_q[55]`, a chain of `nand3_1` and
+  `nand4_1` cells, which the kit has in no larger size.
 - Top recovery, removal and port skew (`top_eco_25`): met. The tree is
   built without the tree builder's moves to the macro edges, which had
   hung `u_survivor_y` registers on leaves 1,400 um away.
@@ -199,8 +215,8 @@ Closed:
   as the tester changes it only with the clocks stopped
   (`doc/integration.rst`); the path to `ring_out` no longer fails. The
   scan bench's phase with `rst_n` at random checks memory enables only.
-- Top chain flush (`make scan-top` on `top_eco_25`): pass. End-to-end IR:
-  0.417% worst, pass.
+- Top chain flush (`make scan-top` on `top_final_30`): pass, 8 chains.
+  End-to-end IR on `top_final_30`'s sign-off: 0.417% worst, pass.
 - `make handoff` with its pin check, on `tile_eco_13` and `top_eco_25`
   (`handoff_5`, `runs/2026-12-26_ninth_pass.rst`).
 - Scan chain flush, flat recursion timing script and IR sum script, each
@@ -215,15 +231,9 @@ Open (each in `signoff/pending` where sign-off judges it):
   thousands of cells under routed wires (`tile_eco_11`). Output budgets:
   `sto_v[12]` -0.047 ns in `func`; `fti_d` to `fto_d` -0.546 ns in
   `shift`. The flat recursion timing fails on the same paths.
-- Top timing (`top_eco_25`): setup -0.103 ns at slow on 2 endpoints
-  (`u_recompute.term_rows_q[21]` to `align_q[26]`), hold -0.035 ns at fast
-  on 3 scan inputs, clock slew 229.2 ps at typical on 6 pins, 2 slew pins
-  (one an SRAM address input) and 2 capacitance pins (one an SRAM output
-  that drives a register 280 um away). The tree's split holds the clock
-  slew limit on placement estimates only; a run that splits to 0.120 ns
-  (`top_eco_24`, branch `top24`) had 4 clock slew pins, with setup -0.823
-  ns before the ECO took the rebuffer chains out, and was not merged
-  (`runs/2026-12-26_ninth_pass.rst`).
+- Hand-off views: `handoff_5` is of `top_eco_25`; `make handoff` has not
+  run on `top_final_30`. Top setup stands at +0.0004 ns at sign-off
+  (`u_lms.p2_pair_q[55]`, `runs/2026-12-26_top_final_eco.rst`).
 - Reset tests (`tests/resets`): 2 of 17 runs fail. A two-state simulation
   that starts with `rst_n` low keeps power-up values in the core's
   clock-gated banks, whose gates are disabled in reset.
