@@ -1,0 +1,532 @@
+# CLOSING ECO ON THE ROUTED TOP
+# Each fix is made at the cell or net that causes a sign-off miss, on the
+# parasitics extracted from the routed top (eco_final_extract.tcl, in a
+# session of its own). Only the nets of changed cells are routed again; every
+# other wire stays.
+
+source flow/lib/eco.tcl
+source flow/rsse_top/limits.tcl
+
+# DESIGN
+# The slow corner alone in the func mode, which is how sign-off times setup
+# and the electrical limits. The hold and clock pins come from the fast and
+# typical sessions (eco_final_corner.tcl).
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty ${sram}_slow_1p08V_125C.lib
+read_liberty $::env(TILE_VIEWS)/rsse_tile_slow.lib
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+read_spef $::env(ECO_SPEF).slow.spef
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Lines of a corner session's list: the pin, and for hold its slack.
+proc listed {corner kind} {
+  set handle [open $::env(ECO_LISTS).$corner.txt]
+  set items {}
+  foreach line [split [read $handle] "\n"] {
+    if {[lindex $line 0] eq $kind} {
+      lappend items [lrange $line 1 end]
+    }
+  }
+  close $handle
+  return $items
+}
+
+# A pin by the timer's name, whose brackets the database escapes, or by the
+# database's.
+proc find_pin {name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet $name]
+  }
+  if {$pin eq ""} {
+    error "no pin $name"
+  }
+  return $pin
+}
+
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_pin [find_pin $pin]] getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc microns {point} {
+  return [lmap value $point {expr {$value / double($::dbu)}}]
+}
+
+proc pin_net {pin} {
+  return [[sta::sta_to_db_pin [find_pin $pin]] getNet]
+}
+
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# One buffer of the given cell on the net of the first load, driving the
+# loads, at a point in microns; the legaliser below finds its site.
+set ::eco_buffers 0
+proc buffer_loads {cell loads point} {
+  set net [pin_net [lindex $loads 0]]
+  while {[$::block findInst eco_final_buffer_$::eco_buffers] ne "NULL"
+      || [$::block findNet eco_final_net_$::eco_buffers] ne "NULL"} {
+    incr ::eco_buffers
+  }
+  set name eco_final_buffer_$::eco_buffers
+  insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [lmap load $loads {find_pin $load}] \
+      -location [microns $point] -buffer_name $name -net_name eco_final_net_$::eco_buffers
+  incr ::eco_buffers
+  utl::info FLW 201 "$name ($cell) at [microns $point] um drives [llength $loads] pins of [$net getName]"
+  return $name
+}
+
+# The next drive strength of the cell's own family, such as sdfrbpq_1 to
+# sdfrbpq_2.
+proc size_up {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_)(\d+)$} $master -> family strength]} {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells */${family}*] {
+    set name [get_name $cell]
+    if {[regexp "^[string map {. \\.} $family](\\d+)\$" $name -> other] && $other > $strength
+        && ![get_property $cell dont_use] && ($best eq "" || $other < [lindex $best 0])} {
+      set best [list $other $name]
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  replace_cell [get_cells [$inst getName]] [lindex $best 1]
+  utl::info FLW 202 "[$inst getName] $master -> [lindex $best 1]"
+  return [lindex $best 1]
+}
+
+# Routed length of a net in microns, vias aside.
+proc route_points {net} {
+  set points {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $points
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} {
+        continue
+      }
+      lappend points [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $points
+}
+
+proc route_length {net} {
+  set length 0
+  foreach box [route_points $net] {
+    lassign $box x1 y1 x2 y2
+    incr length [expr {max($x2 - $x1, $y2 - $y1) - min($x2 - $x1, $y2 - $y1)}]
+  }
+  return [expr {$length / double($::dbu)}]
+}
+
+proc other_pins {net iterm} {
+  set pins {}
+  foreach other [$net getITerms] {
+    if {$other ne $iterm} {
+      lappend pins [pin_name $other]
+    }
+  }
+  return $pins
+}
+
+proc is_macro {iterm} {
+  return [[[$iterm getInst] getMaster] isBlock]
+}
+
+report_worst_slack -max -digits 4
+report_tns -digits 4
+
+# INCREMENTAL ROUTE
+# Layers and adjustments as in the routing stage, with Metal4 closed over
+# the SRAMs, as in the ECO. Fill is out, so that changed cells find room.
+remove_fillers
+source flow/rsse_top/route_layers.tcl
+source flow/rsse_top/sram_metal4.tcl
+sram_metal4_create
+global_route -start_incremental -allow_congestion
+set before [cell_states]
+
+# Nets on each cell's pins, by pin name.
+proc pin_nets {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set nets [$inst getName] $pins
+  }
+  return $nets
+}
+set nets_before [pin_nets]
+
+# REGISTERS FAR FROM THEIR LOGIC
+# Endpoints under 100 ps of setup slack, taken on the extracted parasitics
+# before the sizing below, which changes the view of every path that it
+# touches (align_q[28] and align_q[23] of top_final_27 read better there and
+# stayed). They are moved after the sizing, under LONG WIRES INTO REGISTERS.
+set long_wire_slack 0.1
+set ends {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $long_wire_slack] {
+  lappend ends [get_full_name [get_property $path endpoint]]
+}
+
+# SETUP BY SIZING
+# Sizes and pin swaps keep every net and its extracted parasitics, so the
+# repair sees the timing that sign-off sees. The margin covers the
+# endpoints within a few picoseconds of the limit in top_eco_25, whose
+# neighbours' wires change with the nets routed again.
+set setup_margin 0.05
+repair_timing -setup -sequence "sizeup,swap" -setup_margin $setup_margin -repair_tns 100 -verbose
+
+# LONG WIRES INTO REGISTERS
+# A register of the endpoints above whose D net has one driver and more
+# than 1,000 um of route moves onto that route, beside a leaf of its own
+# clock tree that has room for one more sink and clocks no earlier. The wire
+# is then shared between D and Q, and the register after it has the whole
+# period. In top_eco_25 u_recompute.align_q[26] stood 800 um south of its
+# logic across the SRAM column: place12786 (sg13g2_buf_8) drove 349 fF over
+# 1,551 um of route east of the column and back, and align_q[28] and
+# align_q[23] lay within 50 ps of the limit in the same way. A buffer at the
+# middle of that route (top_final_26) gained nothing, since its own delay,
+# 0.33 ns with the first half of the wire, took what the shorter wires saved.
+set long_wire 1000
+
+# The source of a clock net: up through buffers to a port or a clock gate.
+proc tree_source {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"
+      && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+# Route points of a net every 5 um, in database units.
+proc route_samples {net} {
+  set samples {}
+  foreach box [route_points $net] {
+    lassign $box x1 y1 x2 y2
+    set horizontal [expr {$x2 - $x1 > $y2 - $y1}]
+    set length [expr {max($x2 - $x1, $y2 - $y1)}]
+    for {set at 0} {$at <= $length} {incr at [expr {5 * $::dbu}]} {
+      lappend samples [expr {$horizontal ? [list [expr {$x1 + $at}] [expr {($y1 + $y2) / 2}]] \
+          : [list [expr {($x1 + $x2) / 2}] [expr {$y1 + $at}]]}]
+    }
+  }
+  return $samples
+}
+
+set moved {}
+foreach end $ends {
+  set iterm [sta::sta_to_db_pin [find_pin $end]]
+  set inst [$iterm getInst]
+  set clock [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {[[$iterm getMTerm] getName] ne "D" || $clock eq "NULL" || [$net getBTermCount] > 0
+      || [llength [$net getITerms]] != 2 || [$inst getName] in $moved} {
+    continue
+  }
+  set length [route_length $net]
+  if {$length < $long_wire} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  set from [pin_location [pin_name $driver]]
+  set to [pin_location $end]
+  set source [tree_source [$clock getNet]]
+  set arrival [get_property [find_pin [pin_name $clock]] arrival_max_rise]
+  set samples [route_samples $net]
+  set xs [lmap point $samples {lindex $point 0}]
+  set ys [lmap point $samples {lindex $point 1}]
+  set reach [expr {100 * $dbu}]
+  set box [list [expr {[tcl::mathfunc::min {*}$xs] - $reach}] [expr {[tcl::mathfunc::min {*}$ys] - $reach}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $reach}] [expr {[tcl::mathfunc::max {*}$ys] + $reach}]]
+  set best ""
+  foreach leaf [$block getNets] {
+    set leaf_driver [$leaf getFirstOutput]
+    if {$leaf_driver eq "NULL" || $leaf eq [$clock getNet]
+        || ![string match sg13g2_buf_* [[[$leaf_driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [pin_location [pin_name $leaf_driver]] x y
+    if {$x < [lindex $box 0] || $y < [lindex $box 1] || $x > [lindex $box 2] || $y > [lindex $box 3]} {
+      continue
+    }
+    set sinks 0
+    set registers 0
+    foreach load [$leaf getITerms] {
+      if {$load ne $leaf_driver && ![string match *antenna* [[[$load getInst] getMaster] getName]]} {
+        incr sinks
+        incr registers [expr {[[$load getMTerm] getName] eq "CLK"}]
+      }
+    }
+    if {!$registers || $sinks >= 8} {
+      continue
+    }
+    set near ""
+    foreach point $samples {
+      set gap [distance $point [list $x $y]]
+      if {$near eq "" || $gap < [lindex $near 0]} {
+        set near [list $gap $point]
+      }
+    }
+    lassign $near gap point
+    if {$gap > $reach || [tree_source $leaf] ne $source
+        || [get_property [find_pin [pin_name $leaf_driver]] arrival_max_rise] < $arrival - 0.01} {
+      continue
+    }
+    set balance [expr {abs([distance $point $from] - [distance $point $to])}]
+    if {$best eq "" || $balance < [lindex $best 0]} {
+      set best [list $balance $leaf $point]
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 210 "[$inst getName]: no leaf of $source within reach of its [format %.0f $length] um D net"
+    continue
+  }
+  lassign $best balance leaf point
+  utl::info FLW 203 "[$inst getName]: [format %.0f $length] um of route from [pin_name $driver], moved to [microns $point] um on [$leaf getName] (was [[$clock getNet] getName])"
+  $clock disconnect
+  $clock connect $leaf
+  $inst setLocation {*}$point
+  lappend moved [$inst getName]
+}
+
+# SLEW AND CAPACITANCE
+# Pins above 97% of their limit, so that the nets routed again here keep
+# them under it. A macro's output drives through a buffer beside its pin,
+# and a macro's input at the far end of a shared net gets a buffer of its
+# own beside it. A cell over its capacitance limit, or driving a pin over
+# its slew limit, takes the next size of its family.
+set limit_share 0.97
+set handled {}
+foreach item [limit_pins max_capacitance $limit_share] {
+  set pin [lindex $item 0]
+  set iterm [sta::sta_to_db_pin [find_pin $pin]]
+  set net [$iterm getNet]
+  if {[$net getName] in $handled} {
+    continue
+  }
+  lappend handled [$net getName]
+  if {[is_macro $iterm]} {
+    buffer_loads sg13g2_buf_4 [other_pins $net $iterm] [pin_location $pin]
+  } else {
+    size_up [$iterm getInst]
+  }
+}
+foreach item [limit_pins max_slew $limit_share] {
+  set pin [lindex $item 0]
+  set iterm [sta::sta_to_db_pin [find_pin $pin]]
+  set net [$iterm getNet]
+  if {[$net getName] in $handled} {
+    continue
+  }
+  lappend handled [$net getName]
+  set driver [$net getFirstOutput]
+  if {[is_macro $iterm] && [llength [$net getITerms]] > 2} {
+    buffer_loads sg13g2_buf_4 [list $pin] [pin_location $pin]
+  } elseif {[is_macro $driver]} {
+    buffer_loads sg13g2_buf_4 [other_pins $net $driver] [pin_location [pin_name $driver]]
+  } else {
+    size_up [$driver getInst]
+  }
+}
+
+# CLOCK PIN SLEW
+# The leaves of top_eco_25 that broke the typical corner's 150 ps reach
+# single registers 370 to 530 um from their buffer (sg13g2_buf_16), so the
+# wire alone slows the edge. Each group of such pins within 60 um of one
+# another gets an sg13g2_buf_8 at its centre, which adds that buffer's delay
+# to their clock. Antenna diodes stay on the long wire, which now ends at
+# the new buffer's input.
+set groups {}
+set buffered {}
+foreach item [listed typ clock] {
+  set pin [lindex $item 0]
+  set placed 0
+  set net [[pin_net $pin] getName]
+  set here [pin_location $pin]
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] group_net pins
+    if {$group_net eq $net && [distance $here [pin_location [lindex $pins 0]]] < 60 * $dbu} {
+      lset groups $index [list $net [concat $pins [list $pin]]]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend groups [list $net [list $pin]]
+  }
+}
+foreach group $groups {
+  lassign $group net pins
+  set xs [lmap pin $pins {lindex [pin_location $pin] 0}]
+  set ys [lmap pin $pins {lindex [pin_location $pin] 1}]
+  set centre [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+  set loads {}
+  foreach iterm [[$block findNet $net] getITerms] {
+    if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]
+        && [distance [pin_location [pin_name $iterm]] $centre] < 60 * $dbu} {
+      lappend loads [pin_name $iterm]
+    }
+  }
+  buffer_loads sg13g2_buf_8 $loads $centre
+  foreach load $loads {
+    lappend buffered [lindex [split [get_full_name [find_pin $load]] /] 0]
+  }
+}
+
+# HOLD ON SCAN INPUTS
+# A scan input under 10 ps of hold slack at fast gets a delay cell beside
+# it, on its own branch, so that the functional loads of the same net keep
+# their timing. So does one under 70 ps whose register now takes its clock
+# from a new buffer, which delays that clock by up to 60 ps at fast.
+foreach item [listed fast hold] {
+  lassign $item pin slack
+  if {$slack < 0.01 || ([lindex [split $pin /] 0] in $buffered && $slack < 0.07)} {
+    buffer_loads sg13g2_dlygate4sd1_1 [list $pin] [pin_location $pin]
+  }
+}
+
+# LEGALISATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_connect
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
+    lassign [microns [$inst getLocation]] x y
+    utl::info FLW 204 [format "changed %s %s at (%.2f, %.2f) um" $name [[$inst getMaster] getName] $x $y]
+  }
+}
+
+# NETS TO ROUTE AGAIN
+# A pin swap keeps the cell's place and changes the nets on its pins, so
+# both nets of every pin whose net changed lose their wires too.
+set swapped {}
+dict for {name pins} [pin_nets] {
+  if {![dict exists $nets_before $name]} {
+    continue
+  }
+  set old [dict get $nets_before $name]
+  foreach {pin net} $pins {
+    if {![dict exists $old $pin] || [dict get $old $pin] ne $net} {
+      dict set swapped $net 1
+      if {[dict exists $old $pin]} {
+        dict set swapped [dict get $old $pin] 1
+      }
+    }
+  }
+}
+foreach name [dict keys $swapped] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 209 "[dict size $swapped] nets on the pins of cells whose connections changed"
+lassign [unroute_changed_nets $before] changed unrouted
+utl::info FLW 205 "$changed cells changed, $unrouted nets routed again"
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_final_congestion.rpt
+set crossing [sram_metal4_guides]
+if {[llength $crossing]} {
+  utl::warn FLW 206 "[llength $crossing] nets with Metal4 guides across an SRAM: $crossing"
+}
+sram_metal4_destroy
+
+# DETAILED ROUTE
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+proc final_detailed_route {} {
+  set report $::env(REPORTS_DIR)/eco_final_drc.rpt
+  detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set handle [open $report]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  utl::info FLW 207 "$violations routing violations after the closing ECO's detailed route"
+  return $violations
+}
+set violations [final_detailed_route]
+
+# ANTENNAS
+# One round of diodes on the nets that break the rule, with fill out, as in
+# the ECO: Metal4 is closed over the SRAMs for the repair's own route, and the
+# nets held for the cluster are free for it alone. Without the obstruction,
+# the round of top_final_28 routed net18161 across an SRAM on Metal4, and the
+# detailed route ended at 35 shorts and spacing markers with its supply pins.
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_final_antennas.log]
+if {$antenna_nets} {
+  remove_fillers
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  sram_metal4_create
+  repair_antennas -iterations 3 -diode_only -allow_congestion
+  sram_metal4_destroy
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  check_placement -verbose
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  set violations [final_detailed_route]
+  set antenna_nets [check_antennas]
+}
+utl::info FLW 208 "closing ECO: $changed cells changed, $unrouted nets routed again, $violations routing violations, $antenna_nets antenna nets"
+if {$violations > 0 || $antenna_nets > 0} {
+  write_db $::env(RESULTS_DIR)/eco_final-failed.odb
+  error "closing ECO: $violations routing violations, $antenna_nets antenna nets"
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
