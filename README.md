@@ -26,7 +26,8 @@ final views (`tile_eco_13`, tile ECO of 368a434), with the
 netlist of the eighth pass: placement, tree, global and detailed route with
 the flow of 4b736d2 (`top_route_21`), and its ECO with that of 162b1de
 (`top_eco_25`). The closing ECO of the top (`top_final_30`, flow of
-7fc8658) then fixed its last sign-off misses on that routed database. Main's
+7fc8658) then fixed its last sign-off misses on that routed database, and
+its sign-off is recorded in `runs/signoff.csv`. Main's
 stage keys for the top's global and detailed routes
 predate the ECO's margin argument in `routed_repair.tcl`, which leaves
 those stages' behaviour unchanged, so later top runs in this build hold
@@ -37,10 +38,11 @@ The tile was not run again. Both levels have whole sign-off runs:
   is -0.854 ns (251 endpoints, stage 1 of the recursion), and it is the one
   class open; DRC, LVS, routing, antennas, electrical, IR, gate simulation,
   equivalence and power pass. Layout: `doc/pictures/rsse_tile_eco_13.png`.
-- `rsse_top` (`top_final_30`): SIGNOFF OPEN, 30 checks passed, slack,
+- `rsse_top` (`top_final_30`): SIGNOFF OPEN, 29 checks passed, slack,
   clocks, electrical, DRC, LVS, routing and antennas among them (setup
   +0.0004 ns at slow, hold +0.0197 ns at fast, clock pins 141.8 ps at
   typical). The one class open is `levels`: the tile's sign-off is open.
+  Excerpts: `runs/excerpts/rsse_top_signoff.txt`.
 
 ## Targets and results
 
@@ -115,10 +117,12 @@ nearby leaf of its own clock tree, buffers SRAM pins and far clock sinks,
 sizes drivers over their limits, and puts delay cells on scan inputs short
 of hold. It times each corner in a session of its own, as sign-off does
 (`eco_final_corner.tcl`). `make signoff` builds every
-level from a clean checkout, runs `signoff run --record` at each level, then
-the chain flush (`tests/scan`), the flat recursion timing (`flow/flat`), the
-end-to-end IR sum (`flow/scripts/ir_sum.py`) and the reset and request tests
-(`tests/resets`).
+level from a clean checkout and runs `signoff run --record` at each level,
+the tile first, each followed by its chain flush (`tests/scan`). The top's
+flat recursion timing (`flow/flat`) and end-to-end IR sum
+(`flow/scripts/ir_sum.py`), the reset and request tests (`tests/resets`)
+and `make handoff` follow. Every step runs even where one before it fails,
+and the target fails at the end, naming each failed step.
 
 `make handoff` writes the views for chip integration into `build/handoff`
 from both levels' final databases: GDS, LEF, Liberty and SPEF at slow,
@@ -217,8 +221,8 @@ Closed:
   scan bench's phase with `rst_n` at random checks memory enables only.
 - Top chain flush (`make scan-top` on `top_final_30`): pass, 8 chains.
   End-to-end IR on `top_final_30`'s sign-off: 0.417% worst, pass.
-- `make handoff` with its pin check, on `tile_eco_13` and `top_eco_25`
-  (`handoff_5`, `runs/2026-12-26_ninth_pass.rst`).
+- `make handoff` with its pin check and swap test, on `tile_eco_13` and
+  `top_final_30` (`handoff_6`, `runs/2026-12-26_top_final_eco.rst`).
 - Scan chain flush, flat recursion timing script and IR sum script, each
   seen to fail on bad inputs (fourth pass).
 
@@ -228,25 +232,38 @@ Open (each in `signoff/pending` where sign-off judges it):
   of the recursion is the limit: at global route, after the repair there,
   its worst path runs through 40 gates at -0.79 ns (`tile_route_8`). The
   ECO sizes the worst path alone; its full repair (`ECO_SETUP_REPAIR=1`) changes
-  thousands of cells under routed wires (`tile_eco_11`). Output budgets:
-  `sto_v[12]` -0.047 ns in `func`; `fti_d` to `fto_d` -0.546 ns in
-  `shift`. The flat recursion timing fails on the same paths.
-- Hand-off views: `handoff_5` is of `top_eco_25`; `make handoff` has not
-  run on `top_final_30`. Top setup stands at +0.0004 ns at sign-off
-  (`u_lms.p2_pair_q[55]`, `runs/2026-12-26_top_final_eco.rst`).
+  thousands of cells under routed wires (`tile_eco_11`). On the extracted
+  wires, sizing and pin swaps stop at -0.90 ns, because one-size gates
+  (`nand4_1`, `xnor2_1`) drive long wires to buffers that placement left
+  beside their loads; an ECO that moves those buffers to their drivers was
+  estimated at -0.165 to -0.34 ns before routing, but none of its runs has
+  been routed to the end (`tile_eco_14` to `tile_eco_16`, branch `tile14`,
+  `runs/2026-12-26_tile_eco_sizing.rst`). Output budgets: `sto_v[12]`
+  -0.047 ns in `func`; `fti_d` to `fto_d` -0.546 ns in `shift`, a
+  constraint fault: the shift budgets give both ports 20 ns of the 40 ns
+  period, which leaves the feedthrough between them no time. It is left for
+  the next tile run, since the tile's constraints enter its synthesis key.
+  The flat recursion timing fails on the stage-1 paths.
+- Top setup stands at +0.0004 ns at sign-off (`u_lms.p2_pair_q[55]`,
+  `runs/2026-12-26_top_final_eco.rst`), on a chain of one-size cells.
 - Reset tests (`tests/resets`): 2 of 17 runs fail. A two-state simulation
   that starts with `rst_n` low keeps power-up values in the core's
   clock-gated banks, whose gates are disabled in reset.
-- No release run from a clean clone has been made: `make signoff` builds
-  both levels from synthesis, about six to seven hours of runs on this
-  machine by this pass's stage times (tile about 3.5 hours, top about 3,
-  then the sign-off runs and tests), which did not fit beside this pass's
-  runs.
+- The release run from a clean clone (`release_1`, below) had not ended
+  at this landing.
 - Sizes above the estimates (tile 34,278 logic cells, 1.9 times; top
   25,367, 1.7 times).
 
 ## Release
 
-Release 1.0 is not cut: neither level is signed off, and no release run
-from a clean clone has been made. `make signoff` from a clean clone is the
-release run; it has not run on this pass.
+Release 1.0 is not cut: neither level is signed off, and the release run
+has not ended. `make signoff` from a clean clone is the release run.
+`release_1` started at 09:06 UTC from a clone of 201ee64 and stopped by
+design after the tile's route clean-up (12:03), to take the top's closing
+ECO. It went on at 12:11 from the same clone at 07ba9f1; the stage keys of
+every tile stage through the route clean-up were unchanged, so none ran
+again. The tile's databases after synthesis, placement, tree, detailed route
+and route clean-up are byte-identical to the ones behind `tile_eco_13`, and
+the tile's sign-off in `release_1` gives `tile_eco_13`'s figures (setup
+-0.85355 ns on 251 endpoints, hold +0.023379 ns, power 59.766 mW, wire
+1.8581 m). The top was being built from synthesis at this landing.
