@@ -77,9 +77,9 @@ model, the four-state X check (300 cycles after each reset), the bench from
 both levels, the tile through global placement with `signoff run --early`
 and the floorplan and scan check (which asserts every port's edge and is
 seen to fail on a moved pin), and the top's synthesis with
-`signoff run --early` on its netlist. `.ci/run` on a clean clone of 5a546b5
-passed in 16.2 minutes on this machine, with an empty HOME (61895a4: 16.1
-minutes). The commit after 5a546b5 changes only the README.
+`signoff run --early` on its netlist. `.ci/run` on a clean clone of 8393a8c
+passed in 18.5 minutes on this machine, with an empty HOME and a release run
+beside it (5a546b5: 16.2 minutes).
 
 Stages, each saving its database under `build/` and rerun only when the
 content of its inputs changes:
@@ -266,4 +266,5 @@ again. The tile's databases after synthesis, placement, tree, detailed route
 and route clean-up are byte-identical to the ones behind `tile_eco_13`, and
 the tile's sign-off in `release_1` gives `tile_eco_13`'s figures (setup
 -0.85355 ns on 251 endpoints, hold +0.023379 ns, power 59.766 mW, wire
-1.8581 m). The top was being built from synthesis at this landing.
+1.8581 m). The top was in its timing ECO at this landing
+(`runs/2026-12-26_release_1.rst`).
