@@ -177,7 +177,11 @@ changed, as in the run) read -0.262 ns, TNS -3.35 ns, on 55 endpoints
 route went 7,518, 2,252, 1,945, 1,070, 779, 727, 455, 370, 317, 246, 162,
 129, 112, 103, 90, 72, 72 and then rose to 177 in the eighteenth
 iteration. It was stopped there at 12:39, because the route, the antenna
-rounds and sign-off could not end before this work had to stop.
+rounds and sign-off could not end before this work had to stop. A second run
+of the same commit in the same build (13:00 to 13:49, beside the release
+run) gave the same changed cells and the same violation counts through its
+fourteenth iteration (103), and was stopped to give the release run the
+cores.
 
 ====================  =========  =======  ======  ====================  ================  =========
 run                   commit     changed  nets    hybrid setup / TNS    route             sign-off
