@@ -258,16 +258,17 @@ ci:
 	$(MAKE) $(CI_TARGETS)
 
 # The sign-off run writes the final netlist and parasitics that the flat
-# timing reads; the chain flush runs on the same netlist.
+# timing reads; the chain flush runs on the same netlist (SIGNOFF_ORDER).
 signoff-tile: tile-abstract
 	$(SIGNOFF) run signoff/rsse_tile.toml --record
-	$(MAKE) scan-tile
 
 # The tile signs off first: the top's flat timing reads its final netlist and
-# parasitics. Every step runs even where one before it fails (a level left
-# SIGNOFF OPEN exits 0, a failed project check does not), and the target fails
-# at the end, naming each failed step. The hand-off views come last.
-SIGNOFF_ORDER = signoff-tile signoff-top $(filter-out signoff-tile signoff-top,$(SIGNOFF_TARGETS)) handoff
+# parasitics. Every step runs even where one before it fails, since SIGNOFF
+# FAIL and a failed project check exit 1, so the checks on a sign-off run's
+# outputs are steps of their own. The target fails at the end, naming each
+# failed step. The hand-off views come last.
+SIGNOFF_ORDER = signoff-tile scan-tile signoff-top scan-top flat-timing ir-sum \
+  $(filter-out signoff-tile signoff-top,$(SIGNOFF_TARGETS)) handoff
 signoff:
 	@failed=""; \
 	for target in $(SIGNOFF_ORDER); do \

@@ -263,14 +263,13 @@ ci-top: $(SRAM_COPY)
 	$(SIGNOFF) run signoff/rsse_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
 # SIGN-OFF
-# The sign-off run, then the project's own checks on its outputs: chain
-# flush, flat recursion timing across both levels and the end-to-end IR sum.
+# The sign-off run. Its chain flush, the flat recursion timing across both
+# levels and the end-to-end IR sum follow it in make signoff.
 SIGNOFF_TARGETS += signoff-top
 
 .PHONY: signoff-top ir-sum
 signoff-top: top-eco-final
 	$(SIGNOFF) run signoff/rsse_top.toml --record
-	$(MAKE) -k scan-top flat-timing ir-sum
 
 ir-sum:
 	$(PYTHON) flow/scripts/ir_sum.py
