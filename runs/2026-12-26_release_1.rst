@@ -94,8 +94,75 @@ main       -1.311       -141.4       -0.210
 release_1  -1.357       -146.4       -0.144
 =========  ===========  ===========  ==========
 
-State at this landing
----------------------
+The rest of the run
+-------------------
 
-The top's timing ECO was running; the top's sign-off, its checks, the reset
-tests and the hand-off had not run.
+=========================  ==========  ==========
+step                       start       end
+=========================  ==========  ==========
+top timing ECO, route fix  13:28:13    13:54
+top closing ECO            13:54       14:03
+top sign-off               14:03       14:22:03
+reset and request tests    14:22:03    14:24:19
+hand-off                   14:24:19    14:27:19
+=========================  ==========  ==========
+
+The two make calls ran 2 h 57 min and 2 h 16 min, 5 h 13 min in all, with the
+7-minute stop between them. ``make signoff`` ended with::
+
+    signoff: failed: signoff-top reset-tests
+
+The top's sign-off failed, and its recipe stopped there, before the top's
+chain flush, flat timing and IR sum. These three were run by hand in the
+clone at 14:28 (``make -k scan-top flat-timing ir-sum``), and the target now
+runs them as steps of their own (a72d534).
+
+Results
+-------
+
+===========================  ============================  ==============================
+item                         ``release_1``                 main (``tile_eco_13``, ``top_final_30``)
+===========================  ============================  ==============================
+tile sign-off                SIGNOFF OPEN, 27 passed       the same
+tile setup, slow             -0.85355 ns, 251 endpoints    the same
+tile hold, fast              +0.023379 ns                  the same
+tile chain flush             PASS, 1 chain                 PASS
+top sign-off                 SIGNOFF FAIL, 27 passed       SIGNOFF OPEN, 29 passed
+top setup, slow              -0.416 ns, 61 endpoints       +0.0004 ns
+top hold, fast               -0.030 ns, 13 endpoints       +0.0197 ns
+top port skew, slow          0.525 ns (at most 0.5)        0.195 ns
+top DRC, LVS, routing        pass                          pass
+top electrical, antennas     pass                          pass
+top power                    342.8 mW                      342.38 mW
+top chain flush              PASS, 8 chains                PASS
+flat recursion timing        FAIL at slow (tile stage 1,   the same
+                             -0.854 ns), PASS at fast
+IR sum                       PASS, 0.417%                  PASS, 0.417%
+reset and request tests      15 of 17 (the listed misses)  the same
+hand-off                     pin check, swap test PASS     the same (``handoff_6``)
+===========================  ============================  ==============================
+
+The release's top misses on paths that ``top_final_30`` does not have.
+Its worst setup path ends on a clock gate's enable
+(``u_survivor_y.delay_own[9]`` to ``u_best_state.u_input_gate.u_cell/GATE``,
+-0.416 ns, 61 endpoints and 4.762 ns in all); most of the others run from
+``u_lms.p5_scaled_q[1]`` to the ``u_lms.p6_step`` registers (-0.20 ns and
+less). Its hold misses are on south inputs (``in_i[4]`` to
+``u_input.slot_i[4]``, -0.030 ns, 13 endpoints), and one port register's
+clock (``u_recompute.tap_i[12]``) arrives 0.525 ns from the mean. The
+closing ECO, written on ``top_eco_25``'s misses, changed 66 cells and routed
+761 nets again with no routing violation, and its own timing after it read
+these same misses (setup -0.4157 ns, hold -0.0303 ns at fast). Why it left
+them was not read in this pass.
+
+Verdict
+-------
+
+Release 1.0 is not cut. The tile repeats exactly, but the top that the
+committed flow builds from a clean clone is not the top of record, because
+its global placement depends on where the run takes place, and that top
+misses setup, hold and port skew after the closing ECO. The release's
+databases are kept in its build for the next pass, which must close the top
+from any placement that the flow gives: the closing ECO must take clock
+gate enables, high-fanout register outputs, south input hold and port
+register skew as well.

@@ -32,7 +32,9 @@ stage keys for the top's global and detailed routes
 predate the ECO's margin argument in `routed_repair.tcl`, which leaves
 those stages' behaviour unchanged, so later top runs in this build hold
 them (`make -o build/rsse_top/keys/grt.key -o build/rsse_top/keys/route.key`).
-The tile was not run again. Both levels have whole sign-off runs:
+The tile was not run again in main's build. The release run from a clean
+clone (`release_1`, section Release) rebuilt the tile byte for byte, but
+not the top. Both levels have whole sign-off runs:
 
 - `rsse_tile` (`tile_eco_13`, seventh pass): SIGNOFF OPEN. Setup at slow
   is -0.854 ns (251 endpoints, stage 1 of the recursion), and it is the one
@@ -54,7 +56,7 @@ The tile was not run again. Both levels have whole sign-off runs:
 | coverage | 90% lines and branches | top 100% lines, 99.7% branches; tile 100%, 100% | `signoff --only coverage` (CI of this pass) |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; tile 30 of 30 | `signoff --only mutants` (CI of this pass) |
 | clock, tile | 7.27 ns at slow, 1.08 V, 125 C | seventh pass, at sign-off: setup -0.854 ns (251 endpoints), hold +0.023 ns, after the ECO sized the worst path; without it -1.314 ns (1.56 ns of it one `sg13g2_inv_1` on 340.6 fF after the route clean-up); routed before the clean-up, on sign-off's extraction: -0.41 ns; at global route with setup repaired there: -0.79 ns (stage 1, 40 gates); fourth pass at sign-off: -1.563 ns | `tile_eco_13`, `tile_eco_12`, `tile_route_8`, `tile_eco_10` |
-| clock, top | 7.27 ns | at sign-off after the closing ECO: setup +0.0004 ns at slow (worst `u_lms.p2_pair_q[55]`), hold +0.0197 ns at fast and +0.0849 ns at typical, recovery and removal met, clock pins at most 141.8 ps at typical; ninth pass before it: setup -0.103 ns, hold -0.035 ns at fast, 229.2 ps; before the ninth pass's ECO, on its extraction: -3.619 ns | `top_final_30`, `top_eco_25`, `top_route_21` |
+| clock, top | 7.27 ns | at sign-off after the closing ECO: setup +0.0004 ns at slow (worst `u_lms.p2_pair_q[55]`), hold +0.0197 ns at fast and +0.0849 ns at typical, recovery and removal met, clock pins at most 141.8 ps at typical; ninth pass before it: setup -0.103 ns, hold -0.035 ns at fast, 229.2 ps; before the ninth pass's ECO, on its extraction: -3.619 ns; the release run's top, placed anew from a clean clone: setup -0.416 ns, hold -0.030 ns | `top_final_30`, `top_eco_25`, `top_route_21`, `release_1` |
 | tile outline | square, 58% starting utilization | 840.00 um x 840.00 um, 58.0% at the freeze; 55.9% with the feedthrough RTL | `tile_place_4`, CI floorplan check |
 | block outline | 3:2 | 2,857.68 um x 1,905.12 um (5.44 mm2) | `top_grt_10` |
 | channels between tiles | at most 20 um | 19.68 um across, 19.74 um along | top floorplan |
@@ -203,8 +205,9 @@ Closed:
   broadcast branches are buffered at the registers.
 - Top routing, LVS and DRC (`top_final_30`): clean. The two west-pin Metal3
   markers are gone with the west pins one wire wide.
-- Top timing, clocks and electrical limits at sign-off (`top_final_30`,
-  `runs/2026-12-26_top_final_eco.rst`): setup, hold, recovery and removal
+- Top timing, clocks and electrical limits at sign-off on the database of
+  record (`top_final_30`, `runs/2026-12-26_top_final_eco.rst`; the release
+  run's top misses, see Open): setup, hold, recovery and removal
   met in both modes and at every corner, clock pins under 150 ps at
   typical, port skew met, no pin over a slew or capacitance limit. Setup
   stands at +0.0004 ns on `u_lms.p2_pair_q[55]`, a chain of `nand3_1` and
@@ -249,22 +252,27 @@ Open (each in `signoff/pending` where sign-off judges it):
 - Reset tests (`tests/resets`): 2 of 17 runs fail. A two-state simulation
   that starts with `rst_n` low keeps power-up values in the core's
   clock-gated banks, whose gates are disabled in reset.
-- The release run from a clean clone (`release_1`, below) had not ended
-  at this landing.
+- The committed flow does not rebuild the top of record. In the release
+  run the top's global placement came out differently on the same input,
+  and after the closing ECO that top misses setup (-0.416 ns), hold
+  (-0.030 ns) and port skew (0.525 ns) (`release_1`, below). The top's
+  placement depends on where the run takes place: in scratch folders, two
+  paths of one length gave identical databases and a longer path another.
 - Sizes above the estimates (tile 34,278 logic cells, 1.9 times; top
   25,367, 1.7 times).
 
 ## Release
 
-Release 1.0 is not cut: neither level is signed off, and the release run
-has not ended. `make signoff` from a clean clone is the release run.
-`release_1` started at 09:06 UTC from a clone of 201ee64 and stopped by
-design after the tile's route clean-up (12:03), to take the top's closing
-ECO. It went on at 12:11 from the same clone at 07ba9f1; the stage keys of
-every tile stage through the route clean-up were unchanged, so none ran
-again. The tile's databases after synthesis, placement, tree, detailed route
-and route clean-up are byte-identical to the ones behind `tile_eco_13`, and
-the tile's sign-off in `release_1` gives `tile_eco_13`'s figures (setup
--0.85355 ns on 251 endpoints, hold +0.023379 ns, power 59.766 mW, wire
-1.8581 m). The top was in its timing ECO at this landing
-(`runs/2026-12-26_release_1.rst`).
+Release 1.0 is not cut. The release run `release_1`, `make signoff` from a
+clean clone (`runs/2026-12-26_release_1.rst`), ran 5 hours 13 minutes in two
+make calls (201ee64, then 07ba9f1 from the tile's ECO on). Its tile is
+`tile_eco_13` byte for byte and signs off with its figures (SIGNOFF OPEN,
+setup -0.854 ns). Its top is not `top_final_30`: the top's global placement
+differs on the same input, because it depends on where the run takes place,
+and after the closing ECO that top is SIGNOFF FAIL (setup -0.416 ns on 61
+endpoints, hold -0.030 ns at fast on 13 south inputs, port skew 0.525 ns on
+one register; DRC, LVS, routing, antennas and electrical pass). The chain
+flushes and the IR sum pass on it, the flat timing fails on the tile's stage
+1, 15 of 17 reset tests pass, and its hand-off checks pass. So neither level
+is signed off, and the top of record is not rebuilt by the committed flow
+from a clean clone.
