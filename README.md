@@ -79,9 +79,10 @@ model, the four-state X check (300 cycles after each reset), the bench from
 both levels, the tile through global placement with `signoff run --early`
 and the floorplan and scan check (which asserts every port's edge and is
 seen to fail on a moved pin), and the top's synthesis with
-`signoff run --early` on its netlist. `.ci/run` on a clean clone of 8393a8c
-passed in 18.5 minutes on this machine, with an empty HOME and a release run
-beside it (5a546b5: 16.2 minutes).
+`signoff run --early` on its netlist. `.ci/run` on a clean clone of ef001e6
+passed in 17.3 minutes on this machine, with an empty HOME (8393a8c: 18.5
+minutes, beside a release run). The commit after ef001e6 changes only the
+README.
 
 Stages, each saving its database under `build/` and rerun only when the
 content of its inputs changes:
