@@ -59,11 +59,19 @@ set outside [at_mean_arrival clk]
 set data_inputs [all_inputs -no_clocks]
 
 # SHIFT MODE PORTS
+# Half the 40 ns period on each side of a port. A diagonal state crosses
+# three tiles, so its 40 ns split in three: the sender has 15 ns to sto_d, the
+# feedthrough fti_d to fto_d 10 ns, and the receiver 15 ns from sti_d
+# (floorplan document, tile port budgets).
 if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 20.0 $data_inputs
   set_input_delay {*}$outside -min 0.0 $data_inputs
   set_output_delay {*}$outside -max 20.0 [all_outputs]
   set_output_delay {*}$outside -min 0.0 [all_outputs]
+  set_output_delay {*}$outside -max 25.0 [get_ports sto_d*]
+  set_input_delay {*}$outside -max 15.0 [get_ports fti_d*]
+  set_output_delay {*}$outside -max 15.0 [get_ports fto_d*]
+  set_input_delay {*}$outside -max 25.0 [get_ports sti_d*]
   return
 }
 

@@ -287,7 +287,11 @@ Reset, tile number, scan
   recovery.
 * ``tile_id``: 0.50 ns, tied in the top.
 * ``scan_in``, ``scan_out``: half the period (3.60 ns) in functional mode.
-  In shift mode every port has 20 ns at the 40 ns clock.
+  In shift mode every port has 20 ns of the 40 ns period on each side,
+  except the diagonal chain, which crosses three tiles: the sender has
+  15 ns to ``sto_d`` (output delay 25 ns), the feedthrough ``fti_d`` to
+  ``fto_d`` 10 ns (input and output delay 15 ns), and the receiver 15 ns from
+  ``sti_d`` (input delay 25 ns).
 * ``scan_en`` and ``test_mode`` are held by case analysis in the sign-off
   modes. The flow leaves them free at 3.60 ns, so that shift paths get hold
   repair.
