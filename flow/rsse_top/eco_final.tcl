@@ -202,12 +202,67 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_
   lappend ends [get_full_name [get_property $path endpoint]]
 }
 
+# WEAK DRIVERS ON FAILING PATHS
+# Driver pins of the worst path into each endpoint under the setup margin
+# whose slew at slow is over 0.45 ns: a one-size gate or a register output
+# that drives a long wire. In release_1's top, u_survivor_y.delay_own[9]
+# drove 491 fF (1.56 ns of slew) and two gates after it 174 and 309 fF on the
+# way to the enable of u_best_state's input gate (-0.416 ns), and
+# sg13g2_a22oi_1 _20731_ drove 88 fF to a buffer beside its loads (0.94 ns)
+# on seven u_lms paths. Taken on the extracted parasitics before the sizing.
+set setup_margin 0.05
+set weak_slew 0.45
+set weak [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $setup_margin] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $weak_slew} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] || [$net getBTermCount] > 0} {
+      continue
+    }
+    dict set weak [$net getName] [list [pin_name $iterm] [get_property $pin slew_max]]
+  }
+}
+
+# CLOCK GATE BANKS AND PORT REGISTERS, BEFORE ANY CHANGE
+# Each gate's worst setup slack into and out of its bank, and each port
+# register's clock arrival, for the skew moves below.
+set bank_setup [dict create]
+foreach gate [clock_gates] {
+  dict set bank_setup [$gate getName] [bank_slacks $gate max]
+}
+set port_arrivals [port_registers]
+
+# Slow setup slack of each input that the fast session lists for hold, so
+# that a delay cell goes only where setup has room for it.
+# Each pin keeps its worst hold slack of the three corners.
+set hold_pins [dict create]
+foreach corner {fast typ slow} {
+  foreach item [listed $corner hold] {
+    lassign $item pin slack
+    if {![dict exists $hold_pins $pin] || $slack < [dict get $hold_pins $pin]} {
+      dict set hold_pins $pin $slack
+    }
+  }
+}
+set hold_setup [dict create]
+dict for {pin slack} $hold_pins {
+  dict set hold_setup $pin [get_property [find_pin $pin] slack_max]
+}
+
 # SETUP BY SIZING
 # Sizes and pin swaps keep every net and its extracted parasitics, so the
 # repair sees the timing that sign-off sees. The margin covers the
 # endpoints within a few picoseconds of the limit in top_eco_25, whose
 # neighbours' wires change with the nets routed again.
-set setup_margin 0.05
 repair_timing -setup -sequence "sizeup,swap" -setup_margin $setup_margin -repair_tns 100 -verbose
 
 # LONG WIRES INTO REGISTERS
@@ -323,6 +378,241 @@ foreach end $ends {
   lappend moved [$inst getName]
 }
 
+# WEAK DRIVERS: BUFFERS BESIDE THEM
+# A weak driver whose one load is a buffer more than 40 um away gets that
+# buffer beside it, at least sg13g2_buf_8, so the buffer drives the wire,
+# unless that buffer's own output is weak, which the move would lengthen
+# (fanout19245 in release_1's top).
+# Any other weak driver gets a new buffer beside it that drives all its
+# loads: sg13g2_buf_16 over 1 ns of slew, sg13g2_buf_8 below. The
+# driver then sees only the short wire to it.
+# A net whose pins span an SRAM is left alone: the incremental global route
+# gives such a net Metal4 guides along the SRAM's edge, and in the second
+# try on release_1's top a moved buffer's net (net13597) and a clock leaf
+# shorted with the SRAM's supply pins there in every detailed route.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+    set box [$inst getBBox]
+    lappend srams [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+# A net spans an SRAM when it has pins west of the SRAM's east edge both
+# below the SRAM and above it (or on it): its route would cross the SRAM or
+# go round its east end. Pins in the street east of the column do not count,
+# since a route from the channel under an SRAM to them runs round the end
+# (_23120_ to u_lms.tap_y[134] in release_1's top).
+proc spans_sram {points} {
+  foreach box $::srams {
+    lassign $box a1 b1 a2 b2
+    set below 0
+    set above 0
+    foreach point $points {
+      lassign $point x y
+      if {$x >= $a2} {
+        continue
+      }
+      if {$y < $b1} {
+        set below 1
+      } else {
+        set above 1
+      }
+    }
+    if {$below && $above} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set weak_moved 0
+set weak_buffered 0
+set weak_skipped 0
+dict for {name item} $weak {
+  lassign $item driver_name slew
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+      if {![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates $iterm
+      }
+    }
+  }
+  if {![llength $gates]} {
+    continue
+  }
+  set from [pin_location [pin_name $driver]]
+  # The pins that the changed nets will join: the driver's loads, and for a
+  # single buffer, that buffer's loads too, which its move would reach from
+  # beside the driver.
+  set points [list $from]
+  foreach iterm $gates {
+    lappend points [pin_location [pin_name $iterm]]
+  }
+  set single [lindex $gates 0]
+  set single_output [[$single getInst] findITerm X]
+  if {[llength $gates] == 1 && $single_output ne "NULL" && [$single_output getNet] ne "NULL"} {
+    foreach iterm [[$single_output getNet] getITerms] {
+      lappend points [pin_location [pin_name $iterm]]
+    }
+  }
+  if {[spans_sram $points]} {
+    utl::info FLW 221 [format "weak driver %s (%.3f ns): its net spans an SRAM, left alone" $driver_name $slew]
+    incr weak_skipped
+    continue
+  }
+  set load [lindex $gates 0]
+  set load_inst [$load getInst]
+  set load_master [[$load_inst getMaster] getName]
+  set output [$load_inst findITerm X]
+  if {[llength $gates] == 1 && [string match sg13g2_buf_* $load_master] && $output ne "NULL"
+      && [$output getNet] ne "NULL" && ![[$output getNet] isDoNotTouch]
+      && ![dict exists $weak [[$output getNet] getName]]
+      && [distance $from [pin_location [pin_name $load]]] > 40 * $dbu} {
+    lassign [microns [pin_location [pin_name $load]]] x y
+    $load_inst setLocation {*}$from
+    if {[regexp {_(\d+)$} $load_master -> strength] && $strength < 8} {
+      replace_cell [get_cells [$load_inst getName]] sg13g2_buf_8
+    }
+    utl::info FLW 211 [format "weak driver %s (%.3f ns): its buffer %s moved beside it from (%.1f, %.1f) um" \
+        $driver_name $slew [$load_inst getName] $x $y]
+    incr weak_moved
+    continue
+  }
+  set cell [expr {$slew > 1.0 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+  utl::info FLW 212 [format "weak driver %s (%.3f ns): %s beside it for %d loads" $driver_name $slew $cell [llength $loads]]
+  buffer_loads $cell [lmap iterm $loads {pin_name $iterm}] $from
+  incr weak_buffered
+}
+utl::info FLW 213 "weak drivers: $weak_moved buffers moved beside them, $weak_buffered buffers added, $weak_skipped nets across an SRAM left alone"
+
+# CLOCK GATE BANKS: USEFUL SKEW
+# A bank whose captured paths miss setup while its launched paths have room
+# takes its clock later: sg13g2_buf_16 in front of its gate's clock pin,
+# each about 0.11 ns at slow and 0.06 ns at fast, no more than the launched
+# paths and the fast hold of the captured ones allow. A bank whose launched
+# paths miss while its captured ones have room takes its clock one buffer
+# earlier: the gate's clock pin moves to that buffer's input net. In
+# release_1's top, the u_lms p5 bank was clocked 0.66 ns after the p6 bank
+# that captures it, and p5 to p6 missed by up to 0.199 ns.
+set skew_slow 0.11
+set skew_fast 0.06
+set bank_hold [dict create]
+foreach item [listed fast bank] {
+  dict set bank_hold [lindex $item 0] [lrange $item 1 2]
+}
+set skewed 0
+foreach gate [clock_gates] {
+  set name [$gate getName]
+  if {![dict exists $bank_setup $name] || ![dict exists $bank_hold $name]} {
+    continue
+  }
+  lassign [dict get $bank_setup $name] capture launch
+  lassign [dict get $bank_hold $name] capture_hold launch_hold
+  set clock [$gate findITerm CLK]
+  if {$capture < -0.01 && $launch > 0.15} {
+    set wanted [expr {int(ceil((0.05 - $capture) / $skew_slow))}]
+    set room [expr {int(floor(($launch - 0.1) / $skew_slow))}]
+    set hold_room [expr {int(floor(($capture_hold - 0.03) / $skew_fast))}]
+    set count [expr {min($wanted, $room, $hold_room, 3)}]
+    for {set index 0} {$index < $count} {incr index} {
+      buffer_loads sg13g2_buf_16 [list [pin_name $clock]] [pin_location [pin_name $clock]]
+    }
+    utl::info FLW 214 [format "bank %s: setup %.3f in, %.3f out, hold %.3f in at fast: %d buffers in front of its clock" \
+        $name $capture $launch $capture_hold $count]
+    incr skewed [expr {$count > 0}]
+  } elseif {$launch < -0.01 && $capture > 0.15} {
+    set buffer [[$clock getNet] getFirstOutput]
+    if {$buffer eq "NULL" || ![string match sg13g2_buf_* [[[$buffer getInst] getMaster] getName]]} {
+      continue
+    }
+    set input [[$buffer getInst] findITerm A]
+    set parent [$input getNet]
+    set gain [expr {[get_property [find_pin [pin_name $buffer]] arrival_max_rise]
+        - [get_property [find_pin [pin_name $input]] arrival_max_rise]}]
+    set sinks 0
+    foreach iterm [$parent getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+        incr sinks
+      }
+    }
+    if {$sinks >= 8 || $capture - $gain < 0.05 || $launch_hold - 0.6 * $gain < 0.03} {
+      utl::info FLW 215 [format "bank %s: setup %.3f in, %.3f out, no earlier clock (%.3f ns, %d sinks)" \
+          $name $capture $launch $gain $sinks]
+      continue
+    }
+    $clock disconnect
+    $clock connect $parent
+    utl::info FLW 215 [format "bank %s: setup %.3f in, %.3f out: clock %.3f ns earlier, from %s" \
+        $name $capture $launch $gain [$parent getName]]
+    incr skewed
+  }
+}
+utl::info FLW 216 "$skewed clock gate banks clocked apart"
+
+# PORT REGISTERS: CLOCK ARRIVALS
+# A port register clocked more than 0.35 ns after the mean of its clock's
+# (arrivals with derates; sign-off holds 0.5 ns without them) moves to a
+# leaf of its own clock tree within 150 um whose buffer arrives near the
+# mean and has room for one more sink. In release_1's top,
+# u_recompute.tap_i[12] was clocked through clock_split_28 at 0.525 ns
+# after the mean.
+set port_means [port_means $port_arrivals]
+foreach item $port_arrivals {
+  lassign $item name arrival clock_name
+  set port_mean [dict get $port_means $clock_name]
+  if {$arrival - $port_mean <= 0.35} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set clock [$inst findITerm CLK]
+  set source [tree_source [$clock getNet]]
+  set here [pin_location [pin_name $clock]]
+  set best ""
+  foreach leaf [$block getNets] {
+    set leaf_driver [$leaf getFirstOutput]
+    if {$leaf_driver eq "NULL" || $leaf eq [$clock getNet] || [$leaf getSigType] ne "CLOCK"
+        || ![string match sg13g2_buf_* [[[$leaf_driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set gap [distance [pin_location [pin_name $leaf_driver]] $here]
+    if {$gap > 150 * $dbu} {
+      continue
+    }
+    set leaf_arrival [get_property [find_pin [pin_name $leaf_driver]] arrival_max_rise]
+    if {$leaf_arrival < $port_mean - 0.3 || $leaf_arrival > $port_mean + 0.1} {
+      continue
+    }
+    set sinks 0
+    foreach load [$leaf getITerms] {
+      if {$load ne $leaf_driver && ![string match *antenna* [[[$load getInst] getMaster] getName]]} {
+        incr sinks
+      }
+    }
+    if {$sinks >= 8 || [tree_source $leaf] ne $source} {
+      continue
+    }
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $leaf $leaf_arrival]
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 217 [format "port register %s at %.3f ns, mean %.3f ns: no leaf of %s near it" $name $arrival $port_mean $source]
+    continue
+  }
+  lassign $best gap leaf leaf_arrival
+  $clock disconnect
+  $clock connect $leaf
+  utl::info FLW 218 [format "port register %s at %.3f ns, mean %.3f ns: moved to %s (%.3f ns), %.0f um away" \
+      $name $arrival $port_mean [$leaf getName] $leaf_arrival [expr {$gap / double($dbu)}]]
+}
+
 # SLEW AND CAPACITANCE
 # Pins above 97% of their limit, so that the nets routed again here keep
 # them under it. A macro's output drives through a buffer beside its pin,
@@ -413,10 +703,20 @@ foreach group $groups {
 # it, on its own branch, so that the functional loads of the same net keep
 # their timing. So does one under 70 ps whose register now takes its clock
 # from a new buffer, which delays that clock by up to 60 ps at fast.
-foreach item [listed fast hold] {
-  lassign $item pin slack
-  if {$slack < 0.01 || ([lindex [split $pin /] 0] in $buffered && $slack < 0.07)} {
-    buffer_loads sg13g2_dlygate4sd1_1 [list $pin] [pin_location $pin]
+# A functional input under 10 ps gets the same where its slow setup slack
+# has 1 ns for the delay cell.
+dict for {pin slack} $hold_pins {
+  if {[string match */SCD $pin]} {
+    if {$slack < 0.01 || ([lindex [split $pin /] 0] in $buffered && $slack < 0.07)} {
+      buffer_loads sg13g2_dlygate4sd1_1 [list $pin] [pin_location $pin]
+    }
+  } elseif {$slack < 0.01} {
+    set setup [dict get $hold_setup $pin]
+    if {$setup > 1.0} {
+      buffer_loads sg13g2_dlygate4sd1_1 [list $pin] [pin_location $pin]
+    } else {
+      utl::warn FLW 219 [format "hold %.4f ns at %s: setup %.3f ns at slow leaves no room for a delay cell" $slack $pin $setup]
+    }
   }
 }
 
@@ -484,14 +784,41 @@ sram_metal4_destroy
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+# Left violations: the signal nets that the report names lose their wires
+# and are routed again on their guides, as in top-eco-fix, up to twice. In
+# the first try on release_1's top, the route after the antenna round left
+# two shorts of a new buffer's net with a VSS strip on Metal4.
 proc final_detailed_route {} {
   set report $::env(REPORTS_DIR)/eco_final_drc.rpt
   detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  set handle [open $report]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-  utl::info FLW 207 "$violations routing violations after the closing ECO's detailed route"
-  return $violations
+  for {set attempt 0} {1} {incr attempt} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set violations [regexp -all -line {^\s*violation type:} $text]
+    utl::info FLW 207 "$violations routing violations after the closing ECO's detailed route"
+    if {$violations == 0 || $attempt == 2} {
+      return $violations
+    }
+    set names {}
+    foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni $names} {
+          set net [$::block findNet $name]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]
+              && [llength [$net getGuides]] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            lappend names $name
+          }
+        }
+      }
+    }
+    if {![llength $names]} {
+      return $violations
+    }
+    utl::info FLW 220 "[llength $names] nets of the violations routed again on their guides: $names"
+    detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  }
 }
 set violations [final_detailed_route]
 

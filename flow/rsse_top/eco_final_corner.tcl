@@ -37,8 +37,10 @@ proc worst_and_total {min_max} {
 }
 
 # SETUP AND HOLD
-puts [format "FINAL %s setup WNS %.4f ns, TNS %.4f ns, %d endpoints" $corner {*}[worst_and_total max]]
-puts [format "FINAL %s hold WNS %.4f ns, TNS %.4f ns, %d endpoints" $corner {*}[worst_and_total min]]
+set setup [worst_and_total max]
+set hold [worst_and_total min]
+puts [format "FINAL %s setup WNS %.4f ns, TNS %.4f ns, %d endpoints" $corner {*}$setup]
+puts [format "FINAL %s hold WNS %.4f ns, TNS %.4f ns, %d endpoints" $corner {*}$hold]
 if {$corner eq "slow"} {
   foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0.05] {
     puts [format "FINAL slow setup %.4f %s from %s" [get_property $path slack] \
@@ -46,19 +48,28 @@ if {$corner eq "slow"} {
   }
 }
 
-# SCAN INPUTS NEAR THE HOLD LIMIT
-# Scan inputs with less than 70 ps go to the list with their slack; the ECO
-# takes those under 10 ps, and those whose clock it buffers.
+# INPUTS NEAR THE HOLD LIMIT
+# Register inputs with less than 70 ps go to the list with their slack; the
+# ECO takes those under 10 ps, and scan inputs whose clock it buffers.
+# release_1's top missed hold by up to 30 ps on functional inputs (in_i[4]
+# to u_input.slot_i[4]), which the list of scan inputs alone left out.
+# Every corner writes its list; slow and typical hold misses come on top of
+# those at fast.
+source flow/rsse_top/limits.tcl
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.07] {
+  set pin [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  if {$slack < 0.02} {
+    puts [format "FINAL %s hold %.4f %s from %s" $corner $slack $pin [get_full_name [get_property $path startpoint]]]
+  }
+  puts $list [format "hold %s %.4f" $pin $slack]
+}
 if {$corner eq "fast"} {
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.07] {
-    set pin [get_full_name [get_property $path endpoint]]
-    set slack [get_property $path slack]
-    if {$slack < 0.02} {
-      puts [format "FINAL fast hold %.4f %s from %s" $slack $pin [get_full_name [get_property $path startpoint]]]
-    }
-    if {[string match */SCD $pin]} {
-      puts $list [format "hold %s %.4f" $pin $slack]
-    }
+  # Hold of each clock gate's bank, for the skew moves of the ECO: a bank
+  # clocked later loses hold on what it captures, one clocked earlier on
+  # what it launches.
+  foreach gate [clock_gates] {
+    puts $list [format "bank %s %.4f %.4f" [$gate getName] {*}[bank_slacks $gate min]]
   }
 }
 
@@ -87,7 +98,6 @@ foreach pin [all_registers -clock_pins] {
 puts [format "FINAL %s clock pins over %.3f ns: %d, worst %.4f ns" $corner $clock_slew $over $worst]
 
 # SLEW AND CAPACITANCE
-source flow/rsse_top/limits.tcl
 set slews [limit_pins max_slew 1.0]
 set capacitances [limit_pins max_capacitance 1.0]
 puts "FINAL $corner slew pins [llength $slews], capacitance pins [llength $capacitances]"
@@ -101,4 +111,41 @@ puts [format "FINAL %s tile clock pins %s ns, spread %.4f ns" $corner \
     [join [lmap value $arrivals {format %.4f $value}] " "] \
     [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 
+# PORT REGISTERS
+# Their late arrivals with derates; sign-off's 500 ps holds the arrivals
+# without them, so 525 ps here.
+set port_limit 0.525
+set registers [port_registers]
+set means [port_means $registers]
+set port_over 0
+foreach item $registers {
+  lassign $item name arrival clock
+  set mean [dict get $means $clock]
+  if {abs($arrival - $mean) > $port_limit} {
+    incr port_over
+    puts [format "FINAL %s port register %s at %.4f ns, mean of %s %.4f ns" $corner $name $arrival $clock $mean]
+  }
+}
+dict for {clock mean} $means {
+  puts [format "FINAL %s port registers of %s: mean %.4f ns" $corner $clock $mean]
+}
+puts [format "FINAL %s port registers %d, over %.3f ns: %d" $corner [llength $registers] $port_limit $port_over]
+
+# MISSES
+# The count that decides whether the closing ECO takes another round:
+# setup at slow, hold, clock pins at typical (150 ps), slew, capacitance and
+# port registers.
+set misses [expr {[llength $slews] + [llength $capacitances] + $port_over}]
+if {$corner eq "slow"} {
+  incr misses [lindex $setup 2]
+}
+incr misses [lindex $hold 2]
+if {$corner eq "typ"} {
+  foreach pin [all_registers -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] && [get_property $pin slew_max] > 0.150} {
+      incr misses
+    }
+  }
+}
+puts "FINAL $corner misses $misses"
 close $list

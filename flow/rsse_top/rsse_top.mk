@@ -204,9 +204,14 @@ $(TOP_WORK)/eco_fix.done: $(TOP_KEYS)/eco_fix.key $(TOP_WORK)/eco.done
 # routed again. Its input, the database of top-eco-fix, is kept as
 # 6_1_fill_fixed.odb; the result is the eco variant's filled database, final
 # report and GDS again. Each corner is timed in a session of its own, as at
-# sign-off: the fast and typical sessions name the scan inputs and clock pins
-# to fix, and the three sessions after the ECO give its figures
-# (eco_final_output.*.txt beside the logs).
+# sign-off (eco_final_corner.tcl): the fast and typical sessions name the
+# inputs, banks and clock pins to fix, and each session counts its misses.
+# A round runs while misses remain, up to ECO_FINAL_ROUNDS; the sessions
+# after the last round give the ECO's figures (eco_final_output.*.txt and
+# 6_0_final_output_CORNER.log). A placement other than main's (release_1's
+# top) left misses that one round did not fix: the fixes of a round change
+# the paths that the next one reads.
+ECO_FINAL_ROUNDS = 3
 ECO_FINAL_CORNER = LEVEL_SDC=constraints/rsse_top.sdc TILE_VIEWS=$(TILE_VIEWS) \
   openroad -no_splash -exit -threads 2 flow/rsse_top/eco_final_corner.tcl
 
@@ -217,27 +222,34 @@ $(TOP_KEYS)/eco_final.key: $(TOP_KEYS)/eco_fix.key flow/rsse_top/eco_final.tcl f
 $(TOP_WORK)/eco_final.done: $(TOP_KEYS)/eco_final.key $(TOP_WORK)/eco_fix.done
 	if [ ! -f $(TOP_FINAL)/6_1_fill_fixed.odb ] || [ $(TOP_WORK)/eco_fix.done -nt $(TOP_FINAL)/6_1_fill_fixed.odb ]; then \
 	  cp $(TOP_FINAL)/6_1_fill.odb $(TOP_FINAL)/6_1_fill_fixed.odb; fi
-	ECO_INPUT=$(TOP_FINAL)/6_1_fill_fixed.odb ECO_SPEF=$(TOP_FINAL)/eco_final_input RCX_RULES=$(RCX_RULES) \
-	  openroad -no_splash -exit -threads 8 flow/rsse_top/eco_final_extract.tcl > $(TOP_ECO_LOGS)/6_0_final_extract.log 2>&1 \
-	  || { tail -20 $(TOP_ECO_LOGS)/6_0_final_extract.log; exit 1; }
-	for corner in fast typ; do \
-	  ECO_CORNER=$$corner ECO_INPUT=$(TOP_FINAL)/6_1_fill_fixed.odb ECO_SPEF=$(TOP_FINAL)/eco_final_input \
-	    ECO_LIST=$(TOP_ECO_REPORTS)/eco_final_input.$$corner.txt $(ECO_FINAL_CORNER) \
-	    > $(TOP_ECO_LOGS)/6_0_final_input_$$corner.log 2>&1 || { tail -20 $(TOP_ECO_LOGS)/6_0_final_input_$$corner.log; exit 1; }; \
-	done
-	ECO_INPUT=$(TOP_FINAL)/6_1_fill_fixed.odb ECO_SPEF=$(TOP_FINAL)/eco_final_input ECO_LISTS=$(TOP_ECO_REPORTS)/eco_final_input \
-	  RESULTS_DIR=$(TOP_FINAL) REPORTS_DIR=$(TOP_ECO_REPORTS) LEVEL_SDC=constraints/rsse_top.sdc TILE_VIEWS=$(TILE_VIEWS) \
-	  DONT_USE_CELLS="$(call top_flow_value,DONT_USE_CELLS)" FILL_CELLS="$(call top_flow_value,FILL_CELLS)" \
-	  DETAILED_ROUTE_END_ITERATION="$(call top_flow_value,DETAILED_ROUTE_END_ITERATION)" \
-	  openroad -no_splash -exit -threads 8 flow/rsse_top/eco_final.tcl > $(TOP_ECO_LOGS)/6_0_final.log 2>&1 \
-	  || { tail -20 $(TOP_ECO_LOGS)/6_0_final.log; exit 1; }
-	ECO_INPUT=$(TOP_FINAL)/6_1_fill.odb ECO_SPEF=$(TOP_FINAL)/eco_final_output RCX_RULES=$(RCX_RULES) \
-	  openroad -no_splash -exit -threads 8 flow/rsse_top/eco_final_extract.tcl > $(TOP_ECO_LOGS)/6_0_final_output_extract.log 2>&1 \
-	  || { tail -20 $(TOP_ECO_LOGS)/6_0_final_output_extract.log; exit 1; }
-	for corner in slow fast typ; do \
-	  ECO_CORNER=$$corner ECO_INPUT=$(TOP_FINAL)/6_1_fill.odb ECO_SPEF=$(TOP_FINAL)/eco_final_output \
-	    ECO_LIST=$(TOP_ECO_REPORTS)/eco_final_output.$$corner.txt $(ECO_FINAL_CORNER) \
-	    > $(TOP_ECO_LOGS)/6_0_final_output_$$corner.log 2>&1 || { tail -20 $(TOP_ECO_LOGS)/6_0_final_output_$$corner.log; exit 1; }; \
+	cp $(TOP_FINAL)/6_1_fill_fixed.odb $(TOP_FINAL)/eco_final_round.odb
+	round=1; \
+	while true; do \
+	  ECO_INPUT=$(TOP_FINAL)/eco_final_round.odb ECO_SPEF=$(TOP_FINAL)/eco_final_input RCX_RULES=$(RCX_RULES) \
+	    openroad -no_splash -exit -threads 8 flow/rsse_top/eco_final_extract.tcl > $(TOP_ECO_LOGS)/6_0_final_r$${round}_extract.log 2>&1 \
+	    || { tail -20 $(TOP_ECO_LOGS)/6_0_final_r$${round}_extract.log; exit 1; }; \
+	  for corner in fast typ slow; do \
+	    ECO_CORNER=$$corner ECO_INPUT=$(TOP_FINAL)/eco_final_round.odb ECO_SPEF=$(TOP_FINAL)/eco_final_input \
+	      ECO_LIST=$(TOP_ECO_REPORTS)/eco_final_input.$$corner.txt $(ECO_FINAL_CORNER) \
+	      > $(TOP_ECO_LOGS)/6_0_final_r$${round}_$$corner.log 2>&1 || { tail -20 $(TOP_ECO_LOGS)/6_0_final_r$${round}_$$corner.log; exit 1; }; \
+	  done; \
+	  misses=$$(cat $(TOP_ECO_LOGS)/6_0_final_r$${round}_{fast,typ,slow}.log | awk '/^FINAL .* misses /{n += $$NF; c++} END {print (c == 3 ? n : -1)}'); \
+	  echo "closing ECO, round $$round: $$misses misses"; \
+	  if [ "$$misses" -lt 0 ]; then echo "closing ECO: a corner session gave no count of misses" >&2; exit 1; fi; \
+	  if [ "$$misses" -eq 0 ] || [ $$round -gt $(ECO_FINAL_ROUNDS) ]; then break; fi; \
+	  ECO_INPUT=$(TOP_FINAL)/eco_final_round.odb ECO_SPEF=$(TOP_FINAL)/eco_final_input ECO_LISTS=$(TOP_ECO_REPORTS)/eco_final_input \
+	    RESULTS_DIR=$(TOP_FINAL) REPORTS_DIR=$(TOP_ECO_REPORTS) LEVEL_SDC=constraints/rsse_top.sdc TILE_VIEWS=$(TILE_VIEWS) \
+	    DONT_USE_CELLS="$(call top_flow_value,DONT_USE_CELLS)" FILL_CELLS="$(call top_flow_value,FILL_CELLS)" \
+	    DETAILED_ROUTE_END_ITERATION="$(call top_flow_value,DETAILED_ROUTE_END_ITERATION)" \
+	    openroad -no_splash -exit -threads 8 flow/rsse_top/eco_final.tcl > $(TOP_ECO_LOGS)/6_0_final_r$${round}.log 2>&1 \
+	    || { tail -20 $(TOP_ECO_LOGS)/6_0_final_r$${round}.log; exit 1; }; \
+	  cp $(TOP_FINAL)/6_1_fill.odb $(TOP_FINAL)/eco_final_round.odb; \
+	  round=$$((round + 1)); \
+	done; \
+	cp $(TOP_FINAL)/eco_final_round.odb $(TOP_FINAL)/6_1_fill.odb; \
+	for corner in fast typ slow; do \
+	  cp $(TOP_ECO_LOGS)/6_0_final_r$${round}_$$corner.log $(TOP_ECO_LOGS)/6_0_final_output_$$corner.log; \
+	  cp $(TOP_ECO_REPORTS)/eco_final_input.$$corner.txt $(TOP_ECO_REPORTS)/eco_final_output.$$corner.txt; \
 	done
 	grep -h '^FINAL' $(TOP_ECO_LOGS)/6_0_final_output_*.log
 	$(TOP_ROUTE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
