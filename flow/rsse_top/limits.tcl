@@ -91,16 +91,20 @@ proc bank_slacks {gate min_max} {
 
 # PORT REGISTERS
 # Registers, clock gates aside, on the data paths from the block's inputs
-# (at their D pins: a reset synchroniser's RESET_B does not count) or to its
-# outputs: sign-off holds their clock arrivals within 500 ps of their mean
-# (3% of the period or 500 ps with macros), each clock's apart. Returns
+# (at their D or scan pins: a reset synchroniser's RESET_B does not count)
+# or to its outputs. A chain's first register counts, since its scan input
+# comes from a port and is timed in the func mode too: sign-off held
+# u_recompute.tap_i[12] at 0.531 ns from the mean in top_final_34, which
+# this list had left out. Sign-off holds their clock arrivals within 500 ps
+# of their mean (3% of the period or 500 ps with macros), each clock's
+# apart. Returns
 # {name arrival clock} at the current corner, late arrival with derates,
 # names as the database has them.
 proc port_registers {} {
   set found [dict create]
   set pins [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]
   foreach pin $pins {
-    if {![$pin is_top_level_port] && [get_property $pin lib_pin_name] eq "D"} {
+    if {![$pin is_top_level_port] && [get_property $pin lib_pin_name] in {D SCD}} {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm ne "NULL" && $iterm ne ""} {
         dict set found [[$iterm getInst] getName] [$iterm getInst]
