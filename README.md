@@ -114,12 +114,16 @@ before-and-after table of wire length and slack.
 their own guides. `top-eco-final` fixes what sign-off still finds, each miss
 at its cell or net, on parasitics extracted from that database, and routes
 again only the nets of the cells that it changes
-(`flow/rsse_top/eco_final.tcl`): it sizes for setup, moves a register that
-stands across the SRAM column from its logic onto its route and onto a
-nearby leaf of its own clock tree, buffers SRAM pins and far clock sinks,
-sizes drivers over their limits, and puts delay cells on scan inputs short
-of hold. It times each corner in a session of its own, as sign-off does
-(`eco_final_corner.tcl`). `make signoff` builds every
+(`flow/rsse_top/eco_final.tcl`): it sizes for setup, puts a buffer beside
+each weak driver on a failing path, clocks a clock gate's bank later or
+earlier where one side of the bank has room, moves a register that stands
+across the SRAM column from its logic onto its route, moves a late port
+register to a nearby leaf of its own clock tree, buffers SRAM pins and far
+clock sinks, sizes drivers over their limits, and puts delay cells on
+inputs short of hold at any corner. It times each corner in a session of
+its own, as sign-off does (`eco_final_corner.tcl`), counts the misses, and
+runs again while any remain, up to three rounds
+(`runs/2026-12-26_top_closing_rounds.rst`). `make signoff` builds every
 level from a clean checkout and runs `signoff run --record` at each level,
 the tile first, each followed by its chain flush (`tests/scan`). The top's
 flat recursion timing (`flow/flat`) and end-to-end IR sum
@@ -229,6 +233,13 @@ Closed:
   `top_final_30` (`handoff_6`, `runs/2026-12-26_top_final_eco.rst`).
 - Scan chain flush, flat recursion timing script and IR sum script, each
   seen to fail on bad inputs (fourth pass).
+- Tile shift-mode budgets (e694152): the diagonal chain's 40 ns is split
+  in three (sender 15 ns to `sto_d`, feedthrough `fti_d` to `fto_d` 10 ns,
+  receiver 15 ns from `sti_d`), where each port had 20 ns and the
+  feedthrough none. On `tile_eco_13`'s databases, `signoff --only slack`
+  gives the feedthrough +9.454 ns of setup at slow and +0.023 ns of hold at
+  fast in `shift` (`tile_shift_check`); the flow's constraints are
+  unchanged.
 
 Open (each in `signoff/pending` where sign-off judges it):
 - Tile setup at slow: -0.854 ns at sign-off, 251 of 2,688 endpoints, worst
@@ -242,12 +253,9 @@ Open (each in `signoff/pending` where sign-off judges it):
   beside their loads; an ECO that moves those buffers to their drivers was
   estimated at -0.165 to -0.34 ns before routing, but none of its runs has
   been routed to the end (`tile_eco_14` to `tile_eco_16`, branch `tile14`,
-  `runs/2026-12-26_tile_eco_sizing.rst`). Output budgets: `sto_v[12]`
-  -0.047 ns in `func`; `fti_d` to `fto_d` -0.546 ns in `shift`, a
-  constraint fault: the shift budgets give both ports 20 ns of the 40 ns
-  period, which leaves the feedthrough between them no time. It is left for
-  the next tile run, since the tile's constraints enter its synthesis key.
-  The flat recursion timing fails on the stage-1 paths.
+  `runs/2026-12-26_tile_eco_sizing.rst`). Output budget: `sto_v[12]`
+  -0.047 ns in `func`. The flat recursion timing fails on the stage-1
+  paths.
 - Top setup stands at +0.0004 ns at sign-off (`u_lms.p2_pair_q[55]`,
   `runs/2026-12-26_top_final_eco.rst`), on a chain of one-size cells.
 - Reset tests (`tests/resets`): 2 of 17 runs fail. A two-state simulation
