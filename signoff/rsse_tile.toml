@@ -108,11 +108,42 @@ modes = ["func"]
 driver = "sg13g2_buf_4"
 load_ff = 15.0
 
-[[timing.port]]                # scan shift at 25 MHz: shuffle and feedthrough inputs
-name = ["sti_*", "fti_d*"]
+[[timing.port]]                # scan shift at 25 MHz: horizontal and vertical shuffle inputs
+name = ["sti_h*", "sti_v*"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 driver = "sg13g2_buf_2"
+load_ff = 15.0
+
+# The diagonal chain crosses three tiles, so its 40 ns splits in three:
+# sender 15 ns to sto_d, feedthrough fti_d to fto_d 10 ns, receiver 15 ns
+# from sti_d (floorplan document, tile port budgets).
+[[timing.port]]                # scan shift at 25 MHz: diagonal input, after the feedthrough
+name = ["sti_d*"]
+modes = ["shift"]
+input_ns = [0.0, 25.0]
+driver = "sg13g2_buf_2"
+load_ff = 15.0
+
+[[timing.port]]                # scan shift at 25 MHz: feedthrough input
+name = ["fti_d*"]
+modes = ["shift"]
+input_ns = [0.0, 15.0]
+driver = "sg13g2_buf_2"
+load_ff = 15.0
+
+[[timing.port]]                # scan shift at 25 MHz: diagonal output, before the feedthrough
+name = ["sto_d*"]
+modes = ["shift"]
+output_ns = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 15.0
+
+[[timing.port]]                # scan shift at 25 MHz: feedthrough output
+name = ["fto_d*"]
+modes = ["shift"]
+output_ns = [0.0, 15.0]
+driver = "sg13g2_buf_4"
 load_ff = 15.0
 
 [[timing.port]]                # scan shift at 25 MHz: inputs from the top's column
