@@ -169,7 +169,40 @@ report_tns -digits 4
 remove_fillers
 source flow/rsse_top/route_layers.tcl
 source flow/rsse_top/sram_metal4.tcl
-sram_metal4_create
+
+# Metal4 closed over each SRAM and over the whole row of global-route cells
+# (7.2 um) along its bottom and top edges. The outline alone closes only
+# part of the cell that its edge crosses, and the router then gave nets
+# Metal4 guides there: in release_2's top, net16202 (from below
+# u_sample_delay_y to above u_survivor_y) shorted with the SRAM's supply
+# pins at 0 to 4.6 um inside its bottom edge after the antenna round, in
+# every detailed route, and so did two nets of top_final_31 and
+# top_final_32. The SRAM's signal pins are on Metal2, so the rows stay open
+# to them.
+proc sram_rows_create {} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer Metal4]
+  set row [expr {15 * round(0.48 * [$block getDbUnitsPerMicron])}]
+  set ::sram_rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend ::sram_rows [odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] - $row}] \
+        [$box xMax] [expr {[$box yMax] + $row}]]
+  }
+  utl::info FLW 222 "Metal4 closed over [llength $::sram_rows] SRAMs and their edge rows for global routing"
+}
+
+proc sram_rows_destroy {} {
+  foreach obstruction $::sram_rows {
+    odb::dbObstruction_destroy $obstruction
+  }
+  utl::info FLW 223 "Metal4 over [llength $::sram_rows] SRAMs and their edge rows open again"
+  set ::sram_rows {}
+}
+sram_rows_create
 global_route -start_incremental -allow_congestion
 set before [cell_states]
 
@@ -778,7 +811,7 @@ set crossing [sram_metal4_guides]
 if {[llength $crossing]} {
   utl::warn FLW 206 "[llength $crossing] nets with Metal4 guides across an SRAM: $crossing"
 }
-sram_metal4_destroy
+sram_rows_destroy
 
 # DETAILED ROUTE
 filler_placement $::env(FILL_CELLS)
@@ -838,9 +871,9 @@ if {$antenna_nets} {
       lappend held $net
     }
   }
-  sram_metal4_create
+  sram_rows_create
   repair_antennas -iterations 3 -diode_only -allow_congestion
-  sram_metal4_destroy
+  sram_rows_destroy
   foreach net $held {
     $net setDoNotTouch 1
   }
