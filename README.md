@@ -12,39 +12,39 @@ delay SRAMs, the soft-sample recompute, a delayed LMS channel estimator with
 five taps per polarization trained against a look-ahead Gold reference, and
 a register ring.
 
-![rsse_top after its timing ECO: SRAM column, top logic and the 2 x 2 tile cluster](doc/pictures/rsse_top_eco_25.png)
+![rsse_top after its closing ECO: SRAM column, top logic and the 2 x 2 tile cluster](doc/pictures/rsse_top_final_36.png)
 
-`rsse_top` after its timing ECO (`top_eco_25`): the SRAM column on the
-west, the top's logic, and the four tiles with their channels. Drawn by
-`flow/scripts/placement_picture.py`.
+`rsse_top` after its closing ECO in rounds on `release_1`'s placement
+(`top_final_36`): the SRAM column on the west, the top's logic, and the four
+tiles with their channels. Drawn by `flow/scripts/placement_picture.py`.
 
 The design is **not signed off**. Figures name the runs that made them
-(`runs/runs.csv`, `runs/2026-12-26_top_final_eco.rst`,
-`runs/2026-12-26_ninth_pass.rst` and the earlier records in `runs/`). The
-ninth pass placed and routed the top again from placement on the tile's
-final views (`tile_eco_13`, tile ECO of 368a434), with the
-netlist of the eighth pass: placement, tree, global and detailed route with
-the flow of 4b736d2 (`top_route_21`), and its ECO with that of 162b1de
-(`top_eco_25`). The closing ECO of the top (`top_final_30`, flow of
-7fc8658) then fixed its last sign-off misses on that routed database, and
-its sign-off is recorded in `runs/signoff.csv`. Main's
-stage keys for the top's global and detailed routes
-predate the ECO's margin argument in `routed_repair.tcl`, which leaves
-those stages' behaviour unchanged, so later top runs in this build hold
-them (`make -o build/rsse_top/keys/grt.key -o build/rsse_top/keys/route.key`).
-The tile was not run again in main's build. The release run from a clean
-clone (`release_1`, section Release) rebuilt the tile byte for byte, but
-not the top. Both levels have whole sign-off runs:
+(`runs/runs.csv`, `runs/2026-12-26_release_2.rst`,
+`runs/2026-12-26_top_closing_rounds.rst`, `runs/2026-12-26_top_final_eco.rst`
+and the earlier records in `runs/`). This README's figures come from commit
+cbf16ec (flow) and the runs named beside them.
 
-- `rsse_tile` (`tile_eco_13`, seventh pass): SIGNOFF OPEN. Setup at slow
-  is -0.854 ns (251 endpoints, stage 1 of the recursion), and it is the one
-  class open; DRC, LVS, routing, antennas, electrical, IR, gate simulation,
-  equivalence and power pass. Layout: `doc/pictures/rsse_tile_eco_13.png`.
-- `rsse_top` (`top_final_30`): SIGNOFF OPEN, 29 checks passed, slack,
-  clocks, electrical, DRC, LVS, routing and antennas among them (setup
-  +0.0004 ns at slow, hold +0.0197 ns at fast, clock pins 141.8 ps at
-  typical). The one class open is `levels`: the tile's sign-off is open.
-  Excerpts: `runs/excerpts/rsse_top_signoff.txt`.
+- `rsse_tile` (`tile_eco_13`, seventh pass, rebuilt byte for byte from a
+  clean clone by `release_1` and `release_2`): SIGNOFF OPEN. Setup at slow
+  is -0.854 ns (251 endpoints, stage 1 of the recursion) and `sto_v[12]`
+  misses its output budget by 0.047 ns; these are the one class open. DRC,
+  LVS, routing, antennas, electrical, IR, gate simulation, equivalence and
+  power pass. This target stays missed after three different attempts
+  (flow and floorplan, stage-1 RTL, ECO on the routed tile; `signoff/pending`).
+  Layout: `doc/pictures/rsse_tile_eco_13.png`.
+- `rsse_top`: the top's global placement differs from run to run on the
+  same input (three placements in three runs), so its closing ECO must close
+  whatever placement comes. The closing ECO now runs in rounds
+  (`runs/2026-12-26_top_closing_rounds.rst`). On `release_1`'s placement it
+  closes every sign-off class but `levels` (`top_final_36`: setup +0.0336 ns
+  at slow, hold +0.0096 ns at fast; only `record` fails, on the count of
+  endpoints under exceptions, which a recorded run sets), and on main's
+  placement it ends at setup +0.0030 ns (`top_final_37`, not signed off).
+  On the placement of the release run `release_2` it does not close: see
+  Release. The top of record in `runs/signoff.csv` is still `top_final_30`
+  (SIGNOFF OPEN, 29 checks passed, `levels` open; setup +0.0004 ns), which
+  the committed flow does not rebuild. Excerpts:
+  `runs/excerpts/rsse_top_signoff.txt`.
 
 ## Targets and results
 
@@ -56,7 +56,7 @@ not the top. Both levels have whole sign-off runs:
 | coverage | 90% lines and branches | top 100% lines, 99.7% branches; tile 100%, 100% | `signoff --only coverage` (CI of this pass) |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; tile 30 of 30 | `signoff --only mutants` (CI of this pass) |
 | clock, tile | 7.27 ns at slow, 1.08 V, 125 C | seventh pass, at sign-off: setup -0.854 ns (251 endpoints), hold +0.023 ns, after the ECO sized the worst path; without it -1.314 ns (1.56 ns of it one `sg13g2_inv_1` on 340.6 fF after the route clean-up); routed before the clean-up, on sign-off's extraction: -0.41 ns; at global route with setup repaired there: -0.79 ns (stage 1, 40 gates); fourth pass at sign-off: -1.563 ns | `tile_eco_13`, `tile_eco_12`, `tile_route_8`, `tile_eco_10` |
-| clock, top | 7.27 ns | at sign-off after the closing ECO: setup +0.0004 ns at slow (worst `u_lms.p2_pair_q[55]`), hold +0.0197 ns at fast and +0.0849 ns at typical, recovery and removal met, clock pins at most 141.8 ps at typical; ninth pass before it: setup -0.103 ns, hold -0.035 ns at fast, 229.2 ps; before the ninth pass's ECO, on its extraction: -3.619 ns; the release run's top, placed anew from a clean clone: setup -0.416 ns, hold -0.030 ns | `top_final_30`, `top_eco_25`, `top_route_21`, `release_1` |
+| clock, top | 7.27 ns | closing ECO in rounds on `release_1`'s placement, at sign-off: setup +0.0336 ns at slow, hold +0.0096 ns at fast, clocks and port skew met, no slew or capacitance pin; on main's placement +0.0030 ns (stage's own sessions); top of record before it: +0.0004 ns, hold +0.0197 ns; release run's own placement: setup -0.331 ns (24 endpoints, LMS tap update) and one slew pin | `top_final_36`, `top_final_37`, `top_final_30`, `release_2` |
 | tile outline | square, 58% starting utilization | 840.00 um x 840.00 um, 58.0% at the freeze; 55.9% with the feedthrough RTL | `tile_place_4`, CI floorplan check |
 | block outline | 3:2 | 2,857.68 um x 1,905.12 um (5.44 mm2) | `top_grt_10` |
 | channels between tiles | at most 20 um | 19.68 um across, 19.74 um along | top floorplan |
@@ -217,6 +217,13 @@ Closed:
   typical, port skew met, no pin over a slew or capacitance limit. Setup
   stands at +0.0004 ns on `u_lms.p2_pair_q[55]`, a chain of `nand3_1` and
   `nand4_1` cells, which the kit has in no larger size.
+- Top closing ECO in rounds (`runs/2026-12-26_top_closing_rounds.rst`): on
+  `release_1`'s placement, whose old closing ECO left setup -0.416 ns, hold
+  -0.030 ns and port skew 0.525 ns, every sign-off class passes but
+  `levels` (open on the tile) and `record` (`top_final_36`; a recorded run
+  sets the count of endpoints under exceptions that `record` compares).
+  Excerpts: `runs/excerpts/rsse_top_final_36_signoff.txt`; the release
+  run's: `runs/excerpts/rsse_top_release_2_signoff.txt`.
 - Top recovery, removal and port skew (`top_eco_25`): met. The tree is
   built without the tree builder's moves to the macro edges, which had
   hung `u_survivor_y` registers on leaves 1,400 um away.
@@ -256,32 +263,39 @@ Open (each in `signoff/pending` where sign-off judges it):
   `runs/2026-12-26_tile_eco_sizing.rst`). Output budget: `sto_v[12]`
   -0.047 ns in `func`. The flat recursion timing fails on the stage-1
   paths.
-- Top setup stands at +0.0004 ns at sign-off (`u_lms.p2_pair_q[55]`,
-  `runs/2026-12-26_top_final_eco.rst`), on a chain of one-size cells.
 - Reset tests (`tests/resets`): 2 of 17 runs fail. A two-state simulation
   that starts with `rst_n` low keeps power-up values in the core's
   clock-gated banks, whose gates are disabled in reset.
-- The committed flow does not rebuild the top of record. In the release
-  run the top's global placement came out differently on the same input,
-  and after the closing ECO that top misses setup (-0.416 ns), hold
-  (-0.030 ns) and port skew (0.525 ns) (`release_1`, below). The top's
-  placement depends on where the run takes place: in scratch folders, two
-  paths of one length gave identical databases and a longer path another.
+- The committed flow does not rebuild a top that signs off. The top's
+  global placement differs from run to run on byte-identical input (three
+  runs, three placements; the length of the checkout's path is not the
+  whole cause). The closing ECO in rounds closed `release_1`'s placement
+  (`top_final_36`) and main's (`top_final_37`), but on `release_2`'s it
+  stops at setup -0.331 ns on the LMS tap update (about 40 gates, no weak
+  stage, and the clock gate banks on both sides short of time) and leaves
+  one slew pin: an `sg13g2_o21ai_1` that drives 600 um has no larger size,
+  and the stage's slew fix only sizes up. Next: a buffer beside such a
+  driver in the slew fix, and a repair of the LMS paths before the route,
+  where that placement loses them.
 - Sizes above the estimates (tile 34,278 logic cells, 1.9 times; top
   25,367, 1.7 times).
 
 ## Release
 
-Release 1.0 is not cut. The release run `release_1`, `make signoff` from a
-clean clone (`runs/2026-12-26_release_1.rst`), ran 5 hours 13 minutes in two
-make calls (201ee64, then 07ba9f1 from the tile's ECO on). Its tile is
+Release 1.0 is not cut. The second release run, `release_2`
+(`runs/2026-12-26_release_2.rst`), ran `make signoff`'s steps from a clean
+clone in 5 hours 37 minutes in three make calls (e694152 for the tile's
+flow and the top to its route fix, 51db1b3 for the tile's sign-off, cbf16ec
+for the top's closing ECO and the steps after it). Its tile is
 `tile_eco_13` byte for byte and signs off with its figures (SIGNOFF OPEN,
-setup -0.854 ns). Its top is not `top_final_30`: the top's global placement
-differs on the same input, because it depends on where the run takes place,
-and after the closing ECO that top is SIGNOFF FAIL (setup -0.416 ns on 61
-endpoints, hold -0.030 ns at fast on 13 south inputs, port skew 0.525 ns on
-one register; DRC, LVS, routing, antennas and electrical pass). The chain
-flushes and the IR sum pass on it, the flat timing fails on the tile's stage
-1, 15 of 17 reset tests pass, and its hand-off checks pass. So neither level
-is signed off, and the top of record is not rebuilt by the committed flow
-from a clean clone.
+setup -0.854 ns; every shift item passes now). Its top has a placement of
+its own, and after the closing ECO it is SIGNOFF FAIL, 27 checks passed:
+setup -0.331 ns on 24 endpoints and one slew pin (2.873 ns against
+2.507 ns); hold, clocks, DRC, LVS, routing and antennas pass, power
+342.57 mW. The chain flushes and the IR sum pass, the flat timing fails on
+the tile's stage 1, 15 of 17 reset tests pass, and the hand-off pin check
+and swap test pass. So neither level is signed off: the tile's setup is
+missed after three attempts, and the committed flow does not yet close the
+top on every placement it gives. The first release run, `release_1`
+(`runs/2026-12-26_release_1.rst`), had the same tile and a top that failed
+setup, hold and port skew with the closing ECO of that time.
