@@ -9,7 +9,7 @@ skew by 25 ps. The stage must close the top from whatever placement the flow
 gives, so it was reworked on a copy of ``release_1``'s build (worktree
 ``top31``, from 7d4c3fa) and started each time from ``release_1``'s
 database of ``top-eco-fix`` (``6_1_fill_fixed.odb``). The runs are
-``top_final_31`` to ``top_final_37``; ``top_final_35`` and ``top_final_37``
+``top_final_31`` to ``top_final_38``; ``top_final_35`` and ``top_final_37``
 repeat the stage on main's top. The tile was not run again.
 
 What the misses were
@@ -151,6 +151,20 @@ are those counted by the corner sessions before each round's ECO.
   +0.0030 ns, hold +0.0175 ns at fast, clock pins 141.8 ps; no port
   register moved. Not signed off.
 
+``top_final_38``
+  Flow of cbf16ec, which closes Metal4 over each SRAM's edge rows during
+  the ECO's global routes (made for ``release_2``, whose first closing ECO
+  try stopped on 5, then 7 shorts of ``net16202`` with
+  ``u_sample_delay_y``'s supply pins; ``runs/2026-12-26_release_2.rst``),
+  on ``release_1``'s placement again. The first round stopped with 2 shorts
+  of ``net14050`` with VSS on Metal4 at (657.0, 1453.6 to 1458.4) um,
+  inside the bottom edge of ``u_survivor_y.u_pred``, after both detailed
+  routes and both tries to route it again. So closing the edge rows does not
+  keep the router's wires out of an SRAM's edge: it moved the miss from one
+  placement to another. The cause, why the detailed router runs Metal4
+  over the SRAM's supply pins in the 4.8 um inside its bottom edge, is not
+  found.
+
 Results
 -------
 
@@ -182,3 +196,6 @@ Weaknesses
   from its own list.
 - Three ECO rounds at most; ``top_final_33`` needed more than three with
   the earlier rules.
+- Rerouted nets near an SRAM's bottom edge can short with its supply pins
+  on Metal4 in every detailed route (``top_final_31``, ``top_final_32``,
+  ``release_2``'s first try, ``top_final_38``); the stage then stops.

@@ -21,8 +21,10 @@ tiles with their channels. Drawn by `flow/scripts/placement_picture.py`.
 The design is **not signed off**. Figures name the runs that made them
 (`runs/runs.csv`, `runs/2026-12-26_release_2.rst`,
 `runs/2026-12-26_top_closing_rounds.rst`, `runs/2026-12-26_top_final_eco.rst`
-and the earlier records in `runs/`). This README's figures come from commit
-cbf16ec (flow) and the runs named beside them.
+and the earlier records in `runs/`). The flow on main is that of
+cbf16ec; each figure names its run, and `runs/runs.csv` gives each run's
+commit (`top_final_36`: 566b08f; `release_2`: cbf16ec for its top's closing
+ECO).
 
 - `rsse_tile` (`tile_eco_13`, seventh pass, rebuilt byte for byte from a
   clean clone by `release_1` and `release_2`): SIGNOFF OPEN. Setup at slow
@@ -79,10 +81,11 @@ model, the four-state X check (300 cycles after each reset), the bench from
 both levels, the tile through global placement with `signoff run --early`
 and the floorplan and scan check (which asserts every port's edge and is
 seen to fail on a moved pin), and the top's synthesis with
-`signoff run --early` on its netlist. `.ci/run` on a clean clone of ef001e6
-passed in 17.3 minutes on this machine, with an empty HOME (8393a8c: 18.5
-minutes, beside a release run). The commit after ef001e6 changes only the
-README.
+`signoff run --early` on its netlist. `.ci/run` on a clean clone of 51db1b3
+passed in 15.3 minutes on this machine, with an empty HOME, beside a release
+run (9ce2604 failed it: the tile's shift budgets in its sign-off
+configuration did not yet follow the SDC). The commits after 51db1b3 change
+the closing ECO's script, records and the README, none of which CI runs.
 
 Stages, each saving its database under `build/` and rerun only when the
 content of its inputs changes:
@@ -274,9 +277,13 @@ Open (each in `signoff/pending` where sign-off judges it):
   stops at setup -0.331 ns on the LMS tap update (about 40 gates, no weak
   stage, and the clock gate banks on both sides short of time) and leaves
   one slew pin: an `sg13g2_o21ai_1` that drives 600 um has no larger size,
-  and the stage's slew fix only sizes up. Next: a buffer beside such a
-  driver in the slew fix, and a repair of the LMS paths before the route,
-  where that placement loses them.
+  and the stage's slew fix only sizes up. Nets that the ECO routes again
+  near an SRAM's bottom edge can short with its supply pins on Metal4 in
+  every detailed route, and the stage then stops: the flow of cbf16ec, made
+  for `release_2`'s first try, stops so on `release_1`'s placement
+  (`top_final_38`), which 566b08f closed. Next: find why the router runs
+  Metal4 there, a buffer beside such a driver in the slew fix, and a repair
+  of the LMS paths before the route, where that placement loses them.
 - Sizes above the estimates (tile 34,278 logic cells, 1.9 times; top
   25,367, 1.7 times).
 
