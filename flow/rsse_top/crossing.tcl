@@ -203,7 +203,14 @@ foreach register $broadcast_registers {
 # cluster_driver_151/A 8.06 ns, u_broadcast.bc_tap_q[25] 1.247 pF). The
 # repairs see Steiner estimates of about half that length and leave them.
 set branches 0
-foreach register [lsort -unique $broadcast_registers] {
+# The registers go in the order the nets found them, each once by name:
+# sorting the database handles themselves ordered them by address, which
+# moves with the session's memory and gave each checkout its own placement.
+set registers [dict create]
+foreach register $broadcast_registers {
+  dict set registers [$register getName] $register
+}
+foreach register [dict values $registers] {
   foreach iterm [$register getITerms] {
     if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
       continue
