@@ -179,9 +179,20 @@ source flow/rsse_top/sram_metal4.tcl
 # every detailed route, and so did two nets of top_final_31 and
 # top_final_32. The SRAM's signal pins are on Metal2, so the rows stay open
 # to them.
+# Metal5 is closed too over a band of two rows along each edge, from the row
+# that the edge crosses inwards. The router adds Metal2 capacity at each SRAM
+# pin for its access and counts no usage of the nets that a fresh session
+# keeps, so in top_final_38 net14050 climbed on Metal2 from the channel into
+# the row inside u_survivor_y.u_pred's bottom edge, in the gcell of its
+# B_DOUT[24] pin (x 669.6 to 676.8 um), changed layers there to Metal5
+# through the Metal4 supply pins, and left two shorts with VSS that no
+# detailed route mended. With Metal5 closed in that band, a layer change
+# there leads nowhere; nets across an SRAM on Metal5 keep the rows further in.
 proc sram_rows_create {} {
   set block [ord::get_db_block]
-  set layer [[[ord::get_db] getTech] findLayer Metal4]
+  set tech [[ord::get_db] getTech]
+  set metal4 [$tech findLayer Metal4]
+  set metal5 [$tech findLayer Metal5]
   set row [expr {15 * round(0.48 * [$block getDbUnitsPerMicron])}]
   set ::sram_rows {}
   foreach inst [$block getInsts] {
@@ -189,17 +200,21 @@ proc sram_rows_create {} {
       continue
     }
     set box [$inst getBBox]
-    lappend ::sram_rows [odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] - $row}] \
+    lappend ::sram_rows [odb::dbObstruction_create $block $metal4 [$box xMin] [expr {[$box yMin] - $row}] \
+        [$box xMax] [expr {[$box yMax] + $row}]]
+    lappend ::sram_rows [odb::dbObstruction_create $block $metal5 [$box xMin] [expr {[$box yMin] - $row}] \
+        [$box xMax] [expr {[$box yMin] + 2 * $row}]]
+    lappend ::sram_rows [odb::dbObstruction_create $block $metal5 [$box xMin] [expr {[$box yMax] - 2 * $row}] \
         [$box xMax] [expr {[$box yMax] + $row}]]
   }
-  utl::info FLW 222 "Metal4 closed over [llength $::sram_rows] SRAMs and their edge rows for global routing"
+  utl::info FLW 222 "Metal4 closed over [expr {[llength $::sram_rows] / 3}] SRAMs and their edge rows, Metal5 along their edges, for global routing"
 }
 
 proc sram_rows_destroy {} {
   foreach obstruction $::sram_rows {
     odb::dbObstruction_destroy $obstruction
   }
-  utl::info FLW 223 "Metal4 over [llength $::sram_rows] SRAMs and their edge rows open again"
+  utl::info FLW 223 "Metal4 and Metal5 over [expr {[llength $::sram_rows] / 3}] SRAMs and their edge rows open again"
   set ::sram_rows {}
 }
 sram_rows_create
@@ -651,7 +666,10 @@ foreach item $port_arrivals {
 # them under it. A macro's output drives through a buffer beside its pin,
 # and a macro's input at the far end of a shared net gets a buffer of its
 # own beside it. A cell over its capacitance limit, or driving a pin over
-# its slew limit, takes the next size of its family.
+# its slew limit, takes the next size of its family, and where its family
+# has no larger size an sg13g2_buf_8 beside it drives its loads: release_2's
+# _29325_, an sg13g2_o21ai_1 at (938, 361) um, stayed at 2.873 ns of slew
+# into _29335_/A1 at (343, 474) um against 2.507 ns.
 set limit_share 0.97
 set handled {}
 foreach item [limit_pins max_capacitance $limit_share] {
@@ -664,8 +682,8 @@ foreach item [limit_pins max_capacitance $limit_share] {
   lappend handled [$net getName]
   if {[is_macro $iterm]} {
     buffer_loads sg13g2_buf_4 [other_pins $net $iterm] [pin_location $pin]
-  } else {
-    size_up [$iterm getInst]
+  } elseif {[size_up [$iterm getInst]] eq ""} {
+    buffer_loads sg13g2_buf_8 [other_pins $net $iterm] [pin_location $pin]
   }
 }
 foreach item [limit_pins max_slew $limit_share] {
@@ -681,8 +699,8 @@ foreach item [limit_pins max_slew $limit_share] {
     buffer_loads sg13g2_buf_4 [list $pin] [pin_location $pin]
   } elseif {[is_macro $driver]} {
     buffer_loads sg13g2_buf_4 [other_pins $net $driver] [pin_location [pin_name $driver]]
-  } else {
-    size_up [$driver getInst]
+  } elseif {[size_up [$driver getInst]] eq ""} {
+    buffer_loads sg13g2_buf_8 [other_pins $net $driver] [pin_location [pin_name $driver]]
   }
 }
 
