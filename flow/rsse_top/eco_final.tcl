@@ -874,13 +874,18 @@ proc final_detailed_route {} {
 set violations [final_detailed_route]
 
 # ANTENNAS
-# One round of diodes on the nets that break the rule, with fill out, as in
+# Rounds of diodes on the nets that break the rule, with fill out, as in
 # the ECO: Metal4 is closed over the SRAMs for the repair's own route, and the
 # nets held for the cluster are free for it alone. Without the obstruction,
 # the round of top_final_28 routed net18161 across an SRAM on Metal4, and the
 # detailed route ended at 35 shorts and spacing markers with its supply pins.
+# The repair counts on its global route, and the detailed route after it may
+# lengthen a net again: in top_det_39's first round the repair ended with 0
+# violations on its route, and net19268 (to u_survivor_y.u_point_low's
+# B_ADDR[3]) broke the rule again after the detailed route, so a round runs
+# while nets break it, up to three, each with its report.
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_final_antennas.log]
-if {$antenna_nets} {
+for {set antenna_round 1} {$antenna_nets && $antenna_round <= 3} {incr antenna_round} {
   remove_fillers
   set held {}
   foreach net [$block getNets] {
@@ -899,7 +904,8 @@ if {$antenna_nets} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   set violations [final_detailed_route]
-  set antenna_nets [check_antennas]
+  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_final_antennas_$antenna_round.log]
+  utl::info FLW 225 "antenna round $antenna_round: $antenna_nets antenna nets, $violations routing violations"
 }
 utl::info FLW 208 "closing ECO: $changed cells changed, $unrouted nets routed again, $violations routing violations, $antenna_nets antenna nets"
 if {$violations > 0 || $antenna_nets > 0} {
