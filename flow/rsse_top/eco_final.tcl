@@ -661,6 +661,17 @@ foreach item $port_arrivals {
       $name $arrival $port_mean [$leaf getName] $leaf_arrival [expr {$gap / double($dbu)}]]
 }
 
+# MACRO INPUTS THAT BREAK THE ANTENNA RULE
+# A macro input that the slow session lists as breaking the antenna rule on
+# the routed database gets a buffer of its own beside it, so that the long
+# wire ends at a cell beside which a diode can stand (top_det_40's
+# net19268 into u_survivor_y.u_pred's B_ADDR[3]; eco_final_corner.tcl).
+foreach item [listed slow antenna] {
+  set pin [lindex $item 0]
+  utl::info FLW 226 "macro input $pin breaks the antenna rule: a buffer beside it"
+  buffer_loads sg13g2_buf_4 [list $pin] [pin_location $pin]
+}
+
 # SLEW AND CAPACITANCE
 # Pins above 97% of their limit, so that the nets routed again here keep
 # them under it. A macro's output drives through a buffer beside its pin,
@@ -907,10 +918,16 @@ for {set antenna_round 1} {$antenna_nets && $antenna_round <= 3} {incr antenna_r
   set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_final_antennas_$antenna_round.log]
   utl::info FLW 225 "antenna round $antenna_round: $antenna_nets antenna nets, $violations routing violations"
 }
+# Routing violations stop the stage. Antenna nets left pass on: the next
+# round's slow session counts them as misses and lists macro inputs among
+# them, and sign-off judges what the last round leaves.
 utl::info FLW 208 "closing ECO: $changed cells changed, $unrouted nets routed again, $violations routing violations, $antenna_nets antenna nets"
-if {$violations > 0 || $antenna_nets > 0} {
+if {$violations > 0} {
   write_db $::env(RESULTS_DIR)/eco_final-failed.odb
   error "closing ECO: $violations routing violations, $antenna_nets antenna nets"
+}
+if {$antenna_nets > 0} {
+  utl::warn FLW 227 "closing ECO: $antenna_nets antenna nets pass on to the next round"
 }
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

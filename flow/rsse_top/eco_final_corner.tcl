@@ -131,11 +131,51 @@ dict for {clock mean} $means {
 }
 puts [format "FINAL %s port registers %d, over %.3f ns: %d" $corner [llength $registers] $port_limit $port_over]
 
+# ANTENNAS
+# The nets that break the antenna rule on the routed database, counted in
+# the slow session. A macro input that breaks it is listed: the closing ECO
+# gives it a buffer of its own beside it, since no diode stands near an SRAM
+# pin. In top_det_40, net19268 ran 300 um on Metal3 along u_survivor_y.u_pred's
+# bottom edge into its B_ADDR[3] pin, and three rounds of diodes (and a
+# probe with jumpers allowed) left it breaking the rule: the diodes stood in
+# the channel 35 um below, joined to the pin on Metal4 only.
+set antenna_nets 0
+if {$corner eq "slow"} {
+  set report [file rootname $::env(ECO_LIST)].antennas.log
+  file delete $report
+  set antenna_nets [check_antennas -report_file $report]
+  set text ""
+  if {$antenna_nets} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+  }
+  set block [ord::get_db_block]
+  set pin ""
+  set flagged {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s+\(\S+\)} $line -> inst_name term_name]} {
+      set pin $inst_name/$term_name
+      set inst [$block findInst $inst_name]
+    } elseif {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $flagged} {
+      lappend flagged $pin
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        puts $list "antenna $pin"
+      }
+      puts "FINAL slow antenna pin $pin"
+    }
+  }
+  if {$antenna_nets && ![llength $flagged]} {
+    error "antenna report: $antenna_nets nets and no pin read"
+  }
+  puts "FINAL slow antenna nets $antenna_nets"
+}
+
 # MISSES
 # The count that decides whether the closing ECO takes another round:
-# setup at slow, hold, clock pins at typical (150 ps), slew, capacitance and
-# port registers.
-set misses [expr {[llength $slews] + [llength $capacitances] + $port_over}]
+# setup at slow, hold, clock pins at typical (150 ps), slew, capacitance,
+# port registers and antenna nets.
+set misses [expr {[llength $slews] + [llength $capacitances] + $port_over + $antenna_nets}]
 if {$corner eq "slow"} {
   incr misses [lindex $setup 2]
 }
