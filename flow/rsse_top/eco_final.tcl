@@ -549,8 +549,13 @@ utl::info FLW 213 "weak drivers: $weak_moved buffers moved beside them, $weak_bu
 # earlier: the gate's clock pin moves to that buffer's input net. In
 # release_1's top, the u_lms p5 bank was clocked 0.66 ns after the p6 bank
 # that captures it, and p5 to p6 missed by up to 0.199 ns.
+# The captured paths keep 15 ps of fast hold: in top_det_41, u_lms.u_p2_gate's
+# bank missed setup by 0.022 ns in, with 1.111 ns out and 0.075 ns of fast hold
+# in, and a margin of 30 ps left no room for one buffer. A hold miss that a
+# buffer leaves is fixed in the next round by the hold rule below.
 set skew_slow 0.11
 set skew_fast 0.06
+set bank_hold_margin 0.015
 set bank_hold [dict create]
 foreach item [listed fast bank] {
   dict set bank_hold [lindex $item 0] [lrange $item 1 2]
@@ -567,7 +572,7 @@ foreach gate [clock_gates] {
   if {$capture < -0.01 && $launch > 0.15} {
     set wanted [expr {int(ceil((0.05 - $capture) / $skew_slow))}]
     set room [expr {int(floor(($launch - 0.1) / $skew_slow))}]
-    set hold_room [expr {int(floor(($capture_hold - 0.03) / $skew_fast))}]
+    set hold_room [expr {int(floor(($capture_hold - $bank_hold_margin) / $skew_fast))}]
     set count [expr {min($wanted, $room, $hold_room, 3)}]
     for {set index 0} {$index < $count} {incr index} {
       buffer_loads sg13g2_buf_16 [list [pin_name $clock]] [pin_location [pin_name $clock]]
@@ -605,17 +610,18 @@ foreach gate [clock_gates] {
 utl::info FLW 216 "$skewed clock gate banks clocked apart"
 
 # PORT REGISTERS: CLOCK ARRIVALS
-# A port register clocked more than 0.35 ns after the mean of its clock's
-# (arrivals with derates; sign-off holds 0.5 ns without them) moves to a
-# leaf of its own clock tree within 150 um whose buffer arrives near the
+# A port register clocked more than 0.35 ns after or before the mean of its
+# clock's (arrivals with derates; sign-off holds 0.5 ns without them) moves
+# to a leaf of its own clock tree within 150 um whose buffer arrives near the
 # mean and has room for one more sink. In release_1's top,
 # u_recompute.tap_i[12] was clocked through clock_split_28 at 0.525 ns
-# after the mean.
+# after the mean; in top_det_41, u_best_state.input_metric[114] at 0.603 ns
+# before it.
 set port_means [port_means $port_arrivals]
 foreach item $port_arrivals {
   lassign $item name arrival clock_name
   set port_mean [dict get $port_means $clock_name]
-  if {$arrival - $port_mean <= 0.35} {
+  if {abs($arrival - $port_mean) <= 0.35} {
     continue
   }
   set inst [$block findInst $name]
