@@ -549,13 +549,14 @@ utl::info FLW 213 "weak drivers: $weak_moved buffers moved beside them, $weak_bu
 # earlier: the gate's clock pin moves to that buffer's input net. In
 # release_1's top, the u_lms p5 bank was clocked 0.66 ns after the p6 bank
 # that captures it, and p5 to p6 missed by up to 0.199 ns.
-# The captured paths keep 15 ps of fast hold: in top_det_41, u_lms.u_p2_gate's
-# bank missed setup by 0.022 ns in, with 1.111 ns out and 0.075 ns of fast hold
-# in, and a margin of 30 ps left no room for one buffer. A hold miss that a
-# buffer leaves is fixed in the next round by the hold rule below.
+# The captured paths keep 5 ps of fast hold: in top_det_41 and top_det_42,
+# u_lms.u_p2_gate's bank missed setup by up to 0.022 ns in, with 1.111 ns
+# out and 0.073 to 0.075 ns of fast hold in, and margins of 30 and 15 ps
+# left no room for one buffer. A hold miss that a buffer leaves is fixed in
+# the next round by the hold rule below.
 set skew_slow 0.11
 set skew_fast 0.06
-set bank_hold_margin 0.015
+set bank_hold_margin 0.005
 set bank_hold [dict create]
 foreach item [listed fast bank] {
   dict set bank_hold [lindex $item 0] [lrange $item 1 2]
@@ -655,6 +656,19 @@ foreach item $port_arrivals {
     if {$best eq "" || $gap < [lindex $best 0]} {
       set best [list $gap $leaf $leaf_arrival]
     }
+  }
+  if {$best eq "" && $arrival < $port_mean} {
+    # An early one with no such leaf takes buffers in front of its clock
+    # pin, as a clock gate bank does, towards 0.15 ns before the mean
+    # (top_det_42: u_best_state.input_metric[114] 0.613 ns before it, on
+    # a gated branch of u_best_state.input_clk with no other leaf near).
+    set count [expr {min(3, int(ceil(($port_mean - $arrival - 0.15) / $skew_slow)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      buffer_loads sg13g2_buf_16 [list [pin_name $clock]] [pin_location [pin_name $clock]]
+    }
+    utl::info FLW 228 [format "port register %s at %.3f ns, mean %.3f ns: %d buffers in front of its clock" \
+        $name $arrival $port_mean $count]
+    continue
   }
   if {$best eq ""} {
     utl::warn FLW 217 [format "port register %s at %.3f ns, mean %.3f ns: no leaf of %s near it" $name $arrival $port_mean $source]
