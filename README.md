@@ -12,19 +12,20 @@ delay SRAMs, the soft-sample recompute, a delayed LMS channel estimator with
 five taps per polarization trained against a look-ahead Gold reference, and
 a register ring.
 
-![rsse_top after its closing ECO: SRAM column, top logic and the 2 x 2 tile cluster](doc/pictures/rsse_top_final_36.png)
+![rsse_top after its closing ECO: SRAM column, top logic and the 2 x 2 tile cluster](doc/pictures/rsse_top_det_43.png)
 
-`rsse_top` after its closing ECO in rounds on `release_1`'s placement
-(`top_final_36`): the SRAM column on the west, the top's logic, and the four
-tiles with their channels. Drawn by `flow/scripts/placement_picture.py`.
+`rsse_top` after its closing ECO in rounds on the placement that the flow
+now repeats (`top_det_43`): the SRAM column on the west, the top's logic,
+and the four tiles with their channels. Drawn by
+`flow/scripts/placement_picture.py`.
 
 The design is **not signed off**. Figures name the runs that made them
-(`runs/runs.csv`, `runs/2026-12-26_release_2.rst`,
-`runs/2026-12-26_top_closing_rounds.rst`, `runs/2026-12-26_top_final_eco.rst`
-and the earlier records in `runs/`). The flow on main is that of
-cbf16ec; each figure names its run, and `runs/runs.csv` gives each run's
-commit (`top_final_36`: 566b08f; `release_2`: cbf16ec for its top's closing
-ECO).
+(`runs/runs.csv`, `runs/2026-12-26_top_repeat.rst`,
+`runs/2026-12-26_release_2.rst`, `runs/2026-12-26_top_closing_rounds.rst`,
+`runs/2026-12-26_top_final_eco.rst` and the earlier records in `runs/`).
+The flow on main is that of d39ad6d, and the top's figures below come from
+it (`top_det_43`); each figure names its run, and `runs/runs.csv` gives
+each run's commit.
 
 - `rsse_tile` (`tile_eco_13`, seventh pass, rebuilt byte for byte from a
   clean clone by `release_1` and `release_2`): SIGNOFF OPEN. Setup at slow
@@ -34,19 +35,15 @@ ECO).
   power pass. This target stays missed after three different attempts
   (flow and floorplan, stage-1 RTL, ECO on the routed tile; `signoff/pending`).
   Layout: `doc/pictures/rsse_tile_eco_13.png`.
-- `rsse_top`: the top's global placement differs from run to run on the
-  same input (three placements in three runs), so its closing ECO must close
-  whatever placement comes. The closing ECO now runs in rounds
-  (`runs/2026-12-26_top_closing_rounds.rst`). On `release_1`'s placement it
-  closes every sign-off class but `levels` (`top_final_36`: setup +0.0336 ns
-  at slow, hold +0.0096 ns at fast; only `record` fails, on the count of
-  endpoints under exceptions, which a recorded run sets), and on main's
-  placement it ends at setup +0.0030 ns (`top_final_37`, not signed off).
-  On the placement of the release run `release_2` it does not close: see
-  Release. The top of record in `runs/signoff.csv` is still `top_final_30`
-  (SIGNOFF OPEN, 29 checks passed, `levels` open; setup +0.0004 ns), which
-  the committed flow does not rebuild. Excerpts:
-  `runs/excerpts/rsse_top_signoff.txt`.
+- `rsse_top` (`top_det_43`, d39ad6d): every class of the top's own passes at
+  sign-off: setup +0.0265 ns at slow, hold +0.0116 ns at fast, clocks, port
+  skew, electrical, DRC, LVS, routing, antennas, IR, gate simulation and
+  equivalence. The run is SIGNOFF FAIL only on `record` (it was not run with
+  `--record`, and one figure differs from the recorded `top_final_30`), with
+  `levels` open on the tile. The top's global placement now repeats: its
+  run-to-run changes came from an order of database handles, which sorted
+  by address (`runs/2026-12-26_top_repeat.rst`). `runs/signoff.csv` still
+  holds `top_final_30`. Excerpts: `runs/excerpts/rsse_top_det_43_signoff.txt`.
 
 ## Targets and results
 
@@ -58,15 +55,15 @@ ECO).
 | coverage | 90% lines and branches | top 100% lines, 99.7% branches; tile 100%, 100% | `signoff --only coverage` (CI of this pass) |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; tile 30 of 30 | `signoff --only mutants` (CI of this pass) |
 | clock, tile | 7.27 ns at slow, 1.08 V, 125 C | seventh pass, at sign-off: setup -0.854 ns (251 endpoints), hold +0.023 ns, after the ECO sized the worst path; without it -1.314 ns (1.56 ns of it one `sg13g2_inv_1` on 340.6 fF after the route clean-up); routed before the clean-up, on sign-off's extraction: -0.41 ns; at global route with setup repaired there: -0.79 ns (stage 1, 40 gates); fourth pass at sign-off: -1.563 ns | `tile_eco_13`, `tile_eco_12`, `tile_route_8`, `tile_eco_10` |
-| clock, top | 7.27 ns | closing ECO in rounds on `release_1`'s placement, at sign-off: setup +0.0336 ns at slow, hold +0.0096 ns at fast, clocks and port skew met, no slew or capacitance pin; on main's placement +0.0030 ns (stage's own sessions); top of record before it: +0.0004 ns, hold +0.0197 ns; release run's own placement: setup -0.331 ns (24 endpoints, LMS tap update) and one slew pin | `top_final_36`, `top_final_37`, `top_final_30`, `release_2` |
+| clock, top | 7.27 ns | on the placement that the flow repeats, at sign-off: setup +0.0265 ns at slow, hold +0.0116 ns at fast, clocks and port skew met, no slew or capacitance pin; earlier placements: +0.0336 ns (`release_1`'s), -0.331 ns (`release_2`'s, with the closing ECO of cbf16ec) | `top_det_43`, `top_final_36`, `release_2` |
 | tile outline | square, 58% starting utilization | 840.00 um x 840.00 um, 58.0% at the freeze; 55.9% with the feedthrough RTL | `tile_place_4`, CI floorplan check |
 | block outline | 3:2 | 2,857.68 um x 1,905.12 um (5.44 mm2) | `top_grt_10` |
 | channels between tiles | at most 20 um | 19.68 um across, 19.74 um along | top floorplan |
 | size, tile | 18,000 cells (estimate) | 34,278 logic cells (1.9 times) | synthesis of `tile_cts_6` |
 | size, top | 15,000 cells (estimate) | 25,367 logic cells (1.7 times) | synthesis of `top_grt_10` |
 | static IR drop | 3% per rail, end to end | worst 5.00 mV, 0.417% (VSS), 0.384% (VDD); both levels' IR checks pass | `flow/scripts/ir_sum.py` on `tile_eco_13` and `top_final_30` |
-| power | reported | block 342.38 mW, with each tile at 59.77 mW, on the bench's `workload` activity | sign-off `power` of `top_final_30` and `tile_eco_13` |
-| routing, DRC, LVS, antennas | clean | tile clean (`tile_eco_13`); top clean (`top_final_30`, and `top_eco_25` before its closing ECO) | `tile_eco_13`, `top_final_30` |
+| power | reported | block 344.33 mW, with each tile at 59.77 mW, on the bench's `workload` activity | sign-off `power` of `top_det_43` and `tile_eco_13` |
+| routing, DRC, LVS, antennas | clean | tile clean (`tile_eco_13`); top clean (`top_det_43`) | `tile_eco_13`, `top_det_43` |
 | flat recursion timing | positive slack | slow FAIL on the tiles' own stage 1 (-0.854 ns); the shuffle between tiles +0.413 ns setup (diagonal +0.651 ns) and +1.193 ns hold; fast PASS | `make flat-timing` on `tile_eco_13` and `top_final_30` |
 
 ## Build and test
@@ -81,11 +78,10 @@ model, the four-state X check (300 cycles after each reset), the bench from
 both levels, the tile through global placement with `signoff run --early`
 and the floorplan and scan check (which asserts every port's edge and is
 seen to fail on a moved pin), and the top's synthesis with
-`signoff run --early` on its netlist. `.ci/run` on a clean clone of 51db1b3
-passed in 15.3 minutes on this machine, with an empty HOME, beside a release
-run (9ce2604 failed it: the tile's shift budgets in its sign-off
-configuration did not yet follow the SDC). The commits after 51db1b3 change
-the closing ECO's script, records and the README, none of which CI runs.
+`signoff run --early` on its netlist. `.ci/run` on a clean clone of d39ad6d
+passed in 19.0 minutes on this machine, with an empty HOME, beside a release
+run and a sign-off run (15.3 minutes at 51db1b3 beside a release run alone).
+The commits after d39ad6d change records and the README only.
 
 Stages, each saving its database under `build/` and rerun only when the
 content of its inputs changes:
@@ -211,15 +207,13 @@ Closed:
   parasitics, and sign-off's rtl, structure, equivalence, crossings, gate
   simulation, power, IR, macros, antenna and grid checks pass. The
   broadcast branches are buffered at the registers.
-- Top routing, LVS and DRC (`top_final_30`): clean. The two west-pin Metal3
+- Top routing, LVS and DRC (`top_final_30`, `top_det_43`): clean. The two west-pin Metal3
   markers are gone with the west pins one wire wide.
-- Top timing, clocks and electrical limits at sign-off on the database of
-  record (`top_final_30`, `runs/2026-12-26_top_final_eco.rst`; the release
-  run's top misses, see Open): setup, hold, recovery and removal
-  met in both modes and at every corner, clock pins under 150 ps at
-  typical, port skew met, no pin over a slew or capacitance limit. Setup
-  stands at +0.0004 ns on `u_lms.p2_pair_q[55]`, a chain of `nand3_1` and
-  `nand4_1` cells, which the kit has in no larger size.
+- Top timing, clocks and electrical limits at sign-off (`top_det_43`):
+  setup, hold, recovery and removal met in both modes and at every corner,
+  clock pins under 150 ps at typical, port skew met, no pin over a slew or
+  capacitance limit. Setup stands at +0.0265 ns on `u_lms.p6_step_q[29]`
+  from `u_lms.p5_scaled_q[1]`.
 - Top closing ECO in rounds (`runs/2026-12-26_top_closing_rounds.rst`): on
   `release_1`'s placement, whose old closing ECO left setup -0.416 ns, hold
   -0.030 ns and port skew 0.525 ns, every sign-off class passes but
@@ -227,6 +221,17 @@ Closed:
   sets the count of endpoints under exceptions that `record` compares).
   Excerpts: `runs/excerpts/rsse_top_final_36_signoff.txt`; the release
   run's: `runs/excerpts/rsse_top_release_2_signoff.txt`.
+- The top's global placement repeats (a7cdbfe): the broadcast branch
+  buffers went in the order of their registers' database handles, which
+  sorted by address; ordered by name, the placement stage gives one
+  database in checkouts of different path lengths and environments
+  (`runs/2026-12-26_top_repeat.rst`).
+- The closing ECO closes that placement (`top_det_43`, d39ad6d): Metal5 is
+  closed along the SRAMs' edge rows during its global routes (the shorts
+  of `top_final_38`), a driver with no larger size gets a buffer for slew,
+  antenna rounds repeat and a macro input that breaks the antenna rule gets
+  a buffer beside it, and early port registers get clock buffers. Misses
+  64, 7, 3, then 0 over three rounds.
 - Top recovery, removal and port skew (`top_eco_25`): met. The tree is
   built without the tree builder's moves to the macro edges, which had
   hung `u_survivor_y` registers on leaves 1,400 um away.
@@ -269,40 +274,34 @@ Open (each in `signoff/pending` where sign-off judges it):
 - Reset tests (`tests/resets`): 2 of 17 runs fail. A two-state simulation
   that starts with `rst_n` low keeps power-up values in the core's
   clock-gated banks, whose gates are disabled in reset.
-- The committed flow does not rebuild a top that signs off. The top's
-  global placement differs from run to run on byte-identical input (three
-  runs, three placements; the length of the checkout's path is not the
-  whole cause). The closing ECO in rounds closed `release_1`'s placement
-  (`top_final_36`) and main's (`top_final_37`), but on `release_2`'s it
-  stops at setup -0.331 ns on the LMS tap update (about 40 gates, no weak
-  stage, and the clock gate banks on both sides short of time) and leaves
-  one slew pin: an `sg13g2_o21ai_1` that drives 600 um has no larger size,
-  and the stage's slew fix only sizes up. Nets that the ECO routes again
-  near an SRAM's bottom edge can short with its supply pins on Metal4 in
-  every detailed route, and the stage then stops: the flow of cbf16ec, made
-  for `release_2`'s first try, stops so on `release_1`'s placement
-  (`top_final_38`), which 566b08f closed. Next: find why the router runs
-  Metal4 there, a buffer beside such a driver in the slew fix, and a repair
-  of the LMS paths before the route, where that placement loses them.
+- Top repeatability after placement: only the global placement stage was
+  compared across checkouts. The release run `release_3` repeats the top
+  from synthesis in a third checkout on the flow of `top_det_43`.
+- The closing ECO's incremental global routes count no usage of the nets
+  they keep; the SRAM closures keep them off the SRAMs, and elsewhere the
+  detailed router absorbs what the plan misses.
+- `runs/signoff.csv` holds `top_final_30`; `top_det_43` was not recorded.
 - Sizes above the estimates (tile 34,278 logic cells, 1.9 times; top
   25,367, 1.7 times).
 
 ## Release
 
-Release 1.0 is not cut. The second release run, `release_2`
+Release 1.0 is not cut. A third release run, `release_3`, is under way:
+`make signoff` from a clean clone at `/work/release` of a7cdbfe, started at
+21:21 UTC on 2026-12-26, whose clone was brought forward to d39ad6d (changes
+to the top's closing ECO only) while the tile's stages ran and before any
+top stage. Its record will follow in `runs/`.
+
+The second release run, `release_2`
 (`runs/2026-12-26_release_2.rst`), ran `make signoff`'s steps from a clean
 clone in 5 hours 37 minutes in three make calls (e694152 for the tile's
 flow and the top to its route fix, 51db1b3 for the tile's sign-off, cbf16ec
 for the top's closing ECO and the steps after it). Its tile is
 `tile_eco_13` byte for byte and signs off with its figures (SIGNOFF OPEN,
-setup -0.854 ns; every shift item passes now). Its top has a placement of
-its own, and after the closing ECO it is SIGNOFF FAIL, 27 checks passed:
-setup -0.331 ns on 24 endpoints and one slew pin (2.873 ns against
-2.507 ns); hold, clocks, DRC, LVS, routing and antennas pass, power
-342.57 mW. The chain flushes and the IR sum pass, the flat timing fails on
-the tile's stage 1, 15 of 17 reset tests pass, and the hand-off pin check
-and swap test pass. So neither level is signed off: the tile's setup is
-missed after three attempts, and the committed flow does not yet close the
-top on every placement it gives. The first release run, `release_1`
-(`runs/2026-12-26_release_1.rst`), had the same tile and a top that failed
-setup, hold and port skew with the closing ECO of that time.
+setup -0.854 ns; every shift item passes). Its top had a placement of its
+own, which the flow no longer gives, and after the closing ECO of that time
+it is SIGNOFF FAIL, 27 checks passed: setup -0.331 ns on 24 endpoints and
+one slew pin. The chain flushes and the IR sum pass, the flat timing fails
+on the tile's stage 1, 15 of 17 reset tests pass, and the hand-off pin
+check and swap test pass. The tile's setup is missed after three attempts
+(`signoff/pending`), so the block is not signed off in any run.
