@@ -160,6 +160,16 @@ is open because the tile's sign-off is OPEN (``tile_eco_13``, -0.854 ns).
 writes the new figures, as the release run's ``signoff-top`` does.
 Excerpts: ``runs/excerpts/rsse_top_det_43_signoff.txt``.
 
+``make flat-timing`` on ``tile_eco_13`` and ``top_det_43``'s sign-off
+netlist and parasitics (``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` set in
+the environment): FAIL at slow on the tiles' own stage 1 (-0.854 ns in each
+tile); the shuffle meets setup at +0.413 ns (diagonal +0.651 ns, 0.015 ns
+of it top-level wire) and hold at +1.193 ns; fast PASS on 20 groups (hold
++0.282 ns)::
+
+    SUMMARY slow setup: worst recursion slack -0.854 ns (stage 1, R1 to R2 in u_tile1), worst shuffle slack 0.413 ns, its top-level wire delay 0.1160 ns
+    FLAT RECURSION PASS: 20 groups, setup and hold, corner fast
+
 CI on a clean clone of d39ad6d with an empty HOME: pass, 18 min 57 s, with
 the release run and this sign-off beside it.
 

@@ -64,7 +64,7 @@ each run's commit.
 | static IR drop | 3% per rail, end to end | worst 5.00 mV, 0.417% (VSS), 0.384% (VDD); both levels' IR checks pass | `flow/scripts/ir_sum.py` on `tile_eco_13` and `top_final_30` |
 | power | reported | block 344.33 mW, with each tile at 59.77 mW, on the bench's `workload` activity | sign-off `power` of `top_det_43` and `tile_eco_13` |
 | routing, DRC, LVS, antennas | clean | tile clean (`tile_eco_13`); top clean (`top_det_43`) | `tile_eco_13`, `top_det_43` |
-| flat recursion timing | positive slack | slow FAIL on the tiles' own stage 1 (-0.854 ns); the shuffle between tiles +0.413 ns setup (diagonal +0.651 ns) and +1.193 ns hold; fast PASS | `make flat-timing` on `tile_eco_13` and `top_final_30` |
+| flat recursion timing | positive slack | slow FAIL on the tiles' own stage 1 (-0.854 ns); the shuffle between tiles +0.413 ns setup (diagonal +0.651 ns) and +1.193 ns hold; fast PASS | `make flat-timing` on `tile_eco_13` and `top_det_43` |
 
 ## Build and test
 
