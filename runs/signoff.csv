@@ -18,16 +18,16 @@ rsse_tile,wire_length_um,1.85809e+06
 rsse_top,bench_cycles,6000
 rsse_top,bench_latency_cycles,224
 rsse_top,bench_throughput_pct,100
-rsse_top,cell_area_um2,736995
+rsse_top,cell_area_um2,743472
 rsse_top,core_area_um2,5.27122e+06
 rsse_top,die_area_um2,5.44422e+06
-rsse_top,excepted_endpoints,14484
+rsse_top,excepted_endpoints,14470
 rsse_top,exceptions,12
-rsse_top,hold_slack_ns,0.019722
+rsse_top,hold_slack_ns,0.011593
 rsse_top,max_delays_ns,51.27
 rsse_top,period_ns,7.27
-rsse_top,power_mw,342.376
-rsse_top,setup_slack_ns,0.000411
+rsse_top,power_mw,344.331
+rsse_top,setup_slack_ns,0.026519
 rsse_top,synth_cells,27146
-rsse_top,timed_endpoints,36630
-rsse_top,wire_length_um,3.56571e+06
+rsse_top,timed_endpoints,36623
+rsse_top,wire_length_um,3.58838e+06

@@ -23,9 +23,10 @@ The design is **not signed off**. Figures name the runs that made them
 (`runs/runs.csv`, `runs/2026-12-26_top_repeat.rst`,
 `runs/2026-12-26_release_2.rst`, `runs/2026-12-26_top_closing_rounds.rst`,
 `runs/2026-12-26_top_final_eco.rst` and the earlier records in `runs/`).
-The flow on main is that of d39ad6d, and the top's figures below come from
-it (`top_det_43`); each figure names its run, and `runs/runs.csv` gives
-each run's commit.
+The flow on main is that of d39ad6d. Release 1.0 (`VERSION`) comes from
+the release run `release_3` of d39ad6d (`runs/2026-12-26_release_3.rst`),
+which rebuilt both levels byte for byte as `tile_eco_13` and `top_det_43`;
+each figure names its run, and `runs/runs.csv` gives each run's commit.
 
 - `rsse_tile` (`tile_eco_13`, seventh pass, rebuilt byte for byte from a
   clean clone by `release_1` and `release_2`): SIGNOFF OPEN. Setup at slow
@@ -35,15 +36,15 @@ each run's commit.
   power pass. This target stays missed after three different attempts
   (flow and floorplan, stage-1 RTL, ECO on the routed tile; `signoff/pending`).
   Layout: `doc/pictures/rsse_tile_eco_13.png`.
-- `rsse_top` (`top_det_43`, d39ad6d): every class of the top's own passes at
-  sign-off: setup +0.0265 ns at slow, hold +0.0116 ns at fast, clocks, port
-  skew, electrical, DRC, LVS, routing, antennas, IR, gate simulation and
-  equivalence. The run is SIGNOFF FAIL only on `record` (it was not run with
-  `--record`, and one figure differs from the recorded `top_final_30`), with
-  `levels` open on the tile. The top's global placement now repeats: its
-  run-to-run changes came from an order of database handles, which sorted
-  by address (`runs/2026-12-26_top_repeat.rst`). `runs/signoff.csv` still
-  holds `top_final_30`. Excerpts: `runs/excerpts/rsse_top_det_43_signoff.txt`.
+- `rsse_top` (`release_3`, d39ad6d, recorded in `runs/signoff.csv`):
+  SIGNOFF OPEN, 29 checks passed, only `levels` open, on the tile. Every
+  class of the top's own passes: setup +0.0265 ns at slow, hold +0.0116 ns
+  at fast, clocks, port skew, electrical, DRC, LVS, routing, antennas, IR,
+  gate simulation and equivalence. The top now repeats from a clean clone:
+  its run-to-run changes came from an order of database handles, which
+  sorted by address (`runs/2026-12-26_top_repeat.rst`); the release run's
+  final database is `top_det_43`'s byte for byte. Excerpts:
+  `runs/excerpts/rsse_top_release_3_signoff.txt`.
 
 ## Targets and results
 
@@ -55,13 +56,13 @@ each run's commit.
 | coverage | 90% lines and branches | top 100% lines, 99.7% branches; tile 100%, 100% | `signoff --only coverage` (CI of this pass) |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; tile 30 of 30 | `signoff --only mutants` (CI of this pass) |
 | clock, tile | 7.27 ns at slow, 1.08 V, 125 C | seventh pass, at sign-off: setup -0.854 ns (251 endpoints), hold +0.023 ns, after the ECO sized the worst path; without it -1.314 ns (1.56 ns of it one `sg13g2_inv_1` on 340.6 fF after the route clean-up); routed before the clean-up, on sign-off's extraction: -0.41 ns; at global route with setup repaired there: -0.79 ns (stage 1, 40 gates); fourth pass at sign-off: -1.563 ns | `tile_eco_13`, `tile_eco_12`, `tile_route_8`, `tile_eco_10` |
-| clock, top | 7.27 ns | on the placement that the flow repeats, at sign-off: setup +0.0265 ns at slow, hold +0.0116 ns at fast, clocks and port skew met, no slew or capacitance pin; earlier placements: +0.0336 ns (`release_1`'s), -0.331 ns (`release_2`'s, with the closing ECO of cbf16ec) | `top_det_43`, `top_final_36`, `release_2` |
+| clock, top | 7.27 ns | at sign-off: setup +0.0265 ns at slow, hold +0.0116 ns at fast, clocks and port skew met, no slew or capacitance pin; earlier placements, which the flow no longer gives: +0.0336 ns (`release_1`'s), -0.331 ns (`release_2`'s, with the closing ECO of cbf16ec) | `release_3` (= `top_det_43`), `top_final_36`, `release_2` |
 | tile outline | square, 58% starting utilization | 840.00 um x 840.00 um, 58.0% at the freeze; 55.9% with the feedthrough RTL | `tile_place_4`, CI floorplan check |
 | block outline | 3:2 | 2,857.68 um x 1,905.12 um (5.44 mm2) | `top_grt_10` |
 | channels between tiles | at most 20 um | 19.68 um across, 19.74 um along | top floorplan |
 | size, tile | 18,000 cells (estimate) | 34,278 logic cells (1.9 times) | synthesis of `tile_cts_6` |
 | size, top | 15,000 cells (estimate) | 25,367 logic cells (1.7 times) | synthesis of `top_grt_10` |
-| static IR drop | 3% per rail, end to end | worst 5.00 mV, 0.417% (VSS), 0.384% (VDD); both levels' IR checks pass | `flow/scripts/ir_sum.py` on `tile_eco_13` and `top_final_30` |
+| static IR drop | 3% per rail, end to end | worst 5.00 mV, 0.417% (VSS), 0.384% (VDD); both levels' IR checks pass | `flow/scripts/ir_sum.py` in `release_3` |
 | power | reported | block 344.33 mW, with each tile at 59.77 mW, on the bench's `workload` activity | sign-off `power` of `top_det_43` and `tile_eco_13` |
 | routing, DRC, LVS, antennas | clean | tile clean (`tile_eco_13`); top clean (`top_det_43`) | `tile_eco_13`, `top_det_43` |
 | flat recursion timing | positive slack | slow FAIL on the tiles' own stage 1 (-0.854 ns); the shuffle between tiles +0.413 ns setup (diagonal +0.651 ns) and +1.193 ns hold; fast PASS | `make flat-timing` on `tile_eco_13` and `top_det_43` |
@@ -207,7 +208,7 @@ Closed:
   parasitics, and sign-off's rtl, structure, equivalence, crossings, gate
   simulation, power, IR, macros, antenna and grid checks pass. The
   broadcast branches are buffered at the registers.
-- Top routing, LVS and DRC (`top_final_30`, `top_det_43`): clean. The two west-pin Metal3
+- Top routing, LVS and DRC (`release_3`, `top_det_43`): clean. The two west-pin Metal3
   markers are gone with the west pins one wire wide.
 - Top timing, clocks and electrical limits at sign-off (`top_det_43`):
   setup, hold, recovery and removal met in both modes and at every corner,
@@ -242,10 +243,10 @@ Closed:
   as the tester changes it only with the clocks stopped
   (`doc/integration.rst`); the path to `ring_out` no longer fails. The
   scan bench's phase with `rst_n` at random checks memory enables only.
-- Top chain flush (`make scan-top` on `top_final_30`): pass, 8 chains.
-  End-to-end IR on `top_final_30`'s sign-off: 0.417% worst, pass.
-- `make handoff` with its pin check and swap test, on `tile_eco_13` and
-  `top_final_30` (`handoff_6`, `runs/2026-12-26_top_final_eco.rst`).
+- Top chain flush (`make scan-top` in `release_3`): pass, 8 chains.
+  End-to-end IR in `release_3`: 0.417% worst, pass.
+- `make handoff` with its pin check and swap test, in `release_3` on its
+  final databases (`runs/2026-12-26_release_3.rst`).
 - Scan chain flush, flat recursion timing script and IR sum script, each
   seen to fail on bad inputs (fourth pass).
 - Tile shift-mode budgets (e694152): the diagonal chain's 40 ns is split
@@ -274,34 +275,45 @@ Open (each in `signoff/pending` where sign-off judges it):
 - Reset tests (`tests/resets`): 2 of 17 runs fail. A two-state simulation
   that starts with `rst_n` low keeps power-up values in the core's
   clock-gated banks, whose gates are disabled in reset.
-- Top repeatability after placement: only the global placement stage was
-  compared across checkouts. The release run `release_3` repeats the top
-  from synthesis in a third checkout on the flow of `top_det_43`.
 - The closing ECO's incremental global routes count no usage of the nets
   they keep; the SRAM closures keep them off the SRAMs, and elsewhere the
   detailed router absorbs what the plan misses.
-- `runs/signoff.csv` holds `top_final_30`; `top_det_43` was not recorded.
 - Sizes above the estimates (tile 34,278 logic cells, 1.9 times; top
   25,367, 1.7 times).
 
 ## Release
 
-Release 1.0 is not cut. A third release run, `release_3`, is under way:
-`make signoff` from a clean clone at `/work/release` of a7cdbfe, started at
-21:21 UTC on 2026-12-26, whose clone was brought forward to d39ad6d (changes
-to the top's closing ECO only) while the tile's stages ran and before any
-top stage. Its record will follow in `runs/`.
+Release 1.0 (`VERSION`) is cut from the release run `release_3`
+(`runs/2026-12-26_release_3.rst`), and its figures come from d39ad6d. The
+block is **not signed off**: the tile misses setup at slow by 0.854 ns on
+stage 1 of the recursion, a target missed after three different attempts
+(`signoff/pending`), so its sign-off is OPEN and the top's `levels` class
+is open with it. Issue 12's rule cuts the release from the best routed
+databases in that case, and `release_3`'s are those.
 
-The second release run, `release_2`
-(`runs/2026-12-26_release_2.rst`), ran `make signoff`'s steps from a clean
-clone in 5 hours 37 minutes in three make calls (e694152 for the tile's
-flow and the top to its route fix, 51db1b3 for the tile's sign-off, cbf16ec
-for the top's closing ECO and the steps after it). Its tile is
-`tile_eco_13` byte for byte and signs off with its figures (SIGNOFF OPEN,
-setup -0.854 ns; every shift item passes). Its top had a placement of its
-own, which the flow no longer gives, and after the closing ECO of that time
-it is SIGNOFF FAIL, 27 checks passed: setup -0.331 ns on 24 endpoints and
-one slew pin. The chain flushes and the IR sum pass, the flat timing fails
-on the tile's stage 1, 15 of 17 reset tests pass, and the hand-off pin
-check and swap test pass. The tile's setup is missed after three attempts
-(`signoff/pending`), so the block is not signed off in any run.
+`release_3` ran `make signoff` from a clean clone in one make call,
+6 hours 17 minutes; the clone was brought from a7cdbfe to d39ad6d while the
+tile's stages ran (closing-ECO scripts only), before any top stage.
+
+- `rsse_tile`: byte for byte `tile_eco_13`; SIGNOFF OPEN, 27 passed, setup
+  -0.854 ns open; every shift item passes; chain flush passes.
+- `rsse_top`: byte for byte `top_det_43`; SIGNOFF OPEN, 29 passed, only
+  `levels` open; setup +0.0265 ns, hold +0.0116 ns, power 344.33 mW; chain
+  flush passes (8 chains).
+- IR sum passes (0.417% worst end to end). The flat recursion timing fails
+  at slow on the tile's stage 1 and passes at fast. Reset tests: 15 of 17
+  (two listed misses). `make handoff`: pin check and swap test pass; its
+  manifest names the checkout `d39ad6d-dirty`, since the recorded sign-off
+  runs wrote `runs/signoff.csv`, committed after the run.
+- `signoff run --release` was not run: neither level passes.
+
+Stays pending, and why: the tile's setup (three attempts, best -0.854 ns,
+limited by one-size cells in stage 1 and no skew room across the two-cycle
+loop), the top's `levels` (follows the tile), the flat recursion timing
+(the same paths), and the two reset-test misses (a two-state simulation
+starting in reset keeps the core's gated banks' power-up values).
+
+Earlier release runs: `release_1` and `release_2`
+(`runs/2026-12-26_release_1.rst`, `runs/2026-12-26_release_2.rst`) had the
+same tile and tops of their own placements, which failed setup with the
+closing ECO of their time.
