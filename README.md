@@ -79,10 +79,9 @@ model, the four-state X check (300 cycles after each reset), the bench from
 both levels, the tile through global placement with `signoff run --early`
 and the floorplan and scan check (which asserts every port's edge and is
 seen to fail on a moved pin), and the top's synthesis with
-`signoff run --early` on its netlist. `.ci/run` on a clean clone of d39ad6d
-passed in 19.0 minutes on this machine, with an empty HOME, beside a release
-run and a sign-off run (15.3 minutes at 51db1b3 beside a release run alone).
-The commits after d39ad6d change records and the README only.
+`signoff run --early` on its netlist. `.ci/run` on a clean clone of f225c0b
+(release 1.0) passed in 20.5 minutes on this machine with an empty HOME,
+and on d39ad6d in 19.0 minutes beside a release run and a sign-off run.
 
 Stages, each saving its database under `build/` and rerun only when the
 content of its inputs changes:
