@@ -8,11 +8,11 @@ into the block's GDS, and eight ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs.
 ``build/handoff`` together with ``MANIFEST.txt``, which names the run and
 commit behind each file.
 
-The views described here are those of run ``handoff_1``
-(``runs/2026-12-25_handoff.rst``). It took the final databases of
-``tile_eco_10`` and ``top_eco_7`` as they were built, and wrote the abstract,
-timing, parasitic and constraint views from them. The block is **not signed
-off** (see Open at this release).
+The views described here are those of release 1.0, written by ``make
+handoff`` in the release run ``release_3`` (``runs/2026-12-26_release_3.rst``)
+from the final databases that the run rebuilt from a clean clone of
+d39ad6d: the tile's is ``tile_eco_13``'s and the top's ``top_det_43``'s,
+byte for byte. The block is **not signed off** (see Open at this release).
 
 Instantiation and orientation
 -----------------------------
@@ -219,9 +219,11 @@ released through a two-stage synchroniser in each of the ``clk`` and
 ``ring_clk`` domains, so neither domain is ever reset alone. Outputs go to 0
 as soon as ``rst_n`` falls. The edge from which the core accepts its first
 slot, the wait before the ring master's first transfer and the minimum
-length of every reset are given in the specification, section Reset. Both
-clocks must run across the release, because each synchroniser needs its own
-clock's edges to let its domain out of reset.
+length of every reset are given in the specification, section Reset. Each
+synchroniser needs its own clock's edges to let its domain out of reset.
+``clk`` may be stopped across the release. The ring then leaves reset first,
+and the ring master must not start a transfer until ``clk`` runs
+(specification, Reset).
 
 In shift mode ``test_mode`` bypasses both synchronisers and ``rst_n`` drives
 the internal resets directly. The tester changes ``rst_n`` only while the
@@ -307,7 +309,8 @@ Register ring
 -------------
 
 Configuration and status use a daisy-chained shift ring on ``ring_clk``:
-``ring_in`` enters the block's 637-bit chain, ``ring_out`` leaves it, and
+``ring_in`` enters the block's chain of ``N`` = 765 bits at ``FB_TAPS`` = 3
+(``doc/interface.rst``, Register ring), ``ring_out`` leaves it, and
 ``ring_upd`` updates the shadow and reloads the chain with its status. The
 protocol, the bit map and the outcome of requests that meet are in
 ``doc/interface.rst``, section Register ring.

@@ -30,7 +30,7 @@ Block ports (``rsse_top``)
      - in
      - 1
      - south
-     - slot carries a symbol (0: null slot)
+     - the slot's sample is valid (0: null slot)
    * - ``in_pol``
      - in
      - 1

@@ -46,13 +46,15 @@ Cycle numbers count rising edges.
 * From stream slot 0 on, every cycle is a stream slot, and the polarizations
   strictly alternate: stream slot ``k`` belongs to polarization
   ``pol0 XOR (k mod 2)``, where ``pol0`` is the ``in_pol`` of stream slot 0.
-* A stream slot with ``in_valid = 1`` carries a symbol. Its ``in_pol`` must
+* A stream slot with ``in_valid = 1`` carries a sample. Its ``in_pol`` must
   equal the locked parity.
 * A stream slot with ``in_valid = 0`` is a null slot. Its ``in_i``, ``in_q``,
   ``in_sof`` and ``in_pilot`` are don't-care: the input stage forces the sample
   to 0 and both flags to 0 before any other use (broadcast, LMS, delay memory,
   recompute). A null slot is still a symbol of its polarization for the
   trellis, the memories and the latency.
+* A null slot stands for one symbol period of its polarization whose sample
+  is missing, never for a gap between adjacent symbols.
 * Symbol ``n`` of polarization ``p`` is the ``n``-th stream slot of ``p``,
   counted from 0 at the stream start. Null slots count.
 * The pilot flag of a slot is ``in_valid AND in_pilot``. Its frame-start flag
@@ -409,8 +411,9 @@ Pilot blocks
 ~~~~~~~~~~~~
 
 A pilot block of polarization ``p`` is a run of consecutive symbols of ``p``
-that are all pilots. A frame-start slot, a non-pilot symbol, a null slot, the
-stream start and a re-lock end the run; a frame-start pilot starts a new one.
+that are all pilots. A frame-start slot, a non-pilot symbol or a null slot of
+``p``, the stream start and a re-lock end the run; a frame-start pilot starts a
+new one.
 ``run(n)`` counts the pilots of the current block up to and including symbol
 ``n``.
 
@@ -448,7 +451,8 @@ This is the delayed LMS, with delay ``D = 3`` symbols of the same polarization.
   land on its own slots, so two never meet.
 * A tap preset applied at slot ``c_a`` (see Configuration) is in force from
   ``c_a`` on. Every error of a slot before ``c_a`` is then discarded.
-* A re-lock at slot ``c_r`` discards every error of a slot before ``c_r``.
+* A re-lock at slot ``c_r`` discards every error of a slot before ``c_r``,
+  the update due at ``c_r`` included.
 * The recompute of slot ``c`` uses ``h_1 .. h_{T-1}`` of the set in force at
   slot ``c + 216``.
 
