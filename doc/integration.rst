@@ -14,6 +14,16 @@ from the final databases that the run rebuilt from a clean clone of
 d39ad6d: the tile's is ``tile_eco_13``'s and the top's ``top_det_43``'s,
 byte for byte. The block is **not signed off** (see Open at this release).
 
+``make handoff`` also writes ``figures.txt``, which gives from the views the
+figures that the chip needs and that this document does not repeat: every
+pin's layer, size and position, the supply pins' shapes, the clock tree
+paths that the block's Liberty gives, the mean arrival of each clock at the
+registers and the worst setup and hold slack through each port group, at
+each corner (``flow/handoff/figures.tcl``, ``flow/scripts/handoff_figures.py``;
+the make fails where a view lacks a figure). The release run predates that
+file, and its views are not committed, so the figures below are only those
+that the release's records give.
+
 Instantiation and orientation
 -----------------------------
 
@@ -42,32 +52,29 @@ no chip wire crosses it.
 Pins
 ----
 
-Pin positions are those of ``lef/rsse_top.lef`` from ``handoff_1``, with the
-origin at the block's south-west corner.
+``flow/rsse_top/pins.tcl`` places the pins with the origin at the block's
+south-west corner: the south pins centred under the SRAM column, the west
+pins centred in the logic channels between SRAM pairs. The positions are
+those of ``lef/rsse_top.lef`` (``figures.txt``).
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - pins
+     - pins, in order
      - layer and shape
-     - position
    * - south
-     - 54: ``in_valid``, ``in_pol``, ``in_sof``, ``in_pilot``, ``in_i[0:9]``, ``in_q[0:9]``, then ``out_valid``, ``out_pol``, ``out_sof``, ``out_pilot``, ``out_dec[0:5]``, ``out_i[0:9]``, ``out_q[0:9]``
-     - Metal4, 0.26 um x 1.0 um, 4.80 um pitch
-     - x 320.99 um (``in_valid``) to 575.65 um (``out_q[9]``), centred under the SRAM column
-   * - west
-     - 18: ``scan_en``, ``test_mode``, ``scan_in[0:7]``, ``scan_out[0:7]``
-     - Metal3, 1.0 um x 0.26 um, 2.52 um pitch
-     - y 709.25 um to 752.09 um
-   * - west
+     - 54: ``in_valid``, ``in_pol``, ``in_sof``, ``in_pilot``, ``in_i[0:9]``, ``in_q[0:9]``, then ``out_valid``, ``out_pol``, ``out_sof``, ``out_pilot``, ``out_dec[0:5]``, ``out_i[0:9]``, ``out_q[0:9]``, west to east
+     - Metal4, 0.26 um x 1.0 um, ten Metal4 tracks (4.80 um) apart
+   * - west, channel below the middle one
+     - 18: ``scan_en``, ``test_mode``, ``scan_in[0:7]``, ``scan_out[0:7]``, south to north
+     - Metal3, 1.0 um x 0.20 um, six Metal3 tracks (2.52 um) apart
+   * - west, middle channel
      - 2: ``rst_n``, ``clk``
      - Metal3, as above
-     - y 945.29 um and 947.81 um
-   * - west
+   * - west, channel above the middle one
      - 4: ``ring_clk``, ``ring_upd``, ``ring_in``, ``ring_out``
      - Metal3, as above
-     - y 1,158.65 um to 1,166.21 um
 
 The south order is frozen in ``flow/pins/rsse_top.south`` (one name a line,
 west first), which ``make handoff`` copies to ``pins/rsse_top.south``.
@@ -77,7 +84,7 @@ directions. It also requires every listed pin on the south edge in the listed
 order, and every other pin on the west edge. ``make handoff`` runs it, then
 runs it again on a copy of the LEF with ``in_valid`` and ``in_pol`` swapped,
 where it must fail (``tests/handoff/swapped_pins.py``). Both passed in
-``handoff_1``.
+``release_3``.
 
 Clocks
 ------
@@ -99,32 +106,15 @@ Clocks
      - configuration master of the register ring
 
 The block has its own clock trees behind each pin, so the chip sees a
-large insertion delay. The block's Liberty gives these clock tree paths from
-the pin (``handoff_1``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - slow, min to max
-     - typical, min to max
-     - fast, min to max
-   * - ``clk``
-     - 1.15 ns to 3.28 ns
-     - 0.76 ns to 2.28 ns
-     - 0.54 ns to 1.67 ns
-   * - ``ring_clk``
-     - 1.39 ns to 2.30 ns
-     - 0.91 ns to 1.62 ns
-     - 0.64 ns to 1.19 ns
+large insertion delay. The block's Liberty gives the clock tree paths from
+each pin (``min_clock_tree_path`` and ``max_clock_tree_path``) at each corner.
 
 Every port budget counts from the mean arrival of ``clk`` at the block's
-registers, which sign-off measured at 2.72 ns (slow), 1.75 ns (typical) and
-1.20 ns (fast) behind the pin (``top_eco_7``). The chip's tree must therefore
-reach the block's ``clk`` pin that much earlier than the neighbours'
-registers. Any difference comes straight off the sample and result budgets
-below. No timing relation between ``clk`` and ``ring_clk`` is needed, since
-every crossing is inside the block.
+registers behind the pin, which ``figures.txt`` gives for each corner. The
+chip's tree must therefore reach the block's ``clk`` pin that much earlier
+than the neighbours' registers. Any difference comes straight off the
+sample and result budgets below. No timing relation between ``clk`` and
+``ring_clk`` is needed, since every crossing is inside the block.
 
 Port budgets
 ------------
@@ -175,41 +165,12 @@ Liberty.
 at 1 in shift. The 1.0 ns on ``scan_out[3:0]`` in func mode is short because
 those chains end in the far tiles and cross the block to the west edge.
 
-We timed the worst path through each south port group on the ``handoff_1``
-views (the top's final netlist and parasitics with the tiles by their
-Liberty), with the budgets above:
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - setup slack, slow
-     - setup slack, fast
-     - hold slack, fast
-   * - ``in_valid``
-     - -5.759 ns
-     - 0.932 ns
-     - 0.586 ns
-   * - ``in_q``
-     - -1.696 ns
-     - 1.977 ns
-     - 0.366 ns
-   * - ``in_pol``, ``in_sof``, ``in_pilot``, ``in_i``
-     - 1.214 ns or more
-     - 3.028 ns or more
-     - 0.303 ns or more
-   * - ``out_*``
-     - 0.543 ns or more
-     - 2.655 ns or more
-     - 0.329 ns or more
-   * - ``ring_*``
-     - 14.067 ns or more
-     - 16.812 ns or more
-     - 0.274 ns or more
-
-``in_valid`` misses at slow on a path where an ``sg13g2_buf_1`` takes 3.27 ns
-to drive a long net to the input register's logic. It belongs to the top's
-open setup (README, Closed and open).
+At the top's sign-off in ``release_3`` (recorded in ``runs/signoff.csv``),
+every port path of the block meets these budgets at every corner in both
+modes, since its ``slack`` class passes. The run's recorded worst slacks
+over all of the block's paths are +0.0265 ns of setup at slow and
++0.0116 ns of hold at fast. ``figures.txt`` gives the worst slack of each
+port group on the hand-off views.
 
 Reset
 -----
@@ -246,23 +207,21 @@ Supplies and layers
    * - TopMetal2
      - the block's supply pins ``VDD`` and ``VSS``
 
-The supply pins are horizontal TopMetal2 straps, 2.2 um wide, one of each
-net every 37.8 um, that run the full width of the block from x 0.78 um to
-2,856.66 um. The one exception is the ``VSS`` strap at y 948.9 um, which
-starts at x 1,088.18 um. A 5 um ring rail of each net runs along the north and south
-edges. The LEF gives 51 shapes for ``VDD`` and 53 for ``VSS``. TopMetal2 is
-the kit's top metal, so the chip's grid must meet these straps at the block's
-west and east edges on TopMetal2.
+The supply pins are the grid's horizontal TopMetal2 straps
+(``flow/rsse_top/pdn.tcl``): 2.2 um wide, one of each net every 37.8 um,
+across the block, with a 5 um ring rail of each net along the north and
+south edges. ``figures.txt`` lists their shapes from the LEF, among them
+any strap that does not span the full width. TopMetal2 is the kit's top
+metal, so the chip's grid must meet these straps at the block's west and
+east edges on TopMetal2.
 
 The static IR limit is 3% per rail, from the block's supply pins to every
 cell, with the top's drop at each tile's pins added to the tile's own drop
-(``flow/scripts/ir_sum.py``). On ``tile_eco_10`` and ``top_eco_7`` the sum is
-0.524% on ``VDD`` (2.04 mV in the top at ``u_tile2`` and ``u_tile3``, then
-4.25 mV in the tile) and 0.368% on ``VSS``. That leaves 2.476% of ``VDD``
-unused inside the block. The analysis feeds each rail over the whole length
-of its TopMetal2 pin shapes. The drop along those straps when they are fed
-from the two edges is not in the figure, and no run has measured it. It
-belongs to the chip's share.
+(``flow/scripts/ir_sum.py``). In ``release_3`` the worst sum is 5.00 mV,
+0.417% of the supply, on ``VSS``. The analysis feeds each rail over the
+whole length of its TopMetal2 pin shapes. The drop along those straps when
+they are fed from the two edges is not in the figure, and no run has
+measured it. It belongs to the chip's share.
 
 Scan
 ----
@@ -282,28 +241,23 @@ first stage of a synchroniser.
    * - 0 to 3
      - ``scan_in[3:0]`` to ``scan_out[3:0]``
      - ``clk``
-     - 1,344 each, through ``u_tile0`` to ``u_tile3``
-   * - 4
-     - ``scan_in[4]`` to ``scan_out[4]``
+     - one through each of ``u_tile0`` to ``u_tile3``
+   * - 4 to 6
+     - ``scan_in[6:4]`` to ``scan_out[6:4]``
      - ``clk``
-     - 1,354
-   * - 5
-     - ``scan_in[5]`` to ``scan_out[5]``
-     - ``clk``
-     - 1,354
-   * - 6
-     - ``scan_in[6]`` to ``scan_out[6]``
-     - ``clk``
-     - 1,353
+     - the top's ``clk`` registers
    * - 7
      - ``scan_in[7]`` to ``scan_out[7]``
      - ``ring_clk``
-     - 1,008
+     - the top's ``ring_clk`` registers
 
-The 10,445 registers are those that ``tests/scan/chains.py`` traces in the
-final netlists of ``top_eco_7`` and ``tile_eco_10``. The chain flush on the
-same netlists passed (``make scan-top``, ``runs/2026-12-24_fourth_pass.rst``).
-A full load takes 1,354 shift cycles, 54.2 us at 40 ns.
+In ``release_3`` the tile's own chain holds 1,344 registers, and the chain
+flush passed at both levels on the final netlists (``make scan-tile``: one
+chain, 5,426 bits compared; ``make scan-top``: eight chains, 51,108 bits
+compared; ``runs/2026-12-26_release_3.rst``). ``tests/scan/chains.py``,
+which ``make scan-top`` runs, prints the length of each chain; the longest
+sets the shift cycles of a full load. The release's records do not give the
+top's chain lengths.
 
 Register ring
 -------------
@@ -348,6 +302,9 @@ Views and corners
    * - RTL and model
      - ``rtl/rsse_rtl.tar.gz``
      - none
+   * - figures
+     - ``figures.txt``
+     - slow, typ, fast
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C, with the SRAM's fast view at -55 C). Parasitics come from
@@ -373,19 +330,16 @@ Open at this release
 Everything listed as open in the README (Closed and open) holds for these
 views. For the chip these weigh most:
 
-* Neither level is signed off. The top's sign-off is open on setup, recovery
-  and hold, routing, DRC (14 markers), LVS (9 shorts, one of them ``VDD`` to
-  ``VSS``), antennas, clock slew and electrical rules. The tile's is open on
-  setup and five electrical pins.
-* ``in_valid`` and ``in_q`` miss their input budget at slow (Port budgets).
-* The checked-out RTL adds a diagonal feedthrough to the tile (``fti_d``,
-  ``fto_d``) that no database holds yet. The block's ports do not change with
-  it, but the tile's do, so a later hand-off will bring a new tile LEF,
-  Liberty and netlist.
+* Neither level is signed off. The tile's sign-off is open on two slack
+  items at slow in func: setup, -0.854 ns on stage 1 of the recursion, and
+  the output budget of ``sto_v[12]``, -0.047 ns. The top's own classes all
+  pass, and its ``levels`` class is open on the tile (``release_3``,
+  ``signoff/pending``).
+* The flat recursion timing fails at slow on the tiles' own stage-1 paths,
+  by the tile's figure; the shuffle between the tiles meets setup and hold.
+* The block's Liberty and ``figures.txt`` are estimates in so far as the
+  tiles enter them through their Liberty views.
 * The minimum reset lengths are kept in the specification and are not
   repeated here.
 * The drop along the block's TopMetal2 straps from the edges is not measured.
-
-``handoff_1`` ran ``make handoff`` on databases that were already built. A
-``make handoff`` from a clean checkout, which first rebuilds both levels, has
-not been run, and no chip-level tool has read these views yet.
+* No chip-level tool has read these views.

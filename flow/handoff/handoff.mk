@@ -36,6 +36,7 @@ handoff: $(HANDOFF_FLOW)
 
 handoff-views: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-check
+	$(MAKE) --no-print-directory handoff-figures
 	$(PYTHON) flow/scripts/handoff_manifest.py --handoff $(HANDOFF) --commit $(HANDOFF_COMMIT) --run "$(RUN)" \
 	  --rtl-commit $(HANDOFF_RTL_COMMIT) \
 	  --database rsse_tile $(TILE_FINAL)/6_final.odb "$(TILE_RUN)" $(TILE_COMMIT) \
@@ -147,3 +148,24 @@ $(HANDOFF)/sdc/rsse_top_%.sdc: $(HANDOFF)/spef/rsse_top_slow.spef $(HANDOFF)/lib
 	  HANDOFF_MODE_SDC=$@ \
 	  $(HANDOFF_SESSION) flow/handoff/mode_sdc.tcl > $(HANDOFF_LOGS)/sdc_rsse_top_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/sdc_rsse_top_$*.log; exit 1; }
+
+# FIGURES
+# The figures that the integration notes quote: pins, clock tree paths, mean
+# clock arrival and the worst slack of each port group, one session a corner.
+.PHONY: handoff-figures
+handoff-figures: $(HANDOFF)/figures.txt
+
+$(HANDOFF)/figures.txt: $(HANDOFF_VIEWS) flow/handoff/figures.tcl flow/handoff/design.tcl \
+    flow/scripts/handoff_figures.py flow/scripts/check_pins.py $(TOP_SDC)
+	@mkdir -p $(HANDOFF_LOGS)
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner HANDOFF_ODB=$(TOP_FINAL)/6_final.odb HANDOFF_SPEF=$(HANDOFF)/spef/rsse_top_$$corner.spef \
+	    HANDOFF_TILE_LIB=$(HANDOFF)/lib/rsse_tile_$$corner.lib \
+	    $(HANDOFF_SESSION) flow/handoff/figures.tcl > $(HANDOFF_LOGS)/figures_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/figures_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) flow/scripts/handoff_figures.py --handoff $(HANDOFF) \
+	  --sessions $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/figures_$(corner).log) > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
