@@ -24,13 +24,13 @@ First review
      - serious
      - Feedback precomputed across the loop: stage 1 slices the shipped z and forms ``32 r_{n+1}`` minus the ``k >= 2`` terms; stage 2 subtracts ``b_1 a`` beside add-compare.
      - placed slow-corner timing of both stages; bench bit-exact
-     - bench passes; tile placed -0.041 ns; routed, sign-off slow setup -0.504 ns on stage 1 (``tile_eco_5``)
+     - bench passes; the tile's sign-off misses setup at slow by 0.854 ns on stage 1 (``release_3``, as ``tile_eco_13``): open (``signoff/pending``)
    * - DR-2
      - Undelayed LMS loop (taps, error, update) needs about 13.5 ns against 12.0 ns.
      - serious
      - Delayed LMS, D = 3 symbols, one time-shared datapath.
      - placed timing of the LMS; ``training`` and ``workload`` runs
-     - met at placement (LMS +0.02 ns); runs pass
+     - met at the top's sign-off, whose worst setup path is the LMS's ``u_lms.p5_scaled_q[1]`` to ``u_lms.p6_step_q[29]`` at +0.0265 ns (``release_3``); runs pass
    * - DR-3
      - Plain squared distance in LSB^2 saturates 511 on 31% of correct-subset metrics at Es/N0 = 20 dB.
      - serious
@@ -54,7 +54,7 @@ First review
      - serious
      - Fill counter holds every output at 0 until the first result of the stream leaves; recompute history restarts empty.
      - ``reset`` run; gate-level runs from random starts
-     - reset run passes; from random starts 20 of 20 pass at RTL after the ring fix of 8fe03f2 (``tests/random_start``); the tile's gate-level runs pass (``tile_eco_10``)
+     - reset run passes; from random starts 20 of 20 pass at RTL (``tests/random_start``); sign-off's gate-level runs pass at both levels (``release_3``)
    * - DR-7
      - A synchronised configuration lands on an undefined slot; a status read tears.
      - serious
@@ -78,7 +78,7 @@ First review
      - serious
      - Memory enables gated by ``scan_en``.
      - shift-mode gate-level run; enable gating in ``rsse_sram``
-     - ``tests/scan`` shift run passes on placed netlists of both levels (8 macros, no enable in 134,992 macro clock edges) and on the tile's final netlist (1,344 registers, ``tile_eco_10``) and the top's (8 chains, 10,445 registers, ``top_route_5`` and ``top_eco_7``)
+     - ``tests/scan`` shift run passes on the final netlists of ``release_3``: the tile's chain of 1,344 registers and the top's 8 chains, with the SRAMs' enables checked in shift
    * - DR-11
      - R1 holds the other polarization during stage 2.
      - rule
@@ -102,25 +102,25 @@ First review
      - rule
      - Meet slew and capacitance unbuffered, or move the pins to the channel edges.
      - top electrical check after routing
-     - the fourth pass drove ``records[86]`` 9,042 um at 13.7 ns slew (``top_route_7``). Every tile pin now faces the vertical channel, the tile's result outputs are loaded with 280 fF and driven by ``sg13g2_buf_4`` and ``sg13g2_buf_8`` cells (``tile_cts_6``; ``sg13g2_buf_1`` and ``sg13g2_buf_2`` at 20 fF in ``tile_eco_10``), and the top puts one ``sg13g2_buf_8`` per broadcast net and tile row and one ``sg13g2_buf_4`` per result at the cluster's west edge, so only the span over the west tile stays unbuffered; at global route 55 pins are over the slew limit and 27 over the capacitance limit (``top_grt_10``, estimates): open
+     - every tile pin faces the vertical channel, the tile's result outputs are driven by ``sg13g2_buf_4`` and ``sg13g2_buf_8`` cells, and the top buffers each broadcast net per tile row and each result at the cluster's west edge; the top's sign-off ``electrical`` check passes, no pin over a slew or capacitance limit (``release_3``)
    * - DR-15
      - SRAM DIN and address hold is about 1.0 ns at slow.
      - rule
      - Hold buffers at the macro inputs.
      - top hold timing at both corners
-     - fourth pass at sign-off -0.063 ns at slow, -0.055 ns at fast (``top_eco_7``); at global route after the hold repair +0.056 ns at slow, -0.176 ns at fast (``top_grt_10``, estimates): open
+     - met at the top's sign-off: hold +0.0218 ns at slow, +0.0116 ns at fast (``release_3``)
    * - DR-16
      - Channels between tiles must stay plain.
      - rule
      - Placement blocked in the channels; the diagonal shuffle on Metal5.
      - floorplan check in CI; global route at the cluster centre
-     - floorplan check passes; the diagonal shuffle now runs through the east neighbour's feedthrough, so no signal net enters the centre square and each shuffle wire is one hop across a channel; top global route 0 overflows (``top_grt_10``); not routed yet: open
+     - floorplan check passes; the diagonal shuffle runs through the east neighbour's feedthrough, so no signal net enters the centre square and each shuffle wire is one hop across a channel; the top's global route has no overflow, and its routing, DRC and LVS checks pass (``release_3``)
    * - DR-17
      - IR drop is measured per level, the limit is end to end.
      - rule
      - Own script adds the top's drop at the tile pins to the tile's own.
      - IR sum script after sign-off
-     - ``make ir-sum`` on ``tile_eco_10`` and ``top_eco_7``: 0.524% (VDD, u_tile2 and u_tile3), 0.368% (VSS): passes
+     - ``make ir-sum`` in ``release_3``: worst 5.00 mV, 0.417% (VSS): passes
    * - DR-18
      - A null slot's decision enters the feedback history.
      - rule
@@ -195,7 +195,7 @@ shallow tile tree) and reviewed again against the requirements.
      - serious
      - Every pin that the top's column feeds stands on the local east edge after ``pm_out``; the local south edge holds only ``clk``, the shuffle and the feedthrough.
      - floorplan check in CI asserts every port's edge (``tests/floorplan/wrong_edge.py`` fails it with ``rst_n`` moved); top global route with 0 overflow
-     - floorplan check passes on ``tile_cts_6`` and fails with ``rst_n`` moved to the north edge; top global route 0 overflows (``top_grt_10``); top not routed yet: open
+     - floorplan check passes in CI and fails with ``rst_n`` moved to the north edge; the top's global route has no overflow, and its routing, DRC and LVS checks pass (``release_3``)
    * - R3-2
      - The LMS held L+1 taps, so four at ``FB_TAPS`` = 3 against the five that the requirements fix.
      - serious
@@ -207,7 +207,7 @@ shallow tile tree) and reviewed again against the requirements.
      - minor
      - Diagonal pairs nearest the corner on both edges, every second track, placed pin by pin; a strong first buffer.
      - tile timing of the ``fti_d`` to ``fto_d`` arc at slow; flat recursion report, diagonal group
-     - longest feedthrough bit about 170 um; arc at global route -0.047 ns against its 0.35 ns share, the ``sg13g2_buf_4`` alone 0.25 ns (``tile_route_6``); flat report not run on this pass: open
+     - the tile's sign-off meets the budgets of ``fti_d`` and ``fto_d`` in both modes (``release_3``); the flat recursion timing's diagonal group meets setup at slow by 0.651 ns (``make flat-timing`` on ``tile_eco_13`` and ``top_det_43``)
    * - R3-4
      - The second tap register may have lost its reason once ``bc_*`` lie 100 to 200 um from the recursion.
      - minor
