@@ -136,11 +136,12 @@ $(TILE_WORK)/grt.done: $(TILE_KEYS)/route.key $(TILE_WORK)/cts.done
 	$(TILE_ROUTE_FLOW) do-5_1_grt
 	touch $@
 
-# A detailed route that has not ended in three hours does not converge. Its
-# 30 iterations took 113 minutes on an idle machine (tile_route_6c) and more
-# than two hours beside other runs (tile_route_7).
+# The detailed route ends after its 30 iterations (route.mk); the guard
+# stops only a hung router. The 30 iterations take from 1 h 53 min on an
+# idle machine (tile_route_6c) to more than 3 h on a slower one
+# (runs/2026-12-27_new_machine.rst), so the guard is 5 h.
 $(TILE_WORK)/route.done: $(TILE_WORK)/grt.done
-	timeout 10800 $(TILE_ROUTE_FLOW) do-5_2_route
+	timeout 18000 $(TILE_ROUTE_FLOW) do-5_2_route
 	$(TILE_ROUTE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

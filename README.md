@@ -20,10 +20,11 @@ and the four tiles with their channels. Drawn by
 `flow/scripts/placement_picture.py`.
 
 The design is **not signed off**. Figures name the runs that made them
-(`runs/runs.csv`, `runs/2026-12-26_top_repeat.rst`,
+(`runs/runs.csv`, `runs/2026-12-27_new_machine.rst`, `runs/2026-12-26_top_repeat.rst`,
 `runs/2026-12-26_release_2.rst`, `runs/2026-12-26_top_closing_rounds.rst`,
 `runs/2026-12-26_top_final_eco.rst` and the earlier records in `runs/`).
-The flow on main is that of d39ad6d. Release 1.0 (`VERSION`) comes from
+The layout flow on main is that of d39ad6d; `make handoff` has written
+`figures.txt` since 1a2e2e6, which release 1.0 predates. Release 1.0 (`VERSION`) comes from
 the release run `release_3` of d39ad6d (`runs/2026-12-26_release_3.rst`),
 which rebuilt both levels byte for byte as `tile_eco_13` and `top_det_43`;
 each figure names its run, and `runs/runs.csv` gives each run's commit.
@@ -80,8 +81,9 @@ both levels, the tile through global placement with `signoff run --early`
 and the floorplan and scan check (which asserts every port's edge and is
 seen to fail on a moved pin), and the top's synthesis with
 `signoff run --early` on its netlist. `.ci/run` on a clean clone of f225c0b
-(release 1.0) passed in 20.5 minutes on this machine with an empty HOME,
-and on d39ad6d in 19.0 minutes beside a release run and a sign-off run.
+(release 1.0) passed in 20.5 minutes with an empty HOME, and on 67e5135 in
+27.2 minutes on a newer, slower machine beside a tile rebuild
+(`runs/2026-12-27_new_machine.rst`).
 
 Stages, each saving its database under `build/` and rerun only when the
 content of its inputs changes:
@@ -135,7 +137,12 @@ from both levels' final databases: GDS, LEF, Liberty and SPEF at slow,
 typical and fast, netlists, SDC of both modes, the south pin order and the
 RTL with its model. It checks that the block's LEF, Liberty, netlist and pin
 order agree (`flow/scripts/check_pins.py`, seen to fail on two swapped pins)
-and writes `MANIFEST.txt` with the run and commit behind each view.
+and writes `MANIFEST.txt` with the run and commit behind each view, and
+`figures.txt` with the figures that the chip needs from the views: each
+pin's layer, size and position, the supply pins' shapes, the clock tree
+paths, each clock's mean arrival at the registers and the worst slack of
+each port group at each corner (`flow/handoff/figures.tcl`,
+`flow/scripts/handoff_figures.py`; it fails where a view lacks a figure).
 `doc/integration.rst` describes the views and what the chip must provide.
 
 Tools the project needs, all on the machine image: the `signoff` command
@@ -279,6 +286,14 @@ Open (each in `signoff/pending` where sign-off judges it):
   detailed router absorbs what the plan misses.
 - Sizes above the estimates (tile 34,278 logic cells, 1.9 times; top
   25,367, 1.7 times).
+- The pending rows are keyed by item (`rsse_tile:slack:setup/func/slow_1p08V_125C`,
+  `rsse_tile:slack:output_setup/func/slow_1p08V_125C`, `rsse_top:levels:rsse_tile`),
+  so any other slack or levels miss fails. No sign-off run has read them
+  yet: the tile's final database could not be rebuilt on this session's
+  machine (`runs/2026-12-27_new_machine.rst`).
+- `make handoff`'s `figures.txt` has run only on a probe top placed on the
+  tile's early views, never on final databases, so the integration notes
+  quote none of its figures.
 
 ## Release
 
@@ -292,7 +307,12 @@ databases in that case, and `release_3`'s are those.
 
 `release_3` ran `make signoff` from a clean clone in one make call,
 6 hours 17 minutes; the clone was brought from a7cdbfe to d39ad6d while the
-tile's stages ran (closing-ECO scripts only), before any top stage.
+tile's stages ran (closing-ECO scripts only), before any top stage. On a slower machine (`rebuild_tile_1`,
+`runs/2026-12-27_new_machine.rst`) the tile's detailed route repeated the
+release's violation counts up to its 28th iteration but ran past the
+Makefile's 3-hour guard, which stopped it; the guard is now 5 hours. At
+that machine's pace, `make signoff` would take about 10 hours (an
+estimate), more than a working session.
 
 - `rsse_tile`: byte for byte `tile_eco_13`; SIGNOFF OPEN, 27 passed, setup
   -0.854 ns open; every shift item passes; chain flush passes.
