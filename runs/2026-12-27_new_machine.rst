@@ -8,8 +8,9 @@ here comes from a run on this machine on 2026-12-27, times in UTC.
 CI
 --
 
-``.ci/run`` on a clean clone of 67e5135 with an empty HOME passed
-(``ci rc=0``) in 27 min 10 s, beside the tile rebuild below.
+``.ci/run`` on a clean clone with an empty HOME passed (``ci rc=0``) on
+67e5135 in 27 min 10 s, beside the tile rebuild below, and on cff8816 in
+16 min 52 s with the machine otherwise idle.
 
 Tile rebuild (``rebuild_tile_1``)
 ---------------------------------
@@ -43,7 +44,9 @@ detailed route (stopped)           11:29:42    14:29:43
 
 The guard's comment called a route that had not ended in three hours one
 that does not converge. Here the route was converging as before and was
-only slower. The router ends after its 30 iterations on its own
+only slower: per iteration, about 1.9 times as long as the seventh pass's
+route beside other runs, while CI took no longer than on earlier machines.
+The router ends after its 30 iterations on its own
 (``flow/rsse_tile/route.mk``), so the guard only has to stop a hung
 router. It is now 5 h. The Makefile is no input of any stage key, so no
 database changes with it.

@@ -81,9 +81,9 @@ both levels, the tile through global placement with `signoff run --early`
 and the floorplan and scan check (which asserts every port's edge and is
 seen to fail on a moved pin), and the top's synthesis with
 `signoff run --early` on its netlist. `.ci/run` on a clean clone of f225c0b
-(release 1.0) passed in 20.5 minutes with an empty HOME, and on 67e5135 in
-27.2 minutes on a newer, slower machine beside a tile rebuild
-(`runs/2026-12-27_new_machine.rst`).
+(release 1.0) passed in 20.5 minutes with an empty HOME; on a new machine
+(`runs/2026-12-27_new_machine.rst`), 67e5135 passed in 27.2 minutes beside
+a tile rebuild and cff8816 in 16.9 minutes alone.
 
 Stages, each saving its database under `build/` and rerun only when the
 content of its inputs changes:
@@ -307,7 +307,7 @@ databases in that case, and `release_3`'s are those.
 
 `release_3` ran `make signoff` from a clean clone in one make call,
 6 hours 17 minutes; the clone was brought from a7cdbfe to d39ad6d while the
-tile's stages ran (closing-ECO scripts only), before any top stage. On a slower machine (`rebuild_tile_1`,
+tile's stages ran (closing-ECO scripts only), before any top stage. On a new machine (`rebuild_tile_1`,
 `runs/2026-12-27_new_machine.rst`) the tile's detailed route repeated the
 release's violation counts up to its 28th iteration but ran past the
 Makefile's 3-hour guard, which stopped it; the guard is now 5 hours. At
