@@ -74,7 +74,7 @@ Hand-off figures (``figures_probe``)
 ``make handoff`` now writes ``build/handoff/figures.txt``
 (``flow/handoff/figures.tcl`` for each corner, then
 ``flow/scripts/handoff_figures.py``). As no final database of the top was
-on this machine, the scripts ran on a probe in a worktree of 4636510 with
+on this machine, the scripts ran on a probe in a worktree of d08df35 with
 the two scripts added:
 
 - the tile's early views (``make tile-early-views``) from
